@@ -1,0 +1,27 @@
+package mbe_pkg;
+
+  // history depth in lines; the longest smear is one less
+  localparam int DEPTH = 8;
+  localparam int LMAX = DEPTH - 1;
+
+  // pixel as it moves from the geometry unit through both passes
+  typedef struct packed {
+    logic [9:0] key;
+    logic [9:0] chroma;
+    logic [9:0] luma;
+    logic [9:0] column;
+    logic [9:0] columns_left;
+    logic [10:0] line;
+    logic stripe_first;
+    logic [7:0] phase;
+    logic [2:0] target_length;
+  } pixel_t;
+
+  // walk of the field, constant between setups
+  typedef struct packed {
+    logic major_y;
+    logic signed [9:0] step;
+    logic [LMAX:1][11:0] step_times;
+  } walk_t;
+
+endpackage

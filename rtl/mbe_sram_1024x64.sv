@@ -1,0 +1,37 @@
+module mbe_sram_1024x64 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        hold,
+  input  logic        test_mode,
+  input  logic        write,
+  input  logic [9:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  // a held cycle must not start a new access, or the word in flight is lost
+  logic macro_enable;
+
+  assign macro_enable = enable & ~hold & ~test_mode;
+
+  RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(macro_enable),
+    .A_WEN(write),
+    .A_REN(~write),
+    .A_ADDR(address),
+    .A_DIN(write_data),
+    .A_DLY(1'b1),
+    .A_DOUT(read_data),
+    .A_BM({64{1'b1}}),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(10'd0),
+    .A_BIST_DIN(64'd0),
+    .A_BIST_BM(64'd0)
+  );
+
+endmodule
