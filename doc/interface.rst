@@ -7,50 +7,121 @@ them is defined in the specification.
 Ports
 -----
 
-=====================  =====  =====  ==========  =======================================
-port                   dir    width  clock       use
-=====================  =====  =====  ==========  =======================================
-``clk``                in     1                  core clock, 100 MHz
-``ctl_clk``            in     1                  register clock, 50 MHz, divided from
-                                                 ``clk`` outside the block
-``rst_n``              in     1      ``clk``     core reset, active low
-``ctl_rst_n``          in     1      ``ctl_clk`` register reset, active low
-``s_axis_tdata``       in     32     ``clk``     input pixel
-``s_axis_tuser``       in     2      ``clk``     bit 0 line mark, bit 1 field mark
+=====================  =====  =====  ===========  =======================================
+port                   dir    width  clock        use
+=====================  =====  =====  ===========  =======================================
+``clk``                in     1                   core clock, 100 MHz
+``ctl_clk``            in     1                   register clock, 50 MHz, divided from
+                                                  ``clk`` outside the block
+``rst_n``              in     1      ``clk``      core reset, active low
+``ctl_rst_n``          in     1      ``ctl_clk``  register reset, active low
+``s_axis_tdata``       in     32     ``clk``      input pixel
+``s_axis_tuser``       in     2      ``clk``      bit 0 line mark, bit 1 field mark
 ``s_axis_tvalid``      in     1      ``clk``
-``s_axis_tready``      out    1      ``clk``     register output
-``m_axis_tdata``       out    32     ``clk``     output pixel, register output
-``m_axis_tuser``       out    2      ``clk``     bit 0 line mark, bit 1 field mark
-``m_axis_tvalid``      out    1      ``clk``     register output
+``s_axis_tready``      out    1      ``clk``      register output
+``m_axis_tdata``       out    32     ``clk``      output pixel, register output
+``m_axis_tuser``       out    2      ``clk``      bit 0 line mark, bit 1 field mark
+``m_axis_tvalid``      out    1      ``clk``      register output
 ``m_axis_tready``      in     1      ``clk``
-``s_axil_awaddr``      in     8      ``ctl_clk`` byte address
+``s_axil_awaddr``      in     8      ``ctl_clk``  byte address
 ``s_axil_awvalid``     in     1      ``ctl_clk``
 ``s_axil_awready``     out    1      ``ctl_clk``
 ``s_axil_wdata``       in     32     ``ctl_clk``
 ``s_axil_wstrb``       in     4      ``ctl_clk``
 ``s_axil_wvalid``      in     1      ``ctl_clk``
 ``s_axil_wready``      out    1      ``ctl_clk``
-``s_axil_bresp``       out    2      ``ctl_clk`` OKAY (0) or SLVERR (2)
+``s_axil_bresp``       out    2      ``ctl_clk``  OKAY (0) or SLVERR (2)
 ``s_axil_bvalid``      out    1      ``ctl_clk``
 ``s_axil_bready``      in     1      ``ctl_clk``
-``s_axil_araddr``      in     8      ``ctl_clk`` byte address
+``s_axil_araddr``      in     8      ``ctl_clk``  byte address
 ``s_axil_arvalid``     in     1      ``ctl_clk``
 ``s_axil_arready``     out    1      ``ctl_clk``
 ``s_axil_rdata``       out    32     ``ctl_clk``
-``s_axil_rresp``       out    2      ``ctl_clk`` OKAY (0) or SLVERR (2)
+``s_axil_rresp``       out    2      ``ctl_clk``  OKAY (0) or SLVERR (2)
 ``s_axil_rvalid``      out    1      ``ctl_clk``
 ``s_axil_rready``      in     1      ``ctl_clk``
-``scan_en``            in     1                  scan shift enable, 0 in operation
-``test_mode``          in     1                  test mode, 0 in operation
-``scan_in``            in     8                  scan chain inputs
-``scan_out``           out    8                  scan chain outputs
-=====================  =====  =====  ==========  =======================================
+``scan_en``            in     1                   scan shift enable, 0 in operation
+``test_mode``          in     1                   test mode, 0 in operation
+``scan_in``            in     8                   scan chain inputs
+``scan_out``           out    8                   scan chain outputs
+=====================  =====  =====  ===========  =======================================
 
 Both streams follow AXI4-Stream: a transfer takes place on a rising edge of
 ``clk`` where TVALID and TREADY are both high, and a source never withdraws
 TVALID or changes TDATA and TUSER before its transfer. ``s_axis_tready`` may
 be high while ``s_axis_tvalid`` is low. The register port follows AXI4-Lite
 without ``AWPROT`` and ``ARPROT``.
+
+Video streams
+-------------
+
+Input
+~~~~~
+
+The input takes the pixels of each field in the order and format that the
+specification gives (Video format). ``s_axis_tready`` comes from the two-entry
+input buffer and never depends on an input port in the same cycle. It is low
+during a core reset, and otherwise only while the input buffer is full, which
+happens while the pipeline is held or a field mark is handled.
+
+A gap in the input never holds the pipeline. The pixels inside keep moving and
+leave, so the output of a line does not wait for later input, with one
+exception: at the input of each pass an even-column pixel waits for its odd
+partner, because its chroma sums need the partner's Cr sample.
+
+A pixel with TUSER bit 1 starts a field wherever it arrives. It waits at the
+input while the pipeline drains, a committed set is copied and the per-field
+setup runs, and then enters as the first pixel of the new field. Until then
+the engine takes no pixel beyond what the input buffer holds. TUSER bit 0 is
+only checked against the engine's own count. Pixels that belong to no field,
+after a complete field and after a reset until the first field mark, are taken
+at the full rate and discarded. The specification's Fields section gives the
+status bits that these cases set.
+
+Output
+~~~~~~
+
+The output carries one pixel for every useful input pixel, in input order
+(specification, Output). Every stripe line gives one output line of the
+stripe's useful width, whose first pixel carries TUSER bit 0, and the lines
+leave stripe by stripe as they arrived. The first output pixel of a field also
+carries TUSER bit 1. Only the field that an early field mark ends has a
+shorter line. Its last line stops at the last accepted pixel, less a lone even
+pixel that has no partner. Apron pixels and discarded input give no output.
+
+``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tuser`` come from registers of
+the two-entry output buffer, and ``m_axis_tready`` reaches only that buffer.
+
+Rate and latency
+~~~~~~~~~~~~~~~~
+
+With the input valid and the output ready, the engine takes one pixel per
+``clk`` cycle. The rate drops only for these reasons:
+
+* A bank conflict in either pass holds the pipeline for one cycle.
+* While ``m_axis_tready`` is low, the output buffer fills and then holds the
+  pipeline.
+* At each field mark the input waits until no pixel of the previous field is
+  left in the passes (the drain), and then for the setup.
+
+.. PENDING-RTL: setup length in clk cycles, and drain length in clk cycles
+   without held cycles (the pipeline depth from the input buffer to the output
+   buffer).
+
+Over whole fields, setup and drain included, the engine takes at least 664
+input pixels per 1,000 ``clk`` cycles with the input always valid, the output
+always ready and the motion direction that gives the most bank conflicts. This
+is the 1080i60 load (4 x 512 x 540 x 60 pixels per second at 100 MHz, or 663.6
+per 1,000 cycles) rounded up. The testbench's workload run measures it.
+
+The latency from an input transfer to the transfer of its output pixel is not
+fixed. Held cycles, back-pressure and the wait of an even pixel for its partner
+all lengthen it, so a testbench compares the output sequence and its marks with
+the model, not their timing. With no held cycle and the partner present, the
+latency is a fixed number of cycles.
+
+.. PENDING-RTL: shortest latency in clk cycles, from the input transfer of an
+   odd-column pixel to the output transfer of its result.
 
 Registers
 ---------
@@ -92,3 +163,154 @@ that was committed. A write of 0 to ``COMMIT`` is accepted and does nothing.
 ``COMMIT_PENDING`` clears when the core has copied the set at a field mark.
 A read or write of an address that is not in the table, and a write to ``ID``,
 answers SLVERR. Such a read returns 0.
+
+Register access
+---------------
+
+The slave accepts a write address and its data together. ``s_axil_awready``
+and ``s_axil_wready`` are always equal, and they rise only while
+``s_axil_awvalid`` and ``s_axil_wvalid`` are both high and no write response is
+waiting. A master may present the address and the data in different cycles,
+and the slave waits for both. At most one write and one read are outstanding.
+No further write is accepted until ``s_axil_bvalid`` and ``s_axil_bready`` have
+met, and no further read until ``s_axil_rvalid`` and ``s_axil_rready`` have
+met. The write and read channels are independent, and a write and a read can be
+accepted at the same ``ctl_clk`` edge.
+
+No ready, valid or response depends on an input port in the same cycle, so a
+response comes at least one ``ctl_clk`` cycle after its request is accepted. A
+valid response keeps ``s_axil_bresp``, or ``s_axil_rdata`` and
+``s_axil_rresp``, unchanged until it is taken.
+
+A write takes effect at the ``ctl_clk`` edge that accepts it, and a read
+returns the register's value at the edge that accepts it. A read accepted at a
+later edge sees the write. The core also changes ``STATUS`` and
+``COMMIT_PENDING``, as described under Requests that meet.
+
+Every response is OKAY except in the cases that the register description lists,
+which answer SLVERR. A refused write changes nothing. Address bits 1:0 are
+decoded, so an address that is not a multiple of 4 is not in the table and
+answers SLVERR. Refusal depends on the address alone, except that while a
+commit is pending a write to ``CONTROL`` is refused only if it sets ``COMMIT``
+(``WSTRB`` bit 0 and ``WDATA`` bit 0 both 1). A write to ``STATUS`` is
+accepted, and bit 0 ignores it.
+
+Resets at the ports
+-------------------
+
+The specification (Resets) states what each reset clears and its minimum
+length. Both reset synchronizers assert and release on their own clocks, so a
+reset takes effect a fixed number of edges after its pin falls and ends a fixed
+number of edges after its pin rises.
+
+From the ``clk`` edge at which the synchronized core reset asserts,
+``s_axis_tready`` and ``m_axis_tvalid`` are low, and they rise again a fixed
+number of cycles after ``rst_n`` rises. A transfer between the fall of
+``rst_n`` and that edge completes at the port, and its pixel is lost. An output
+pixel that is waiting for ``m_axis_tready`` at that edge is withdrawn.
+
+.. PENDING-RTL: rst_n, clk edges from the first edge that samples the pin low
+   to the first edge after which s_axis_tready and m_axis_tvalid are low, and
+   clk cycles with both low after the first edge that samples the pin high
+   (the specification states 2).
+
+From the ``ctl_clk`` edge at which the synchronized control reset asserts,
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low, a
+transfer in progress ends without a response (``s_axil_bvalid`` and
+``s_axil_rvalid`` fall), and a field-mark copy no longer takes a pending
+commit. The readies rise again a fixed number of cycles after ``ctl_rst_n``
+rises.
+
+.. PENDING-RTL: ctl_rst_n, ctl_clk edges from the first edge that samples the
+   pin low to the first edge after which the three readies are low and a copy
+   no longer takes a pending commit, and ctl_clk cycles with the readies low
+   after the first edge that samples the pin high (the specification states 2).
+
+A transfer offered in the first cycle in which a ready is high again is
+accepted as usual.
+
+Requests that meet
+------------------
+
+Every ``ctl_clk`` edge is also a ``clk`` edge, and at every edge both domains
+act on the values that their registers held before it. Where two requests can
+meet on one address or resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests that meet
+     - outcome
+   * - A write and a read of one register, accepted at the same ``ctl_clk``
+       edge
+     - The read returns the value from before the write.
+   * - A write to the shadow set and the copy at a field mark
+     - While ``COMMIT_PENDING`` is set at the ``ctl_clk`` edge that accepts
+       it, a write to the shadow set or a write of 1 to ``COMMIT`` is refused,
+       so the set that the core copies cannot change between commit and copy.
+       ``COMMIT_PENDING`` clears a fixed number of ``ctl_clk`` edges after the
+       copy, and a write accepted from then on is taken.
+
+       .. PENDING-RTL: ctl_clk edges from the copy to the first edge at which
+          COMMIT_PENDING reads 0 and a shadow write is taken.
+   * - A commit and the copy at a field mark
+     - The core sees a commit accepted at a ``ctl_clk`` edge from the next
+       ``clk`` edge. The copy takes the committed set if ``COMMIT_PENDING`` is
+       set at the ``clk`` edge that performs the copy. Otherwise the active set
+       stays as it was and the commit waits for the next field mark. At the
+       ports, a commit accepted no later than the transfer of the field-mark
+       pixel is taken for that field, and one accepted after the field's first
+       output pixel is taken at the next field mark. Between the two the order
+       is free.
+   * - A commit during the setup
+     - The setup keeps the set that it copied. The commit stays pending and is
+       taken at the next field mark.
+   * - A commit while the core is in reset
+     - The commit is accepted and stays pending, and the core takes it at the
+       first field mark after the reset.
+   * - A write that clears a ``STATUS`` bit, and the event that sets it
+     - The clear reaches the core at the ``clk`` edge after the ``ctl_clk``
+       edge that accepts the write. If the event sets the bit at that edge, the
+       bit stays set. Events at earlier edges are cleared with it.
+   * - Bank conflicts
+     - A conflict in either pass is served in a held cycle, in which the bank
+       scheduler makes its second access and nothing else moves. The order and
+       content of the stream never change. Only the input and the output pause.
+   * - Output back-pressure
+     - The output buffer fills and holds the pipeline, then the input buffer
+       fills and ``s_axis_tready`` falls. No pixel is lost or reordered.
+       Back-pressure during the drain lengthens the drain. Back-pressure during
+       the setup does not delay the setup, and the output resumes when
+       ``m_axis_tready`` rises.
+   * - A field mark before the field is complete, or pixels after it without
+       one
+     - As the specification's Fields section states. Every accepted pixel of an
+       unfinished field, except a lone even pixel, leaves before the first
+       pixel of the next field.
+   * - ``rst_n`` during traffic
+     - Every pixel inside the engine is lost, and the engine discards input
+       until a field mark. The register file and the AXI4-Lite port carry on.
+   * - ``ctl_rst_n`` during traffic
+     - An AXI4-Lite transfer in progress ends without a response, and a pending
+       commit is withdrawn. The video keeps flowing with the active set.
+   * - ``rst_n`` during the commit transfer
+     - The control domain learns of the copy a fixed number of cycles after
+       it. If the synchronized core reset asserts before then, the commit
+       stays pending and is taken at the first field mark after the reset,
+       even if the core had already copied it. Otherwise the commit is spent
+       and the reset clears the active set, so ``COMMIT_PENDING`` reads 0 and
+       the following fields use the reset values until the next commit.
+
+       .. PENDING-RTL: clk edges from the copy to the edge from which a core
+          reset no longer leaves the commit pending.
+   * - ``ctl_rst_n`` during the commit transfer
+     - A copy at a ``clk`` edge before the synchronized control reset asserts
+       takes the whole committed set, and the reset then returns only the
+       shadow set to its reset values. From that edge the commit is withdrawn
+       and the active set stays as it was. The active set is never a mix of two
+       sets.
+   * - ``rst_n`` and ``ctl_rst_n`` together
+     - Each has its own effect. Once both synchronized resets have asserted,
+       both sets hold their reset values and no commit is pending, whatever
+       the order of the two.

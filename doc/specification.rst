@@ -83,7 +83,7 @@ Parameters
 The host writes two 2x3 affine transforms, the current one and the previous
 one, each as six signed 24-bit coefficients with 12 fractional bits:
 
-.. code-block:: none
+::
 
    xs = A x + B y + C
    ys = D x + E y + F
@@ -106,7 +106,7 @@ Velocity difference
 ``dA = A_cur - A_prev`` and likewise ``dB`` to ``dF`` (25-bit signed, units of
 2^-12). The velocity at absolute column ``x`` and line ``y`` is
 
-.. code-block:: none
+::
 
    vx = dA x + dB y + dC
    vy = dD x + dE y + dF
@@ -119,17 +119,29 @@ The field's direction is the velocity at the centre ``xc = floor(Wi / 2)``,
 ``rdiv(a, b) = s * floor((2 |a| + |b|) / (2 |b|))``, where ``s`` is the sign of
 ``a b`` (halves round away from zero).
 
-=====================================  ==========  ==============================
-condition                              major axis  row step ``N``
-=====================================  ==========  ==============================
-``vxc = 0`` and ``vyc = 0``            x           0
-``|vyc| >= |vxc|`` (steep)             y           ``rdiv(256 vxc, vyc)``
-otherwise, with ``n = rdiv(256 vyc,    x           ``n``
-vxc)`` clamped to -255..255, ``n>=0``
-the same, ``-106 <= n < 0``            x           0 (mapped to horizontal)
-the same, ``n < -106``                 y           -256 (mapped to the rising
-                                                   diagonal)
-=====================================  ==========  ==============================
+With ``n = rdiv(256 vyc, vxc)`` clamped to -255..255:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - major axis
+     - row step ``N``
+   * - ``vxc = 0`` and ``vyc = 0``
+     - x
+     - 0
+   * - ``|vyc| >= |vxc|`` (steep)
+     - y
+     - ``rdiv(256 vxc, vyc)``
+   * - otherwise, ``n >= 0``
+     - x
+     - ``n``
+   * - otherwise, ``-106 <= n < 0``
+     - x
+     - 0 (mapped to horizontal)
+   * - otherwise, ``n < -106``
+     - y
+     - -256 (mapped to the rising diagonal)
 
 Shallow directions that rise to the right (``n < 0``) have no walk that uses
 only pixels that have already arrived. Walking toward the upper right meets
@@ -151,7 +163,7 @@ Per-pixel target length
 
 For each input pixel at absolute column ``x`` and line ``y``:
 
-.. code-block:: none
+::
 
    gx = Ga x + Gb y + Gc
    gy = Ha x + Hb y + Hc
@@ -173,7 +185,7 @@ the absolute column ``x`` for major axis x and the line ``y`` for major axis y.
 With ``f = (N c) mod 256`` (0 to 255), the offset of the walk ``j`` steps back
 is
 
-.. code-block:: none
+::
 
    delta_j = ceil((N j - f) / 256)        for j = 1 .. LMAX
 
@@ -205,7 +217,7 @@ would mix Cb and Cr, because an x-major walk changes phase at every step.
 
 For each pixel ``p`` in order, with ``pr = walk(p, 1)``:
 
-.. code-block:: none
+::
 
    if pr inside:  Lp = L(pr),  Sp = S(pr)      (four sums)
    else:          Lp = 0,      Sp = 0
@@ -230,7 +242,7 @@ Normalizer
 
 The pass result of pixel ``p`` is
 
-.. code-block:: none
+::
 
    Y'  = norm(S_Y(p), L(p))
    K'  = norm(S_K(p), L(p))
@@ -266,14 +278,22 @@ least 4 ``ctl_clk`` cycles (8 ``clk`` cycles).
 
 ``rst_n`` alone clears the pipeline, the stall control, the field position, the
 status bits and the active set, and makes the engine discard input until a field
-mark. While it is asserted, and for 2 ``clk`` cycles after it is released,
-``s_axis_tready`` and ``m_axis_tvalid`` are low. The register file keeps its
-contents. A pending commit stays pending and is taken at the first field mark
-after the reset.
+mark. The reset takes effect at the second ``clk`` edge that samples ``rst_n``
+low. A transfer on the edges before that is accepted and then lost with the rest
+of the pipeline. From then on ``s_axis_tready`` and ``m_axis_tvalid`` are low,
+and ``s_axis_tready`` stays low on the first three ``clk`` edges that sample
+``rst_n`` high, so the first input transfer can take place on the fourth. The
+register file keeps its contents. A pending commit stays pending and is taken
+at the first field mark after the reset. A committed set that was copied before
+the reset is lost, so the host commits again.
 
 ``ctl_rst_n`` alone returns the shadow set to its reset values, ends any
-AXI4-Lite transfer without a response, and withdraws a pending commit. While
-it is asserted, and for 2 ``ctl_clk`` cycles after, ``s_axil_awready``,
-``s_axil_wready`` and ``s_axil_arready`` are low. The core keeps its active set
-and the video keeps flowing. A commit is never taken while the control domain
-is in reset.
+AXI4-Lite transfer without a response, and withdraws a pending commit. It takes
+effect at the second ``ctl_clk`` edge that samples ``ctl_rst_n`` low, and
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` stay low until the
+fourth ``ctl_clk`` edge that samples it high. The core keeps its active set and
+the video keeps flowing. A commit is never taken while the control domain is in
+reset.
+
+While ``test_mode`` is high both internal resets are held inactive, so that the
+scan chains shift through every register.

@@ -1,0 +1,158 @@
+Palpable-MBE design review
+==========================
+
+The plan was reviewed against the requirements before design work began. Each
+finding is a concrete case, worked step by step through the plan, in which the
+plan fails. Every finding was fixed in the plan. R1 to R13 are the findings of
+that review, and C1 to C5 are further failing cases that the specification
+takes in. Later work that changes the architecture gets the same review and
+adds its rows here.
+
+Bench runs are named by their test name. The table names the check for each
+row and records no result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - check
+   * - R1
+     - A held cycle lets the SRAM read again over the word in flight, so that
+       word is lost and the running sum keeps the error. A held second access
+       of a bank conflict repeats forever.
+     - high
+     - The macro enable is gated by ``pipe_hold`` at each macro, except for
+       the conflict's second access. A disabled macro keeps its output.
+     - ``stalls``, ``stalls +seed=2``
+   * - R2
+     - Two tails in one bank are read in consecutive cycles into one capture
+       register, so the first word is overwritten before the sums take both.
+     - high
+     - A read slot behind each capture register, owned by the bank scheduler
+       and not held by ``pipe_hold``.
+     - ``lengths``, ``workload``
+   * - R3
+     - A shallow direction that rises to the right, such as motion (4, -1),
+       has no walk through pixels that have already arrived.
+     - high
+     - Mapped to the nearer of horizontal and the rising diagonal, a
+       limitation stated in the specification (Direction).
+     - ``rising``
+   * - R4
+     - An empty input held the pipeline, so a field's last pixels waited
+       through blanking and were finished with the next field's parameters,
+       or never left.
+     - high
+     - A valid bit in every stage, so bubbles move on. At a field mark the
+       input waits for the pipeline to drain.
+     - ``fieldmarks``, ``stalls``
+   * - R5
+     - The first reads of a line meet the running-sum bank that still takes
+       the last writes of the previous line.
+     - medium
+     - The last sums of each line are served from a register buffer (C5).
+     - ``linestart``
+   * - R6
+     - On a horizontal walk with L = 1 the tail of an odd pixel is its even
+       partner, whose word is written in the same cycle, so the read returns
+       the line eight above.
+     - high
+     - Tails in the current line come from an eight-pixel shift register. No
+       read passes a queued write to the same word.
+     - ``lengths``, ``octants``
+   * - R7
+     - An x-major walk alternates Cb and Cr at each step, so a single chroma
+       sum mixes them.
+     - medium
+     - Every pixel carries a Cb and a Cr sum from its co-sited pair, and the
+       normalizer takes the sum of the pixel's own phase.
+     - ``chroma``
+   * - R8
+     - The first line of a stripe read unwritten running-sum words, TUSER
+       marks could not tell the first line of a stripe from a further line of
+       the stripe before, and the
+       last stripe of a 1280-pixel line was taken as a full stripe.
+     - high
+     - A predecessor outside the stripe counts as S = 0 and L = 0. Stripes are
+       counted from the image width and field height registers, and every
+       output line has the stripe's useful width.
+     - four-state reset simulation, ``edges``
+   * - R9
+     - ``ctl_rst_n`` falling just before the copy edge resets part of the
+       active set inside its setup window, which no timing check sees.
+     - medium
+     - Each reset synchronizer asserts and releases on its own clock, both
+       clocks run during a reset, and no commit is taken while the control
+       domain is in reset.
+     - ``resets``
+   * - R10
+     - SRAM address and data inputs need about 1.0 ns of hold at the slow
+       corner against 0.4 ns of clock to output, on 500 to 1,000 pins.
+     - medium
+     - The SRAM clock pins hang earlier in the clock tree, and the hold
+       buffers for the rest are counted in the channel area.
+     - runs/ record of the first clock-tree run
+   * - R11
+     - The hold enable ran from one pass's scheduler to a north OR and back to
+       the far running-sum channel, about 3.5 mm, and the budget had no line
+       for the conflict leg.
+     - medium
+     - The OR sits at the die centre with local copies of the output-full and
+       setup flags, and the budget counts both legs.
+     - ``pipe_hold`` report at every placement run
+   * - R12
+     - The block's IR drop adds to the chip grid's, so a block that uses its
+       whole limit leaves the chip none.
+     - low
+     - None to the limit. The drop is measured from an assumed chip TopMetal2
+       pitch, and the integration notes state the pitch and the measured drop.
+     - integration notes (Power grid)
+   * - R13
+     - The throughput floor of 660 pixels per 1,000 cycles was below the
+       1080i60 load.
+     - low
+     - The floor is the 1080i60 load rounded up, measured over whole fields
+       with setup and drain (interface description, Rate and latency).
+     - ``workload``
+   * - C1
+     - With slope 1/2 and L = 3, three steps back is (x-3, y-1) at odd x but
+       (x-3, y-2) at even x. One tail offset per L subtracts a pixel that was
+       never added, and the error stays in the running sum.
+     - high
+     - Tail offsets follow the walk's phase at the absolute coordinate
+       (specification, Walk).
+     - ``octants``, ``edges``
+   * - C2
+     - When output back-pressure delays the drain, host writes made after a
+       commit are mixed into the set that the core copies.
+     - high
+     - ``COMMIT`` reads 1 while pending, and shadow writes and further
+       commits answer SLVERR.
+     - ``registers``
+   * - C3
+     - The field-mark drain, as a term of ``pipe_hold``, froze the pipeline
+       that it waited to drain, so the channel hung with back-to-back fields
+       or an output stalled in blanking.
+     - high
+     - The drain blocks only the input. The setup holds the pipeline only
+       once every valid bit is clear.
+     - ``fieldmarks``, ``stalls``
+   * - C4
+     - An even pixel needs the Cr of its odd partner, which has not arrived
+       when a bubble follows it.
+     - high
+     - At each pass input an even pixel waits for its partner. Line widths are
+       even, and a lone even pixel at an early field mark is dropped.
+     - ``chroma``, ``fieldmarks``
+   * - C5
+     - The single-port running-sum store is read and written in one bank at
+       each line change, where the last sums of a line meet the first reads of
+       the next.
+     - high
+     - The last sums of each line stay in a register buffer and are read from
+       there.
+     - ``linestart``

@@ -1,0 +1,210 @@
+Palpable-MBE integration notes
+==============================
+
+Each DVE channel has one ``mbe`` block between the transform resampler and the
+compositor. The block is a hard macro in IHP SG13G2 with two clocks, two
+resets, two video streams and an AXI4-Lite register port. Its outline is a
+rectangle whose north side is about twice its east side. The outline and the
+pin order are fixed at RTL freeze and do not change after it.
+
+.. PENDING-FLOW: outline width and height in um, from the frozen floorplan.
+
+Deliverables
+------------
+
+The Makefile builds every hand-off view from a clean checkout.
+
+==========  ===================================================  ==========================
+view        content                                              use in the chip
+==========  ===================================================  ==========================
+GDS         the routed block, its standard cells and SRAM        assembly, DRC, LVS
+            macros merged
+LEF         outline, signal pins, TopMetal1 supply pins and      placement and routing
+            routing blockages
+Liberty     timing of the block at the slow corner (1.08 V,      chip timing
+            125 C) and the fast corner
+netlist     routed Verilog netlist with the scan chains, at the  LVS, simulation
+            kit's cells and SRAM macros
+SPEF        parasitics of the routed block                       flat timing
+SDC         one file for each mode, ``func`` and ``shift``       clocks, port budgets and
+                                                                 case analysis
+pin order   ``flow/pin_order.txt``                               north-edge pin order
+==========  ===================================================  ==========================
+
+.. PENDING-FLOW: make target that builds the views, and the file name of each
+   view.
+
+The block routes on Metal2 to TopMetal1, so the chip routes nothing over it
+below TopMetal2.
+
+Pins
+----
+
+=====  ==============================================================
+edge   pins
+=====  ==============================================================
+north  ``s_axis_*``, ``m_axis_*`` and ``s_axil_*``, in that order from
+       west to east
+west   ``clk``, ``ctl_clk``, ``rst_n``, ``ctl_rst_n``, ``scan_en``,
+       ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]``
+=====  ==============================================================
+
+The north-edge order follows the chip's render spine. ``flow/pin_order.txt``
+holds the order of every north-edge pin and is the reference for the
+neighbouring blocks.
+
+.. PENDING-FLOW: pin layers, pin width and pitch on each edge, and the
+   position of each group along its edge.
+
+Clocks
+------
+
+``clk`` runs the core, and ``ctl_clk`` runs the AXI4-Lite slave and the shadow
+registers. The block does not make ``ctl_clk``. The chip divides it by two from
+``clk``, outside the block, so that every rising edge of ``ctl_clk`` coincides
+with a rising edge of ``clk``. The two clocks are synchronous and timed
+together, and the paths between them are ordinary single-cycle paths without
+synchronizers.
+
+The SDC of each mode defines both clocks at their pins, with coinciding rising
+edges and no latency outside the block. The chip must deliver ``ctl_clk`` with
+that phase at the block boundary, so that each rising edge at the ``ctl_clk``
+pin arrives together with a rising edge at the ``clk`` pin, within the skew
+that the block tolerates. The AXI4-Lite master must run on the same ``ctl_clk``, because the
+register port's budgets count from that clock.
+
+.. PENDING-FLOW: skew between the clk and ctl_clk pins that the block
+   tolerates, from the worst setup and hold slack of the paths between the two
+   clocks, at the slow and fast corners.
+
+.. PENDING-FLOW: clock insertion delay from each clock pin to its port
+   registers (mean, minimum and maximum), at the slow and fast corners.
+
+In the ``shift`` mode both clocks run at the shift frequency of 25 MHz, again
+with coinciding rising edges.
+
+Resets
+------
+
+Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
+``ctl_rst_n`` for ``ctl_clk``. Each reset pin reaches only a synchronizer
+inside the block, which asserts and releases the reset on its own clock, so the
+chip may drive either pin from any source. Both clocks must run while either
+reset is low, and each reset must stay low for at least the minimum length in
+the specification (Resets).
+
+A reset takes effect a few cycles after its pin falls, and the interface
+description (Resets at the ports) gives the counts. The neighbours see these
+effects:
+
+* ``rst_n`` withdraws an output pixel that waits for ``m_axis_tready``, and the
+  engine then discards input until the next field mark. The compositor must
+  accept the withdrawal or be reset with the block, and the resampler should
+  restart at a field start.
+* ``rst_n`` clears the active parameter set. Unless a commit is still pending,
+  the block passes video through unchanged until the host commits a set again.
+* ``ctl_rst_n`` ends an AXI4-Lite transfer in progress without a response. The
+  host's AXI4-Lite master must be reset with it, or have no transfer
+  outstanding when it falls.
+
+Port budgets
+------------
+
+A budget is the share of the clock period that the chip may use outside the
+block, in the ``func`` mode. It counts from the mean clock arrival at the
+block's port registers, so the chip times each boundary path against the
+block's clock insertion delay. Minimum delays are 0 ns, so an input may change
+at the clock edge. The block is timed with every input driven by a
+``sg13g2_buf_2`` and every output loaded with 20 fF. The chip must drive no
+weaker and load no more, or time the boundary again with its own values. No
+combinational path runs from one port to another.
+
+=================================================  =====  ===========  ===========
+ports                                              dir    clock        delay (ns)
+=================================================  =====  ===========  ===========
+``s_axis_tdata``, ``s_axis_tuser``,                in     ``clk``      4.5
+``s_axis_tvalid``
+``s_axis_tready``                                  out    ``clk``      4.5
+``m_axis_tdata``, ``m_axis_tuser``,                out    ``clk``      4.0
+``m_axis_tvalid``
+``m_axis_tready``                                  in     ``clk``      4.0
+``s_axil_*`` inputs                                in     ``ctl_clk``  11.0
+``s_axil_*`` outputs                               out    ``ctl_clk``  11.0
+=================================================  =====  ===========  ===========
+
+.. PENDING-FLOW: input and output delays of the scan ports in the shift SDC.
+
+Test
+----
+
+The block has full scan in eight chains, from ``scan_in[i]`` to
+``scan_out[i]``. Each chain holds the flip-flops of one clock, and the
+``ctl_clk`` flip-flops form a chain of their own. The chains are stitched by
+placement, so the flow sets their lengths and order.
+
+.. PENDING-FLOW: length of each chain, and which chain carries the ctl_clk
+   flip-flops.
+
+=============  ===========  =====  =======
+pin            operation    shift  capture
+=============  ===========  =====  =======
+``test_mode``  0            1      1
+``scan_en``    0            1      0
+=============  ===========  =====  =======
+
+``scan_en`` is the test enable of every clock gate, so the gated clocks run
+during shift. While ``test_mode`` is high, the synchronized resets are held
+inactive, so the reset pins do not disturb the chains, and no SRAM is enabled.
+The macros are then neither read nor written and their outputs keep what they
+last read, so the registers that capture SRAM read data take values that the
+pattern generator cannot predict. It must treat the macro outputs as unknown.
+
+The block has no memory BIST. The BIST ports of the eight macros are tied off
+inside the block, so the SRAM arrays are exercised only through the video path
+in functional operation.
+
+Power grid
+----------
+
+The block's grid has Metal1 followpins on the rows, Metal5 straps across the
+rows and the SRAM towers (the SRAM supply pins are on Metal4), and vertical
+TopMetal1 straps. The TopMetal1 straps are the block's supply pins in the LEF.
+The block uses no TopMetal2, which belongs to the chip grid. The chip's
+horizontal TopMetal2 straps cross the block's TopMetal1 straps and must connect
+to them at every crossing.
+
+.. PENDING-FLOW: supply net names, and the width, pitch and offset of the
+   TopMetal1 straps.
+
+The block's static IR analysis feeds the grid at the crossings of its TopMetal1
+straps with an assumed chip TopMetal2 grid, each crossing an ideal source at
+the nominal supply. The assumed pitch is a parameter of the flow's IR step. The
+chip's TopMetal2 pitch over the block must be no coarser, or the block's
+analysis must be run again at the chip's pitch.
+
+.. PENDING-FLOW: assumed chip TopMetal2 strap pitch and width over the block,
+   in um.
+
+The specification limits the block's static IR drop to 3% of each rail,
+measured from those crossings at the power of the workload run. Drops of the
+levels add, so the chip must budget its own drop, from its supplies to the
+crossings, on top of the block's measured figure.
+
+.. PENDING-FLOW: measured worst static IR drop of each rail (mV and percent)
+   and the block's power at the workload, with the run that made them.
+
+Hand-off report
+---------------
+
+The hold enable ``pipe_hold`` is decided in the cycle in which it is needed,
+so pipelining cannot shorten it, and it reaches the clock-gate enables of every
+pipeline stage and the enable gates of the eight SRAMs across the whole
+outline. The smear length, the reciprocal select and the tail addresses are
+pipelined, but each is broadcast to the component datapaths and SRAM address
+ports of its pass. The hand-off report gives, in every mode, the worst setup
+slack of each of these nets and the depth of its buffer tree, counted in
+buffers and inverters from the driving register to the farthest load.
+
+.. PENDING-FLOW: table of worst setup slack (ns) and buffer-tree depth for
+   pipe_hold, the smear length, the reciprocal select and the tail addresses,
+   in the func and shift modes, from the final routed run, naming that run.

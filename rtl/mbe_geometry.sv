@@ -1,0 +1,381 @@
+module mbe_geometry
+  import mbe_pkg::*;
+(
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic             scan_en,
+  input  logic             pipe_hold,
+  input  logic             pipeline_empty,
+
+  input  logic             in_valid,
+  input  logic [29:0]      in_sample,
+  input  logic [1:0]       in_user,
+  output logic             in_take,
+
+  input  logic [5:0][24:0] difference,
+  input  logic [8:0]       shutter,
+  input  logic [11:0]      image_width,
+  input  logic [10:0]      field_height,
+
+  output logic             setup_start,
+  output logic             setup_busy_next,
+  output logic             busy,
+  output logic             late_mark_set,
+  output logic             early_mark_set,
+  output logic             line_mark_set,
+  output walk_t            walk,
+  output logic             out_valid,
+  output pixel_t           out_pixel
+);
+
+  localparam logic [11:0] STRIPE_USEFUL = 12'd480;
+  localparam logic [9:0] APRONS_LESS_ONE = 10'd31;
+
+  typedef enum logic [2:0] {
+    DISCARD,
+    DRAIN,
+    SETUP,
+    START,
+    RUN
+  } state_t;
+
+  state_t state;
+
+  // per-field setup
+  logic              setup_done;
+  logic [1:0][33:0]  step_column;
+  logic [1:0][33:0]  step_line;
+  logic [1:0][43:0]  origin;
+  logic [7:0]        phase_origin;
+  logic [7:0]        phase_column;
+  logic [7:0]        phase_line;
+
+  mbe_setup u_setup (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .start(setup_start),
+    .difference(difference),
+    .shutter(shutter),
+    .centre_column(image_width[11:1]),
+    .centre_line(field_height[10:1]),
+    .busy_next(setup_busy_next),
+    .done(setup_done),
+    .walk(walk),
+    .step_column(step_column),
+    .step_line(step_line),
+    .origin(origin),
+    .phase_origin(phase_origin),
+    .phase_column(phase_column),
+    .phase_line(phase_line)
+  );
+
+  // position of the next pixel to be accepted
+  logic [9:0]  column;
+  logic [9:0]  columns_left;
+  logic [10:0] line;
+  logic        stripe_first;
+  logic [11:0] remaining;
+  logic [9:0]  last_column;
+  logic [10:0] last_line;
+  logic        end_of_line;
+  logic        end_of_stripe;
+  logic        end_of_field;
+  logic [11:0] remaining_next;
+  logic [9:0]  first_last_column;
+  logic [9:0]  next_last_column;
+  logic        accept;
+  logic        position_clk;
+
+  assign end_of_line = columns_left == 10'd0;
+  assign end_of_stripe = end_of_line & (line == last_line);
+  assign end_of_field = end_of_stripe & (remaining <= STRIPE_USEFUL);
+  assign remaining_next = remaining - STRIPE_USEFUL;
+  assign first_last_column = 10'((image_width < STRIPE_USEFUL) ? image_width : STRIPE_USEFUL) + APRONS_LESS_ONE;
+  assign next_last_column = 10'((remaining_next < STRIPE_USEFUL) ? remaining_next : STRIPE_USEFUL) + APRONS_LESS_ONE;
+
+  mbe_clock_gate u_position_gate (
+    .clk(clk),
+    .enable(accept | setup_done),
+    .test_enable(scan_en),
+    .gated_clk(position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      column <= '0;
+      columns_left <= '0;
+      line <= '0;
+      stripe_first <= 1'b0;
+      remaining <= '0;
+      last_column <= '0;
+      last_line <= '0;
+    end else if (setup_done) begin
+      column <= '0;
+      columns_left <= first_last_column;
+      line <= '0;
+      stripe_first <= 1'b1;
+      remaining <= image_width;
+      last_column <= first_last_column;
+      last_line <= field_height - 11'd1;
+    end else if (!end_of_line) begin
+      column <= column + 10'd1;
+      columns_left <= columns_left - 10'd1;
+    end else if (!end_of_stripe) begin
+      column <= '0;
+      columns_left <= last_column;
+      line <= line + 11'd1;
+    end else begin
+      column <= '0;
+      columns_left <= next_last_column;
+      line <= '0;
+      stripe_first <= 1'b0;
+      remaining <= remaining_next;
+      last_column <= next_last_column;
+    end
+  end
+
+  // field marks: drain, copy, setup, then take the marked pixel
+  logic head_mark;
+
+  assign head_mark = in_valid & in_user[1];
+  assign setup_start = (state == DRAIN) & pipeline_empty;
+
+  always_comb begin
+    in_take = 1'b0;
+    accept = 1'b0;
+    late_mark_set = 1'b0;
+    early_mark_set = 1'b0;
+    case (state)
+      DISCARD: begin
+        in_take = in_valid & ~in_user[1];
+        late_mark_set = in_take;
+      end
+      START: begin
+        in_take = in_valid & ~pipe_hold;
+        accept = in_take;
+      end
+      RUN: begin
+        in_take = in_valid & ~in_user[1] & ~pipe_hold;
+        accept = in_take;
+        early_mark_set = head_mark;
+      end
+      default: begin
+        in_take = 1'b0;
+      end
+    endcase
+  end
+
+  assign line_mark_set = accept & (in_user[0] != (column == 10'd0));
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      state <= DISCARD;
+    end else begin
+      case (state)
+        DISCARD: begin
+          if (head_mark) begin
+            state <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (pipeline_empty) begin
+            state <= SETUP;
+          end
+        end
+        SETUP: begin
+          if (setup_done) begin
+            state <= START;
+          end
+        end
+        START: begin
+          if (accept) begin
+            state <= end_of_field ? DISCARD : RUN;
+          end
+        end
+        default: begin
+          if (head_mark) begin
+            state <= DRAIN;
+          end else if (accept && end_of_field) begin
+            state <= DISCARD;
+          end
+        end
+      endcase
+    end
+  end
+
+  // pair stage: an even pixel waits here for its odd partner, so that a pass
+  // never holds half a pair at a drain; an early mark drops the lone even pixel
+  logic        pair_valid;
+  logic [29:0] pair_sample;
+  logic [9:0]  pair_column;
+  logic [9:0]  pair_columns_left;
+  logic [10:0] pair_line;
+  logic        pair_stripe_first;
+  logic        pair_move;
+  logic        pair_valid_next;
+  logic        pair_clk;
+  logic        stage_clk;
+
+  assign pair_move = ~pipe_hold & pair_valid & (pair_column[0] | accept);
+
+  always_comb begin
+    if (accept) begin
+      pair_valid_next = 1'b1;
+    end else if (pair_move) begin
+      pair_valid_next = 1'b0;
+    end else if (state == DRAIN) begin
+      pair_valid_next = 1'b0;
+    end else begin
+      pair_valid_next = pair_valid;
+    end
+  end
+
+  mbe_clock_gate u_pair_gate (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(scan_en),
+    .gated_clk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_sample <= in_sample;
+    pair_column <= column;
+    pair_columns_left <= columns_left;
+    pair_line <= line;
+    pair_stripe_first <= stripe_first;
+  end
+
+  // accumulate stage: gx, gy and the walk phase of the pixel
+  logic        accumulate_valid;
+  logic [29:0] accumulate_sample;
+  logic [9:0]  accumulate_column;
+  logic [9:0]  accumulate_columns_left;
+  logic [10:0] accumulate_line;
+  logic        accumulate_stripe_first;
+  logic [1:0][47:0] length_term;
+  logic [7:0]  phase;
+  logic        pair_stripe_start;
+  logic        pair_line_start;
+  logic        pair_next_origin;
+  logic        accumulate_clk;
+
+  assign pair_line_start = pair_column == 10'd0;
+  assign pair_stripe_start = pair_line_start & (pair_line == 11'd0);
+  assign pair_next_origin = (pair_column == 10'(STRIPE_USEFUL)) & (pair_line == 11'd0);
+
+  for (genvar axis = 0; axis < 2; axis++) begin : g_length
+    mbe_plane #(
+      .WIDTH(48)
+    ) u_plane (
+      .clk(clk),
+      .scan_en(scan_en),
+      .load_origin(setup_done),
+      .origin_value(48'(signed'(origin[axis]))),
+      .advance(pair_move),
+      .stripe_start(pair_stripe_start),
+      .line_start(pair_line_start),
+      .next_origin(pair_next_origin),
+      .step_column(48'(signed'(step_column[axis]))),
+      .step_line(48'(signed'(step_line[axis]))),
+      .value(length_term[axis])
+    );
+  end
+
+  mbe_plane #(
+    .WIDTH(8)
+  ) u_phase (
+    .clk(clk),
+    .scan_en(scan_en),
+    .load_origin(setup_done),
+    .origin_value(phase_origin),
+    .advance(pair_move),
+    .stripe_start(pair_stripe_start),
+    .line_start(pair_line_start),
+    .next_origin(pair_next_origin),
+    .step_column(phase_column),
+    .step_line(phase_line),
+    .value(phase)
+  );
+
+  mbe_clock_gate u_accumulate_gate (
+    .clk(clk),
+    .enable(pair_move),
+    .test_enable(scan_en),
+    .gated_clk(accumulate_clk)
+  );
+
+  always_ff @(posedge accumulate_clk) begin
+    accumulate_sample <= pair_sample;
+    accumulate_column <= pair_column;
+    accumulate_columns_left <= pair_columns_left;
+    accumulate_line <= pair_line;
+    accumulate_stripe_first <= pair_stripe_first;
+  end
+
+  // length stage: Lt = clamp(round(max(|gx|, |gy|) / 2^20), 1, LMAX)
+  function automatic logic [2:0] rounded_length(input logic [47:0] term);
+    logic [27:0] units;
+    units = 28'(((term ^ {48{term[47]}}) + (48'd1 << 19) + 48'(term[47])) >> 20);
+    if (units > 28'(LMAX)) begin
+      return 3'(LMAX);
+    end
+    if (units == 28'd0) begin
+      return 3'd1;
+    end
+    return units[2:0];
+  endfunction
+
+  logic [2:0] length_x;
+  logic [2:0] length_y;
+  logic       output_clk;
+
+  assign length_x = rounded_length(length_term[0]);
+  assign length_y = rounded_length(length_term[1]);
+
+  mbe_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(~pipe_hold & accumulate_valid),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      out_pixel <= '0;
+    end else begin
+      out_pixel.key <= accumulate_sample[29:20];
+      out_pixel.chroma <= accumulate_sample[19:10];
+      out_pixel.luma <= accumulate_sample[9:0];
+      out_pixel.column <= accumulate_column;
+      out_pixel.columns_left <= accumulate_columns_left;
+      out_pixel.line <= accumulate_line;
+      out_pixel.stripe_first <= accumulate_stripe_first;
+      out_pixel.phase <= phase;
+      out_pixel.target_length <= (length_x > length_y) ? length_x : length_y;
+    end
+  end
+
+  // stage valid bits
+  mbe_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(~pipe_hold),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pair_valid <= 1'b0;
+      accumulate_valid <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      pair_valid <= pair_valid_next;
+      accumulate_valid <= pair_move;
+      out_valid <= accumulate_valid;
+    end
+  end
+
+  assign busy = pair_valid | accumulate_valid | out_valid;
+
+endmodule

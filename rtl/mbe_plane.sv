@@ -1,0 +1,81 @@
+module mbe_plane #(
+  parameter int WIDTH = 48
+) (
+  input  logic             clk,
+  input  logic             scan_en,
+  input  logic             load_origin,
+  input  logic [WIDTH-1:0] origin_value,
+  input  logic             advance,
+  input  logic             stripe_start,
+  input  logic             line_start,
+  input  logic             next_origin,
+  input  logic [WIDTH-1:0] step_column,
+  input  logic [WIDTH-1:0] step_line,
+  output logic [WIDTH-1:0] value
+);
+
+  // value = a x + b y + c, stepped along the raster of a stripe
+  logic [WIDTH-1:0] line_value;
+  logic [WIDTH-1:0] origin;
+  logic [WIDTH-1:0] line_next;
+  logic [WIDTH-1:0] value_next;
+  logic             value_clk;
+  logic             line_clk;
+  logic             origin_clk;
+
+  assign line_next = line_value + step_line;
+
+  mbe_clock_gate u_value_gate (
+    .clk(clk),
+    .enable(advance),
+    .test_enable(scan_en),
+    .gated_clk(value_clk)
+  );
+
+  always_comb begin
+    if (stripe_start) begin
+      value_next = origin;
+    end else if (line_start) begin
+      value_next = line_next;
+    end else begin
+      value_next = value + step_column;
+    end
+  end
+
+  always_ff @(posedge value_clk) begin
+    value <= value_next;
+  end
+
+  mbe_clock_gate u_line_gate (
+    .clk(clk),
+    .enable(advance & (stripe_start | line_start)),
+    .test_enable(scan_en),
+    .gated_clk(line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    if (stripe_start) begin
+      line_value <= origin;
+    end else begin
+      line_value <= line_next;
+    end
+  end
+
+  // origin of the next stripe: column 480 of a stripe's first line lies at the
+  // next stripe's first column, so its value is taken there
+  mbe_clock_gate u_origin_gate (
+    .clk(clk),
+    .enable(load_origin | (advance & next_origin)),
+    .test_enable(scan_en),
+    .gated_clk(origin_clk)
+  );
+
+  always_ff @(posedge origin_clk) begin
+    if (load_origin) begin
+      origin <= origin_value;
+    end else begin
+      origin <= value_next;
+    end
+  end
+
+endmodule
