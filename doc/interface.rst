@@ -98,30 +98,30 @@ Rate and latency
 With the input valid and the output ready, the engine takes one pixel per
 ``clk`` cycle. The rate drops only for these reasons:
 
-* A bank conflict in either pass holds the pipeline for one cycle.
+* A bank conflict in either pass holds the pipeline, usually for one cycle.
 * While ``m_axis_tready`` is low, the output buffer fills and then holds the
   pipeline.
 * At each field mark the input waits until no pixel of the previous field is
   left in the passes (the drain), and then for the setup.
 
-.. PENDING-RTL: setup length in clk cycles, and drain length in clk cycles
-   without held cycles (the pipeline depth from the input buffer to the output
-   buffer).
+The setup takes 41 ``clk`` cycles, all of them held. Without held cycles in
+the drain, the setup begins at the 26th ``clk`` edge after the engine takes the
+field's last pixel from the input buffer, which in a steady stream is the edge
+after that pixel's input transfer. The marked pixel is taken 68 edges after the
+field's last pixel. With the input always valid, ``s_axis_tready`` is therefore
+low for 67 cycles at each field mark. Held cycles in the drain lengthen it by
+their number.
 
-Over whole fields, setup and drain included, the engine takes at least 664
-input pixels per 1,000 ``clk`` cycles with the input always valid, the output
-always ready and the motion direction that gives the most bank conflicts. This
-is the 1080i60 load (4 x 512 x 540 x 60 pixels per second at 100 MHz, or 663.6
-per 1,000 cycles) rounded up. The testbench's workload run measures it.
+The specification (Throughput) gives the rate that the engine sustains over
+whole fields and how the testbench's workload run measures it.
 
 The latency from an input transfer to the transfer of its output pixel is not
 fixed. Held cycles, back-pressure and the wait of an even pixel for its partner
 all lengthen it, so a testbench compares the output sequence and its marks with
-the model, not their timing. With no held cycle and the partner present, the
-latency is a fixed number of cycles.
-
-.. PENDING-RTL: shortest latency in clk cycles, from the input transfer of an
-   odd-column pixel to the output transfer of its result.
+the model, not their timing. With no held cycle and the output ready, the
+latency from the input transfer of an odd-column pixel to the output transfer of
+its result is 28 ``clk`` cycles. An even-column pixel whose partner is
+transferred at the next edge has the same latency.
 
 Registers
 ---------
@@ -199,32 +199,40 @@ Resets at the ports
 -------------------
 
 The specification (Resets) states what each reset clears and its minimum
-length. Both reset synchronizers assert and release on their own clocks, so a
-reset takes effect a fixed number of edges after its pin falls and ends a fixed
-number of edges after its pin rises.
+length. Both reset synchronizers assert and release on their own clocks, so
+each reset takes effect, and ends, a fixed number of edges after its pin
+changes.
 
-From the ``clk`` edge at which the synchronized core reset asserts,
-``s_axis_tready`` and ``m_axis_tvalid`` are low, and they rise again a fixed
-number of cycles after ``rst_n`` rises. A transfer between the fall of
-``rst_n`` and that edge completes at the port, and its pixel is lost. An output
-pixel that is waiting for ``m_axis_tready`` at that edge is withdrawn.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
 
-.. PENDING-RTL: rst_n, clk edges from the first edge that samples the pin low
-   to the first edge after which s_axis_tready and m_axis_tvalid are low, and
-   clk cycles with both low after the first edge that samples the pin high
-   (the specification states 2).
+   * - reset
+     - takes effect at
+     - after the pin rises
+   * - ``rst_n``
+     - the second ``clk`` edge that samples the pin low
+     - ``s_axis_tready`` is low on the first three ``clk`` edges that sample
+       the pin high, and the first input transfer can take place on the
+       fourth.
+   * - ``ctl_rst_n``
+     - the second ``ctl_clk`` edge that samples the pin low
+     - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low on
+       the first three ``ctl_clk`` edges that sample the pin high, and the
+       first transfer can take place on the fourth.
 
-From the ``ctl_clk`` edge at which the synchronized control reset asserts,
-``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low, a
-transfer in progress ends without a response (``s_axil_bvalid`` and
-``s_axil_rvalid`` fall), and a field-mark copy no longer takes a pending
-commit. The readies rise again a fixed number of cycles after ``ctl_rst_n``
-rises.
+After the edge at which the synchronized core reset asserts,
+``s_axis_tready`` and ``m_axis_tvalid`` are low. An input transfer at that edge
+or at the one before it completes at the port, and its pixel is lost. An output
+pixel that has not been taken by that edge is withdrawn.
 
-.. PENDING-RTL: ctl_rst_n, ctl_clk edges from the first edge that samples the
-   pin low to the first edge after which the three readies are low and a copy
-   no longer takes a pending commit, and ctl_clk cycles with the readies low
-   after the first edge that samples the pin high (the specification states 2).
+After the edge at which the synchronized control reset asserts,
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low, and
+``s_axil_bvalid`` and ``s_axil_rvalid`` fall, so a response that has not been
+taken by that edge is withdrawn. A shadow write accepted at that edge or at the
+one before it is undone by the reset. A field-mark copy at or before that edge
+takes a pending commit, including one accepted at the edge before, and a copy
+after it does not.
 
 A transfer offered in the first cycle in which a ready is high again is
 accepted as usual.
@@ -249,11 +257,8 @@ meet on one address or resource, the outcome is as follows.
      - While ``COMMIT_PENDING`` is set at the ``ctl_clk`` edge that accepts
        it, a write to the shadow set or a write of 1 to ``COMMIT`` is refused,
        so the set that the core copies cannot change between commit and copy.
-       ``COMMIT_PENDING`` clears a fixed number of ``ctl_clk`` edges after the
-       copy, and a write accepted from then on is taken.
-
-       .. PENDING-RTL: ctl_clk edges from the copy to the first edge at which
-          COMMIT_PENDING reads 0 and a shadow write is taken.
+       ``COMMIT_PENDING`` reads 0 from the second ``ctl_clk`` edge after the
+       copy, and a write accepted at that edge or later is taken.
    * - A commit and the copy at a field mark
      - The core sees a commit accepted at a ``ctl_clk`` edge from the next
        ``clk`` edge. The copy takes the committed set if ``COMMIT_PENDING`` is
@@ -274,9 +279,9 @@ meet on one address or resource, the outcome is as follows.
        edge that accepts the write. If the event sets the bit at that edge, the
        bit stays set. Events at earlier edges are cleared with it.
    * - Bank conflicts
-     - A conflict in either pass is served in a held cycle, in which the bank
-       scheduler makes its second access and nothing else moves. The order and
-       content of the stream never change. Only the input and the output pause.
+     - A conflict in either pass is served in held cycles, in which only the
+       scheduler of the bank that raised it moves. The order and content of
+       the stream never change. Only the input and the output pause.
    * - Output back-pressure
      - The output buffer fills and holds the pipeline, then the input buffer
        fills and ``s_axis_tready`` falls. No pixel is lost or reordered.
@@ -295,21 +300,20 @@ meet on one address or resource, the outcome is as follows.
      - An AXI4-Lite transfer in progress ends without a response, and a pending
        commit is withdrawn. The video keeps flowing with the active set.
    * - ``rst_n`` during the commit transfer
-     - The control domain learns of the copy a fixed number of cycles after
-       it. If the synchronized core reset asserts before then, the commit
-       stays pending and is taken at the first field mark after the reset,
-       even if the core had already copied it. Otherwise the commit is spent
-       and the reset clears the active set, so ``COMMIT_PENDING`` reads 0 and
-       the following fields use the reset values until the next commit.
-
-       .. PENDING-RTL: clk edges from the copy to the edge from which a core
-          reset no longer leaves the commit pending.
+     - The control domain learns of the copy at the first ``ctl_clk`` edge
+       after it, one or two ``clk`` edges later. If the synchronized core
+       reset asserts at the copy's edge, or between it and that ``ctl_clk``
+       edge, the commit stays pending and is taken at the first field mark after the
+       reset, even though the core had already copied it. If it asserts at
+       that ``ctl_clk`` edge or later, the commit is spent and the reset clears
+       the active set, so ``COMMIT_PENDING`` reads 0 and the following fields
+       use the reset values until the next commit.
    * - ``ctl_rst_n`` during the commit transfer
-     - A copy at a ``clk`` edge before the synchronized control reset asserts
-       takes the whole committed set, and the reset then returns only the
-       shadow set to its reset values. From that edge the commit is withdrawn
-       and the active set stays as it was. The active set is never a mix of two
-       sets.
+     - A copy at or before the ``ctl_clk`` edge at which the synchronized
+       control reset asserts takes the whole committed set, and the reset then
+       returns only the shadow set to its reset values. After that edge the
+       commit is withdrawn and the active set stays as it was. The active set
+       is never a mix of two sets.
    * - ``rst_n`` and ``ctl_rst_n`` together
      - Each has its own effect. Once both synchronized resets have asserted,
        both sets hold their reset values and no commit is pending, whatever

@@ -279,10 +279,11 @@ least 4 ``ctl_clk`` cycles (8 ``clk`` cycles).
 ``rst_n`` alone clears the pipeline, the stall control, the field position, the
 status bits and the active set, and makes the engine discard input until a field
 mark. The reset takes effect at the second ``clk`` edge that samples ``rst_n``
-low. A transfer on the edges before that is accepted and then lost with the rest
-of the pipeline. From then on ``s_axis_tready`` and ``m_axis_tvalid`` are low,
-and ``s_axis_tready`` stays low on the first three ``clk`` edges that sample
-``rst_n`` high, so the first input transfer can take place on the fourth. The
+low. A transfer on that edge or the one before it is accepted and then lost with
+the rest of the pipeline. From then on ``s_axis_tready`` and ``m_axis_tvalid``
+are low, and ``s_axis_tready`` stays low on the first three ``clk`` edges that
+sample ``rst_n`` high, so the first input transfer can take place on the
+fourth. The
 register file keeps its contents. A pending commit stays pending and is taken
 at the first field mark after the reset. A committed set that was copied before
 the reset is lost, so the host commits again.
@@ -290,10 +291,506 @@ the reset is lost, so the host commits again.
 ``ctl_rst_n`` alone returns the shadow set to its reset values, ends any
 AXI4-Lite transfer without a response, and withdraws a pending commit. It takes
 effect at the second ``ctl_clk`` edge that samples ``ctl_rst_n`` low, and
-``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` stay low until the
-fourth ``ctl_clk`` edge that samples it high. The core keeps its active set and
-the video keeps flowing. A commit is never taken while the control domain is in
-reset.
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` stay low on the
+first three ``ctl_clk`` edges that sample it high, so the first transfer can
+take place on the fourth. The core keeps its active set and the video keeps
+flowing. A commit is never taken while the control domain is in reset.
 
 While ``test_mode`` is high both internal resets are held inactive, so that the
 scan chains shift through every register.
+
+Microarchitecture
+-----------------
+
+The engine is one pipeline on ``clk`` from the input buffer to the output
+buffer, with the register file beside it on ``ctl_clk``. Every pipeline stage
+carries a valid bit, so a gap in the input becomes a bubble that moves on, and a
+loop register or an SRAM access takes only a valid pixel. One signal,
+``pipe_hold``, stops the whole pipeline for a cycle.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 36 12
+
+   * - unit
+     - modules (instances)
+     - work
+     - stages
+   * - input buffer
+     - ``mbe_skid`` (``u_input_skid``)
+     - two entries, registered ``s_axis_tready``
+     - 1
+   * - geometry unit
+     - ``mbe_geometry`` (``u_geometry``) with ``mbe_setup`` and three
+       ``mbe_plane``
+     - field position and field marks, per-field setup, ``gx``, ``gy``, the
+       walk phase and ``Lt``
+     - 3
+   * - pass 0, pass 1
+     - ``mbe_pass`` (``u_pass0``, ``u_pass1``), each with ``mbe_pair``,
+       ``mbe_addrgen``, ``mbe_sumstore``, ``mbe_history``, two
+       ``mbe_bank_scheduler``, four ``mbe_runsum`` and three ``mbe_norm``
+     - box blur of length ``L`` along the walk
+     - 11 each
+   * - output filter
+     - ``mbe``
+     - drops the apron pixels and sets the output marks
+     - 1
+   * - output buffer
+     - ``mbe_skid`` (``u_output_skid``)
+     - two entries, registered ``m_axis_tvalid``, ``m_axis_tdata`` and
+       ``m_axis_tuser``
+     - 1
+   * - stall control
+     - ``mbe_stall`` (``u_stall``)
+     - ``pipe_hold``, and the empty check that ends the drain
+     -
+   * - register file
+     - ``mbe_regs`` (``u_regs``)
+     - AXI4-Lite slave, shadow set, commit handshake, active set and status
+     -
+
+The stages column counts the registers that an odd-column pixel passes when no
+cycle is held. A pass has one pairing register and ten stages. The SRAMs, the
+clock gates and the reset synchronizers are used only through the wrappers
+``mbe_sram_1024x64``, ``mbe_sram_512x64``, ``mbe_clock_gate`` and
+``mbe_reset_sync``. The package ``mbe_pkg`` holds the history depth, ``LMAX``,
+the per-pixel bundle ``pixel_t`` and the per-field walk ``walk_t``. Each module
+is in a file of its own name.
+
+Pass
+~~~~
+
+A pixel is in stage *s* while the registers of stage *s* hold it. The work
+column gives the logic between stage *s* and the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 52
+
+   * - stage
+     - registers
+     - work
+   * - pairing
+     - waiting even pixel, completed odd pixel, each with its predecessor
+       flags
+     - An even pixel waits for its odd partner and then leaves first, and the
+       odd pixel follows one cycle later. Every pixel thus leaves with both
+       samples of its Cb/Cr pair. The predecessor flags are worked out from
+       each pixel as it arrives.
+   * - 1
+     - pixel with Cb and Cr, predecessor flags, store macro input registers
+     - Walk offsets ``delta_1`` to ``delta_7`` from the phase. The store macro
+       reads the predecessor's word at the end of the stage.
+   * - 2
+     - pixel, offsets, flags
+     - The store word arrives at the macro output. The length of a buffered
+       predecessor is read from the line-end buffer.
+   * - 3
+     - store capture registers, buffered length, pixel, offsets, flags
+     - ``Lp`` is taken from the previous pixel, the store word or the buffer,
+       and the limiter gives ``L``. Positions, banks and word addresses of the
+       tails at ``Lp`` and ``Lp - 1`` are formed, and two tails in one word
+       become one read.
+   * - 4
+     - ``L``, read requests, tail selects, stored sums, the previous pixel's
+       ``L``
+     - bank scheduling
+   * - 5
+     - read requests, bank macro input registers
+     - The bank macros read at the end of the stage.
+   * - 6
+     - read requests, tail selects, stored sums
+     - The bank word arrives at the macro output and is captured at the end of
+       the stage. The predecessor sums are taken from the store word, the
+       buffer or zero.
+   * - 7
+     - bank capture registers and read slots, running-sum inputs (a copy of
+       the selects for each component)
+     - Tail samples are selected from the capture registers, the slots and the
+       line register, and the running-sum loop adds. The pair is queued for
+       writing as its odd pixel leaves. The reciprocal is selected.
+   * - 8
+     - sums and their copies, reciprocals, store macro input registers
+     - The normalizer sums its rows in two halves. The store macro, or the
+       line-end buffer, takes the sums at the end of the stage.
+   * - 9
+     - partial sums
+     - The halves are added, rounded half up and saturated.
+   * - 10
+     - results
+     - to pass 1 or the output filter
+
+Two loops close within one cycle, the limiter on ``L`` in stage 3 and the
+running sum in stage 7. The running-sum loop holds only the predecessor select
+and one adder, because the sample less its tails is formed beside it from
+registers outside the loop.
+
+The registers of the bank schedulers are the only ones that a held edge can
+change. They are the bank macro input registers, the capture registers and
+read slots, the scheduler state (issued and captured reads, the conflict flag
+and the flag of a word at the macro output) and the write queues. They are
+clocked on every edge on which the pipeline moves and on every held edge on
+which their own bank's conflict is set. A conflict is served in held cycles, so
+the bank that raised it must make its missing reads and capture the words while
+every other register stands still. The read slot keeps the first word of a
+two-read conflict, so that both words reach the running sums together.
+
+Geometry unit
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - stage
+     - registers
+     - work
+   * - accept
+     - head of the input buffer, position of the next pixel (column, columns
+       left, line, first-stripe flag, remaining width, last column, last
+       line), field-mark state
+     - The head pixel is taken unless the pipeline is held, or discarded
+       outside a field. Its TUSER bit 0 is compared with the position, and the
+       position steps.
+   * - pair
+     - sample and position
+     - An even pixel waits until its odd partner is taken, and a drain drops a
+       waiting even pixel. The accumulators step as the pixel leaves.
+   * - accumulate
+     - ``gx``, ``gy`` (48 bits each), phase ``f``, sample and position
+     - ``gx`` and ``gy`` are each rounded and clamped, and the larger gives
+       ``Lt``.
+   * - output
+     - the pixel for pass 0
+     -
+
+Each accumulator (``mbe_plane``) steps ``a x + b y + c`` along the raster of a
+stripe. At a stripe's first pixel it loads the stripe's origin, at any other
+line start it adds the line step to the value at the previous line's start, and
+otherwise it adds the column step. The next stripe's origin is the value at
+column 480 of the stripe's first line, which lies at the next stripe's first
+column. The phase is an 8-bit accumulator of the same kind, whose column step
+is ``N`` for major axis x and whose line step is ``N`` for major axis y.
+
+Per-field setup
+~~~~~~~~~~~~~~~
+
+The setup runs for 41 ``clk`` cycles, steps 0 to 40, and holds the pipeline
+throughout. A shift-add unit for each axis forms the velocity, the length
+coefficients and the first origin by Horner rows, and a divider beside them
+finds the direction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - step
+     - work
+   * - 0 to 10
+     - ``vxc`` and ``vyc``, one row for each bit of ``xc`` and ``yc``
+   * - 11
+     - ``dC`` and ``dF`` are added, and the divider takes ``vxc`` and ``vyc``.
+   * - 12 to 20
+     - ``Ga`` and ``Ha``, one row for each bit of ``sigma``
+   * - 21 to 29
+     - ``Gb`` and ``Hb``
+   * - 30 to 38
+     - ``Gc`` and ``Hc``
+   * - 39
+     - the origin of stripe 0, ``Gc - 16 Ga`` and ``Hc - 16 Ha``, which are
+       ``gx`` and ``gy`` at ``x = -16``, ``y = 0``
+   * - 40
+     - The origin and the first position are loaded, and the setup ends.
+   * - 12, divider
+     - magnitudes of ``vxc`` and ``vyc``, and the sign of their quotient
+   * - 13, divider
+     - steep, shallow or still. The smaller magnitude becomes the dividend.
+   * - 14 to 23, divider
+     - long division, one quotient bit a step, giving
+       ``q = floor(512 s / l)`` for the smaller magnitude ``s`` and the larger
+       ``l``
+   * - 24, divider
+     - ``N = (q + 1) >> 1`` and the cases of Direction. The walk register takes
+       the major axis, ``N`` and ``N j`` for ``j = 1`` to ``LMAX``.
+
+The setup begins only when the pipeline is empty, so the walk may change at
+step 24 while no pixel uses it.
+
+Field-mark sequence
+~~~~~~~~~~~~~~~~~~~
+
+The table counts ``clk`` edges from E0, the edge at which the geometry unit
+takes a field's last pixel from the input buffer. The marked pixel follows at
+once, and no cycle of the drain is held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - edge
+     - event
+   * - E0
+     - The field's last pixel is taken. The field is complete, so a further
+       pixel without a field mark would be discarded.
+   * - E0 + 1
+     - With the marked pixel at the head of the input buffer, the drain
+       begins. The input waits, and bubbles enter the pipeline.
+   * - E0 + 26
+     - The last pixel has left pass 1 and every valid bit is clear. The
+       committed set is copied if a commit is pending, and the setup begins.
+   * - E0 + 27 to E0 + 67
+     - the edges that end setup steps 0 to 40, every one of them held
+   * - E0 + 68
+     - The marked pixel is taken as stripe 0, line 0, column 0.
+
+A marked pixel that reaches the head of the input buffer after the pipeline has
+emptied starts the setup at the second edge after it arrives there. A field
+mark that ends a field early starts the drain at the edge after it reaches the
+head.
+
+History
+~~~~~~~
+
+Each pass keeps the last eight lines of its input samples in two 1024x64
+macros, which serve as banks 0 and 1. A word holds a co-sited pair as {Cr, Cb,
+odd key, odd luma, even key, even luma}, 60 of its 64 bits. The pair
+``P = xl >> 1`` of line ``y`` lies in bank ``(P ^ y) & 1`` at word
+``(y mod 8) * 128 + (P >> 1)``. Neighbouring pairs in a line lie in different
+banks, and so do a pair and the pair straight above it. Two tails of one pixel
+in one word need one read.
+
+Tails in the current line occur only on walks with major axis x, at an offset
+of 0. They come from the line register, which holds the last seven pixels that
+left stage 7, newest first, and keeps each pair until its write is done. A pair
+is written once its odd pixel leaves stage 7. Every read of an older pixel is
+done by then, so a line is never overwritten before its last tail read.
+
+Running-sum store
+~~~~~~~~~~~~~~~~~
+
+Each pass keeps the sums of the previous line in two 512x64 macros, one for
+even lines and one for odd lines. Line ``y`` writes the macro of its own parity
+and reads the other. The word at address ``xl`` holds one pixel's ``L`` and its
+Y, Cb, Cr and K sums, 3 + 4 x 13 = 55 bits.
+
+A pixel whose predecessor lies in the previous line reads that word at the end
+of stage 1, and every pixel writes its own word at the end of stage 8. These
+edges are ``D = 7`` edges apart. At a line start the first pixels of line ``y``
+therefore read the macro in which the last ``D`` pixels of line ``y - 1`` are
+still to be written. To avoid that, the sums of the last ``D`` columns of each
+line (``columns_left`` 0 to 6) are kept in a register buffer, one for each line
+parity, and never written to a macro. A predecessor in those columns is read
+from the buffer, its ``L`` in stage 2 and its sums in stage 6. A store macro
+never sees a read and a write at one edge, and an assertion in
+``mbe_sumstore`` checks this.
+
+Bank scheduler
+~~~~~~~~~~~~~~
+
+Each bank has its own scheduler (``mbe_bank_scheduler``). It owns the bank's
+macro and input registers, the capture register at the macro pins, a read slot
+behind it and a two-entry write queue. It sees the read requests of the pixels
+in stages 4 to 7 and issues them oldest first, one per bank edge. A bank edge is
+an edge on which the pipeline moves, or a held edge on which the bank's own
+conflict is set. A macro reads a word no earlier than the edge at which its
+pixel enters stage 6, so the word at the macro output always belongs to the
+pixel in stage 6 or 7.
+
+The conflict flag is a register. It is set when the pixel that enters stage 7
+at the next edge will still lack one of its words in this bank. That happens
+when the two tails of a pixel lie in different words of one bank, which usually
+costs one held cycle, and when an older read or an urgent write has delayed a
+read until its pixel reaches stage 7. Each held edge then makes the bank's
+missing read or capture, the capture register passes its word on to the slot,
+and the flag clears once the pixel has every word. The ``conflict`` output of a
+pass is the OR of its two banks' flags.
+
+A pair enters the write queue of its bank when its odd pixel leaves stage 7. A
+queued write takes a bank edge that carries no read. Once it has waited for
+three pixels to leave stage 7 it goes ahead of the reads. Its data comes from
+the line register, at the position that its age gives.
+
+Hold
+~~~~
+
+``pipe_hold`` is the OR of four terms, each of them a register:
+
+* the conflict of pass 0,
+* the conflict of pass 1,
+* the full flag of the output buffer,
+* the busy flag of the setup.
+
+``mbe_stall`` keeps its own copies of the last two, loaded from the same
+next-state signals as the originals, so that every term is a register at the
+OR. The drain is not a term. During the drain only the input waits, bubbles
+enter and the pixels inside keep moving, and the setup, which does hold, begins
+only when every valid bit is clear. After a core reset the copy of the full flag
+starts at 1, so the pipeline stays held until the first edge after the
+synchronized reset releases.
+
+While ``pipe_hold`` is high no pipeline register changes, except the scheduler
+registers of a bank whose conflict is set. ``pipe_hold`` reaches the enables of
+the clock gates of the held register groups and the A_MEN gates of the eight
+macros. Apart from those it reaches a few control flip-flops, through the take
+at the input buffer and the push at the output buffer. Each SRAM wrapper forms
+A_MEN from its registered enable, gated by its hold input and by ``test_mode``.
+A store macro's hold is ``pipe_hold``, and a bank macro's hold is ``pipe_hold``
+without its own conflict, so that a bank makes its conflict access in a held
+cycle. A macro that is not enabled keeps A_DOUT, so a word in flight survives a
+held cycle.
+
+Clock gating
+~~~~~~~~~~~~
+
+``mbe_clock_gate`` wraps the kit's latch-based clock gate ``sg13g2_slgcp_1``.
+Its test enable is ``scan_en``, so every gated clock runs while the chains
+shift. The RTL has 176 of them (trial synthesis, commit 44d79bb).
+
+The data registers of a pipeline stage sit behind a gate whose enable is
+``~pipe_hold`` and the valid bit of the stage before. They load only for a
+valid pixel, so a bubble leaves them as they were. The valid bits and other
+control registers of a unit share a gate enabled by ``~pipe_hold``, and the
+registers of a bank scheduler one enabled on its bank edges. Registers that load on an event, such as the AXI4-Lite registers, the
+setup steps, the active set and the entries of the buffers, have gates enabled
+by that event.
+
+Commit handshake
+~~~~~~~~~~~~~~~~
+
+Two registers carry a commit from the control domain to the core.
+``commit_request``, on ``ctl_clk``, is set by an accepted write of 1 to
+``COMMIT`` and cleared at a ``ctl_clk`` edge that sees ``commit_ack``.
+``commit_ack``, on ``clk``, is set by the copy, at the edge that begins the
+setup while ``commit_request`` is set, and cleared at the first ``clk`` edge
+that sees ``commit_request`` clear. ``COMMIT_PENDING`` is the OR of the two.
+The interface description gives the resulting edge counts.
+
+The copy loads the whole active set at one edge. It holds the six differences
+``cur - prev`` (25 bits each), which six subtractors form during the copy,
+with ``sigma``, ``Wi`` and ``H``. The shadow set cannot change while a commit
+is pending, so the copy takes exactly the committed set. A write that clears a
+``STATUS`` bit crosses in the same way. The control domain holds the clear for
+one ``ctl_clk`` cycle, and the core applies it at one ``clk`` edge only, where
+a set at the same edge wins.
+
+``ctl_clk`` is divided from ``clk`` with coinciding rising edges, so these
+crossings need no synchronizers. Every path between the two domains is timed as
+an ordinary path of one ``clk`` period.
+
+Reset implementation
+~~~~~~~~~~~~~~~~~~~~
+
+Each domain's reset pin passes through its own ``mbe_reset_sync``, two
+flip-flops on that domain's clock without an asynchronous clear, so the
+internal reset asserts and releases at clock edges. ``test_mode`` holds both
+internal resets inactive. The internal reset clears the control registers
+asynchronously. In the core these are the valid bits, the field-mark state, the
+flags of both buffers, the scheduler state and write queues, the setup sequence
+and the walk, the stall flags, the active set, the commit acknowledge and the
+status bits. In the control domain they are the AXI4-Lite flags, the shadow set
+and the commit request. The macros and the pipeline's data registers, apart
+from the geometry unit's output, are not reset. No unwritten macro word is ever
+used, because a predecessor outside the stripe or above its first line counts
+as zero and every tail lies inside the stripe.
+
+A reset pin must be sampled low on two edges before its synchronizer asserts.
+Every register that the reset clears is then cleared at once, and after a
+control reset the commit acknowledge clears at the next ``clk`` edge. The
+minimum length in Resets covers both.
+
+Size
+----
+
+The figures below come from trial synthesis of the whole block, commit 44d79bb.
+The history depth is 8, as planned. At depths of 5 to 8 the history keeps the
+same 1024x64 macros, so the depth moves the number of macro words in use, not
+the macro area, and changes cells only through the registers sized by ``LMAX``
+(the line register and the walk offsets). The depth therefore stays at 8, and
+every figure here is at that depth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - value
+   * - cells
+     - 29,268
+   * - registers
+     - 8,461
+   * - standard-cell area
+     - about 0.62 mm2
+   * - macro area, four 1024x64 and four 512x64
+     - 1.656 mm2
+
+The registers of one pass lie as below, from trial synthesis of ``mbe_pass``
+alone at the same commit. The two passes hold 6,760 registers, and the geometry
+unit, the register file, the buffers and the stall control about 1,700.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - group, one pass
+     - registers
+   * - running-sum store, of which 770 in the line-end buffers
+     - 912
+   * - history (banks, read requests, line register)
+     - 816
+   * - pixel fields, stages 2 to 7
+     - 498
+   * - pairing
+     - 274
+   * - running sums
+     - 252
+   * - tail selects and stored sums
+     - 196
+   * - address generator
+     - about 157
+   * - normalizers
+     - 147
+   * - pixel fields, stages 8 to 10
+     - 129
+   * - total
+     - 3,380
+
+The standard-cell area is about 38% above the estimate made before synthesis,
+0.45 mm2 for about 3,500 scan flip-flops and 26,000 other cells. The cell
+count is close to that estimate, but the mix is not. The block has 8,461
+registers and 20,807 other cells. The extra registers are mainly the line-end
+buffers, the capture, slot and line registers of the history, and the pixel
+fields that each pass carries through its ten stages. At 49.0 um2 for each
+``sg13g2_dfrbpq_1`` the registers take about 0.41 mm2 as synthesized, and scan
+replacement, at 63.5 um2 for each ``sg13g2_sdfrbpq_1``, adds about 0.12 mm2.
+
+The floorplan derives the outline from the synthesized netlist. It adds the
+extra area of the scan flip-flops and the SRAM hold buffers to the standard-cell
+area, adds the macros, divides by the starting utilization of 53% and makes the
+north side about twice the east side.
+
+.. PENDING-FLOW: outline, core and die width and height in um and the
+   resulting utilization, from the floorplan derivation at RTL freeze.
+
+Throughput
+----------
+
+The engine takes one pixel per ``clk`` cycle. Three things take cycles from
+that rate: each field mark, which costs 67 input cycles (Field-mark sequence),
+bank conflicts, and back-pressure from the output.
+
+The goal is the 1080i60 load. A 1080i60 field has four stripes of 512 pixels on
+540 lines, 1,105,920 pixels, and 60 fields arrive each second, which at
+100 MHz is 663.6 pixels per 1,000 cycles. Over whole fields, setup and drain
+included, the engine must take at least 664 input pixels per 1,000 ``clk``
+cycles with the input always valid, the output always ready and the motion
+direction that gives the most bank conflicts. The field mark is negligible at
+that field size, so the goal leaves about 0.51 held cycles per pixel for bank
+conflicts. The testbench's workload run measures the rate and prints it as
+``FIGURE pixels_per_kcycle``.
+
+.. PENDING-FLOW: measured pixels per 1,000 cycles from the workload run, with
+   the run that made it.
