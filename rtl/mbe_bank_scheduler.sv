@@ -284,17 +284,17 @@ module mbe_bank_scheduler (
   assign busy = entry_valid[0] | entry_valid[1] | (access_valid & access_write);
 
   // checks
-  assert property (@(posedge clk) disable iff (!reset_n) !(advance & fresh & (fresh_owner != 2'd2)))
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(advance & fresh & (fresh_owner != 2'd2)))
     else $error("bank word at the output leaves unread");
-  assert property (@(posedge clk) disable iff (!reset_n) !(advance & perform_read & (access_owner == 2'd3)))
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(advance & perform_read & (access_owner == 2'd3)))
     else $error("bank read performed after its pixel left");
-  assert property (@(posedge clk) disable iff (!reset_n) !(conflict & perform_read & fresh & ~capture_word))
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(conflict & perform_read & fresh & ~capture_word))
     else $error("bank read overwrites an uncaptured word");
-  assert property (@(posedge clk) disable iff (!reset_n) !(advance & (issued[3] < need[3])))
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(advance & (issued[3] < need[3])))
     else $error("bank pixel leaves with a read not issued");
-  assert property (@(posedge clk) disable iff (!reset_n) !(bank_edge & queue_overflow))
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(bank_edge & queue_overflow))
     else $error("bank write queue overflow");
-  assert property (@(posedge clk) disable iff (!reset_n) !(conflict & ~pipe_hold))
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(conflict & ~pipe_hold))
     else $error("bank conflict without a held cycle");
 
 endmodule

@@ -198,7 +198,7 @@ module mbe_regs (
 
   mbe_clock_gate u_width_gate (
     .clk(ctl_clk),
-    .enable(write_accept & (write_index == INDEX_WIDTH)),
+    .enable(write_accept & (write_index == INDEX_WIDTH) | ~ctl_reset_n),
     .test_enable(scan_en),
     .gated_clk(width_clk)
   );
@@ -213,7 +213,7 @@ module mbe_regs (
 
   mbe_clock_gate u_height_gate (
     .clk(ctl_clk),
-    .enable(write_accept & (write_index == INDEX_HEIGHT)),
+    .enable(write_accept & (write_index == INDEX_HEIGHT) | ~ctl_reset_n),
     .test_enable(scan_en),
     .gated_clk(height_clk)
   );
@@ -228,7 +228,7 @@ module mbe_regs (
 
   mbe_clock_gate u_shutter_gate (
     .clk(ctl_clk),
-    .enable(write_accept & (write_index == INDEX_SHUTTER)),
+    .enable(write_accept & (write_index == INDEX_SHUTTER) | ~ctl_reset_n),
     .test_enable(scan_en),
     .gated_clk(shutter_clk)
   );
@@ -248,7 +248,7 @@ module mbe_regs (
 
     mbe_clock_gate u_gate (
       .clk(ctl_clk),
-      .enable(write_accept & (write_index == transform_index(number))),
+      .enable(write_accept & (write_index == transform_index(number)) | ~ctl_reset_n),
       .test_enable(scan_en),
       .gated_clk(transform_clk)
     );
@@ -344,7 +344,7 @@ module mbe_regs (
 
   mbe_clock_gate u_active_gate (
     .clk(clk),
-    .enable(commit_take),
+    .enable(commit_take | ~reset_n),
     .test_enable(scan_en),
     .gated_clk(active_clk)
   );

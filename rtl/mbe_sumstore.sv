@@ -191,7 +191,7 @@ module mbe_sumstore (
 
   // a macro takes either the read or the write of an edge, never both
   for (genvar k = 0; k < 2; k++) begin : g_check
-    assert property (@(posedge clk) disable iff (!reset_n) !(read_request & (read_parity == 1'(k)) & write_request & ~write_buffered & (write_parity == 1'(k))))
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(read_request & (read_parity == 1'(k)) & write_request & ~write_buffered & (write_parity == 1'(k))))
       else $error("store macro asked to read and write together");
   end
 
