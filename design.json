@@ -53,8 +53,20 @@
       "tb/mbe_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
+    "data": [
+      "tests/cases/workload.hex",
+      "tests/cases/octants.hex",
+      "tests/cases/rising.hex",
+      "tests/cases/lengths.hex",
+      "tests/cases/edges.hex",
+      "tests/cases/stalls.hex",
+      "tests/cases/registers.hex",
+      "tests/cases/resets.hex",
+      "tests/cases/fieldmarks.hex",
+      "tests/cases/chroma.hex",
+      "tests/cases/linestart.hex"
+    ],
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
