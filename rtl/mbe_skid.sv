@@ -64,8 +64,13 @@ module mbe_skid #(
     .gated_clk(head_clk)
   );
 
-  always_ff @(posedge head_clk) begin
-    out_data <= spare_valid ? spare_data : in_data;
+  // reset so that TUSER at the output is never unknown, valid or not
+  always_ff @(posedge head_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      out_data <= '0;
+    end else begin
+      out_data <= spare_valid ? spare_data : in_data;
+    end
   end
 
   // spare entry
