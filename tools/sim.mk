@@ -1,0 +1,60 @@
+# simulation with poppy, included by the top Makefile
+
+SIM_DIR ?= build/sim
+SIM_THREADS ?= 2
+SIM_SEED ?= 1
+PYTHON ?= python3
+
+SIM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_SRAM_MODELS = $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+	$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM_CELL_MODELS = $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# RTL runs use the behavioural clock gate of tests/models in place of the kit's cell
+POPPY_RTL = poppy sim --timescale 1ns/1ps +define+FUNCTIONAL --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	$(SIM_SRAM_MODELS) tests/models/sg13g2_slgcp_1.sv -f rtl/files.f
+
+.PHONY: sim xcheck scan-flush
+
+# every run of the top-level testbench, as design.json lists them
+sim:
+	rm -rf $(SIM_DIR)
+	mkdir -p $(SIM_DIR)
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  >$(SIM_DIR)/runs.txt
+	failed=0; \
+	while read -r run; do \
+	  name=$$(echo "$$run" | sed -e 's/+test=//; s/ +seed=/_seed/; s/[^A-Za-z0-9_]/_/g'); \
+	  $(POPPY_RTL) tb/mbe_tb.sv --top mbe_tb --seed $(SIM_SEED) $$run >$(SIM_DIR)/$$name.log 2>&1; \
+	  status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/$$name.log | tail -1); \
+	  printf '%-24s exit %d  %s\n' "$$run" $$status "$${verdict:-no verdict}"; \
+	  if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then failed=$$((failed + 1)); fi; \
+	done <$(SIM_DIR)/runs.txt; \
+	if [ $$failed -ne 0 ]; then echo "sim: FAIL, $$failed runs"; exit 1; fi; \
+	echo "sim: PASS, $$(wc -l <$(SIM_DIR)/runs.txt) runs"
+
+# four-state run from an unknown start through both resets; XCHECK_BUG names a
+# patch that the driver applies to a copy of the RTL
+XCHECK_DIR ?= build/xcheck
+XCHECK_BUG ?=
+
+xcheck:
+	$(PYTHON) scripts/run_xcheck.py --out $(XCHECK_DIR) $(if $(XCHECK_BUG),--bug $(XCHECK_BUG)) -- \
+	  poppy sim --timescale 1ns/1ps +define+FUNCTIONAL --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED) \
+	  $(SIM_SRAM_MODELS) --top mbe_xcheck_tb
+
+# shift through every chain of the stitched netlist with the kit's cell models;
+# SCAN_BUG names edits that the driver makes to a copy of the netlist
+SCAN_NETLIST ?= $(FLOW_RESULTS)/3_place.v
+SCAN_REPORT ?= $(FLOW_LOGS)/3_3_place_gp.log
+SCAN_DIR ?= build/scan
+SCAN_BUG ?=
+
+scan-flush:
+	$(PYTHON) scripts/run_scan_flush.py --netlist $(SCAN_NETLIST) --out $(SCAN_DIR) --seed $(SIM_SEED) \
+	  $(if $(SCAN_REPORT),--report $(SCAN_REPORT)) $(if $(SCAN_BUG),--bug $(SCAN_BUG)) -- \
+	  poppy sim -nospecify --timescale 1ns/1ps +define+FUNCTIONAL --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) tests/scan/mbe_scan_tb.sv --top mbe_scan_tb
