@@ -1,0 +1,101 @@
+# place and route with laypnr through OpenROAD-flow-scripts, included by the
+# top Makefile; each run lives in build/flow/$(FLOW_RUN)
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_RUN ?= main
+FLOW_THREADS ?= 8
+FLOW_NETLIST ?= build/synth/mbe.v
+FLOW_SDC ?= build/synth/mbe.sdc
+FLOW_PYTHON ?= python3
+
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_SRAM_LIBS = $(foreach cell,RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist, \
+	$(foreach corner,slow_1p08V_125C fast_1p32V_m55C,$(FLOW_PLATFORM)/lib/$(cell)_$(corner).lib))
+FLOW_WORK = $(abspath build/flow/$(FLOW_RUN))
+FLOW_LEFS = $(foreach lef,sg13g2_tech sg13g2_stdcell RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist, \
+	$(FLOW_PLATFORM)/lef/$(lef).lef)
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mbe/base
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/mbe/base
+FLOORPLAN_SCRIPTS = flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/post_floorplan.tcl \
+	flow/scan_swap.tcl flow/macro_place.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_SCRIPTS = flow/post_global_place.tcl flow/scan_stitch.tcl flow/enable_tree.tcl
+
+LAYPNR = /usr/local/bin/laypnr
+FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) MBE_RUN=$(FLOW_WORK) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# laypnr writes a database that OpenROAD cannot read, so every stage also gets a DEF
+define flow_defs
+	for odb in $(1); do \
+	  ODB_FILE=$(FLOW_RESULTS)/$$odb.odb DEF_FILE=$(FLOW_RESULTS)/$$odb.def \
+	    $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_HOME)/scripts/write_def.tcl \
+	    >$(FLOW_LOGS)/def_$$odb.log 2>&1 || exit 1; \
+	done
+endef
+
+.PHONY: floorplan place check-flow
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.def
+place: $(FLOW_RESULTS)/3_place.def $(FLOW_WORK)/place_report.txt $(FLOW_WORK)/place.png
+
+# floorplan from the netlist, then the netlist as the flow's synthesis result
+$(FLOW_WORK)/floorplan/floorplan.mk: $(FLOW_NETLIST) flow/floorplan.py flow/pin_order.txt
+	mkdir -p $(FLOW_WORK)/floorplan
+	$(FLOW_PYTHON) flow/floorplan.py --netlist $(FLOW_NETLIST) \
+	  --liberty $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --cell-lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  --macro-lef $(FLOW_PLATFORM)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+	  --macro-lef $(FLOW_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	  --pin-order flow/pin_order.txt --out $(FLOW_WORK)/floorplan
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC)
+	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_WORK)/lib
+	for lib in $(FLOW_SRAM_LIBS); do \
+	  sed -e 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $$lib >$(FLOW_WORK)/lib/$$(basename $$lib); \
+	done
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+
+$(FLOW_RESULTS)/2_floorplan.def: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_WORK)/floorplan/floorplan.mk $(FLOORPLAN_SCRIPTS)
+	rm -f $(FLOW_RESULTS)/[1-9]_*.odb $(FLOW_RESULTS)/[1-9]_*.def $(FLOW_RESULTS)/[2-9]_*.sdc
+	$(FLOW_MAKE) floorplan
+	$(call flow_defs,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 2_floorplan)
+
+$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/2_floorplan.def $(PLACE_SCRIPTS)
+	rm -f $(FLOW_RESULTS)/3_*.odb $(FLOW_RESULTS)/3_*.def
+	$(FLOW_MAKE) place
+	$(call flow_defs,3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place)
+	ODB_FILE=$(FLOW_RESULTS)/3_place.odb VERILOG_FILE=$(FLOW_RESULTS)/3_place.v \
+	  $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_HOME)/scripts/write_verilog.tcl \
+	  >$(FLOW_LOGS)/verilog_3_place.log 2>&1
+
+# timing, hold-enable and broadcast trees, congestion, cells
+$(FLOW_WORK)/place_report.txt: $(FLOW_RESULTS)/3_place.def flow/report_place.tcl
+	MBE_REPORT=$@ MBE_STAGE=3_place $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/report_place.tcl) \
+	  RUN_LOG_NAME_STEM=report_place >/dev/null
+	echo "trial global route" >>$@
+	grep -E 'GRT-(9038|9011|0018)' $(FLOW_LOGS)/report_place.log >>$@
+	awk '/Final congestion report/ {show = 1} show {print} /^Total/ {show = 0}' $(FLOW_LOGS)/report_place.log >>$@
+	cat $@
+
+# the picture comes from OpenROAD, on the DEF
+$(FLOW_WORK)/place.png: $(FLOW_RESULTS)/3_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen MBE_DEF=$(FLOW_RESULTS)/3_place.def MBE_IMAGE=$@ \
+	  $(FLOW_MAKE) run OPENROAD_EXE=$$(command -v openroad) RUN_SCRIPT=$(abspath flow/picture.tcl) \
+	  RUN_LOG_NAME_STEM=picture >/dev/null
+
+# what CI holds the placed design to: constraints that match and reach every
+# endpoint, a legal placement and connected supplies
+check-flow: $(FLOW_RESULTS)/3_place.def
+	MBE_RESULT=$(FLOW_WORK)/flow_checks.txt MBE_STAGE=3_place $(FLOW_MAKE) run \
+	  RUN_SCRIPT=$(abspath flow/check_flow.tcl) RUN_LOG_NAME_STEM=check_flow >/dev/null
+	if grep -hE 'STA-036[0-9]|STA-0471' $(FLOW_LOGS)/1_synth.log $(FLOW_LOGS)/2_1_floorplan.log; then \
+	  echo "FAIL constraints: some match nothing" >>$(FLOW_WORK)/flow_checks.txt; \
+	else \
+	  echo "PASS constraints: every one matches" >>$(FLOW_WORK)/flow_checks.txt; \
+	fi
+	cat $(FLOW_WORK)/flow_checks.txt
+	! grep -q '^FAIL' $(FLOW_WORK)/flow_checks.txt
