@@ -1,0 +1,65 @@
+export DESIGN_NAME = mbe
+export PLATFORM = ihp-sg13g2
+
+export MBE_FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export MBE_ROOT := $(patsubst %/,%,$(dir $(MBE_FLOW)))
+
+# the run folder holds the floorplan derived from the netlist
+export MBE_RUN ?= $(MBE_ROOT)/build/flow/main
+-include $(MBE_RUN)/floorplan/floorplan.mk
+
+# netlist and constraints
+export SDC_FILE ?= $(MBE_ROOT)/build/synth/mbe.sdc
+
+# views
+SRAM_CELLS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach cell,$(SRAM_CELLS),$(PLATFORM_DIR)/lef/$(cell).lef)
+export ADDITIONAL_GDS = $(foreach cell,$(SRAM_CELLS),$(PLATFORM_DIR)/gds/$(cell).gds)
+export LOAD_ADDITIONAL_FILES = 0
+
+# corners
+export CORNERS = slow fast
+
+# The SRAM views give A_DOUT a capacitance limit of 6.4e-14 in a library whose
+# unit is the pF, which every load breaks. The flow reads copies in the run
+# folder with 0.064 pF, so that repair does not buffer each read-data bit.
+export SRAM_LIB_DIR = $(MBE_RUN)/lib
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach cell,$(SRAM_CELLS),$(SRAM_LIB_DIR)/$(cell)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach cell,$(SRAM_CELLS),$(SRAM_LIB_DIR)/$(cell)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# floorplan
+export PLACE_SITE = CoreSite
+export MAKE_TRACKS = $(MBE_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(MBE_FLOW)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export POST_FLOORPLAN_TCL = $(MBE_FLOW)/post_floorplan.tcl
+
+# macros, rows and keep-outs
+export MACRO_PLACEMENT_TCL = $(MBE_FLOW)/macro_place.tcl
+export MACRO_PLACE_HALO = 5 5
+export TAPCELL_TCL = $(MBE_FLOW)/tapcell.tcl
+
+# power grid
+export PDN_TCL = $(MBE_FLOW)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export POST_GLOBAL_PLACE_TCL = $(MBE_FLOW)/post_global_place.tcl
+export TNS_END_PERCENT = 100
+
+# reports
+export SKIP_REPORT_METRICS = 1
+
+# nets that the placement report follows: the hold enable's source registers,
+# and the broadcast length, reciprocal and tail nets as label and name pattern
+export MBE_HOLD_SOURCES = *u_scheduler.conflict$$* *u_stall.output_full$$* *u_stall.setup_busy$$*
+export MBE_BROADCAST_NETS = length *length_register* reciprocal *reciprocal_* \
+	tail_select *tail?_register* tail_address *r4_read?_address*
