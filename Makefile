@@ -38,9 +38,18 @@ check-floorplan-bad:
 	done <tests/cases/floorplan_bad/expected.txt
 	@echo "check-floorplan-bad: every planted fault reported"
 
-# continuous integration: the flow through placement with its checks, and the
-# placed netlist, with its stitched chains, proved equal to the RTL
-.PHONY: ci
-ci: place check-floorplan check-floorplan-bad check-flow
+# continuous integration: the model and its cases, the bench with mutants and
+# coverage, the four-state reset check, then the flow through placement with
+# its checks, the placed netlist with its stitched chains proved equal to the
+# RTL, and the early sign-off on the placed layout
+.PHONY: ci ci-function
+ci-function:
+	cd model && $(PYTHON) test_model.py
+	$(PYTHON) model/make_cases.py
+	git diff --exit-code --stat -- tests/cases
+	signoff run signoff/mbe.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+	$(MAKE) xcheck
+
+ci: ci-function place check-floorplan check-floorplan-bad check-flow
 	$(MAKE) eqcheck EQCHECK_NETLIST=$(FLOW_RESULTS)/3_place.v EQCHECK_SCAN=1 EQCHECK_DIR=$(FLOW_WORK)/eqcheck
 	signoff run signoff/mbe.toml --early $(FLOW_RESULTS)/3_place.def
