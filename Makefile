@@ -53,3 +53,9 @@ ci-function:
 ci: ci-function place check-floorplan check-floorplan-bad check-flow
 	$(MAKE) eqcheck EQCHECK_NETLIST=$(FLOW_RESULTS)/3_place.v EQCHECK_SCAN=1 EQCHECK_DIR=$(FLOW_WORK)/eqcheck
 	signoff run signoff/mbe.toml --early $(FLOW_RESULTS)/3_place.def
+
+# the README's picture, reduced from the flow's picture of the layout
+LAYOUT_PICTURE ?= $(FLOW_WORK)/place.png
+.PHONY: layout-picture
+layout-picture:
+	convert $(LAYOUT_PICTURE) -resize 800x -colors 64 -strip doc/layout.png
