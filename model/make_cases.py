@@ -224,6 +224,9 @@ def edges():
         (centred(2048, 1, 256, 25, 0), COMMIT, "2048x1, horizontal, last stripe 160 wide"),
         (centred(64, 2, 256, 6, 6), COMMIT, "64x2, falling diagonal, the narrowest stripe"),
         (centred(1280, 2, 256, 8, 255 * 8 / 256 - 0.01, 0.003, 0, 0, 0), COMMIT, "1280x2, shallow n = 255"),
+        # one column left per line, so the sums kept for the last seven
+        # columns of a line reach the output ten to sixteen lines down
+        (centred(1280, 20, 256, 20, -20), COMMIT, "1280x20, steep rising diagonal N = -256, L = 7"),
     ]
     return plain("edges", "field and stripe edges, 1920- and 1280-wide fields", fields, seed=5)
 
@@ -262,7 +265,17 @@ def linestart():
                         dd=dd, de=de, df=df)
         assert m.setup(params).step == step
         fields.append((params, COMMIT, "steep N = %d, L changing at line starts" % step))
-    return plain("linestart", "steep walks with L changing at line starts, 64x8", fields, seed=8)
+    for offset in (12, 16):
+        # x-major walk one line up per step with Lt = |offset - 2 y|; two
+        # tails per pixel near the kink keep both banks reading at the line
+        # starts, while the last pair of a line and the first of the next
+        # wait in one write queue, and a tail taken at the left edge reaches
+        # the output columns about 15 lines further down
+        db, dc = -2 * ONE, offset * ONE
+        params = motion(64, 24, 256, db=db, dc=dc, de=db * 255 // 256, df=dc * 255 // 256)
+        assert m.setup(params).step == 255 and not m.setup(params).major_y
+        fields.append((params, COMMIT, "x-major n = 255, Lt = |%d - 2 y|, 64x24" % offset))
+    return plain("linestart", "walks with L changing at line starts, 64x8 and 64x24", fields, seed=8)
 
 
 def small_sets(case):
@@ -315,6 +328,10 @@ def resets_case():
     case.add_field(field_words(case.sets[d], rng), d, note="set d, 96x4, other data")
     # record 8: unmarked pixels after a reset
     case.add_field([[rng.randrange(1 << 32), 0] for _ in range(4)], a, note="four unmarked pixels")
+    # record 9: vertical walk with L shrinking on lines 4 to 6, held by bank
+    # conflicts, for resets in held cycles
+    e = case.add_set(motion(96, 8, 256, de=-ONE, df=7 * ONE))
+    case.add_field(field_words(case.sets[e], rng), e, note="set e, 96x8, held by bank conflicts")
     return case
 
 

@@ -1382,6 +1382,9 @@ module mbe_tb;
     localparam int LONG = 6;
     localparam int LONG_OTHER = 7;
     localparam int UNMARKED = 8;
+    localparam int SET_E = 4;
+    localparam int HELD = 9;
+    localparam int HELD_RESET_PIXEL = 640;
     int serial;
     int first;
     int active;
@@ -1665,6 +1668,36 @@ module mbe_tb;
           fail($sformatf("reset kind %0d %0d cycles into the commit write: the next field %s", kind, delay,
                          outcome_name(outcome[serial])));
       end
+    end
+
+    // a core reset in each of eight consecutive cycles of lines 4 to 6 of
+    // set e, where bank conflicts of both passes hold the pipeline
+    commit_set(SET_E);
+    for (int delay = 0; delay < 8; delay++) begin
+      serial = expect_field(HELD, 0);
+      first = serial;
+      stream_position = 0;
+      fork
+        send_record(HELD, GAPS_NONE);
+        begin
+          while (stream_position < HELD_RESET_PIXEL)
+            @(clk_sampled);
+          repeat (delay) @(clk_sampled);
+          apply_reset(RESET_CORE, RESET_CYCLES);
+        end
+      join
+      wait_reset_over();
+      if (outcome[first] != OUTCOME_CUT || outputs_seen[first] == 0)
+        fail($sformatf("core reset %0d cycles into the held lines: field output %s after %0d words", delay,
+                       outcome_name(outcome[first]), outputs_seen[first]));
+      read_expect(ADDRESS_CONTROL, 32'h0, OKAY, "commit spent before a core reset in the held lines");
+      commit(SET_E);
+      serial = expect_field(HELD, 0);
+      send_record(HELD, GAPS_NONE);
+      wait_field(serial);
+      if (outcome[serial] != OUTCOME_PRIMARY)
+        fail($sformatf("field after a core reset %0d cycles into the held lines: output %s", delay,
+                       outcome_name(outcome[serial])));
     end
     end_checks(32'h0);
   endtask
