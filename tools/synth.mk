@@ -39,7 +39,7 @@ endif
 eqcheck: $(EQCHECK_NETLIST) $(SYNTH_DIR)/mbe.v
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
-	gatesyn ref --top mbe $(addprefix --lib ,$(SYNTH_LIBS)) $(EQCHECK_REF_ARGS) \
+	gatesyn ref --top mbe --names slang $(addprefix --lib ,$(SYNTH_LIBS)) $(EQCHECK_REF_ARGS) \
 	  --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v -f rtl/files.f \
 	  >$(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
 ifeq ($(EQCHECK_SCAN),1)

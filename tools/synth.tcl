@@ -32,7 +32,12 @@ foreach line [split [read $list] "\n"] {
   if {$line ne "" && ![string match "#*" $line] && ![string match "//*" $line]} { lappend sources $line }
 }
 close $list
-read_rtl -top mbe {*}$sources
+
+# name the bits of unpacked arrays as Yosys's slang reader does (over the
+# whole array, memories by word and bit), since sign-off reads the RTL that
+# way and pairs flip-flops by name. Named by element, valid_register[2] of a
+# [2:10] array met the RTL's bit 2, which holds element 8.
+read_rtl -top mbe -arrays bits {*}$sources
 
 read_sdc -read_dir /opt/signoff constraints/mbe_func.sdc
 
@@ -45,6 +50,7 @@ synthesize -stages $out/stages
 
 # netlist and the constraints that go with it
 write_netlist $out/mbe.v
+write_register_record $out/reports/registers.txt
 file copy -force constraints/mbe_func.sdc $out/mbe.sdc
 
 # reports
