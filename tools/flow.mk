@@ -19,6 +19,8 @@ FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/mbe/base
 FLOORPLAN_SCRIPTS = flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/post_floorplan.tcl \
 	flow/scan_swap.tcl flow/macro_place.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/post_global_place.tcl flow/scan_stitch.tcl flow/enable_tree.tcl
+CTS_SCRIPTS = flow/pre_cts.tcl flow/sram_clock.tcl flow/post_cts.tcl
+ROUTE_SCRIPTS = flow/pre_global_route.tcl flow/post_global_route.tcl
 
 LAYPNR = /usr/local/bin/laypnr
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
@@ -36,7 +38,7 @@ define flow_defs
 	done
 endef
 
-.PHONY: floorplan place check-flow
+.PHONY: floorplan place cts grt route gds views check-flow
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 place: $(FLOW_RESULTS)/3_place.def $(FLOW_WORK)/place_report.txt $(FLOW_WORK)/place.png
@@ -99,3 +101,93 @@ check-flow: $(FLOW_RESULTS)/3_place.def
 	fi
 	cat $(FLOW_WORK)/flow_checks.txt
 	! grep -q '^FAIL' $(FLOW_WORK)/flow_checks.txt
+
+# clock trees, the SRAM clock taps and timing repair at both corners
+cts: $(FLOW_RESULTS)/4_cts.def $(FLOW_WORK)/4_cts_report.txt
+
+# The tree's arguments replace the flow's own, so they repeat the cluster size
+# and buffer distance of the configuration. Without a bound the tree builder
+# spends skew on timing.
+FLOW_CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 200 -max_skew 0.25
+
+$(FLOW_RESULTS)/4_cts.def: $(FLOW_RESULTS)/3_place.def $(CTS_SCRIPTS)
+	rm -f $(FLOW_RESULTS)/4_*.odb $(FLOW_RESULTS)/4_*.def $(FLOW_RESULTS)/4_cts.sdc
+	$(FLOW_MAKE) cts CTS_ARGS="$(FLOW_CTS_ARGS)"
+	$(call flow_defs,4_1_cts 4_cts)
+
+# global route with repair on its parasitics, then detailed route and fillers
+grt: $(FLOW_RESULTS)/5_1_grt.def $(FLOW_WORK)/5_1_grt_report.txt
+route: $(FLOW_RESULTS)/5_route.def $(FLOW_WORK)/5_1_grt_report.txt
+
+$(FLOW_RESULTS)/5_1_grt.def: $(FLOW_RESULTS)/4_cts.def $(ROUTE_SCRIPTS)
+	rm -f $(FLOW_RESULTS)/5_*.odb $(FLOW_RESULTS)/5_*.def $(FLOW_RESULTS)/5_*.sdc
+	$(FLOW_MAKE) do-5_1_grt
+	$(call flow_defs,5_1_grt)
+
+$(FLOW_RESULTS)/5_route.def: $(FLOW_RESULTS)/5_1_grt.def tools/post_route.tcl
+	rm -f $(FLOW_RESULTS)/5_2_*.odb $(FLOW_RESULTS)/5_3_*.odb $(FLOW_RESULTS)/5_route.*
+	$(FLOW_MAKE) do-5_2_route POST_DETAIL_ROUTE_TCL=$(abspath tools/post_route.tcl)
+	$(FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call flow_defs,5_2_route 5_3_fillcell 5_route)
+
+# final report with extraction, netlist, DEF and SPEF, then the GDS merged
+# with the SRAM layouts
+gds: $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/6_final_report.txt $(FLOW_WORK)/layout.png
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.def
+	rm -f $(FLOW_RESULTS)/6_*
+	$(FLOW_MAKE) do-finish
+	$(FLOW_MAKE) do-gds
+
+$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef: $(FLOW_RESULTS)/6_final.gds
+
+# stage reports: slack by corner, clock arrivals, SRAM hold, clock gates,
+# trees, antennas, and from the logs the tree builder's summary, the
+# overflow and the router's violations
+MBE_PARASITICS_4_cts = placement
+MBE_PARASITICS_5_1_grt = global_routing
+MBE_PARASITICS_6_final = extraction
+
+$(FLOW_WORK)/%_report.txt: $(FLOW_RESULTS)/%.def flow/report_stage.tcl flow/trees.tcl
+	MBE_REPORT=$@ MBE_STAGE=$* MBE_STAGE_SDC=$*.sdc MBE_PARASITICS=$(MBE_PARASITICS_$*) \
+	  MBE_SRAM_HOLD=$(FLOW_WORK)/$*_sram_hold.tsv \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/report_stage.tcl) RUN_LOG_NAME_STEM=report_$* >/dev/null
+	echo "from the logs" >>$@
+	case $* in \
+	  4_cts) grep -hE 'CTS-0901|CTS-0928|CTS-0017|FLW-094[1-5]|RSZ-0032' $(FLOW_LOGS)/4_1_cts.log >>$@;; \
+	  5_1_grt) grep -hE 'GRT-90(38|10|11)|RSZ-00(32|38|40)|GRT-001[25]' $(FLOW_LOGS)/5_1_grt.log >>$@; \
+	    awk '/Final congestion report/ {show = 1} show {print} /^Total/ {show = 0}' $(FLOW_LOGS)/5_1_grt.log >>$@;; \
+	  6_final) grep -hE 'DRT-0199|GRT-0012|GRT-0015|GRT-0302' $(FLOW_LOGS)/5_2_route.log | tail -5 >>$@; \
+	    MBE_STAGE=$* $(FLOW_MAKE) run RUN_SCRIPT=$(abspath tools/route_check.tcl) RUN_LOG_NAME_STEM=route_check >/dev/null; \
+	    grep -hE 'DRT-0199|DRT-9905' $(FLOW_LOGS)/route_check.log >>$@;; \
+	esac
+	cat $@
+
+# the routed layout seen from OpenROAD, with the supply grid left out
+$(FLOW_WORK)/layout.png: $(FLOW_RESULTS)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen MBE_DEF=$(FLOW_RESULTS)/6_final.def MBE_IMAGE=$@ \
+	  MBE_IMAGE_WIDTH=1600 MBE_IMAGE_HIDDEN="$(ROUTED_IMAGE_HIDDEN)" \
+	  $(FLOW_MAKE) run OPENROAD_EXE=$$(command -v openroad) RUN_SCRIPT=$(abspath flow/picture.tcl) \
+	  RUN_LOG_NAME_STEM=picture_final >/dev/null
+ROUTED_IMAGE_HIDDEN = Layers/Metal1 Rows/CoreSite Nets/Power Nets/Ground Misc/Instances/Pins \
+	Misc/Instances/Names Misc/Regions
+
+# hand-off views: abstract LEF, Liberty for each corner from a session of its
+# own, netlist, SPEF, constraints and GDS. The Liberty views are written
+# without the port driving cells, which would count into every arc, and the
+# constraints name the slow library in them.
+VIEWS = $(FLOW_WORK)/views
+views: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_views.odb
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_views.spef
+	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc >$(FLOW_RESULTS)/6_views.sdc
+	$(FLOW_MAKE) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=6_views
+	$(FLOW_MAKE) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=6_views
+	cp $(FLOW_RESULTS)/mbe.lef $(FLOW_RESULTS)/mbe_slow.lib $(FLOW_RESULTS)/mbe_fast.lib $(VIEWS)/
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/mbe.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/mbe.spef
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/mbe.gds
+	cp $(FLOW_RESULTS)/6_final.def $(VIEWS)/mbe.def
+	cp constraints/mbe_func.sdc constraints/mbe_shift.sdc flow/pin_order.txt $(VIEWS)/
+	ls -l $(VIEWS)
