@@ -55,7 +55,105 @@ ci: ci-function place check-floorplan check-floorplan-bad check-flow
 	signoff run signoff/mbe.toml --early $(FLOW_RESULTS)/3_place.def
 
 # the README's picture, reduced from the flow's picture of the layout
-LAYOUT_PICTURE ?= $(FLOW_WORK)/place.png
+LAYOUT_PICTURE ?= $(firstword $(wildcard $(FLOW_WORK)/layout.png) $(FLOW_WORK)/place.png)
 .PHONY: layout-picture
 layout-picture:
 	convert $(LAYOUT_PICTURE) -resize 800x -colors 64 -strip doc/layout.png
+
+# hand-off and clock reports on the latest layout of the flow run: the hand-off
+# table at the slow corner in every mode, then clock latency, skew and
+# utilization at each corner in the func mode
+REPORT_DIR ?= build/reports/$(FLOW_RUN)
+REPORT_DEF ?= $(firstword $(wildcard $(addprefix $(FLOW_RESULTS)/,6_final.def 5_route.def 4_cts.def 3_place.def)))
+REPORT_SPEF_DIR ?=
+REPORT_THREADS ?= 1
+REPORT_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+REPORT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+REPORT_MACROS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+REPORT_LEFS = $(foreach lef,sg13g2_tech sg13g2_stdcell $(REPORT_MACROS),$(REPORT_PLATFORM)/lef/$(lef).lef)
+report_libs = $(REPORT_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
+	$(foreach macro,$(REPORT_MACROS),$(REPORT_PLATFORM)/lib/$(macro)_$(subst m40C,m55C,$(1)).lib)
+report_spef = $(if $(REPORT_SPEF_DIR),$(REPORT_SPEF_DIR)/$(1).spef)
+REPORT_HOLD_SOURCES = *u_scheduler.conflict$$* *u_stall.output_full$$* *u_stall.setup_busy$$*
+REPORT_BROADCAST = length=*length_register* reciprocal=*reciprocal_* \
+	tail_select=*tail?_register* tail_address=*r4_read?_address*
+REPORT_SESSION = MBE_DEF=$(REPORT_DEF) MBE_LEFS="$(REPORT_LEFS)" MBE_WORK=$(REPORT_DIR) \
+	MBE_RCX_RULES=$(REPORT_PLATFORM)/rcx_patterns.rules MBE_RC_TCL=$(REPORT_PLATFORM)/setRC.tcl
+
+.PHONY: reports
+reports:
+	@test -n "$(REPORT_DEF)" || { echo "reports: no layout in $(FLOW_RESULTS)"; exit 1; }
+	mkdir -p $(REPORT_DIR)
+	$(PYTHON) scripts/handoff_report.py --def $(REPORT_DEF) $(addprefix --lef ,$(REPORT_LEFS)) \
+	  $(addprefix --lib ,$(call report_libs,slow_1p08V_125C)) \
+	  --sdc func=constraints/mbe_func.sdc --sdc shift=constraints/mbe_shift.sdc \
+	  $(if $(REPORT_SPEF_DIR),--spef $(call report_spef,slow_1p08V_125C)) \
+	  --rcx-rules $(REPORT_PLATFORM)/rcx_patterns.rules --rc-tcl $(REPORT_PLATFORM)/setRC.tcl \
+	  $(foreach source,$(REPORT_HOLD_SOURCES),--hold-source '$(source)') \
+	  $(foreach net,$(REPORT_BROADCAST),--broadcast '$(net)') \
+	  --threads $(REPORT_THREADS) --work $(REPORT_DIR) --out $(REPORT_DIR)/handoff.txt
+	pids=""; for corner in $(REPORT_CORNERS); do \
+	  case $$corner in \
+	    slow*) libs="$(call report_libs,slow_1p08V_125C)"; spef="$(call report_spef,slow_1p08V_125C)";; \
+	    typ*) libs="$(call report_libs,typ_1p20V_25C)"; spef="$(call report_spef,typ_1p20V_25C)";; \
+	    fast*) libs="$(call report_libs,fast_1p32V_m40C)"; spef="$(call report_spef,fast_1p32V_m40C)";; \
+	  esac; \
+	  $(REPORT_SESSION) MBE_LIBS="$$libs" MBE_SPEF="$$spef" MBE_SDC=constraints/mbe_func.sdc \
+	    openroad -exit -no_init -threads 1 scripts/clock_report.tcl >$(REPORT_DIR)/clock_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	$(PYTHON) scripts/clock_table.py $(addprefix $(REPORT_DIR)/clock_,$(addsuffix .log,$(REPORT_CORNERS))) \
+	  >$(REPORT_DIR)/clocks.txt || failed=1; \
+	cat $(REPORT_DIR)/clocks.txt; \
+	test $$failed -eq 0
+
+# the hand-off report must fail on a layout in which the hold enable's
+# output-full register and the length registers are missing
+.PHONY: reports-bad
+reports-bad:
+	@test -n "$(REPORT_DEF)" || { echo "reports-bad: no layout in $(FLOW_RESULTS)"; exit 1; }
+	mkdir -p build/reports/bad
+	sed -e 's/u_stall\.output_full/u_stall.output_spare/g; s/length_register/length_stage/g' $(REPORT_DEF) \
+	  >build/reports/bad/mbe.def
+	$(MAKE) --no-print-directory reports REPORT_DEF=build/reports/bad/mbe.def REPORT_DIR=build/reports/bad \
+	  >build/reports/bad/reports.log 2>&1; test $$? -ne 0
+	grep -F 'MISSING pipe_hold: no register matches *u_stall.output_full$$*' build/reports/bad/handoff.txt
+	grep -F 'MISSING length: no driven net matches *length_register*' build/reports/bad/handoff.txt
+	grep -Fx 'HANDOFF FAIL' build/reports/bad/handoff.txt
+	@echo "reports-bad: the missing register group and nets are reported"
+
+# The whole sign-off, outside CI: synthesis and the flow to GDS in a run of
+# its own, from nothing, then the sign-off command and the project's own
+# checks on that layout. Every verdict is collected in one file, and the
+# target fails unless the command says SIGNOFF PASS and every check passes.
+SIGNOFF_RUN ?= signoff
+SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_RUN)
+SIGNOFF_JOBS ?= 8
+SIGNOFF_LOGS = build/signoff/$(SIGNOFF_RUN)-logs
+SIGNOFF_RESULTS = $(abspath build/flow/$(SIGNOFF_RUN))/results/ihp-sg13g2/mbe/base
+
+define signoff_step
+	$(2) >$(SIGNOFF_LOGS)/$(1).log 2>&1; status=$$?; \
+	printf '%-15s %s  %s\n' $(1) $$(test $$status -eq 0 && echo PASS || echo FAIL) \
+	  "$$(grep -v '^make' $(SIGNOFF_LOGS)/$(1).log | tail -1)" >>$(SIGNOFF_LOGS)/verdicts.txt
+endef
+
+.PHONY: signoff
+signoff:
+	rm -rf $(SYNTH_DIR) build/flow/$(SIGNOFF_RUN) $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) synth
+	$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) gds
+	$(PYTHON) scripts/feed_points.py --def $(SIGNOFF_RESULTS)/6_final.def --out signoff/mbe_feeds.toml
+	signoff run signoff/mbe.toml -D results=$(SIGNOFF_RESULTS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
+	  >$(SIGNOFF_LOGS)/signoff.log 2>&1; \
+	verdict=$$(tail -1 $(SIGNOFF_LOGS)/signoff.log); \
+	printf '%-15s %s  %s\n' signoff $$(case "$$verdict" in "SIGNOFF PASS"*) echo PASS;; *) echo FAIL;; esac) \
+	  "$$verdict" >$(SIGNOFF_LOGS)/verdicts.txt
+	$(call signoff_step,xcheck,$(MAKE) xcheck)
+	$(call signoff_step,scan-flush,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) scan-flush SCAN_NETLIST=$(SIGNOFF_RESULTS)/6_final.v)
+	$(call signoff_step,reports,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) reports REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics)
+	$(call signoff_step,check-floorplan,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) check-floorplan)
+	@cat $(SIGNOFF_LOGS)/verdicts.txt
+	! grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/verdicts.txt

@@ -73,12 +73,42 @@ pin arrives together with a rising edge at the ``clk`` pin, within the skew
 that the block tolerates. The AXI4-Lite master must run on the same ``ctl_clk``, because the
 register port's budgets count from that clock.
 
-.. PENDING-FLOW: skew between the clk and ctl_clk pins that the block
-   tolerates, from the worst setup and hold slack of the paths between the two
-   clocks, at the slow and fast corners.
+The paths between the two clocks bound that skew. Their worst slacks below
+come from ``make reports`` on the routed layout of flow run ``r9``, with the
+parasitics of sign-off run ``full-1`` (``runs/signoff-1.rst``), and include
+the uncertainties and derates of the SDC.
 
-.. PENDING-FLOW: clock insertion delay from each clock pin to its port
-   registers (mean, minimum and maximum), at the slow and fast corners.
+=======================  ==============  ==============
+path                     slow corner     fast corner
+=======================  ==============  ==============
+``clk`` to ``ctl_clk``   setup +5.367,   setup +7.882,
+                         hold +1.917     hold +0.617
+``ctl_clk`` to ``clk``   setup +2.394,   setup +6.364,
+                         hold +0.360     hold +0.197
+=======================  ==============  ==============
+
+A ``ctl_clk`` edge that arrives late at its pin takes from the setup slack of
+the paths out of ``ctl_clk`` and from the hold slack of the paths into it, and
+an early edge the reverse. The block therefore tolerates ``ctl_clk`` up to
+0.617 ns after ``clk`` and up to 0.197 ns before it, both bounded by hold at
+the fast corner.
+
+The insertion delay runs from each clock pin to the clock pins of its
+registers, midway between the early and late arrival. The SRAM clock pins hang
+on an earlier point of the ``clk`` tree on purpose, to give the SRAM inputs
+their hold time. The figures are from the same report.
+
+===========  ===============  ==========  =====================  =====================
+clock        sinks            count       slow (min, mean, max)  fast (min, mean, max)
+===========  ===============  ==========  =====================  =====================
+``clk``      registers        8,164       2.413, 2.514, 2.739    0.983, 1.032, 1.093
+``clk``      SRAM clock pins  8           1.457, 1.682, 1.768    0.604, 0.689, 0.714
+``ctl_clk``  registers        365         1.306, 1.330, 1.343    0.607, 0.652, 0.666
+===========  ===============  ==========  =====================  =====================
+
+All times are in ns. The registers at the ports lie within 0.083 ns of their
+clock's mean at every corner (sign-off run ``full-1``, check ``clocks``), so
+the chip can time the boundary against the mean.
 
 In the ``shift`` mode both clocks run at the shift frequency of 25 MHz, again
 with coinciding rising edges.
@@ -132,7 +162,13 @@ ports                                              dir    clock        delay (ns
 ``s_axil_*`` outputs                               out    ``ctl_clk``  11.0
 =================================================  =====  ===========  ===========
 
-.. PENDING-FLOW: input and output delays of the scan ports in the shift SDC.
+The scan ports have budgets of their own. In the ``shift`` mode, at 40 ns on
+both clocks, every port, the scan ports included, has 10 ns each way, a
+quarter of the period. In the ``func`` mode ``scan_in[6:0]`` and
+``scan_out[6:0]`` have 2.5 ns on ``clk`` and ``scan_in[7]`` and
+``scan_out[7]`` 5.0 ns on ``ctl_clk``, again a quarter of their clock's
+period, because the scan data pins of the flip-flops are timed whatever
+``scan_en`` holds.
 
 Test
 ----
@@ -142,8 +178,10 @@ The block has full scan in eight chains, from ``scan_in[i]`` to
 ``ctl_clk`` flip-flops form a chain of their own. The chains are stitched by
 placement, so the flow sets their lengths and order.
 
-.. PENDING-FLOW: length of each chain, and which chain carries the ctl_clk
-   flip-flops.
+Chains 0 to 6 carry the ``clk`` flip-flops, 1,166 or 1,167 each, and chain 7
+carries the 365 ``ctl_clk`` flip-flops, 8,529 in all. The lengths are traced
+in the routed netlist of flow run ``r9`` by the scan shift simulation, which
+shifts a pattern through every chain.
 
 =============  ===========  =====  =======
 pin            operation    shift  capture
@@ -173,25 +211,40 @@ The block uses no TopMetal2, which belongs to the chip grid. The chip's
 horizontal TopMetal2 straps cross the block's TopMetal1 straps and must connect
 to them at every crossing.
 
-.. PENDING-FLOW: supply net names, and the width, pitch and offset of the
-   TopMetal1 straps.
+The supply nets are ``VDD`` and ``VSS``. Each has 41 TopMetal1 straps, 3 um
+wide, at a pitch of 75.8 um, which run the height of the core. The first
+``VSS`` strap is centred 19.6 um from the west edge of the die, 10 um inside
+the core, and each ``VDD`` strap is centred 8 um east of its ``VSS`` strap.
+These figures are read from the routed layout of flow run ``r9``.
 
 The block's static IR analysis feeds the grid at the crossings of its TopMetal1
 straps with an assumed chip TopMetal2 grid, each crossing an ideal source at
-the nominal supply. The assumed pitch is a parameter of the flow's IR step. The
-chip's TopMetal2 pitch over the block must be no coarser, or the block's
-analysis must be run again at the chip's pitch.
+the nominal supply. The assumed pitch is a parameter of the script that
+computes the feed points. The chip's TopMetal2 pitch over the block must be no
+coarser, or the block's analysis must be run again at the chip's pitch.
 
-.. PENDING-FLOW: assumed chip TopMetal2 strap pitch and width over the block,
-   in um.
+The analysis assumes horizontal TopMetal2 straps of each supply every 150 um,
+``VDD`` and ``VSS`` alternating 75 um apart, with the first ``VDD`` strap
+37.5 um and the first ``VSS`` strap 112.5 um above the south edge of the die.
+Every crossing with a TopMetal1 strap of the same net is a feed point, 451 for
+``VDD`` and 410 for ``VSS``. The width of the TopMetal2 straps does not enter
+the analysis, because each feed point is an ideal source.
+``scripts/feed_points.py`` computes the points from the routed DEF into
+``signoff/mbe_feeds.toml``.
 
 The specification limits the block's static IR drop to 3% of each rail,
 measured from those crossings at the power of the workload run. Drops of the
 levels add, so the chip must budget its own drop, from its supplies to the
 crossings, on top of the block's measured figure.
 
-.. PENDING-FLOW: measured worst static IR drop of each rail (mV and percent)
-   and the block's power at the workload, with the run that made them.
+The whole sign-off run ``full-1`` could not measure the drop, because the
+final netlist that it writes could not be read (``runs/signoff-1.rst``). On
+a copy of that layout in which only the names of 1,249 tree nets were changed
+(run ``diag-1``), the workload drew 63.9 mW at the typical corner (33.2 mW of
+it in the SRAMs), and the worst static drop was 0.77 mV (0.064 %) on ``VDD``
+and 0.98 mV (0.081 %) on ``VSS``. These figures are expected to hold for the
+fixed layout, but they are not sign-off figures until a whole run measures
+them.
 
 Hand-off report
 ---------------
@@ -205,6 +258,20 @@ ports of its pass. The hand-off report gives, in every mode, the worst setup
 slack of each of these nets and the depth of its buffer tree, counted in
 buffers and inverters from the driving register to the farthest load.
 
-.. PENDING-FLOW: table of worst setup slack (ns) and buffer-tree depth for
-   pipe_hold, the smear length, the reciprocal select and the tail addresses,
-   in the func and shift modes, from the final routed run, naming that run.
+The table comes from ``make reports`` on the routed layout of flow run ``r9``
+at the slow corner, with the parasitics of sign-off run ``full-1``. Depth is
+the deepest tree of the row's nets, sinks the most loads of one tree, and the
+slack the worst of the row.
+
+===============  =====  =====  =====  ===================  ====================
+net              nets   depth  sinks  ``func`` slack (ns)  ``shift`` slack (ns)
+===============  =====  =====  =====  ===================  ====================
+``pipe_hold``    1      9      68     +4.107               +34.261
+length           24     4      17     +6.642               +36.642
+reciprocal       156    1      9      +4.123               +28.622
+tail select      64     0      5      +8.351               +38.351
+tail address     40     0      4      +7.543               +37.543
+===============  =====  =====  =====  ===================  ====================
+
+The worst setup slack of the whole block is +1.748 ns in ``func`` and
++4.009 ns in ``shift``, on other paths.

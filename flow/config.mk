@@ -55,6 +55,40 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export POST_GLOBAL_PLACE_TCL = $(MBE_FLOW)/post_global_place.tcl
 export TNS_END_PERCENT = 100
 
+# clock tree
+# The cell library's fanout limit of 8 holds on clock nets too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 200
+export PRE_CTS_TCL = $(MBE_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(MBE_FLOW)/post_cts.tcl
+export MBE_SRAM_CLOCK_LEAD ?= 0.7
+
+# The flow drops SDC_FILE before the tree step. The constraints are read
+# again after the tree, so that the port delays count from its mean arrival.
+export MBE_SDC_FILE := $(abspath $(SDC_FILE))
+
+# timing repair at both corners after the tree, with 0.1 ns of hold in hand
+# for the SRAM inputs
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN ?= 0.1
+export SETUP_SLACK_MARGIN ?= 0
+
+# Hold repair after detailed routing aims at half that margin: extraction
+# moves a few ends by up to 0.07 ns, and the full margin there took twice
+# the buffers for 0.01 ns more.
+export MBE_HOLD_MARGIN ?= 0.05
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(MBE_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(MBE_FLOW)/post_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# detailed route, signals on Metal2 to TopMetal1 as set at the floorplan
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# plain filler cells, because the decap cells break rule M1.b of the kit's deck
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
 # reports
 export SKIP_REPORT_METRICS = 1
 

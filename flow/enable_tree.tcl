@@ -83,9 +83,11 @@ proc enable_tree {port fanout cells} {
     set next {}
     for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
       set group [lrange $ordered $first [expr {$first + $fanout - 1}]]
+      # Verilog keeps instances and nets in one name space, so the net that
+      # a buffer drives needs a name of its own.
       set name "${port}_tree_${level}_[llength $next]"
       set buffer [odb::dbInst_create $block [$db findMaster $cell] $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block "${port}_tree_net_${level}_[llength $next]"]
       [$buffer findITerm X] connect $net
       set xs 0
       set ys 0

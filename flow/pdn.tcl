@@ -29,8 +29,11 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_s
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAMs: Metal5 straps across each macro meet its supply pins, which run
-# upright on Metal4, and the TopMetal1 straps above
+# upright on Metal4, and the TopMetal1 straps above. Most VDD! pin stripes
+# reach only 38.8 um in from the pin edge. The grid starts with VDD, which
+# puts a VDD strap within 31 um of both edges of each macro, so that the
+# mirrored macros are fed too.
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -voltage_domains CORE
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 50.4 -offset 10.0
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 50.4 -offset 10.0 -starts_with POWER
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -1,13 +1,23 @@
-include = "signoff/mbe.limits.toml"
+include = ["signoff/mbe.limits.toml", "signoff/mbe_feeds.toml"]
 design = "design.json"
 
 # the control clock is divided from the core clock outside the block
 related_clocks = [["clk", "ctl_clk"]]
 
+# The deck and extraction times follow the 4.7 mm2 core, so every tool
+# gets twice its usual time-out.
+patience = 2
+
+# results of the flow run; -D results=FOLDER judges another copy, and
+# -D stage=3_place the placed layout
+[vars]
+results = "build/flow/main/results/ihp-sg13g2/mbe/base"
+stage = "6_final"
+
 [files]
-synth = "build/synth/mbe.v"
-def = "build/flow/main/results/ihp-sg13g2/mbe/base/6_final.def"
-gds = "build/flow/main/results/ihp-sg13g2/mbe/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+def = "$results/$stage.def"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -54,8 +64,30 @@ from = ["rst_n", "ctl_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each asserted and released through its own two-stage synchronizer on its domain's clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ctl_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer stages are links of a scan chain, so the first stage also feeds the next link, and test_mode holds both internal resets inactive"
+# Ports that the specification leaves without function: TDATA bits 31:30
+# (Video format) and the register bits above 23 (interface description,
+# Registers), which no register has.
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[30]", "m_axis_tdata[31]"]
+reason = "TDATA bits 31:30 are zero at the output"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[30]", "s_axis_tdata[31]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
+reason = "TDATA bits 31:30 are ignored at the input, and no register has bits above 23, so the top write byte and its strobe are ignored"
+
+# Power and IR drop come from the workload run over the window that it
+# prints, which holds whole fields with their setup and drain. The feed
+# points in mbe_feeds.toml stand for the chip's TopMetal2 grid.
+[power]
+workload = "test=workload"
+mode = "func"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
+# The IHP extra rules run on one core and take over an hour on a core of
+# this size, so the deck runs the main rules as at a release. The routed
+# block has about 39,000 cells.
+[decks]
+extra_rules = false
