@@ -1,7 +1,8 @@
 # synthesis and equivalence, included by the top Makefile
 
 SYNTH_DIR ?= build/synth
-EQCHECK_DIR ?= build/eqcheck
+EQUIV_DIR ?= build/equivalence
+EQCHECK_DIR = $(EQUIV_DIR)
 
 SYNTH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SYNTH_LIBS = $(SYNTH_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -10,7 +11,7 @@ SYNTH_LIBS = $(SYNTH_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib 
 
 SYNTH_RTL = rtl/files.f $(shell sed -e 's,//.*,,; s,#.*,,' rtl/files.f)
 
-.PHONY: synth eqcheck
+.PHONY: synth eqcheck equivalence
 
 synth: $(SYNTH_DIR)/mbe.v
 
@@ -21,12 +22,14 @@ $(SYNTH_DIR)/mbe.v: tools/synth.tcl constraints/mbe_func.sdc $(SYNTH_RTL)
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log || true
 	cat $(SYNTH_DIR)/reports/summary.txt
 
-# The netlist under proof is the synthesized one unless EQCHECK_NETLIST names
-# a later one. EQCHECK_SCAN=1 holds scan_en low and takes scan_out off both
+# The netlist under proof is the synthesized one unless EQUIV_NETLIST names
+# a later one. EQUIV_SCAN=1 holds scan_en low and takes scan_out off both
 # sides, for a netlist with stitched chains. The netlist must agree
 # whatever an x of the reference holds; the findings that name x are printed.
-EQCHECK_NETLIST ?= $(SYNTH_DIR)/mbe.v
-EQCHECK_SCAN ?= 0
+EQUIV_NETLIST ?= $(SYNTH_DIR)/mbe.v
+EQCHECK_NETLIST = $(EQUIV_NETLIST)
+EQUIV_SCAN ?= 0
+EQCHECK_SCAN = $(EQUIV_SCAN)
 
 ifeq ($(EQCHECK_SCAN),1)
 EQCHECK_REF_ARGS = --remove-port scan_out
@@ -53,3 +56,6 @@ endif
 	  -e "s|@CONSTANTS@|$(EQCHECK_CONSTANTS)|" tools/eqcheck/mbe.yaml.in >$(EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml >eqcheck.out 2>&1; \
 	  status=$$?; tail -15 eqcheck.out; echo "eqcheck exit $$status"; exit $$status
+
+# the project-level name of the proof
+equivalence: eqcheck
