@@ -51,7 +51,7 @@ ci-function:
 	$(MAKE) xcheck
 
 ci: ci-function place check-floorplan check-floorplan-bad check-flow
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(FLOW_RESULTS)/3_place.v EQCHECK_SCAN=1 EQCHECK_DIR=$(FLOW_WORK)/eqcheck
+	$(MAKE) equivalence EQUIV_NETLIST=$(FLOW_RESULTS)/3_place.v EQUIV_SCAN=1 EQUIV_DIR=$(FLOW_WORK)/equivalence
 	signoff run signoff/mbe.toml --early $(FLOW_RESULTS)/3_place.def
 
 # the README's picture, reduced from the flow's picture of the layout

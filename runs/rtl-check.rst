@@ -5,7 +5,7 @@ The sign-off's ``rtl`` check compares the final netlist with the RTL register
 by register, pairing flip-flops by name, while ``equiv`` compares it with the
 synthesized netlist. On a copy of the routed layout ``layout-1`` (run
 ``diag-1``) ``equiv`` passed and ``rtl`` failed, although the equivalence
-proofs of ``make eqcheck`` had found the synthesized and placed netlists equal
+proofs of ``make equivalence`` had found the synthesized and placed netlists equal
 to the RTL. The failure was reproduced on the placed layout of flow run ``main``
 (run ``rtl-1``, ``--only rtl,equiv -D stage=3_place``), on a copy of the DEF
 with the enable-tree nets renamed apart from their buffers:
@@ -51,7 +51,7 @@ Fix
 
 The synthesis script (``tools/synth.tcl``) now names the bits of unpacked
 arrays as Yosys's slang reader does, and writes the register record to
-``build/synth/reports/registers.txt``. The reference of ``make eqcheck``
+``build/synth/reports/registers.txt``. The reference of ``make equivalence``
 (``tools/synth.mk``) uses the same names. The configuration needed no
 ``[[retimed]]`` or ``[[allow]]`` entry. The new netlist keeps the ports and
 the file path. The logic changed a little with it (29,138 cells against
@@ -91,7 +91,7 @@ The 12 RTL registers without a partner are bits 3:0 of ``columns_left`` in
 the last three pixel registers of pass 1, which no output needs. The 132
 points that rest on random runs are the normalizers' partial sums (70) and
 single bits of the pixel, tail-select and scheduler data registers.
-``make eqcheck`` proves both the synthesized netlist and the placed netlist
+``make equivalence`` proves both the synthesized netlist and the placed netlist
 with stitched chains equal to the RTL, and it fails on a copy of the netlist
 in which the A_WEN pin of one running-sum SRAM is moved to its neighbour's
 write register.
