@@ -16,6 +16,10 @@ SCAN_TWIN = {
     "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
     "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
 }
+# Outline fixed at RTL freeze (commit e30c8e8's netlist): the derivation below
+# is still printed, and the run stops if that netlist no longer fits the
+# frozen core at 50 to 56% utilization.
+FROZEN_CORE = (3060.48, 1530.90)
 HOLD_BUFFERS = 1000
 HOLD_CELL = "sg13g2_dlygate4sd3_1"
 
@@ -286,14 +290,19 @@ def main():
     say(f"  core at {UTILIZATION:.0%} utilization     {core_target:10.0f} um2")
 
     # outline, north side ASPECT times the east side, on the site and row grid
-    core_height = snap(math.sqrt(core_target / ASPECT), row_height)
-    core_width = snap(core_target / core_height, site_width)
+    derived_height = snap(math.sqrt(core_target / ASPECT), row_height)
+    derived_width = snap(core_target / derived_height, site_width)
+    say(f"  derived core               {derived_width:.2f} x {derived_height:.2f} um")
+    core_width, core_height = FROZEN_CORE
+    say(f"  frozen core                {core_width:.2f} x {core_height:.2f} um")
     margin_x = MARGIN_SITES * site_width
     margin_y = MARGIN_ROWS * row_height
     die_width = core_width + 2 * margin_x
     die_height = core_height + 2 * margin_y
     core = (margin_x, margin_y, margin_x + core_width, margin_y + core_height)
     utilization = (logic_area + macro_area) / (core_width * core_height)
+    if not 0.50 <= utilization <= 0.56:
+        sys.exit(f"the netlist fills {utilization:.1%} of the frozen core")
     say(f"  core                       {core_width:.2f} x {core_height:.2f} um "
         f"({core_width * core_height / 1e6:.3f} mm2, {round(core_height / row_height)} rows), "
         f"{utilization:.1%} utilization")
