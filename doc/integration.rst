@@ -7,7 +7,8 @@ resets, two video streams and an AXI4-Lite register port. Its outline is a
 rectangle whose north side is about twice its east side. The outline and the
 pin order are fixed at RTL freeze and do not change after it.
 
-.. PENDING-FLOW: outline width and height in um, from the frozen floorplan.
+The die is 3079.68 um wide (north side) and 1553.58 um high, 4.785 mm2, with
+the core at 3060.48 x 1530.90 um.
 
 Deliverables
 ------------
@@ -31,8 +32,11 @@ SDC         one file for each mode, ``func`` and ``shift``       clocks, port bu
 pin order   ``flow/pin_order.txt``                               north-edge pin order
 ==========  ===================================================  ==========================
 
-.. PENDING-FLOW: make target that builds the views, and the file name of each
-   view.
+``make views`` writes them to ``build/flow/main/views/`` as ``mbe.gds``,
+``mbe.lef``, ``mbe_slow.lib``, ``mbe_fast.lib``, ``mbe.v``, ``mbe.spef``,
+``mbe.def``, ``mbe_func.sdc``, ``mbe_shift.sdc`` and ``pin_order.txt``. Each
+Liberty view is written in a session with its corner alone, from an SDC
+without the driving-cell lines.
 
 The block routes on Metal2 to TopMetal1, so the chip routes nothing over it
 below TopMetal2.
@@ -53,8 +57,12 @@ The north-edge order follows the chip's render spine. ``flow/pin_order.txt``
 holds the order of every north-edge pin and is the reference for the
 neighbouring blocks.
 
-.. PENDING-FLOW: pin layers, pin width and pitch on each edge, and the
-   position of each group along its edge.
+North pins are on Metal2 and west pins on Metal3. Along the north edge the
+input stream takes x = 257.28 to 607.20 um and the output stream x = 1364.64
+to 1714.56 um, both at a 10 um pitch, and AXI4-Lite x = 2356.80 to 2938.56 um
+at a 6 um pitch. On the west edge the clocks and resets lie at y = 890.82 to
+908.88 um, at the height of the history channels, and the 18 test pins at
+y = 1366.68 to 1468.74 um.
 
 Clocks
 ------

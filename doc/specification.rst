@@ -772,8 +772,28 @@ extra area of the scan flip-flops and the SRAM hold buffers to the standard-cell
 area, adds the macros, divides by the starting utilization of 53% and makes the
 north side about twice the east side.
 
-.. PENDING-FLOW: outline, core and die width and height in um and the
-   resulting utilization, from the floorplan derivation at RTL freeze.
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit 22a8caa, whose RTL last changed in commit
+fbf17f0. The netlist of that RTL (29,138 cells, 619,489 um2 of standard
+cells) with the scan flip-flops (+123,815 um2), the tie cells that the flow
+adds (+67,546 um2), an allowance of 1,000 SRAM hold buffers (16,330 um2) and
+the macros (1,656,194 um2) needs a core of 4,685,611 um2 at 53% starting
+utilization. With the north side about twice the east side and both on the
+site and row grid, the frozen outline is:
+
+=====  ===================  ==========
+part   width x height (um)  area (mm2)
+=====  ===================  ==========
+core   3060.48 x 1530.90    4.685
+die    3079.68 x 1553.58    4.785
+=====  ===================  ==========
+
+The floorplan script keeps this outline and stops if a later netlist fills
+the frozen core below 50% or above 56%. After routing the utilization is
+53.4% (sign-off run full-3). From the freeze on, a change to the RTL needs a
+reason from a report, a review or a failing test.
 
 Throughput
 ----------
@@ -792,5 +812,5 @@ that field size, so the goal leaves about 0.51 held cycles per pixel for bank
 conflicts. The testbench's workload run measures the rate and prints it as
 ``FIGURE pixels_per_kcycle``.
 
-.. PENDING-FLOW: measured pixels per 1,000 cycles from the workload run, with
-   the run that made it.
+The workload run measures 726 input pixels per 1,000 cycles (sign-off run
+full-3, figure ``bench_pixels_per_kcycle``).

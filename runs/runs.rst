@@ -170,3 +170,33 @@ router's violations.
      - 0 (deck: 1,050)
      - 834,256
      - ``signoff-1.rst``
+   * - sign-off ``full-2``
+     - layout of main, commit 3a807a7 with the routing scripts of e30c8e8
+     - whole sign-off, FAIL (stale pending rows, feed points of r9)
+     - +1.943
+     - 0
+     - +0.088
+     - as main
+     - 0 (deck: 0)
+     - 846,577
+     - ``signoff-2.rst``
+   * - sign-off ``full-3``
+     - layout of main, commit 22a8caa
+     - whole sign-off, all checks pass but record (written by this run)
+     - +1.943
+     - 0
+     - +0.088
+     - as main
+     - 0 (deck: 0)
+     - 846,577
+     - ``signoff-2.rst``
+   * - ``make signoff`` from a clean checkout
+     - 9a3672c
+     - whole sign-off, SIGNOFF PASS, own checks pass
+     - +1.943
+     - 0
+     - +0.088
+     - as main
+     - 0 (deck: 0)
+     - 846,577
+     - ``signoff-2.rst``
