@@ -68,3 +68,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 664
+
+# outline fixed at RTL freeze: die 3079.68 x 1553.58 um, north side about
+# twice the east side, from the synthesized area at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4784000
+max = 4785000
