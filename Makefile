@@ -106,6 +106,19 @@ reports:
 	$(PYTHON) scripts/clock_table.py $(addprefix $(REPORT_DIR)/clock_,$(addsuffix .log,$(REPORT_CORNERS))) \
 	  >$(REPORT_DIR)/clocks.txt || failed=1; \
 	cat $(REPORT_DIR)/clocks.txt; \
+	pids=""; for corner in slow fast; do for mode in func shift; do \
+	  case $$corner in \
+	    slow) libs="$(call report_libs,slow_1p08V_125C)"; spef="$(call report_spef,slow_1p08V_125C)";; \
+	    fast) libs="$(call report_libs,fast_1p32V_m40C)"; spef="$(call report_spef,fast_1p32V_m40C)";; \
+	  esac; \
+	  $(REPORT_SESSION) MBE_LIBS="$$libs" MBE_SPEF="$$spef" MBE_SDC=constraints/mbe_$$mode.sdc \
+	    openroad -exit -no_init -threads 1 scripts/tree_report.tcl >$(REPORT_DIR)/tree_$${corner}_$$mode.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	$(PYTHON) scripts/tree_table.py $(foreach c,slow fast,$(foreach m,func shift,$(REPORT_DIR)/tree_$(c)_$(m).log)) \
+	  >$(REPORT_DIR)/trees.txt || failed=1; \
+	cat $(REPORT_DIR)/trees.txt; \
 	test $$failed -eq 0
 
 # the hand-off report must fail on a layout in which the hold enable's
@@ -157,3 +170,17 @@ signoff:
 	$(call signoff_step,check-floorplan,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) check-floorplan)
 	@cat $(SIGNOFF_LOGS)/verdicts.txt
 	! grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/verdicts.txt
+
+# The kit's whole DRC deck, extra rules included, on one layout: the sign-off
+# configuration with extra_rules set, judged for drc alone. It runs on one
+# core for over an hour, so it stays out of the signoff target.
+DRC_FULL_RUN ?= drc-full
+DRC_FULL_RESULTS ?= $(FLOW_RESULTS)
+.PHONY: drc-full
+drc-full:
+	mkdir -p build/signoff
+	{ echo 'name = "mbe"'; sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/mbe.toml; } \
+	  >build/signoff/mbe_full_deck.toml
+	grep -qx 'extra_rules = true' build/signoff/mbe_full_deck.toml
+	signoff run build/signoff/mbe_full_deck.toml --only drc -D results=$(DRC_FULL_RESULTS) \
+	  --out build/signoff/$(DRC_FULL_RUN)
