@@ -58,7 +58,6 @@ export TNS_END_PERCENT = 100
 # clock tree
 # The cell library's fanout limit of 8 holds on clock nets too.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 200
 export PRE_CTS_TCL = $(MBE_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(MBE_FLOW)/post_cts.tcl
 export MBE_SRAM_CLOCK_LEAD ?= 0.7

@@ -9,4 +9,3 @@ if {[llength $unplaced]} {
 }
 
 source $::env(MBE_RUN)/floorplan/blockages.tcl
-source $::env(MBE_FLOW)/regions.tcl

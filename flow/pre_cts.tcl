@@ -19,3 +19,5 @@ foreach port {scan_en test_mode} {
   set_dont_touch [get_nets [list $port ${port}_tree_*]]
   set_dont_touch [get_cells ${port}_tree_*]
 }
+set_dont_touch [get_nets load_tree_*]
+set_dont_touch [get_cells load_tree_*]
