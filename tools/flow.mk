@@ -17,8 +17,8 @@ FLOW_LEFS = $(foreach lef,sg13g2_tech sg13g2_stdcell RM_IHPSG13_1P_1024x64_c2_bm
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mbe/base
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/mbe/base
 FLOORPLAN_SCRIPTS = flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/post_floorplan.tcl \
-	flow/scan_swap.tcl flow/macro_place.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/post_global_place.tcl flow/scan_stitch.tcl flow/enable_tree.tcl
+	flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_SCRIPTS = flow/post_global_place.tcl flow/scan_stitch.tcl flow/enable_tree.tcl flow/tie_merge.tcl
 CTS_SCRIPTS = flow/pre_cts.tcl flow/sram_clock.tcl flow/post_cts.tcl
 ROUTE_SCRIPTS = flow/pre_global_route.tcl flow/post_global_route.tcl
 
@@ -106,9 +106,11 @@ check-flow: $(FLOW_RESULTS)/3_place.def
 cts: $(FLOW_RESULTS)/4_cts.def $(FLOW_WORK)/4_cts_report.txt
 
 # The tree's arguments replace the flow's own, so they repeat the cluster size
-# and buffer distance of the configuration. Without a bound the tree builder
-# spends skew on timing.
-FLOW_CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 200 -max_skew 0.25
+# of the configuration. Without a bound the tree builder spends skew on
+# timing. The tree is built of buffers alone and without a set distance
+# between them: inverters of mixed sizes every 200 um made a tree 28 levels
+# deep whose skew the timer read at twice the builder's own figure.
+FLOW_CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -no_inverters
 
 $(FLOW_RESULTS)/4_cts.def: $(FLOW_RESULTS)/3_place.def $(CTS_SCRIPTS)
 	rm -f $(FLOW_RESULTS)/4_*.odb $(FLOW_RESULTS)/4_*.def $(FLOW_RESULTS)/4_cts.sdc
