@@ -172,22 +172,39 @@ $(FLOW_WORK)/layout.png: $(FLOW_RESULTS)/6_final.def flow/picture.tcl
 ROUTED_IMAGE_HIDDEN = Layers/Metal1 Rows/CoreSite Nets/Power Nets/Ground Misc/Instances/Pins \
 	Misc/Instances/Names Misc/Regions
 
-# hand-off views: abstract LEF, Liberty for each corner from a session of its
-# own, netlist, SPEF, constraints and GDS. The Liberty views are written
-# without the port driving cells, which would count into every arc, and the
-# constraints name the slow library in them.
+# hand-off views: the GDS merged with the SRAM layouts, abstract LEF, Liberty
+# for each corner from a session of its own, netlist, SPEF, one SDC for each
+# mode and the pin order. The Liberty views are written without the port
+# driving cells, which would count into every arc, and the constraints name
+# the slow library in them. The SDC views are resolved by OpenROAD on the
+# routed layout at the slow corner, so that they stand alone in a chip's
+# timing run.
 VIEWS = $(FLOW_WORK)/views
+VIEWS_COMMIT ?= $(shell git describe --always --dirty --abbrev=7)
+VIEWS_SLOW_LIBS = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %slow_1p08V_125C.lib,$(FLOW_SRAM_LIBS))
+
 views: $(FLOW_RESULTS)/6_final.gds
-	mkdir -p $(VIEWS)
+	rm -rf $(VIEWS) $(FLOW_RESULTS)/mbe.lef $(FLOW_RESULTS)/mbe_slow.lib $(FLOW_RESULTS)/mbe_fast.lib
+	mkdir -p $(VIEWS) $(FLOW_WORK)/views_sdc
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_views.odb
 	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_views.spef
 	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc >$(FLOW_RESULTS)/6_views.sdc
-	$(FLOW_MAKE) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=6_views
-	$(FLOW_MAKE) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=6_views
+	for corner in slow fast; do \
+	  $(FLOW_MAKE) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_views || exit 1; \
+	  cp $(FLOW_LOGS)/generate_abstract.log $(FLOW_LOGS)/generate_abstract_$$corner.log; \
+	done
+	for mode in func shift; do \
+	  MBE_DEF=$(FLOW_RESULTS)/6_final.def MBE_SPEF=$(FLOW_RESULTS)/6_final.spef MBE_LEFS="$(FLOW_LEFS)" \
+	    MBE_LIBS="$(VIEWS_SLOW_LIBS)" MBE_SDC=$(abspath constraints/mbe_$$mode.sdc) MBE_WORK=$(FLOW_WORK)/views_sdc \
+	    MBE_VIEW_SDC=$(VIEWS)/mbe_$$mode.sdc MBE_VIEW_MODE=$$mode MBE_VIEW_RUN=$(FLOW_RUN) \
+	    MBE_VIEW_COMMIT=$(VIEWS_COMMIT) MBE_VIEW_CORNER=slow \
+	    openroad -exit -no_init -threads 1 scripts/view_sdc.tcl >$(FLOW_LOGS)/view_sdc_$$mode.log 2>&1 \
+	    || { tail -3 $(FLOW_LOGS)/view_sdc_$$mode.log; exit 1; }; \
+	done
 	cp $(FLOW_RESULTS)/mbe.lef $(FLOW_RESULTS)/mbe_slow.lib $(FLOW_RESULTS)/mbe_fast.lib $(VIEWS)/
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/mbe.v
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/mbe.spef
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/mbe.gds
 	cp $(FLOW_RESULTS)/6_final.def $(VIEWS)/mbe.def
-	cp constraints/mbe_func.sdc constraints/mbe_shift.sdc flow/pin_order.txt $(VIEWS)/
+	cp flow/pin_order.txt $(VIEWS)/
 	ls -l $(VIEWS)
