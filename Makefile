@@ -157,3 +157,66 @@ signoff:
 	$(call signoff_step,check-floorplan,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) check-floorplan)
 	@cat $(SIGNOFF_LOGS)/verdicts.txt
 	! grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/verdicts.txt
+
+# the hand-off views held against the routed block: LEF pins against the pin
+# order, the SDC views against the mode constraints, the Liberty views against
+# the block's own port timing at both corners, the netlist linked against the
+# kit, and the merged GDS
+VIEWS_CHECK_DIR ?= build/views-check-$(FLOW_RUN)
+VIEWS_CHECK = $(PYTHON) scripts/views_check.py --pin-order flow/pin_order.txt --constraints constraints \
+	--platform $(REPORT_PLATFORM) --jobs 4
+
+.PHONY: views-check views-check-bad
+views-check:
+	mkdir -p $(VIEWS_CHECK_DIR)
+	$(VIEWS_CHECK) --views $(VIEWS) --work $(VIEWS_CHECK_DIR) --out $(VIEWS_CHECK_DIR)/views_check.txt
+
+# Each check must fail on a view with a planted fault: two north pins swapped,
+# rst_n moved to the east edge and m_axis_tready left out of the LEF; the SDC
+# that sources the arrival helper; the clk input delays 0.2 ns late in the
+# func SDC and the slow Liberty given as the fast one; a cell that the kit
+# lacks, and a renamed port, in the netlist; the GDS with one SRAM cell left
+# empty, as before the merge.
+VIEWS_BAD = build/views-check-$(FLOW_RUN)-bad
+views-check-bad:
+	rm -rf $(VIEWS_BAD)
+	mkdir -p $(VIEWS_BAD)
+	sed -e 's/s_axis_tdata\[0\]/s_axis_tdata[x]/g; s/s_axis_tdata\[1\]/s_axis_tdata[0]/g; s/s_axis_tdata\[x\]/s_axis_tdata[1]/g' \
+	  -e '/PIN rst_n$$/,/END rst_n$$/s/RECT  0 \([0-9.]*\) 1 /RECT  3078.68 \1 3079.68 /' \
+	  -e '/PIN m_axis_tready$$/,/END m_axis_tready$$/d' $(VIEWS)/mbe.lef >$(VIEWS_BAD)/mbe.lef
+	$(VIEWS_CHECK) --views $(VIEWS) --lef $(VIEWS_BAD)/mbe.lef --only lef \
+	  --work $(VIEWS_BAD)/lef --out $(VIEWS_BAD)/lef.txt >/dev/null; test $$? -eq 1
+	grep -F "FAIL lef/order/north: 169 pins, out of order ['s_axis_tdata[0] at 267.36', 's_axis_tdata[1] at 257.28']" $(VIEWS_BAD)/lef.txt
+	grep -F "FAIL lef/side/west: 22 pins, 1 elsewhere ['rst_n on east']" $(VIEWS_BAD)/lef.txt
+	grep -F "FAIL lef/pins: 192 listed pins, missing ['m_axis_tready']" $(VIEWS_BAD)/lef.txt
+	$(VIEWS_CHECK) --views $(VIEWS) --sdc func=constraints/mbe_func.sdc --only sdc \
+	  --work $(VIEWS_BAD)/sdc --out $(VIEWS_BAD)/sdc.txt >/dev/null; test $$? -eq 1
+	grep -F "FAIL sdc/func/standalone: holds ['a path', 'a source command', 'the arrival helper']" $(VIEWS_BAD)/sdc.txt
+	grep -F 'FAIL sdc/func/source: layout not named' $(VIEWS_BAD)/sdc.txt
+	perl -pe 's/^(set_input_delay )(\S+)( -clock \[get_clocks \{clk\}\] -max)/$$1.sprintf("%.4f", $$2 + 0.2).$$3/e' \
+	  $(VIEWS)/mbe_func.sdc >$(VIEWS_BAD)/mbe_func.sdc
+	$(VIEWS_CHECK) --views $(VIEWS) --sdc func=$(VIEWS_BAD)/mbe_func.sdc --fast-lib $(VIEWS)/mbe_slow.lib --only timing \
+	  --work $(VIEWS_BAD)/timing --out $(VIEWS_BAD)/timing.txt >/dev/null; test $$? -eq 1
+	grep -F 'FAIL sdc/func/slow: largest difference 0.2000 ns' $(VIEWS_BAD)/timing.txt
+	grep -F 'PASS sdc/shift/slow' $(VIEWS_BAD)/timing.txt
+	grep -F 'FAIL liberty/func/fast' $(VIEWS_BAD)/timing.txt
+	awk '/^ *sg13g2_buf_2 / && !done {sub("sg13g2_buf_2", "sg13g2_buf_3"); done = 1} {print}' $(VIEWS)/mbe.v \
+	  >$(VIEWS_BAD)/mbe_cell.v
+	$(VIEWS_CHECK) --views $(VIEWS) --netlist $(VIEWS_BAD)/mbe_cell.v --only netlist \
+	  --work $(VIEWS_BAD)/netlist_cell --out $(VIEWS_BAD)/netlist_cell.txt >/dev/null; test $$? -eq 1
+	grep -F 'FAIL netlist/link' $(VIEWS_BAD)/netlist_cell.txt
+	grep -F 'sg13g2_buf_3 not found' $(VIEWS_BAD)/netlist_cell.txt
+	sed -e 's/\bscan_en\b/scan_enable/g' $(VIEWS)/mbe.v >$(VIEWS_BAD)/mbe_port.v
+	$(VIEWS_CHECK) --views $(VIEWS) --netlist $(VIEWS_BAD)/mbe_port.v --only netlist \
+	  --work $(VIEWS_BAD)/netlist_port --out $(VIEWS_BAD)/netlist_port.txt >/dev/null; test $$? -eq 1
+	grep -F 'PASS netlist/link' $(VIEWS_BAD)/netlist_port.txt
+	grep -F "FAIL netlist/ports: module mbe, 192 ports, missing ['scan_en'], not in the LEF view ['scan_enable']" \
+	  $(VIEWS_BAD)/netlist_port.txt
+	$(PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  cell = layout.cell("RM_IHPSG13_1P_512x64_c2_bm_bist"); cell.prune_subcells(); cell.clear_shapes(); \
+	  layout.write(sys.argv[2])' \
+	  $(VIEWS)/mbe.gds $(VIEWS_BAD)/mbe.gds
+	$(VIEWS_CHECK) --views $(VIEWS) --gds $(VIEWS_BAD)/mbe.gds --only gds \
+	  --work $(VIEWS_BAD)/gds --out $(VIEWS_BAD)/gds.txt >/dev/null; test $$? -eq 1
+	grep -F 'FAIL gds/RM_IHPSG13_1P_512x64_c2_bm_bist: 4 instances, layout missing or empty' $(VIEWS_BAD)/gds.txt
+	@echo "views-check-bad: every planted fault reported"
