@@ -4,6 +4,13 @@ PYTHON ?= python3
 
 all: place
 
+# RESULTS names a flow run by its results folder, as the sign-off command's
+# -D results does, so that the own checks judge the same layout
+ifneq ($(RESULTS),)
+override FLOW_WORK := $(abspath $(RESULTS)/../../../..)
+override FLOW_RUN := $(notdir $(FLOW_WORK))
+endif
+
 include tools/synth.mk tools/flow.mk
 
 # reference model self-checks, then the test cases that it generates
@@ -19,10 +26,13 @@ sim:
 	@exit 1
 endif
 
-# the placed design against the floorplan and scan targets
+# the placed design against the floorplan and scan targets; the check judges
+# the layout as it stands and never remakes it, because the sign-off's faults
+# run it on a copied flow run whose files are older than the scripts
 .PHONY: check-floorplan
-check-floorplan: $(FLOW_RESULTS)/3_place.def
-	$(PYTHON) scripts/check_floorplan.py --def $< $(addprefix --lef ,$(FLOW_LEFS)) \
+check-floorplan:
+	@test -f $(FLOW_RESULTS)/3_place.def || { echo "check-floorplan: no placed layout in $(FLOW_RESULTS)"; exit 1; }
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def $(addprefix --lef ,$(FLOW_LEFS)) \
 	  --floorplan $(FLOW_WORK)/floorplan/floorplan.txt
 
 # the check must fail on a layout that breaks its targets, naming each fault
@@ -131,7 +141,8 @@ SIGNOFF_RUN ?= signoff
 SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_RUN)
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS = build/signoff/$(SIGNOFF_RUN)-logs
-SIGNOFF_RESULTS = $(abspath build/flow/$(SIGNOFF_RUN))/results/ihp-sg13g2/mbe/base
+# relative, so that the faults of the sign-off plant their inputs in its copy
+SIGNOFF_RESULTS = build/flow/$(SIGNOFF_RUN)/results/ihp-sg13g2/mbe/base
 
 define signoff_step
 	$(2) >$(SIGNOFF_LOGS)/$(1).log 2>&1; status=$$?; \

@@ -248,18 +248,27 @@ def main():
     parser.add_argument("--netlist", required=True, type=pathlib.Path)
     parser.add_argument("--report", type=pathlib.Path,
                         help="flow log with the stitch report; lengths from the trace alone without it")
-    parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("--out", type=pathlib.Path)
     parser.add_argument("--bug", type=pathlib.Path, help="edits for a copy of the netlist")
+    parser.add_argument("--plant", action="store_true",
+                        help="make the bug's edits in the netlist itself and stop, to plant a fault")
     parser.add_argument("--margin", type=int, default=200, help="shift cycles beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("command", nargs=argparse.REMAINDER)
     options = parser.parse_args()
     command = options.command[1:] if options.command[:1] == ["--"] else options.command
-    if not command:
-        parser.error("no simulator command after '--'")
     if not options.netlist.is_file():
         print(f"scan-flush: FAIL, netlist {options.netlist} not found")
         return 1
+    if options.plant:
+        if options.bug is None:
+            parser.error("--plant needs --bug")
+        apply_bug(options.netlist, options.bug, options.netlist, Netlist(options.netlist))
+        return 0
+    if not command:
+        parser.error("no simulator command after '--'")
+    if options.out is None:
+        parser.error("--out is needed for a simulation")
 
     out = options.out
     if out.exists():

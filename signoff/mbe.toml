@@ -91,3 +91,41 @@ to_ns = "window_end_ns"
 # block has about 39,000 cells.
 [decks]
 extra_rules = false
+
+# The project's own checks, each shown to catch its bad input on a copy of
+# the judged run. Every build plants the input in the copy's results folder,
+# which must be a flow run under build/flow for the checks to find its logs
+# and floorplan derivation.
+[[fault]]
+name = "floorplan_bad_layout"
+needs = ["$results/3_place.def"]
+build = "cp tests/cases/floorplan_bad/mbe.def $results/3_place.def"
+command = "make check-floorplan RESULTS=$results"
+says = "FAIL north edge order"
+
+[[fault]]
+name = "scan_cut_link"
+needs = ["$results/6_final.v"]
+build = "python3 scripts/run_scan_flush.py --netlist $results/6_final.v --bug tests/scan/cut_link.bug --plant"
+command = "make scan-flush RESULTS=$results SCAN_NETLIST=$results/6_final.v SIM_THREADS=1"
+says = "SCAN FAIL: 1 of 8 chains"
+
+[[fault]]
+name = "scan_swapped_links"
+needs = ["$results/6_final.v"]
+build = "python3 scripts/run_scan_flush.py --netlist $results/6_final.v --bug tests/scan/swap_links.bug --plant"
+command = "make scan-flush RESULTS=$results SCAN_NETLIST=$results/6_final.v SIM_THREADS=1"
+says = "SCAN FAIL: 1 of 8 chains"
+
+[[fault]]
+name = "pair_valid_reset"
+patch = "tests/xcheck/pair_valid_reset.patch"
+command = "make xcheck SIM_THREADS=1"
+says = "XCHECK ERROR m_axis_tvalid unknown"
+
+[[fault]]
+name = "handoff_missing_nets"
+needs = ["$results/6_final.def"]
+build = "sed -i -e 's/u_stall\\.output_full/u_stall.output_spare/g; s/length_register/length_stage/g' $results/6_final.def"
+command = "make reports RESULTS=$results"
+says = "MISSING pipe_hold: no register matches"
