@@ -133,6 +133,35 @@ reports-bad:
 	grep -Fx 'HANDOFF FAIL' build/reports/bad/handoff.txt
 	@echo "reports-bad: the missing register group and nets are reported"
 
+# layer densities of the routed block against the kit's density rules, for
+# the chip's metal fill; the block has no fill of its own, and TopMetal2 is
+# left to the chip
+PYTHON_EXE ?= python3
+DENSITY_GDS ?= $(FLOW_RESULTS)/6_final.gds
+DENSITY_THREADS ?= 4
+
+.PHONY: density density-bad
+density:
+	$(PYTHON_EXE) scripts/layer_density.py --gds $(DENSITY_GDS) --absent TopMetal2 \
+	  --threads $(DENSITY_THREADS) --out $(FLOW_WORK)/density.txt
+
+# the density report must fail on a GDS without Metal3 and on a cut-off GDS
+DENSITY_BAD = $(FLOW_WORK)/density-bad
+density-bad:
+	@test -f $(DENSITY_GDS) || { echo "density-bad: no GDS $(DENSITY_GDS)"; exit 1; }
+	mkdir -p $(DENSITY_BAD)
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.delete_layer(layout.find_layer(30, 0)); layout.write(sys.argv[2])' \
+	  $(DENSITY_GDS) $(DENSITY_BAD)/no_metal3.gds
+	head -c 1000000 $(DENSITY_GDS) >$(DENSITY_BAD)/cut.gds
+	$(MAKE) --no-print-directory density DENSITY_GDS=$(DENSITY_BAD)/no_metal3.gds FLOW_WORK=$(DENSITY_BAD)/no_metal3 \
+	  >$(DENSITY_BAD)/no_metal3.log 2>&1; test $$? -ne 0
+	grep -F 'density: Metal3 has no shapes' $(DENSITY_BAD)/no_metal3.log
+	$(MAKE) --no-print-directory density DENSITY_GDS=$(DENSITY_BAD)/cut.gds FLOW_WORK=$(DENSITY_BAD)/cut \
+	  >$(DENSITY_BAD)/cut.log 2>&1; test $$? -ne 0
+	grep -F 'density: FAIL, cannot read' $(DENSITY_BAD)/cut.log
+	@echo "density-bad: the missing layer and the unreadable GDS are reported"
+
 # The whole sign-off, outside CI: synthesis and the flow to GDS in a run of
 # its own, from nothing, then the sign-off command and the project's own
 # checks on that layout. Every verdict is collected in one file, and the
