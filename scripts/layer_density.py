@@ -206,6 +206,7 @@ def main():
         window_minimum = rules[window_minimum_key] if window_minimum_key else None
         window_maximum = rules[window_maximum_key] if window_maximum_key else None
         coverage = result["coverage"]
+        lowest = job[3][coverage.index(min(coverage))]
 
         rows.append([
             layer,
@@ -215,6 +216,7 @@ def main():
             f"{percent(minimum)}..{percent(maximum)}",
             percent(None if maximum is None else maximum - density),
             percent(min(coverage)),
+            f"{lowest.left * dbu:.0f},{lowest.bottom * dbu:.0f}",
             percent(max(coverage)),
             f"{percent(window_minimum)}..{percent(window_maximum)}" if size_key else "none",
             percent(None if window_maximum is None else window_maximum - max(coverage)),
@@ -226,7 +228,7 @@ def main():
 
     # report
     sizes = sorted({rules[WINDOW_RULES.get(layer, METAL_WINDOW)[0]] for layer in LAYERS})
-    header = ["layer", "gds", "fill", "global", "limits", "room", "win min", "win max", "limits", "room"]
+    header = ["layer", "gds", "fill", "global", "limits", "room", "win min", "at", "win max", "limits", "room"]
     widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
     shown = pathlib.Path(os.path.abspath(options.gds))
     if shown.is_relative_to(pathlib.Path.cwd()):
@@ -236,7 +238,8 @@ def main():
         f"die {die.width() * dbu:.2f} x {die.height() * dbu:.2f} um ({die_source}), {die_area * dbu * dbu / 1e6:.4f} mm2",
         "windows " + ", ".join(f"{size:.0f} x {size:.0f} um" for size in sizes)
         + f" at half their size as step, {len(jobs[0][3])} over the die",
-        "densities, limits and room in percent; room is the maximum less the block's density",
+        "densities, limits and room in percent; room is the maximum less the block's density;",
+        "'at' is the lower left corner of the sparsest window in um",
         "",
     ]
     for row in [header] + rows:
