@@ -115,6 +115,32 @@ Metal2 to Metal5 lie at x = 1200 to 2000 um along the south edge, between the
 two SRAM towers. The sparsest Metal1 and TopMetal1 window lies at x = 800 to
 1600 um on the same edge.
 
+Against the kit's deck
+----------------------
+
+The kit's own density deck was run once on the same GDS for comparison
+(``run_drc.py --density_only`` with 4 threads, 12 minutes, output in
+``build/flow/faults-dev/density-deck``). Its global densities equal the
+table's to the last digit, and its sparsest windows have the same place and
+coverage (Metal2 3.666% at x = 1200 um, Metal5 2.663%). It flags the block as
+a chip would be flagged without fill:
+
+==========  =========================================  ===============================
+layer       global rule                                windows below 25%
+==========  =========================================  ===============================
+Activ       AFil.g, 31.63% below 35%                   none (AFil.g2)
+Metal1      M1.j, 25.78% below 35%                     9 of 21
+Metal2      Mn.j, 16.09% below 35%                     17 of 21
+Metal3      Mn.j, 18.30% below 35%                     15 of 21
+Metal4      Mn.j, 19.19% below 35%                     13 of 21
+Metal5      Mn.j, 6.15% below 35%                      21 of 21
+TopMetal1   TM1.c, 8.37% below 25%                     no window rule
+TopMetal2   TM2.c, 0% below 25%                        no window rule
+==========  =========================================  ===============================
+
+Every one of these is a minimum, which the chip's fill and the chip's
+TopMetal2 grid are meant to meet. No maximum was exceeded.
+
 Bad input
 ---------
 
@@ -132,8 +158,7 @@ bytes. Both runs failed, and the target passed:
 Not checked
 -----------
 
-The kit's density deck itself was not run on the block. The chip's windows
-are placed from the chip's corner, not the block's, so the window figures
-show the spread of the block's density, not the values that the chip's deck
-will find. The Metal slit rule and the fill shapes' own spacing rules are the
+The chip's windows are placed from the chip's corner, not the block's, so
+the window figures show the spread of the block's density, not the values
+that the chip's deck will find. The Metal slit rule and the fill shapes' own spacing rules are the
 chip fill's concern and were not measured.
