@@ -4,6 +4,13 @@ PYTHON ?= python3
 
 all: place
 
+# RESULTS names a flow run by its results folder, as the sign-off command's
+# -D results does, so that the own checks judge the same layout
+ifneq ($(RESULTS),)
+override FLOW_WORK := $(abspath $(RESULTS)/../../../..)
+override FLOW_RUN := $(notdir $(FLOW_WORK))
+endif
+
 include tools/synth.mk tools/flow.mk
 
 # reference model self-checks, then the test cases that it generates
@@ -19,10 +26,13 @@ sim:
 	@exit 1
 endif
 
-# the placed design against the floorplan and scan targets
+# the placed design against the floorplan and scan targets; the check judges
+# the layout as it stands and never remakes it, because the sign-off's faults
+# run it on a copied flow run whose files are older than the scripts
 .PHONY: check-floorplan
-check-floorplan: $(FLOW_RESULTS)/3_place.def
-	$(PYTHON) scripts/check_floorplan.py --def $< $(addprefix --lef ,$(FLOW_LEFS)) \
+check-floorplan:
+	@test -f $(FLOW_RESULTS)/3_place.def || { echo "check-floorplan: no placed layout in $(FLOW_RESULTS)"; exit 1; }
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def $(addprefix --lef ,$(FLOW_LEFS)) \
 	  --floorplan $(FLOW_WORK)/floorplan/floorplan.txt
 
 # the check must fail on a layout that breaks its targets, naming each fault
@@ -136,6 +146,35 @@ reports-bad:
 	grep -Fx 'HANDOFF FAIL' build/reports/bad/handoff.txt
 	@echo "reports-bad: the missing register group and nets are reported"
 
+# layer densities of the routed block against the kit's density rules, for
+# the chip's metal fill; the block has no fill of its own, and TopMetal2 is
+# left to the chip
+PYTHON_EXE ?= python3
+DENSITY_GDS ?= $(FLOW_RESULTS)/6_final.gds
+DENSITY_THREADS ?= 4
+
+.PHONY: density density-bad
+density:
+	$(PYTHON_EXE) scripts/layer_density.py --gds $(DENSITY_GDS) --absent TopMetal2 \
+	  --threads $(DENSITY_THREADS) --out $(FLOW_WORK)/density.txt
+
+# the density report must fail on a GDS without Metal3 and on a cut-off GDS
+DENSITY_BAD = $(FLOW_WORK)/density-bad
+density-bad:
+	@test -f $(DENSITY_GDS) || { echo "density-bad: no GDS $(DENSITY_GDS)"; exit 1; }
+	mkdir -p $(DENSITY_BAD)
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.delete_layer(layout.find_layer(30, 0)); layout.write(sys.argv[2])' \
+	  $(DENSITY_GDS) $(DENSITY_BAD)/no_metal3.gds
+	head -c 1000000 $(DENSITY_GDS) >$(DENSITY_BAD)/cut.gds
+	$(MAKE) --no-print-directory density DENSITY_GDS=$(DENSITY_BAD)/no_metal3.gds FLOW_WORK=$(DENSITY_BAD)/no_metal3 \
+	  >$(DENSITY_BAD)/no_metal3.log 2>&1; test $$? -ne 0
+	grep -F 'density: Metal3 has no shapes' $(DENSITY_BAD)/no_metal3.log
+	$(MAKE) --no-print-directory density DENSITY_GDS=$(DENSITY_BAD)/cut.gds FLOW_WORK=$(DENSITY_BAD)/cut \
+	  >$(DENSITY_BAD)/cut.log 2>&1; test $$? -ne 0
+	grep -F 'density: FAIL, cannot read' $(DENSITY_BAD)/cut.log
+	@echo "density-bad: the missing layer and the unreadable GDS are reported"
+
 # The whole sign-off, outside CI: synthesis and the flow to GDS in a run of
 # its own, from nothing, then the sign-off command and the project's own
 # checks on that layout. Every verdict is collected in one file, and the
@@ -144,7 +183,8 @@ SIGNOFF_RUN ?= signoff
 SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_RUN)
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS = build/signoff/$(SIGNOFF_RUN)-logs
-SIGNOFF_RESULTS = $(abspath build/flow/$(SIGNOFF_RUN))/results/ihp-sg13g2/mbe/base
+# relative, so that the faults of the sign-off plant their inputs in its copy
+SIGNOFF_RESULTS = build/flow/$(SIGNOFF_RUN)/results/ihp-sg13g2/mbe/base
 
 define signoff_step
 	$(2) >$(SIGNOFF_LOGS)/$(1).log 2>&1; status=$$?; \
