@@ -129,6 +129,9 @@ reports:
 	$(PYTHON) scripts/tree_table.py $(foreach c,slow fast,$(foreach m,func shift,$(REPORT_DIR)/tree_$(c)_$(m).log)) \
 	  >$(REPORT_DIR)/trees.txt || failed=1; \
 	cat $(REPORT_DIR)/trees.txt; \
+	$(PYTHON) scripts/cell_classes.py --def $(REPORT_DEF) --netlist $(FLOW_RESULTS)/1_2_yosys.v \
+	  >$(REPORT_DIR)/cells.txt || failed=1; \
+	cat $(REPORT_DIR)/cells.txt; \
 	test $$failed -eq 0
 
 # the hand-off report must fail on a layout in which the hold enable's
@@ -198,6 +201,7 @@ signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) synth
 	$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) gds
+	$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) views
 	$(PYTHON) scripts/feed_points.py --def $(SIGNOFF_RESULTS)/6_final.def --out signoff/mbe_feeds.toml
 	signoff run signoff/mbe.toml -D results=$(SIGNOFF_RESULTS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
 	  >$(SIGNOFF_LOGS)/signoff.log 2>&1; \
@@ -208,6 +212,8 @@ signoff:
 	$(call signoff_step,scan-flush,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) scan-flush SCAN_NETLIST=$(SIGNOFF_RESULTS)/6_final.v)
 	$(call signoff_step,reports,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) reports REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics)
 	$(call signoff_step,check-floorplan,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) check-floorplan)
+	$(call signoff_step,views-check,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) views-check)
+	$(call signoff_step,density,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) density)
 	@cat $(SIGNOFF_LOGS)/verdicts.txt
 	! grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/verdicts.txt
 
@@ -236,7 +242,8 @@ VIEWS_CHECK = $(PYTHON) scripts/views_check.py --pin-order flow/pin_order.txt --
 .PHONY: views-check views-check-bad
 views-check:
 	mkdir -p $(VIEWS_CHECK_DIR)
-	$(VIEWS_CHECK) --views $(VIEWS) --work $(VIEWS_CHECK_DIR) --out $(VIEWS_CHECK_DIR)/views_check.txt
+	$(VIEWS_CHECK) --views $(VIEWS) --work $(VIEWS_CHECK_DIR) --out $(VIEWS_CHECK_DIR)/views_check.txt \
+	  $(if $(VIEWS_CHECK_ONLY),--only $(VIEWS_CHECK_ONLY))
 
 # Each check must fail on a view with a planted fault: two north pins swapped,
 # rst_n moved to the east edge and m_axis_tready left out of the LEF; the SDC

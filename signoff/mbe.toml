@@ -129,3 +129,15 @@ needs = ["$results/6_final.def"]
 build = "sed -i -e 's/u_stall\\.output_full/u_stall.output_spare/g; s/length_register/length_stage/g' $results/6_final.def"
 command = "make reports RESULTS=$results"
 says = "MISSING pipe_hold: no register matches"
+
+[[fault]]
+name = "view_pins_swapped"
+build = "sed -i -e 's/s_axis_tdata\\[0\\]/s_axis_tdata[x]/g; s/s_axis_tdata\\[1\\]/s_axis_tdata[0]/g; s/s_axis_tdata\\[x\\]/s_axis_tdata[1]/g' $results/../../../../views/mbe.lef"
+command = "make views-check RESULTS=$results VIEWS_CHECK_ONLY=lef"
+says = "FAIL lef/order/north"
+
+[[fault]]
+name = "view_constraints_not_resolved"
+build = "cp constraints/mbe_func.sdc $results/../../../../views/mbe_func.sdc"
+command = "make views-check RESULTS=$results VIEWS_CHECK_ONLY=sdc"
+says = "FAIL sdc/func/standalone"
