@@ -65,6 +65,10 @@ proc iterm_location {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
+proc fanout_of {net} {
+  llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+}
+
 proc hang_sram_clocks {lead buffer_cell} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -112,8 +116,11 @@ proc hang_sram_clocks {lead buffer_cell} {
       }
       set best ""
       set best_cost 1e9
+      set current [expr {[dict exists $buffers $name] ? [[[dict get $buffers $name] findITerm A] getNet] : ""}]
       foreach tap $taps {
         lassign $tap net arrival tx ty
+        # the library's fanout limit of 8 holds on the tap nets too
+        if {$net ne $current && [fanout_of $net] >= 8} continue
         set distance [expr {abs($px - $tx) + abs($py - $ty)}]
         set estimate [expr {$arrival + 0.25 + $distance / 5000.0 + [dict get $offsets $name]}]
         set cost [expr {abs($estimate - $target) + $distance / 5000.0}]
@@ -145,7 +152,8 @@ proc hang_sram_clocks {lead buffer_cell} {
   }
   dict for {name entry} $nearest {
     set input [[dict get $buffers $name] findITerm A]
-    if {[$input getNet] ne [lindex $entry 0]} { $input connect [lindex $entry 0] }
+    set tap [lindex $entry 0]
+    if {[$input getNet] ne $tap && [fanout_of $tap] < 8} { $input connect $tap }
   }
   estimate_parasitics -placement
 
