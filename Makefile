@@ -248,7 +248,8 @@ views-check:
 # Each check must fail on a view with a planted fault: two north pins swapped,
 # rst_n moved to the east edge and m_axis_tready left out of the LEF; the SDC
 # that sources the arrival helper; the clk input delays 0.2 ns late in the
-# func SDC and the slow Liberty given as the fast one; a cell that the kit
+# func SDC and the slow Liberty given as the fast one; the slow func SDC
+# given as the fast one; a cell that the kit
 # lacks, and a renamed port, in the netlist; the GDS with one SRAM cell left
 # empty, as before the merge.
 VIEWS_BAD = build/views-check-$(FLOW_RUN)-bad
@@ -271,9 +272,13 @@ views-check-bad:
 	  $(VIEWS)/mbe_func.sdc >$(VIEWS_BAD)/mbe_func.sdc
 	$(VIEWS_CHECK) --views $(VIEWS) --sdc func=$(VIEWS_BAD)/mbe_func.sdc --fast-lib $(VIEWS)/mbe_slow.lib --only timing \
 	  --work $(VIEWS_BAD)/timing --out $(VIEWS_BAD)/timing.txt >/dev/null; test $$? -eq 1
-	grep -F 'FAIL sdc/func/slow: largest difference 0.2000 ns' $(VIEWS_BAD)/timing.txt
+	grep -E 'FAIL sdc/func/slow: largest difference 0\.(1999|2000|2001) ns' $(VIEWS_BAD)/timing.txt
 	grep -F 'PASS sdc/shift/slow' $(VIEWS_BAD)/timing.txt
 	grep -F 'FAIL liberty/func/fast' $(VIEWS_BAD)/timing.txt
+	$(VIEWS_CHECK) --views $(VIEWS) --sdc-fast func=$(VIEWS)/mbe_func.sdc --only sdc,timing \
+	  --work $(VIEWS_BAD)/fast --out $(VIEWS_BAD)/fast.txt >/dev/null; test $$? -eq 1
+	grep -F 'FAIL sdc/func_fast/source: layout' $(VIEWS_BAD)/fast.txt
+	grep -F 'FAIL sdc/func/fast: largest difference' $(VIEWS_BAD)/fast.txt
 	awk '/^ *sg13g2_buf_2 / && !done {sub("sg13g2_buf_2", "sg13g2_buf_3"); done = 1} {print}' $(VIEWS)/mbe.v \
 	  >$(VIEWS_BAD)/mbe_cell.v
 	$(VIEWS_CHECK) --views $(VIEWS) --netlist $(VIEWS_BAD)/mbe_cell.v --only netlist \

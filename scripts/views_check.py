@@ -225,38 +225,28 @@ def check_timing(args, report):
         sessions[corner] = {"MBE_DEF": args.def_path, "MBE_SPEF": args.spef, "MBE_LEFS": " ".join(lefs),
                             "MBE_LIBS": " ".join(libs)}
     view_libs = {"slow": args.slow_lib, "fast": args.fast_lib}
-    fast_sdc = os.path.join(args.work, "mbe_func_fast.sdc")
     abstract = {corner: {"MBE_LEFS": f"{args.platform}/lef/sg13g2_tech.lef {args.lef}",
                          "MBE_LIBS": f"{view_libs[corner]} {args.platform}/lib/{CORNERS[corner][0]}.lib"}
                 for corner in CORNERS}
+    views = {"slow": args.sdc, "fast": args.sdc_fast}
 
-    # the fast corner's port delays, resolved by the same script as the views
-    first = {
-        "own_func_slow": ("port_slack.tcl", dict(sessions["slow"], MBE_SDC=f"{args.constraints}/mbe_func.sdc")),
-        "view_func_slow": ("port_slack.tcl", dict(sessions["slow"], MBE_SDC=args.sdc["func"])),
-        "abstract_slow": ("port_slack.tcl", dict(abstract["slow"], MBE_SDC=args.sdc["func"])),
-        "sdc_func_fast": ("view_sdc.tcl", dict(sessions["fast"], MBE_SDC=f"{args.constraints}/mbe_func.sdc",
-                                                MBE_VIEW_SDC=fast_sdc, MBE_VIEW_MODE="func", MBE_VIEW_RUN="check",
-                                                MBE_VIEW_COMMIT="check", MBE_VIEW_CORNER="fast")),
-    }
-    second = {
-        "own_func_fast": ("port_slack.tcl", dict(sessions["fast"], MBE_SDC=f"{args.constraints}/mbe_func.sdc")),
-        "abstract_fast": ("port_slack.tcl", dict(abstract["fast"], MBE_SDC=fast_sdc)),
-        "own_shift_slow": ("port_slack.tcl", dict(sessions["slow"], MBE_SDC=f"{args.constraints}/mbe_shift.sdc")),
-        "view_shift_slow": ("port_slack.tcl", dict(sessions["slow"], MBE_SDC=args.sdc["shift"])),
-    }
+    first = {}
+    second = {}
+    for mode in ("func", "shift"):
+        for corner in ("slow", "fast"):
+            batch = first if corner == "slow" else second
+            batch[f"own_{mode}_{corner}"] = ("port_slack.tcl", dict(sessions[corner], MBE_SDC=f"{args.constraints}/mbe_{mode}.sdc"))
+            batch[f"view_{mode}_{corner}"] = ("port_slack.tcl", dict(sessions[corner], MBE_SDC=views[corner][mode]))
+    first["abstract_slow"] = ("port_slack.tcl", dict(abstract["slow"], MBE_SDC=args.sdc["func"]))
+    second["abstract_fast"] = ("port_slack.tcl", dict(abstract["fast"], MBE_SDC=args.sdc_fast["func"]))
     results = {}
     for batch in (first, second):
         with ThreadPoolExecutor(args.jobs) as pool:
             futures = {name: pool.submit(run_session, args, name, script, env) for name, (script, env) in batch.items()}
             results.update({name: future.result() for name, future in futures.items()})
 
-    status, log, lines = results["sdc_func_fast"]
-    report.check(status == 0 and os.path.exists(fast_sdc), "sdc/fast", f"func constraints resolved at the fast corner, exit {status}")
     slacks = {}
     for name, result in results.items():
-        if name.startswith("sdc_"):
-            continue
         found, error = slack_lines(*result)
         if error:
             report.check(False, f"session/{name}", error)
@@ -266,6 +256,8 @@ def check_timing(args, report):
     pairs = [
         ("sdc/func/slow", "own_func_slow", "view_func_slow", args.sdc_tolerance),
         ("sdc/shift/slow", "own_shift_slow", "view_shift_slow", args.sdc_tolerance),
+        ("sdc/func/fast", "own_func_fast", "view_func_fast", args.sdc_tolerance),
+        ("sdc/shift/fast", "own_shift_fast", "view_shift_fast", args.sdc_tolerance),
         ("liberty/func/slow", "own_func_slow", "abstract_slow", args.tolerance),
         ("liberty/func/fast", "own_func_fast", "abstract_fast", args.tolerance),
     ]
@@ -287,26 +279,27 @@ def check_sdc(args, report):
     timed = sorted(name for name in pins if re.match(r"(s_axis|m_axis|s_axil|scan_in|scan_out)", name))
     delay = re.compile(r"set_(input|output)_delay (-?[\d.]+) -clock \[get_clocks \{(\w+)\}\]"
                        r"(?: -(?:rise|fall))? -(min|max) -add_delay \[get_ports \{([^}]+)\}\]")
-    for mode, case in (("func", "0"), ("shift", "1")):
-        path = args.sdc[mode]
+    for mode, case, corner in (("func", "0", "slow"), ("shift", "1", "slow"), ("func", "0", "fast"), ("shift", "1", "fast")):
+        path = (args.sdc if corner == "slow" else args.sdc_fast)[mode]
+        name = mode if corner == "slow" else f"{mode}_fast"
         try:
             with open(path) as handle:
                 text = handle.read()
         except OSError as error:
-            report.check(False, f"sdc/{mode}/read", str(error))
+            report.check(False, f"sdc/{name}/read", str(error))
             continue
         source = re.search(r"flow run (\S+) at commit (\S+), (\w+) corner", text)
-        report.check(source is not None, f"sdc/{mode}/source",
+        report.check(source is not None and source.group(3) == corner, f"sdc/{name}/source",
                      f"layout {' '.join(source.groups()) if source else 'not named'}")
         standalone = [reason for pattern, reason in (
             (r"(^|[\s{\"'])/[A-Za-z]", "a path"), (r"(^|\n)\s*source\s", "a source command"),
             (r"reference_pin", "a reference pin"), (r"-library", "a library name"),
             (r"at_mean_arrival|mean_clock_arrival", "the arrival helper")) if re.search(pattern, text)]
-        report.check(not standalone, f"sdc/{mode}/standalone", f"holds {standalone}" if standalone else "stands alone")
+        report.check(not standalone, f"sdc/{name}/standalone", f"holds {standalone}" if standalone else "stands alone")
         clocks = re.findall(r"create_clock -name (\w+) -period ([\d.]+)", text)
         cases = dict((port, value) for value, port in re.findall(r"set_case_analysis (\d) \[get_ports \{(\w+)\}\]", text))
         report.check(sorted(name for name, period in clocks) == ["clk", "ctl_clk"]
-                     and cases == {"scan_en": case, "test_mode": case}, f"sdc/{mode}/modes",
+                     and cases == {"scan_en": case, "test_mode": case}, f"sdc/{name}/modes",
                      f"clocks {clocks}, case analysis {cases}")
         found = {}
         unread = []
@@ -319,7 +312,7 @@ def check_sdc(args, report):
                 continue
             found.setdefault(match.group(5), set()).add(match.group(4))
         missing = [name for name in timed if found.get(name) != {"min", "max"}]
-        report.check(not unread and not missing, f"sdc/{mode}/delays",
+        report.check(not unread and not missing, f"sdc/{name}/delays",
                      f"{len(found)} ports with delays, {len(missing)} without min and max {missing[:4]}, "
                      f"{len(unread)} unread lines {unread[:1]}")
 
@@ -422,7 +415,8 @@ def main():
     parser.add_argument("--fast-lib")
     parser.add_argument("--netlist")
     parser.add_argument("--gds")
-    parser.add_argument("--sdc", action="append", default=[], help="MODE=FILE")
+    parser.add_argument("--sdc", action="append", default=[], help="MODE=FILE, resolved at the slow corner")
+    parser.add_argument("--sdc-fast", action="append", default=[], help="MODE=FILE, resolved at the fast corner")
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--constraints", required=True, help="folder of the mode constraints")
     parser.add_argument("--platform", required=True)
@@ -444,6 +438,8 @@ def main():
     args.spef = f"{views}/mbe.spef"
     args.sdc = dict({"func": f"{views}/mbe_func.sdc", "shift": f"{views}/mbe_shift.sdc"},
                     **dict(entry.split("=", 1) for entry in args.sdc))
+    args.sdc_fast = dict({"func": f"{views}/mbe_func_fast.sdc", "shift": f"{views}/mbe_shift_fast.sdc"},
+                         **dict(entry.split("=", 1) for entry in args.sdc_fast))
     args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
 
