@@ -179,11 +179,14 @@ ROUTED_IMAGE_HIDDEN = Layers/Metal1 Rows/CoreSite Nets/Power Nets/Ground Misc/In
 # mode and the pin order. The Liberty views are written without the port
 # driving cells, which would count into every arc, and the constraints name
 # the slow library in them. The SDC views are resolved by OpenROAD on the
-# routed layout at the slow corner, so that they stand alone in a chip's
-# timing run.
+# routed layout, so that they stand alone in a chip's timing run. Their port
+# delays count from the clock arrival inside the block, which differs by more
+# than a factor of two between the corners, so each mode has a view for the
+# slow corner and one for the fast corner.
 VIEWS = $(FLOW_WORK)/views
 VIEWS_COMMIT ?= $(shell git describe --always --dirty --abbrev=7)
 VIEWS_SLOW_LIBS = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %slow_1p08V_125C.lib,$(FLOW_SRAM_LIBS))
+VIEWS_FAST_LIBS = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter %fast_1p32V_m55C.lib,$(FLOW_SRAM_LIBS))
 
 views: $(FLOW_RESULTS)/6_final.gds
 	rm -rf $(VIEWS) $(FLOW_RESULTS)/mbe.lef $(FLOW_RESULTS)/mbe_slow.lib $(FLOW_RESULTS)/mbe_fast.lib
@@ -195,14 +198,18 @@ views: $(FLOW_RESULTS)/6_final.gds
 	  $(FLOW_MAKE) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_views || exit 1; \
 	  cp $(FLOW_LOGS)/generate_abstract.log $(FLOW_LOGS)/generate_abstract_$$corner.log; \
 	done
-	for mode in func shift; do \
+	for mode in func shift; do for corner in slow fast; do \
+	  case $$corner in \
+	    slow) libs="$(VIEWS_SLOW_LIBS)"; view=$(VIEWS)/mbe_$$mode.sdc;; \
+	    fast) libs="$(VIEWS_FAST_LIBS)"; view=$(VIEWS)/mbe_$${mode}_fast.sdc;; \
+	  esac; \
 	  MBE_DEF=$(FLOW_RESULTS)/6_final.def MBE_SPEF=$(FLOW_RESULTS)/6_final.spef MBE_LEFS="$(FLOW_LEFS)" \
-	    MBE_LIBS="$(VIEWS_SLOW_LIBS)" MBE_SDC=$(abspath constraints/mbe_$$mode.sdc) MBE_WORK=$(FLOW_WORK)/views_sdc \
-	    MBE_VIEW_SDC=$(VIEWS)/mbe_$$mode.sdc MBE_VIEW_MODE=$$mode MBE_VIEW_RUN=$(FLOW_RUN) \
-	    MBE_VIEW_COMMIT=$(VIEWS_COMMIT) MBE_VIEW_CORNER=slow \
-	    openroad -exit -no_init -threads 1 scripts/view_sdc.tcl >$(FLOW_LOGS)/view_sdc_$$mode.log 2>&1 \
-	    || { tail -3 $(FLOW_LOGS)/view_sdc_$$mode.log; exit 1; }; \
-	done
+	    MBE_LIBS="$$libs" MBE_SDC=$(abspath constraints/mbe_$$mode.sdc) MBE_WORK=$(FLOW_WORK)/views_sdc \
+	    MBE_VIEW_SDC=$$view MBE_VIEW_MODE=$$mode MBE_VIEW_RUN=$(FLOW_RUN) \
+	    MBE_VIEW_COMMIT=$(VIEWS_COMMIT) MBE_VIEW_CORNER=$$corner \
+	    openroad -exit -no_init -threads 1 scripts/view_sdc.tcl >$(FLOW_LOGS)/view_sdc_$${mode}_$$corner.log 2>&1 \
+	    || { tail -3 $(FLOW_LOGS)/view_sdc_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 	cp $(FLOW_RESULTS)/mbe.lef $(FLOW_RESULTS)/mbe_slow.lib $(FLOW_RESULTS)/mbe_fast.lib $(VIEWS)/
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/mbe.v
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/mbe.spef
