@@ -135,7 +135,9 @@ reports:
 	test $$failed -eq 0
 
 # the hand-off report must fail on a layout in which the hold enable's
-# output-full register and the length registers are missing
+# output-full register and the length registers are missing, the tree report
+# on one whose control reset synchronizer is renamed, and the cell classes on
+# one with a cell of no class
 .PHONY: reports-bad
 reports-bad:
 	@test -n "$(REPORT_DEF)" || { echo "reports-bad: no layout in $(FLOW_RESULTS)"; exit 1; }
@@ -147,7 +149,20 @@ reports-bad:
 	grep -F 'MISSING pipe_hold: no register matches *u_stall.output_full$$*' build/reports/bad/handoff.txt
 	grep -F 'MISSING length: no driven net matches *length_register*' build/reports/bad/handoff.txt
 	grep -Fx 'HANDOFF FAIL' build/reports/bad/handoff.txt
-	@echo "reports-bad: the missing register group and nets are reported"
+	sed -e 's/u_control_reset/u_control_sync/g' $(REPORT_DEF) >build/reports/bad/reset.def
+	MBE_DEF=build/reports/bad/reset.def MBE_LEFS="$(REPORT_LEFS)" MBE_WORK=build/reports/bad \
+	  MBE_RCX_RULES=$(REPORT_PLATFORM)/rcx_patterns.rules MBE_RC_TCL=$(REPORT_PLATFORM)/setRC.tcl \
+	  MBE_LIBS="$(call report_libs,slow_1p08V_125C)" MBE_SDC=constraints/mbe_func.sdc \
+	  openroad -exit -no_init -threads 1 scripts/tree_report.tcl >build/reports/bad/tree_slow_func.log 2>&1
+	$(PYTHON) scripts/tree_table.py build/reports/bad/tree_slow_func.log >build/reports/bad/trees.txt; test $$? -eq 1
+	grep -F 'FAIL slow_func: MISSING reset control: no reset tree is driven from *u_control_reset*' build/reports/bad/trees.txt
+	grep -Fx 'TREES FAIL' build/reports/bad/trees.txt
+	awk '/^COMPONENTS/ {inside = 1} inside && !done && / sg13g2_nand2_1 / {sub(" sg13g2_nand2_1 ", " other_nand2_1 "); done = 1} {print}' \
+	  $(REPORT_DEF) >build/reports/bad/cells.def
+	$(PYTHON) scripts/cell_classes.py --def build/reports/bad/cells.def --netlist $(FLOW_RESULTS)/1_2_yosys.v \
+	  >build/reports/bad/cells.txt; test $$? -eq 1
+	grep -F 'CELLS FAIL: 1 cells without a class' build/reports/bad/cells.txt
+	@echo "reports-bad: the missing register group, nets, reset and unknown cell are reported"
 
 # layer densities of the routed block against the kit's density rules, for
 # the chip's metal fill; the block has no fill of its own, and TopMetal2 is
