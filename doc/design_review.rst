@@ -107,7 +107,7 @@ all 576 SRAM inputs meet hold at both corners) and the hold-enable report
      - medium
      - The OR sits at the die centre with local copies of the output-full and
        setup flags, and the budget counts both legs.
-     - ``pipe_hold`` report at every placement and routing run (``runs/place-main.rst``, ``runs/route-main.rst``)
+     - ``pipe_hold`` report at every placement and routing run (``runs/place-main.rst``, ``runs/route-main.rst``), and the hand-off report of the release layout in both modes at the slow corner: 3 buffer levels, +3.910 ns in ``func`` and +33.910 ns in ``shift`` (integration notes, Hand-off report; ``runs/signoff-3.rst``)
    * - R12
      - The block's IR drop adds to the chip grid's, so a block that uses its
        whole limit leaves the chip none.

@@ -13,33 +13,51 @@ the core at 3060.48 x 1530.90 um.
 Deliverables
 ------------
 
-The Makefile builds every hand-off view from a clean checkout.
+``make views`` builds every hand-off view from the routed layout of a flow run
+into ``build/flow/RUN/views/``. The views are built, never committed, and
+``make views-check`` holds each of them against the block. The figures in
+these notes come from the release layout, flow run ``r21``, which
+``make signoff`` rebuilds from a clean checkout of the release commit
+(``runs/signoff-3.rst``).
 
-==========  ===================================================  ==========================
-view        content                                              use in the chip
-==========  ===================================================  ==========================
-GDS         the routed block, its standard cells and SRAM        assembly, DRC, LVS
-            macros merged
-LEF         outline, signal pins, TopMetal1 supply pins and      placement and routing
-            routing blockages
-Liberty     timing of the block at the slow corner (1.08 V,      chip timing
-            125 C) and the fast corner
-netlist     routed Verilog netlist with the scan chains, at the  LVS, simulation
-            kit's cells and SRAM macros
-SPEF        parasitics of the routed block                       flat timing
-SDC         one file for each mode, ``func`` and ``shift``       clocks, port budgets and
-                                                                 case analysis
-pin order   ``flow/pin_order.txt``                               north-edge pin order
-==========  ===================================================  ==========================
+=========================  ===============================================  ==========================
+view                       content                                          use in the chip
+=========================  ===============================================  ==========================
+``mbe.gds``                the routed block with its standard cells and     assembly, DRC, LVS
+                           the SRAM layouts merged
+``mbe.lef``                outline, signal pins, TopMetal1 supply pins and  placement and routing
+                           blockages on Metal1 to TopMetal1
+``mbe_slow.lib``,          timing of the block at the slow corner (1.08 V,  chip timing
+``mbe_fast.lib``           125 C) and the fast corner (1.32 V, -40 C)
+``mbe.v``                  routed netlist with the scan chains, at the      LVS, simulation
+                           kit's cells and SRAM macros
+``mbe.spef``, ``mbe.def``  parasitics and placement of the routed block     flat timing
+``mbe_func.sdc``,          constraints of each mode with the port delays    chip timing at the slow
+``mbe_shift.sdc``          resolved at the slow corner                      corner
+``mbe_func_fast.sdc``,     the same, resolved at the fast corner            chip timing at the fast
+``mbe_shift_fast.sdc``                                                      corner
+``pin_order.txt``          the order of the north-edge pins                 the neighbours' pins
+=========================  ===============================================  ==========================
 
-``make views`` writes them to ``build/flow/main/views/`` as ``mbe.gds``,
-``mbe.lef``, ``mbe_slow.lib``, ``mbe_fast.lib``, ``mbe.v``, ``mbe.spef``,
-``mbe.def``, ``mbe_func.sdc``, ``mbe_shift.sdc`` and ``pin_order.txt``. Each
-Liberty view is written in a session with its corner alone, from an SDC
-without the driving-cell lines.
+Each Liberty view is written in a session with its corner alone, from the
+constraints without their driving cells, which would count into every arc.
+The port delays of the mode constraints count from the clock arrival inside
+the block, which the constraints read from the built tree. An SDC view holds
+the resolved numbers instead, with no path of the build machine and no
+command of the sign-off tools, and its first lines name the flow run, the
+commit and the corner that it was resolved at. Because the arrival at the
+fast corner is less than half that at the slow corner, each mode has a view
+for each corner, and a chip run must read the view of the corner that it
+times.
 
-The block routes on Metal2 to TopMetal1, so the chip routes nothing over it
-below TopMetal2.
+``make views-check`` compares the LEF pins, their edges and their order with
+``flow/pin_order.txt``, the SDC views with the mode constraints on the routed
+layout, the Liberty views with the block's own timing of its stream and
+AXI4-Lite ports at each corner, links the netlist against the LEF view and the
+kit's libraries, and looks for both SRAM layouts in the GDS. On ``r21`` the SDC
+views gave the block's own port slack within 0.1 ps at both corners in both
+modes, and the Liberty views within 4.7 ps at the slow corner and 3.7 ps at
+the fast corner, against a tolerance of 50 ps.
 
 Pins
 ----
@@ -82,41 +100,45 @@ that the block tolerates. The AXI4-Lite master must run on the same ``ctl_clk``,
 register port's budgets count from that clock.
 
 The paths between the two clocks bound that skew. Their worst slacks below
-come from ``make reports`` on the routed layout of flow run ``r9``, with the
-parasitics of sign-off run ``full-1`` (``runs/signoff-1.rst``), and include
-the uncertainties and derates of the SDC.
+come from ``make reports`` on the release layout with the parasitics of its
+sign-off run, and include the uncertainties and derates of the SDC.
 
-=======================  ==============  ==============
-path                     slow corner     fast corner
-=======================  ==============  ==============
-``clk`` to ``ctl_clk``   setup +5.367,   setup +7.882,
-                         hold +1.917     hold +0.617
-``ctl_clk`` to ``clk``   setup +2.394,   setup +6.364,
-                         hold +0.360     hold +0.197
-=======================  ==============  ==============
+=======================  ==============  ==============  ==============
+path                     slow corner     typical corner  fast corner
+=======================  ==============  ==============  ==============
+``clk`` to ``ctl_clk``   setup +5.827,   setup +7.221,   setup +8.011,
+                         hold +1.547     hold +0.936     hold +0.594
+``ctl_clk`` to ``clk``   setup +2.031,   setup +4.724,   setup +6.317,
+                         hold +0.616     hold +0.361     hold +0.221
+=======================  ==============  ==============  ==============
 
 A ``ctl_clk`` edge that arrives late at its pin takes from the setup slack of
 the paths out of ``ctl_clk`` and from the hold slack of the paths into it, and
 an early edge the reverse. The block therefore tolerates ``ctl_clk`` up to
-0.617 ns after ``clk`` and up to 0.197 ns before it, both bounded by hold at
+0.594 ns after ``clk`` and up to 0.221 ns before it, both bounded by hold at
 the fast corner.
 
 The insertion delay runs from each clock pin to the clock pins of its
-registers, midway between the early and late arrival. The SRAM clock pins hang
-on an earlier point of the ``clk`` tree on purpose, to give the SRAM inputs
-their hold time. The figures are from the same report.
+registers, midway between the early and late arrival. It is the latency that
+the chip must allow for when it balances its own tree to the block's clock
+pins, and the port delays of the SDC views count from it. The SRAM clock pins
+hang on an earlier point of the ``clk`` tree on purpose, to give the SRAM
+inputs their hold time.
 
-===========  ===============  ==========  =====================  =====================
-clock        sinks            count       slow (min, mean, max)  fast (min, mean, max)
-===========  ===============  ==========  =====================  =====================
-``clk``      registers        8,164       2.413, 2.514, 2.739    0.983, 1.032, 1.093
-``clk``      SRAM clock pins  8           1.457, 1.682, 1.768    0.604, 0.689, 0.714
-``ctl_clk``  registers        365         1.306, 1.330, 1.343    0.607, 0.652, 0.666
-===========  ===============  ==========  =====================  =====================
+===========  ===============  ======  =====================  =====================  =====================
+clock        sinks            count   slow (min, mean, max)  typical                fast
+===========  ===============  ======  =====================  =====================  =====================
+``clk``      registers        8,164   2.428, 2.566, 2.712    1.516, 1.611, 1.699    1.003, 1.071, 1.132
+``clk``      SRAM clock pins  8       0.852, 1.337, 1.616    0.554, 0.854, 1.016    0.382, 0.577, 0.676
+``ctl_clk``  registers        365     1.514, 1.575, 1.600    0.961, 0.999, 1.016    0.645, 0.672, 0.686
+===========  ===============  ======  =====================  =====================  =====================
 
-All times are in ns. The registers at the ports lie within 0.083 ns of their
-clock's mean at every corner (sign-off run ``full-1``, check ``clocks``), so
-the chip can time the boundary against the mean.
+All times are in ns. The registers at the ports lie within 0.104 ns of their
+clock's mean at every corner (sign-off check ``clocks``), so the chip can time
+the boundary against the mean. The chip must deliver both clocks at the pins
+with their rising edges together and with no more than the skew above, with a
+slew at the pins no worse than that of the ``sg13g2_buf_2`` that drives every
+input in the block's timing.
 
 In the ``shift`` mode both clocks run at the shift frequency of 25 MHz, again
 with coinciding rising edges.
@@ -144,6 +166,22 @@ effects:
 * ``ctl_rst_n`` ends an AXI4-Lite transfer in progress without a response. The
   host's AXI4-Lite master must be reset with it, or have no transfer
   outstanding when it falls.
+
+Each synchronized reset reaches its registers through a balanced buffer tree
+that is built at placement (``runs/closure-1.rst``). In the ``func`` mode the
+release layout gives these figures; in the ``shift`` mode ``test_mode`` holds
+both resets inactive, so they have no recovery or removal check there.
+
+=============  =====  =====  ==========================  ==========================
+reset          sinks  depth  recovery slack slow / fast  removal slack slow / fast
+=============  =====  =====  ==========================  ==========================
+core           649    8      +7.134 / +8.678 ns          +1.734 / +0.645 ns
+control        346    13     +16.510 / +18.242 ns        +2.204 / +0.858 ns
+=============  =====  =====  ==========================  ==========================
+
+The depth counts the repeaters on the wire from the synchronizer to the top of
+the tree, 3 for the core reset and 7 and an inverter for the control reset,
+and 5 levels of tree.
 
 Port budgets
 ------------
@@ -186,10 +224,13 @@ The block has full scan in eight chains, from ``scan_in[i]`` to
 ``ctl_clk`` flip-flops form a chain of their own. The chains are stitched by
 placement, so the flow sets their lengths and order.
 
-Chains 0 to 6 carry the ``clk`` flip-flops, 1,166 or 1,167 each, and chain 7
-carries the 365 ``ctl_clk`` flip-flops, 8,529 in all. The lengths are traced
-in the routed netlist of flow run ``r9`` by the scan shift simulation, which
-shifts a pattern through every chain.
+Chains 0 to 6 carry the ``clk`` flip-flops, 1,166 or 1,167 each (1,167 in
+chains 1 and 5), and chain 7 carries the 365 ``ctl_clk`` flip-flops, 8,529 in
+all. The lengths are traced in the routed netlist of the release layout by the
+scan shift simulation, which shifts a pattern through every chain in 1,367
+shift cycles of 40 ns. The shift mode runs both clocks at 25 MHz with their
+rising edges together, and its SDC views time the scan ports with a quarter of
+that period each way.
 
 =============  ===========  =====  =======
 pin            operation    shift  capture
@@ -220,39 +261,67 @@ horizontal TopMetal2 straps cross the block's TopMetal1 straps and must connect
 to them at every crossing.
 
 The supply nets are ``VDD`` and ``VSS``. Each has 41 TopMetal1 straps, 3 um
-wide, at a pitch of 75.8 um, which run the height of the core. The first
+wide, at a pitch of 75.74 um, which run the height of the core. The first
 ``VSS`` strap is centred 19.6 um from the west edge of the die, 10 um inside
 the core, and each ``VDD`` strap is centred 8 um east of its ``VSS`` strap.
-These figures are read from the routed layout of flow run ``r9``.
 
-The block's static IR analysis feeds the grid at the crossings of its TopMetal1
-straps with an assumed chip TopMetal2 grid, each crossing an ideal source at
-the nominal supply. The assumed pitch is a parameter of the script that
-computes the feed points. The chip's TopMetal2 pitch over the block must be no
-coarser, or the block's analysis must be run again at the chip's pitch.
+The chip must provide horizontal TopMetal2 straps of each supply over the
+block at a pitch of 150 um or finer, ``VDD`` and ``VSS`` alternating 75 um
+apart. The block's static IR analysis feeds its grid at the crossings of such
+a grid with its TopMetal1 straps, the first ``VDD`` strap 37.5 um and the first
+``VSS`` strap 112.5 um above the south edge of the die, each crossing an ideal
+source at the nominal supply: 451 points on ``VDD`` and 410 on ``VSS``
+(``scripts/feed_points.py``, which writes ``signoff/mbe_feeds.toml`` from the
+routed DEF). A coarser chip grid needs the block's analysis run again at the
+chip's pitch.
 
-The analysis assumes horizontal TopMetal2 straps of each supply every 150 um,
-``VDD`` and ``VSS`` alternating 75 um apart, with the first ``VDD`` strap
-37.5 um and the first ``VSS`` strap 112.5 um above the south edge of the die.
-Every crossing with a TopMetal1 strap of the same net is a feed point, 451 for
-``VDD`` and 410 for ``VSS``. The width of the TopMetal2 straps does not enter
-the analysis, because each feed point is an ideal source.
-``scripts/feed_points.py`` computes the points from the routed DEF into
-``signoff/mbe_feeds.toml``.
+At the power of the workload run, 64.8 mW at the typical corner (33.2 mW of
+it in the SRAMs, 9.9 mW in the clock network), the sign-off run of the
+release layout measured a worst static drop of 0.547 mV (0.046%) on ``VDD``
+and 0.522 mV (0.044%) on ``VSS``. The specification allows 3% on each rail
+from the supplies, and the drops of the levels add, so 2.95% of each rail
+(35.5 mV at 1.2 V) remains for the chip's grid from its supplies down to the
+TopMetal2 straps over the block.
 
-The specification limits the block's static IR drop to 3% of each rail,
-measured from those crossings at the power of the workload run. Drops of the
-levels add, so the chip must budget its own drop, from its supplies to the
-crossings, on top of the block's measured figure.
+Layers, fill and DRC
+--------------------
 
-The whole sign-off run ``full-1`` could not measure the drop, because the
-final netlist that it writes could not be read (``runs/signoff-1.rst``). On
-a copy of that layout in which only the names of 1,249 tree nets were changed
-(run ``diag-1``), the workload drew 63.9 mW at the typical corner (33.2 mW of
-it in the SRAMs), and the worst static drop was 0.77 mV (0.064 %) on ``VDD``
-and 0.98 mV (0.081 %) on ``VSS``. These figures are expected to hold for the
-fixed layout, but they are not sign-off figures until a whole run measures
-them.
+The block routes on Metal2 to TopMetal1 and draws nothing on TopMetal2. The
+chip may route over the block only on TopMetal2.
+
+The block is handed off without metal fill, and the chip fills over it. The
+flow's stock fill put shapes on TopMetal2, which belongs to the chip, and left
+the lower metals short of their global minimum all the same
+(``runs/route-main.rst``). Every layer of the block lies below the global
+minimum density of the kit's rules except GatPoly, and none lies above a
+maximum, so the chip's fill must add Activ and every metal over the block.
+The densities of the release GDS, from ``make density`` (``scripts/layer_density.py``,
+windows of 800 um stepped by 400 um as in the kit's density rules), in
+percent:
+
+=========  ======  ============  =====  ===============  =============  ===============
+layer      global  global limit  room   windows min-max  window limit   room in windows
+=========  ======  ============  =====  ===============  =============  ===============
+Activ      31.64   35 to 55      23.36  30.82 to 33.74   25 to 65       31.26
+GatPoly    25.16   at least 15   none   19.88 to 30.61   none           none
+Metal1     25.74   35 to 60      34.26  18.24 to 33.69   25 to 75       41.31
+Metal2     16.05   35 to 60      43.95  3.27 to 31.58    25 to 75       43.42
+Metal3     18.19   35 to 60      41.81  3.91 to 35.00    25 to 75       40.00
+Metal4     19.26   35 to 60      40.74  2.61 to 39.19    25 to 75       35.81
+Metal5     6.10    35 to 60      53.90  2.48 to 9.33     25 to 75       65.67
+TopMetal1  9.42    25 to 70      60.58  8.16 to 11.73    none           none
+TopMetal2  0.00    25 to 70      70.00  0.00             none           none
+=========  ======  ============  =====  ===============  =============  ===============
+
+Room is the maximum less the block's density. The sparsest windows of Metal1
+to Metal5 lie on the south edge at x = 1200 to 2000 um, between the two SRAM
+towers.
+
+The sign-off run holds the release GDS to the kit's main DRC rules with no
+marker, and to LVS, with the SRAMs as black boxes whose pins and surroundings
+are checked. The kit's whole deck, the extra rules included (862 rules
+against the 590 of the main deck), ran once on the release layout with
+``make drc-full`` and found no marker (``runs/drc-full.rst``).
 
 Hand-off report
 ---------------
@@ -266,20 +335,29 @@ ports of its pass. The hand-off report gives, in every mode, the worst setup
 slack of each of these nets and the depth of its buffer tree, counted in
 buffers and inverters from the driving register to the farthest load.
 
-The table comes from ``make reports`` on the routed layout of flow run ``r9``
-at the slow corner, with the parasitics of sign-off run ``full-1``. Depth is
-the deepest tree of the row's nets, sinks the most loads of one tree, and the
-slack the worst of the row.
+The table comes from ``make reports`` on the release layout at the slow
+corner, with the parasitics of its sign-off run. Depth is the deepest tree of
+the row's nets, sinks the most loads of one tree, and the slack the worst of
+the row.
 
 ===============  =====  =====  =====  ===================  ====================
 net              nets   depth  sinks  ``func`` slack (ns)  ``shift`` slack (ns)
 ===============  =====  =====  =====  ===================  ====================
-``pipe_hold``    1      9      68     +4.107               +34.261
-length           24     4      17     +6.642               +36.642
-reciprocal       156    1      9      +4.123               +28.622
-tail select      64     0      5      +8.351               +38.351
-tail address     40     0      4      +7.543               +37.543
+``pipe_hold``    1      3      68     +3.910               +33.910
+length           24     4      17     +6.408               +36.408
+reciprocal       156    2      9      +3.949               +33.949
+tail select      64     1      5      +7.744               +37.745
+tail address     40     1      4      +7.475               +37.475
 ===============  =====  =====  =====  ===================  ====================
 
-The worst setup slack of the whole block is +1.748 ns in ``func`` and
-+4.009 ns in ``shift``, on other paths.
+The worst setup slack of the whole block is +1.812 ns in ``func`` and
++4.166 ns in ``shift``, on other paths.
+
+Pin order
+---------
+
+``flow/pin_order.txt`` lists every north-edge pin from west to east and every
+west-edge pin from south to north, and ``make views`` copies it beside the
+LEF view. It is the reference for the pins of the resampler, the compositor
+and the register bus along the render spine, and it does not change after the
+RTL freeze.

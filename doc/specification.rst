@@ -792,8 +792,49 @@ die    3079.68 x 1553.58    4.785
 
 The floorplan script keeps this outline and stops if a later netlist fills
 the frozen core below 50% or above 56%. After routing the utilization is
-53.4% (sign-off run full-3). From the freeze on, a change to the RTL needs a
-reason from a report, a review or a failing test.
+53.2% (release layout, ``runs/signoff-3.rst``). From the freeze on, a change
+to the RTL needs a reason from a report, a review or a failing test.
+
+The routed block of the release holds 36,481 cells, filler cells and macros
+apart, against the 29,138 of synthesis. The flow swaps every flip-flop for
+its scan twin and takes out the 888 buffers of synthesis at placement. The
+cells that it adds are below, from ``make reports`` (``cells.txt``) on the
+release layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - class
+     - cells
+     - cause
+   * - tie cells
+     - 1,769
+     - reset pins of flip-flops without reset, SRAM test pins, tied data
+   * - clock tree
+     - 1,594
+     - clock tree buffers and the eight SRAM clock taps
+   * - timing rebuffers
+     - 1,372
+     - buffering of the timing-driven global placement
+   * - trees of wide nets
+     - 1,321
+     - both resets and the enables of 32 loads or more
+   * - test input trees
+     - 1,251
+     - ``scan_en`` and ``test_mode``
+   * - hold buffers
+     - 736
+     - hold repair after the clock tree and after routing
+   * - design repair
+     - 317
+     - slew, capacitance, fanout and wire length
+   * - port buffers
+     - 159
+     - a buffer at each port
+   * - rebuilt logic
+     - 125
+     - logic rebuilt by timing repair
 
 Throughput
 ----------

@@ -307,11 +307,115 @@ Before and after
      - +0.24 / +0.10
      - +0.26 / +0.10
 
+Release layout
+~~~~~~~~~~~~~~
+
+The whole sign-off of ``r20`` (``make signoff`` from a clean checkout of
+a90b12b, ``signoff-3.rst``) failed the fanout limit at one clock net: six of
+the eight SRAM clock taps had joined ``clknet_2_0_0_clk``, which then drove 9
+pins. The tap search now passes over a tree net with 8 loads
+(``flow/sram_clock.tcl``), and ``r21`` is the layout that results. Its SRAM
+clocks lead the registers' mean arrival by 0.39 to 1.23 ns at the slow corner,
+where ``r20`` had 0.53 to 0.75 ns, because one tap had to move to an earlier
+net, and all 576 SRAM inputs meet hold at both corners.
+
+.. list-table:: ``r21``, the release layout (flow reports; sign-off figures in ``signoff-3.rst``)
+   :header-rows: 1
+
+   * - figure
+     - ``r21``
+   * - cells, filler cells apart
+     - 36,481
+   * - rebuffer cells / hold buffers / clock tree buffers / tie cells
+     - 1,372 / 736 / 1,586 / 1,769
+   * - ``clk`` spread slow / fast (ns)
+     - 0.300 / 0.140
+   * - ``clk`` mean latency slow / fast (ns)
+     - 2.491 / 1.079
+   * - setup slow / hold fast (ns)
+     - +1.81 / +0.10
+   * - SRAM input hold slow / fast (ns)
+     - +0.26 / +0.11
+
+With the sign-off command's parasitics (``make reports``, ``clocks.txt``) the
+spread is 0.284 ns at the slow corner and 0.130 ns at the fast corner.
+
+Cells by class
+~~~~~~~~~~~~~~
+
+From ``scripts/cell_classes.py`` (``make reports``, ``cells.txt``), against
+the 29,138 cells of synthesis, of which 888 are buffers that the
+timing-driven placement takes out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ``base``
+     - ``r21``
+     - cause
+   * - scan flops
+     - 8,529
+     - 8,529
+     - every flop swapped for its scan twin, not added
+   * - clock gates
+     - 176
+     - 176
+     - instantiated in the RTL
+   * - tie cells
+     - 2,826
+     - 1,769
+     - constant pins; SRAM pins now share them
+   * - clock tree and SRAM taps
+     - 2,592
+     - 1,594
+     - the tree of buffers without a set distance
+   * - hold buffers
+     - 1,884
+     - 736
+     - shorter clock paths below the points where registers part
+   * - timing rebuffers
+     - 2,490
+     - 1,372
+     - those of the wide nets replaced by their trees
+   * - trees of wide nets
+     - 0
+     - 1,321
+     - resets and enables of 32 loads or more
+   * - test input trees
+     - 1,249
+     - 1,251
+     - ``scan_en`` and ``test_mode``
+   * - design repair
+     - 402
+     - 317
+     - slew, capacitance, fanout and wire length
+   * - port buffers
+     - 159
+     - 159
+     - a buffer at each port
+   * - antenna diodes
+     - 1
+     - 0
+     - antenna repair
+   * - rebuilt logic
+     - 0
+     - 125
+     - logic rebuilt by timing repair
+   * - logic of the netlist
+     - 19,337
+     - 19,132
+     - synthesized cells, resized in place
+   * - total
+     - 39,645
+     - 36,481
+     -
+
 What limits the spread
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``r20`` ends 0.034 ns over the builder's bound of 0.25 ns at the slow
-corner. The remainder lies in the branches behind the clock gates, whose
+``r21`` ends 0.034 ns over the builder's bound of 0.25 ns at the slow
+corner (sign-off parasitics). The remainder lies in the branches behind the clock gates, whose
 delays the builder makes up for by feeding the gates at arrivals from 1.06
 to 1.87 ns (``e15``), not exactly. From one run to the next, placement
 changes that touch no clock moved the spread between 0.27 and 0.50 ns

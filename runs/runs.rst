@@ -200,3 +200,103 @@ router's violations.
      - 0 (deck: 0)
      - 846,577
      - ``signoff-2.rst``
+   * - base
+     - main repeated at 08ddd48
+     - GDS
+     - +1.94
+     - 0
+     - +0.10
+     - 1 at the end
+     - 0
+     - 846,577
+     - ``closure-1.rst``
+   * - e2
+     - base, clock tree of buffers every 200 um
+     - GDS
+     - +2.01
+     - 0
+     - +0.08
+     - 0 at the end
+     - 0
+     - 846,882
+     - ``closure-1.rst``
+   * - e6
+     - base, clock tree of buffers every 400 um
+     - GDS
+     - +1.96
+     - 0
+     - +0.06
+     - 0 at the end
+     - 0
+     - 828,852
+     - ``closure-1.rst``
+   * - e15
+     - base, clock tree of buffers without a set distance
+     - GDS
+     - +1.94
+     - 0
+     - +0.08
+     - 0 at the end
+     - 0
+     - 828,865
+     - ``closure-1.rst``
+   * - t2
+     - e15, wide nets as trees in row bands
+     - GDS
+     - +1.12
+     - 0
+     - +0.08
+     - 1 at the end
+     - 0
+     - 828,734
+     - ``closure-1.rst``
+   * - t9
+     - e15, wide nets as clustered trees, shared SRAM tie cells
+     - GDS
+     - +1.85
+     - 0
+     - +0.08
+     - 0 at the end
+     - 0
+     - 832,737
+     - ``closure-1.rst``
+   * - t10, r20
+     - t9 without the running-sum regions; r20 from 96b4ee5 and f51c391
+     - GDS
+     - +1.74
+     - 0
+     - +0.09
+     - 2 at the end
+     - 0
+     - 835,088
+     - ``closure-1.rst``
+   * - ``make signoff`` from a clean checkout
+     - a90b12b (layout as r20)
+     - whole sign-off, FAIL (electrical: a clock tap net with 9 loads; record)
+     - +1.740
+     - 0
+     - +0.083
+     - as r20
+     - 0 (deck: 0)
+     - 835,088
+     - ``signoff-3.rst``
+   * - r21
+     - cd625a0, SRAM clock taps within the fanout limit
+     - GDS
+     - +1.81
+     - 0
+     - +0.10
+     - 1 at the end
+     - 0
+     - 835,288
+     - ``closure-1.rst``, ``signoff-3.rst``
+   * - sign-off ``record-r21``
+     - layout of r21, commit e9a1440 records its figures
+     - whole sign-off with --record, SIGNOFF PASS
+     - +1.812
+     - 0
+     - +0.085
+     - as r21
+     - 0 (deck: 0)
+     - 835,288
+     - ``signoff-3.rst``

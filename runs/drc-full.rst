@@ -1,0 +1,49 @@
+Whole DRC deck
+==============
+
+Every sign-off run holds the GDS to the kit's main DRC rules only, because the
+sign-off configuration sets ``[decks] extra_rules = false``, as the command
+does itself at a release of a design over 10,000 cells. ``make drc-full``
+runs the whole deck once on a layout: it writes a copy of the sign-off
+configuration with the extra rules set to ``build/signoff/mbe_full_deck.toml``
+and runs the command's drc check alone on the flow run's GDS. The check first
+holds the GDS to the database (the same cells in the same places, and every
+wire and via), then runs the deck, partly in tiles on a die of this size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - rules
+     - markers
+     - time
+   * - ``drc-full-1``
+     - flow run ``main``, the first full pass (9a3672c)
+     - 862
+     - 0
+     - 1,648 s
+   * - ``drc-full-3``
+     - flow run ``r21``, the release layout (cd625a0, identical to the layout
+       that ``make signoff`` builds at the release)
+     - 862
+     - 0
+     - 1,615 s
+   * - main rules in sign-off ``record-r21``
+     - flow run ``r21``
+     - 590
+     - 0
+     - 621 s
+
+Both whole runs passed all three items:
+
+.. code-block:: text
+
+   gds/wires  0 shapes of the database are missing from the GDS
+   gds/cells  0 cells differ between the GDS and the database
+   deck       ran 862 KLayout rules
+
+``drc-full-2``, on the layout of a90b12b, was stopped once that layout was
+replaced. The SRAMs are black boxes to the deck, whose spacing and shorts
+to their metal are checked but not their insides, and the density rules are
+not part of the deck (``density-1.rst`` and the integration notes).
