@@ -300,3 +300,13 @@ router's violations.
      - 0 (deck: 0)
      - 835,288
      - ``signoff-3.rst``
+   * - ``make signoff`` from a clean checkout, release 1.0
+     - 1cbde8e, tag ``mbe-1.0`` (layout identical to r21)
+     - whole sign-off, SIGNOFF PASS, own checks pass; ``--release`` SIGNOFF PASS
+     - +1.812
+     - 0
+     - +0.085
+     - as r21
+     - 0 (deck: 0; whole deck with extra rules: 0)
+     - 835,288
+     - ``signoff-3.rst``, ``drc-full.rst``

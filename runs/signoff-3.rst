@@ -82,9 +82,43 @@ chains, 8,529 flops, 1,367 shift cycles), ``make views`` and
 (``density: PASS``). The rtl check again rests 132 of 28,181 compare points on
 random cycles.
 
-Release
--------
+Release 1.0
+-----------
 
-Release 1.0 is the commit tagged ``mbe-1.0``. Its clean-checkout
-``make signoff`` and the ``--release`` run on that layout follow in the next
-section of this record once they have run.
+Release 1.0 is commit 1cbde8e, tagged ``mbe-1.0``. ``make signoff`` ran on a
+clean checkout of it beside the project's other checkouts, so the lock check
+compared the locked limits this time. It rebuilt synthesis and the flow to
+GDS and the views, and gave a layout identical to that of ``r21`` (the same
+routed netlist, and the same DEF apart from its header). Its verdicts
+(``build/signoff/signoff-logs/verdicts.txt``):
+
+.. code-block:: text
+
+   signoff         PASS  SIGNOFF PASS mbe: 31 passed; not applicable: frozen, rebuilt, levels
+   xcheck          PASS  xcheck: PASS
+   scan-flush      PASS  scan-flush: PASS, 8 chains, 8529 flops, 1367 shift cycles
+   reports         PASS  CELLS PASS
+   check-floorplan PASS  floorplan check: all passed
+   views-check     PASS  VIEWS CHECK PASS
+   density         PASS  density: PASS
+
+The reports step also ended with ``HANDOFF PASS``, ``CLOCKS PASS`` and
+``TREES PASS``. Every figure of the sign-off command lay within 2% of
+``runs/signoff.csv`` (``record``, 19 of 19), the die area met its goal
+(``goals``, 3 of 3) and the seven planted faults were caught (``faults``).
+
+``signoff run signoff/mbe.toml --release`` on the same layout, with its own
+output folder (``build/signoff/release``), ended with:
+
+.. code-block:: text
+
+   PASS  faults       7 of 7 items passed, 151 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mbe: 31 passed; not applicable: frozen, rebuilt, levels
+
+Not applicable in both runs: ``frozen`` (the configuration freezes nothing),
+``rebuilt`` (no committed view is compared; the views are built, never
+committed) and ``levels`` (no hardened block inside). The kit's extra DRC
+rules are left out of both, as at every release above 10,000 cells, and ran
+on the same layout on their own (``drc-full.rst``). ``signoff/pending`` is
+empty.
