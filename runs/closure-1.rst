@@ -423,6 +423,13 @@ changes that touch no clock moved the spread between 0.27 and 0.50 ns
 arguments alone. The clock gates are single ``sg13g2_slgcp_1`` cells, the
 only size the kit has.
 
+Run ``x1`` added the router's evening of the routed clock trees
+(``repair_clock_tree -max_skew 0.25 -judge_by skew``) ahead of the hold
+repair after routing, on the route of ``r21``. It counts the SRAM clock pins,
+which lead on purpose, into the skew of ``clk`` (1,841 ps), so its one round
+changed 823 clock cells, gained nothing by that measure and was undone. The
+layout came out equal to ``r21``, and the step was not taken into the flow.
+
 Not done
 --------
 
