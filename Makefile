@@ -193,6 +193,21 @@ density-bad:
 	grep -F 'density: FAIL, cannot read' $(DENSITY_BAD)/cut.log
 	@echo "density-bad: the missing layer and the unreadable GDS are reported"
 
+# Release 1.1 is an ECO on the routed 1.0 layout. Its sources are the 1.0
+# sources with the patches of eco/ applied in order, in a copy under build/.
+ECO = eco1
+ECO_DIR = build/$(ECO)
+ECO_SOURCE = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-source
+eco-source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model tests constraints design.json $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) <$$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py --source $(ECO_SOURCE) --out $(ECO_DIR)/design.json
+
 # The whole sign-off, outside CI: synthesis and the flow to GDS in a run of
 # its own, from nothing, then the sign-off command and the project's own
 # checks on that layout. Every verdict is collected in one file, and the
