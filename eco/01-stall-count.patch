@@ -106,7 +106,7 @@ diff -ruN a/rtl/mbe_regs.sv b/rtl/mbe_regs.sv
      if (!ctl_reset_n) begin
 diff -ruN a/rtl/mbe_stall_count.sv b/rtl/mbe_stall_count.sv
 --- a/rtl/mbe_stall_count.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/mbe_stall_count.sv	2026-12-23 06:26:30.848861892 +0000
++++ b/rtl/mbe_stall_count.sv	2026-12-23 06:32:22.122631280 +0000
 @@ -0,0 +1,66 @@
 +module mbe_stall_count #(
 +  parameter int WIDTH = 24
@@ -125,7 +125,7 @@ diff -ruN a/rtl/mbe_stall_count.sv b/rtl/mbe_stall_count.sv
 +  logic             stall_cycle;
 +  logic             started;
 +  logic [WIDTH-1:0] running_count;
-+  logic [WIDTH-1:0] running_next;
++  logic             running_full;
 +  logic             count_clk;
 +  logic             snapshot_clk;
 +
@@ -133,14 +133,14 @@ diff -ruN a/rtl/mbe_stall_count.sv b/rtl/mbe_stall_count.sv
 +  assign mark_transfer = input_valid & input_ready & field_mark;
 +  assign stall_cycle = input_valid & ~input_ready;
 +
-+  // the increment and its saturation come from registers alone, so the
-+  // ports reach the count only through the clear at a mark transfer
-+  assign running_next = (&running_count) ? running_count : running_count + WIDTH'(1);
-+
 +  // running count of the current field
++  // The count saturates by closing its gate, so the ports reach the flops
++  // only through the gate enable and the clear.
++  assign running_full = &running_count;
++
 +  mbe_clock_gate u_count_gate (
 +    .clk(clk),
-+    .enable(mark_transfer | stall_cycle | ~reset_n),
++    .enable(mark_transfer | stall_cycle & ~running_full | ~reset_n),
 +    .test_enable(scan_en),
 +    .gated_clk(count_clk)
 +  );
@@ -150,12 +150,12 @@ diff -ruN a/rtl/mbe_stall_count.sv b/rtl/mbe_stall_count.sv
 +      running_count <= '0;
 +      started <= 1'b0;
 +    end else begin
-+      running_count <= mark_transfer ? '0 : running_next;
++      running_count <= mark_transfer ? '0 : running_count + WIDTH'(1);
 +      started <= started | mark_transfer;
 +    end
 +  end
 +
-+  // figures of the last complete field; the first mark after a reset only starts the count
++  // figures of the last complete field
 +  mbe_clock_gate u_snapshot_gate (
 +    .clk(clk),
 +    .enable(mark_transfer & started | ~reset_n),
