@@ -6,14 +6,17 @@ finding is a concrete case, worked step by step through the plan, in which the
 plan fails. Every finding was fixed in the plan. R1 to R13 are the findings of
 that review, and C1 to C5 are further failing cases that the specification
 takes in. Later work that changes the architecture gets the same review and
-adds its rows here.
+adds its rows here. S1 to S7 are the failing cases of a plain design of the
+``STALL_COUNT`` register of release 1.1, each fixed in its specification
+(interface description, Stall count) and RTL.
 
 Bench runs are named by their test name. Every check named in the table
 passes at commit 22a8caa: the twelve bench runs, the four-state reset
 simulation (``make xcheck``), the clock-tree record (``runs/cts-sram-clock.rst``,
 all 576 SRAM inputs meet hold at both corners) and the hold-enable report
 (``pipe_hold`` 4 buffer levels deep after routing, +3.61 ns, in
-``runs/route-main.rst``).
+``runs/route-main.rst``). That result does not cover S1 to S7, whose checks
+belong to the release 1.1 testbench and sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +163,64 @@ all 576 SRAM inputs meet hold at both corners) and the hold-enable report
      - The last sums of each line stay in a register buffer and are read from
        there.
      - ``linestart``
+   * - S1
+     - A read mixes two updates. If ``FIELDS`` loads one edge after
+       ``STALLS``, or the read samples the two fields at different edges, a
+       read at the update edge returns the new field number with the old
+       count.
+     - high
+     - Both fields load at the edge of the mark transfer behind one clock
+       gate, and one ``ctl_clk`` edge captures both. A read accepted at that
+       edge returns the previous update.
+     - ``registers``
+   * - S2
+     - The figure includes the edge of the mark transfer, or stops when the
+       marked pixel arrives and loses the drain and setup. With the input
+       always valid the figure is then off by one edge, or by the whole
+       field-mark sequence.
+     - high
+     - A field runs from one mark transfer to the next. Only stall edges
+       strictly between the two count, and the mark transfer clears the
+       count without adding to it.
+     - ``fieldmarks``, ``stalls``
+   * - S3
+     - The first mark after a core reset publishes the stall edges of the
+       discard period as field 1, which the host cannot tell from a real
+       field.
+     - medium
+     - A started flag. The first mark transfer after a core reset only
+       starts the count, and both fields read 0 until the second.
+     - ``resets``
+   * - S4
+     - A register on ``ctl_clk`` or on the control reset is cleared by
+       ``ctl_rst_n``, so a reset of the register port loses a field's figure
+       and renumbers the fields.
+     - medium
+     - The count and both fields are on ``clk`` and cleared by the
+       synchronized core reset alone.
+     - ``resets``
+   * - S5
+     - A write to 0x18 is accepted with OKAY, or clears the count, so a
+       stray host write corrupts a field's figure.
+     - low
+     - 0x18 is decoded for reads only. A write answers SLVERR, as one to
+       ``ID``, and changes nothing.
+     - ``registers``
+   * - S6
+     - Saturation at 0xFFFFFF needs 16,777,215 stall edges in one field,
+       beyond every bench run, so a count that wraps passes the bench.
+     - medium
+     - The counter has a width parameter, and its saturation is checked by a
+       unit test of the counter at a small width.
+     - unit test of the counter; no bench run reaches it
+   * - S7
+     - The ports arrive 4.5 ns into the period. A 24-bit increment and its
+       saturation after the port miss the period, and registering the port
+       first moves every update one edge late, so a read at the edge after
+       the mark returns the old figure.
+     - medium
+     - The increment and the saturation test come from registers. The ports
+       reach only the two gate enables and the clear of the count, at the
+       edge of the mark transfer itself.
+     - ``registers``; setup at the ports in the ECO layout's sign-off
+       (check ``slack``)

@@ -132,7 +132,8 @@ ignore writes. A write changes only the bytes whose ``WSTRB`` bit is set.
 =======  ================  ======  ==========  ================================================
 address  name              access  reset       content
 =======  ================  ======  ==========  ================================================
-0x00     ``ID``            RO      0x4D424501  block identifier and version
+0x00     ``ID``            RO      0x4D424502  block identifier and version (version 2
+                                               from release 1.1, 0x4D424501 before)
 0x04     ``CONTROL``       RW      0           bit 0 ``COMMIT``: write 1 to commit the shadow
                                                set; reads 1 while the commit is pending
 0x08     ``STATUS``        RO/W1C  0           bit 0 ``COMMIT_PENDING`` (RO), bit 1
@@ -141,6 +142,10 @@ address  name              access  reset       content
 0x0C     ``IMAGE_WIDTH``   RW      1920        bits 11:0, image width ``Wi``; bit 0 reads 0
 0x10     ``FIELD_HEIGHT``  RW      540         bits 10:0, field height ``H``
 0x14     ``SHUTTER``       RW      256         bits 8:0, shutter fraction in units of 1/256
+0x18     ``STALL_COUNT``   RO      0           bits 23:0 ``STALLS``, refused input of the
+                                               last complete field, and bits 31:24
+                                               ``FIELDS``, the number of updates (new in
+                                               release 1.1)
 0x20     ``CUR_A``         RW      0x001000    bits 23:0, current transform, signed, 12
                                                fractional bits
 0x24     ``CUR_B``         RW      0
@@ -161,8 +166,41 @@ a write to the shadow set or a further write of 1 to ``COMMIT`` is refused with
 SLVERR and changes nothing, so the set that the core copies is always the one
 that was committed. A write of 0 to ``COMMIT`` is accepted and does nothing.
 ``COMMIT_PENDING`` clears when the core has copied the set at a field mark.
-A read or write of an address that is not in the table, and a write to ``ID``,
-answers SLVERR. Such a read returns 0.
+A read or write of an address that is not in the table, and a write to ``ID``
+or ``STALL_COUNT``, answers SLVERR. Such a read returns 0.
+
+Stall count
+~~~~~~~~~~~
+
+New in release 1.1. ``STALL_COUNT`` tells the host how often the engine refused
+input that was offered during a field, so that the headroom of a format can be
+judged. It is counted in the ``clk`` domain from the input handshake, sampled
+at rising ``clk`` edges as for any AXI4-Stream transfer.
+
+A stall edge is a ``clk`` edge at which ``s_axis_tvalid`` is high and
+``s_axis_tready`` is low. A mark transfer is an input transfer whose TUSER
+bit 1 is set. For this count a field runs from one mark transfer to the next.
+The core keeps a running count of stall edges, which saturates at 0xFFFFFF,
+and a flag that the count has started. At each ``clk`` edge:
+
+* At a mark transfer the running count restarts from 0 and the count is
+  started. If it was already started before the edge, ``STALLS`` takes the
+  running count from before the edge and ``FIELDS`` increments by one,
+  modulo 256, both at that edge.
+* At a stall edge the running count increments by one unless it is
+  0xFFFFFF.
+* At any other edge nothing changes.
+
+``STALLS`` is therefore the number of stall edges strictly after one mark
+transfer and strictly before the next, and the edge of a mark transfer is
+never counted. Every stall edge of the field-mark sequence (Rate and latency)
+counts in exactly one figure, as Requests that meet describes.
+
+``FIELDS`` lets the host tell one field's figure from the next, and both
+fields always come from the same update. After a core reset the first mark
+transfer only starts the count, so both fields read 0 until the second mark
+transfer, and no figure covers stall edges before the first. Resets at the
+ports gives what each reset does to the register.
 
 Register access
 ---------------
@@ -184,8 +222,9 @@ valid response keeps ``s_axil_bresp``, or ``s_axil_rdata`` and
 
 A write takes effect at the ``ctl_clk`` edge that accepts it, and a read
 returns the register's value at the edge that accepts it. A read accepted at a
-later edge sees the write. The core also changes ``STATUS`` and
-``COMMIT_PENDING``, as described under Requests that meet.
+later edge sees the write. The core also changes ``STATUS``,
+``COMMIT_PENDING`` and, from release 1.1, ``STALL_COUNT``, as described under
+Requests that meet.
 
 Every response is OKAY except in the cases that the register description lists,
 which answer SLVERR. A refused write changes nothing. Address bits 1:0 are
@@ -226,13 +265,22 @@ After the edge at which the synchronized core reset asserts,
 or at the one before it completes at the port, and its pixel is lost. An output
 pixel that has not been taken by that edge is withdrawn.
 
+New in release 1.1. The same edge clears ``STALL_COUNT``, its running count and
+its started flag. Where that edge is also a ``ctl_clk`` edge, a read of
+``STALL_COUNT`` accepted at it returns the figure from before it. A read
+accepted at a later ``ctl_clk`` edge returns 0 until the second mark transfer
+after the reset. No stall edge counts while the synchronized core reset is
+asserted.
+
 After the edge at which the synchronized control reset asserts,
 ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low, and
 ``s_axil_bvalid`` and ``s_axil_rvalid`` fall, so a response that has not been
 taken by that edge is withdrawn. A shadow write accepted at that edge or at the
 one before it is undone by the reset. A field-mark copy at or before that edge
 takes a pending commit, including one accepted at the edge before, and a copy
-after it does not.
+after it does not. The control reset leaves ``STALL_COUNT`` and its running
+count as they are (new in release 1.1), so a read after it returns the figure
+of the same update as a read before it, unless a mark transfer came between.
 
 A transfer offered in the first cycle in which a ready is high again is
 accepted as usual.
@@ -253,6 +301,25 @@ meet on one address or resource, the outcome is as follows.
    * - A write and a read of one register, accepted at the same ``ctl_clk``
        edge
      - The read returns the value from before the write.
+   * - A read of ``STALL_COUNT`` and an update at a mark transfer (new in
+       release 1.1)
+     - A read accepted at the ``ctl_clk`` edge of the mark transfer returns
+       the previous update, both fields. A read accepted at a later
+       ``ctl_clk`` edge returns the new update. An update at a ``clk`` edge
+       between two ``ctl_clk`` edges is seen by a read accepted at the next
+       ``ctl_clk`` edge. ``STALLS`` and ``FIELDS`` always come from the same
+       update.
+   * - The field-mark sequence and ``STALL_COUNT`` (new in release 1.1)
+     - The edge of the mark transfer is not counted. Stall edges while the
+       marked pixel waits at the port count in the field that it ends, and
+       stall edges after its transfer, while later pixels wait through the
+       drain and the setup, count in the field that it starts. In a steady
+       stream the marked pixel enters the input buffer at once, so the whole
+       sequence counts in the field that it starts. Two mark transfers at
+       consecutive edges publish 0.
+   * - A write to ``STALL_COUNT`` (new in release 1.1)
+     - Refused with SLVERR, as a write to ``ID``. It changes neither field
+       nor the running count, whatever it meets.
    * - A write to the shadow set and the copy at a field mark
      - While ``COMMIT_PENDING`` is set at the ``ctl_clk`` edge that accepts
        it, a write to the shadow set or a write of 1 to ``COMMIT`` is refused,
@@ -296,6 +363,11 @@ meet on one address or resource, the outcome is as follows.
    * - ``rst_n`` during traffic
      - Every pixel inside the engine is lost, and the engine discards input
        until a field mark. The register file and the AXI4-Lite port carry on.
+       From release 1.1 ``STALL_COUNT`` is cleared, and the running count of
+       the field in progress is lost (Resets at the ports).
+   * - ``ctl_rst_n`` during a field (new in release 1.1)
+     - ``STALL_COUNT`` keeps counting, and the figure published at the next
+       mark transfer covers the whole field.
    * - ``ctl_rst_n`` during traffic
      - An AXI4-Lite transfer in progress ends without a response, and a pending
        commit is withdrawn. The video keeps flowing with the active set.

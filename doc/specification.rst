@@ -286,7 +286,10 @@ sample ``rst_n`` high, so the first input transfer can take place on the
 fourth. The
 register file keeps its contents. A pending commit stays pending and is taken
 at the first field mark after the reset. A committed set that was copied before
-the reset is lost, so the host commits again.
+the reset is lost, so the host commits again. From release 1.1 ``rst_n`` also
+clears ``STALL_COUNT`` and the running count behind it, and the first field
+mark after the reset only starts the count again (interface description, Stall
+count).
 
 ``ctl_rst_n`` alone returns the shadow set to its reset values, ends any
 AXI4-Lite transfer without a response, and withdraws a pending commit. It takes
@@ -295,6 +298,7 @@ effect at the second ``ctl_clk`` edge that samples ``ctl_rst_n`` low, and
 first three ``ctl_clk`` edges that sample it high, so the first transfer can
 take place on the fourth. The core keeps its active set and the video keeps
 flowing. A commit is never taken while the control domain is in reset.
+``STALL_COUNT`` and its running count are kept (new in release 1.1).
 
 While ``test_mode`` is high both internal resets are held inactive, so that the
 scan chains shift through every register.
@@ -351,6 +355,11 @@ Units
    * - register file
      - ``mbe_regs`` (``u_regs``)
      - AXI4-Lite slave, shadow set, commit handshake, active set and status
+     -
+   * - stall count (new in release 1.1)
+     - ``mbe_stall_count`` (``u_stall_count``)
+     - refused input of each field at the input port, read as
+       ``STALL_COUNT``
      -
 
 The stages column counts the registers that an odd-column pixel passes when no
@@ -648,15 +657,17 @@ Clock gating
 
 ``mbe_clock_gate`` wraps the kit's latch-based clock gate ``sg13g2_slgcp_1``.
 Its test enable is ``scan_en``, so every gated clock runs while the chains
-shift. The RTL has 176 of them (trial synthesis, commit 44d79bb).
+shift. The RTL has 176 of them (trial synthesis, commit 44d79bb). Release 1.1
+adds the two of the stall count, for 178 (synthesis of the release 1.1
+sources, commit 58610af).
 
 The data registers of a pipeline stage sit behind a gate whose enable is
 ``~pipe_hold`` and the valid bit of the stage before. They load only for a
 valid pixel, so a bubble leaves them as they were. The valid bits and other
 control registers of a unit share a gate enabled by ``~pipe_hold``, and the
 registers of a bank scheduler one enabled on its bank edges. Registers that load on an event, such as the AXI4-Lite registers, the
-setup steps, the active set and the entries of the buffers, have gates enabled
-by that event.
+setup steps, the active set, the entries of the buffers and, from release 1.1,
+the two register groups of the stall count, have gates enabled by that event.
 
 Commit handshake
 ~~~~~~~~~~~~~~~~
@@ -681,6 +692,46 @@ a set at the same edge wins.
 crossings need no synchronizers. Every path between the two domains is timed as
 an ordinary path of one ``clk`` period.
 
+Stall count
+~~~~~~~~~~~
+
+New in release 1.1. The frozen RTL of release 1.0 is not edited. The stall
+count is added by the patches in ``eco/``, which make applies to a copy of
+the sources. ``mbe_stall_count`` watches the input handshake:
+``s_axis_tvalid`` and ``s_axis_tuser[1]`` at the ports, and ``s_axis_tready``
+from the register of the input buffer. It runs on ``clk`` and is cleared by
+the synchronized core reset. Its 57 registers form two groups, and each group
+has its own clock gate, enabled by the event on which it loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - group
+     - registers
+     - gate enable
+   * - running count
+     - the count (24 bits) and the started flag
+     - a mark transfer, or a stall edge while the count is below 0xFFFFFF
+   * - figures
+     - ``STALLS`` (24 bits) and ``FIELDS`` (8 bits)
+     - a mark transfer while the started flag is set
+
+At a mark transfer the count loads 0, and at any other enabled edge it loads
+its increment. The saturation closes the gate, so no hold multiplexer is
+needed. The increment, the saturation test and the next ``FIELDS`` come from
+registers alone. The ports therefore reach the flip-flops only through the
+gate enables and the clear of the count, a few cells after the port. The
+input delay of 4.5 ns, the setup uncertainty of 0.3 ns and the setup of the
+latch gate (about 0.7 ns at the slow corner) leave about 4.5 ns of the 10 ns
+period for those cells, the wires and the earlier clock of the gates.
+
+The register file reads both figures at 0x18. They reach ``s_axil_rdata`` as
+one more ``clk`` to ``ctl_clk`` path of one ``clk`` period, like the status
+bits. Both figures load at one ``clk`` edge, so a read always captures one
+update. The write decode leaves 0x18 out, so a write there answers SLVERR and
+changes nothing.
+
 Reset implementation
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -690,9 +741,10 @@ internal reset asserts and releases at clock edges. ``test_mode`` holds both
 internal resets inactive. The internal reset clears the control registers
 asynchronously. In the core these are the valid bits, the field-mark state, the
 flags of both buffers, the scheduler state and write queues, the setup sequence
-and the walk, the stall flags, the active set, the commit acknowledge and the
-status bits. In the control domain they are the AXI4-Lite flags, the shadow set
-and the commit request. The macros and the pipeline's data registers, apart
+and the walk, the stall flags, the active set, the commit acknowledge, the
+status bits and, from release 1.1, every register of the stall count. In the
+control domain they are the AXI4-Lite flags, the shadow set and the commit
+request. The macros and the pipeline's data registers, apart
 from the geometry unit's output, are not reset. No unwritten macro word is ever
 used, because a predecessor outside the stripe or above its first line counts
 as zero and every tail lies inside the stripe.
@@ -835,6 +887,45 @@ release layout.
    * - rebuilt logic
      - 125
      - logic rebuilt by timing repair
+
+Release 1.1
+~~~~~~~~~~~
+
+Synthesis of the release 1.1 sources (commit 58610af, the patches of
+``eco/`` applied to a copy) gives the figures below, against the frozen netlist
+of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 1.0
+     - release 1.1
+     - difference
+   * - cells
+     - 29,138
+     - 29,947
+     - +809
+   * - registers
+     - 8,529
+     - 8,586
+     - +57
+   * - standard-cell area (um2)
+     - 619,489
+     - 628,689
+     - +9,200
+   * - clock gates
+     - 176
+     - 178
+     - +2
+
+``mbe_stall_count`` synthesized alone, with the same library, has 154 cells,
+of which 57 are flip-flops and 2 are clock gates. The read multiplexer of the
+register file gains a 32-bit input and the decode of 0x18. The remaining 600
+or so cells are spread over most cell types. A whole-block synthesis maps
+unchanged logic anew, so the difference does not measure the logic that the
+ECO adds to the routed layout.
 
 Throughput
 ----------
