@@ -29,10 +29,11 @@ endif
 # the placed design against the floorplan and scan targets; the check judges
 # the layout as it stands and never remakes it, because the sign-off's faults
 # run it on a copied flow run whose files are older than the scripts
+CHECK_FLOORPLAN_DEF ?= $(FLOW_RESULTS)/3_place.def
 .PHONY: check-floorplan
 check-floorplan:
-	@test -f $(FLOW_RESULTS)/3_place.def || { echo "check-floorplan: no placed layout in $(FLOW_RESULTS)"; exit 1; }
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def $(addprefix --lef ,$(FLOW_LEFS)) \
+	@test -f $(CHECK_FLOORPLAN_DEF) || { echo "check-floorplan: no layout $(CHECK_FLOORPLAN_DEF)"; exit 1; }
+	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_FLOORPLAN_DEF) $(addprefix --lef ,$(FLOW_LEFS)) \
 	  --floorplan $(FLOW_WORK)/floorplan/floorplan.txt
 
 # the check must fail on a layout that breaks its targets, naming each fault
@@ -59,6 +60,10 @@ ci-function:
 	git diff --exit-code --stat -- tests/cases
 	signoff run signoff/mbe.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 	$(MAKE) xcheck
+	$(MAKE) eco-source
+	cd $(ECO_SOURCE)/model && $(PYTHON) test_model.py
+	signoff run signoff/mbe_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-eco1
+	$(MAKE) xcheck XCHECK_SOURCE=$(ECO_SOURCE) XCHECK_DIR=build/xcheck-eco1
 
 ci: ci-function place check-floorplan check-floorplan-bad check-flow
 	$(MAKE) equivalence EQUIV_NETLIST=$(FLOW_RESULTS)/3_place.v EQUIV_SCAN=1 EQUIV_DIR=$(FLOW_WORK)/equivalence
@@ -245,7 +250,45 @@ signoff:
 	$(call signoff_step,views-check,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) views-check)
 	$(call signoff_step,density,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) density)
 	@cat $(SIGNOFF_LOGS)/verdicts.txt
-	! grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/verdicts.txt
+	$(MAKE) signoff-eco; status=$$?; \
+	! grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/verdicts.txt && test $$status -eq 0
+
+# Release 1.1 after 1.0, in the same way: the ECO on the layout that the
+# sign-off of 1.0 has just rebuilt, its views, the sign-off command with the
+# ECO's configuration and the own checks on the ECO's final layout.
+ECO_SIGNOFF_RUN = $(SIGNOFF_RUN)-$(ECO)
+ECO_SIGNOFF_OUT = build/signoff/$(ECO_SIGNOFF_RUN)
+ECO_SIGNOFF_LOGS = build/signoff/$(ECO_SIGNOFF_RUN)-logs
+ECO_SIGNOFF_RESULTS = build/flow/$(ECO_SIGNOFF_RUN)/results/ihp-sg13g2/mbe/base
+ECO_SIGNOFF_LOG_DIR = build/flow/$(ECO_SIGNOFF_RUN)/logs/ihp-sg13g2/mbe/base
+
+.PHONY: signoff-eco
+signoff-eco:
+	rm -rf $(ECO_SIGNOFF_LOGS)
+	mkdir -p $(ECO_SIGNOFF_LOGS)
+	$(MAKE) eco ECO_BASE_RUN=$(SIGNOFF_RUN) ECO_RUN=$(ECO_SIGNOFF_RUN)
+	$(MAKE) FLOW_RUN=$(ECO_SIGNOFF_RUN) views -o $(ECO_SIGNOFF_RESULTS)/6_final.gds
+	signoff run signoff/mbe_eco1.toml -D results=$(ECO_SIGNOFF_RESULTS) -D base=$(SIGNOFF_RESULTS) \
+	  -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) >$(ECO_SIGNOFF_LOGS)/signoff.log 2>&1; \
+	verdict=$$(tail -1 $(ECO_SIGNOFF_LOGS)/signoff.log); \
+	printf '%-15s %s  %s\n' signoff $$(case "$$verdict" in "SIGNOFF PASS"*) echo PASS;; *) echo FAIL;; esac) \
+	  "$$verdict" >$(ECO_SIGNOFF_LOGS)/verdicts.txt
+	$(call eco_signoff_step,xcheck,$(MAKE) xcheck XCHECK_SOURCE=$(ECO_SOURCE) XCHECK_DIR=build/xcheck-$(ECO))
+	$(call eco_signoff_step,scan-flush,$(MAKE) RESULTS=$(ECO_SIGNOFF_RESULTS) scan-flush \
+	  SCAN_NETLIST=$(ECO_SIGNOFF_RESULTS)/6_final.v SCAN_REPORT=$(ECO_SIGNOFF_LOG_DIR)/eco1.log SCAN_DIR=build/scan-$(ECO))
+	$(call eco_signoff_step,reports,$(MAKE) RESULTS=$(ECO_SIGNOFF_RESULTS) reports REPORT_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics)
+	$(call eco_signoff_step,check-floorplan,$(MAKE) RESULTS=$(ECO_SIGNOFF_RESULTS) check-floorplan \
+	  CHECK_FLOORPLAN_DEF=$(ECO_SIGNOFF_RESULTS)/6_final.def)
+	$(call eco_signoff_step,views-check,$(MAKE) RESULTS=$(ECO_SIGNOFF_RESULTS) views-check)
+	$(call eco_signoff_step,density,$(MAKE) RESULTS=$(ECO_SIGNOFF_RESULTS) density)
+	@cat $(ECO_SIGNOFF_LOGS)/verdicts.txt
+	! grep -q '^[^ ]* *FAIL' $(ECO_SIGNOFF_LOGS)/verdicts.txt
+
+define eco_signoff_step
+	$(2) >$(ECO_SIGNOFF_LOGS)/$(1).log 2>&1; status=$$?; \
+	printf '%-15s %s  %s\n' $(1) $$(test $$status -eq 0 && echo PASS || echo FAIL) \
+	  "$$(grep -v '^make' $(ECO_SIGNOFF_LOGS)/$(1).log | tail -1)" >>$(ECO_SIGNOFF_LOGS)/verdicts.txt
+endef
 
 # The kit's whole DRC deck, extra rules included, on one layout: the sign-off
 # configuration with extra_rules set, judged for drc alone. It runs on one

@@ -20,6 +20,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("--bug", type=pathlib.Path, help="patch applied to a copy of the RTL")
+    parser.add_argument("--source", type=pathlib.Path, default=ROOT,
+                        help="folder whose rtl/ is simulated, such as a patched copy")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     options = parser.parse_args()
     command = options.command[1:] if options.command[:1] == ["--"] else options.command
@@ -32,13 +34,13 @@ def main():
     out.mkdir(parents=True)
 
     # the RTL in place, or a patched copy of it
-    source = ROOT
+    source = options.source.resolve()
     if options.bug is not None:
         patch = options.bug.read_text()
         if "deliberate test bug" not in patch.splitlines()[0]:
             print(f"xcheck: FAIL, the first line of {options.bug} must say 'deliberate test bug'")
             return 1
-        shutil.copytree(ROOT / "rtl", out / "rtl")
+        shutil.copytree(source / "rtl", out / "rtl")
         applied = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "-d", str(out)],
                                  input=patch, text=True, capture_output=True)
         if applied.returncode != 0:
@@ -48,7 +50,8 @@ def main():
         source = out
         print(f"xcheck: RTL copy in {out / 'rtl'} with {options.bug} applied")
 
-    files = [str(source / path) for path in rtl_files(ROOT)] + [str(ROOT / path) for path in BENCH]
+    files = [str(source / path) for path in rtl_files(options.source.resolve())]
+    files += [str(options.source.resolve() / path) for path in BENCH]
     file_list = out / "files.f"
     file_list.write_text("\n".join(files) + "\n")
 
