@@ -40,9 +40,10 @@ sim:
 # patch that the driver applies to a copy of the RTL
 XCHECK_DIR ?= build/xcheck
 XCHECK_BUG ?=
+XCHECK_SOURCE ?= .
 
 xcheck:
-	$(PYTHON) scripts/run_xcheck.py --out $(XCHECK_DIR) $(if $(XCHECK_BUG),--bug $(XCHECK_BUG)) -- \
+	$(PYTHON) scripts/run_xcheck.py --out $(XCHECK_DIR) --source $(XCHECK_SOURCE) $(if $(XCHECK_BUG),--bug $(XCHECK_BUG)) -- \
 	  poppy sim --timescale 1ns/1ps +define+FUNCTIONAL --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED) \
 	  $(SIM_SRAM_MODELS) --top mbe_xcheck_tb
 
