@@ -253,6 +253,19 @@ signoff:
 	$(MAKE) signoff-eco; status=$$?; \
 	! grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/verdicts.txt && test $$status -eq 0
 
+# the cells that the ECO added, highlighted on its final layout, for the run
+# record: the whole die and the area around the counter
+ECO_PICTURE_AREA ?= 560 1380 800 1500
+.PHONY: eco-picture
+eco-picture:
+	QT_QPA_PLATFORM=offscreen MBE_DEF=$(FLOW_RESULTS)/6_final.def MBE_ECO_CELLS=$(FLOW_WORK)/eco/new_cells_placed.txt \
+	  MBE_IMAGE=$(FLOW_WORK)/eco.png MBE_IMAGE_AREA="$(ECO_PICTURE_AREA)" MBE_IMAGE_ZOOM=$(FLOW_WORK)/eco_zoom.png \
+	  TECH_LEF=$(REPORT_PLATFORM)/lef/sg13g2_tech.lef SC_LEF=$(REPORT_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  ADDITIONAL_LEFS="$(foreach macro,$(REPORT_MACROS),$(REPORT_PLATFORM)/lef/$(macro).lef)" \
+	  openroad -gui -no_init scripts/eco_picture.tcl >$(FLOW_WORK)/eco_picture.log 2>&1
+	convert $(FLOW_WORK)/eco.png -resize 800x -colors 64 -strip doc/eco1_layout.png
+	convert $(FLOW_WORK)/eco_zoom.png -resize 600x -colors 64 -strip doc/eco1_counter.png
+
 # Release 1.1 after 1.0, in the same way: the ECO on the layout that the
 # sign-off of 1.0 has just rebuilt, its views, the sign-off command with the
 # ECO's configuration and the own checks on the ECO's final layout.
@@ -267,7 +280,7 @@ signoff-eco:
 	rm -rf $(ECO_SIGNOFF_LOGS)
 	mkdir -p $(ECO_SIGNOFF_LOGS)
 	$(MAKE) eco ECO_BASE_RUN=$(SIGNOFF_RUN) ECO_RUN=$(ECO_SIGNOFF_RUN)
-	$(MAKE) FLOW_RUN=$(ECO_SIGNOFF_RUN) views -o $(ECO_SIGNOFF_RESULTS)/6_final.gds
+	$(MAKE) FLOW_RUN=$(ECO_SIGNOFF_RUN) views -o $(abspath $(ECO_SIGNOFF_RESULTS))/6_final.gds
 	signoff run signoff/mbe_eco1.toml -D results=$(ECO_SIGNOFF_RESULTS) -D base=$(SIGNOFF_RESULTS) \
 	  -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) >$(ECO_SIGNOFF_LOGS)/signoff.log 2>&1; \
 	verdict=$$(tail -1 $(ECO_SIGNOFF_LOGS)/signoff.log); \

@@ -14,6 +14,7 @@ patience = 2
 # -D stage=3_place the placed layout
 [vars]
 results = "build/flow/eco1/results/ihp-sg13g2/mbe/base"
+base = "build/flow/main/results/ihp-sg13g2/mbe/base"
 stage = "6_final"
 
 [files]
@@ -93,3 +94,88 @@ to_ns = "window_end_ns"
 # block has about 39,000 cells.
 [decks]
 extra_rules = false
+
+# The ECO starts from the routed 1.0 layout and keeps its placement, pins,
+# outline and clock tree, but for these cells. The clock tree gains the
+# counter's two gates and 57 flops (u_stall_count.*) and the eight leaf
+# buffers under the gates (eco1_clkbuf_*). Five cells of 1.0 go, because new
+# gates take their place: three gates and an inverter of the read
+# multiplexer, and the tie cell that held read-data bits 25, 28, 29 and 31 at
+# 0, which now carry FIELDS.
+[frozen]
+start = "$base/6_final.def"
+keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_stall_count.*", "eco1_clkbuf_*", "_41299_", "_41401_", "_41423_", "rebuffer13499", "u_regs.s_axil_rdata[29]$_DFF_P__1248"]
+reason = "release 1.1 adds the stall count to the routed 1.0 layout as an ECO"
+
+# The ECO's own targets: no cell of 1.0 moves or changes its size, and the
+# change stays small.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 10
+
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
+
+# The project's own checks on the ECO's final layout, each shown to catch its
+# bad input on a copy of the judged run, as for 1.0. The floorplan check reads
+# the final DEF here, and the scan flush takes the chain lengths from the
+# ECO's own stitch report.
+[[fault]]
+name = "floorplan_bad_layout"
+needs = ["$results/6_final.def"]
+build = "cp tests/cases/floorplan_bad/mbe.def $results/6_final.def"
+command = "make check-floorplan RESULTS=$results CHECK_FLOORPLAN_DEF=$results/6_final.def"
+says = "FAIL north edge order"
+
+[[fault]]
+name = "scan_cut_link"
+needs = ["$results/6_final.v"]
+build = "python3 scripts/run_scan_flush.py --netlist $results/6_final.v --bug tests/scan/cut_link.bug --plant"
+command = "make scan-flush RESULTS=$results SCAN_NETLIST=$results/6_final.v SCAN_REPORT=$results/../../../../logs/ihp-sg13g2/mbe/base/eco1.log SIM_THREADS=1"
+says = "SCAN FAIL: 1 of 8 chains"
+
+[[fault]]
+name = "scan_swapped_links"
+needs = ["$results/6_final.v"]
+build = "python3 scripts/run_scan_flush.py --netlist $results/6_final.v --bug tests/scan/swap_links.bug --plant"
+command = "make scan-flush RESULTS=$results SCAN_NETLIST=$results/6_final.v SCAN_REPORT=$results/../../../../logs/ihp-sg13g2/mbe/base/eco1.log SIM_THREADS=1"
+says = "SCAN FAIL: 1 of 8 chains"
+
+[[fault]]
+name = "pair_valid_reset"
+patch = "tests/xcheck/pair_valid_reset.patch"
+command = "make eco-source && make xcheck XCHECK_SOURCE=build/eco1/src XCHECK_DIR=build/xcheck-eco1-fault SIM_THREADS=1"
+says = "XCHECK ERROR m_axis_tvalid unknown"
+
+[[fault]]
+name = "handoff_missing_nets"
+needs = ["$results/6_final.def"]
+build = "sed -i -e 's/u_stall\\.output_full/u_stall.output_spare/g; s/length_register/length_stage/g' $results/6_final.def"
+command = "make reports RESULTS=$results"
+says = "MISSING pipe_hold: no register matches"
+
+[[fault]]
+name = "view_pins_swapped"
+build = "sed -i -e 's/s_axis_tdata\\[0\\]/s_axis_tdata[x]/g; s/s_axis_tdata\\[1\\]/s_axis_tdata[0]/g; s/s_axis_tdata\\[x\\]/s_axis_tdata[1]/g' $results/../../../../views/mbe.lef"
+command = "make views-check RESULTS=$results VIEWS_CHECK_ONLY=lef"
+says = "FAIL lef/order/north"
+
+[[fault]]
+name = "view_constraints_not_resolved"
+build = "cp constraints/mbe_func.sdc $results/../../../../views/mbe_func.sdc"
+command = "make views-check RESULTS=$results VIEWS_CHECK_ONLY=sdc"
+says = "FAIL sdc/func/standalone"
