@@ -175,35 +175,57 @@ ROUTED_IMAGE_HIDDEN = Layers/Metal1 Rows/CoreSite Nets/Power Nets/Ground Misc/In
 	Misc/Instances/Names Misc/Regions
 
 # hand-off views: the GDS merged with the SRAM layouts, abstract LEF, Liberty
-# for each corner from a session of its own, netlist, SPEF, one SDC for each
-# mode and the pin order. The Liberty views are written without the port
-# driving cells, which would count into every arc, and the constraints name
-# the slow library in them. The SDC views are resolved by OpenROAD on the
-# routed layout, so that they stand alone in a chip's timing run. Their port
-# delays count from the clock arrival inside the block, which differs by more
-# than a factor of two between the corners, so each mode has a view for the
-# slow corner and one for the fast corner.
+# for each corner from a session of its own, netlist, SPEF for each corner,
+# one SDC for each mode and the pin order. The Liberty views are written
+# without the port driving cells, which would count into every arc, and the
+# constraints name the slow library in them. The SDC views are resolved by
+# OpenROAD on the routed layout, so that they stand alone in a chip's timing
+# run. Their port delays count from the clock arrival inside the block, which
+# differs by more than a factor of two between the corners, so each mode has a
+# view for the slow corner and one for the fast corner.
 VIEWS = $(FLOW_WORK)/views
 VIEWS_COMMIT ?= $(shell git describe --always --dirty --abbrev=7)
 VIEWS_SLOW_LIBS = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %slow_1p08V_125C.lib,$(FLOW_SRAM_LIBS))
 VIEWS_FAST_LIBS = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter %fast_1p32V_m55C.lib,$(FLOW_SRAM_LIBS))
 
+# The parasitics of every view are sign-off's own extraction of the layout,
+# maximum RC at the slow corner and minimum RC at the fast one, taken from the
+# parasitics folder of a sign-off run on these results. The flow's nominal
+# 6_final.spef is not handed off.
+VIEWS_SPEF_DIR ?= build/signoff/$(FLOW_RUN)/parasitics
+VIEWS_SPEF_SLOW = $(VIEWS_SPEF_DIR)/slow_1p08V_125C.spef
+VIEWS_SPEF_FAST = $(VIEWS_SPEF_DIR)/fast_1p32V_m40C.spef
+
 views: $(FLOW_RESULTS)/6_final.gds
+	for spef in $(VIEWS_SPEF_SLOW) $(VIEWS_SPEF_FAST); do \
+	  test -s $$spef || { echo "views: no sign-off parasitics $$spef (VIEWS_SPEF_DIR)"; exit 1; }; \
+	done
 	rm -rf $(VIEWS) $(FLOW_RESULTS)/mbe.lef $(FLOW_RESULTS)/mbe_slow.lib $(FLOW_RESULTS)/mbe_fast.lib
 	mkdir -p $(VIEWS) $(FLOW_WORK)/views_sdc
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_views.odb
-	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_views.spef
 	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc >$(FLOW_RESULTS)/6_views.sdc
 	for corner in slow fast; do \
+	  case $$corner in \
+	    slow) spef=$(VIEWS_SPEF_SLOW);; \
+	    fast) spef=$(VIEWS_SPEF_FAST);; \
+	  esac; \
+	  cp $$spef $(FLOW_RESULTS)/6_views.spef; \
 	  $(FLOW_MAKE) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_views || exit 1; \
 	  cp $(FLOW_LOGS)/generate_abstract.log $(FLOW_LOGS)/generate_abstract_$$corner.log; \
+	  grep -q '^read_spef .*/6_views.spef$$' $(FLOW_LOGS)/generate_abstract_$$corner.log \
+	    || { echo "views: the $$corner Liberty view was written without parasitics"; exit 1; }; \
+	  if grep -E '^\[(WARNING|ERROR)' $(FLOW_LOGS)/generate_abstract_$$corner.log; then \
+	    echo "views: the $$corner session did not read $$spef cleanly"; exit 1; \
+	  fi; \
+	  test -s $(FLOW_RESULTS)/mbe_$$corner.lib || exit 1; \
+	  cp $$spef $(VIEWS)/mbe_$$corner.spef; \
 	done
 	for mode in func shift; do for corner in slow fast; do \
 	  case $$corner in \
 	    slow) libs="$(VIEWS_SLOW_LIBS)"; view=$(VIEWS)/mbe_$$mode.sdc;; \
 	    fast) libs="$(VIEWS_FAST_LIBS)"; view=$(VIEWS)/mbe_$${mode}_fast.sdc;; \
 	  esac; \
-	  MBE_DEF=$(FLOW_RESULTS)/6_final.def MBE_SPEF=$(FLOW_RESULTS)/6_final.spef MBE_LEFS="$(FLOW_LEFS)" \
+	  MBE_DEF=$(FLOW_RESULTS)/6_final.def MBE_SPEF=$(VIEWS)/mbe_$$corner.spef MBE_LEFS="$(FLOW_LEFS)" \
 	    MBE_LIBS="$$libs" MBE_SDC=$(abspath constraints/mbe_$$mode.sdc) MBE_WORK=$(FLOW_WORK)/views_sdc \
 	    MBE_VIEW_SDC=$$view MBE_VIEW_MODE=$$mode MBE_VIEW_RUN=$(FLOW_RUN) \
 	    MBE_VIEW_COMMIT=$(VIEWS_COMMIT) MBE_VIEW_CORNER=$$corner \
@@ -212,7 +234,6 @@ views: $(FLOW_RESULTS)/6_final.gds
 	done; done
 	cp $(FLOW_RESULTS)/mbe.lef $(FLOW_RESULTS)/mbe_slow.lib $(FLOW_RESULTS)/mbe_fast.lib $(VIEWS)/
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/mbe.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/mbe.spef
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/mbe.gds
 	cp $(FLOW_RESULTS)/6_final.def $(VIEWS)/mbe.def
 	cp flow/pin_order.txt $(VIEWS)/
