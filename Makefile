@@ -212,10 +212,14 @@ eco-source:
 # its own, from nothing, then the sign-off command and the project's own
 # checks on that layout. Every verdict is collected in one file, and the
 # target fails unless the command says SIGNOFF PASS and every check passes.
+# The hand-off views carry sign-off's extraction, but the command's faults
+# plant theirs in the views, so the extraction runs alone first and the
+# views are built from it before the whole run.
 SIGNOFF_RUN ?= signoff
 SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_RUN)
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS = build/signoff/$(SIGNOFF_RUN)-logs
+SIGNOFF_PARASITICS = build/signoff/$(SIGNOFF_RUN)-parasitics
 # relative, so that the faults of the sign-off plant their inputs in its copy
 SIGNOFF_RESULTS = build/flow/$(SIGNOFF_RUN)/results/ihp-sg13g2/mbe/base
 
@@ -231,8 +235,11 @@ signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) synth
 	$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) gds
-	$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) views
 	$(PYTHON) scripts/feed_points.py --def $(SIGNOFF_RESULTS)/6_final.def --out signoff/mbe_feeds.toml
+	signoff run signoff/mbe.toml --only parasitics -D results=$(SIGNOFF_RESULTS) -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_PARASITICS) >$(SIGNOFF_LOGS)/parasitics.log 2>&1
+	grep -q '^PASS  *parasitics' $(SIGNOFF_LOGS)/parasitics.log
+	$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) views VIEWS_SPEF_DIR=$(SIGNOFF_PARASITICS)/parasitics
 	signoff run signoff/mbe.toml -D results=$(SIGNOFF_RESULTS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
 	  >$(SIGNOFF_LOGS)/signoff.log 2>&1; \
 	verdict=$$(tail -1 $(SIGNOFF_LOGS)/signoff.log); \
@@ -242,7 +249,7 @@ signoff:
 	$(call signoff_step,scan-flush,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) scan-flush SCAN_NETLIST=$(SIGNOFF_RESULTS)/6_final.v)
 	$(call signoff_step,reports,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) reports REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics)
 	$(call signoff_step,check-floorplan,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) check-floorplan)
-	$(call signoff_step,views-check,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) views-check)
+	$(call signoff_step,views-check,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) views-check VIEWS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics)
 	$(call signoff_step,density,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) density)
 	@cat $(SIGNOFF_LOGS)/verdicts.txt
 	! grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/verdicts.txt
@@ -262,12 +269,13 @@ drc-full:
 	  --out build/signoff/$(DRC_FULL_RUN)
 
 # the hand-off views held against the routed block: LEF pins against the pin
-# order, the SDC views against the mode constraints, the Liberty views against
-# the block's own port timing at both corners, the netlist linked against the
-# kit, and the merged GDS
+# order, the SDC views against the mode constraints, the SPEF views against
+# sign-off's extraction and the layout's nets, the Liberty views against the
+# block's own port timing with the same corner's SPEF, the netlist linked
+# against the kit, and the merged GDS
 VIEWS_CHECK_DIR ?= build/views-check-$(FLOW_RUN)
 VIEWS_CHECK = $(PYTHON) scripts/views_check.py --pin-order flow/pin_order.txt --constraints constraints \
-	--platform $(REPORT_PLATFORM) --jobs 4
+	--platform $(REPORT_PLATFORM) --spef-source $(VIEWS_SPEF_DIR) --jobs 4
 
 .PHONY: views-check views-check-bad
 views-check:
@@ -279,9 +287,12 @@ views-check:
 # rst_n moved to the east edge and m_axis_tready left out of the LEF; the SDC
 # that sources the arrival helper; the clk input delays 0.2 ns late in the
 # func SDC and the slow Liberty given as the fast one; the slow func SDC
-# given as the fast one; a cell that the kit
-# lacks, and a renamed port, in the netlist; the GDS with one SRAM cell left
-# empty, as before the merge.
+# given as the fast one; an SDC view that names the nominal SPEF; a views
+# folder that also holds a SPEF without a corner, with the net of
+# m_axis_tready renamed in the fast SPEF; the slow SPEF given as the fast one;
+# the flow's nominal SPEF given for both corners, against which the Liberty
+# views no longer match; a cell that the kit lacks, and a renamed port, in
+# the netlist; the GDS with one SRAM cell left empty, as before the merge.
 VIEWS_BAD = build/views-check-$(FLOW_RUN)-bad
 views-check-bad:
 	rm -rf $(VIEWS_BAD)
@@ -309,6 +320,38 @@ views-check-bad:
 	  --work $(VIEWS_BAD)/fast --out $(VIEWS_BAD)/fast.txt >/dev/null; test $$? -eq 1
 	grep -F 'FAIL sdc/func_fast/source: layout' $(VIEWS_BAD)/fast.txt
 	grep -F 'FAIL sdc/func/fast: largest difference' $(VIEWS_BAD)/fast.txt
+	sed -e 's/^# with the parasitics of mbe_slow\.spef$$/# with the parasitics of mbe.spef/' $(VIEWS)/mbe_func.sdc \
+	  >$(VIEWS_BAD)/mbe_func_nominal.sdc
+	$(VIEWS_CHECK) --views $(VIEWS) --sdc func=$(VIEWS_BAD)/mbe_func_nominal.sdc --only sdc \
+	  --work $(VIEWS_BAD)/sdc_spef --out $(VIEWS_BAD)/sdc_spef.txt >/dev/null; test $$? -eq 1
+	grep -E 'FAIL sdc/func/source: layout .* slow, parasitics mbe\.spef$$' $(VIEWS_BAD)/sdc_spef.txt
+	mkdir -p $(VIEWS_BAD)/views
+	ln -s $(VIEWS)/mbe.def $(VIEWS)/mbe_slow.spef $(VIEWS_BAD)/views/
+	ln -s $(FLOW_RESULTS)/6_final.spef $(VIEWS_BAD)/views/mbe.spef
+	sed -e 's/^\(\*[0-9]*\) m_axis_tready$$/\1 m_axis_tready_spare/' $(VIEWS)/mbe_fast.spef >$(VIEWS_BAD)/views/mbe_fast.spef
+	$(VIEWS_CHECK) --views $(VIEWS_BAD)/views --only spef \
+	  --work $(VIEWS_BAD)/spef --out $(VIEWS_BAD)/spef.txt >/dev/null; test $$? -eq 1
+	grep -F "FAIL spef/handoff: views hold ['mbe.spef', 'mbe_fast.spef', 'mbe_slow.spef']" $(VIEWS_BAD)/spef.txt
+	grep -F 'PASS spef/slow/source' $(VIEWS_BAD)/spef.txt
+	grep -F 'PASS spef/slow/nets' $(VIEWS_BAD)/spef.txt
+	grep -E 'FAIL spef/fast/nets: [0-9]+ layout nets, 1 loaded and 0 partly without parasitics \[.m_axis_tready.\]' \
+	  $(VIEWS_BAD)/spef.txt
+	$(VIEWS_CHECK) --views $(VIEWS) --fast-spef $(VIEWS)/mbe_slow.spef --only spef \
+	  --work $(VIEWS_BAD)/spef_swap --out $(VIEWS_BAD)/spef_swap.txt >/dev/null; test $$? -eq 1
+	grep -F 'PASS spef/handoff' $(VIEWS_BAD)/spef_swap.txt
+	grep -F 'PASS spef/slow/source' $(VIEWS_BAD)/spef_swap.txt
+	grep -E 'FAIL spef/fast/source: \S+/mbe_slow\.spef differs from, at line [0-9]+, \S+/fast_1p32V_m40C\.spef' \
+	  $(VIEWS_BAD)/spef_swap.txt
+	mkdir -p $(VIEWS_BAD)/nominal
+	ln -s $(FLOW_RESULTS)/6_final.spef $(VIEWS_BAD)/nominal/mbe_slow.spef
+	ln -s $(FLOW_RESULTS)/6_final.spef $(VIEWS_BAD)/nominal/mbe_fast.spef
+	$(VIEWS_CHECK) --views $(VIEWS) --slow-spef $(VIEWS_BAD)/nominal/mbe_slow.spef \
+	  --fast-spef $(VIEWS_BAD)/nominal/mbe_fast.spef --only spef,timing \
+	  --work $(VIEWS_BAD)/nominal --out $(VIEWS_BAD)/nominal.txt >/dev/null; test $$? -eq 1
+	grep -F 'FAIL spef/slow/source' $(VIEWS_BAD)/nominal.txt
+	grep -F 'FAIL spef/fast/source' $(VIEWS_BAD)/nominal.txt
+	grep -F 'FAIL liberty/func/slow' $(VIEWS_BAD)/nominal.txt
+	grep -F 'FAIL liberty/func/fast' $(VIEWS_BAD)/nominal.txt
 	awk '/^ *sg13g2_buf_2 / && !done {sub("sg13g2_buf_2", "sg13g2_buf_3"); done = 1} {print}' $(VIEWS)/mbe.v \
 	  >$(VIEWS_BAD)/mbe_cell.v
 	$(VIEWS_CHECK) --views $(VIEWS) --netlist $(VIEWS_BAD)/mbe_cell.v --only netlist \

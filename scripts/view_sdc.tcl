@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] layout_session.tcl]
 
-foreach name {MBE_VIEW_SDC MBE_VIEW_MODE MBE_VIEW_RUN MBE_VIEW_COMMIT MBE_VIEW_CORNER} {
+foreach name {MBE_VIEW_SDC MBE_VIEW_MODE MBE_VIEW_RUN MBE_VIEW_COMMIT MBE_VIEW_CORNER MBE_SPEF} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
 }
 if {!$::clock_tree_built} { fail "the layout has no clock tree, so the port delays cannot be resolved" }
@@ -61,6 +61,7 @@ if {![dict size $references]} { fail "no port delay counts from a register" }
 set out [open $::env(MBE_VIEW_SDC) w]
 puts $out "# $::env(MBE_VIEW_MODE) mode of mbe, written by scripts/view_sdc.tcl from the routed layout"
 puts $out "# of flow run $::env(MBE_VIEW_RUN) at commit $::env(MBE_VIEW_COMMIT), $::env(MBE_VIEW_CORNER) corner"
+puts $out "# with the parasitics of [file tail $::env(MBE_SPEF)]"
 puts $out "# Port delays count from the clock pins. Each holds the budget and the clock"
 puts $out "# arrival at the register nearest the mean of its clock, at this corner:"
 dict for {key arrival} $references {

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import itertools
 import os
 import re
 import subprocess
@@ -13,6 +14,7 @@ CORNERS = {
     "slow": ("sg13g2_stdcell_slow_1p08V_125C", "slow_1p08V_125C"),
     "fast": ("sg13g2_stdcell_fast_1p32V_m40C", "fast_1p32V_m55C"),
 }
+SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 INTERFACES = ["s_axis", "m_axis", "s_axil"]
 BLOCKED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 LEF_STATEMENTS = {
@@ -207,7 +209,7 @@ def slack_lines(status, log, lines):
     return found, None
 
 
-def compare(report, name, reference, candidate, tolerance, table):
+def compare(report, name, reference, candidate, tolerance, table, parasitics):
     worst = 0.0
     for key in sorted(reference):
         for index, kind in enumerate(("setup", "hold")):
@@ -215,14 +217,15 @@ def compare(report, name, reference, candidate, tolerance, table):
             worst = max(worst, abs(difference))
             table.append(f"  {name:22} {key[0]:7} {key[1]:7} {kind:6} {reference[key][index]:+9.4f} "
                          f"{candidate[key][index]:+9.4f} {difference:+8.4f}")
-    report.check(worst <= tolerance, name, f"largest difference {worst:.4f} ns, tolerance {tolerance} ns")
+    report.check(worst <= tolerance, name,
+                 f"largest difference {worst:.4f} ns, tolerance {tolerance} ns, block timed with {parasitics}")
 
 
 def check_timing(args, report):
     sessions = {}
     for corner in ("slow", "fast"):
         lefs, libs = platform_files(args.platform, corner)
-        sessions[corner] = {"MBE_DEF": args.def_path, "MBE_SPEF": args.spef, "MBE_LEFS": " ".join(lefs),
+        sessions[corner] = {"MBE_DEF": args.def_path, "MBE_SPEF": args.spef[corner], "MBE_LEFS": " ".join(lefs),
                             "MBE_LIBS": " ".join(libs)}
     view_libs = {"slow": args.slow_lib, "fast": args.fast_lib}
     abstract = {corner: {"MBE_LEFS": f"{args.platform}/lef/sg13g2_tech.lef {args.lef}",
@@ -265,7 +268,9 @@ def check_timing(args, report):
         if slacks.get(reference) is None or slacks.get(candidate) is None:
             report.check(False, name, "a session gave no figures")
             continue
-        compare(report, name, slacks[reference], slacks[candidate], tolerance, table)
+        corner = name.rsplit("/", 1)[1]
+        compare(report, name, slacks[reference], slacks[candidate], tolerance, table,
+                args.spef[corner])
     report.note("port slack, block with its own constraints against the views")
     report.lines.extend(table)
 
@@ -289,8 +294,11 @@ def check_sdc(args, report):
             report.check(False, f"sdc/{name}/read", str(error))
             continue
         source = re.search(r"flow run (\S+) at commit (\S+), (\w+) corner", text)
-        report.check(source is not None and source.group(3) == corner, f"sdc/{name}/source",
-                     f"layout {' '.join(source.groups()) if source else 'not named'}")
+        parasitics = re.search(r"with the parasitics of (\S+)", text)
+        report.check(source is not None and source.group(3) == corner
+                     and parasitics is not None and parasitics.group(1) == f"mbe_{corner}.spef", f"sdc/{name}/source",
+                     f"layout {' '.join(source.groups()) if source else 'not named'}, "
+                     f"parasitics {parasitics.group(1) if parasitics else 'not named'}")
         standalone = [reason for pattern, reason in (
             (r"(^|[\s{\"'])/[A-Za-z]", "a path"), (r"(^|\n)\s*source\s", "a source command"),
             (r"reference_pin", "a reference pin"), (r"-library", "a library name"),
@@ -315,6 +323,61 @@ def check_sdc(args, report):
         report.check(not unread and not missing, f"sdc/{name}/delays",
                      f"{len(found)} ports with delays, {len(missing)} without min and max {missing[:4]}, "
                      f"{len(unread)} unread lines {unread[:1]}")
+
+
+def spef_lines(path):
+    """The SPEF's numbered lines but its date, which every extraction writes afresh."""
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.startswith("*DATE "):
+                yield number, line
+
+
+def check_spef(args, report):
+    found = sorted(name for name in os.listdir(args.views) if name.endswith(".spef"))
+    expected = sorted(f"mbe_{corner}.spef" for corner in SIGNOFF_CORNERS)
+    report.check(found == expected, "spef/handoff", f"views hold {found}, expected {expected}")
+
+    sessions = {}
+    for corner, signoff_corner in SIGNOFF_CORNERS.items():
+        path = args.spef[corner]
+        if not os.path.isfile(path):
+            report.check(False, f"spef/{corner}/source", f"no file {path}")
+            continue
+        if not args.spef_source:
+            report.check(False, f"spef/{corner}/source", "no sign-off extraction given to compare with (--spef-source)")
+        else:
+            source = os.path.join(args.spef_source, f"{signoff_corner}.spef")
+            if not os.path.isfile(source):
+                report.check(False, f"spef/{corner}/source", f"no sign-off extraction {source}")
+            else:
+                differs = None
+                for line, expected_line in itertools.zip_longest(spef_lines(path), spef_lines(source)):
+                    if line is None or expected_line is None or line[1] != expected_line[1]:
+                        differs = (line or expected_line)[0]
+                        break
+                report.check(differs is None, f"spef/{corner}/source",
+                             f"{path} {'equals' if differs is None else f'differs from, at line {differs},'} {source}")
+        lefs, libs = platform_files(args.platform, corner)
+        sessions[f"spef_{corner}"] = {"MBE_DEF": args.def_path, "MBE_SPEF": path, "MBE_LEFS": " ".join(lefs),
+                                      "MBE_LIBS": " ".join(libs), "MBE_SDC": f"{args.constraints}/mbe_func.sdc"}
+
+    with ThreadPoolExecutor(args.jobs) as pool:
+        futures = {name: pool.submit(run_session, args, name, "view_spef.tcl", env) for name, env in sessions.items()}
+        results = {name: future.result() for name, future in futures.items()}
+    for name, (status, log, lines) in results.items():
+        corner = name.split("_", 1)[1]
+        summary = [line for line in lines if line.startswith("SPEF ")]
+        problems = [line for line in lines if re.match(r"(\[(ERROR|WARNING)|ERROR|Error)", line)]
+        missing = [line.split()[1] for line in lines if line.startswith("UNANNOTATED ")]
+        figures = re.fullmatch(r"SPEF \S+ nets (\d+) unannotated (\d+) partial (\d+) unloaded (\d+)",
+                               summary[0]) if len(summary) == 1 else None
+        passed = status == 0 and not problems and figures is not None \
+            and figures.group(2) == "0" and figures.group(3) == "0"
+        text = (f"{figures.group(1)} layout nets, {figures.group(2)} loaded and {figures.group(3)} partly without "
+                f"parasitics {missing[:4]}, {figures.group(4)} unloaded drivers" if figures else "no annotation figures")
+        report.check(passed, f"spef/{corner}/nets",
+                     f"{text}; {os.path.basename(log)}: exit {status}, {len(problems)} errors or warnings {problems[:2]}")
 
 
 def read_netlist(path):
@@ -415,14 +478,20 @@ def main():
     parser.add_argument("--fast-lib")
     parser.add_argument("--netlist")
     parser.add_argument("--gds")
+    parser.add_argument("--slow-spef")
+    parser.add_argument("--fast-spef")
+    parser.add_argument("--spef-source", help="folder of sign-off's extraction, one CORNER.spef each")
     parser.add_argument("--sdc", action="append", default=[], help="MODE=FILE, resolved at the slow corner")
     parser.add_argument("--sdc-fast", action="append", default=[], help="MODE=FILE, resolved at the fast corner")
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--constraints", required=True, help="folder of the mode constraints")
     parser.add_argument("--platform", required=True)
-    parser.add_argument("--tolerance", type=float, default=0.05)
+    # The Liberty views came within 5 ps of the block's own port timing on the
+    # release layout, and a view of the flow's nominal extraction 45 ps off at
+    # the fast corner, so the tolerance lies between the two.
+    parser.add_argument("--tolerance", type=float, default=0.02)
     parser.add_argument("--sdc-tolerance", type=float, default=0.001)
-    parser.add_argument("--only", default="lef,sdc,timing,netlist,gds")
+    parser.add_argument("--only", default="lef,sdc,spef,timing,netlist,gds")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True)
@@ -435,7 +504,8 @@ def main():
     args.netlist = args.netlist or f"{views}/mbe.v"
     args.gds = args.gds or f"{views}/mbe.gds"
     args.def_path = f"{views}/mbe.def"
-    args.spef = f"{views}/mbe.spef"
+    args.spef = {"slow": args.slow_spef or f"{views}/mbe_slow.spef",
+                 "fast": args.fast_spef or f"{views}/mbe_fast.spef"}
     args.sdc = dict({"func": f"{views}/mbe_func.sdc", "shift": f"{views}/mbe_shift.sdc"},
                     **dict(entry.split("=", 1) for entry in args.sdc))
     args.sdc_fast = dict({"func": f"{views}/mbe_func_fast.sdc", "shift": f"{views}/mbe_shift_fast.sdc"},
@@ -444,7 +514,8 @@ def main():
     os.makedirs(args.work, exist_ok=True)
 
     report = Report()
-    checks = {"lef": check_lef, "sdc": check_sdc, "timing": check_timing, "netlist": check_netlist, "gds": check_gds}
+    checks = {"lef": check_lef, "sdc": check_sdc, "spef": check_spef, "timing": check_timing,
+              "netlist": check_netlist, "gds": check_gds}
     for name in args.only.split(","):
         if name not in checks:
             sys.exit(f"unknown check {name}")
