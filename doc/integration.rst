@@ -31,7 +31,10 @@ view                       content                                          use 
 ``mbe_fast.lib``           125 C) and the fast corner (1.32 V, -40 C)
 ``mbe.v``                  routed netlist with the scan chains, at the      LVS, simulation
                            kit's cells and SRAM macros
-``mbe.spef``, ``mbe.def``  parasitics and placement of the routed block     flat timing
+``mbe_slow.spef``,         parasitics of the routed block at the slow       flat timing
+``mbe_fast.spef``          corner (maximum RC) and the fast corner
+                           (minimum RC)
+``mbe.def``                placement and routing of the block               flat timing
 ``mbe_func.sdc``,          constraints of each mode with the port delays    chip timing at the slow
 ``mbe_shift.sdc``          resolved at the slow corner                      corner
 ``mbe_func_fast.sdc``,     the same, resolved at the fast corner            chip timing at the fast
@@ -39,25 +42,55 @@ view                       content                                          use 
 ``pin_order.txt``          the order of the north-edge pins                 the neighbours' pins
 =========================  ===============================================  ==========================
 
-Each Liberty view is written in a session with its corner alone, from the
-constraints without their driving cells, which would count into every arc.
-The port delays of the mode constraints count from the clock arrival inside
-the block, which the constraints read from the built tree. An SDC view holds
-the resolved numbers instead, with no path of the build machine and no
-command of the sign-off tools, and its first lines name the flow run, the
-commit and the corner that it was resolved at. Because the arrival at the
-fast corner is less than half that at the slow corner, each mode has a view
-for each corner, and a chip run must read the view of the corner that it
-times.
+The parasitics of the views are those that sign-off times. The sign-off
+command extracts the routed layout once with the kit's rules and writes one
+SPEF for each corner. The two files differ only in ``*C_UNIT``, which scales
+every capacitance by 1.12 at the slow corner and by 0.88 at the fast corner,
+so a reader that ignores the unit times both corners at the nominal
+capacitance. ``make views`` copies the slow and fast files from the
+parasitics folder of a sign-off run on the same layout (``VIEWS_SPEF_DIR``,
+by default ``build/signoff/RUN/parasitics``) and stops without them. The
+flow's own nominal extraction is not handed off, and neither is the typical
+corner, for which the block has no Liberty view.
+
+Each Liberty view is written in a session with its corner alone and that
+corner's SPEF, from the constraints without their driving cells, which would
+count into every arc. The port delays of the mode constraints count from the
+clock arrival inside the block, which the constraints read from the built
+tree. An SDC view holds the resolved numbers instead, with no path of the
+build machine and no command of the sign-off tools. It is resolved with the
+SPEF view of its corner, and its first lines name the flow run, the commit,
+the corner and that SPEF. Because the arrival at the fast corner is less than
+half that at the slow corner, each mode has a view for each corner, and a chip
+run must read the views and the SPEF of the corner that it times.
+
+The sign-off command's planted faults read the views, so ``make signoff``
+builds them before the whole run. It first runs the extraction alone
+(``signoff run --only parasitics``, 102 s with four jobs on a copy of
+``r21``), builds the views from it, and then runs the whole sign-off. On
+``r21`` the extraction alone gave the same files as the whole sign-off run
+``record-r21``, but for the date line.
 
 ``make views-check`` compares the LEF pins, their edges and their order with
 ``flow/pin_order.txt``, the SDC views with the mode constraints on the routed
-layout, the Liberty views with the block's own timing of its stream and
-AXI4-Lite ports at each corner, links the netlist against the LEF view and the
-kit's libraries, and looks for both SRAM layouts in the GDS. On ``r21`` the SDC
-views gave the block's own port slack within 0.1 ps at both corners in both
-modes, and the Liberty views within 4.7 ps at the slow corner and 3.7 ps at
-the fast corner, against a tolerance of 50 ps.
+layout, and the SPEF views with the sign-off extraction of their corner, line
+for line but for the date. It reads each SPEF view onto the routed DEF and
+requires parasitics on every net that has a load. It compares the Liberty
+views with the block's own timing of its stream and AXI4-Lite ports at each
+corner, links the netlist against the LEF view and the kit's libraries, and
+looks for both SRAM layouts in the GDS. The block's own timing at each corner
+reads that corner's SPEF view, in the SDC and the Liberty comparisons alike.
+In ``make signoff`` the SPEF views are compared with the extraction of the
+whole run.
+
+On a copy of ``r21`` (``runs/views-2.rst``) both SPEF views equalled the
+sign-off extraction and annotated every loaded net of the layout's 37,102.
+The 63 drivers without parasitics drive nothing (unread input bits and
+unused SRAM outputs). The SDC views gave the block's own port slack within
+0.1 ps at both corners in both modes, and the Liberty views within 4.9 ps at
+the slow corner and 3.4 ps at the fast corner, against a tolerance of 20 ps.
+The views of release 1.0, written with the flow's nominal extraction, were
+107 ps and 45 ps away from the block timed with sign-off's parasitics.
 
 Pins
 ----
