@@ -145,19 +145,25 @@ utl::info ECO 111 [format "%d of %d new cells form the counter, placed beside th
 set reach 150.0
 set spare_buffer sg13g2_buf_2
 
-proc spread_loads {pin_name limit} {
+proc spread_loads {pin_pattern limit} {
   set moved 0
   set buffers 0
   set nets {}
   foreach inst $::new_cells {
-    set iterm [$inst findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    dict lappend nets [[$iterm getNet] getName] $iterm
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [[$iterm getMTerm] getName]
+      if {![string match $pin_pattern $pin] || $pin in {CLK SCD}} continue
+      dict lappend nets [[$iterm getNet] getName] $iterm
+    }
   }
   dict for {name iterms} $nets {
     set net [$::block findNet $name]
     set excess [expr {[fanout_of $net] - $limit}]
     if {$excess <= 0} continue
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
+    set excess [expr {min($excess, [llength $iterms])}]
     lassign [tree_root $net] root parity
     set candidates {}
     foreach other [$::block getNets] {
@@ -196,6 +202,12 @@ proc spread_loads {pin_name limit} {
       set members [lrange $ordered $first [expr {$first + $limit - 1}]]
       set place [centroid [lmap iterm $members { $iterm getInst }]]
       set feed [nearest_room $place $candidates $limit]
+      set pin_name [[[lindex $members 0] getMTerm] getName]
+      if {$feed eq "" && $pin_pattern eq "*"} {
+        # a net of the new logic, which repair buffers
+        foreach iterm $members { $iterm disconnect; $iterm connect $net }
+        continue
+      }
       if {$feed eq ""} { utl::error ECO 103 "no net of the tree of [$root getName] has room for a buffer of $pin_name" }
       set index [incr ::spare_index]
       set buffer [odb::dbInst_create $::block [$::db findMaster $::spare_buffer] eco1_${pin_name}_buffer_$index]
@@ -211,12 +223,34 @@ proc spread_loads {pin_name limit} {
       incr buffers
     }
   }
-  utl::info ECO 104 "$pin_name: $moved new loads moved to other nets of their tree, $buffers buffers added"
+  utl::info ECO 104 "$pin_pattern: $moved new loads moved to other nets of their tree, $buffers buffers added"
 }
 set spare_index 0
 
+# new loads on an input port go behind the port's buffer
+set behind 0
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {![llength [$net getBTerms]]} continue
+    foreach load [$net getITerms] {
+      set load_inst [$load getInst]
+      if {$load_inst eq $inst || ![$load isInputSignal]} continue
+      if {[regexp {^sg13g2_buf_} [[$load_inst getMaster] getName]] && ![dict exists $counter_names [$load_inst getName]]} {
+        $iterm disconnect
+        $iterm connect [[$load_inst findITerm X] getNet]
+        incr behind
+        break
+      }
+    }
+  }
+}
+utl::info ECO 113 "$behind new loads of input ports moved behind the port buffers"
+
 spread_loads RESET_B 8
 spread_loads SCE 8
+spread_loads * 8
 
 # clock: under each new gate, leaf buffers of eight flops at most; the gate
 # takes clk from the ungated tree at the net whose arrival brings its flops
@@ -397,6 +431,14 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   $scan_pin disconnect
   $scan_pin connect $source
   utl::info ECO 110 "scan chain $chain: [llength $order] new flops ahead of [$successor getName], [expr {[llength $links] + [llength $order]}] flops"
+}
+
+# the chains as they now stand, in the form of the flow's stitch report
+for {set chain 0} {$chain < 8} {incr chain} {
+  set links [chain_flops $chain]
+  set clock [expr {$chain < $core_chains ? "clk" : "ctl_clk"}]
+  utl::info ECO 112 [format "chain %d  %-8s %5d flops  %s .. %s" $chain $clock [llength $links] \
+    [[lindex $links 0 0] getName] [[lindex $links end 0] getName]]
 }
 
 set file [open $::env(MBE_ECO_REPORT_DIR)/new_cells.txt w]
