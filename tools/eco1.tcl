@@ -88,6 +88,10 @@ foreach inst [$block getInsts] {
 }
 utl::info ECO 201 "[dict size $new_names] new cells, [llength $free_nets] nets free for repair"
 
+# sign-off reads the slow corner with 12 % more wire capacitance than the
+# flow's extraction, so the new nets are repaired with that margin first
+repair_design -cap_margin 20 -slew_margin 20
+follow_edits -detailed -extract_args [list -ext_model_file $::env(RCX_RULES)]
 repair_routed_timing -setup_margin 1.0 -hold_margin $::env(MBE_HOLD_MARGIN) -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 foreach net $repair_held_nets { $net setDoNotTouch 0 }
