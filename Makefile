@@ -278,6 +278,7 @@ eco-picture:
 # ECO's configuration and the own checks on the ECO's final layout.
 ECO_SIGNOFF_RUN = $(SIGNOFF_RUN)-$(ECO)
 ECO_SIGNOFF_OUT = build/signoff/$(ECO_SIGNOFF_RUN)
+ECO_SIGNOFF_PARASITICS = build/signoff/$(ECO_SIGNOFF_RUN)-parasitics
 ECO_SIGNOFF_LOGS = build/signoff/$(ECO_SIGNOFF_RUN)-logs
 ECO_SIGNOFF_RESULTS = build/flow/$(ECO_SIGNOFF_RUN)/results/ihp-sg13g2/mbe/base
 ECO_SIGNOFF_LOG_DIR = build/flow/$(ECO_SIGNOFF_RUN)/logs/ihp-sg13g2/mbe/base
@@ -287,7 +288,11 @@ signoff-eco:
 	rm -rf $(ECO_SIGNOFF_LOGS)
 	mkdir -p $(ECO_SIGNOFF_LOGS)
 	$(MAKE) eco ECO_BASE_RUN=$(SIGNOFF_RUN) ECO_RUN=$(ECO_SIGNOFF_RUN)
-	$(MAKE) FLOW_RUN=$(ECO_SIGNOFF_RUN) views -o $(abspath $(ECO_SIGNOFF_RESULTS))/6_final.gds
+	signoff run signoff/mbe_eco1.toml --only parasitics -D results=$(ECO_SIGNOFF_RESULTS) -D base=$(SIGNOFF_RESULTS) \
+	  -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_PARASITICS) >$(ECO_SIGNOFF_LOGS)/parasitics.log 2>&1
+	grep -q '^PASS  *parasitics' $(ECO_SIGNOFF_LOGS)/parasitics.log
+	$(MAKE) FLOW_RUN=$(ECO_SIGNOFF_RUN) views VIEWS_SPEF_DIR=$(ECO_SIGNOFF_PARASITICS)/parasitics \
+	  -o $(abspath $(ECO_SIGNOFF_RESULTS))/6_final.gds
 	signoff run signoff/mbe_eco1.toml -D results=$(ECO_SIGNOFF_RESULTS) -D base=$(SIGNOFF_RESULTS) \
 	  -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) >$(ECO_SIGNOFF_LOGS)/signoff.log 2>&1; \
 	verdict=$$(tail -1 $(ECO_SIGNOFF_LOGS)/signoff.log); \
@@ -299,7 +304,7 @@ signoff-eco:
 	$(call eco_signoff_step,reports,$(MAKE) RESULTS=$(ECO_SIGNOFF_RESULTS) reports REPORT_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics)
 	$(call eco_signoff_step,check-floorplan,$(MAKE) RESULTS=$(ECO_SIGNOFF_RESULTS) check-floorplan \
 	  CHECK_FLOORPLAN_DEF=$(ECO_SIGNOFF_RESULTS)/6_final.def)
-	$(call eco_signoff_step,views-check,$(MAKE) RESULTS=$(ECO_SIGNOFF_RESULTS) views-check)
+	$(call eco_signoff_step,views-check,$(MAKE) RESULTS=$(ECO_SIGNOFF_RESULTS) views-check VIEWS_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics)
 	$(call eco_signoff_step,density,$(MAKE) RESULTS=$(ECO_SIGNOFF_RESULTS) density)
 	@cat $(ECO_SIGNOFF_LOGS)/verdicts.txt
 	! grep -q '^[^ ]* *FAIL' $(ECO_SIGNOFF_LOGS)/verdicts.txt
