@@ -58,3 +58,15 @@ scan-flush:
 	  $(if $(SCAN_REPORT),--report $(SCAN_REPORT)) $(if $(SCAN_BUG),--bug $(SCAN_BUG)) -- \
 	  poppy sim -nospecify --timescale 1ns/1ps +define+FUNCTIONAL --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
 	  $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) tests/scan/mbe_scan_tb.sv --top mbe_scan_tb
+
+# own unit test of the stall counter at a width of 4; STALL_COUNT_RTL names
+# the folder of the module and its clock gate, STALL_COUNT_LOG the log
+STALL_COUNT_RTL ?= build/eco1/src/rtl
+STALL_COUNT_LOG ?= build/stall_count/unit.log
+
+.PHONY: stall-count-sim
+stall-count-sim:
+	mkdir -p $(dir $(STALL_COUNT_LOG))
+	poppy sim --timescale 1ns/1ps --seed $(SIM_SEED) tests/models/sg13g2_slgcp_1.sv \
+	  $(STALL_COUNT_RTL)/mbe_clock_gate.sv $(STALL_COUNT_RTL)/mbe_stall_count.sv \
+	  tests/stall_count/mbe_stall_count_tb.sv --top mbe_stall_count_tb >$(STALL_COUNT_LOG) 2>&1
