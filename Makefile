@@ -208,6 +208,33 @@ eco-source:
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) <$$patch || exit 1; done
 	$(PYTHON) scripts/eco_design.py --source $(ECO_SOURCE) --out $(ECO_DIR)/design.json
 
+# Own unit test of the stall counter at a width of 4, on the patched copy.
+# It runs outside sign-off, because no bench run reaches the saturation of
+# the 24-bit count.
+STALL_COUNT_DIR ?= build/stall_count
+STALL_COUNT_MODULE = $(ECO_SOURCE)/rtl/mbe_stall_count.sv
+
+.PHONY: stall-count-test stall-count-test-bad
+stall-count-test:
+	@test -f $(STALL_COUNT_MODULE) || { echo "stall-count-test: no $(STALL_COUNT_MODULE), run make eco-source"; exit 1; }
+	$(MAKE) --no-print-directory stall-count-sim STALL_COUNT_RTL=$(ECO_SOURCE)/rtl \
+	  STALL_COUNT_LOG=$(STALL_COUNT_DIR)/unit.log; status=$$?; tail -2 $(STALL_COUNT_DIR)/unit.log; test $$status -eq 0
+	grep -Fxq 'STALL COUNT PASS' $(STALL_COUNT_DIR)/unit.log
+
+# the same bench must fail at the limit on a copy of the counter whose
+# saturation is taken out
+stall-count-test-bad:
+	@test -f $(STALL_COUNT_MODULE) || { echo "stall-count-test-bad: no $(STALL_COUNT_MODULE), run make eco-source"; exit 1; }
+	rm -rf $(STALL_COUNT_DIR)/bad
+	mkdir -p $(STALL_COUNT_DIR)/bad
+	cp $(STALL_COUNT_MODULE) $(ECO_SOURCE)/rtl/mbe_clock_gate.sv $(STALL_COUNT_DIR)/bad/
+	patch -s $(STALL_COUNT_DIR)/bad/mbe_stall_count.sv <tests/stall_count/no_saturation.patch
+	$(MAKE) --no-print-directory stall-count-sim STALL_COUNT_RTL=$(STALL_COUNT_DIR)/bad \
+	  STALL_COUNT_LOG=$(STALL_COUNT_DIR)/bad/unit.log; test $$? -ne 0
+	grep -F 'one beyond the limit: stalls 0 fields 4, expected stalls 15 fields 4' $(STALL_COUNT_DIR)/bad/unit.log
+	grep -F 'STALL COUNT FAIL' $(STALL_COUNT_DIR)/bad/unit.log
+	@echo "stall-count-test-bad: the counter without saturation fails at the limit"
+
 # The whole sign-off, outside CI: synthesis and the flow to GDS in a run of
 # its own, from nothing, then the sign-off command and the project's own
 # checks on that layout. Every verdict is collected in one file, and the
