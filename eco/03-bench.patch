@@ -1,6 +1,6 @@
 diff -ruN a/tb/mbe_tb.sv b/tb/mbe_tb.sv
 --- a/tb/mbe_tb.sv	2026-12-23 06:27:40.834292775 +0000
-+++ b/tb/mbe_tb.sv	2026-12-23 06:32:55.131617826 +0000
++++ b/tb/mbe_tb.sv	2026-12-23 06:53:32.312621852 +0000
 @@ -31,11 +31,16 @@
    localparam int RESET_BOTH = 3;
    localparam int RESET_CYCLES = 8;
@@ -291,15 +291,46 @@ diff -ruN a/tb/mbe_tb.sv b/tb/mbe_tb.sv
    endtask
  
    // runs
-@@ -1032,6 +1198,7 @@
+@@ -1030,8 +1196,38 @@
+     end_checks(32'h0);
+   endtask
  
++  // One field whose input waits behind a held output for more than 2**16
++  // cycles, so that STALLS reaches bit 16. Reads of STALL_COUNT during the
++  // hold keep the watchdog quiet. The record's set must be the active one.
++  task automatic long_stall(input int record);
++    int serial;
++    int hold;
++    hold = 32'h1_C000 + draw(RNG_STALL, 32'h3000);
++    ready_mode = READY_HELD;
++    serial = expect_field(record, 0);
++    fork
++      send_record(record, GAPS_NONE);
++      begin
++        for (int held = 0; held < hold; held += 10000) begin
++          repeat (hold - held < 10000 ? hold - held : 10000) @(clk_sampled);
++          check_stalls("during a long output hold");
++        end
++        ready_mode = READY_ALWAYS;
++      end
++    join
++    wait_field(serial);
++    serial = expect_field(record, 0);
++    send_record(record, GAPS_NONE);
++    wait_field(serial);
++    if (stall_value[23:16] == 0)
++      fail($sformatf("the long output hold of %0d cycles gave STALLS %0d, below 2**16", hold, stall_value[23:0]));
++    else
++      $display("stalls: STALLS %0d after an output hold of %0d cycles", stall_value[23:0], hold);
++  endtask
++
    task automatic test_registers();
      logic [31:0] value;
 +    logic [31:0] figure;
      logic [31:0] shadow [15];
      logic [31:0] mask;
      int serial;
-@@ -1044,6 +1211,7 @@
+@@ -1044,6 +1240,7 @@
      read_expect(ADDRESS_ID, ID_VALUE, OKAY, "ID after reset");
      read_expect(ADDRESS_CONTROL, 32'h0, OKAY, "CONTROL after reset");
      read_expect(ADDRESS_STATUS, 32'h0, OKAY, "STATUS after reset");
@@ -307,7 +338,7 @@ diff -ruN a/tb/mbe_tb.sv b/tb/mbe_tb.sv
      check_shadow(-1, "reset value");
  
      // write and read back
-@@ -1101,6 +1269,7 @@
+@@ -1101,6 +1298,7 @@
      send_record(0, GAPS_NONE);
      wait_field(serial);
      read_expect(ADDRESS_CONTROL, 32'h0, OKAY, "pending after the field");
@@ -315,7 +346,7 @@ diff -ruN a/tb/mbe_tb.sv b/tb/mbe_tb.sv
      void'(expect_field(6, 0));
      send_record(6, GAPS_NONE);
      repeat (20) @(clk_sampled);
-@@ -1108,6 +1277,9 @@
+@@ -1108,6 +1306,9 @@
      serial = expect_field(7, 0);
      send_record(7, GAPS_NONE);
      wait_field(serial);
@@ -325,7 +356,7 @@ diff -ruN a/tb/mbe_tb.sv b/tb/mbe_tb.sv
      read_expect(ADDRESS_STATUS, 32'hA, OKAY, "LINE_MARK after wrong line marks");
      write_expect(ADDRESS_STATUS, 32'h2, 4'hF, OKAY, "clear LATE_MARK");
      read_expect(ADDRESS_STATUS, 32'h8, OKAY, "LATE_MARK cleared alone");
-@@ -1128,6 +1300,48 @@
+@@ -1128,6 +1329,48 @@
      write_expect(ADDRESS_STATUS, 32'hFFFF_FFFF, 4'hF, OKAY, "clear all");
      read_expect(ADDRESS_STATUS, 32'h0, OKAY, "all flags cleared");
  
@@ -374,7 +405,7 @@ diff -ruN a/tb/mbe_tb.sv b/tb/mbe_tb.sv
      // a pending commit refuses the shadow set and a second commit
      commit_set(1);
      read_expect(ADDRESS_STATUS, 32'h1, OKAY, "COMMIT_PENDING while pending");
-@@ -1391,6 +1605,7 @@
+@@ -1391,6 +1634,7 @@
      int taken;
      int withdrawn;
      logic [31:0] value;
@@ -382,7 +413,7 @@ diff -ruN a/tb/mbe_tb.sv b/tb/mbe_tb.sv
  
      // core reset alone in mid-traffic, with a commit pending
      void'(expect_field(UNMARKED, 0));
-@@ -1404,6 +1619,7 @@
+@@ -1404,6 +1648,7 @@
          read_expect(ADDRESS_CONTROL, 32'h0, OKAY, "pending after the first output");
          commit_set(SET_B);
          read_expect(ADDRESS_STATUS, 32'h3, OKAY, "LATE_MARK and COMMIT_PENDING before the core reset");
@@ -390,7 +421,7 @@ diff -ruN a/tb/mbe_tb.sv b/tb/mbe_tb.sv
          while (stream_position < 300)
            @(clk_sampled);
          first = serial;
-@@ -1427,6 +1643,7 @@
+@@ -1427,6 +1672,7 @@
        fail("the core reset did not fall in mid-traffic");
      if (outcome[serial] != OUTCOME_PRIMARY)
        fail("first field after the core reset did not use the commit kept across it");
@@ -398,7 +429,7 @@ diff -ruN a/tb/mbe_tb.sv b/tb/mbe_tb.sv
      read_expect(ADDRESS_STATUS, 32'h0, OKAY, "core reset clears the flags, and the kept commit was taken");
  
      // register reset alone in mid-traffic, with a commit pending and a write unanswered
-@@ -1439,6 +1656,9 @@
+@@ -1439,6 +1685,9 @@
          bit done;
          wait_outputs(serial, 1);
          read_expect(ADDRESS_CONTROL, 32'h0, OKAY, "pending after the first output");
@@ -408,7 +439,7 @@ diff -ruN a/tb/mbe_tb.sv b/tb/mbe_tb.sv
          write_set(SET_C);
          commit(SET_C);
          drive_s_axil_bready = 1'b0;
-@@ -1457,6 +1677,9 @@
+@@ -1457,6 +1706,9 @@
            fail($sformatf("read offered at the end of the register reset gave %h response %b", value, response));
          read_expect(ADDRESS_CONTROL, 32'h0, OKAY, "register reset withdraws the commit");
          check_shadow(-1, "shadow set after the register reset");
@@ -418,7 +449,7 @@ diff -ruN a/tb/mbe_tb.sv b/tb/mbe_tb.sv
        end
      join
      wait_field(serial);
-@@ -1495,6 +1718,7 @@
+@@ -1495,6 +1747,7 @@
      wait_field(serial);
      if (outcome[serial] != OUTCOME_PRIMARY)
        fail("first field after both resets");
@@ -426,7 +457,7 @@ diff -ruN a/tb/mbe_tb.sv b/tb/mbe_tb.sv
      active = SET_A;
  
      // random start states
-@@ -1552,6 +1776,7 @@
+@@ -1552,6 +1805,7 @@
          fail($sformatf("random start %0d (reset kind %0d after %0d cycles): field after the reset %s",
                         round, kind, delay, outcome_name(outcome[serial])));
        read_expect(ADDRESS_CONTROL, 32'h0, OKAY, "no commit pending after the recovery field");
@@ -434,7 +465,7 @@ diff -ruN a/tb/mbe_tb.sv b/tb/mbe_tb.sv
        active = next;
        $display("resets: random start %0d, reset kind %0d after %0d cycles", round, kind, delay);
      end
-@@ -1626,6 +1851,7 @@
+@@ -1626,6 +1880,7 @@
          if (outcome[serial] != OUTCOME_PRIMARY)
            fail($sformatf("reset kind %0d %0d cycles after the field mark: the next field %s", kind, delay,
                           outcome_name(outcome[serial])));
@@ -442,7 +473,7 @@ diff -ruN a/tb/mbe_tb.sv b/tb/mbe_tb.sv
        end
      end
      $display("resets: around the copy the commit was taken %0d times and not %0d times", taken, withdrawn);
-@@ -1680,6 +1906,11 @@
+@@ -1680,6 +1935,11 @@
        fork
          send_record(HELD, GAPS_NONE);
          begin
@@ -454,7 +485,7 @@ diff -ruN a/tb/mbe_tb.sv b/tb/mbe_tb.sv
            while (stream_position < HELD_RESET_PIXEL)
              @(clk_sampled);
            repeat (delay) @(clk_sampled);
-@@ -1691,10 +1922,12 @@
+@@ -1691,10 +1951,12 @@
          fail($sformatf("core reset %0d cycles into the held lines: field output %s after %0d words", delay,
                         outcome_name(outcome[first]), outputs_seen[first]));
        read_expect(ADDRESS_CONTROL, 32'h0, OKAY, "commit spent before a core reset in the held lines");
@@ -467,7 +498,7 @@ diff -ruN a/tb/mbe_tb.sv b/tb/mbe_tb.sv
        if (outcome[serial] != OUTCOME_PRIMARY)
          fail($sformatf("field after a core reset %0d cycles into the held lines: output %s", delay,
                         outcome_name(outcome[serial])));
-@@ -1872,6 +2105,20 @@
+@@ -1872,6 +2134,20 @@
      ctl_abort = 0;
      axil_reads = 0;
      axil_writes = 0;
@@ -488,7 +519,7 @@ diff -ruN a/tb/mbe_tb.sv b/tb/mbe_tb.sv
      core_low_run = 0;
      core_high_run = 0;
      core_seen_reset = 0;
-@@ -1897,7 +2144,8 @@
+@@ -1897,7 +2173,8 @@
      rng[RNG_STREAM] = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
      rng[RNG_READY] = 32'h8765_4321 ^ (seed * 32'h85EB_CA6B);
      rng[RNG_MISC] = 32'h0F1E_2D3C ^ (seed * 32'hC2B2_AE35);
@@ -498,7 +529,7 @@ diff -ruN a/tb/mbe_tb.sv b/tb/mbe_tb.sv
        void'(next_random(i));
  
      rst_n = 1'b0;
-@@ -1948,6 +2196,14 @@
+@@ -1948,6 +2225,14 @@
      repeat (4) @(clk_sampled);
      out_of_reset = 1;
  
@@ -513,3 +544,11 @@ diff -ruN a/tb/mbe_tb.sv b/tb/mbe_tb.sv
      case (test_name)
        "workload": test_plain(GAPS_NONE, 1);
        "octants", "rising", "lengths", "edges", "linestart": test_plain(GAPS_NONE, 0);
+@@ -1956,6 +2241,7 @@
+         ready_mode = READY_RANDOM;
+         run_records(0, record_count - 1, GAPS_RANDOM, 0);
+         ready_mode = READY_ALWAYS;
++        long_stall(record_count - 1);
+         end_checks(32'h0);
+       end
+       "registers": test_registers();
