@@ -64,6 +64,8 @@ ci-function:
 	cd $(ECO_SOURCE)/model && $(PYTHON) test_model.py
 	signoff run signoff/mbe_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-eco1
 	$(MAKE) xcheck XCHECK_SOURCE=$(ECO_SOURCE) XCHECK_DIR=build/xcheck-eco1
+	$(MAKE) stall-count-test
+	$(MAKE) stall-count-test-bad
 
 ci: ci-function place check-floorplan check-floorplan-bad check-flow
 	$(MAKE) equivalence EQUIV_NETLIST=$(FLOW_RESULTS)/3_place.v EQUIV_SCAN=1 EQUIV_DIR=$(FLOW_WORK)/equivalence
@@ -326,6 +328,7 @@ signoff-eco:
 	printf '%-15s %s  %s\n' signoff $$(case "$$verdict" in "SIGNOFF PASS"*) echo PASS;; *) echo FAIL;; esac) \
 	  "$$verdict" >$(ECO_SIGNOFF_LOGS)/verdicts.txt
 	$(call eco_signoff_step,xcheck,$(MAKE) xcheck XCHECK_SOURCE=$(ECO_SOURCE) XCHECK_DIR=build/xcheck-$(ECO))
+	$(call eco_signoff_step,stall-count,$(MAKE) stall-count-test)
 	$(call eco_signoff_step,scan-flush,$(MAKE) RESULTS=$(ECO_SIGNOFF_RESULTS) scan-flush \
 	  SCAN_NETLIST=$(ECO_SIGNOFF_RESULTS)/6_final.v SCAN_REPORT=$(ECO_SIGNOFF_LOG_DIR)/eco1.log SCAN_DIR=build/scan-$(ECO))
 	$(call eco_signoff_step,reports,$(MAKE) RESULTS=$(ECO_SIGNOFF_RESULTS) reports REPORT_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics)
