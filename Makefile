@@ -302,6 +302,26 @@ eco-picture:
 	convert $(FLOW_WORK)/eco.png -resize 800x -colors 64 -strip doc/eco1_layout.png
 	convert $(FLOW_WORK)/eco_zoom.png -resize 600x -colors 64 -strip doc/eco1_counter.png
 
+# slack of the ECO's new paths in both modes at both corners, with the
+# parasitics of its sign-off run
+.PHONY: eco-paths
+eco-paths:
+	@test -n "$(REPORT_SPEF_DIR)" || { echo "eco-paths: REPORT_SPEF_DIR names no sign-off parasitics"; exit 1; }
+	mkdir -p $(REPORT_DIR)
+	pids=""; for corner in slow fast; do for mode in func shift; do \
+	  case $$corner in \
+	    slow) libs="$(call report_libs,slow_1p08V_125C)"; spef=$(call report_spef,slow_1p08V_125C);; \
+	    fast) libs="$(call report_libs,fast_1p32V_m40C)"; spef=$(call report_spef,fast_1p32V_m40C);; \
+	  esac; \
+	  $(REPORT_SESSION) MBE_LIBS="$$libs" MBE_SPEF=$$spef MBE_SDC=constraints/mbe_$$mode.sdc \
+	    MBE_MODE=$$mode MBE_CORNER=$$corner \
+	    openroad -exit -no_init -threads 1 scripts/eco_paths.tcl >$(REPORT_DIR)/eco_paths_$${mode}_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	grep -h '^ECO PATHS' $(REPORT_DIR)/eco_paths_*.log | tee $(REPORT_DIR)/eco_paths.txt; \
+	test $$failed -eq 0 && test $$(grep -c '^ECO PATHS' $(REPORT_DIR)/eco_paths.txt) -eq 8
+
 # Release 1.1 after 1.0, in the same way: the ECO on the layout that the
 # sign-off of 1.0 has just rebuilt, its views, the sign-off command with the
 # ECO's configuration and the own checks on the ECO's final layout.
