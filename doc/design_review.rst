@@ -15,8 +15,10 @@ passes at commit 22a8caa: the twelve bench runs, the four-state reset
 simulation (``make xcheck``), the clock-tree record (``runs/cts-sram-clock.rst``,
 all 576 SRAM inputs meet hold at both corners) and the hold-enable report
 (``pipe_hold`` 4 buffer levels deep after routing, +3.61 ns, in
-``runs/route-main.rst``). That result does not cover S1 to S7, whose checks
-belong to the release 1.1 testbench and sign-off.
+``runs/route-main.rst``). S1 to S7 are covered by the release 1.1 bench
+(``eco/03-bench.patch``), whose twelve runs pass on the patched copy, by the
+unit bench of the counter (``make stall-count-test``) and by the sign-off run
+``eco1-r1`` of the ECO layout (``runs/eco-1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +214,8 @@ belong to the release 1.1 testbench and sign-off.
      - medium
      - The counter has a width parameter, and its saturation is checked by a
        unit test of the counter at a small width.
-     - unit test of the counter; no bench run reaches it
+     - ``make stall-count-test`` (width 4, saturation at 15, and its planted
+       fault ``stall-count-test-bad``); no bench run reaches it
    * - S7
      - The ports arrive 4.5 ns into the period. A 24-bit increment and its
        saturation after the port miss the period, and registering the port
@@ -222,5 +225,6 @@ belong to the release 1.1 testbench and sign-off.
      - The increment and the saturation test come from registers. The ports
        reach only the two gate enables and the clear of the count, at the
        edge of the mark transfer itself.
-     - ``registers``; setup at the ports in the ECO layout's sign-off
+     - ``registers``; sign-off ``eco1-r1``, setup +0.880 ns at the slow
+       corner on the gate enable of the running count
        (check ``slack``)

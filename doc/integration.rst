@@ -15,10 +15,13 @@ Deliverables
 
 ``make views`` builds every hand-off view from the routed layout of a flow run
 into ``build/flow/RUN/views/``. The views are built, never committed, and
-``make views-check`` holds each of them against the block. The figures in
-these notes come from the release layout, flow run ``r21``, which
-``make signoff`` rebuilds from a clean checkout of the release commit
-(``runs/signoff-3.rst``).
+``make views-check`` holds each of them against the block. Release 1.1 is an
+ECO on the routed layout of release 1.0, and its views are built from the
+ECO's layout (``build/flow/signoff-eco1/views/`` in ``make signoff``). The
+figures in these notes come from the release 1.1 layout, ECO run ``eco1-r1``
+on the 1.0 layout of flow run ``r21`` (``runs/eco-1.rst``), which ``make
+signoff`` rebuilds from a clean checkout. Where a figure of release 1.0
+differs, it is given beside it.
 
 =========================  ===============================================  ==========================
 view                       content                                          use in the chip
@@ -133,22 +136,25 @@ that the block tolerates. The AXI4-Lite master must run on the same ``ctl_clk``,
 register port's budgets count from that clock.
 
 The paths between the two clocks bound that skew. Their worst slacks below
-come from ``make reports`` on the release layout with the parasitics of its
-sign-off run, and include the uncertainties and derates of the SDC.
+come from ``make reports`` on the release 1.1 layout with the parasitics of
+its sign-off run, and include the uncertainties and derates of the SDC. The
+paths from ``clk`` to ``ctl_clk`` now include the reads of ``STALL_COUNT``,
+whose registers lie beside the input buffer, far from the register file,
+so their setup slack at the slow corner fell from +5.827 ns in release 1.0.
 
 =======================  ==============  ==============  ==============
 path                     slow corner     typical corner  fast corner
 =======================  ==============  ==============  ==============
-``clk`` to ``ctl_clk``   setup +5.827,   setup +7.221,   setup +8.011,
-                         hold +1.547     hold +0.936     hold +0.594
-``ctl_clk`` to ``clk``   setup +2.031,   setup +4.724,   setup +6.317,
-                         hold +0.616     hold +0.361     hold +0.221
+``clk`` to ``ctl_clk``   setup +3.849,   setup +6.206,   setup +7.486,
+                         hold +1.535     hold +0.928     hold +0.588
+``ctl_clk`` to ``clk``   setup +2.028,   setup +4.721,   setup +6.315,
+                         hold +0.646     hold +0.379     hold +0.228
 =======================  ==============  ==============  ==============
 
 A ``ctl_clk`` edge that arrives late at its pin takes from the setup slack of
 the paths out of ``ctl_clk`` and from the hold slack of the paths into it, and
 an early edge the reverse. The block therefore tolerates ``ctl_clk`` up to
-0.594 ns after ``clk`` and up to 0.221 ns before it, both bounded by hold at
+0.588 ns after ``clk`` and up to 0.228 ns before it, both bounded by hold at
 the fast corner.
 
 The insertion delay runs from each clock pin to the clock pins of its
@@ -161,12 +167,14 @@ inputs their hold time.
 ===========  ===============  ======  =====================  =====================  =====================
 clock        sinks            count   slow (min, mean, max)  typical                fast
 ===========  ===============  ======  =====================  =====================  =====================
-``clk``      registers        8,164   2.428, 2.566, 2.712    1.516, 1.611, 1.699    1.003, 1.071, 1.132
-``clk``      SRAM clock pins  8       0.852, 1.337, 1.616    0.554, 0.854, 1.016    0.382, 0.577, 0.676
-``ctl_clk``  registers        365     1.514, 1.575, 1.600    0.961, 0.999, 1.016    0.645, 0.672, 0.686
+``clk``      registers        8,221   2.430, 2.569, 2.713    1.516, 1.612, 1.700    1.003, 1.072, 1.133
+``clk``      SRAM clock pins  8       0.853, 1.338, 1.616    0.555, 0.854, 1.016    0.383, 0.577, 0.676
+``ctl_clk``  registers        365     1.526, 1.582, 1.612    0.970, 1.005, 1.025    0.648, 0.676, 0.692
 ===========  ===============  ======  =====================  =====================  =====================
 
-All times are in ns. The registers at the ports lie within 0.104 ns of their
+All times are in ns (``make reports`` on ``eco1-r1``; the ``clk`` registers
+include the 57 new flops and count 8,164 in release 1.0, whose figures differ
+by at most 12 ps). The registers at the ports lie within 0.100 ns of their
 clock's mean at every corner (sign-off check ``clocks``), so the chip can time
 the boundary against the mean. The chip must deliver both clocks at the pins
 with their rising edges together and with no more than the skew above, with a
@@ -202,19 +210,24 @@ effects:
 
 Each synchronized reset reaches its registers through a balanced buffer tree
 that is built at placement (``runs/closure-1.rst``). In the ``func`` mode the
-release layout gives these figures; in the ``shift`` mode ``test_mode`` holds
-both resets inactive, so they have no recovery or removal check there.
+release 1.1 layout gives these figures; in the ``shift`` mode ``test_mode``
+holds both resets inactive, so they have no recovery or removal check there.
+The core reset gained the 57 flops and two gate enables of the stall count,
+which the ECO hung on nets of its tree with room or on new buffers below them.
+Release 1.0 had 649 sinks, depth 8, and +0.645 ns of removal slack at the fast
+corner.
 
 =============  =====  =====  ==========================  ==========================
 reset          sinks  depth  recovery slack slow / fast  removal slack slow / fast
 =============  =====  =====  ==========================  ==========================
-core           649    8      +7.134 / +8.678 ns          +1.734 / +0.645 ns
-control        346    13     +16.510 / +18.242 ns        +2.204 / +0.858 ns
+core           708    9      +6.755 / +8.583 ns          +0.772 / +0.273 ns
+control        346    13     +16.503 / +18.240 ns        +2.206 / +0.858 ns
 =============  =====  =====  ==========================  ==========================
 
 The depth counts the repeaters on the wire from the synchronizer to the top of
 the tree, 3 for the core reset and 7 and an inverter for the control reset,
-and 5 levels of tree.
+and 5 levels of tree. The buffers that the ECO put below the core reset's tree
+for the new loads add a sixth level there.
 
 Port budgets
 ------------
@@ -257,11 +270,12 @@ The block has full scan in eight chains, from ``scan_in[i]`` to
 ``ctl_clk`` flip-flops form a chain of their own. The chains are stitched by
 placement, so the flow sets their lengths and order.
 
-Chains 0 to 6 carry the ``clk`` flip-flops, 1,166 or 1,167 each (1,167 in
-chains 1 and 5), and chain 7 carries the 365 ``ctl_clk`` flip-flops, 8,529 in
-all. The lengths are traced in the routed netlist of the release layout by the
-scan shift simulation, which shifts a pattern through every chain in 1,367
-shift cycles of 40 ns. The shift mode runs both clocks at 25 MHz with their
+Chains 0 to 6 carry the ``clk`` flip-flops, 1,174 or 1,175 each (1,175 in
+chains 0, 1 and 5), and chain 7 carries the 365 ``ctl_clk`` flip-flops, 8,586 in
+all. Release 1.1 added its 57 new flops to chains 0 to 6, eight or nine each,
+where release 1.0 had 1,166 or 1,167. The lengths are traced in the routed
+netlist of the release layout by the scan shift simulation, which shifts a
+pattern through every chain in 1,375 shift cycles of 40 ns. The shift mode runs both clocks at 25 MHz with their
 rising edges together, and its SDC views time the scan ports with a quarter of
 that period each way.
 
@@ -308,10 +322,11 @@ source at the nominal supply: 451 points on ``VDD`` and 410 on ``VSS``
 routed DEF). A coarser chip grid needs the block's analysis run again at the
 chip's pitch.
 
-At the power of the workload run, 64.8 mW at the typical corner (33.2 mW of
-it in the SRAMs, 9.9 mW in the clock network), the sign-off run of the
-release layout measured a worst static drop of 0.547 mV (0.046%) on ``VDD``
-and 0.522 mV (0.044%) on ``VSS``. The specification allows 3% on each rail
+At the power of the workload run, 64.86 mW at the typical corner (33.2 mW of
+it in the SRAMs, 9.9 mW in the clock network; 64.79 mW in release 1.0), the
+sign-off run ``eco1-r1`` measured a worst static drop of 0.548 mV (0.046%) on
+``VDD``. Release 1.0 measured 0.547 mV on ``VDD`` and 0.522 mV (0.044%) on
+``VSS``. The specification allows 3% on each rail
 from the supplies, and the drops of the levels add, so 2.95% of each rail
 (35.5 mV at 1.2 V) remains for the chip's grid from its supplies down to the
 TopMetal2 straps over the block.
@@ -328,21 +343,21 @@ the lower metals short of their global minimum all the same
 (``runs/route-main.rst``). Every layer of the block lies below the global
 minimum density of the kit's rules except GatPoly, and none lies above a
 maximum, so the chip's fill must add Activ and every metal over the block.
-The densities of the release GDS, from ``make density`` (``scripts/layer_density.py``,
+The densities of the release 1.1 GDS, from ``make density`` (``scripts/layer_density.py``,
 windows of 800 um stepped by 400 um as in the kit's density rules), in
 percent:
 
 =========  ======  ============  =====  ===============  =============  ===============
 layer      global  global limit  room   windows min-max  window limit   room in windows
 =========  ======  ============  =====  ===============  =============  ===============
-Activ      31.64   35 to 55      23.36  30.82 to 33.74   25 to 65       31.26
-GatPoly    25.16   at least 15   none   19.88 to 30.61   none           none
-Metal1     25.74   35 to 60      34.26  18.24 to 33.69   25 to 75       41.31
-Metal2     16.05   35 to 60      43.95  3.27 to 31.58    25 to 75       43.42
-Metal3     18.19   35 to 60      41.81  3.91 to 35.00    25 to 75       40.00
-Metal4     19.26   35 to 60      40.74  2.61 to 39.19    25 to 75       35.81
-Metal5     6.10    35 to 60      53.90  2.48 to 9.33     25 to 75       65.67
-TopMetal1  9.42    25 to 70      60.58  8.16 to 11.73    none           none
+Activ      31.66   35 to 55      23.34  30.82 to 33.75   25 to 65       31.25
+GatPoly    25.13   at least 15   none   19.88 to 30.61   none           none
+Metal1     25.78   35 to 60      34.22  18.24 to 33.69   25 to 75       41.31
+Metal2     16.06   35 to 60      43.94  3.27 to 31.58    25 to 75       43.42
+Metal3     18.22   35 to 60      41.78  3.91 to 35.01    25 to 75       39.99
+Metal4     19.31   35 to 60      40.69  2.60 to 39.19    25 to 75       35.81
+Metal5     6.44    35 to 60      53.56  2.49 to 9.34     25 to 75       65.66
+TopMetal1  9.59    25 to 70      60.41  8.25 to 11.86    none           none
 TopMetal2  0.00    25 to 70      70.00  0.00             none           none
 =========  ======  ============  =====  ===============  =============  ===============
 
@@ -368,7 +383,7 @@ ports of its pass. The hand-off report gives, in every mode, the worst setup
 slack of each of these nets and the depth of its buffer tree, counted in
 buffers and inverters from the driving register to the farthest load.
 
-The table comes from ``make reports`` on the release layout at the slow
+The table comes from ``make reports`` on the release 1.1 layout at the slow
 corner, with the parasitics of its sign-off run. Depth is the deepest tree of
 the row's nets, sinks the most loads of one tree, and the slack the worst of
 the row.
@@ -376,15 +391,20 @@ the row.
 ===============  =====  =====  =====  ===================  ====================
 net              nets   depth  sinks  ``func`` slack (ns)  ``shift`` slack (ns)
 ===============  =====  =====  =====  ===================  ====================
-``pipe_hold``    1      3      68     +3.910               +33.910
-length           24     4      17     +6.408               +36.408
-reciprocal       156    2      9      +3.949               +33.949
+``pipe_hold``    1      3      68     +3.729               +33.729
+length           24     4      17     +6.407               +36.408
+reciprocal       156    2      9      +3.948               +33.948
 tail select      64     1      5      +7.744               +37.745
-tail address     40     1      4      +7.475               +37.475
+tail address     40     1      4      +7.476               +37.476
 ===============  =====  =====  =====  ===================  ====================
 
-The worst setup slack of the whole block is +1.812 ns in ``func`` and
-+4.166 ns in ``shift``, on other paths.
+The worst setup slack of the whole block is +0.880 ns in ``func`` and
++4.163 ns in ``shift``, on other paths. In ``func`` it is the clock-gate enable
+of the stall count that release 1.1 added (``runs/eco-1.rst``); release 1.0
+had +1.812 ns. ``pipe_hold`` has 0.181 ns less than in release 1.0
+(+3.910 ns). The ECO left its cells as they were but rerouted 420 nets, some
+of them beside the counter and the stall logic; the change was not traced
+further.
 
 Pin order
 ---------

@@ -847,7 +847,7 @@ the frozen core below 50% or above 56%. After routing the utilization is
 53.2% (release layout, ``runs/signoff-3.rst``). From the freeze on, a change
 to the RTL needs a reason from a report, a review or a failing test.
 
-The routed block of the release holds 36,481 cells, filler cells and macros
+The routed block of release 1.0 holds 36,481 cells, filler cells and macros
 apart, against the 29,138 of synthesis. The flow swaps every flip-flop for
 its scan twin and takes out the 888 buffers of synthesis at placement. The
 cells that it adds are below, from ``make reports`` (``cells.txt``) on the
@@ -926,6 +926,14 @@ register file gains a 32-bit input and the decode of 0x18. The remaining 600
 or so cells are spread over most cell types. A whole-block synthesis maps
 unchanged logic anew, so the difference does not measure the logic that the
 ECO adds to the routed layout.
+
+On the routed 1.0 layout the ECO adds 272 cells and removes 5 (ECO run
+``eco1-r1``, ``runs/eco-1.rst``): the 57 flip-flops and 2 clock gates, 170
+logic cells and inverters of the counter and of the read multiplexer, 7 tie
+cells, 8 clock buffers under the new gates, 12 buffers for the new loads of
+the reset and scan-enable trees, and 16 buffers of repair. No cell of release 1.0 moves or
+changes its size. The routed block of release 1.1 holds 36,748 cells, and
+its utilization is 53.3%.
 
 Throughput
 ----------

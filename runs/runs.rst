@@ -301,7 +301,7 @@ router's violations.
      - 835,288
      - ``signoff-3.rst``
    * - ``make signoff`` from a clean checkout, release 1.0
-     - 1cbde8e, tag ``mbe-1.0`` (layout identical to r21)
+     - 1cbde8e (layout identical to r21)
      - whole sign-off, SIGNOFF PASS, own checks pass; ``--release`` SIGNOFF PASS
      - +1.812
      - 0
@@ -310,3 +310,55 @@ router's violations.
      - 0 (deck: 0; whole deck with extra rules: 0)
      - 835,288
      - ``signoff-3.rst``, ``drc-full.rst``
+   * - ECO ``eco1``, first
+     - ECO scripts of 06:36, not committed; RTL patch 58610af; base r21
+     - ECO to GDS
+     - +0.03
+     - 0
+     - +0.08
+     - 0
+     - 0
+     - 840,971
+     - ``eco-1.rst`` (counter spread)
+   * - ECO ``eco1``, second
+     - ECO scripts of 06:37, not committed; base r21
+     - ECO to GDS
+     - -2.55
+     - -4.53
+     - +0.08
+     - 0
+     - 0
+     - not read
+     - ``eco-1.rst`` (tap on an SRAM clock net)
+   * - ECO ``eco1``, sign-off ``dev1``
+     - ECO scripts of 06:39, not committed; base r21
+     - ECO to GDS, sign-off without the bench: electrical FAIL, stopped
+     - +1.17 (flow)
+     - 0
+     - +0.10
+     - 0
+     - 0
+     - not read
+     - ``eco-1.rst``
+   * - ECO ``eco1-s3``, sign-off ``dev3``
+     - ECO scripts of 07:04, not committed; base r21
+     - ECO to GDS, sign-off without the bench: all layout checks pass, one
+       fault's views out of date
+     - +0.880
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 840,896
+     - ``eco-1.rst``
+   * - ECO ``eco1-r1``, sign-off ``eco1-r1``
+     - e0e219a; base r21
+     - ECO to GDS, whole sign-off of ``mbe_eco1`` with --record, SIGNOFF PASS,
+       own checks pass
+     - +0.880
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 840,896
+     - ``eco-1.rst``
