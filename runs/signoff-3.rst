@@ -85,7 +85,7 @@ random cycles.
 Release 1.0
 -----------
 
-Release 1.0 is commit 1cbde8e, tagged ``mbe-1.0``. ``make signoff`` ran on a
+Release 1.0 is commit 1cbde8e (the repository holds no tag). ``make signoff`` ran on a
 clean checkout of it beside the project's other checkouts, so the lock check
 compared the locked limits this time. It rebuilt synthesis and the flow to
 GDS and the views, and gave a layout identical to that of ``r21`` (the same
