@@ -10,6 +10,13 @@ pin order are fixed at RTL freeze and do not change after it.
 The die is 3079.68 um wide (north side) and 1553.58 um high, 4.785 mm2, with
 the core at 3060.48 x 1530.90 um.
 
+Release 1.1 adds one read-only register, ``STALL_COUNT`` at 0x18, which gives
+for the last complete field the number of ``clk`` cycles in which the engine
+refused offered input, and the number of such updates (interface description,
+Stall count). ``ID`` reads 0x4D424502 from release 1.1, so a driver tells the
+releases apart by it. The ports, pins, outline, clocks, modes and budgets are
+those of release 1.0, and the change is an ECO on the routed 1.0 layout.
+
 Deliverables
 ------------
 
