@@ -34,8 +34,13 @@ wire and via), then runs the deck, partly in tiles on a die of this size.
      - 590
      - 0
      - 621 s
+   * - ``drc-full-eco1-r1``
+     - ECO run ``eco1-r1``, the layout of release 1.1 (``eco-1.rst``)
+     - 862
+     - 0
+     - 1,605 s
 
-Both whole runs passed all three items:
+The whole runs on ``r21`` and ``eco1-r1`` passed all three items:
 
 .. code-block:: text
 
