@@ -362,3 +362,15 @@ router's violations.
      - 0
      - 840,896
      - ``eco-1.rst``
+   * - ``make signoff`` from a clean checkout, release 1.1
+     - 561f21c (1.0 layout identical to r21, ECO netlist identical to
+       ``eco1-r1``)
+     - whole sign-off of ``mbe`` and ``mbe_eco1``, SIGNOFF PASS for both, own
+       checks pass; ``--release`` of ``mbe_eco1`` SIGNOFF PASS
+     - +0.880
+     - 0
+     - +0.085
+     - 0
+     - 0 (deck: 0)
+     - 840,896
+     - ``signoff-4.rst``
