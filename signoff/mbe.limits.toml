@@ -75,3 +75,13 @@ min = 664
 figure = "die_area_um2"
 min = 4784000
 max = 4785000
+
+# release 1.2 keeps the throughput of release 1.1
+[[goal]]
+figure = "bench_pixels_per_kcycle"
+min = 726
+
+# release 1.2: workload energy at most 94% of release 1.1's 43,905 nJ
+[[goal]]
+figure = "workload_energy_nj"
+max = 41270
