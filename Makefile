@@ -11,7 +11,7 @@ override FLOW_WORK := $(abspath $(RESULTS)/../../../..)
 override FLOW_RUN := $(notdir $(FLOW_WORK))
 endif
 
-include tools/synth.mk tools/flow.mk tools/eco.mk
+include tools/synth.mk tools/flow.mk
 
 # reference model self-checks, then the test cases that it generates
 model:
@@ -60,10 +60,6 @@ ci-function:
 	git diff --exit-code --stat -- tests/cases
 	signoff run signoff/mbe.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 	$(MAKE) xcheck
-	$(MAKE) eco-source
-	cd $(ECO_SOURCE)/model && $(PYTHON) test_model.py
-	signoff run signoff/mbe_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-eco1
-	$(MAKE) xcheck XCHECK_SOURCE=$(ECO_SOURCE) XCHECK_DIR=build/xcheck-eco1
 	$(MAKE) stall-count-test
 	$(MAKE) stall-count-test-bad
 
@@ -200,41 +196,25 @@ density-bad:
 	grep -F 'density: FAIL, cannot read' $(DENSITY_BAD)/cut.log
 	@echo "density-bad: the missing layer and the unreadable GDS are reported"
 
-# Release 1.1 is an ECO on the routed 1.0 layout. Its sources are the 1.0
-# sources with the patches of eco/ applied in order, in a copy under build/.
-ECO = eco1
-ECO_DIR = build/$(ECO)
-ECO_SOURCE = $(ECO_DIR)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-
-.PHONY: eco-source
-eco-source:
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb model tests constraints design.json $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) <$$patch || exit 1; done
-	$(PYTHON) scripts/eco_design.py --source $(ECO_SOURCE) --out $(ECO_DIR)/design.json
-
-# Own unit test of the stall counter at a width of 4, on the patched copy.
-# It runs outside sign-off, because no bench run reaches the saturation of
-# the 24-bit count.
+# Own unit test of the stall counter at a width of 4. It runs outside
+# sign-off, because no bench run reaches the saturation of the 24-bit count.
 STALL_COUNT_DIR ?= build/stall_count
-STALL_COUNT_MODULE = $(ECO_SOURCE)/rtl/mbe_stall_count.sv
+STALL_COUNT_MODULE = rtl/mbe_stall_count.sv
 
 .PHONY: stall-count-test stall-count-test-bad
 stall-count-test:
-	@test -f $(STALL_COUNT_MODULE) || { echo "stall-count-test: no $(STALL_COUNT_MODULE), run make eco-source"; exit 1; }
-	$(MAKE) --no-print-directory stall-count-sim STALL_COUNT_RTL=$(ECO_SOURCE)/rtl \
+	@test -f $(STALL_COUNT_MODULE) || { echo "stall-count-test: no $(STALL_COUNT_MODULE)"; exit 1; }
+	$(MAKE) --no-print-directory stall-count-sim STALL_COUNT_RTL=rtl \
 	  STALL_COUNT_LOG=$(STALL_COUNT_DIR)/unit.log; status=$$?; tail -2 $(STALL_COUNT_DIR)/unit.log; test $$status -eq 0
 	grep -Fxq 'STALL COUNT PASS' $(STALL_COUNT_DIR)/unit.log
 
 # the same bench must fail at the limit on a copy of the counter whose
 # saturation is taken out
 stall-count-test-bad:
-	@test -f $(STALL_COUNT_MODULE) || { echo "stall-count-test-bad: no $(STALL_COUNT_MODULE), run make eco-source"; exit 1; }
+	@test -f $(STALL_COUNT_MODULE) || { echo "stall-count-test-bad: no $(STALL_COUNT_MODULE)"; exit 1; }
 	rm -rf $(STALL_COUNT_DIR)/bad
 	mkdir -p $(STALL_COUNT_DIR)/bad
-	cp $(STALL_COUNT_MODULE) $(ECO_SOURCE)/rtl/mbe_clock_gate.sv $(STALL_COUNT_DIR)/bad/
+	cp $(STALL_COUNT_MODULE) rtl/mbe_clock_gate.sv $(STALL_COUNT_DIR)/bad/
 	patch -s $(STALL_COUNT_DIR)/bad/mbe_stall_count.sv <tests/stall_count/no_saturation.patch
 	$(MAKE) --no-print-directory stall-count-sim STALL_COUNT_RTL=$(STALL_COUNT_DIR)/bad \
 	  STALL_COUNT_LOG=$(STALL_COUNT_DIR)/bad/unit.log; test $$? -ne 0
@@ -285,85 +265,9 @@ signoff:
 	$(call signoff_step,check-floorplan,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) check-floorplan)
 	$(call signoff_step,views-check,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) views-check VIEWS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics)
 	$(call signoff_step,density,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) density)
+	$(call signoff_step,stall-count,$(MAKE) stall-count-test)
 	@cat $(SIGNOFF_LOGS)/verdicts.txt
-	$(MAKE) signoff-eco; status=$$?; \
-	! grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/verdicts.txt && test $$status -eq 0
-
-# the cells that the ECO added, highlighted on its final layout, for the run
-# record: the whole die and the area around the counter
-ECO_PICTURE_AREA ?= 560 1380 800 1500
-.PHONY: eco-picture
-eco-picture:
-	QT_QPA_PLATFORM=offscreen MBE_DEF=$(FLOW_RESULTS)/6_final.def MBE_ECO_CELLS=$(FLOW_WORK)/eco/new_cells_placed.txt \
-	  MBE_IMAGE=$(FLOW_WORK)/eco.png MBE_IMAGE_AREA="$(ECO_PICTURE_AREA)" MBE_IMAGE_ZOOM=$(FLOW_WORK)/eco_zoom.png \
-	  TECH_LEF=$(REPORT_PLATFORM)/lef/sg13g2_tech.lef SC_LEF=$(REPORT_PLATFORM)/lef/sg13g2_stdcell.lef \
-	  ADDITIONAL_LEFS="$(foreach macro,$(REPORT_MACROS),$(REPORT_PLATFORM)/lef/$(macro).lef)" \
-	  openroad -gui -no_init scripts/eco_picture.tcl >$(FLOW_WORK)/eco_picture.log 2>&1
-	convert $(FLOW_WORK)/eco.png -resize 800x -colors 64 -strip doc/eco1_layout.png
-	convert $(FLOW_WORK)/eco_zoom.png -resize 600x -colors 64 -strip doc/eco1_counter.png
-
-# slack of the ECO's new paths in both modes at both corners, with the
-# parasitics of its sign-off run
-.PHONY: eco-paths
-eco-paths:
-	@test -n "$(REPORT_SPEF_DIR)" || { echo "eco-paths: REPORT_SPEF_DIR names no sign-off parasitics"; exit 1; }
-	mkdir -p $(REPORT_DIR)
-	pids=""; for corner in slow fast; do for mode in func shift; do \
-	  case $$corner in \
-	    slow) libs="$(call report_libs,slow_1p08V_125C)"; spef=$(call report_spef,slow_1p08V_125C);; \
-	    fast) libs="$(call report_libs,fast_1p32V_m40C)"; spef=$(call report_spef,fast_1p32V_m40C);; \
-	  esac; \
-	  $(REPORT_SESSION) MBE_LIBS="$$libs" MBE_SPEF=$$spef MBE_SDC=constraints/mbe_$$mode.sdc \
-	    MBE_MODE=$$mode MBE_CORNER=$$corner \
-	    openroad -exit -no_init -threads 1 scripts/eco_paths.tcl >$(REPORT_DIR)/eco_paths_$${mode}_$$corner.log 2>&1 & \
-	  pids="$$pids $$!"; \
-	done; done; \
-	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
-	grep -h '^ECO PATHS' $(REPORT_DIR)/eco_paths_*.log | tee $(REPORT_DIR)/eco_paths.txt; \
-	test $$failed -eq 0 && test $$(grep -c '^ECO PATHS' $(REPORT_DIR)/eco_paths.txt) -eq 8
-
-# Release 1.1 after 1.0, in the same way: the ECO on the layout that the
-# sign-off of 1.0 has just rebuilt, its views, the sign-off command with the
-# ECO's configuration and the own checks on the ECO's final layout.
-ECO_SIGNOFF_RUN = $(SIGNOFF_RUN)-$(ECO)
-ECO_SIGNOFF_OUT = build/signoff/$(ECO_SIGNOFF_RUN)
-ECO_SIGNOFF_PARASITICS = build/signoff/$(ECO_SIGNOFF_RUN)-parasitics
-ECO_SIGNOFF_LOGS = build/signoff/$(ECO_SIGNOFF_RUN)-logs
-ECO_SIGNOFF_RESULTS = build/flow/$(ECO_SIGNOFF_RUN)/results/ihp-sg13g2/mbe/base
-ECO_SIGNOFF_LOG_DIR = build/flow/$(ECO_SIGNOFF_RUN)/logs/ihp-sg13g2/mbe/base
-
-.PHONY: signoff-eco
-signoff-eco:
-	rm -rf $(ECO_SIGNOFF_LOGS)
-	mkdir -p $(ECO_SIGNOFF_LOGS)
-	$(MAKE) eco ECO_BASE_RUN=$(SIGNOFF_RUN) ECO_RUN=$(ECO_SIGNOFF_RUN)
-	signoff run signoff/mbe_eco1.toml --only parasitics -D results=$(ECO_SIGNOFF_RESULTS) -D base=$(SIGNOFF_RESULTS) \
-	  -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_PARASITICS) >$(ECO_SIGNOFF_LOGS)/parasitics.log 2>&1
-	grep -q '^PASS  *parasitics' $(ECO_SIGNOFF_LOGS)/parasitics.log
-	$(MAKE) FLOW_RUN=$(ECO_SIGNOFF_RUN) views VIEWS_SPEF_DIR=$(ECO_SIGNOFF_PARASITICS)/parasitics \
-	  -o $(abspath $(ECO_SIGNOFF_RESULTS))/6_final.gds
-	signoff run signoff/mbe_eco1.toml -D results=$(ECO_SIGNOFF_RESULTS) -D base=$(SIGNOFF_RESULTS) \
-	  -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) >$(ECO_SIGNOFF_LOGS)/signoff.log 2>&1; \
-	verdict=$$(tail -1 $(ECO_SIGNOFF_LOGS)/signoff.log); \
-	printf '%-15s %s  %s\n' signoff $$(case "$$verdict" in "SIGNOFF PASS"*) echo PASS;; *) echo FAIL;; esac) \
-	  "$$verdict" >$(ECO_SIGNOFF_LOGS)/verdicts.txt
-	$(call eco_signoff_step,xcheck,$(MAKE) xcheck XCHECK_SOURCE=$(ECO_SOURCE) XCHECK_DIR=build/xcheck-$(ECO))
-	$(call eco_signoff_step,stall-count,$(MAKE) stall-count-test)
-	$(call eco_signoff_step,scan-flush,$(MAKE) RESULTS=$(ECO_SIGNOFF_RESULTS) scan-flush \
-	  SCAN_NETLIST=$(ECO_SIGNOFF_RESULTS)/6_final.v SCAN_REPORT=$(ECO_SIGNOFF_LOG_DIR)/eco1.log SCAN_DIR=build/scan-$(ECO))
-	$(call eco_signoff_step,reports,$(MAKE) RESULTS=$(ECO_SIGNOFF_RESULTS) reports REPORT_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics)
-	$(call eco_signoff_step,check-floorplan,$(MAKE) RESULTS=$(ECO_SIGNOFF_RESULTS) check-floorplan \
-	  CHECK_FLOORPLAN_DEF=$(ECO_SIGNOFF_RESULTS)/6_final.def)
-	$(call eco_signoff_step,views-check,$(MAKE) RESULTS=$(ECO_SIGNOFF_RESULTS) views-check VIEWS_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics)
-	$(call eco_signoff_step,density,$(MAKE) RESULTS=$(ECO_SIGNOFF_RESULTS) density)
-	@cat $(ECO_SIGNOFF_LOGS)/verdicts.txt
-	! grep -q '^[^ ]* *FAIL' $(ECO_SIGNOFF_LOGS)/verdicts.txt
-
-define eco_signoff_step
-	$(2) >$(ECO_SIGNOFF_LOGS)/$(1).log 2>&1; status=$$?; \
-	printf '%-15s %s  %s\n' $(1) $$(test $$status -eq 0 && echo PASS || echo FAIL) \
-	  "$$(grep -v '^make' $(ECO_SIGNOFF_LOGS)/$(1).log | tail -1)" >>$(ECO_SIGNOFF_LOGS)/verdicts.txt
-endef
+	! grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/verdicts.txt
 
 # The kit's whole DRC deck, extra rules included, on one layout: the sign-off
 # configuration with extra_rules set, judged for drc alone. It runs on one

@@ -7,6 +7,7 @@
     "rtl/mbe_sram_1024x64.sv",
     "rtl/mbe_sram_512x64.sv",
     "rtl/mbe_skid.sv",
+    "rtl/mbe_stall_count.sv",
     "rtl/mbe_stall.sv",
     "rtl/mbe_regs.sv",
     "rtl/mbe_setup.sv",

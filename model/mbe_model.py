@@ -1,7 +1,8 @@
 """Bit-exact reference model of the Palpable-MBE motion-blur engine.
 
 The model follows doc/specification.rst. It is not cycle accurate: it maps the
-accepted input pixels of a field to the output pixels, in order.
+accepted input pixels of a field to the output pixels, in order. Only the
+register STALL_COUNT is modelled edge by edge, from the input handshake.
 """
 
 from dataclasses import dataclass, field
@@ -12,6 +13,31 @@ APRON = 16
 RECIPROCAL = {1: 65536, 2: 32768, 3: 21845, 4: 16384, 5: 13107, 6: 10923, 7: 9362}
 DROPPED_COLUMNS = 13
 MAPPING_LIMIT = 106
+
+# registers by byte address; the identifier holds the version in its low byte
+IDENTIFIER = 0x4D424502
+REGISTERS = {
+    0x00: "ID",
+    0x04: "CONTROL",
+    0x08: "STATUS",
+    0x0C: "IMAGE_WIDTH",
+    0x10: "FIELD_HEIGHT",
+    0x14: "SHUTTER",
+    0x18: "STALL_COUNT",
+    0x20: "CUR_A",
+    0x24: "CUR_B",
+    0x28: "CUR_C",
+    0x2C: "CUR_D",
+    0x30: "CUR_E",
+    0x34: "CUR_F",
+    0x40: "PREV_A",
+    0x44: "PREV_B",
+    0x48: "PREV_C",
+    0x4C: "PREV_D",
+    0x50: "PREV_E",
+    0x54: "PREV_F",
+}
+STALL_BITS = 24
 
 
 def identity():
@@ -274,3 +300,30 @@ def run_stream(words, param_for_field, depth=DEPTH):
         outputs.extend(blur_field(params, [t for t, _ in accepted], depth))
     return outputs, flags
 
+
+
+def stall_count(edges, bits=STALL_BITS):
+    """STALL_COUNT after each clk edge, from the first edge after a core reset.
+
+    edges holds (tvalid, tready, tuser bit 1) of the input port at each rising
+    clk edge. A mark transfer publishes the count since the previous one, so
+    the first after the reset only starts it; otherwise an edge with TVALID
+    high and TREADY low adds one, saturating at bits ones.
+    """
+    limit = (1 << bits) - 1
+    running = 0
+    started = False
+    stalls = 0
+    fields = 0
+    values = []
+    for valid, ready, mark in edges:
+        if valid and ready and mark:
+            if started:
+                stalls = running
+                fields = (fields + 1) % 256
+            running = 0
+            started = True
+        elif valid and not ready:
+            running = min(running + 1, limit)
+        values.append((fields << bits) | stalls)
+    return values

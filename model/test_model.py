@@ -72,6 +72,25 @@ def test_rising_mapping():
     assert (s.major_y, s.step) == (True, -256)
 
 
+def test_stall_count():
+    stall = (1, 0, 0)
+    gap = (0, 0, 0)
+    transfer = (1, 1, 0)
+    waiting_mark = (1, 0, 1)
+    mark = (1, 1, 1)
+    edges = [stall] * 7 + [mark] + [stall] * 3 + [gap] * 4 + [transfer] * 2 + [waiting_mark] * 2 + [mark, mark]
+    values = m.stall_count(edges)
+    assert values[7] == 0
+    assert values[-2] == (1 << 24) | 5
+    assert values[-1] == (2 << 24) | 0
+    assert m.REGISTERS[0x18] == "STALL_COUNT" and m.IDENTIFIER == 0x4D424502
+    # saturation and the field number wrapping, at a small width
+    edges = [mark] + ([stall] * 20 + [mark]) * 257
+    values = m.stall_count(edges, bits=4)
+    assert values[21] == (1 << 4) | 15
+    assert values[-1] == (1 << 4) | 15
+
+
 def test_identity_passes_through():
     p = m.Params(width=64, height=2)
     rng = random.Random(1)

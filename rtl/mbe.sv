@@ -108,6 +108,8 @@ module mbe
   logic             late_mark_set;
   logic             early_mark_set;
   logic             line_mark_set;
+  logic [23:0]      stalls;
+  logic [7:0]       fields;
 
   mbe_regs u_regs (
     .ctl_clk(ctl_clk),
@@ -136,6 +138,8 @@ module mbe
     .late_mark_set(late_mark_set),
     .early_mark_set(early_mark_set),
     .line_mark_set(line_mark_set),
+    .stalls(stalls),
+    .fields(fields),
     .difference(difference),
     .shutter(shutter),
     .image_width(image_width),
@@ -160,6 +164,20 @@ module mbe
     .out_data(input_word),
     .out_ready(input_take),
     .full_next(unused_input_full)
+  );
+
+  // refused input per field, read as STALL_COUNT
+  mbe_stall_count #(
+    .WIDTH(24)
+  ) u_stall_count (
+    .clk(clk),
+    .reset_n(core_reset_n),
+    .scan_en(scan_en),
+    .input_valid(s_axis_tvalid),
+    .input_ready(s_axis_tready),
+    .field_mark(s_axis_tuser[1]),
+    .stalls(stalls),
+    .fields(fields)
   );
 
   // geometry unit

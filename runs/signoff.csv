@@ -16,20 +16,3 @@ mbe,setup_slack_ns,1.81223
 mbe,synth_cells,29138
 mbe,timed_endpoints,36063
 mbe,wire_length_um,2.73115e+06
-mbe_eco1,bench_cycles,67689
-mbe_eco1,bench_pixels_per_kcycle,726
-mbe_eco1,bench_window_end_ns,678065
-mbe_eco1,bench_window_start_ns,1175
-mbe_eco1,cell_area_um2,840896
-mbe_eco1,core_area_um2,4.68529e+06
-mbe_eco1,die_area_um2,4.78453e+06
-mbe_eco1,excepted_endpoints,8
-mbe_eco1,exceptions,8
-mbe_eco1,hold_slack_ns,0.08522
-mbe_eco1,max_delays_ns,5
-mbe_eco1,period_ns,10
-mbe_eco1,power_mw,64.8627
-mbe_eco1,setup_slack_ns,0.880199
-mbe_eco1,synth_cells,29947
-mbe_eco1,timed_endpoints,36360
-mbe_eco1,wire_length_um,2.83877e+06

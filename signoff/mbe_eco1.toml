@@ -1,181 +1,0 @@
-include = ["signoff/mbe_eco1.limits.toml", "signoff/mbe_feeds.toml"]
-
-# the 1.0 sources with the patches of eco/ applied (make eco-source)
-design = "build/eco1/design.json"
-
-# the control clock is divided from the core clock outside the block
-related_clocks = [["clk", "ctl_clk"]]
-
-# The deck and extraction times follow the 4.7 mm2 core, so every tool
-# gets twice its usual time-out.
-patience = 2
-
-# results of the flow run; -D results=FOLDER judges another copy, and
-# -D stage=3_place the placed layout
-[vars]
-results = "build/flow/eco1/results/ihp-sg13g2/mbe/base"
-base = "build/flow/main/results/ihp-sg13g2/mbe/base"
-stage = "6_final"
-
-[files]
-synth = "$results/1_2_yosys.v"
-def = "$results/$stage.def"
-gds = "$results/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/mbe_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mbe_shift.sdc"]
-
-# The limits budget the ports in functional mode only. In shift every data
-# port gets a quarter of the shift period each way, and the scan ports get a
-# quarter of their clock's period in both modes.
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_pct = [0, 25]
-output_pct = [0, 25]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_pct = [0, 25]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_pct = [0, 25]
-
-[[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan ports are declared in the RTL and tied off there; the flops are swapped and the chains stitched after placement"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ctl_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each asserted and released through its own two-stage synchronizer on its domain's clock"
-
-# Ports that the specification leaves without function: TDATA bits 31:30
-# (Video format) and the register bits above 23 (interface description,
-# Registers), which no register has.
-[[allow]]
-what = "constant_output"
-names = ["m_axis_tdata[30]", "m_axis_tdata[31]"]
-reason = "TDATA bits 31:30 are zero at the output"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axis_tdata[30]", "s_axis_tdata[31]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
-reason = "TDATA bits 31:30 are ignored at the input, and no register has bits above 23, so the top write byte and its strobe are ignored"
-
-# Power and IR drop come from the workload run over the window that it
-# prints, which holds whole fields with their setup and drain. The feed
-# points in mbe_feeds.toml stand for the chip's TopMetal2 grid.
-[power]
-workload = "test=workload"
-mode = "func"
-from_ns = "window_start_ns"
-to_ns = "window_end_ns"
-
-# The IHP extra rules run on one core and take over an hour on a core of
-# this size, so the deck runs the main rules as at a release. The routed
-# block has about 39,000 cells.
-[decks]
-extra_rules = false
-
-# The ECO starts from the routed 1.0 layout and keeps its placement, pins,
-# outline and clock tree, but for these cells. The clock tree gains the
-# counter's two gates and 57 flops (u_stall_count.*) and the eight leaf
-# buffers under the gates (eco1_clkbuf_*). Five cells of 1.0 go, because new
-# gates take their place: three gates and an inverter of the read
-# multiplexer, and the tie cell that held read-data bits 25, 28, 29 and 31 at
-# 0, which now carry FIELDS.
-[frozen]
-start = "$base/6_final.def"
-keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_stall_count.*", "eco1_clkbuf_*", "_41299_", "_41401_", "_41423_", "rebuffer13499", "u_regs.s_axil_rdata[29]$_DFF_P__1248"]
-reason = "release 1.1 adds the stall count to the routed 1.0 layout as an ECO"
-
-# The ECO's own targets: no cell of 1.0 moves or changes its size, and the
-# change stays small.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 10
-
-[[goal]]
-figure = "cells_added"
-max = 400
-
-[[goal]]
-figure = "nets_rerouted"
-max = 1000
-
-# The project's own checks on the ECO's final layout, each shown to catch its
-# bad input on a copy of the judged run, as for 1.0. The floorplan check reads
-# the final DEF here, and the scan flush takes the chain lengths from the
-# ECO's own stitch report.
-[[fault]]
-name = "floorplan_bad_layout"
-needs = ["$results/6_final.def"]
-build = "cp tests/cases/floorplan_bad/mbe.def $results/6_final.def"
-command = "make check-floorplan RESULTS=$results CHECK_FLOORPLAN_DEF=$results/6_final.def"
-says = "FAIL north edge order"
-
-[[fault]]
-name = "scan_cut_link"
-needs = ["$results/6_final.v"]
-build = "python3 scripts/run_scan_flush.py --netlist $results/6_final.v --bug tests/scan/cut_link.bug --plant"
-command = "make scan-flush RESULTS=$results SCAN_NETLIST=$results/6_final.v SCAN_REPORT=$results/../../../../logs/ihp-sg13g2/mbe/base/eco1.log SIM_THREADS=1"
-says = "SCAN FAIL: 1 of 8 chains"
-
-[[fault]]
-name = "scan_swapped_links"
-needs = ["$results/6_final.v"]
-build = "python3 scripts/run_scan_flush.py --netlist $results/6_final.v --bug tests/scan/swap_links.bug --plant"
-command = "make scan-flush RESULTS=$results SCAN_NETLIST=$results/6_final.v SCAN_REPORT=$results/../../../../logs/ihp-sg13g2/mbe/base/eco1.log SIM_THREADS=1"
-says = "SCAN FAIL: 1 of 8 chains"
-
-[[fault]]
-name = "pair_valid_reset"
-patch = "tests/xcheck/pair_valid_reset.patch"
-command = "make eco-source && make xcheck XCHECK_SOURCE=build/eco1/src XCHECK_DIR=build/xcheck-eco1-fault SIM_THREADS=1"
-says = "XCHECK ERROR m_axis_tvalid unknown"
-
-[[fault]]
-name = "handoff_missing_nets"
-needs = ["$results/6_final.def"]
-build = "sed -i -e 's/u_stall\\.output_full/u_stall.output_spare/g; s/length_register/length_stage/g' $results/6_final.def"
-command = "make reports RESULTS=$results"
-says = "MISSING pipe_hold: no register matches"
-
-[[fault]]
-name = "view_pins_swapped"
-build = "sed -i -e 's/s_axis_tdata\\[0\\]/s_axis_tdata[x]/g; s/s_axis_tdata\\[1\\]/s_axis_tdata[0]/g; s/s_axis_tdata\\[x\\]/s_axis_tdata[1]/g' $results/../../../../views/mbe.lef"
-command = "make views-check RESULTS=$results VIEWS_CHECK_ONLY=lef"
-says = "FAIL lef/order/north"
-
-[[fault]]
-name = "view_constraints_not_resolved"
-build = "cp constraints/mbe_func.sdc $results/../../../../views/mbe_func.sdc"
-command = "make views-check RESULTS=$results VIEWS_CHECK_ONLY=sdc"
-says = "FAIL sdc/func/standalone"
