@@ -62,7 +62,7 @@ scan-flush:
 
 # own unit test of the stall counter at a width of 4; STALL_COUNT_RTL names
 # the folder of the module and its clock gate, STALL_COUNT_LOG the log
-STALL_COUNT_RTL ?= build/eco1/src/rtl
+STALL_COUNT_RTL ?= rtl
 STALL_COUNT_LOG ?= build/stall_count/unit.log
 
 .PHONY: stall-count-sim
