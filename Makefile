@@ -196,6 +196,32 @@ density-bad:
 	grep -F 'density: FAIL, cannot read' $(DENSITY_BAD)/cut.log
 	@echo "density-bad: the missing layer and the unreadable GDS are reported"
 
+# power of a sign-off run by class over the workload window, with SRAM
+# accesses and gate enables from its activity; a report, as sign-off alone
+# judges the energy, but it fails when the classes miss power_mw by over 0.1%
+POWER_RUN ?= build/signoff/$(SIGNOFF_RUN)
+POWER_RESULTS ?=
+POWER_OUT ?= $(POWER_RUN)-power.txt
+POWER_GATES ?= $(POWER_OUT:.txt=-gates.tsv)
+POWER_NETLIST = $(if $(POWER_RESULTS),--netlist $(POWER_RESULTS)/6_final.v)
+
+.PHONY: power-report power-report-bad
+power-report:
+	$(PYTHON) scripts/power_classes.py --run $(POWER_RUN) $(POWER_NETLIST) --out $(POWER_OUT) --gates $(POWER_GATES)
+
+# the report must fail on the run's power table with one SRAM row taken out
+POWER_BAD = build/power-bad
+power-report-bad:
+	@test -f $(POWER_RUN)/power/instances.tsv || { echo "power-report-bad: no $(POWER_RUN)/power/instances.tsv"; exit 1; }
+	mkdir -p $(POWER_BAD)
+	awk -F'\t' '$$2 ~ /^RM_IHPSG13_/ && !done {done = 1; next} {print}' $(POWER_RUN)/power/instances.tsv \
+	  >$(POWER_BAD)/instances.tsv
+	$(PYTHON) scripts/power_classes.py --run $(POWER_RUN) $(POWER_NETLIST) --instances $(POWER_BAD)/instances.tsv \
+	  >$(POWER_BAD)/power.txt; test $$? -eq 1
+	grep -E "^FAIL classes add up to [0-9.]+ mW, sign-off's power_mw is [0-9.]+ mW" $(POWER_BAD)/power.txt
+	grep -Fx 'POWER CLASSES FAIL' $(POWER_BAD)/power.txt
+	@echo "power-report-bad: the missing SRAM row is reported"
+
 # Own unit test of the stall counter at a width of 4. It runs outside
 # sign-off, because no bench run reaches the saturation of the 24-bit count.
 STALL_COUNT_DIR ?= build/stall_count
