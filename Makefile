@@ -137,6 +137,33 @@ reports:
 	cat $(REPORT_DIR)/cells.txt; \
 	test $$failed -eq 0
 
+# levels of the clk tree at the slow corner: each net's level, class
+# (ungated trunk, gated intermediate, leaf) and driver, with the worst slew
+# at its loads, and a summary by class and cell
+.PHONY: clock-levels
+clock-levels:
+	@test -n "$(REPORT_DEF)" || { echo "clock-levels: no layout in $(FLOW_RESULTS)"; exit 1; }
+	mkdir -p $(REPORT_DIR)
+	$(REPORT_SESSION) MBE_LIBS="$(call report_libs,slow_1p08V_125C)" MBE_SPEF="$(call report_spef,slow_1p08V_125C)" \
+	  MBE_SDC=constraints/mbe_func.sdc openroad -exit -no_init -threads 1 scripts/clock_levels.tcl \
+	  >$(REPORT_DIR)/clock_levels.log 2>&1
+	grep -E '^(NET|LEVELS) ' $(REPORT_DIR)/clock_levels.log >$(REPORT_DIR)/clock_levels.txt
+	grep '^LEVELS ' $(REPORT_DIR)/clock_levels.txt
+
+# power of a layout at the typical corner with the workload activity of a
+# sign-off run (POWER_ACTIVITY), to judge a tree or register change before
+# routing; an estimate, since sign-off's power check decides
+POWER_ACTIVITY ?= build/signoff/$(FLOW_RUN)/activity/activity.tcl
+.PHONY: power-estimate
+power-estimate:
+	@test -n "$(REPORT_DEF)" || { echo "power-estimate: no layout in $(FLOW_RESULTS)"; exit 1; }
+	@test -f $(POWER_ACTIVITY) || { echo "power-estimate: no activity $(POWER_ACTIVITY)"; exit 1; }
+	mkdir -p $(REPORT_DIR)
+	$(REPORT_SESSION) MBE_LIBS="$(call report_libs,typ_1p20V_25C)" MBE_SPEF="$(call report_spef,typ_1p20V_25C)" \
+	  MBE_SDC=constraints/mbe_func.sdc MBE_ACTIVITY=$(POWER_ACTIVITY) \
+	  openroad -exit -no_init -threads 1 scripts/power_estimate.tcl >$(REPORT_DIR)/power_estimate.log 2>&1
+	grep -E '^(ESTIMATE|Total|Clock|Sequential|Combinational|Macro) ' $(REPORT_DIR)/power_estimate.log
+
 # the hand-off report must fail on a layout in which the hold enable's
 # output-full register and the length registers are missing, the tree report
 # on one whose control reset synchronizer is renamed, and the cell classes on

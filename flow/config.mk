@@ -62,6 +62,13 @@ export PRE_CTS_TCL = $(MBE_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(MBE_FLOW)/post_cts.tcl
 export MBE_SRAM_CLOCK_LEAD ?= 0.7
 
+# The core clock's leaf buffers are sized after the tree for a slew of
+# 0.15 ns at their sinks at the slow corner (about 0.1 ns at typical, where
+# the limit is 0.15 ns), with no sink clocked more than 0.1 ns later than
+# the tree builder left it. The control clock keeps its tree.
+export MBE_CLOCK_LEAF_SLEW ?= 0.15
+export MBE_CLOCK_LEAF_LATER ?= 0.1
+
 # The flow drops SDC_FILE before the tree step. The constraints are read
 # again after the tree, so that the port delays count from its mean arrival.
 export MBE_SDC_FILE := $(abspath $(SDC_FILE))

@@ -1,3 +1,9 @@
+# clock leaves sized for their load, then the trunk for its leaves
+source $::env(MBE_FLOW)/clock_leaves.tcl
+size_clock_leaves clk $::env(MBE_CLOCK_LEAF_SLEW) $::env(MBE_CLOCK_LEAF_LATER)
+source $::env(MBE_FLOW)/clock_trunk.tcl
+size_clock_trunk clk
+
 # sram clock taps
 source $::env(MBE_FLOW)/sram_clock.tcl
 hang_sram_clocks $::env(MBE_SRAM_CLOCK_LEAD) sg13g2_buf_8
