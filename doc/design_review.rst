@@ -7,18 +7,20 @@ plan fails. Every finding was fixed in the plan. R1 to R13 are the findings of
 that review, and C1 to C5 are further failing cases that the specification
 takes in. Later work that changes the architecture gets the same review and
 adds its rows here. S1 to S7 are the failing cases of a plain design of the
-``STALL_COUNT`` register of release 1.1, each fixed in its specification
-(interface description, Stall count) and RTL.
+``STALL_COUNT`` register added in release 1.1, each fixed in its
+specification (interface description, Stall count) and RTL. P1 to P3 are the
+findings on the power recovery of release 1.2, each fixed in its plan.
 
 Bench runs are named by their test name. Every check named in the table
 passes at commit 22a8caa: the twelve bench runs, the four-state reset
 simulation (``make xcheck``), the clock-tree record (``runs/cts-sram-clock.rst``,
 all 576 SRAM inputs meet hold at both corners) and the hold-enable report
 (``pipe_hold`` 4 buffer levels deep after routing, +3.61 ns, in
-``runs/route-main.rst``). S1 to S7 are covered by the release 1.1 bench
-(``eco/03-bench.patch``), whose twelve runs pass on the patched copy, by the
-unit bench of the counter (``make stall-count-test``) and by the sign-off run
-``eco1-r1`` of the ECO layout (``runs/eco-1.rst``).
+``runs/route-main.rst``). S1 to S7 are covered by the bench of release 1.1,
+which release 1.2 keeps unchanged, by the unit bench of the counter
+(``make stall-count-test``) and by the sign-off run ``eco1-r1`` of the
+release 1.1 layout (``runs/eco-1.rst``). P1 to P3 are covered by the sign-off
+runs of release 1.2 and its power record (``runs/power-1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +230,37 @@ unit bench of the counter (``make stall-count-test``) and by the sign-off run
      - ``registers``; sign-off ``eco1-r1``, setup +0.880 ns at the slow
        corner on the gate enable of the running count
        (check ``slack``)
+   * - P1
+     - The workload window holds whole fields with the input always valid,
+       so mean power follows throughput as well as energy. A change that adds
+       held cycles reaches 61.0 mW at about 681 pixels per 1,000 cycles with
+       no energy saved, and one that removes conflicts raises the figure.
+     - high
+     - The target is ``workload_energy_nj``, at most 94% of release 1.1's
+       43,905 nJ. Every power figure is given with its window length and
+       throughput, and the throughput stays at least 726.
+     - sign-off ``goals`` (``workload_energy_nj``,
+       ``bench_pixels_per_kcycle``) on the release run
+   * - P2
+     - ``ctl_clk`` registers are clocked 0.396 ns before ``clk`` at the fast
+       corner. Balancing the two trees delays ``ctl_clk`` by that much, so a
+       chip inside the published window fails hold, and moving only the
+       crossing registers moves ``s_axil_rdata`` about 1 ns from the other
+       AXI4-Lite port registers against the 0.5 ns port-skew bound.
+     - high
+     - Dropped. ``ctl_clk`` keeps its tree, built with the arguments of
+       release 1.1, and only the ``clk`` leaves are sized after the tree.
+       The integration notes restate the window from the release run.
+     - sign-off ``clocks`` and hold at the fast corner on the release run;
+       ``make reports`` (``clocks.txt``)
+   * - P3
+     - Two tails of one pixel in one history word are already served by one
+       read, and writes take about 19.5 of the 33.17 mW of the SRAMs, so the
+       memory item counted a saving already made.
+     - low
+     - The item is sized from per-macro read counts of the workload before
+       design work. A mutant that reads a repeated word again leaves the
+       output exact, so such survivors are listed with their reason and
+       further draws are run on the new code.
+     - ``make sram-counts`` in the power record (``runs/power-1.rst``);
+       mutant draws in ``runs/mutants-12.rst``
