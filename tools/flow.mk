@@ -38,7 +38,7 @@ define flow_defs
 	done
 endef
 
-.PHONY: floorplan place cts grt route gds views check-flow
+.PHONY: floorplan place cts grt route gds views views-guard views-guard-bad check-flow
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 place: $(FLOW_RESULTS)/3_place.def $(FLOW_WORK)/place_report.txt $(FLOW_WORK)/place.png
@@ -196,7 +196,28 @@ VIEWS_SPEF_DIR ?= build/signoff/$(FLOW_RUN)/parasitics
 VIEWS_SPEF_SLOW = $(VIEWS_SPEF_DIR)/slow_1p08V_125C.spef
 VIEWS_SPEF_FAST = $(VIEWS_SPEF_DIR)/fast_1p32V_m40C.spef
 
-views: $(FLOW_RESULTS)/6_final.gds
+# The views are written from a finished layout and never build one, because a
+# copied run's stage files look out of date to make and would start the whole
+# flow again from synthesis.
+VIEWS_LAYOUT = 6_final.gds 6_final.odb 6_final.def 6_final.v 6_final.sdc
+
+# Each Liberty session must have read its corner's parasitics, and without a
+# warning or error. The guard judges the session's log alone, so that its
+# planted faults need no layout.
+define views_guard
+	test -s "$(1)" || { echo "views: no session log $(1)"; exit 1; }; \
+	grep -q '^read_spef .*/6_views.spef$$' "$(1)" \
+	  || { echo "views: the $(2) Liberty view was written without parasitics"; exit 1; }; \
+	if grep -E '^\[(WARNING|ERROR)' "$(1)"; then \
+	  echo "views: the $(2) session did not read its parasitics cleanly"; exit 1; \
+	fi
+endef
+
+views:
+	for file in $(VIEWS_LAYOUT); do \
+	  test -s $(FLOW_RESULTS)/$$file \
+	    || { echo "views: no $$file in $(FLOW_RESULTS); the views need a finished layout (make gds)"; exit 1; }; \
+	done
 	for spef in $(VIEWS_SPEF_SLOW) $(VIEWS_SPEF_FAST); do \
 	  test -s $$spef || { echo "views: no sign-off parasitics $$spef (VIEWS_SPEF_DIR)"; exit 1; }; \
 	done
@@ -212,11 +233,7 @@ views: $(FLOW_RESULTS)/6_final.gds
 	  cp $$spef $(FLOW_RESULTS)/6_views.spef; \
 	  $(FLOW_MAKE) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_views || exit 1; \
 	  cp $(FLOW_LOGS)/generate_abstract.log $(FLOW_LOGS)/generate_abstract_$$corner.log; \
-	  grep -q '^read_spef .*/6_views.spef$$' $(FLOW_LOGS)/generate_abstract_$$corner.log \
-	    || { echo "views: the $$corner Liberty view was written without parasitics"; exit 1; }; \
-	  if grep -E '^\[(WARNING|ERROR)' $(FLOW_LOGS)/generate_abstract_$$corner.log; then \
-	    echo "views: the $$corner session did not read $$spef cleanly"; exit 1; \
-	  fi; \
+	  $(call views_guard,$(FLOW_LOGS)/generate_abstract_$$corner.log,$$corner); \
 	  test -s $(FLOW_RESULTS)/mbe_$$corner.lib || exit 1; \
 	  cp $$spef $(VIEWS)/mbe_$$corner.spef; \
 	done
@@ -238,3 +255,35 @@ views: $(FLOW_RESULTS)/6_final.gds
 	cp $(FLOW_RESULTS)/6_final.def $(VIEWS)/mbe.def
 	cp flow/pin_order.txt $(VIEWS)/
 	ls -l $(VIEWS)
+
+# one session log at a time, as make views judges each corner
+views-guard:
+	@$(call views_guard,$(VIEWS_LOG),$(VIEWS_CORNER))
+
+# The guard must pass on the slow session of a finished run (an excerpt in
+# tools/logs) and fail on copies of it without the read of the parasitics,
+# with the flow's nominal SPEF read instead, with a warning from the read of
+# a SPEF whose pins the layout lacks, and on a missing log.
+VIEWS_GUARD_LOG = tools/logs/generate_abstract_slow.log
+VIEWS_GUARD_BAD = build/views-guard-bad
+
+define views_guard_fails
+	$(MAKE) --no-print-directory views-guard VIEWS_LOG=$(1) VIEWS_CORNER=slow >$(1).txt 2>&1; test $$? -ne 0
+	grep -Fx '$(2)' $(1).txt
+endef
+
+views-guard-bad:
+	rm -rf $(VIEWS_GUARD_BAD)
+	mkdir -p $(VIEWS_GUARD_BAD)
+	$(MAKE) --no-print-directory views-guard VIEWS_LOG=$(VIEWS_GUARD_LOG) VIEWS_CORNER=slow
+	sed -e '/^read_spef /d' $(VIEWS_GUARD_LOG) >$(VIEWS_GUARD_BAD)/no_spef.log
+	$(call views_guard_fails,$(VIEWS_GUARD_BAD)/no_spef.log,views: the slow Liberty view was written without parasitics)
+	sed -e '/^read_spef /s|/6_views\.spef$$|/6_final.spef|' $(VIEWS_GUARD_LOG) >$(VIEWS_GUARD_BAD)/nominal.log
+	grep -q '^read_spef .*/6_final\.spef$$' $(VIEWS_GUARD_BAD)/nominal.log
+	$(call views_guard_fails,$(VIEWS_GUARD_BAD)/nominal.log,views: the slow Liberty view was written without parasitics)
+	sed -e '/^read_spef /{p;s|^read_spef \(.*\)$$|[WARNING STA-1652] \1 line 289300, pin scan_en_tree_1_964:14 not found.|;}' \
+	  $(VIEWS_GUARD_LOG) >$(VIEWS_GUARD_BAD)/warning.log
+	grep -q '^\[WARNING STA-1652\]' $(VIEWS_GUARD_BAD)/warning.log
+	$(call views_guard_fails,$(VIEWS_GUARD_BAD)/warning.log,views: the slow session did not read its parasitics cleanly)
+	$(call views_guard_fails,$(VIEWS_GUARD_BAD)/missing.log,views: no session log $(VIEWS_GUARD_BAD)/missing.log)
+	@echo "views-guard-bad: the session without parasitics, with the nominal SPEF, with a warning and without a log fail"
