@@ -50,9 +50,10 @@ check-floorplan-bad:
 	@echo "check-floorplan-bad: every planted fault reported"
 
 # continuous integration: the model and its cases, the bench with mutants and
-# coverage, the four-state reset check, then the flow through placement with
-# its checks, the placed netlist with its stitched chains proved equal to the
-# RTL, and the early sign-off on the placed layout
+# coverage, the four-state reset check, the planted faults that need no
+# layout, then the flow through placement with its checks, the placed netlist
+# with its stitched chains proved equal to the RTL, and the early sign-off on
+# the placed layout
 .PHONY: ci ci-function
 ci-function:
 	cd model && $(PYTHON) test_model.py
@@ -62,6 +63,7 @@ ci-function:
 	$(MAKE) xcheck
 	$(MAKE) stall-count-test
 	$(MAKE) stall-count-test-bad
+	$(MAKE) views-guard-bad
 
 ci: ci-function place check-floorplan check-floorplan-bad check-flow
 	$(MAKE) equivalence EQUIV_NETLIST=$(FLOW_RESULTS)/3_place.v EQUIV_SCAN=1 EQUIV_DIR=$(FLOW_WORK)/equivalence
