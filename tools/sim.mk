@@ -71,3 +71,16 @@ stall-count-sim:
 	poppy sim --timescale 1ns/1ps --seed $(SIM_SEED) tests/models/sg13g2_slgcp_1.sv \
 	  $(STALL_COUNT_RTL)/mbe_clock_gate.sv $(STALL_COUNT_RTL)/mbe_stall_count.sv \
 	  tests/stall_count/mbe_stall_count_tb.sv --top mbe_stall_count_tb >$(STALL_COUNT_LOG) 2>&1
+
+# workload run with the SRAM access monitor bound into the two wrappers;
+# SRAM_COUNTS_RTL names the source list, so that a copy can be counted
+SRAM_COUNTS_DIR ?= build/sram_counts
+SRAM_COUNTS_RTL ?= rtl/files.f
+
+.PHONY: sram-counts-sim
+sram-counts-sim:
+	mkdir -p $(SRAM_COUNTS_DIR)
+	poppy sim --timescale 1ns/1ps +define+FUNCTIONAL --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  $(SIM_SRAM_MODELS) tests/models/sg13g2_slgcp_1.sv -f $(SRAM_COUNTS_RTL) tb/mbe_tb.sv \
+	  tests/sram_counts/mbe_sram_monitor.sv --top mbe_tb --seed $(SIM_SEED) +test=workload \
+	  >$(SRAM_COUNTS_DIR)/workload.log 2>&1
