@@ -222,6 +222,31 @@ stall-count-test-bad:
 	grep -F 'STALL COUNT FAIL' $(STALL_COUNT_DIR)/bad/unit.log
 	@echo "stall-count-test-bad: the counter without saturation fails at the limit"
 
+# per-macro reads, writes and repeated reads of the workload window, with the
+# energy per access from the macros' typical Liberty
+SRAM_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_COUNTS_DIR ?= build/sram_counts
+
+.PHONY: sram-counts sram-counts-bad
+sram-counts:
+	$(MAKE) --no-print-directory sram-counts-sim SRAM_COUNTS_DIR=$(SRAM_COUNTS_DIR)
+	$(PYTHON) scripts/sram_access_count.py --log $(SRAM_COUNTS_DIR)/workload.log \
+	  --liberty 1024x64=$(SRAM_LIBERTY)/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
+	  --liberty 512x64=$(SRAM_LIBERTY)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+	  --json $(SRAM_COUNTS_DIR)/counts.json >$(SRAM_COUNTS_DIR)/counts.txt; \
+	  status=$$?; cat $(SRAM_COUNTS_DIR)/counts.txt; test $$status -eq 0
+
+# the counter must fail on a log that lacks one macro's accesses
+sram-counts-bad:
+	@test -f $(SRAM_COUNTS_DIR)/workload.log || { echo "sram-counts-bad: run make sram-counts first"; exit 1; }
+	grep -v 'u_pass1.u_sumstore.g_macro.1.' $(SRAM_COUNTS_DIR)/workload.log >$(SRAM_COUNTS_DIR)/missing_macro.log
+	$(PYTHON) scripts/sram_access_count.py --log $(SRAM_COUNTS_DIR)/missing_macro.log \
+	  --liberty 1024x64=$(SRAM_LIBERTY)/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
+	  --liberty 512x64=$(SRAM_LIBERTY)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+	  >$(SRAM_COUNTS_DIR)/missing_macro.txt 2>&1; test $$? -eq 1
+	grep -F 'no access of u_pass1.u_sumstore.g_macro[1].u_sram in the log' $(SRAM_COUNTS_DIR)/missing_macro.txt
+	@echo "sram-counts-bad: the log without one macro fails"
+
 # The whole sign-off, outside CI: synthesis and the flow to GDS in a run of
 # its own, from nothing, then the sign-off command and the project's own
 # checks on that layout. Every verdict is collected in one file, and the
