@@ -35,6 +35,8 @@ module mbe_bank_scheduler (
   logic [1:0]  captured;
   logic        access_valid;
   logic        access_write;
+  logic        access_enable;
+  logic        last_read;
   logic [1:0]  access_owner;
   logic [9:0]  access_address;
   logic [63:0] access_data;
@@ -119,6 +121,13 @@ module mbe_bank_scheduler (
   assign urgent = entry_valid[0] & (entry_age[0] == 2'd3);
   assign load_read = read_allowed & ~urgent;
   assign load_write = entry_valid[0] & ~load_read;
+
+  // a read of the word that the macro read on its previous access leaves the
+  // macro disabled, because a disabled macro keeps A_DOUT; the bookkeeping
+  // still counts it as a read, so the schedule and the captures are unchanged
+  logic repeat_read;
+
+  assign repeat_read = last_read & (candidate_address == access_address);
 
   // state update
   logic perform_read;
@@ -228,6 +237,8 @@ module mbe_bank_scheduler (
       conflict <= 1'b0;
       access_valid <= 1'b0;
       access_write <= 1'b0;
+      access_enable <= 1'b0;
+      last_read <= 1'b0;
       access_owner <= 2'd0;
       fresh <= 1'b0;
       fresh_owner <= 2'd0;
@@ -241,6 +252,10 @@ module mbe_bank_scheduler (
       conflict <= next_conflict;
       access_valid <= load_read | load_write;
       access_write <= load_write;
+      access_enable <= (load_read & ~repeat_read) | load_write;
+      if (load_read | load_write) begin
+        last_read <= load_read;
+      end
       access_owner <= candidate_owner;
       fresh <= fresh_next;
       fresh_owner <= fresh_owner_next;
@@ -266,7 +281,7 @@ module mbe_bank_scheduler (
 
   mbe_sram_1024x64 u_sram (
     .clk(clk),
-    .enable(access_valid),
+    .enable(access_enable),
     .hold(pipe_hold & ~conflict),
     .test_mode(test_mode),
     .write(access_write),
@@ -296,5 +311,9 @@ module mbe_bank_scheduler (
     else $error("bank write queue overflow");
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(conflict & ~pipe_hold))
     else $error("bank conflict without a held cycle");
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(access_enable & ~access_valid))
+    else $error("bank macro enabled without an access");
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(access_valid & access_write & ~access_enable))
+    else $error("bank write left out");
 
 endmodule
