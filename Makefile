@@ -223,29 +223,38 @@ stall-count-test-bad:
 	@echo "stall-count-test-bad: the counter without saturation fails at the limit"
 
 # per-macro reads, writes and repeated reads of the workload window, with the
-# energy per access from the macros' typical Liberty
+# energy per access from the macros' typical Liberty; a bank that reads its
+# last word again is invisible at the ports, so the repeated reads have a bar
 SRAM_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_COUNTS_DIR ?= build/sram_counts
+SRAM_REPEATED_MW = 0.1
+SRAM_COUNT = $(PYTHON) scripts/sram_access_count.py \
+	--liberty 1024x64=$(SRAM_LIBERTY)/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
+	--liberty 512x64=$(SRAM_LIBERTY)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+	--max-repeated-mw $(SRAM_REPEATED_MW)
 
 .PHONY: sram-counts sram-counts-bad
 sram-counts:
 	$(MAKE) --no-print-directory sram-counts-sim SRAM_COUNTS_DIR=$(SRAM_COUNTS_DIR)
-	$(PYTHON) scripts/sram_access_count.py --log $(SRAM_COUNTS_DIR)/workload.log \
-	  --liberty 1024x64=$(SRAM_LIBERTY)/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
-	  --liberty 512x64=$(SRAM_LIBERTY)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
-	  --json $(SRAM_COUNTS_DIR)/counts.json >$(SRAM_COUNTS_DIR)/counts.txt; \
-	  status=$$?; cat $(SRAM_COUNTS_DIR)/counts.txt; test $$status -eq 0
+	$(SRAM_COUNT) --log $(SRAM_COUNTS_DIR)/workload.log --json $(SRAM_COUNTS_DIR)/counts.json \
+	  >$(SRAM_COUNTS_DIR)/counts.txt; status=$$?; cat $(SRAM_COUNTS_DIR)/counts.txt; test $$status -eq 0
 
-# the counter must fail on a log that lacks one macro's accesses
+# the counter must fail on a log that lacks one macro's accesses, and on a
+# copy of the RTL whose bank schedulers make every repeated read
 sram-counts-bad:
 	@test -f $(SRAM_COUNTS_DIR)/workload.log || { echo "sram-counts-bad: run make sram-counts first"; exit 1; }
 	grep -v 'u_pass1.u_sumstore.g_macro.1.' $(SRAM_COUNTS_DIR)/workload.log >$(SRAM_COUNTS_DIR)/missing_macro.log
-	$(PYTHON) scripts/sram_access_count.py --log $(SRAM_COUNTS_DIR)/missing_macro.log \
-	  --liberty 1024x64=$(SRAM_LIBERTY)/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
-	  --liberty 512x64=$(SRAM_LIBERTY)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
-	  >$(SRAM_COUNTS_DIR)/missing_macro.txt 2>&1; test $$? -eq 1
+	$(SRAM_COUNT) --log $(SRAM_COUNTS_DIR)/missing_macro.log >$(SRAM_COUNTS_DIR)/missing_macro.txt 2>&1; test $$? -eq 1
 	grep -F 'no access of u_pass1.u_sumstore.g_macro[1].u_sram in the log' $(SRAM_COUNTS_DIR)/missing_macro.txt
-	@echo "sram-counts-bad: the log without one macro fails"
+	rm -rf $(SRAM_COUNTS_DIR)/bad
+	mkdir -p $(SRAM_COUNTS_DIR)/bad/rtl
+	cp rtl/*.sv $(SRAM_COUNTS_DIR)/bad/rtl/
+	patch -s $(SRAM_COUNTS_DIR)/bad/rtl/mbe_bank_scheduler.sv <tests/sram_counts/no_repeat_skip.patch
+	sed -e 's,^rtl/,$(SRAM_COUNTS_DIR)/bad/rtl/,' rtl/files.f >$(SRAM_COUNTS_DIR)/bad/files.f
+	$(MAKE) --no-print-directory sram-counts-sim SRAM_COUNTS_DIR=$(SRAM_COUNTS_DIR)/bad SRAM_COUNTS_RTL=$(SRAM_COUNTS_DIR)/bad/files.f
+	$(SRAM_COUNT) --log $(SRAM_COUNTS_DIR)/bad/workload.log >$(SRAM_COUNTS_DIR)/bad/counts.txt 2>&1; test $$? -eq 1
+	grep -E 'FAIL, repeated reads cost [0-9.]+ mW, more than' $(SRAM_COUNTS_DIR)/bad/counts.txt
+	@echo "sram-counts-bad: the log without one macro and the schedulers without the repeat test both fail"
 
 # The whole sign-off, outside CI: synthesis and the flow to GDS in a run of
 # its own, from nothing, then the sign-off command and the project's own

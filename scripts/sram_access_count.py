@@ -55,6 +55,8 @@ def main():
                         help="typical Liberty of a macro kind, such as 1024x64=FILE")
     parser.add_argument("--top", default="mbe_tb.dut", help="instance path of the design in the log")
     parser.add_argument("--json", help="write the counts here as well")
+    parser.add_argument("--max-repeated-mw", type=float,
+                        help="fail when the repeated reads of all macros cost more than this")
     args = parser.parse_args()
 
     # energy per access at the typical corner
@@ -89,11 +91,9 @@ def main():
                 prefix = args.top + "."
                 if not path.startswith(prefix) or path[len(prefix):] not in accesses:
                     fail(f"{args.log}:{number}: access of an unknown macro {path}")
-                if kind == "X":
+                if kind == "X" or not address.isdigit():
                     unknown.append((float(time), path, number))
                     continue
-                if not address.isdigit():
-                    fail(f"{args.log}:{number}: unknown address on an access: {line.strip()}")
                 accesses[path[len(prefix):]].append((float(time), kind, int(address)))
             elif line.startswith("FIGURE"):
                 match = FIGURE.match(line)
@@ -115,7 +115,7 @@ def main():
         fail(f"empty window {start} to {end} ns")
     for time, path, number in unknown:
         if start <= time <= end:
-            fail(f"{args.log}:{number}: unknown macro enable inside the window on {path}")
+            fail(f"{args.log}:{number}: unknown enable or address inside the window on {path}")
         unknown_before += 1
 
     # counts per macro
@@ -180,13 +180,15 @@ def main():
           f"{total['repeated_within_1']:>12} {total['repeated_within_2']:>12} {total['repeated_within_8']:>12} "
           f"{total['read_mw']:>12.2f} {total['write_mw']:>12.2f} {total['repeated_mw']:>12.2f}")
     if unknown_before:
-        print(f"{unknown_before} accesses with an unknown enable, all before the window")
+        print(f"{unknown_before} accesses with an unknown enable or address, all before the window")
 
     if args.json:
         with open(args.json, "w") as out:
             json.dump({"window_start_ns": start, "window_end_ns": end, "window_ns": window_ns,
                        "cycles": figures["cycles"], "pixels_per_kcycle": figures["pixels_per_kcycle"],
                        "energy": energy, "macros": rows, "total": total}, out, indent=1)
+    if args.max_repeated_mw is not None and total["repeated_mw"] > args.max_repeated_mw:
+        fail(f"repeated reads cost {total['repeated_mw']:.2f} mW, more than {args.max_repeated_mw} mW")
     print("sram-counts: PASS")
 
 
