@@ -623,6 +623,25 @@ queued write takes a bank edge that carries no read. Once it has waited for
 three pixels to leave stage 7 it goes ahead of the reads. Its data comes from
 the line register, at the position that its age gives.
 
+Neighbouring pixels of a line usually have their tails in one word, so a bank
+is often asked for the word that it has just read. From release 1.2 such a
+read is scheduled like any other but leaves the macro disabled. When a read is
+loaded into the bank's input registers, its address is compared with the
+address that the registers hold. If they are equal and the access that they
+hold is a read, the macro enable register (``access_enable``) stays low. The
+macro then keeps A_DOUT, which is the word asked for, because every access
+loaded into these registers is made at the next bank edge and no other access
+reaches the macro in between. The flag ``last_read`` records whether the last
+access loaded was a read, and a core reset clears it. A write in between
+always ends the match, so A_DOUT is never relied on across a write. The issued
+and captured counts, the conflict flag and the captures are the same as for a
+read that is made, so the schedule, the held cycles and the throughput do not
+change.
+
+A disabled read cannot be seen at the ports, since the word is the same, so
+the bench cannot tell a repeated read that is made from one that is left out.
+The workload's per-macro access counts (``make sram-counts``) show the effect.
+
 Hold
 ~~~~
 
