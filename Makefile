@@ -50,7 +50,8 @@ check-floorplan-bad:
 	@echo "check-floorplan-bad: every planted fault reported"
 
 # continuous integration: the model and its cases, the bench with mutants and
-# coverage, the four-state reset check, then the flow through placement with
+# coverage, the four-state reset check, the unit test of the stall counter,
+# the SRAM access counts of the workload, then the flow through placement with
 # its checks, the placed netlist with its stitched chains proved equal to the
 # RTL, and the early sign-off on the placed layout
 .PHONY: ci ci-function
@@ -62,6 +63,8 @@ ci-function:
 	$(MAKE) xcheck
 	$(MAKE) stall-count-test
 	$(MAKE) stall-count-test-bad
+	$(MAKE) sram-counts
+	$(MAKE) sram-counts-bad
 
 ci: ci-function place check-floorplan check-floorplan-bad check-flow
 	$(MAKE) equivalence EQUIV_NETLIST=$(FLOW_RESULTS)/3_place.v EQUIV_SCAN=1 EQUIV_DIR=$(FLOW_WORK)/equivalence
