@@ -317,7 +317,7 @@ draw of the start sources is that of sign-off run ``p0``.
      - 27 of 30
      - 17 of 20
      - 16 of 20
-     - 2, one caught (``rising``), one survivor
+     - 1, survivor
    * - seed 6
      - 27 of 30
      - 27 of 30
@@ -329,7 +329,7 @@ draw of the start sources is that of sign-off run ``p0``.
      - 27 of 30
      - 17 of 20
      - 17 of 20
-     - none
+     - 1, caught (``rising``)
 
 Survivors on the new logic, and the one that the change turned into a
 survivor:
