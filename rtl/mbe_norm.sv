@@ -2,8 +2,7 @@ module mbe_norm (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        pipe_hold,
-  input  logic        r7_valid,
-  input  logic [2:0]  r7_length,
+  input  logic [2:0]  r8_length,
   input  logic        r8_valid,
   input  logic [12:0] r8_sum,
   input  logic        r9_valid,
@@ -14,18 +13,10 @@ module mbe_norm (
   // of 2^13 and T = 2^13 * sum of s_i * (R >> (13 - i)); the rounding
   // (T + 2^15) >> 16 then becomes (U + 4) >> 3 on that sum U
   logic advance;
-  logic length_clk;
   logic partial_clk;
   logic result_clk;
 
   assign advance = ~pipe_hold;
-
-  mbe_clock_gate u_length_gate (
-    .clk(clk),
-    .enable(advance & r7_valid),
-    .test_enable(scan_en),
-    .gated_clk(length_clk)
-  );
 
   mbe_clock_gate u_partial_gate (
     .clk(clk),
@@ -41,27 +32,21 @@ module mbe_norm (
     .gated_clk(result_clk)
   );
 
-  // reciprocal, one copy for each half of the rows
-  logic [16:0] reciprocal_next;
-  logic [16:0] reciprocal_low;
-  logic [16:0] reciprocal_high;
+  // the reciprocal is decoded from the stage 8 length rather than registered,
+  // because the length register already loads with every valid pixel
+  logic [16:0] reciprocal;
 
   always_comb begin
-    case (r7_length)
-      3'd1: reciprocal_next = 17'd65536;
-      3'd2: reciprocal_next = 17'd32768;
-      3'd3: reciprocal_next = 17'd21845;
-      3'd4: reciprocal_next = 17'd16384;
-      3'd5: reciprocal_next = 17'd13107;
-      3'd6: reciprocal_next = 17'd10923;
-      3'd7: reciprocal_next = 17'd9362;
-      default: reciprocal_next = 17'd0;
+    case (r8_length)
+      3'd1: reciprocal = 17'd65536;
+      3'd2: reciprocal = 17'd32768;
+      3'd3: reciprocal = 17'd21845;
+      3'd4: reciprocal = 17'd16384;
+      3'd5: reciprocal = 17'd13107;
+      3'd6: reciprocal = 17'd10923;
+      3'd7: reciprocal = 17'd9362;
+      default: reciprocal = 17'd0;
     endcase
-  end
-
-  always_ff @(posedge length_clk) begin
-    reciprocal_low <= reciprocal_next;
-    reciprocal_high <= reciprocal_next;
   end
 
   // rows 0 to 6 and 7 to 12, each added as one sum
@@ -71,10 +56,10 @@ module mbe_norm (
 
   always_comb begin
     for (int i = 0; i < 7; i++) begin
-      row[i] = {17{r8_sum[i]}} & (reciprocal_low >> (13 - i));
+      row[i] = {17{r8_sum[i]}} & (reciprocal >> (13 - i));
     end
     for (int i = 7; i < 13; i++) begin
-      row[i] = {17{r8_sum[i]}} & (reciprocal_high >> (13 - i));
+      row[i] = {17{r8_sum[i]}} & (reciprocal >> (13 - i));
     end
   end
 
