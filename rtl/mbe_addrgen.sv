@@ -9,7 +9,6 @@ module mbe_addrgen (
   input  logic            next_valid,
   input  logic [15:0]     next_info,
   input  logic            r1_valid,
-  input  mbe_pkg::pixel_t r1_pixel,
   input  logic            r2_valid,
   input  logic            r3_valid,
   input  mbe_pkg::pixel_t r3_pixel,
@@ -142,15 +141,6 @@ module mbe_addrgen (
     r1_buffer_index <= info_buffer_index;
   end
 
-  // walk offsets of the stage 1 pixel
-  logic signed [3:0] r1_offset [1:LMAX];
-
-  always_comb begin
-    for (int j = 1; j <= LMAX; j++) begin
-      r1_offset[j] = offset(walk.step_times[j], r1_pixel.phase);
-    end
-  end
-
   function automatic logic signed [3:0] offset(input logic [11:0] step_times, input logic [7:0] phase);
     logic signed [12:0] numerator;
     numerator = $signed({step_times[11], step_times}) - $signed({5'b0, phase}) + 13'sd255;
@@ -162,7 +152,6 @@ module mbe_addrgen (
   logic              r2_inside;
   logic              r2_from_store;
   logic              r2_buffered;
-  logic signed [3:0] r2_offset [1:LMAX];
 
   always_ff @(posedge r2_clk) begin
     r2_same_line <= r1_same_line;
@@ -170,7 +159,6 @@ module mbe_addrgen (
     r2_from_store <= r1_from_store;
     r2_buffered <= r1_buffered;
     r2_buffer_index <= r1_buffer_index;
-    r2_offset <= r1_offset;
   end
 
   // stage 3
@@ -179,7 +167,6 @@ module mbe_addrgen (
   logic              r3_from_store;
   logic              r3_buffered;
   logic [2:0]        r3_buffer_index;
-  logic signed [3:0] r3_offset [1:LMAX];
 
   always_ff @(posedge r3_clk) begin
     r3_same_line <= r2_same_line;
@@ -187,7 +174,16 @@ module mbe_addrgen (
     r3_from_store <= r2_from_store;
     r3_buffered <= r2_buffered;
     r3_buffer_index <= r2_buffer_index;
-    r3_offset <= r2_offset;
+  end
+
+  // walk offsets of the stage 3 pixel, formed from its phase there rather than
+  // carried from stage 1, because the phase travels with the pixel anyway
+  logic signed [3:0] r3_offset [1:LMAX];
+
+  always_comb begin
+    for (int j = 1; j <= LMAX; j++) begin
+      r3_offset[j] = offset(walk.step_times[j], r3_pixel.phase);
+    end
   end
 
   // length limiter; the same-line predecessor is the previous valid pixel

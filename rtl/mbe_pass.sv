@@ -150,7 +150,6 @@ module mbe_pass (
     .next_valid(next_valid),
     .next_info(next_info),
     .r1_valid(valid[1]),
-    .r1_pixel(pixel[1]),
     .r2_valid(valid[2]),
     .r3_valid(valid[3]),
     .r3_pixel(pixel[3]),
