@@ -22,12 +22,17 @@ module mbe_plane #(
   logic             value_clk;
   logic             line_clk;
   logic             origin_clk;
+  logic             column_moves;
 
   assign line_next = line_value + step_line;
 
+  // with a zero column step the value changes only at line and stripe
+  // starts, so the value register is clocked only there
+  assign column_moves = |step_column;
+
   mbe_clock_gate u_value_gate (
     .clk(clk),
-    .enable(advance),
+    .enable(advance & (column_moves | stripe_start | line_start)),
     .test_enable(scan_en),
     .gated_clk(value_clk)
   );
