@@ -94,6 +94,8 @@ module mbe_geometry
   assign first_last_column = 10'((image_width < STRIPE_USEFUL) ? image_width : STRIPE_USEFUL) + APRONS_LESS_ONE;
   assign next_last_column = 10'((remaining_next < STRIPE_USEFUL) ? remaining_next : STRIPE_USEFUL) + APRONS_LESS_ONE;
 
+  logic        line_clk;
+
   mbe_clock_gate u_position_gate (
     .clk(clk),
     .enable(accept | setup_done),
@@ -105,29 +107,46 @@ module mbe_geometry
     if (!reset_n) begin
       column <= '0;
       columns_left <= '0;
-      line <= '0;
-      stripe_first <= 1'b0;
-      remaining <= '0;
-      last_column <= '0;
-      last_line <= '0;
     end else if (setup_done) begin
       column <= '0;
       columns_left <= first_last_column;
-      line <= '0;
-      stripe_first <= 1'b1;
-      remaining <= image_width;
-      last_column <= first_last_column;
-      last_line <= field_height - 11'd1;
     end else if (!end_of_line) begin
       column <= column + 10'd1;
       columns_left <= columns_left - 10'd1;
     end else if (!end_of_stripe) begin
       column <= '0;
       columns_left <= last_column;
-      line <= line + 11'd1;
     end else begin
       column <= '0;
       columns_left <= next_last_column;
+    end
+  end
+
+  // line and stripe registers change only at a setup or a line end, so they
+  // have a gate of their own
+  mbe_clock_gate u_line_gate (
+    .clk(clk),
+    .enable(setup_done | (accept & end_of_line)),
+    .test_enable(scan_en),
+    .gated_clk(line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      line <= '0;
+      stripe_first <= 1'b0;
+      remaining <= '0;
+      last_column <= '0;
+      last_line <= '0;
+    end else if (setup_done) begin
+      line <= '0;
+      stripe_first <= 1'b1;
+      remaining <= image_width;
+      last_column <= first_last_column;
+      last_line <= field_height - 11'd1;
+    end else if (!end_of_stripe) begin
+      line <= line + 11'd1;
+    end else begin
       line <= '0;
       stripe_first <= 1'b0;
       remaining <= remaining_next;
