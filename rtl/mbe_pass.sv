@@ -99,19 +99,62 @@ module mbe_pass (
     .busy(pair_busy)
   );
 
-  // pixels of stages 2 to 7
+  // pixels of stages 2 to 7; chroma travels as cb and cr
   for (genvar s = 2; s <= 7; s++) begin : g_pixel
-    mbe_pkg::pixel_t pixel_register;
-    logic [9:0]      cb_register;
-    logic [9:0]      cr_register;
+    logic [9:0]  key_register;
+    logic [9:0]  luma_register;
+    logic [9:0]  column_register;
+    logic [9:0]  columns_left_register;
+    logic [7:0]  phase_register;
+    logic [2:0]  target_length_register;
+    logic [9:0]  cb_register;
+    logic [9:0]  cr_register;
+    logic [10:0] line_register;
+    logic        stripe_first_register;
+    logic        line_clk;
 
     always_ff @(posedge stage_clk[s]) begin
-      pixel_register <= pixel[s - 1];
+      key_register <= pixel[s - 1].key;
+      luma_register <= pixel[s - 1].luma;
+      column_register <= pixel[s - 1].column;
+      columns_left_register <= pixel[s - 1].columns_left;
+      phase_register <= pixel[s - 1].phase;
+      target_length_register <= pixel[s - 1].target_length;
       cb_register <= cb[s - 1];
       cr_register <= cr[s - 1];
     end
 
-    assign pixel[s] = pixel_register;
+    // line and stripe flag load with the first pixel of each line, which every
+    // later pixel of the line follows, so the stage clock is gated again on
+    // column 0 of the stage before
+    mbe_clock_gate u_line_gate (
+      .clk(stage_clk[s]),
+      .enable(pixel[s - 1].column == 10'd0),
+      .test_enable(scan_en),
+      .gated_clk(line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      line_register <= pixel[s - 1].line;
+      stripe_first_register <= pixel[s - 1].stripe_first;
+    end
+
+    mbe_pkg::pixel_t stage_pixel;
+
+    always_comb begin
+      stage_pixel.key = key_register;
+      stage_pixel.chroma = 10'd0;
+      stage_pixel.luma = luma_register;
+      stage_pixel.column = column_register;
+      stage_pixel.columns_left = columns_left_register;
+      stage_pixel.line = line_register;
+      stage_pixel.stripe_first = stripe_first_register;
+      stage_pixel.phase = phase_register;
+      stage_pixel.target_length = target_length_register;
+    end
+
+    assign pixel[s] = stage_pixel;
+
     assign cb[s] = cb_register;
     assign cr[s] = cr_register;
   end
@@ -367,19 +410,54 @@ module mbe_pass (
     );
   end
 
-  // pixels of stages 8 to 10
+  // pixels of stages 8 to 10; the samples leave through the normalizers
   mbe_pkg::pixel_t late_pixel [7:10];
 
   assign late_pixel[7] = pixel[7];
 
   for (genvar s = 8; s <= 10; s++) begin : g_late
-    mbe_pkg::pixel_t pixel_register;
+    logic [9:0]  column_register;
+    logic [9:0]  columns_left_register;
+    logic [7:0]  phase_register;
+    logic [2:0]  target_length_register;
+    logic [10:0] line_register;
+    logic        stripe_first_register;
+    logic        line_clk;
 
     always_ff @(posedge stage_clk[s]) begin
-      pixel_register <= late_pixel[s - 1];
+      column_register <= late_pixel[s - 1].column;
+      columns_left_register <= late_pixel[s - 1].columns_left;
+      phase_register <= late_pixel[s - 1].phase;
+      target_length_register <= late_pixel[s - 1].target_length;
     end
 
-    assign late_pixel[s] = pixel_register;
+    mbe_clock_gate u_line_gate (
+      .clk(stage_clk[s]),
+      .enable(late_pixel[s - 1].column == 10'd0),
+      .test_enable(scan_en),
+      .gated_clk(line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      line_register <= late_pixel[s - 1].line;
+      stripe_first_register <= late_pixel[s - 1].stripe_first;
+    end
+
+    mbe_pkg::pixel_t stage_pixel;
+
+    always_comb begin
+      stage_pixel.key = 10'd0;
+      stage_pixel.chroma = 10'd0;
+      stage_pixel.luma = 10'd0;
+      stage_pixel.column = column_register;
+      stage_pixel.columns_left = columns_left_register;
+      stage_pixel.line = line_register;
+      stage_pixel.stripe_first = stripe_first_register;
+      stage_pixel.phase = phase_register;
+      stage_pixel.target_length = target_length_register;
+    end
+
+    assign late_pixel[s] = stage_pixel;
   end
 
   // normalizers: luma, chroma of the pixel's own phase, key
