@@ -392,15 +392,15 @@ column gives the logic between stage *s* and the next.
        each pixel as it arrives.
    * - 1
      - pixel with Cb and Cr, predecessor flags, store macro input registers
-     - Walk offsets ``delta_1`` to ``delta_7`` from the phase. The store macro
-       reads the predecessor's word at the end of the stage.
+     - The store macro reads the predecessor's word at the end of the stage.
    * - 2
-     - pixel, offsets, flags
+     - pixel, flags
      - The store word arrives at the macro output. The length of a buffered
        predecessor is read from the line-end buffer.
    * - 3
-     - store capture registers, buffered length, pixel, offsets, flags
-     - ``Lp`` is taken from the previous pixel, the store word or the buffer,
+     - store capture registers, buffered length, pixel, flags
+     - Walk offsets ``delta_1`` to ``delta_7`` are formed from the phase.
+       ``Lp`` is taken from the previous pixel, the store word or the buffer,
        and the limiter gives ``L``. Positions, banks and word addresses of the
        tails at ``Lp`` and ``Lp - 1`` are formed, and two tails in one word
        become one read.
@@ -421,10 +421,11 @@ column gives the logic between stage *s* and the next.
        the selects for each component)
      - Tail samples are selected from the capture registers, the slots and the
        line register, and the running-sum loop adds. The pair is queued for
-       writing as its odd pixel leaves. The reciprocal is selected.
+       writing as its odd pixel leaves.
    * - 8
-     - sums and their copies, reciprocals, store macro input registers
-     - The normalizer sums its rows in two halves. The store macro, or the
+     - sums and their copies, ``L``, store macro input registers
+     - The reciprocal is decoded from ``L``, and the normalizer sums its rows
+       in two halves. The store macro, or the
        line-end buffer, takes the sums at the end of the stage.
    * - 9
      - partial sums
@@ -668,6 +669,38 @@ control registers of a unit share a gate enabled by ``~pipe_hold``, and the
 registers of a bank scheduler one enabled on its bank edges. Registers that load on an event, such as the AXI4-Lite registers, the
 setup steps, the active set, the entries of the buffers and, from release 1.1,
 the two register groups of the stall count, have gates enabled by that event.
+
+Release 1.2 moves four register groups that the workload clocked on most edges
+onto rarer events, and removes two that delayed values which can be formed
+again later. Synthesis of commit 2817aeb gives 191 gates and 8,334 registers
+(8,586 in release 1.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - registers
+     - clocking
+   * - line and first-stripe flag of the pixel in pass stages 2 to 10
+     - A gate of its own in each stage, clocked by the stage's gated clock and
+       enabled when the pixel in the stage before is in column 0. Every pixel of
+       a line follows its column 0 pixel through the pass, so the registers
+       always hold the line of the last valid pixel, as they did when they
+       loaded with every pixel.
+   * - line, first-stripe flag, remaining width, last column and last line of
+       the geometry unit's position
+     - A gate of its own, enabled at a setup and when an accepted pixel ends a
+       line.
+   * - values of the accumulators ``gx``, ``gy`` and ``f``
+     - The value gate is enabled for a moving pixel only at a line or stripe
+       start, or when the field's column step is not zero. With a zero column
+       step the value does not change along a line.
+   * - walk offsets ``delta_1`` to ``delta_7``
+     - No registers. They are formed in stage 3 from the phase, which the pixel
+       carries to that stage.
+   * - normalizer reciprocals
+     - No registers. Each normalizer decodes the reciprocal from the stage 8
+       ``L``, which loads on the same enable.
 
 Commit handshake
 ~~~~~~~~~~~~~~~~
