@@ -118,7 +118,6 @@ module mbe_pass (
       luma_register <= pixel[s - 1].luma;
       column_register <= pixel[s - 1].column;
       columns_left_register <= pixel[s - 1].columns_left;
-      phase_register <= pixel[s - 1].phase;
       target_length_register <= pixel[s - 1].target_length;
       cb_register <= cb[s - 1];
       cr_register <= cr[s - 1];
@@ -126,10 +125,11 @@ module mbe_pass (
 
     // line and stripe flag load with the first pixel of each line, which every
     // later pixel of the line follows, so the stage clock is gated again on
-    // column 0 of the stage before
+    // column 0 of the stage before; the phase joins them because it is
+    // constant along a line when the major axis is y
     mbe_clock_gate u_line_gate (
       .clk(stage_clk[s]),
-      .enable(pixel[s - 1].column == 10'd0),
+      .enable((pixel[s - 1].column == 10'd0) | ~walk.major_y),
       .test_enable(scan_en),
       .gated_clk(line_clk)
     );
@@ -137,6 +137,7 @@ module mbe_pass (
     always_ff @(posedge line_clk) begin
       line_register <= pixel[s - 1].line;
       stripe_first_register <= pixel[s - 1].stripe_first;
+      phase_register <= pixel[s - 1].phase;
     end
 
     mbe_pkg::pixel_t stage_pixel;
@@ -427,13 +428,12 @@ module mbe_pass (
     always_ff @(posedge stage_clk[s]) begin
       column_register <= late_pixel[s - 1].column;
       columns_left_register <= late_pixel[s - 1].columns_left;
-      phase_register <= late_pixel[s - 1].phase;
       target_length_register <= late_pixel[s - 1].target_length;
     end
 
     mbe_clock_gate u_line_gate (
       .clk(stage_clk[s]),
-      .enable(late_pixel[s - 1].column == 10'd0),
+      .enable((late_pixel[s - 1].column == 10'd0) | ~walk.major_y),
       .test_enable(scan_en),
       .gated_clk(line_clk)
     );
@@ -441,6 +441,7 @@ module mbe_pass (
     always_ff @(posedge line_clk) begin
       line_register <= late_pixel[s - 1].line;
       stripe_first_register <= late_pixel[s - 1].stripe_first;
+      phase_register <= late_pixel[s - 1].phase;
     end
 
     mbe_pkg::pixel_t stage_pixel;
