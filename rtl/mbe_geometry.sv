@@ -234,6 +234,7 @@ module mbe_geometry
   logic        pair_move;
   logic        pair_valid_next;
   logic        pair_clk;
+  logic        pair_line_clk;
   logic        stage_clk;
 
   assign pair_move = ~pipe_hold & pair_valid & (pair_column[0] | accept);
@@ -261,6 +262,18 @@ module mbe_geometry
     pair_sample <= in_sample;
     pair_column <= column;
     pair_columns_left <= columns_left;
+  end
+
+  // line and stripe flag of a stage load with the first pixel of a line only,
+  // through a second gate on the stage clock
+  mbe_clock_gate u_pair_line_gate (
+    .clk(pair_clk),
+    .enable(column == 10'd0),
+    .test_enable(scan_en),
+    .gated_clk(pair_line_clk)
+  );
+
+  always_ff @(posedge pair_line_clk) begin
     pair_line <= line;
     pair_stripe_first <= stripe_first;
   end
@@ -278,6 +291,7 @@ module mbe_geometry
   logic        pair_line_start;
   logic        pair_next_origin;
   logic        accumulate_clk;
+  logic        accumulate_line_clk;
 
   assign pair_line_start = pair_column == 10'd0;
   assign pair_stripe_start = pair_line_start & (pair_line == 11'd0);
@@ -328,6 +342,16 @@ module mbe_geometry
     accumulate_sample <= pair_sample;
     accumulate_column <= pair_column;
     accumulate_columns_left <= pair_columns_left;
+  end
+
+  mbe_clock_gate u_accumulate_line_gate (
+    .clk(accumulate_clk),
+    .enable(pair_line_start),
+    .test_enable(scan_en),
+    .gated_clk(accumulate_line_clk)
+  );
+
+  always_ff @(posedge accumulate_line_clk) begin
     accumulate_line <= pair_line;
     accumulate_stripe_first <= pair_stripe_first;
   end
@@ -348,6 +372,7 @@ module mbe_geometry
   logic [2:0] length_x;
   logic [2:0] length_y;
   logic       output_clk;
+  logic       output_line_clk;
 
   assign length_x = rounded_length(length_term[0]);
   assign length_y = rounded_length(length_term[1]);
@@ -359,20 +384,65 @@ module mbe_geometry
     .gated_clk(output_clk)
   );
 
+  logic [9:0]  out_key;
+  logic [9:0]  out_chroma;
+  logic [9:0]  out_luma;
+  logic [9:0]  out_column;
+  logic [9:0]  out_columns_left;
+  logic [10:0] out_line;
+  logic        out_stripe_first;
+  logic [7:0]  out_phase;
+  logic [2:0]  out_target_length;
+
   always_ff @(posedge output_clk or negedge reset_n) begin
     if (!reset_n) begin
-      out_pixel <= '0;
+      out_key <= '0;
+      out_chroma <= '0;
+      out_luma <= '0;
+      out_column <= '0;
+      out_columns_left <= '0;
+      out_target_length <= '0;
     end else begin
-      out_pixel.key <= accumulate_sample[29:20];
-      out_pixel.chroma <= accumulate_sample[19:10];
-      out_pixel.luma <= accumulate_sample[9:0];
-      out_pixel.column <= accumulate_column;
-      out_pixel.columns_left <= accumulate_columns_left;
-      out_pixel.line <= accumulate_line;
-      out_pixel.stripe_first <= accumulate_stripe_first;
-      out_pixel.phase <= phase;
-      out_pixel.target_length <= (length_x > length_y) ? length_x : length_y;
+      out_key <= accumulate_sample[29:20];
+      out_chroma <= accumulate_sample[19:10];
+      out_luma <= accumulate_sample[9:0];
+      out_column <= accumulate_column;
+      out_columns_left <= accumulate_columns_left;
+      out_target_length <= (length_x > length_y) ? length_x : length_y;
     end
+  end
+
+  // the phase has no column step when the major axis is y, so it joins the
+  // line registers there
+  mbe_clock_gate u_output_line_gate (
+    .clk(output_clk),
+    .enable((accumulate_column == 10'd0) | ~walk.major_y),
+    .test_enable(scan_en),
+    .gated_clk(output_line_clk)
+  );
+
+  always_ff @(posedge output_line_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      out_line <= '0;
+      out_stripe_first <= 1'b0;
+      out_phase <= '0;
+    end else begin
+      out_line <= accumulate_line;
+      out_stripe_first <= accumulate_stripe_first;
+      out_phase <= phase;
+    end
+  end
+
+  always_comb begin
+    out_pixel.key = out_key;
+    out_pixel.chroma = out_chroma;
+    out_pixel.luma = out_luma;
+    out_pixel.column = out_column;
+    out_pixel.columns_left = out_columns_left;
+    out_pixel.line = out_line;
+    out_pixel.stripe_first = out_stripe_first;
+    out_pixel.phase = out_phase;
+    out_pixel.target_length = out_target_length;
   end
 
   // stage valid bits
