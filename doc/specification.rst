@@ -670,9 +670,9 @@ registers of a bank scheduler one enabled on its bank edges. Registers that load
 setup steps, the active set, the entries of the buffers and, from release 1.1,
 the two register groups of the stall count, have gates enabled by that event.
 
-Release 1.2 moves four register groups that the workload clocked on most edges
+Release 1.2 moves three register groups that the workload clocked on most edges
 onto rarer events, and removes two that delayed values which can be formed
-again later. Synthesis of commit 2817aeb gives 191 gates and 8,334 registers
+again later. Synthesis of commit c259817 gives 194 gates and 8,334 registers
 (8,586 in release 1.1).
 
 .. list-table::
@@ -681,12 +681,15 @@ again later. Synthesis of commit 2817aeb gives 191 gates and 8,334 registers
 
    * - registers
      - clocking
-   * - line and first-stripe flag of the pixel in pass stages 2 to 10
+   * - line, first-stripe flag and phase of the pixel in pass stages 2 to 10
+       and in the geometry unit's pair, accumulate and output stages
      - A gate of its own in each stage, clocked by the stage's gated clock and
-       enabled when the pixel in the stage before is in column 0. Every pixel of
-       a line follows its column 0 pixel through the pass, so the registers
-       always hold the line of the last valid pixel, as they did when they
-       loaded with every pixel.
+       enabled when the pixel in the stage before is in column 0, or for every
+       pixel when the major axis is x. Every pixel of a line follows its column
+       0 pixel, and with major axis y the phase has no column step, so the
+       registers always hold the values of the last valid pixel, as they did
+       when they loaded with every pixel. The pair and accumulate stages carry
+       no phase, and their gates take column 0 alone.
    * - line, first-stripe flag, remaining width, last column and last line of
        the geometry unit's position
      - A gate of its own, enabled at a setup and when an accepted pixel ends a
