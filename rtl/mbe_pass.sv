@@ -283,11 +283,9 @@ module mbe_pass (
 
   // running sums: Y, Cb, Cr, K
   logic [12:0] sum [4];
-  logic [12:0] sum_copy [4];
   logic [54:0] write_word;
 
-  // the store takes the copies, so that the loop registers drive the loop alone
-  assign write_word = {length[8], sum_copy[3], sum_copy[2], sum_copy[1], sum_copy[0]};
+  assign write_word = {length[8], sum[3], sum[2], sum[1], sum[0]};
 
   mbe_sumstore u_sumstore (
     .clk(clk),
@@ -406,8 +404,7 @@ module mbe_pass (
       .word_even(word_even[c]),
       .word_odd(word_odd[c]),
       .line_sample(line_field[c]),
-      .sum(sum[c]),
-      .sum_copy(sum_copy[c])
+      .sum(sum[c])
     );
   end
 
@@ -467,7 +464,7 @@ module mbe_pass (
   logic [9:0]  chroma_result;
   logic [9:0]  key_result;
 
-  assign chroma_sum = late_pixel[8].column[0] ? sum_copy[2] : sum_copy[1];
+  assign chroma_sum = late_pixel[8].column[0] ? sum[2] : sum[1];
 
   mbe_norm u_norm_luma (
     .clk(clk),
@@ -475,7 +472,7 @@ module mbe_pass (
     .pipe_hold(pipe_hold),
     .r8_length(length[8]),
     .r8_valid(valid[8]),
-    .r8_sum(sum_copy[0]),
+    .r8_sum(sum[0]),
     .r9_valid(valid[9]),
     .result(luma_result)
   );
@@ -497,7 +494,7 @@ module mbe_pass (
     .pipe_hold(pipe_hold),
     .r8_length(length[8]),
     .r8_valid(valid[8]),
-    .r8_sum(sum_copy[3]),
+    .r8_sum(sum[3]),
     .r9_valid(valid[9]),
     .result(key_result)
   );

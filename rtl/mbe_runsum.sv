@@ -12,8 +12,7 @@ module mbe_runsum (
   input  logic [9:0]  word_even [4],
   input  logic [9:0]  word_odd [4],
   input  logic [9:0]  line_sample [mbe_pkg::LMAX],
-  output logic [12:0] sum,
-  output logic [12:0] sum_copy
+  output logic [12:0] sum
 );
 
   // tail select word: {valid, from_line, line_index[2:0], register[1:0], half}
@@ -86,7 +85,6 @@ module mbe_runsum (
 
   always_ff @(posedge loop_clk) begin
     sum <= sum_next;
-    sum_copy <= sum_next;
   end
 
 endmodule
