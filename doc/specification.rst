@@ -423,7 +423,7 @@ column gives the logic between stage *s* and the next.
        line register, and the running-sum loop adds. The pair is queued for
        writing as its odd pixel leaves.
    * - 8
-     - sums and their copies, ``L``, store macro input registers
+     - sums, ``L``, store macro input registers
      - The reciprocal is decoded from ``L``, and the normalizer sums its rows
        in two halves. The store macro, or the
        line-end buffer, takes the sums at the end of the stage.
@@ -671,9 +671,9 @@ setup steps, the active set, the entries of the buffers and, from release 1.1,
 the two register groups of the stall count, have gates enabled by that event.
 
 Release 1.2 moves three register groups that the workload clocked on most edges
-onto rarer events, and removes two that delayed values which can be formed
-again later. Synthesis of commit c259817 gives 194 gates and 8,334 registers
-(8,586 in release 1.1).
+onto rarer events, removes two that delayed values which can be formed again
+later, and removes the copy of the running sums. Synthesis of commit 401d0e0
+gives 194 gates and 8,230 registers (178 and 8,586 in release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -704,6 +704,10 @@ again later. Synthesis of commit c259817 gives 194 gates and 8,334 registers
    * - normalizer reciprocals
      - No registers. Each normalizer decodes the reciprocal from the stage 8
        ``L``, which loads on the same enable.
+   * - copy of the running sums
+     - No registers. The sum store and the normalizers read the loop register,
+       whose loop had 2.6 ns of setup slack at the slow corner before the change
+       (release 1.2 start layout), which covers the buffering of the added loads.
 
 Commit handshake
 ~~~~~~~~~~~~~~~~
