@@ -707,7 +707,8 @@ gives 194 gates and 8,230 registers (178 and 8,586 in release 1.1).
    * - copy of the running sums
      - No registers. The sum store and the normalizers read the loop register,
        whose loop had 2.6 ns of setup slack at the slow corner before the change
-       (release 1.2 start layout), which covers the buffering of the added loads.
+       (run p0, the layout of the release 1.2 sources before this work), which
+       covers the buffering of the added loads.
 
 Commit handshake
 ~~~~~~~~~~~~~~~~
