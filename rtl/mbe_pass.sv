@@ -99,12 +99,18 @@ module mbe_pass (
     .busy(pair_busy)
   );
 
+  // column plus columns left is constant along a line, so the stages carry
+  // it with the line and form columns left where it is read
+  logic [9:0] span [1:10];
+
+  assign span[1] = pixel[1].columns_left + pixel[1].column;
+
   // pixels of stages 2 to 7; chroma travels as cb and cr
   for (genvar s = 2; s <= 7; s++) begin : g_pixel
     logic [9:0]  key_register;
     logic [9:0]  luma_register;
     logic [9:0]  column_register;
-    logic [9:0]  columns_left_register;
+    logic [9:0]  span_register;
     logic [7:0]  phase_register;
     logic [2:0]  target_length_register;
     logic [9:0]  cb_register;
@@ -117,15 +123,14 @@ module mbe_pass (
       key_register <= pixel[s - 1].key;
       luma_register <= pixel[s - 1].luma;
       column_register <= pixel[s - 1].column;
-      columns_left_register <= pixel[s - 1].columns_left;
       target_length_register <= pixel[s - 1].target_length;
       cb_register <= cb[s - 1];
       cr_register <= cr[s - 1];
     end
 
-    // line and stripe flag load with the first pixel of each line, which every
-    // later pixel of the line follows, so the stage clock is gated again on
-    // column 0 of the stage before; the phase joins them because it is
+    // line, stripe flag and span load with the first pixel of each line, which
+    // every later pixel of the line follows, so the stage clock is gated again
+    // on column 0 of the stage before; the phase joins them because it is
     // constant along a line when the major axis is y
     mbe_clock_gate u_line_gate (
       .clk(stage_clk[s]),
@@ -138,7 +143,10 @@ module mbe_pass (
       line_register <= pixel[s - 1].line;
       stripe_first_register <= pixel[s - 1].stripe_first;
       phase_register <= pixel[s - 1].phase;
+      span_register <= span[s - 1];
     end
+
+    assign span[s] = span_register;
 
     mbe_pkg::pixel_t stage_pixel;
 
@@ -147,7 +155,7 @@ module mbe_pass (
       stage_pixel.chroma = 10'd0;
       stage_pixel.luma = luma_register;
       stage_pixel.column = column_register;
-      stage_pixel.columns_left = columns_left_register;
+      stage_pixel.columns_left = span_register - column_register;
       stage_pixel.line = line_register;
       stage_pixel.stripe_first = stripe_first_register;
       stage_pixel.phase = phase_register;
@@ -415,7 +423,7 @@ module mbe_pass (
 
   for (genvar s = 8; s <= 10; s++) begin : g_late
     logic [9:0]  column_register;
-    logic [9:0]  columns_left_register;
+    logic [9:0]  span_register;
     logic [7:0]  phase_register;
     logic [2:0]  target_length_register;
     logic [10:0] line_register;
@@ -424,7 +432,6 @@ module mbe_pass (
 
     always_ff @(posedge stage_clk[s]) begin
       column_register <= late_pixel[s - 1].column;
-      columns_left_register <= late_pixel[s - 1].columns_left;
       target_length_register <= late_pixel[s - 1].target_length;
     end
 
@@ -439,7 +446,10 @@ module mbe_pass (
       line_register <= late_pixel[s - 1].line;
       stripe_first_register <= late_pixel[s - 1].stripe_first;
       phase_register <= late_pixel[s - 1].phase;
+      span_register <= span[s - 1];
     end
+
+    assign span[s] = span_register;
 
     mbe_pkg::pixel_t stage_pixel;
 
@@ -448,7 +458,7 @@ module mbe_pass (
       stage_pixel.chroma = 10'd0;
       stage_pixel.luma = 10'd0;
       stage_pixel.column = column_register;
-      stage_pixel.columns_left = columns_left_register;
+      stage_pixel.columns_left = span_register - column_register;
       stage_pixel.line = line_register;
       stage_pixel.stripe_first = stripe_first_register;
       stage_pixel.phase = phase_register;
