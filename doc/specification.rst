@@ -672,8 +672,8 @@ the two register groups of the stall count, have gates enabled by that event.
 
 Release 1.2 moves three register groups that the workload clocked on most edges
 onto rarer events, removes two that delayed values which can be formed again
-later, and removes the copy of the running sums. Synthesis of commit 401d0e0
-gives 194 gates and 8,230 registers (178 and 8,586 in release 1.1).
+later, and removes the copy of the running sums. Synthesis of commit 92d8b04
+gives 194 gates and 8,242 registers (178 and 8,586 in release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -690,6 +690,11 @@ gives 194 gates and 8,230 registers (178 and 8,586 in release 1.1).
        registers always hold the values of the last valid pixel, as they did
        when they loaded with every pixel. The pair and accumulate stages carry
        no phase, and their gates take column 0 alone.
+   * - columns left of the pixel in pass stages 2 to 10
+     - The line registers carry the span, column plus columns left, which is
+       constant along a line. Columns left is formed from it by a subtraction
+       at stage 7 (the store write) and at the pass output, the only places
+       that read it.
    * - line, first-stripe flag, remaining width, last column and last line of
        the geometry unit's position
      - A gate of its own, enabled at a setup and when an accepted pixel ends a
