@@ -670,10 +670,10 @@ registers of a bank scheduler one enabled on its bank edges. Registers that load
 setup steps, the active set, the entries of the buffers and, from release 1.1,
 the two register groups of the stall count, have gates enabled by that event.
 
-Release 1.2 moves three register groups that the workload clocked on most edges
-onto rarer events, removes two that delayed values which can be formed again
-later, and removes the copy of the running sums. Synthesis of commit 92d8b04
-gives 194 gates and 8,242 registers (178 and 8,586 in release 1.1).
+In release 1.2 several register groups that the workload clocked on most edges
+load on rarer events, two that delayed values which can be formed again later
+are removed, and so is the copy of the running sums. Synthesis of commit
+92d8b04 gives 194 gates and 8,242 registers (178 and 8,586 in release 1.1).
 
 .. list-table::
    :header-rows: 1
