@@ -425,8 +425,8 @@ column gives the logic between stage *s* and the next.
    * - 8
      - sums, ``L``, store macro input registers
      - The reciprocal is decoded from ``L``, and the normalizer sums its rows
-       in two halves. The store macro, or the
-       line-end buffer, takes the sums at the end of the stage.
+       in two halves. The store macro, or the line-end buffer, takes the sums
+       at the end of the stage.
    * - 9
      - partial sums
      - The halves are added, rounded half up and saturated.
@@ -712,8 +712,7 @@ are removed, and so is the copy of the running sums. Synthesis of commit
    * - copy of the running sums
      - No registers. The sum store and the normalizers read the loop register,
        whose loop had 2.6 ns of setup slack at the slow corner before the change
-       (run p0, the layout of the release 1.2 sources before this work), which
-       covers the buffering of the added loads.
+       (run p0), which covers the buffering of the added loads.
 
 Commit handshake
 ~~~~~~~~~~~~~~~~
