@@ -99,19 +99,71 @@ module mbe_pass (
     .busy(pair_busy)
   );
 
-  // pixels of stages 2 to 7
+  // column plus columns left is constant along a line, so the stages carry
+  // it with the line and form columns left where it is read
+  logic [9:0] span [1:10];
+
+  assign span[1] = pixel[1].columns_left + pixel[1].column;
+
+  // pixels of stages 2 to 7; chroma travels as cb and cr
   for (genvar s = 2; s <= 7; s++) begin : g_pixel
-    mbe_pkg::pixel_t pixel_register;
-    logic [9:0]      cb_register;
-    logic [9:0]      cr_register;
+    logic [9:0]  key_register;
+    logic [9:0]  luma_register;
+    logic [9:0]  column_register;
+    logic [9:0]  span_register;
+    logic [7:0]  phase_register;
+    logic [2:0]  target_length_register;
+    logic [9:0]  cb_register;
+    logic [9:0]  cr_register;
+    logic [10:0] line_register;
+    logic        stripe_first_register;
+    logic        line_clk;
 
     always_ff @(posedge stage_clk[s]) begin
-      pixel_register <= pixel[s - 1];
+      key_register <= pixel[s - 1].key;
+      luma_register <= pixel[s - 1].luma;
+      column_register <= pixel[s - 1].column;
+      target_length_register <= pixel[s - 1].target_length;
       cb_register <= cb[s - 1];
       cr_register <= cr[s - 1];
     end
 
-    assign pixel[s] = pixel_register;
+    // line, stripe flag and span load with the first pixel of each line, which
+    // every later pixel of the line follows, so the stage clock is gated again
+    // on column 0 of the stage before; the phase joins them because it is
+    // constant along a line when the major axis is y
+    mbe_clock_gate u_line_gate (
+      .clk(stage_clk[s]),
+      .enable((pixel[s - 1].column == 10'd0) | ~walk.major_y),
+      .test_enable(scan_en),
+      .gated_clk(line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      line_register <= pixel[s - 1].line;
+      stripe_first_register <= pixel[s - 1].stripe_first;
+      phase_register <= pixel[s - 1].phase;
+      span_register <= span[s - 1];
+    end
+
+    assign span[s] = span_register;
+
+    mbe_pkg::pixel_t stage_pixel;
+
+    always_comb begin
+      stage_pixel.key = key_register;
+      stage_pixel.chroma = 10'd0;
+      stage_pixel.luma = luma_register;
+      stage_pixel.column = column_register;
+      stage_pixel.columns_left = span_register - column_register;
+      stage_pixel.line = line_register;
+      stage_pixel.stripe_first = stripe_first_register;
+      stage_pixel.phase = phase_register;
+      stage_pixel.target_length = target_length_register;
+    end
+
+    assign pixel[s] = stage_pixel;
+
     assign cb[s] = cb_register;
     assign cr[s] = cr_register;
   end
@@ -150,7 +202,6 @@ module mbe_pass (
     .next_valid(next_valid),
     .next_info(next_info),
     .r1_valid(valid[1]),
-    .r1_pixel(pixel[1]),
     .r2_valid(valid[2]),
     .r3_valid(valid[3]),
     .r3_pixel(pixel[3]),
@@ -240,11 +291,9 @@ module mbe_pass (
 
   // running sums: Y, Cb, Cr, K
   logic [12:0] sum [4];
-  logic [12:0] sum_copy [4];
   logic [54:0] write_word;
 
-  // the store takes the copies, so that the loop registers drive the loop alone
-  assign write_word = {length[8], sum_copy[3], sum_copy[2], sum_copy[1], sum_copy[0]};
+  assign write_word = {length[8], sum[3], sum[2], sum[1], sum[0]};
 
   mbe_sumstore u_sumstore (
     .clk(clk),
@@ -363,24 +412,60 @@ module mbe_pass (
       .word_even(word_even[c]),
       .word_odd(word_odd[c]),
       .line_sample(line_field[c]),
-      .sum(sum[c]),
-      .sum_copy(sum_copy[c])
+      .sum(sum[c])
     );
   end
 
-  // pixels of stages 8 to 10
+  // pixels of stages 8 to 10; the samples leave through the normalizers
   mbe_pkg::pixel_t late_pixel [7:10];
 
   assign late_pixel[7] = pixel[7];
 
   for (genvar s = 8; s <= 10; s++) begin : g_late
-    mbe_pkg::pixel_t pixel_register;
+    logic [9:0]  column_register;
+    logic [9:0]  span_register;
+    logic [7:0]  phase_register;
+    logic [2:0]  target_length_register;
+    logic [10:0] line_register;
+    logic        stripe_first_register;
+    logic        line_clk;
 
     always_ff @(posedge stage_clk[s]) begin
-      pixel_register <= late_pixel[s - 1];
+      column_register <= late_pixel[s - 1].column;
+      target_length_register <= late_pixel[s - 1].target_length;
     end
 
-    assign late_pixel[s] = pixel_register;
+    mbe_clock_gate u_line_gate (
+      .clk(stage_clk[s]),
+      .enable((late_pixel[s - 1].column == 10'd0) | ~walk.major_y),
+      .test_enable(scan_en),
+      .gated_clk(line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      line_register <= late_pixel[s - 1].line;
+      stripe_first_register <= late_pixel[s - 1].stripe_first;
+      phase_register <= late_pixel[s - 1].phase;
+      span_register <= span[s - 1];
+    end
+
+    assign span[s] = span_register;
+
+    mbe_pkg::pixel_t stage_pixel;
+
+    always_comb begin
+      stage_pixel.key = 10'd0;
+      stage_pixel.chroma = 10'd0;
+      stage_pixel.luma = 10'd0;
+      stage_pixel.column = column_register;
+      stage_pixel.columns_left = span_register - column_register;
+      stage_pixel.line = line_register;
+      stage_pixel.stripe_first = stripe_first_register;
+      stage_pixel.phase = phase_register;
+      stage_pixel.target_length = target_length_register;
+    end
+
+    assign late_pixel[s] = stage_pixel;
   end
 
   // normalizers: luma, chroma of the pixel's own phase, key
@@ -389,16 +474,15 @@ module mbe_pass (
   logic [9:0]  chroma_result;
   logic [9:0]  key_result;
 
-  assign chroma_sum = late_pixel[8].column[0] ? sum_copy[2] : sum_copy[1];
+  assign chroma_sum = late_pixel[8].column[0] ? sum[2] : sum[1];
 
   mbe_norm u_norm_luma (
     .clk(clk),
     .scan_en(scan_en),
     .pipe_hold(pipe_hold),
-    .r7_valid(valid[7]),
-    .r7_length(length[7]),
+    .r8_length(length[8]),
     .r8_valid(valid[8]),
-    .r8_sum(sum_copy[0]),
+    .r8_sum(sum[0]),
     .r9_valid(valid[9]),
     .result(luma_result)
   );
@@ -407,8 +491,7 @@ module mbe_pass (
     .clk(clk),
     .scan_en(scan_en),
     .pipe_hold(pipe_hold),
-    .r7_valid(valid[7]),
-    .r7_length(length[7]),
+    .r8_length(length[8]),
     .r8_valid(valid[8]),
     .r8_sum(chroma_sum),
     .r9_valid(valid[9]),
@@ -419,10 +502,9 @@ module mbe_pass (
     .clk(clk),
     .scan_en(scan_en),
     .pipe_hold(pipe_hold),
-    .r7_valid(valid[7]),
-    .r7_length(length[7]),
+    .r8_length(length[8]),
     .r8_valid(valid[8]),
-    .r8_sum(sum_copy[3]),
+    .r8_sum(sum[3]),
     .r9_valid(valid[9]),
     .result(key_result)
   );
