@@ -249,7 +249,8 @@ def report(arguments):
             raise Failure(f"activity of {clock} is {rate:g} toggles/s, its period asks for {expected:g}")
         clock_rate[clock] = rate
 
-    # every cell of the netlist needs its power row, and only fillers may lack a netlist cell
+    # every cell of the netlist needs its power row; fillers and antenna diodes,
+    # which the layout netlist leaves out, may lack a netlist cell
     unknown = sorted({cell for cell, _ in power.values() if family(cell) is None})
     if unknown:
         raise Failure(f"no class for the cells {', '.join(unknown)}")
@@ -260,7 +261,7 @@ def report(arguments):
         if name in instances:
             if instances[name][0] != cell:
                 failures.append(f"{name} is {cell} in the power table and {instances[name][0]} in the netlist")
-        elif family(cell) != "filler":
+        elif family(cell) not in ("filler", "antenna"):
             failures.append(f"{name} ({cell}) has power but no netlist cell")
 
     buffers, gates, sinks, strays, loads = trace_clocks(instances, ["clk", "ctl_clk"])
