@@ -93,7 +93,7 @@ report_libs = $(REPORT_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
 	$(foreach macro,$(REPORT_MACROS),$(REPORT_PLATFORM)/lib/$(macro)_$(subst m40C,m55C,$(1)).lib)
 report_spef = $(if $(REPORT_SPEF_DIR),$(REPORT_SPEF_DIR)/$(1).spef)
 REPORT_HOLD_SOURCES = *u_scheduler.conflict$$* *u_stall.output_full$$* *u_stall.setup_busy$$*
-REPORT_BROADCAST = length=*length_register* reciprocal=*reciprocal_* \
+REPORT_BROADCAST = length=*length_register* reciprocal=*g_length*8*.length_register* \
 	tail_select=*tail?_register* tail_address=*r4_read?_address*
 REPORT_SESSION = MBE_DEF=$(REPORT_DEF) MBE_LEFS="$(REPORT_LEFS)" MBE_WORK=$(REPORT_DIR) \
 	MBE_RCX_RULES=$(REPORT_PLATFORM)/rcx_patterns.rules MBE_RC_TCL=$(REPORT_PLATFORM)/setRC.tcl

@@ -101,5 +101,5 @@ export SKIP_REPORT_METRICS = 1
 # nets that the placement report follows: the hold enable's source registers,
 # and the broadcast length, reciprocal and tail nets as label and name pattern
 export MBE_HOLD_SOURCES = *u_scheduler.conflict$$* *u_stall.output_full$$* *u_stall.setup_busy$$*
-export MBE_BROADCAST_NETS = length *length_register* reciprocal *reciprocal_* \
+export MBE_BROADCAST_NETS = length *length_register* reciprocal *g_length*8*.length_register* \
 	tail_select *tail?_register* tail_address *r4_read?_address*
