@@ -733,6 +733,38 @@ are removed, and so is the copy of the running sums. Synthesis of commit
        whose loop had 2.6 ns of setup slack at the slow corner before the change
        (run p0), which covers the buffering of the added loads.
 
+Clock tree
+~~~~~~~~~~
+
+Each clock has one tree from its west-edge pin, built after placement with at
+most eight sinks on a leaf, as the library's fanout limit asks, a skew bound
+of 0.25 ns and buffers alone. The tree builder balances the branches behind
+the clock gates against the rest, and sizes every leaf for the libraries'
+pace of 83.6 ps at the registers. The eight SRAM clock pins are taken off the
+tree while it is built and each gets a buffer of its own, fed from the tree
+net that clocks the macro about 0.7 ns ahead of the registers, which gives the
+SRAM inputs their hold time.
+
+From release 1.2 the ``clk`` leaves are sized again after the tree. Each leaf
+buffer takes the smallest size whose slew at its sinks stays within 0.15 ns
+at the slow corner (about 0.1 ns at the typical corner, where the limit is
+0.15 ns) and whose sinks come no more than 0.1 ns later than before. Most
+leaves drive eight flip-flops within a few tens of microns and need no more
+than ``sg13g2_buf_2``. The lighter leaves speed up the trunk above them.
+Then each driver of the ungated trunk is sized up until its net is no slower
+at its loads than the slowest leaf, or it is ``sg13g2_buf_16``. Clock nets
+route on Metal3 to Metal5, above the pin-access layers. ``ctl_clk`` keeps the
+tree of release 1.1, built with the same arguments and not sized again,
+because the integration notes publish its arrival and the chip's window for
+it.
+
+On the release 1.2 layout (run ``p2``) the ``clk`` tree is 11 levels deep with
+1,562 buffers. The mean register arrival at the slow corner is 2.066 ns and
+the spread 0.383 ns, over the tree builder's bound of 0.25 ns, because the
+smaller leaves are not balanced again. The slowest leaf net reaches its sinks
+in 0.143 ns at the slow corner, and four trunk nets stay slower, the worst at
+0.203 ns behind a ``sg13g2_buf_16``.
+
 Commit handshake
 ~~~~~~~~~~~~~~~~
 
@@ -955,8 +987,8 @@ release layout.
 Release 1.1
 ~~~~~~~~~~~
 
-Synthesis of the release 1.1 sources (commit 58610af, the patches of
-``eco/`` applied to a copy) gives the figures below, against the frozen netlist
+Synthesis of the release 1.1 sources (commit 58610af, where the change still
+stood as patches applied to a copy of the sources) gives the figures below, against the frozen netlist
 of release 1.0.
 
 .. list-table::
@@ -998,6 +1030,49 @@ cells, 8 clock buffers under the new gates, 12 buffers for the new loads of
 the reset and scan-enable trees, and 16 buffers of repair. No cell of release 1.0 moves or
 changes its size. The routed block of release 1.1 holds 36,748 cells, and
 its utilization is 53.3%.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 carries the stall count in the RTL and lays the block out anew.
+Synthesis gives 28,604 cells, 8,250 registers and 194 clock gates (commit
+bdd3787). The routed block holds 35,788 cells, 7,184 (25.1%) of them added
+after synthesis, and its utilization is 52.5% (run ``p2``, ``make reports``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - class
+     - cells
+     - cause
+   * - tie cells
+     - 1,710
+     - reset pins of flip-flops without reset, SRAM test pins, tied data
+   * - clock tree
+     - 1,653
+     - clock tree buffers and the eight SRAM clock taps
+   * - trees of wide nets
+     - 1,420
+     - both resets and the enables of 32 loads or more
+   * - timing rebuffers
+     - 1,328
+     - buffering of the timing-driven global placement
+   * - test input trees
+     - 1,212
+     - ``scan_en`` and ``test_mode``
+   * - hold buffers
+     - 747
+     - hold repair after the clock tree and after routing
+   * - design repair
+     - 264
+     - slew, capacitance, fanout and wire length
+   * - port buffers
+     - 159
+     - a buffer at each port
+   * - rebuilt logic
+     - 16
+     - logic rebuilt by timing repair
 
 Throughput
 ----------

@@ -374,3 +374,68 @@ router's violations.
      - 0 (deck: 0)
      - 840,896
      - ``signoff-4.rst``
+   * - ``p0``, sign-off ``p0``
+     - 9006d0f (release 1.1 function in the RTL, release 1.1 flow)
+     - ``make signoff``: SIGNOFF FAIL on the energy goal (43,712 nJ) and the
+       record of release 1.0 alone; own checks pass
+     - +1.676
+     - 0
+     - +0.047
+     - 2 to 0
+     - 0
+     - 844,650
+     - ``power-1.rst``
+   * - ``c1`` to ``c23``
+     - clock-tree scripts of the day on the ``p0`` placement, not committed
+     - clock tree, seven of them to GDS; power estimate before routing
+     - not read
+     - 0
+     - not read
+     - not read
+     - not routed
+     - not read
+     - ``power-1.rst`` (tried and left out)
+   * - ``p1``, sign-off ``p1``
+     - 75c7177 (clock tree of release 1.2)
+     - GDS, sign-off without bench draws and faults: all pass but the energy
+       goal (42,689 nJ)
+     - +1.709
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 838,784
+     - ``power-1.rst``
+   * - ``mem``, power check ``mem-power``
+     - 442516a (repeated history read skipped)
+     - GDS, sign-off's power check alone: 40,369 nJ
+     - +2.12 (flow)
+     - 0
+     - +0.07 (flow)
+     - not read
+     - not read
+     - not read
+     - ``memory-reads.rst``
+   * - ``rtl`` to ``rtl4``, power checks ``rtl-power`` to ``rtl4-power``
+     - 60f936a, c259817, 401d0e0, 92d8b04 (register groups)
+     - GDS, sign-off's power check: 42,064, 41,855, 41,092 and 40,733 nJ;
+       ``rtl4`` slack and electrical pass
+     - +1.645 (``rtl4``)
+     - 0
+     - +0.073 (``rtl4``)
+     - not read
+     - not read
+     - not read
+     - ``power-1.rst``
+   * - ``p2``, sign-off ``p2`` and ``p2-record``
+     - 4b56448, recorded at 09efcae
+     - ``make signoff``: the hand-off report and its fault missed the
+       reciprocal nets, which the register change A removed; with its
+       pattern mended, the whole sign-off with --record
+     - +1.658
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 804,420
+     - ``power-1.rst``, ``signoff-5.rst``
