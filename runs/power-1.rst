@@ -8,7 +8,10 @@ The goal is ``workload_energy_nj`` at most 41,270 nJ, 94% of release 1.1's
 over the workload window of 676,890 ns (67,689 ``clk`` cycles, 1,175 to
 678,065 ns) at 726 input pixels per 1,000 cycles, the same window and
 throughput in every run. The class tables come from ``make power-report``
-and are kept in ``power-p0.txt``, ``power-p1.txt`` and ``power-p2.txt``.
+and are kept in ``power-p0.txt``, ``power-p1.txt`` and ``power-p2.txt``. The
+runs ``mem`` and ``rtl`` to ``rtl4`` ran sign-off's power check alone, whose
+report lacks the bench's window figures, so the report by class refuses them
+and only their totals are given.
 
 Start
 -----
@@ -140,7 +143,16 @@ not balanced again after them, so the register spread rose from 0.210 to
 slack but passes every sign-off bar (port skew 0.187 ns of 0.3, setup
 +1.658 ns, hold +0.033 ns at the fast corner). Four trunk nets stay slower
 than the slowest leaf, the worst at 0.203 ns on a ``sg13g2_buf_16``, the
-largest buffer of the library.
+largest buffer of the library. No clock gate is cloned (194 in synthesis and
+in the layout).
+
+The core reset's synchronizer is still clocked through three buffers that
+also drive clock gates (``clkbuf_leaf_3_clk``, ``clkbuf_leaf_20_clk``,
+``clkbuf_leaf_66_clk``) before its own leaf, and the control reset's through
+one. The tree builder delays the ungated synchronizer to the latency of the
+gated branches that way. A leaf of its own nearer the trunk would clock it
+earlier than the registers that its reset reaches and cut the removal slack,
+and it was not tried.
 
 Tried and left out
 ------------------
