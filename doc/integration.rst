@@ -8,27 +8,41 @@ rectangle whose north side is about twice its east side. The outline and the
 pin order are fixed at RTL freeze and do not change after it.
 
 The die is 3079.68 um wide (north side) and 1553.58 um high, 4.785 mm2, with
-the core at 3060.48 x 1530.90 um.
+the core at 3060.48 x 1530.90 um. The release 1.2 layout holds 35,788 cells,
+filler cells and macros apart, and the eight SRAM macros, at 52.5% of the
+core (53.3% in release 1.1).
 
-Release 1.1 adds one read-only register, ``STALL_COUNT`` at 0x18, which gives
-for the last complete field the number of ``clk`` cycles in which the engine
-refused offered input, and the number of such updates (interface description,
-Stall count). ``ID`` reads 0x4D424502 from release 1.1, so a driver tells the
-releases apart by it. The ports, pins, outline, clocks, modes and budgets are
-those of release 1.0, and the change is an ECO on the routed 1.0 layout.
+Release 1.2 has the function of release 1.1. Release 1.1 added one read-only
+register, ``STALL_COUNT`` at 0x18, which gives for the last complete field the
+number of ``clk`` cycles in which the engine refused offered input, and the
+number of such updates (interface description, Stall count). ``ID`` reads
+0x4D424502 from release 1.1 on. Releases 1.1 and 1.2 behave the same at the
+ports, and a driver cannot tell them apart.
+
+Release 1.2 is a new layout of the block, built from the RTL, which takes
+energy out of the block: the ``clk`` tree is sized for its loads, a history
+macro is left disabled for a read of the word that it has just read, and
+register groups load on rarer events (specification, Clock tree, Bank
+scheduler and Clock gating). The ports, pins, outline, clocks, modes, budgets,
+layers and supply pins are those of releases 1.0 and 1.1. Every cell, tree and
+route inside the block is new, so the chip must take every view of release
+1.2 and time the block again with them.
 
 Deliverables
 ------------
 
 ``make views`` builds every hand-off view from the routed layout of a flow run
 into ``build/flow/RUN/views/``. The views are built, never committed, and
-``make views-check`` holds each of them against the block. Release 1.1 is an
-ECO on the routed layout of release 1.0, and its views are built from the
-ECO's layout (``build/flow/signoff-eco1/views/`` in ``make signoff``). The
-figures in these notes come from the release 1.1 layout, ECO run ``eco1-r1``
-on the 1.0 layout of flow run ``r21`` (``runs/eco-1.rst``), which ``make
-signoff`` rebuilds from a clean checkout. Where a figure of release 1.0
-differs, it is given beside it.
+``make views-check`` holds each of them against the block. ``make signoff``
+builds the layout from a clean checkout in a flow run of its own, named by
+``SIGNOFF_RUN`` (``signoff`` by default), so its views are in
+``build/flow/signoff/views/``.
+
+The figures in these notes come from the release 1.2 layout, flow run ``p2``,
+with its sign-off run ``p2`` and ``make reports`` on that layout with the
+parasitics of that run (``runs/signoff-5.rst``). Where a figure of release
+1.1 (ECO run ``eco1-r1``, ``runs/eco-1.rst``) differs and the difference
+matters to the chip, it is given in brackets.
 
 =========================  ===============================================  ==========================
 view                       content                                          use in the chip
@@ -76,10 +90,9 @@ run must read the views and the SPEF of the corner that it times.
 
 The sign-off command's planted faults read the views, so ``make signoff``
 builds them before the whole run. It first runs the extraction alone
-(``signoff run --only parasitics``, 102 s with four jobs on a copy of
-``r21``), builds the views from it, and then runs the whole sign-off. On
-``r21`` the extraction alone gave the same files as the whole sign-off run
-``record-r21``, but for the date line.
+(``signoff run --only parasitics``, 51 s in run ``p2``), builds the views from
+it, and then runs the whole sign-off. In run ``p2`` the extraction alone gave
+the same files as the whole sign-off run, but for the date line.
 
 ``make views-check`` compares the LEF pins, their edges and their order with
 ``flow/pin_order.txt``, the SDC views with the mode constraints on the routed
@@ -93,14 +106,13 @@ reads that corner's SPEF view, in the SDC and the Liberty comparisons alike.
 In ``make signoff`` the SPEF views are compared with the extraction of the
 whole run.
 
-On a copy of ``r21`` (``runs/views-2.rst``) both SPEF views equalled the
-sign-off extraction and annotated every loaded net of the layout's 37,102.
-The 63 drivers without parasitics drive nothing (unread input bits and
-unused SRAM outputs). The SDC views gave the block's own port slack within
-0.1 ps at both corners in both modes, and the Liberty views within 4.9 ps at
-the slow corner and 3.4 ps at the fast corner, against a tolerance of 20 ps.
-The views of release 1.0, written with the flow's nominal extraction, were
-107 ps and 45 ps away from the block timed with sign-off's parasitics.
+In run ``p2`` both SPEF views equalled the sign-off extraction and annotated
+every loaded net of the layout's 36,409. The 63 drivers without parasitics
+drive nothing (unread input bits and unused SRAM outputs). The SDC views gave
+the block's own port slack within 0.1 ps at both corners in both modes, and
+the Liberty views within 5.7 ps at the slow corner and 4.3 ps at the fast
+corner, against a tolerance of 20 ps (``runs/views-2.rst`` describes the
+method).
 
 Pins
 ----
@@ -143,26 +155,32 @@ that the block tolerates. The AXI4-Lite master must run on the same ``ctl_clk``,
 register port's budgets count from that clock.
 
 The paths between the two clocks bound that skew. Their worst slacks below
-come from ``make reports`` on the release 1.1 layout with the parasitics of
-its sign-off run, and include the uncertainties and derates of the SDC. The
-paths from ``clk`` to ``ctl_clk`` now include the reads of ``STALL_COUNT``,
-whose registers lie beside the input buffer, far from the register file,
-so their setup slack at the slow corner fell from +5.827 ns in release 1.0.
+come from ``make reports`` on the release 1.2 layout (run ``p2``) with the
+parasitics of its sign-off run, and include the uncertainties and derates of
+the SDC.
 
 =======================  ==============  ==============  ==============
 path                     slow corner     typical corner  fast corner
 =======================  ==============  ==============  ==============
-``clk`` to ``ctl_clk``   setup +3.849,   setup +6.206,   setup +7.486,
-                         hold +1.535     hold +0.928     hold +0.588
-``ctl_clk`` to ``clk``   setup +2.028,   setup +4.721,   setup +6.315,
-                         hold +0.646     hold +0.379     hold +0.228
+``clk`` to ``ctl_clk``   setup +5.927,   setup +7.281,   setup +8.046,
+                         hold +1.140     hold +0.666     hold +0.409
+``ctl_clk`` to ``clk``   setup +2.326,   setup +4.930,   setup +6.456,
+                         hold +0.601     hold +0.346     hold +0.213
 =======================  ==============  ==============  ==============
 
 A ``ctl_clk`` edge that arrives late at its pin takes from the setup slack of
 the paths out of ``ctl_clk`` and from the hold slack of the paths into it, and
 an early edge the reverse. The block therefore tolerates ``ctl_clk`` up to
-0.588 ns after ``clk`` and up to 0.228 ns before it, both bounded by hold at
+0.409 ns after ``clk`` and up to 0.213 ns before it, both bounded by hold at
 the fast corner.
+
+This window is narrower than that of release 1.1 (0.588 ns late, 0.228 ns
+early). ``ctl_clk`` keeps the tree of release 1.1 and reaches its registers
+0.028 ns sooner at the fast corner, but the faster ``clk`` tree of release 1.2
+clocks its registers 0.168 ns sooner, which takes hold slack from the paths
+from ``clk`` into ``ctl_clk``. A chip that was designed to
+the window of release 1.1 must check that its ``ctl_clk`` arrives no more than
+0.409 ns after ``clk`` at the block's pins.
 
 The insertion delay runs from each clock pin to the clock pins of its
 registers, midway between the early and late arrival. It is the latency that
@@ -174,19 +192,25 @@ inputs their hold time.
 ===========  ===============  ======  =====================  =====================  =====================
 clock        sinks            count   slow (min, mean, max)  typical                fast
 ===========  ===============  ======  =====================  =====================  =====================
-``clk``      registers        8,221   2.430, 2.569, 2.713    1.516, 1.612, 1.700    1.003, 1.072, 1.133
-``clk``      SRAM clock pins  8       0.853, 1.338, 1.616    0.555, 0.854, 1.016    0.383, 0.577, 0.676
-``ctl_clk``  registers        365     1.526, 1.582, 1.612    0.970, 1.005, 1.025    0.648, 0.676, 0.692
+``clk``      registers        7,885   1.862, 2.066, 2.244    1.203, 1.332, 1.440    0.825, 0.904, 0.971
+``clk``      SRAM clock pins  8       1.093, 1.265, 1.361    0.723, 0.839, 0.901    0.501, 0.585, 0.631
+``ctl_clk``  registers        365     1.370, 1.415, 1.436    0.904, 0.930, 0.943    0.632, 0.648, 0.655
 ===========  ===============  ======  =====================  =====================  =====================
 
-All times are in ns (``make reports`` on ``eco1-r1``; the ``clk`` registers
-include the 57 new flops and count 8,164 in release 1.0, whose figures differ
-by at most 12 ps). The registers at the ports lie within 0.100 ns of their
-clock's mean at every corner (sign-off check ``clocks``), so the chip can time
-the boundary against the mean. The chip must deliver both clocks at the pins
-with their rising edges together and with no more than the skew above, with a
-slew at the pins no worse than that of the ``sg13g2_buf_2`` that drives every
-input in the block's timing.
+All times are in ns (``make reports`` on ``p2``). Sign-off gives the same
+2.066 ns as the block's insertion delay at the slow corner. In release 1.1 the
+mean arrival at the ``clk`` registers was 2.569, 1.612 and 1.072 ns at the
+slow, typical and fast corners, and at the ``ctl_clk`` registers 1.582, 1.005
+and 0.676 ns. The ``clk`` tree of release 1.2 is faster because its leaf
+buffers are sized for their load and its trunk drivers for the leaves' slew,
+and the spread of its registers grew to 0.383 ns at the slow corner [0.283].
+The ``ctl_clk`` tree is built with the arguments of release 1.1 in a new
+placement. The registers at the ports
+lie within 0.187 ns of their clock's mean at every corner [0.100] (sign-off
+check ``clocks``), so the chip can time the boundary against the mean. The
+chip must deliver both clocks at the pins with their rising edges together
+and within the window above, with a slew at the pins no worse than that of
+the ``sg13g2_buf_2`` that drives every input in the block's timing.
 
 In the ``shift`` mode both clocks run at the shift frequency of 25 MHz, again
 with coinciding rising edges.
@@ -217,24 +241,21 @@ effects:
 
 Each synchronized reset reaches its registers through a balanced buffer tree
 that is built at placement (``runs/closure-1.rst``). In the ``func`` mode the
-release 1.1 layout gives these figures; in the ``shift`` mode ``test_mode``
-holds both resets inactive, so they have no recovery or removal check there.
-The core reset gained the 57 flops and two gate enables of the stall count,
-which the ECO hung on nets of its tree with room or on new buffers below them.
-Release 1.0 had 649 sinks, depth 8, and +0.645 ns of removal slack at the fast
-corner.
+release 1.2 layout gives the figures below (``make reports`` on ``p2``). In
+the ``shift`` mode ``test_mode`` holds both resets inactive, so they have no
+recovery or removal check there.
 
 =============  =====  =====  ==========================  ==========================
 reset          sinks  depth  recovery slack slow / fast  removal slack slow / fast
 =============  =====  =====  ==========================  ==========================
-core           708    9      +6.755 / +8.583 ns          +0.772 / +0.273 ns
-control        346    13     +16.503 / +18.240 ns        +2.206 / +0.858 ns
+core           716    11     +6.813 / +8.532 ns          +1.856 / +0.687 ns
+control        346    12     +16.594 / +18.267 ns        +2.182 / +0.858 ns
 =============  =====  =====  ==========================  ==========================
 
 The depth counts the repeaters on the wire from the synchronizer to the top of
-the tree, 3 for the core reset and 7 and an inverter for the control reset,
-and 5 levels of tree. The buffers that the ECO put below the core reset's tree
-for the new loads add a sixth level there.
+the tree and the levels of the tree, which has 6 levels for the core reset and
+5 for the control reset. Release 1.1 had 708 core reset sinks at depth 9, with
++0.273 ns of removal slack at the fast corner.
 
 Port budgets
 ------------
@@ -277,14 +298,15 @@ The block has full scan in eight chains, from ``scan_in[i]`` to
 ``ctl_clk`` flip-flops form a chain of their own. The chains are stitched by
 placement, so the flow sets their lengths and order.
 
-Chains 0 to 6 carry the ``clk`` flip-flops, 1,174 or 1,175 each (1,175 in
-chains 0, 1 and 5), and chain 7 carries the 365 ``ctl_clk`` flip-flops, 8,586 in
-all. Release 1.1 added its 57 new flops to chains 0 to 6, eight or nine each,
-where release 1.0 had 1,166 or 1,167. The lengths are traced in the routed
-netlist of the release layout by the scan shift simulation, which shifts a
-pattern through every chain in 1,375 shift cycles of 40 ns. The shift mode runs both clocks at 25 MHz with their
-rising edges together, and its SDC views time the scan ports with a quarter of
-that period each way.
+Chains 0 to 6 carry the ``clk`` flip-flops, 1,126 or 1,127 each (1,127 in
+chains 1, 3 and 5), and chain 7 carries the 365 ``ctl_clk`` flip-flops, 8,250
+in all. Release 1.2 removes or recomputes some register groups, so its chains
+are shorter than the 1,174 or 1,175 flops of release 1.1. The lengths are
+traced in the routed netlist of the release layout by the scan shift
+simulation, which shifts a pattern through every chain in 1,327 shift cycles
+of 40 ns (``make scan-flush`` on ``p2``). The shift mode runs both clocks at
+25 MHz with their rising edges together, and its SDC views time the scan
+ports with a quarter of that period each way.
 
 =============  ===========  =====  =======
 pin            operation    shift  capture
@@ -303,6 +325,34 @@ pattern generator cannot predict. It must treat the macro outputs as unknown.
 The block has no memory BIST. The BIST ports of the eight macros are tied off
 inside the block, so the SRAM arrays are exercised only through the video path
 in functional operation.
+
+Power
+-----
+
+The block's power is measured by sign-off at the typical corner (1.20 V,
+25 C) with the activity of the testbench's ``workload`` run. Its window holds
+three whole fields with the input always valid and the output always ready,
+676,890 ns (67,689 ``clk`` cycles) at 726 input pixels per 1,000 cycles, and
+the energy is the power times that window. The same window and throughput
+hold for release 1.1.
+
+==========================  =================  =================
+figure                      release 1.2        release 1.1
+==========================  =================  =================
+power                       53.89 mW           64.86 mW
+energy over the window      36,476 nJ          43,905 nJ
+SRAM macros                 28.09 mW           33.2 mW
+clock network               7.25 mW            9.89 mW
+==========================  =================  =================
+
+The figures of release 1.2 are ``power_mw``, ``workload_energy_nj``,
+``macro_power_mw`` and ``clock_power_mw`` of sign-off run ``p2``, and those
+of release 1.1 come from ``eco1-r1``. The goal of release 1.2 is at most
+41,270 nJ, 94% of release 1.1's energy, and the block uses 83.1%. The SRAM power
+is sign-off's estimate, which takes the macro pins as independent, and the
+activity comes from a run without delays, so glitch power is left out. Both
+make the figure an estimate for the chip's power budget
+(``runs/memory-reads.rst``, ``runs/power-1.rst``).
 
 Power grid
 ----------
@@ -329,14 +379,12 @@ source at the nominal supply: 451 points on ``VDD`` and 410 on ``VSS``
 routed DEF). A coarser chip grid needs the block's analysis run again at the
 chip's pitch.
 
-At the power of the workload run, 64.86 mW at the typical corner (33.2 mW of
-it in the SRAMs, 9.9 mW in the clock network; 64.79 mW in release 1.0), the
-sign-off run ``eco1-r1`` measured a worst static drop of 0.548 mV (0.046%) on
-``VDD``. Release 1.0 measured 0.547 mV on ``VDD`` and 0.522 mV (0.044%) on
-``VSS``. The specification allows 3% on each rail
-from the supplies, and the drops of the levels add, so 2.95% of each rail
-(35.5 mV at 1.2 V) remains for the chip's grid from its supplies down to the
-TopMetal2 straps over the block.
+At the power of the workload run (Power, above), the sign-off run ``p2``
+measured a worst static drop of 0.482 mV (0.040%) on ``VSS`` and 0.438 mV
+(0.037%) on ``VDD`` [0.548 mV, 0.046%, on ``VDD`` at 64.86 mW]. The
+specification allows 3% on each rail from the supplies, and the drops of the
+levels add, so 2.96% of each rail (35.5 mV at 1.2 V) remains for the chip's
+grid from its supplies down to the TopMetal2 straps over the block.
 
 Layers, fill and DRC
 --------------------
@@ -350,21 +398,21 @@ the lower metals short of their global minimum all the same
 (``runs/route-main.rst``). Every layer of the block lies below the global
 minimum density of the kit's rules except GatPoly, and none lies above a
 maximum, so the chip's fill must add Activ and every metal over the block.
-The densities of the release 1.1 GDS, from ``make density`` (``scripts/layer_density.py``,
-windows of 800 um stepped by 400 um as in the kit's density rules), in
-percent:
+The densities of the release 1.2 GDS (run ``p2``), from ``make density``
+(``scripts/layer_density.py``, windows of 800 um stepped by 400 um as in the
+kit's density rules), in percent:
 
 =========  ======  ============  =====  ===============  =============  ===============
 layer      global  global limit  room   windows min-max  window limit   room in windows
 =========  ======  ============  =====  ===============  =============  ===============
-Activ      31.66   35 to 55      23.34  30.82 to 33.75   25 to 65       31.25
-GatPoly    25.13   at least 15   none   19.88 to 30.61   none           none
-Metal1     25.78   35 to 60      34.22  18.24 to 33.69   25 to 75       41.31
-Metal2     16.06   35 to 60      43.94  3.27 to 31.58    25 to 75       43.42
-Metal3     18.22   35 to 60      41.78  3.91 to 35.01    25 to 75       39.99
-Metal4     19.31   35 to 60      40.69  2.60 to 39.19    25 to 75       35.81
-Metal5     6.44    35 to 60      53.56  2.49 to 9.34     25 to 75       65.66
-TopMetal1  9.59    25 to 70      60.41  8.25 to 11.86    none           none
+Activ      31.54   35 to 55      23.46  30.80 to 33.75   25 to 65       31.25
+GatPoly    25.27   at least 15   none   19.89 to 30.53   none           none
+Metal1     25.54   35 to 60      34.46  18.46 to 33.69   25 to 75       41.31
+Metal2     16.01   35 to 60      43.99  3.41 to 31.55    25 to 75       43.45
+Metal3     18.18   35 to 60      41.82  4.08 to 34.91    25 to 75       40.09
+Metal4     19.25   35 to 60      40.75  3.00 to 39.14    25 to 75       35.86
+Metal5     6.10    35 to 60      53.90  2.67 to 9.48     25 to 75       65.52
+TopMetal1  9.01    25 to 70      60.99  7.60 to 11.38    none           none
 TopMetal2  0.00    25 to 70      70.00  0.00             none           none
 =========  ======  ============  =====  ===============  =============  ===============
 
@@ -374,9 +422,10 @@ towers.
 
 The sign-off run holds the release GDS to the kit's main DRC rules with no
 marker, and to LVS, with the SRAMs as black boxes whose pins and surroundings
-are checked. The kit's whole deck, the extra rules included (862 rules
-against the 590 of the main deck), ran once on the release layout with
-``make drc-full`` and found no marker (``runs/drc-full.rst``).
+are checked. Run ``p2`` found no marker with the main deck. The kit's whole
+deck, the extra rules included (862 rules against the 590 of the main deck),
+ran with ``make drc-full`` on the layouts of releases 1.0 and 1.1 and found no
+marker (``runs/drc-full.rst``). It has not been run on the release 1.2 layout.
 
 Hand-off report
 ---------------
@@ -390,28 +439,36 @@ ports of its pass. The hand-off report gives, in every mode, the worst setup
 slack of each of these nets and the depth of its buffer tree, counted in
 buffers and inverters from the driving register to the farthest load.
 
-The table comes from ``make reports`` on the release 1.1 layout at the slow
-corner, with the parasitics of its sign-off run. Depth is the deepest tree of
-the row's nets, sinks the most loads of one tree, and the slack the worst of
-the row.
+The table comes from ``make reports`` on the release 1.2 layout (run ``p2``)
+at the slow corner, with the parasitics of its sign-off run. Depth is the
+deepest tree of the row's nets, sinks the most loads of one tree, and the
+slack the worst of the row.
 
 ===============  =====  =====  =====  ===================  ====================
 net              nets   depth  sinks  ``func`` slack (ns)  ``shift`` slack (ns)
 ===============  =====  =====  =====  ===================  ====================
-``pipe_hold``    1      3      68     +3.729               +33.729
-length           24     4      17     +6.407               +36.408
-reciprocal       156    2      9      +3.948               +33.948
-tail select      64     1      5      +7.744               +37.745
-tail address     40     1      4      +7.476               +37.476
+``pipe_hold``    1      3      68     +3.945               +33.945
+length           57     6      26     +2.612               +32.612
+reciprocal       6      6      26     +2.612               +32.612
+tail select      64     1      5      +7.808               +37.808
+tail address     40     0      4      +7.176               +37.176
 ===============  =====  =====  =====  ===================  ====================
 
-The worst setup slack of the whole block is +0.880 ns in ``func`` and
-+4.163 ns in ``shift``, on other paths. In ``func`` it is the clock-gate enable
-of the stall count that release 1.1 added (``runs/eco-1.rst``); release 1.0
-had +1.812 ns. ``pipe_hold`` has 0.181 ns less than in release 1.0
-(+3.910 ns). The ECO left its cells as they were but rerouted 420 nets, some
-of them beside the counter and the stall logic; the change was not traced
-further.
+Release 1.2 registers no reciprocal. Each normalizer decodes it from the
+stage 8 length, so the reciprocal row follows the nets of the stage 8 length
+registers, which also belong to the length row. Those registers now drive the
+decode in the three normalizers of their pass, and they give both rows their
+worst slack, at 6 buffer levels [depth 4 and +6.407 ns for the length, depth
+2 and +3.948 ns for the reciprocal registers]. The report step of ``make signoff`` in run
+``p2`` still looked for the reciprocal registers and failed. The table is
+from ``make reports`` run again on the same layout and parasitics once the
+row followed the stage 8 length (``runs/signoff-5.rst``). ``pipe_hold`` had
++3.729 ns in release 1.1.
+
+The worst setup slack of the whole block is +1.658 ns in ``func`` and
++4.160 ns in ``shift`` [+0.880, +4.163], on other paths. In ``func`` it lies
+in the per-field setup of the geometry unit. The worst hold slack is
++0.033 ns at the fast corner [+0.085], into the data pins of a history SRAM.
 
 Pin order
 ---------

@@ -163,7 +163,7 @@ estimate of ``make power-estimate`` and the stage report, before routing.
 ================================================  ==========================================
 try                                               outcome
 ================================================  ==========================================
-slew aim of 0.15 ns for the tree builder           1.0 mW less, spread 0.247 ns, but the aim
+slew aim of 0.15 ns for the tree builder          1.0 mW less, spread 0.247 ns, but the aim
                                                   binds every clock, and ``ctl_clk`` arrived
                                                   0.1 ns earlier
 a separate aim for each clock                     the builder takes the tightest for both
@@ -173,7 +173,7 @@ a longest distance of 500 or 800 um between       insertion 3.4 and 2.6 ns
 tree cells
 set root, tree and leaf cells                     1,952 buffers, 0.6 mW more than the aim
                                                   alone
-the builder's own evening after leaf sizing        the round made the skew worse and was
+the builder's own evening after leaf sizing       the round made the skew worse and was
                                                   undone
 a repeater on each slow trunk net                 spread 0.538 ns, because it delays one
                                                   branch against the others
@@ -192,20 +192,21 @@ A mutant on new logic that the locked bench cannot catch enables a gate or a
 macro more often and leaves the output exact. Further draws on the new code
 found such survivors: ``last_read`` stuck at 0 and ``access_enable`` stuck at
 1 in the bank scheduler (seeds 5 and 6), ``column_moves`` stuck at 1 in the
-plane (configured draw), the line-gate enable ``column == 0`` stuck at 1
-(seed 7) and ``~walk.major_y`` stuck at 1 (seed 8, set aside). The SRAM
-access counts catch the first two (``make sram-counts`` holds repeated reads
-to 0.1 mW). The draw of seed 8 caught 25 of 30, one below the bar, with no
-survivor on changed logic. ``runs/mutants-12.rst`` examines the draws of
-seeds 3 and 4.
+plane (configured draw), the line-gate enable ``column == 0`` stuck at 1 (seed
+7) and ``~walk.major_y`` stuck at 1 (seed 8, set aside). The SRAM access
+counts catch the first two (``make sram-counts`` holds repeated reads to 0.1
+mW). On the register changes the draw of seed 7 caught 26 of 30 and 16 of 20,
+and that of seed 8 25 of 30, one below the bar, with no survivor on changed
+logic. ``runs/mutants-12.rst`` examines the draws of seeds 3 and 4.
 
 Not checked
 -----------
 
 The SRAM power is sign-off's estimate, which takes the pins ``A_MEN``,
 ``A_WEN`` and ``A_REN`` as independent. The counts times the Liberty's energy
-per access give 39.8 mW for the macros of ``mem`` where sign-off gives 28.1
-mW, so the saving in silicon may differ. Glitch power is left out, since the
+per access give 39.8 mW for the macros of ``p0`` and 34.0 mW for those of
+``p2``, where sign-off gives 33.2 and 28.1 mW, so the saving in silicon may
+differ. Glitch power is left out, since the
 activity comes from a run without delays. That the line-gated register
 groups keep the function exact rests on the locked bench and on the argument
 that every pixel of a line follows its column-0 pixel, with no assertion.
