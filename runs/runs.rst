@@ -439,3 +439,14 @@ router's violations.
      - 0
      - 804,420
      - ``power-1.rst``, ``signoff-5.rst``
+   * - ``make signoff`` from a clean checkout, release 1.2
+     - c62b897 (layout identical to ``p2``)
+     - whole sign-off, SIGNOFF PASS (31 checks), own checks pass;
+       ``--release`` SIGNOFF PASS
+     - +1.658
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 804,420
+     - ``signoff-5.rst``

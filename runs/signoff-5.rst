@@ -68,5 +68,37 @@ Mutants caught 28 of 30 of the configured draw and 20 of 20 in control logic,
 coverage reached 99.9% of lines and 96.9% of branches, and the rtl check
 rests 85 of 27,331 compare points on random cycles.
 
-The clean-checkout ``make signoff`` of the commit that holds these figures
-and the ``--release`` run are added below once made.
+Clean checkout of c62b897
+-------------------------
+
+Release 1.2 is commit c62b897, which holds these figures and the documents
+that name the run. ``make signoff`` ran on a clean checkout of it beside the
+lock. It rebuilt the block from the RTL to GDS and its views, whose final
+DEF is identical to that of ``p2``, signed it off and ran the own checks
+(``build/signoff/signoff-logs/verdicts.txt``):
+
+.. code-block:: text
+
+   signoff         PASS  SIGNOFF PASS mbe: 31 passed; not applicable: frozen, rebuilt, levels
+   xcheck          PASS  xcheck: PASS
+   scan-flush      PASS  scan-flush: PASS, 8 chains, 8250 flops, 1327 shift cycles
+   reports         PASS  CELLS PASS
+   check-floorplan PASS  floorplan check: all passed
+   views-check     PASS  VIEWS CHECK PASS
+   density         PASS  density: PASS
+   stall-count     PASS  grep -Fxq 'STALL COUNT PASS' build/stall_count/unit.log
+   power-report    PASS  POWER CLASSES PASS
+   clock-levels    PASS  LEVELS ungated trunk        sg13g2_buf_8        20 nets, worst load slew 0.142 ns, deepest level 10
+
+The record of ``p2-record`` matched, and ``tb/pending`` is empty.
+
+Release bars
+------------
+
+``signoff run signoff/mbe.toml --release`` on the layout of that checkout, in
+its own output folder (``build/signoff/release``), with nothing open:
+
+.. code-block:: text
+
+   SIGNOFF PASS mbe: 31 passed; not applicable: frozen, rebuilt, levels
+
