@@ -9,7 +9,9 @@ takes in. Later work that changes the architecture gets the same review and
 adds its rows here. S1 to S7 are the failing cases of a plain design of the
 ``STALL_COUNT`` register added in release 1.1, each fixed in its
 specification (interface description, Stall count) and RTL. P1 to P3 are the
-findings on the power recovery of release 1.2, each fixed in its plan.
+findings on the power recovery of release 1.2, each fixed in its plan. M1 to
+M4 are the findings on the memory self-test and the decap of release 1.3,
+each fixed in its plan.
 
 Bench runs are named by their test name. Every check named in the table
 passes at commit 22a8caa: the twelve bench runs, the four-state reset
@@ -264,3 +266,48 @@ runs of release 1.2 and its power record (``runs/power-1.rst``).
        further draws are run on the new code.
      - ``make sram-counts`` in the power record (``runs/power-1.rst``);
        mutant draws in ``runs/mutants-12.rst``
+   * - M1
+     - An open or a stuck-at on A_ADDR[9] of a history bank, between its
+       input register and the macro. Scan cannot see it, because
+       ``test_mode`` disables every macro, and a test through the macro's
+       BIST port cannot either, because A_BIST_EN replaces every functional
+       input inside the macro. The part passes both and aliases history
+       lines in video.
+     - high
+     - The self-test runs through the functional port. A collar drives the D
+       inputs of the existing SRAM input registers through a multiplexer,
+       so the macro pins stay register-driven. The BIST ports stay tied off.
+     - ``make mbist-faults`` (an open address pin among the planted faults)
+   * - M2
+     - A mutant that ties a collar's compare to 0, or an address counter that
+       stops at 511, passes a clean test run. The sign-off bench has twelve
+       runs at most, no reach into the design and a watchdog shorter than a
+       test with planted faults.
+     - high
+     - One clean test is folded into an existing bench run, with
+       ``mbist_done`` checked on its exact edge and ``MBIST_STATUS`` read.
+       Faults are planted by an own check with the project's own SRAM model.
+       Fail-path survivors are listed and shown to fail that check.
+     - bench run ``resets`` on RTL and netlists; ``make mbist-faults`` and
+       ``make mbist-faults-bad``; the mutant record
+   * - M3
+     - Decap placed before routing takes the sites of the hold repair after
+       routing. Decap and fillers are both spacer cells, so the repair finds
+       no sites in the channels, which hold the SRAM input paths, or removes
+       decap with no report.
+     - high
+     - Decap is kept out of the SRAM channels and the rows at the macro pins,
+       and a share of every region stays free for the repair. The count and
+       capacitance come from the final layout.
+     - hold at both corners and ``make decap-report`` on the release run
+   * - M4
+     - ``mbist_run`` rises while the output buffer holds a pixel with
+       ``m_axis_tvalid`` high and ``m_axis_tready`` low. Dropping
+       ``m_axis_tvalid`` breaks AXI4-Stream, and draining sends pixels whose
+       history reads returned test data.
+     - high
+     - The sequencer starts only when both passes and both buffers are
+       empty. It stops the input at a pixel-pair boundary, as a field-mark
+       drain does, and keeps it stopped until the next core reset.
+     - bench run ``stalls`` (a test requested in mid-line under output
+       back-pressure)

@@ -44,6 +44,11 @@ port                   dir    width  clock        use
 ``test_mode``          in     1                   test mode, 0 in operation
 ``scan_in``            in     8                   scan chain inputs
 ``scan_out``           out    8                   scan chain outputs
+``mbist_run``          in     1                   memory self-test request,
+                                                  asynchronous (new in release 1.3)
+``mbist_done``         out    1      ``clk``      self-test ended, register output
+``mbist_fail``         out    1      ``clk``      self-test found a fault, register
+                                                  output
 =====================  =====  =====  ===========  =======================================
 
 Both streams follow AXI4-Stream: a transfer takes place on a rising edge of
@@ -132,8 +137,9 @@ ignore writes. A write changes only the bytes whose ``WSTRB`` bit is set.
 =======  ================  ======  ==========  ================================================
 address  name              access  reset       content
 =======  ================  ======  ==========  ================================================
-0x00     ``ID``            RO      0x4D424502  block identifier and version (version 2
-                                               from release 1.1, 0x4D424501 before)
+0x00     ``ID``            RO      0x4D424503  block identifier and version (version 3
+                                               from release 1.3, 2 from release 1.1, 1
+                                               before)
 0x04     ``CONTROL``       RW      0           bit 0 ``COMMIT``: write 1 to commit the shadow
                                                set; reads 1 while the commit is pending
 0x08     ``STATUS``        RO/W1C  0           bit 0 ``COMMIT_PENDING`` (RO), bit 1
@@ -146,6 +152,9 @@ address  name              access  reset       content
                                                last complete field, and bits 31:24
                                                ``FIELDS``, the number of updates (new in
                                                release 1.1)
+0x1C     ``MBIST_STATUS``  RO      0           bits 7:0 ``FAIL``, one per macro, bit 8
+                                               ``DONE``, bit 9 ``BUSY`` (new in release
+                                               1.3)
 0x20     ``CUR_A``         RW      0x001000    bits 23:0, current transform, signed, 12
                                                fractional bits
 0x24     ``CUR_B``         RW      0
@@ -167,7 +176,7 @@ SLVERR and changes nothing, so the set that the core copies is always the one
 that was committed. A write of 0 to ``COMMIT`` is accepted and does nothing.
 ``COMMIT_PENDING`` clears when the core has copied the set at a field mark.
 A read or write of an address that is not in the table, and a write to ``ID``
-or ``STALL_COUNT``, answers SLVERR. Such a read returns 0.
+``STALL_COUNT`` or ``MBIST_STATUS``, answers SLVERR. Such a read returns 0.
 
 Stall count
 ~~~~~~~~~~~
@@ -201,6 +210,53 @@ fields always come from the same update. After a core reset the first mark
 transfer only starts the count, so both fields read 0 until the second mark
 transfer, and no figure covers stall edges before the first. Resets at the
 ports gives what each reset does to the register.
+
+Memory self-test
+~~~~~~~~~~~~~~~~
+
+New in release 1.3. The memory self-test (MBIST) tests the eight SRAM macros
+through their functional pins with March C- on two data backgrounds and an
+address pass. The specification (Memory self-test) gives the algorithm, the
+numbering of the macros and the edge of every step. It is run by the three
+``mbist_`` pins on the west edge, with ``scan_en`` and ``test_mode`` low and
+both clocks running:
+
+#. Assert both resets for at least their minimum length and release them.
+#. Raise ``mbist_run`` and keep it high.
+#. ``mbist_done`` rises 22,536 ``clk`` edges after the first edge that samples
+   ``mbist_run`` high, when the engine was idle and empty. ``mbist_fail`` is
+   valid from the same edge. Both stay steady while ``mbist_run`` is high.
+#. Optionally read ``MBIST_STATUS`` for the failing macros.
+#. Lower ``mbist_run``. Both outputs fall within three ``clk`` edges.
+#. Assert the core reset before any video.
+
+``MBIST_STATUS`` reads as follows. ``BUSY`` is set from the edge at which the
+sequencer leaves idle until the edge at which the test ends. ``DONE`` is set
+at the edge at which the test ends, and stays set after ``mbist_run`` falls.
+``FAIL`` bit ``i`` is set when macro ``i`` returned a wrong word, and keeps the
+result of the last test. The start of a test and a core reset clear ``DONE``
+and ``FAIL``. The control reset leaves the register as it is.
+
+Raising ``mbist_run`` during video stops the input, lets every accepted pixel
+leave the engine, and then runs the test:
+
+* ``s_axis_tready`` falls at the edge after the sequencer leaves idle (the
+  third edge after ``mbist_run`` is sampled high), or, if the last accepted
+  pixel is the even pixel of a pair, at the edge after its partner's
+  transfer. It stays low until the next core reset.
+* The output keeps to AXI4-Stream. A pixel offered on ``m_axis_`` stays
+  offered until it is taken, and every accepted pixel's result leaves as in
+  normal operation, under any back-pressure.
+* The test starts only when the input buffer, the geometry unit, both passes
+  and the output buffer are empty and no setup is running. No test word
+  reaches the output.
+* A field left incomplete by the stop does not complete. The video that
+  follows the core reset starts with a field mark, as after any core reset.
+
+Lowering ``mbist_run`` before the test has started returns the sequencer to
+idle with no test, and the input stays stopped until the next core reset.
+Once started, the test runs to its end. The test draws about 70 mW of macro
+power at the typical corner (integration notes, Memory self-test).
 
 Register access
 ---------------
@@ -368,6 +424,24 @@ meet on one address or resource, the outcome is as follows.
    * - ``ctl_rst_n`` during a field (new in release 1.1)
      - ``STALL_COUNT`` keeps counting, and the figure published at the next
        mark transfer covers the whole field.
+   * - A read of ``MBIST_STATUS`` during a test (new in release 1.3)
+     - The read is answered at once. It returns ``BUSY`` set and ``DONE``
+       clear, and ``FAIL`` bits that a test word has already set. The test
+       is not delayed.
+   * - A write to ``MBIST_STATUS`` (new in release 1.3)
+     - Refused with SLVERR. It changes nothing.
+   * - ``mbist_run`` and the input stream (new in release 1.3)
+     - The input stops at a pixel-pair boundary and every accepted pixel
+       leaves before the test starts (Memory self-test).
+   * - ``mbist_run`` during a field-mark drain or setup (new in release 1.3)
+     - The test waits until the setup has ended and the engine is empty.
+   * - ``rst_n`` during a self-test (new in release 1.3)
+     - The test ends without a result, ``mbist_done`` and ``mbist_fail``
+       fall, and ``MBIST_STATUS`` reads 0. If ``mbist_run`` is still high
+       after the reset, a new test starts.
+   * - ``ctl_rst_n`` during a self-test (new in release 1.3)
+     - The test carries on. ``MBIST_STATUS`` can be read once the control
+       reset has ended.
    * - ``ctl_rst_n`` during traffic
      - An AXI4-Lite transfer in progress ends without a response, and a pending
        commit is withdrawn. The video keeps flowing with the active set.

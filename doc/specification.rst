@@ -828,6 +828,185 @@ bits. Both figures load at one ``clk`` edge, so a read always captures one
 update. The write decode leaves 0x18 out, so a write there answers SLVERR and
 changes nothing.
 
+Memory self-test
+~~~~~~~~~~~~~~~~
+
+New in release 1.3. Scan reaches every flip-flop, but not the SRAM arrays
+nor the nets from the SRAM input registers to the macro pins, because
+``test_mode`` disables every macro. The memory built-in self-test (MBIST)
+tests the eight macros through their functional ports, so that those nets
+are tested together with the arrays. The macros' own BIST ports stay tied
+off, A_BM stays all ones and A_DLY stays 1.
+
+A sequencer, ``mbe_mbist`` (``u_mbist``), runs on ``clk`` near the die center
+and is cleared by the synchronized core reset. It drives a collar,
+``mbe_mbist_collar``, next to each macro in the channels of the towers. A
+collar makes its macro's write data and expected read data from a few control
+bits that the sequencer sends, so no 64-bit bus runs from the center. It
+reaches the macro only through the D inputs of the SRAM input registers that
+already drive the macro pins (address, A_WEN, the enable ahead of the A_MEN
+gate, and the data), through a multiplexer selected by the test flag, so the
+macro pins stay register-driven and their timing does not change. A_REN is
+the inverse of the A_WEN register, as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - macro
+     - input registers
+     - capture at the macro pins
+   * - history bank
+     - the bank scheduler's access registers; data bits 63:60, tied to 0
+       before release 1.3, are registers that the collar loads
+     - the capture register (bits 59:0) and four added bits (63:60)
+   * - running-sum store
+     - the store's enable, write and address registers; the data of both
+       macros of a pass is one bus from the running-sum loop registers
+       (bits 51:0) and the stage 8 length register (bits 54:52), whose D
+       inputs take the multiplexer, and a register for bits 63:55
+     - the capture register (bits 54:0) and nine added bits (63:55)
+
+The gates of these registers are enabled in the test as well. The added
+registers and the sequencer and collar registers are clocked only in a test.
+
+Macro numbering
+^^^^^^^^^^^^^^^
+
+Bit ``i`` of ``FAIL`` in ``MBIST_STATUS`` (interface description, Memory
+self-test) belongs to one macro:
+
+===  ===========================================================
+bit  macro
+===  ===========================================================
+0    pass 0, history bank 0
+1    pass 0, history bank 1
+2    pass 0, running-sum macro of even lines
+3    pass 0, running-sum macro of odd lines
+4    pass 1, history bank 0
+5    pass 1, history bank 1
+6    pass 1, running-sum macro of even lines
+7    pass 1, running-sum macro of odd lines
+===  ===========================================================
+
+Algorithm
+^^^^^^^^^
+
+Every macro runs March C- with two data backgrounds and then an address pass.
+``N`` is the number of words, 1024 for the history banks and 512 for the
+running-sum macros, and ``D`` is the background word:
+
+=======  =========  ==================
+element  order      operations
+=======  =========  ==================
+M0       up         write D
+M1       up         read D, write ~D
+M2       up         read ~D, write D
+M3       down       read D, write ~D
+M4       down       read ~D, write D
+M5       up         read D
+=======  =========  ==================
+
+The six elements run first with the solid background, ``D = 0``, and then
+with the checkerboard, in which ``D`` is 0x5555_5555_5555_5555 at even
+addresses and 0xAAAA_AAAA_AAAA_AAAA at odd ones. The address pass then
+writes every word with its address word ``A`` in increasing order (A0) and
+reads it back in the same order (A1). Bit ``i`` of ``A`` is bit ``i mod 10``
+of the address, inverted when ``i / 10`` is odd, with the address taken as
+10 bits for the 512-word macros. Aliased or stuck address lines therefore
+return another address word.
+
+One operation is made on every ``clk`` cycle, with no idle cycle between
+elements or backgrounds. An element with two operations makes both at one
+address on consecutive cycles, the read first. A macro of ``N`` words takes
+``2 x 10 N + 2 N = 22 N`` operations: 22,528 for a history bank and 11,264 for
+a running-sum macro. All eight macros start together, and the running-sum
+macros finish first.
+
+Compare
+^^^^^^^
+
+The read access of a 1024x64 macro takes 7.3 ns at the slow corner, so no
+logic follows A_DOUT in the access cycle. The word is captured in the capture
+register at the macro pins, and the collar compares that register with its
+expected word on the next cycle. A mismatch sets the macro's sticky fail bit.
+With ``S`` the ``clk`` edge at which the sequencer starts the test, operation
+``k`` of a macro is:
+
+=================================================  ===========
+step                                               edge
+=================================================  ===========
+held in the sequencer's operation registers        ``S + k``
+loaded into the macro's input registers            ``S + k + 1``
+made by the macro                                  ``S + k + 2``
+read word loaded into the capture register         ``S + k + 3``
+compared, fail bit updated                         ``S + k + 4``
+=================================================  ===========
+
+The last compare of the running-sum macros is at edge ``S + 11,267`` and that
+of the history banks at ``S + 22,531``. The sequencer ends the test at edge
+``S + 22,532``.
+
+Sequence
+^^^^^^^^
+
+``mbist_run`` is asynchronous to the block and is sampled by a two-flop
+synchronizer (``mbe_sync``) on ``clk``. The sequencer has four states:
+
+=======  ==============================================================
+state    behaviour
+=======  ==============================================================
+idle     waits for the synchronized ``mbist_run``
+drain    stops the input and waits for the engine to empty
+test     runs the operations above on all eight macros
+done     drives ``mbist_done`` high, and ``mbist_fail`` high if any fail
+         bit is set, until the synchronized ``mbist_run`` is low
+=======  ==============================================================
+
+In idle, a high synchronized ``mbist_run`` moves the sequencer to drain. In
+drain, a low one moves it back to idle with no test. The input is stopped at
+a pixel-pair boundary of the accepted input, because an even pixel waits in
+the geometry unit's pair stage for its odd partner and would keep the
+pipeline busy. A parity flag follows the input transfers: it expects an even
+pixel after a core reset, an odd pixel after the transfer of a pixel that
+carries a line mark or that was expected even, and an even pixel otherwise.
+Once the sequencer is in drain and the next expected pixel is even, the stop
+flag is set, and the input buffer's ready register loads 0 at that edge. Every
+line has an even number of pixels, so every accepted pixel has its partner
+and leaves the engine. The stop flag stays set until the next core reset, also
+after the test. Video must follow a core reset, because the test has
+overwritten the history and the running sums and the geometry unit's place
+in the field is lost.
+
+The test starts at the edge at which the stop flag is set, the input buffer
+is empty, no pass or geometry stage holds a pixel (``pipeline_empty``), the
+output buffer is empty and no setup is running. That edge clears the fail
+bits and ``DONE``. Because the engine is empty, ``pipe_hold`` stays low for
+the whole test, so no macro access is held, and an assertion in
+``mbe_mbist`` checks it. The test, once started, runs to its end whatever
+``mbist_run`` does. ``mbist_done`` and ``mbist_fail`` are register outputs.
+
+With the engine idle and empty, and ``R`` the first ``clk`` edge at which the
+synchronizer's first stage samples ``mbist_run`` high, the events fall on
+these edges:
+
+=================================================  ================
+event                                              edge
+=================================================  ================
+synchronizer output high                           ``R + 1``
+sequencer in drain                                 ``R + 2``
+stop flag set, ``s_axis_tready`` low               ``R + 3``
+test starts (``S``)                                ``R + 4``
+running-sum macros' last compare                   ``R + 11,271``
+history banks' last compare                        ``R + 22,535``
+``mbist_done`` high, ``mbist_fail`` valid          ``R + 22,536``
+=================================================  ================
+
+The test takes 22,536 cycles, 225.4 us at 100 MHz. A core reset at any time
+returns the sequencer to idle and clears the stop flag, the fail bits and
+``DONE``. In ``shift`` no macro is enabled, whatever the sequencer holds,
+because ``test_mode`` closes every A_MEN gate.
+
 Reset implementation
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -838,7 +1017,9 @@ internal resets inactive. The internal reset clears the control registers
 asynchronously. In the core these are the valid bits, the field-mark state, the
 flags of both buffers, the scheduler state and write queues, the setup sequence
 and the walk, the stall flags, the active set, the commit acknowledge, the
-status bits and, from release 1.1, every register of the stall count. In the
+status bits, from release 1.1 every register of the stall count, and from
+release 1.3 the self-test's state, stop flag, parity flag, fail bits and
+``DONE``. In the
 control domain they are the AXI4-Lite flags, the shadow set and the commit
 request. The macros and the pipeline's data registers, apart
 from the geometry unit's output, are not reset. No unwritten macro word is ever
