@@ -978,8 +978,8 @@ after the test. Video must follow a core reset, because the test has
 overwritten the history and the running sums and the geometry unit's place
 in the field is lost.
 
-The test starts at the edge at which the stop flag is set, the input buffer
-is empty, no pass or geometry stage holds a pixel (``pipeline_empty``), the
+The test starts at the first edge at which the stop flag has been set, the
+input buffer is empty, no pass or geometry stage holds a pixel (``pipeline_empty``), the
 output buffer is empty and no setup is running. That edge clears the fail
 bits and ``DONE``. Because the engine is empty, ``pipe_hold`` stays low for
 the whole test, so no macro access is held, and an assertion in
