@@ -49,6 +49,7 @@ TRACK_Y = 0.42
 STREAM_PITCH = 10.0
 REGISTER_PITCH = 6.0
 WEST_PITCH = 6.0
+TEST_PREFIXES = ("scan_", "mbist_")
 
 MACRO_CELL = re.compile(r"^RM_IHPSG13_")
 TIE_PREFIX = "sg13g2_tie"
@@ -212,6 +213,10 @@ def read_pin_order(path, ports):
     if missing or twice:
         sys.exit(f"pin order: missing {sorted(missing)[:8]}, listed twice {sorted(twice)[:8]}")
     return edges
+
+
+def is_test_pin(bit):
+    return bit.startswith(TEST_PREFIXES) or bit == "test_mode"
 
 
 def role_of(name, cell, macros):
@@ -433,8 +438,8 @@ def main():
         sys.exit("pin order: the north section holds pins of no known interface")
 
     west = edges["west"]
-    clocks = [bit for bit in west if not (bit.startswith("scan_") or bit == "test_mode")]
-    tests = [bit for bit in west if bit.startswith("scan_") or bit == "test_mode"]
+    tests = [bit for bit in west if is_test_pin(bit)]
+    clocks = [bit for bit in west if not is_test_pin(bit)]
     if west != clocks + tests:
         sys.exit("pin order: clocks and resets must come before the test pins in the west section")
     history_middle = (channel[("history", 0)][1] + channel[("history", 1)][0]) / 2

@@ -23,6 +23,8 @@ MIN_LAYER = "Metal2"
 MAX_LAYER = "TopMetal1"
 FORBIDDEN_LAYER = "TopMetal2"
 SUPPLY_LAYER = "TopMetal1"
+CLOCK_PINS = {"clk", "ctl_clk", "rst_n", "ctl_rst_n"}
+TEST_PREFIXES = ("scan_", "mbist_")
 
 # targets of scan
 CHAINS = 8
@@ -355,6 +357,17 @@ def check_pins(design, order):
           else f"spans {spans}")
     wrong = [name for name in signals if not (name.startswith(("s_axis_", "m_axis_", "s_axil_")) or name in order.get("west", []))]
     check(not wrong, "west edge content", f"pins that belong elsewhere: {wrong[:4]}")
+
+    # west edge: clocks and resets at the history channel, the test pins above them
+    west = [name for name in order.get("west", []) if name in pins and pins[name]["at"] is not None]
+    clocks = [name for name in west if name in CLOCK_PINS]
+    tests = [name for name in west if name.startswith(TEST_PREFIXES) or name == "test_mode"]
+    other = sorted(set(west) - set(clocks) - set(tests))
+    top_clock = max((pins[name]["at"][1] for name in clocks), default=y1)
+    low = [name for name in tests if pins[name]["at"][1] <= top_clock]
+    check(not other and not low and clocks and tests, "west edge groups",
+          f"{len(clocks)} clock and reset pins, {len(tests)} test pins, "
+          f"neither {other[:4]}, test pins not north of the clocks {low[:4]}")
 
 
 def check_layers(design, settings):
