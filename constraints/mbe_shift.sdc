@@ -80,3 +80,14 @@ set_output_delay {*}$control -min 0 [get_ports {scan_out[7]}]
 # stage within half a core period, and hold has no meaning for such an input.
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]
+
+# memory test
+# mbist_run is asynchronous and enters only the first stage of a two-flop
+# synchronizer, so it is bounded like the resets and has no hold check. The
+# tester ignores mbist_done and mbist_fail while the chains shift, and they
+# get a quarter of the shift period like the other outputs.
+set_max_delay 5.0 -ignore_clock_latency -from [get_ports mbist_run]
+set_false_path -hold -from [get_ports mbist_run]
+set memory_test_out [get_ports {mbist_done mbist_fail}]
+set_output_delay {*}$core -max 10.0 $memory_test_out
+set_output_delay {*}$core -min 0 $memory_test_out

@@ -46,6 +46,19 @@ name = "scan_out*"
 modes = ["func"]
 output_pct = [0, 25]
 
+# The memory test's results are register outputs that stay steady until the
+# tester lowers mbist_run, and get a quarter of the clk period like the scan
+# outputs. mbist_run is asynchronous and bounded by a maximum delay.
+[[timing.port]]
+name = "mbist_done"
+modes = ["func"]
+output_pct = [0, 25]
+
+[[timing.port]]
+name = "mbist_fail"
+modes = ["func"]
+output_pct = [0, 25]
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
@@ -63,6 +76,12 @@ scheme = "reset"
 from = ["rst_n", "ctl_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each asserted and released through its own two-stage synchronizer on its domain's clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_run"]
+modes = ["func"]
+reason = "the tester drives mbist_run without regard to clk; it enters only the first stage of the two-flop synchronizer mbe_sync on clk, whose second stage alone reaches the memory test sequencer"
 
 # Ports that the specification leaves without function: TDATA bits 31:30
 # (Video format) and the register bits above 23 (interface description,
