@@ -341,7 +341,7 @@ signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) synth
 	$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) gds
-	$(PYTHON) scripts/feed_points.py --def $(SIGNOFF_RESULTS)/6_final.def --out signoff/mbe_feeds.toml
+	$(MAKE) feeds FEEDS_DEF=$(SIGNOFF_RESULTS)/6_final.def FEEDS_OUT=build/signoff/$(SIGNOFF_RUN)-feeds.toml
 	signoff run signoff/mbe.toml --only parasitics -D results=$(SIGNOFF_RESULTS) -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_PARASITICS) >$(SIGNOFF_LOGS)/parasitics.log 2>&1
 	grep -q '^PASS  *parasitics' $(SIGNOFF_LOGS)/parasitics.log
@@ -362,6 +362,34 @@ signoff:
 	$(call signoff_step,clock-levels,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) clock-levels REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics)
 	@cat $(SIGNOFF_LOGS)/verdicts.txt
 	! grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/verdicts.txt
+
+# The feed points of the IR analysis follow the TopMetal1 straps of the
+# final layout. They are computed under build/ and must equal the committed
+# signoff/mbe_feeds.toml, which sign-off reads, so that a release build
+# leaves the checkout as it was. A grid that moves on purpose needs the new
+# file committed before sign-off.
+FEEDS_DEF ?= $(FLOW_RESULTS)/6_final.def
+FEEDS_OUT ?= $(FLOW_WORK)/feeds.toml
+FEEDS_BAD = build/feeds-bad
+
+.PHONY: feeds feeds-bad
+feeds:
+	@test -f $(FEEDS_DEF) || { echo "feeds: no layout $(FEEDS_DEF)"; exit 1; }
+	mkdir -p $(dir $(FEEDS_OUT))
+	$(PYTHON) scripts/feed_points.py --def $(FEEDS_DEF) --out $(FEEDS_OUT) --against signoff/mbe_feeds.toml
+
+# the comparison must fail on a copy of the layout whose first VDD strap on
+# TopMetal1 stands one track further east
+feeds-bad:
+	@test -f $(FEEDS_DEF) || { echo "feeds-bad: no layout $(FEEDS_DEF)"; exit 1; }
+	mkdir -p $(FEEDS_BAD)
+	awk '/^ *- VDD / {vdd = 1} vdd && !done && $$1 == "NEW" && $$2 == "TopMetal1" && $$6 == "STRIPE" { \
+	  x = $$8; gsub("\\( " x " ", "( " x + 480 " "); done = 1} {print}' $(FEEDS_DEF) >$(FEEDS_BAD)/6_final.def
+	! cmp -s $(FEEDS_DEF) $(FEEDS_BAD)/6_final.def
+	$(MAKE) --no-print-directory feeds FEEDS_DEF=$(FEEDS_BAD)/6_final.def FEEDS_OUT=$(FEEDS_BAD)/feeds.toml \
+	  >$(FEEDS_BAD)/feeds.log 2>&1; test $$? -ne 0
+	grep -F 'feed_points: FAIL, $(FEEDS_BAD)/feeds.toml differs from signoff/mbe_feeds.toml at lines 4' $(FEEDS_BAD)/feeds.log
+	@echo "feeds-bad: the moved VDD strap is reported"
 
 # The kit's whole DRC deck, extra rules included, on one layout: the sign-off
 # configuration with extra_rules set, judged for drc alone. It runs on one
