@@ -359,6 +359,7 @@ signoff:
 	$(call signoff_step,density,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) density)
 	$(call signoff_step,stall-count,$(MAKE) stall-count-test)
 	$(call signoff_step,power-report,$(MAKE) power-report POWER_RUN=$(SIGNOFF_OUT) POWER_RESULTS=$(SIGNOFF_RESULTS))
+	$(call signoff_step,decap-report,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) decap-report)
 	$(call signoff_step,clock-levels,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) clock-levels REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics)
 	@cat $(SIGNOFF_LOGS)/verdicts.txt
 	! grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/verdicts.txt
@@ -390,6 +391,37 @@ feeds-bad:
 	  >$(FEEDS_BAD)/feeds.log 2>&1; test $$? -ne 0
 	grep -F 'feed_points: FAIL, $(FEEDS_BAD)/feeds.toml differs from signoff/mbe_feeds.toml at lines 4' $(FEEDS_BAD)/feeds.log
 	@echo "feeds-bad: the moved VDD strap is reported"
+
+# Decap cells of a layout by region, with their capacitance per mm2 and the
+# free sites of the rows. Neither the Liberty nor the LEF views of the decap
+# cells give their capacitance, so it is simulated from the kit's SPICE
+# netlists at the typical corner first.
+PDK_ROOT ?= /opt/pdk
+DECAP_DEF ?= $(FLOW_RESULTS)/6_final.def
+DECAP_DIR ?= $(FLOW_WORK)/decap
+DECAP_BAD = build/decap-bad
+
+.PHONY: decap-report decap-report-bad
+decap-report:
+	@test -f $(DECAP_DEF) || { echo "decap-report: no layout $(DECAP_DEF)"; exit 1; }
+	mkdir -p $(DECAP_DIR)
+	$(PYTHON) scripts/decap_capacitance.py --pdk $(PDK_ROOT)/ihp-sg13g2 --work $(DECAP_DIR)/spice \
+	  --out $(DECAP_DIR)/capacitance.txt
+	$(PYTHON) scripts/decap_report.py --def $(DECAP_DEF) $(addprefix --lef ,$(FLOW_LEFS)) \
+	  --capacitance $(DECAP_DIR)/capacitance.txt >$(DECAP_DIR)/decap.txt; \
+	  status=$$?; cat $(DECAP_DIR)/decap.txt; test $$status -eq 0
+
+# the report must fail on a copy of the layout whose hold buffers, some of
+# them in the SRAM channels, are renamed decap cells
+decap-report-bad:
+	@test -f $(DECAP_DEF) || { echo "decap-report-bad: no layout $(DECAP_DEF)"; exit 1; }
+	mkdir -p $(DECAP_BAD)
+	sed -E 's/^( *- hold[0-9]+) sg13g2_[a-z0-9_]+ \+/\1 sg13g2_decap_8 +/' $(DECAP_DEF) >$(DECAP_BAD)/layout.def
+	$(MAKE) --no-print-directory decap-report DECAP_DEF=$(DECAP_BAD)/layout.def DECAP_DIR=$(DECAP_BAD) \
+	  >$(DECAP_BAD)/report.log 2>&1; test $$? -ne 0
+	grep -E '^FAIL decap placement: [0-9]+ decap cells outside the decap regions .*in channel' $(DECAP_BAD)/decap.txt
+	grep -Fx 'DECAP FAIL' $(DECAP_BAD)/decap.txt
+	@echo "decap-report-bad: the decap cells in the SRAM channels are reported"
 
 # The kit's whole DRC deck, extra rules included, on one layout: the sign-off
 # configuration with extra_rules set, judged for drc alone. It runs on one

@@ -89,10 +89,22 @@ export PRE_GLOBAL_ROUTE_TCL = $(MBE_FLOW)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MBE_FLOW)/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
+# decap after the global route's repairs (decap.tcl), outside the SRAM
+# channels and their mouths and 10 um clear of every macro pin edge. A slot
+# of 12 sites (5.76 um, room for a hold delay cell) stays free before every
+# run of at most 36 sites of decap, so at least a quarter of every region's
+# free sites is left to the hold repair after routing.
+export MBE_DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export MBE_DECAP_SLOT = 12
+export MBE_DECAP_RUN = 36
+export MBE_DECAP_PIN_BAND = 10
+export MBE_DECAP_MOUTH = 30
+
 # detailed route, signals on Metal2 to TopMetal1 as set at the floorplan
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
-# plain filler cells, because the decap cells break rule M1.b of the kit's deck
+# plain filler cells after routing, because decap cells placed there break
+# rule M1.b of the kit's deck
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # reports
