@@ -20,7 +20,7 @@ FLOORPLAN_SCRIPTS = flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/post_
 	flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/post_global_place.tcl flow/scan_stitch.tcl flow/enable_tree.tcl flow/tie_merge.tcl
 CTS_SCRIPTS = flow/pre_cts.tcl flow/clock_leaves.tcl flow/clock_trunk.tcl flow/sram_clock.tcl flow/post_cts.tcl
-ROUTE_SCRIPTS = flow/pre_global_route.tcl flow/post_global_route.tcl
+ROUTE_SCRIPTS = flow/pre_global_route.tcl flow/post_global_route.tcl flow/decap.tcl
 
 LAYPNR = /usr/local/bin/laypnr
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
