@@ -15,7 +15,7 @@ DROPPED_COLUMNS = 13
 MAPPING_LIMIT = 106
 
 # registers by byte address; the identifier holds the version in its low byte
-IDENTIFIER = 0x4D424502
+IDENTIFIER = 0x4D424503
 REGISTERS = {
     0x00: "ID",
     0x04: "CONTROL",
@@ -24,6 +24,7 @@ REGISTERS = {
     0x10: "FIELD_HEIGHT",
     0x14: "SHUTTER",
     0x18: "STALL_COUNT",
+    0x1C: "MBIST_STATUS",
     0x20: "CUR_A",
     0x24: "CUR_B",
     0x28: "CUR_C",
