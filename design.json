@@ -4,12 +4,16 @@
     "rtl/mbe_pkg.sv",
     "rtl/mbe_clock_gate.sv",
     "rtl/mbe_reset_sync.sv",
+    "rtl/mbe_sync.sv",
     "rtl/mbe_sram_1024x64.sv",
     "rtl/mbe_sram_512x64.sv",
     "rtl/mbe_skid.sv",
     "rtl/mbe_stall_count.sv",
     "rtl/mbe_stall.sv",
     "rtl/mbe_regs.sv",
+    "rtl/mbe_mbist_march.sv",
+    "rtl/mbe_mbist.sv",
+    "rtl/mbe_mbist_collar.sv",
     "rtl/mbe_setup.sv",
     "rtl/mbe_plane.sv",
     "rtl/mbe_geometry.sv",

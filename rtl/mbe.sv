@@ -37,7 +37,11 @@ module mbe
   input  logic        scan_en,
   input  logic        test_mode,
   input  logic [7:0]  scan_in,
-  output logic [7:0]  scan_out
+  output logic [7:0]  scan_out,
+
+  input  logic        mbist_run,
+  output logic        mbist_done,
+  output logic        mbist_fail
 );
 
   localparam int APRON = 16;
@@ -110,6 +114,7 @@ module mbe
   logic             line_mark_set;
   logic [23:0]      stalls;
   logic [7:0]       fields;
+  logic [9:0]       mbist_status;
 
   mbe_regs u_regs (
     .ctl_clk(ctl_clk),
@@ -140,11 +145,59 @@ module mbe
     .line_mark_set(line_mark_set),
     .stalls(stalls),
     .fields(fields),
+    .mbist_status(mbist_status),
     .difference(difference),
     .shutter(shutter),
     .image_width(image_width),
     .field_height(field_height)
   );
+
+  // input stop for the memory test. The input stops after a transfer that
+  // completes a pair, because a lone even pixel would wait in the pair stage
+  // for its partner and the pipeline would never drain. The stop holds until
+  // the next core reset.
+  logic mbist_draining;
+  logic input_stopped;
+  logic input_stop;
+  logic input_next_odd;
+  logic input_transfer;
+  logic input_even_after;
+  logic parity_clk;
+  logic stop_clk;
+
+  assign input_transfer = s_axis_tvalid & s_axis_tready;
+  assign input_even_after = input_transfer ? input_next_odd & ~s_axis_tuser[0] : ~input_next_odd;
+  assign input_stop = input_stopped | (mbist_draining & input_even_after);
+
+  mbe_clock_gate u_parity_gate (
+    .clk(clk),
+    .enable(input_transfer),
+    .test_enable(scan_en),
+    .gated_clk(parity_clk)
+  );
+
+  always_ff @(posedge parity_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      input_next_odd <= 1'b0;
+    end else begin
+      input_next_odd <= s_axis_tuser[0] | ~input_next_odd;
+    end
+  end
+
+  mbe_clock_gate u_stop_gate (
+    .clk(clk),
+    .enable(mbist_draining),
+    .test_enable(scan_en),
+    .gated_clk(stop_clk)
+  );
+
+  always_ff @(posedge stop_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      input_stopped <= 1'b0;
+    end else begin
+      input_stopped <= input_stop;
+    end
+  end
 
   // input buffer
   logic        input_valid;
@@ -157,6 +210,7 @@ module mbe
     .clk(clk),
     .reset_n(core_reset_n),
     .scan_en(scan_en),
+    .stop(input_stop),
     .in_valid(s_axis_tvalid),
     .in_data({s_axis_tuser, s_axis_tdata[29:0]}),
     .in_ready(s_axis_tready),
@@ -210,6 +264,47 @@ module mbe
     .out_pixel(geometry_pixel)
   );
 
+  // memory test sequencer
+  logic      mbist_run_sync;
+  logic [1:0] mbist_test;
+  logic      mbist_start;
+  mbist_op_t mbist_history_operation;
+  mbist_op_t mbist_history_compare;
+  mbist_op_t mbist_store_operation;
+  mbist_op_t mbist_store_compare;
+  logic [3:0] pass0_fail;
+  logic [3:0] pass1_fail;
+
+  mbe_sync u_mbist_sync (
+    .clk(clk),
+    .data(mbist_run),
+    .sync_data(mbist_run_sync)
+  );
+
+  mbe_mbist u_mbist (
+    .clk(clk),
+    .reset_n(core_reset_n),
+    .scan_en(scan_en),
+    .run(mbist_run_sync),
+    .stopped(input_stopped),
+    .input_empty(~input_valid),
+    .pipeline_empty(pipeline_empty),
+    .output_empty(~m_axis_tvalid),
+    .setup_busy_next(setup_busy_next),
+    .pipe_hold(pipe_hold),
+    .fail({pass1_fail, pass0_fail}),
+    .draining(mbist_draining),
+    .test(mbist_test),
+    .start(mbist_start),
+    .history_operation(mbist_history_operation),
+    .history_compare(mbist_history_compare),
+    .store_operation(mbist_store_operation),
+    .store_compare(mbist_store_compare),
+    .done(mbist_done),
+    .failed(mbist_fail),
+    .status(mbist_status)
+  );
+
   // blur passes
   logic   pass0_valid;
   pixel_t pass0_pixel;
@@ -228,7 +323,14 @@ module mbe
     .in_valid(geometry_valid),
     .in_pixel(geometry_pixel),
     .out_valid(pass0_valid),
-    .out_pixel(pass0_pixel)
+    .out_pixel(pass0_pixel),
+    .mbist_test(mbist_test[0]),
+    .mbist_start(mbist_start),
+    .mbist_history_operation(mbist_history_operation),
+    .mbist_history_compare(mbist_history_compare),
+    .mbist_store_operation(mbist_store_operation),
+    .mbist_store_compare(mbist_store_compare),
+    .mbist_fail(pass0_fail)
   );
 
   mbe_pass u_pass1 (
@@ -243,7 +345,14 @@ module mbe
     .in_valid(pass0_valid),
     .in_pixel(pass0_pixel),
     .out_valid(pass1_valid),
-    .out_pixel(pass1_pixel)
+    .out_pixel(pass1_pixel),
+    .mbist_test(mbist_test[1]),
+    .mbist_start(mbist_start),
+    .mbist_history_operation(mbist_history_operation),
+    .mbist_history_compare(mbist_history_compare),
+    .mbist_store_operation(mbist_store_operation),
+    .mbist_store_compare(mbist_store_compare),
+    .mbist_fail(pass1_fail)
   );
 
   // output filter: useful columns only, marks from the position
@@ -297,6 +406,7 @@ module mbe
     .clk(clk),
     .reset_n(core_reset_n),
     .scan_en(scan_en),
+    .stop(1'b0),
     .in_valid(filter_valid & ~pipe_hold),
     .in_data(filter_word),
     .in_ready(unused_output_ready),
@@ -308,5 +418,11 @@ module mbe
 
   assign m_axis_tuser = output_word[31:30];
   assign m_axis_tdata = {2'b00, output_word[29:0]};
+
+  // a memory test starts only behind a stopped input
+  assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1) !(mbist_test[0] & (~input_stopped | s_axis_tready)))
+    else $error("input open during a memory test");
+  assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1) !(mbist_start & ~input_stopped))
+    else $error("memory test started before the input stop");
 
 endmodule

@@ -14,7 +14,12 @@ module mbe_bank_scheduler (
   output logic [59:0] capture,
   output logic [59:0] slot,
   output logic        conflict,
-  output logic        busy
+  output logic        busy,
+  input  logic        mbist_test,
+  input  logic        mbist_start,
+  input  mbe_pkg::mbist_op_t mbist_operation,
+  input  mbe_pkg::mbist_op_t mbist_compare,
+  output logic        mbist_fail
 );
 
   // stages here are 0 (scheduling), 1 (macro input), 2 (macro read) and 3
@@ -39,7 +44,8 @@ module mbe_bank_scheduler (
   logic        last_read;
   logic [1:0]  access_owner;
   logic [9:0]  access_address;
-  logic [63:0] access_data;
+  logic [59:0] access_data;
+  logic [63:60] access_data_high;
   logic        fresh;
   logic [1:0]  fresh_owner;
   logic        entry_valid [2];
@@ -194,6 +200,30 @@ module mbe_bank_scheduler (
     end
   end
 
+  // memory test, through the macro input registers
+  logic        test_enable;
+  logic        test_write;
+  logic [9:0]  test_address;
+  logic [63:0] test_data;
+  logic [63:0] test_capture;
+
+  mbe_mbist_collar #(
+    .ADDRESS_BITS(10)
+  ) u_collar (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .start(mbist_start),
+    .operation(mbist_operation),
+    .compare(mbist_compare),
+    .capture(test_capture),
+    .enable(test_enable),
+    .write(test_write),
+    .address(test_address),
+    .data(test_data),
+    .fail(mbist_fail)
+  );
+
   // clock gates
   logic state_clk;
   logic access_clk;
@@ -209,14 +239,14 @@ module mbe_bank_scheduler (
 
   mbe_clock_gate u_access_gate (
     .clk(clk),
-    .enable(bank_edge & (load_read | load_write)),
+    .enable(bank_edge & (load_read | load_write | mbist_test)),
     .test_enable(scan_en),
     .gated_clk(access_clk)
   );
 
   mbe_clock_gate u_data_gate (
     .clk(clk),
-    .enable(bank_edge & load_write),
+    .enable(bank_edge & (load_write | mbist_test)),
     .test_enable(scan_en),
     .gated_clk(data_clk)
   );
@@ -251,8 +281,8 @@ module mbe_bank_scheduler (
       captured <= next_captured;
       conflict <= next_conflict;
       access_valid <= load_read | load_write;
-      access_write <= load_write;
-      access_enable <= (load_read & ~repeat_read) | load_write;
+      access_write <= mbist_test ? test_write : load_write;
+      access_enable <= mbist_test ? test_enable : (load_read & ~repeat_read) | load_write;
       if (load_read | load_write) begin
         last_read <= load_read;
       end
@@ -269,11 +299,34 @@ module mbe_bank_scheduler (
   end
 
   always_ff @(posedge access_clk) begin
-    access_address <= load_write ? entry_address[0] : candidate_address;
+    if (mbist_test) begin
+      access_address <= test_address;
+    end else begin
+      access_address <= load_write ? entry_address[0] : candidate_address;
+    end
   end
 
   always_ff @(posedge data_clk) begin
-    access_data <= {4'd0, write_data[entry_age[0]]};
+    access_data <= mbist_test ? test_data[59:0] : write_data[entry_age[0]];
+  end
+
+  // data bits that only the memory test writes; they are 0 from reset, and a
+  // test is always followed by a reset before video
+  logic test_clk;
+
+  mbe_clock_gate u_test_gate (
+    .clk(clk),
+    .enable(mbist_test),
+    .test_enable(scan_en),
+    .gated_clk(test_clk)
+  );
+
+  always_ff @(posedge test_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      access_data_high <= '0;
+    end else begin
+      access_data_high <= test_data[63:60];
+    end
   end
 
   // macro; a held edge starts an access only when this bank asked for it
@@ -286,7 +339,7 @@ module mbe_bank_scheduler (
     .test_mode(test_mode),
     .write(access_write),
     .address(access_address),
-    .write_data(access_data),
+    .write_data({access_data_high, access_data}),
     .read_data(read_data)
   );
 
@@ -295,6 +348,14 @@ module mbe_bank_scheduler (
     capture <= read_data[59:0];
     slot <= capture;
   end
+
+  logic [63:60] capture_high;
+
+  always_ff @(posedge test_clk) begin
+    capture_high <= read_data[63:60];
+  end
+
+  assign test_capture = {capture_high, capture};
 
   assign busy = entry_valid[0] | entry_valid[1] | (access_valid & access_write);
 
@@ -311,8 +372,10 @@ module mbe_bank_scheduler (
     else $error("bank write queue overflow");
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(conflict & ~pipe_hold))
     else $error("bank conflict without a held cycle");
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(access_enable & ~access_valid))
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(access_enable & ~access_valid & ~mbist_test))
     else $error("bank macro enabled without an access");
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(mbist_test & (load_read | load_write | access_valid)))
+    else $error("bank access of the pipeline during a memory test");
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(access_valid & access_write & ~access_enable))
     else $error("bank write left out");
 

@@ -18,7 +18,12 @@ module mbe_history (
   output logic [59:0] slot [2],
   output logic [39:0] line_sample [mbe_pkg::LMAX],
   output logic        conflict,
-  output logic        busy
+  output logic        busy,
+  input  logic        mbist_test,
+  input  logic        mbist_start,
+  input  mbe_pkg::mbist_op_t mbist_operation,
+  input  mbe_pkg::mbist_op_t mbist_compare,
+  output logic [1:0]  mbist_fail
 );
 
   // history word: {Cr, Cb, key odd, luma odd, key even, luma even}
@@ -162,7 +167,12 @@ module mbe_history (
       .capture(capture[b]),
       .slot(slot[b]),
       .conflict(bank_conflict[b]),
-      .busy(bank_busy[b])
+      .busy(bank_busy[b]),
+      .mbist_test(mbist_test),
+      .mbist_start(mbist_start),
+      .mbist_operation(mbist_operation),
+      .mbist_compare(mbist_compare),
+      .mbist_fail(mbist_fail[b])
     );
   end
 

@@ -10,7 +10,14 @@ module mbe_pass (
   input  logic            in_valid,
   input  mbe_pkg::pixel_t in_pixel,
   output logic            out_valid,
-  output mbe_pkg::pixel_t out_pixel
+  output mbe_pkg::pixel_t out_pixel,
+  input  logic            mbist_test,
+  input  logic            mbist_start,
+  input  mbe_pkg::mbist_op_t mbist_history_operation,
+  input  mbe_pkg::mbist_op_t mbist_history_compare,
+  input  mbe_pkg::mbist_op_t mbist_store_operation,
+  input  mbe_pkg::mbist_op_t mbist_store_compare,
+  output logic [3:0]      mbist_fail
 );
 
   // stages: 1 pairing and store read address, 2 store read and walk
@@ -279,19 +286,37 @@ module mbe_pass (
     assign store_sums[s] = sums_register;
   end
 
+  // running sums: Y, Cb, Cr, K
+  logic [12:0] sum [4];
+  logic [54:0] write_word;
+  logic [54:0] mbist_word;
+
   for (genvar s = 5; s <= 8; s++) begin : g_length
     logic [2:0] length_register;
 
-    always_ff @(posedge stage_clk[s]) begin
-      length_register <= length[s - 1];
+    if (s < 8) begin : g_stage
+      always_ff @(posedge stage_clk[s]) begin
+        length_register <= length[s - 1];
+      end
+    end else begin : g_store
+      // the stage 8 length also drives store data bits 54:52, which a memory
+      // test writes through it; the test flag joins the valid bit, not the hold
+      logic length_clk;
+
+      mbe_clock_gate u_length_gate (
+        .clk(clk),
+        .enable(advance & (valid[7] | mbist_test)),
+        .test_enable(scan_en),
+        .gated_clk(length_clk)
+      );
+
+      always_ff @(posedge length_clk) begin
+        length_register <= mbist_test ? mbist_word[54:52] : length[7];
+      end
     end
 
     assign length[s] = length_register;
   end
-
-  // running sums: Y, Cb, Cr, K
-  logic [12:0] sum [4];
-  logic [54:0] write_word;
 
   assign write_word = {length[8], sum[3], sum[2], sum[1], sum[0]};
 
@@ -317,7 +342,13 @@ module mbe_pass (
     .write_parity(pixel[7].line[0]),
     .write_column(pixel[7].column[8:0]),
     .write_left(pixel[7].columns_left),
-    .write_word(write_word)
+    .write_word(write_word),
+    .mbist_test(mbist_test),
+    .mbist_start(mbist_start),
+    .mbist_operation(mbist_store_operation),
+    .mbist_compare(mbist_store_compare),
+    .mbist_word(mbist_word),
+    .mbist_fail(mbist_fail[3:2])
   );
 
   // history
@@ -346,7 +377,12 @@ module mbe_pass (
     .slot(slot),
     .line_sample(line_sample),
     .conflict(conflict),
-    .busy(history_busy)
+    .busy(history_busy),
+    .mbist_test(mbist_test),
+    .mbist_start(mbist_start),
+    .mbist_operation(mbist_history_operation),
+    .mbist_compare(mbist_history_compare),
+    .mbist_fail(mbist_fail[1:0])
   );
 
   // history words by register: capture and slot of bank 0, then of bank 1
@@ -412,6 +448,8 @@ module mbe_pass (
       .word_even(word_even[c]),
       .word_odd(word_odd[c]),
       .line_sample(line_field[c]),
+      .mbist_test(mbist_test),
+      .mbist_sum(mbist_word[13 * c +: 13]),
       .sum(sum[c])
     );
   end

@@ -24,4 +24,15 @@ package mbe_pkg;
     logic [LMAX:1][11:0] step_times;
   } walk_t;
 
+  // one memory test operation, or the compare that follows a read; the
+  // address is zero-extended to 10 bits for the 512-word macros
+  typedef struct packed {
+    logic valid;
+    logic write;
+    logic invert;
+    logic checkerboard;
+    logic address_word;
+    logic [9:0] address;
+  } mbist_op_t;
+
 endpackage

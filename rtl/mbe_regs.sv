@@ -29,13 +29,14 @@ module mbe_regs (
   input  logic        line_mark_set,
   input  logic [23:0] stalls,
   input  logic [7:0]  fields,
+  input  logic [9:0]  mbist_status,
   output logic [5:0][24:0] difference,
   output logic [8:0]  shutter,
   output logic [11:0] image_width,
   output logic [10:0] field_height
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h4D42_4502;
+  localparam logic [31:0] IDENTIFIER = 32'h4D42_4503;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
@@ -46,6 +47,7 @@ module mbe_regs (
   localparam logic [5:0] INDEX_HEIGHT = 6'h04;
   localparam logic [5:0] INDEX_SHUTTER = 6'h05;
   localparam logic [5:0] INDEX_STALL_COUNT = 6'h06;
+  localparam logic [5:0] INDEX_MBIST_STATUS = 6'h07;
   localparam logic [5:0] INDEX_CURRENT = 6'h08;
   localparam logic [5:0] INDEX_PREVIOUS = 6'h10;
 
@@ -293,16 +295,21 @@ module mbe_regs (
   logic [31:0] read_word;
   logic        read_clk;
   logic        read_stall_count;
+  logic        read_mbist_status;
 
   assign s_axil_arready = read_ready;
   assign read_fire = read_ready & s_axil_arvalid;
 
-  // STALL_COUNT is decoded for reads alone, so a write to it finds no
-  // register and answers SLVERR, as a write to ID does. Its two fields come
-  // from core registers that load at one edge, so a read never mixes two updates.
+  // STALL_COUNT and MBIST_STATUS are decoded for reads alone, so a write to
+  // either finds no register and answers SLVERR, as a write to ID does. Their
+  // fields come from core registers read directly, since the clocks are
+  // synchronous; the two fields of STALL_COUNT load at one edge, so a read
+  // never mixes two updates.
   assign read_stall_count = s_axil_araddr == {INDEX_STALL_COUNT, 2'b00};
-  assign read_mapped = register_mapped(s_axil_araddr) | read_stall_count;
+  assign read_mbist_status = s_axil_araddr == {INDEX_MBIST_STATUS, 2'b00};
+  assign read_mapped = register_mapped(s_axil_araddr) | read_stall_count | read_mbist_status;
   assign read_word = read_stall_count ? {fields, stalls}
+                   : read_mbist_status ? {22'd0, mbist_status}
                    : read_mapped ? register_view(s_axil_araddr[7:2], commit_pending, status_sticky,
                                                  shadow_width, shadow_height, shadow_shutter,
                                                  transforms_flat)

@@ -12,6 +12,8 @@ module mbe_runsum (
   input  logic [9:0]  word_even [4],
   input  logic [9:0]  word_odd [4],
   input  logic [9:0]  line_sample [mbe_pkg::LMAX],
+  input  logic        mbist_test,
+  input  logic [12:0] mbist_sum,
   output logic [12:0] sum
 );
 
@@ -31,9 +33,11 @@ module mbe_runsum (
     .gated_clk(load_clk)
   );
 
+  // the test flag joins the valid bit and not the hold, so that pipe_hold
+  // keeps its depth to this gate; it is low all through a memory test
   mbe_clock_gate u_loop_gate (
     .clk(clk),
-    .enable(advance & r7_valid),
+    .enable(advance & (r7_valid | mbist_test)),
     .test_enable(scan_en),
     .gated_clk(loop_clk)
   );
@@ -74,7 +78,8 @@ module mbe_runsum (
     end
   end
 
-  // running sum; only the predecessor select and one add are in the loop
+  // running sum; only the predecessor select, one add and the memory test
+  // select are in the loop
   logic signed [13:0] increment;
   logic [12:0]        predecessor;
   logic [12:0]        sum_next;
@@ -84,7 +89,7 @@ module mbe_runsum (
   assign sum_next = predecessor + increment[12:0];
 
   always_ff @(posedge loop_clk) begin
-    sum <= sum_next;
+    sum <= mbist_test ? mbist_sum : sum_next;
   end
 
 endmodule

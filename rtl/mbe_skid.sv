@@ -4,6 +4,7 @@ module mbe_skid #(
   input  logic             clk,
   input  logic             reset_n,
   input  logic             scan_en,
+  input  logic             stop,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             in_ready,
@@ -43,7 +44,8 @@ module mbe_skid #(
 
   assign full_next = spare_valid_next;
 
-  // ready stays low through reset, so nothing is accepted before the first edge after it
+  // ready stays low through reset, so nothing is accepted before the first
+  // edge after it, and from a stop on
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       out_valid <= 1'b0;
@@ -52,7 +54,7 @@ module mbe_skid #(
     end else begin
       out_valid <= head_valid_next;
       spare_valid <= spare_valid_next;
-      in_ready <= ~spare_valid_next;
+      in_ready <= ~spare_valid_next & ~stop;
     end
   end
 

@@ -20,7 +20,13 @@ module mbe_sumstore (
   input  logic        write_parity,
   input  logic [8:0]  write_column,
   input  logic [9:0]  write_left,
-  input  logic [54:0] write_word
+  input  logic [54:0] write_word,
+  input  logic        mbist_test,
+  input  logic        mbist_start,
+  input  mbe_pkg::mbist_op_t mbist_operation,
+  input  mbe_pkg::mbist_op_t mbist_compare,
+  output logic [54:0] mbist_word,
+  output logic [1:0]  mbist_fail
 );
 
   // word: {length, key, Cr, Cb, luma}, 3 + 4 x 13 bits
@@ -45,6 +51,12 @@ module mbe_sumstore (
     .gated_clk(control_clk)
   );
 
+  // memory test operations, the same for both macros
+  logic        test_enable [2];
+  logic        test_write [2];
+  logic [8:0]  test_address [2];
+  logic [63:0] test_data [2];
+
   // macro input registers
   logic       macro_enable [2];
   logic       macro_write [2];
@@ -66,8 +78,13 @@ module mbe_sumstore (
       buffer_pending <= 1'b0;
     end else begin
       for (int k = 0; k < 2; k++) begin
-        macro_enable[k] <= (read_request & (read_parity == 1'(k))) | (write_request & ~write_buffered & (write_parity == 1'(k)));
-        macro_write[k] <= write_request & ~write_buffered & (write_parity == 1'(k));
+        if (mbist_test) begin
+          macro_enable[k] <= test_enable[k];
+          macro_write[k] <= test_write[k];
+        end else begin
+          macro_enable[k] <= (read_request & (read_parity == 1'(k))) | (write_request & ~write_buffered & (write_parity == 1'(k)));
+          macro_write[k] <= write_request & ~write_buffered & (write_parity == 1'(k));
+        end
         read_done[k] <= macro_enable[k] & ~macro_write[k];
       end
       buffer_pending <= write_request & write_buffered;
@@ -76,7 +93,9 @@ module mbe_sumstore (
 
   always_ff @(posedge control_clk) begin
     for (int k = 0; k < 2; k++) begin
-      if (write_request & ~write_buffered & (write_parity == 1'(k))) begin
+      if (mbist_test) begin
+        macro_address[k] <= test_address[k];
+      end else if (write_request & ~write_buffered & (write_parity == 1'(k))) begin
         macro_address[k] <= write_column;
       end else begin
         macro_address[k] <= read_column;
@@ -88,12 +107,32 @@ module mbe_sumstore (
     read_parity_r3 <= read_parity_r2;
   end
 
-  // macros and capture registers at their pins
-  logic [63:0] macro_data;
-  logic [63:0] read_data [2];
-  logic [54:0] capture_word [2];
+  // macros and capture registers at their pins; the test writes bits 54:0
+  // through the running-sum and length registers that drive write_word, and
+  // bits 63:55 through a register of its own, which is 0 from reset
+  logic [63:55] data_high;
+  logic [63:0]  macro_data;
+  logic [63:0]  read_data [2];
+  logic [54:0]  capture_word [2];
+  logic         test_clk;
 
-  assign macro_data = {9'd0, write_word};
+  mbe_clock_gate u_test_gate (
+    .clk(clk),
+    .enable(mbist_test),
+    .test_enable(scan_en),
+    .gated_clk(test_clk)
+  );
+
+  always_ff @(posedge test_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      data_high <= '0;
+    end else begin
+      data_high <= test_data[0][63:55];
+    end
+  end
+
+  assign macro_data = {data_high, write_word};
+  assign mbist_word = test_data[0][54:0];
 
   for (genvar k = 0; k < 2; k++) begin : g_macro
     logic capture_clk;
@@ -123,7 +162,44 @@ module mbe_sumstore (
     end
 
     assign capture_word[k] = capture_register;
+
+    // test capture of the bits that the pipeline leaves unread
+    logic         high_clk;
+    logic [63:55] capture_high;
+
+    mbe_clock_gate u_high_gate (
+      .clk(clk),
+      .enable(mbist_test & read_done[k]),
+      .test_enable(scan_en),
+      .gated_clk(high_clk)
+    );
+
+    always_ff @(posedge high_clk) begin
+      capture_high <= read_data[k][63:55];
+    end
+
+    mbe_mbist_collar #(
+      .ADDRESS_BITS(9)
+    ) u_collar (
+      .clk(clk),
+      .reset_n(reset_n),
+      .scan_en(scan_en),
+      .start(mbist_start),
+      .operation(mbist_operation),
+      .compare(mbist_compare),
+      .capture({capture_high, capture_register}),
+      .enable(test_enable[k]),
+      .write(test_write[k]),
+      .address(test_address[k]),
+      .data(test_data[k]),
+      .fail(mbist_fail[k])
+    );
   end
+
+  // both macros take the data of the first collar
+  logic unused_test_data;
+
+  assign unused_test_data = ^test_data[1];
 
   // the read parity follows the read, so the word of stage 3 is picked by a
   // register of its own and not by the pixel's line
@@ -189,7 +265,11 @@ module mbe_sumstore (
 
   assign buffer_sums = sums_word[51:0];
 
-  // a macro takes either the read or the write of an edge, never both
+  // a macro takes either the read or the write of an edge, never both, and
+  // the pipeline makes no access during a memory test
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(mbist_test & (read_request | write_request)))
+    else $error("store access of the pipeline during a memory test");
+
   for (genvar k = 0; k < 2; k++) begin : g_check
     assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(read_request & (read_parity == 1'(k)) & write_request & ~write_buffered & (write_parity == 1'(k))))
       else $error("store macro asked to read and write together");

@@ -38,6 +38,9 @@ module mbe_scan_tb;
   logic test_mode;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
+  logic mbist_run;
+  logic mbist_done;
+  logic mbist_fail;
 
   mbe dut (
     .clk(clk),
@@ -72,7 +75,10 @@ module mbe_scan_tb;
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in),
-    .scan_out(scan_out)
+    .scan_out(scan_out),
+    .mbist_run(mbist_run),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail)
   );
 
   int chain_length [CHAINS];
@@ -211,6 +217,7 @@ module mbe_scan_tb;
     s_axil_arvalid = 1'b0;
     s_axil_rready = 1'b0;
     scan_in = '0;
+    mbist_run = 1'b0;
 
     // sample the chain outputs, then present the next input bits, between rising edges
     for (int cycle = 0; cycle < shift_cycles; cycle++) begin

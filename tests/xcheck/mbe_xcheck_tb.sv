@@ -55,6 +55,9 @@ module mbe_xcheck_tb;
   logic test_mode;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
+  logic mbist_run;
+  logic mbist_done;
+  logic mbist_fail;
 
   mbe dut (
     .clk(clk),
@@ -89,7 +92,10 @@ module mbe_xcheck_tb;
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in),
-    .scan_out(scan_out)
+    .scan_out(scan_out),
+    .mbist_run(mbist_run),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail)
   );
 
   int errors;
@@ -162,6 +168,8 @@ module mbe_xcheck_tb;
       if ($isunknown(m_axis_tvalid)) report_unknown("m_axis_tvalid", 32'(m_axis_tvalid));
       if ($isunknown(m_axis_tuser)) report_unknown("m_axis_tuser", 32'(m_axis_tuser));
       if (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata)) report_unknown("m_axis_tdata", m_axis_tdata);
+      if ($isunknown(mbist_done)) report_unknown("mbist_done", 32'(mbist_done));
+      if ($isunknown(mbist_fail)) report_unknown("mbist_fail", 32'(mbist_fail));
     end
     if (control_checked_from >= 0) begin
       if ($isunknown(s_axil_awready)) report_unknown("s_axil_awready", 32'(s_axil_awready));
@@ -209,7 +217,7 @@ module mbe_xcheck_tb;
     data = s_axil_rdata;
     reads_done++;
     $display("XCHECK NOTE read 0x%h: %h, response %b", address, data, s_axil_rresp);
-    if (address == 8'h00 && data !== 32'h4D42_4502) begin
+    if (address == 8'h00 && data !== 32'h4D42_4503) begin
       errors++;
       $display("XCHECK ERROR cycle %0d: ID reads %h", cycle, data);
     end
@@ -309,6 +317,7 @@ module mbe_xcheck_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
+    mbist_run = 1'b0;
 
     // both resets at the minimum length, both clocks running
     repeat (RESET_CYCLES) @(posedge clk);

@@ -1,0 +1,187 @@
+module mbe_mbist
+  import mbe_pkg::*;
+(
+  input  logic      clk,
+  input  logic      reset_n,
+  input  logic      scan_en,
+  input  logic      run,
+  input  logic      stopped,
+  input  logic      input_empty,
+  input  logic      pipeline_empty,
+  input  logic      output_empty,
+  input  logic      setup_busy_next,
+  input  logic      pipe_hold,
+  input  logic [7:0] fail,
+  output logic      draining,
+  output logic [1:0] test,
+  output logic      start,
+  output mbist_op_t history_operation,
+  output mbist_op_t history_compare,
+  output mbist_op_t store_operation,
+  output mbist_op_t store_compare,
+  output logic      done,
+  output logic      failed,
+  output logic [9:0] status
+);
+
+  // states: idle (no flag set), draining, testing and done
+  logic testing;
+  logic finish;
+  logic ended;
+  logic draining_next;
+  logic testing_next;
+  logic done_next;
+
+  // the input has stopped at a pair boundary and everything behind it is empty
+  assign start = draining & run & stopped & input_empty & pipeline_empty & output_empty & ~setup_busy_next;
+
+  always_comb begin
+    draining_next = draining ? run & ~start : run & ~testing & ~done;
+    testing_next = start | (testing & ~finish);
+    done_next = (testing & finish) | (done & run);
+  end
+
+  logic state_clk;
+
+  mbe_clock_gate u_state_gate (
+    .clk(clk),
+    .enable(run | draining | testing | done),
+    .test_enable(scan_en),
+    .gated_clk(state_clk)
+  );
+
+  // the pins are registers, and the test copies load with the state
+  always_ff @(posedge state_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      draining <= 1'b0;
+      testing <= 1'b0;
+      test <= '0;
+      done <= 1'b0;
+      failed <= 1'b0;
+      ended <= 1'b0;
+    end else begin
+      draining <= draining_next;
+      testing <= testing_next;
+      test <= {2{testing_next}};
+      done <= done_next;
+      failed <= (testing & finish) ? |fail : failed & done_next;
+      ended <= (testing & finish) | (ended & ~start);
+    end
+  end
+
+  assign status = {draining | testing, ended, fail};
+
+  // operation streams of the 1024- and 512-word macros, each delayed by three
+  // edges to its compare, which is made one edge after the capture
+  mbist_op_t operation [2];
+  mbist_op_t compare [2];
+  logic      test_clk;
+
+  mbe_clock_gate u_test_gate (
+    .clk(clk),
+    .enable(testing),
+    .test_enable(scan_en),
+    .gated_clk(test_clk)
+  );
+
+  for (genvar s = 0; s < 2; s++) begin : g_stream
+    localparam int BITS = (s == 0) ? 10 : 9;
+
+    logic            march_valid;
+    logic            march_write;
+    logic            march_invert;
+    logic            march_checkerboard;
+    logic            march_address_word;
+    logic [BITS-1:0] march_address;
+
+    mbe_mbist_march #(
+      .ADDRESS_BITS(BITS)
+    ) u_march (
+      .clk(clk),
+      .reset_n(reset_n),
+      .scan_en(scan_en),
+      .start(start),
+      .valid(march_valid),
+      .write(march_write),
+      .invert(march_invert),
+      .checkerboard(march_checkerboard),
+      .address_word(march_address_word),
+      .address(march_address)
+    );
+
+    logic            stage_valid [1:3];
+    logic            stage_write [1:3];
+    logic            stage_invert [1:3];
+    logic            stage_checkerboard [1:3];
+    logic            stage_address_word [1:3];
+    logic [BITS-1:0] stage_address [1:3];
+
+    always_ff @(posedge test_clk or negedge reset_n) begin
+      if (!reset_n) begin
+        for (int k = 1; k <= 3; k++) begin
+          stage_valid[k] <= 1'b0;
+        end
+      end else begin
+        stage_valid[1] <= march_valid;
+        stage_valid[2] <= stage_valid[1];
+        stage_valid[3] <= stage_valid[2];
+      end
+    end
+
+    always_ff @(posedge test_clk) begin
+      stage_write[1] <= march_write;
+      stage_invert[1] <= march_invert;
+      stage_checkerboard[1] <= march_checkerboard;
+      stage_address_word[1] <= march_address_word;
+      stage_address[1] <= march_address;
+      for (int k = 2; k <= 3; k++) begin
+        stage_write[k] <= stage_write[k - 1];
+        stage_invert[k] <= stage_invert[k - 1];
+        stage_checkerboard[k] <= stage_checkerboard[k - 1];
+        stage_address_word[k] <= stage_address_word[k - 1];
+        stage_address[k] <= stage_address[k - 1];
+      end
+    end
+
+    always_comb begin
+      operation[s].valid = march_valid;
+      operation[s].write = march_write;
+      operation[s].invert = march_invert;
+      operation[s].checkerboard = march_checkerboard;
+      operation[s].address_word = march_address_word;
+      operation[s].address = 10'(march_address);
+      compare[s].valid = stage_valid[3] & ~stage_write[3];
+      compare[s].write = 1'b0;
+      compare[s].invert = stage_invert[3];
+      compare[s].checkerboard = stage_checkerboard[3];
+      compare[s].address_word = stage_address_word[3];
+      compare[s].address = 10'(stage_address[3]);
+    end
+
+    // the 1024-word stream is the longer one, and the test ends one edge
+    // after its last compare
+    if (s == 0) begin : g_end
+      logic retired;
+
+      always_ff @(posedge test_clk or negedge reset_n) begin
+        if (!reset_n) begin
+          retired <= 1'b0;
+        end else begin
+          retired <= stage_valid[3];
+        end
+      end
+
+      assign finish = retired & ~stage_valid[3];
+    end
+  end
+
+  assign history_operation = operation[0];
+  assign history_compare = compare[0];
+  assign store_operation = operation[1];
+  assign store_compare = compare[1];
+
+  // the empty pipeline leaves the hold low, so no test access is held
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(testing & pipe_hold))
+    else $error("pipeline held during a memory test");
+
+endmodule
