@@ -24,9 +24,9 @@ proc captured {command} {
 
 say "stage $::env(MBE_STAGE), parasitics from $::env(MBE_PARASITICS)"
 
-# cells and area, fillers apart
-set counts [dict create logic 0 repeaters 0 flops 0 clock_gates 0 diodes 0 fillers 0]
-set areas [dict create cells 0.0 macros 0.0 fillers 0.0]
+# cells and area, fillers and decap apart
+set counts [dict create logic 0 repeaters 0 flops 0 clock_gates 0 diodes 0 fillers 0 decap 0]
+set areas [dict create cells 0.0 macros 0.0 fillers 0.0 decap 0.0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -38,6 +38,11 @@ foreach inst [$block getInsts] {
   if {[string match sg13g2_fill_* $name]} {
     dict incr counts fillers
     dict set areas fillers [expr {[dict get $areas fillers] + $area}]
+    continue
+  }
+  if {[string match sg13g2_decap_* $name]} {
+    dict incr counts decap
+    dict set areas decap [expr {[dict get $areas decap] + $area}]
     continue
   }
   dict set areas cells [expr {[dict get $areas cells] + $area}]
@@ -55,12 +60,13 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-set cells [expr {[tcl::mathop::+ {*}[dict values $counts]] - [dict get $counts fillers]}]
+set cells [expr {[tcl::mathop::+ {*}[dict values $counts]] - [dict get $counts fillers] - [dict get $counts decap]}]
 say [format "cells %d (logic %d, buffers and inverters %d, scan flops %d, clock gates %d, antenna diodes %d), area %.0f um2" \
   $cells [dict get $counts logic] [dict get $counts repeaters] [dict get $counts flops] \
   [dict get $counts clock_gates] [dict get $counts diodes] [dict get $areas cells]]
-say [format "fillers %d, %.0f um2; macros %.0f um2; core %.0f um2; utilization %.1f %%" [dict get $counts fillers] \
-  [dict get $areas fillers] [dict get $areas macros] $core_area \
+say [format "fillers %d, %.0f um2; decap %d, %.0f um2; macros %.0f um2; core %.0f um2; utilization %.1f %%" \
+  [dict get $counts fillers] [dict get $areas fillers] [dict get $counts decap] [dict get $areas decap] \
+  [dict get $areas macros] $core_area \
   [expr {100.0 * ([dict get $areas cells] + [dict get $areas macros]) / $core_area}]]
 set repair 0
 set hold_buffers 0
