@@ -472,8 +472,8 @@ views-check-bad:
 	$(VIEWS_CHECK) --views $(VIEWS) --lef $(VIEWS_BAD)/mbe.lef --only lef \
 	  --work $(VIEWS_BAD)/lef --out $(VIEWS_BAD)/lef.txt >/dev/null; test $$? -eq 1
 	grep -F "FAIL lef/order/north: 169 pins, out of order ['s_axis_tdata[0] at 267.36', 's_axis_tdata[1] at 257.28']" $(VIEWS_BAD)/lef.txt
-	grep -F "FAIL lef/side/west: 22 pins, 1 elsewhere ['rst_n on east']" $(VIEWS_BAD)/lef.txt
-	grep -F "FAIL lef/pins: 192 listed pins, missing ['m_axis_tready']" $(VIEWS_BAD)/lef.txt
+	grep -F "FAIL lef/side/west: 25 pins, 1 elsewhere ['rst_n on east']" $(VIEWS_BAD)/lef.txt
+	grep -F "FAIL lef/pins: 195 listed pins, missing ['m_axis_tready']" $(VIEWS_BAD)/lef.txt
 	$(VIEWS_CHECK) --views $(VIEWS) --sdc func=constraints/mbe_func.sdc --only sdc \
 	  --work $(VIEWS_BAD)/sdc --out $(VIEWS_BAD)/sdc.txt >/dev/null; test $$? -eq 1
 	grep -F "FAIL sdc/func/standalone: holds ['a path', 'a source command', 'the arrival helper']" $(VIEWS_BAD)/sdc.txt
@@ -531,7 +531,7 @@ views-check-bad:
 	$(VIEWS_CHECK) --views $(VIEWS) --netlist $(VIEWS_BAD)/mbe_port.v --only netlist \
 	  --work $(VIEWS_BAD)/netlist_port --out $(VIEWS_BAD)/netlist_port.txt >/dev/null; test $$? -eq 1
 	grep -F 'PASS netlist/link' $(VIEWS_BAD)/netlist_port.txt
-	grep -F "FAIL netlist/ports: module mbe, 192 ports, missing ['scan_en'], not in the LEF view ['scan_enable']" \
+	grep -F "FAIL netlist/ports: module mbe, 195 ports, missing ['scan_en'], not in the LEF view ['scan_enable']" \
 	  $(VIEWS_BAD)/netlist_port.txt
 	$(PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
 	  cell = layout.cell("RM_IHPSG13_1P_512x64_c2_bm_bist"); cell.prune_subcells(); cell.clear_shapes(); \
