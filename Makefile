@@ -341,7 +341,7 @@ signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) synth
 	$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) gds
-	$(PYTHON) scripts/feed_points.py --def $(SIGNOFF_RESULTS)/6_final.def --out signoff/mbe_feeds.toml
+	$(MAKE) feeds FEEDS_DEF=$(SIGNOFF_RESULTS)/6_final.def FEEDS_OUT=build/signoff/$(SIGNOFF_RUN)-feeds.toml
 	signoff run signoff/mbe.toml --only parasitics -D results=$(SIGNOFF_RESULTS) -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_PARASITICS) >$(SIGNOFF_LOGS)/parasitics.log 2>&1
 	grep -q '^PASS  *parasitics' $(SIGNOFF_LOGS)/parasitics.log
@@ -359,9 +359,69 @@ signoff:
 	$(call signoff_step,density,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) density)
 	$(call signoff_step,stall-count,$(MAKE) stall-count-test)
 	$(call signoff_step,power-report,$(MAKE) power-report POWER_RUN=$(SIGNOFF_OUT) POWER_RESULTS=$(SIGNOFF_RESULTS))
+	$(call signoff_step,decap-report,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) decap-report)
 	$(call signoff_step,clock-levels,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) clock-levels REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics)
 	@cat $(SIGNOFF_LOGS)/verdicts.txt
 	! grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/verdicts.txt
+
+# The feed points of the IR analysis follow the TopMetal1 straps of the
+# final layout. They are computed under build/ and must equal the committed
+# signoff/mbe_feeds.toml, which sign-off reads, so that a release build
+# leaves the checkout as it was. A grid that moves on purpose needs the new
+# file committed before sign-off.
+FEEDS_DEF ?= $(FLOW_RESULTS)/6_final.def
+FEEDS_OUT ?= $(FLOW_WORK)/feeds.toml
+FEEDS_BAD = build/feeds-bad
+
+.PHONY: feeds feeds-bad
+feeds:
+	@test -f $(FEEDS_DEF) || { echo "feeds: no layout $(FEEDS_DEF)"; exit 1; }
+	mkdir -p $(dir $(FEEDS_OUT))
+	$(PYTHON) scripts/feed_points.py --def $(FEEDS_DEF) --out $(FEEDS_OUT) --against signoff/mbe_feeds.toml
+
+# the comparison must fail on a copy of the layout whose first VDD strap on
+# TopMetal1 stands one track further east
+feeds-bad:
+	@test -f $(FEEDS_DEF) || { echo "feeds-bad: no layout $(FEEDS_DEF)"; exit 1; }
+	mkdir -p $(FEEDS_BAD)
+	awk '/^ *- VDD / {vdd = 1} vdd && !done && $$1 == "NEW" && $$2 == "TopMetal1" && $$6 == "STRIPE" { \
+	  x = $$8; gsub("\\( " x " ", "( " x + 480 " "); done = 1} {print}' $(FEEDS_DEF) >$(FEEDS_BAD)/6_final.def
+	! cmp -s $(FEEDS_DEF) $(FEEDS_BAD)/6_final.def
+	$(MAKE) --no-print-directory feeds FEEDS_DEF=$(FEEDS_BAD)/6_final.def FEEDS_OUT=$(FEEDS_BAD)/feeds.toml \
+	  >$(FEEDS_BAD)/feeds.log 2>&1; test $$? -ne 0
+	grep -F 'feed_points: FAIL, $(FEEDS_BAD)/feeds.toml differs from signoff/mbe_feeds.toml at lines 4' $(FEEDS_BAD)/feeds.log
+	@echo "feeds-bad: the moved VDD strap is reported"
+
+# Decap cells of a layout by region, with their capacitance per mm2 and the
+# free sites of the rows. Neither the Liberty nor the LEF views of the decap
+# cells give their capacitance, so it is simulated from the kit's SPICE
+# netlists at the typical corner first.
+PDK_ROOT ?= /opt/pdk
+DECAP_DEF ?= $(FLOW_RESULTS)/6_final.def
+DECAP_DIR ?= $(FLOW_WORK)/decap
+DECAP_BAD = build/decap-bad
+
+.PHONY: decap-report decap-report-bad
+decap-report:
+	@test -f $(DECAP_DEF) || { echo "decap-report: no layout $(DECAP_DEF)"; exit 1; }
+	mkdir -p $(DECAP_DIR)
+	$(PYTHON) scripts/decap_capacitance.py --pdk $(PDK_ROOT)/ihp-sg13g2 --work $(DECAP_DIR)/spice \
+	  --out $(DECAP_DIR)/capacitance.txt
+	$(PYTHON) scripts/decap_report.py --def $(DECAP_DEF) $(addprefix --lef ,$(FLOW_LEFS)) \
+	  --capacitance $(DECAP_DIR)/capacitance.txt >$(DECAP_DIR)/decap.txt; \
+	  status=$$?; cat $(DECAP_DIR)/decap.txt; test $$status -eq 0
+
+# the report must fail on a copy of the layout whose hold buffers, some of
+# them in the SRAM channels, are renamed decap cells
+decap-report-bad:
+	@test -f $(DECAP_DEF) || { echo "decap-report-bad: no layout $(DECAP_DEF)"; exit 1; }
+	mkdir -p $(DECAP_BAD)
+	sed -E 's/^( *- hold[0-9]+) sg13g2_[a-z0-9_]+ \+/\1 sg13g2_decap_8 +/' $(DECAP_DEF) >$(DECAP_BAD)/layout.def
+	$(MAKE) --no-print-directory decap-report DECAP_DEF=$(DECAP_BAD)/layout.def DECAP_DIR=$(DECAP_BAD) \
+	  >$(DECAP_BAD)/report.log 2>&1; test $$? -ne 0
+	grep -E '^FAIL decap placement: [0-9]+ decap cells outside the decap regions .*in channel' $(DECAP_BAD)/decap.txt
+	grep -Fx 'DECAP FAIL' $(DECAP_BAD)/decap.txt
+	@echo "decap-report-bad: the decap cells in the SRAM channels are reported"
 
 # The kit's whole DRC deck, extra rules included, on one layout: the sign-off
 # configuration with extra_rules set, judged for drc alone. It runs on one
@@ -412,8 +472,8 @@ views-check-bad:
 	$(VIEWS_CHECK) --views $(VIEWS) --lef $(VIEWS_BAD)/mbe.lef --only lef \
 	  --work $(VIEWS_BAD)/lef --out $(VIEWS_BAD)/lef.txt >/dev/null; test $$? -eq 1
 	grep -F "FAIL lef/order/north: 169 pins, out of order ['s_axis_tdata[0] at 267.36', 's_axis_tdata[1] at 257.28']" $(VIEWS_BAD)/lef.txt
-	grep -F "FAIL lef/side/west: 22 pins, 1 elsewhere ['rst_n on east']" $(VIEWS_BAD)/lef.txt
-	grep -F "FAIL lef/pins: 192 listed pins, missing ['m_axis_tready']" $(VIEWS_BAD)/lef.txt
+	grep -F "FAIL lef/side/west: 25 pins, 1 elsewhere ['rst_n on east']" $(VIEWS_BAD)/lef.txt
+	grep -F "FAIL lef/pins: 195 listed pins, missing ['m_axis_tready']" $(VIEWS_BAD)/lef.txt
 	$(VIEWS_CHECK) --views $(VIEWS) --sdc func=constraints/mbe_func.sdc --only sdc \
 	  --work $(VIEWS_BAD)/sdc --out $(VIEWS_BAD)/sdc.txt >/dev/null; test $$? -eq 1
 	grep -F "FAIL sdc/func/standalone: holds ['a path', 'a source command', 'the arrival helper']" $(VIEWS_BAD)/sdc.txt
@@ -471,7 +531,7 @@ views-check-bad:
 	$(VIEWS_CHECK) --views $(VIEWS) --netlist $(VIEWS_BAD)/mbe_port.v --only netlist \
 	  --work $(VIEWS_BAD)/netlist_port --out $(VIEWS_BAD)/netlist_port.txt >/dev/null; test $$? -eq 1
 	grep -F 'PASS netlist/link' $(VIEWS_BAD)/netlist_port.txt
-	grep -F "FAIL netlist/ports: module mbe, 192 ports, missing ['scan_en'], not in the LEF view ['scan_enable']" \
+	grep -F "FAIL netlist/ports: module mbe, 195 ports, missing ['scan_en'], not in the LEF view ['scan_enable']" \
 	  $(VIEWS_BAD)/netlist_port.txt
 	$(PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
 	  cell = layout.cell("RM_IHPSG13_1P_512x64_c2_bm_bist"); cell.prune_subcells(); cell.clear_shapes(); \
