@@ -84,3 +84,19 @@ sram-counts-sim:
 	  $(SIM_SRAM_MODELS) tests/models/sg13g2_slgcp_1.sv -f $(SRAM_COUNTS_RTL) tb/mbe_tb.sv \
 	  tests/sram_counts/mbe_sram_monitor.sv --top mbe_tb --seed $(SIM_SEED) +test=workload \
 	  >$(SRAM_COUNTS_DIR)/workload.log 2>&1
+
+# planted faults of the memory test, with the project's own SRAM models in
+# place of the kit's; MBIST_FAULTS_RTL names the source list, so that a
+# patched copy can be run
+MBIST_FAULTS_DIR ?= build/mbist_faults/rtl
+MBIST_FAULTS_RTL ?= rtl/files.f
+MBIST_FAULTS_MODELS = tests/mbist/mbe_fault_pkg.sv tests/mbist/mbe_fault_sram.sv \
+	tests/mbist/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv tests/mbist/RM_IHPSG13_1P_512x64_c2_bm_bist.sv \
+	tests/mbist/mbe_mbist_monitor.sv
+
+.PHONY: mbist-faults-sim
+mbist-faults-sim:
+	$(PYTHON) scripts/run_mbist_faults.py --out $(MBIST_FAULTS_DIR) -- \
+	  poppy sim --timescale 1ns/1ps +define+FUNCTIONAL --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  --seed $(SIM_SEED) $(MBIST_FAULTS_MODELS) tests/models/sg13g2_slgcp_1.sv -f $(MBIST_FAULTS_RTL) \
+	  tests/mbist/mbe_mbist_tb.sv --top mbe_mbist_tb
