@@ -51,10 +51,10 @@ check-floorplan-bad:
 
 # continuous integration: the model and its cases, the bench with mutants and
 # coverage, the four-state reset check, the unit test of the stall counter,
-# the SRAM access counts of the workload, the planted faults that need no
-# layout, then the flow through placement with its checks, the placed netlist
-# with its stitched chains proved equal to the RTL, and the early sign-off on
-# the placed layout
+# the SRAM access counts of the workload, the planted faults of the memory
+# test and the others that need no layout, then the flow through placement
+# with its checks, the placed netlist with its stitched chains proved equal
+# to the RTL, and the early sign-off on the placed layout
 .PHONY: ci ci-function
 ci-function:
 	cd model && $(PYTHON) test_model.py
@@ -66,6 +66,8 @@ ci-function:
 	$(MAKE) stall-count-test-bad
 	$(MAKE) sram-counts
 	$(MAKE) sram-counts-bad
+	$(MAKE) mbist-faults
+	$(MAKE) mbist-faults-bad
 	$(MAKE) views-guard-bad
 
 ci: ci-function place check-floorplan check-floorplan-bad check-flow
@@ -313,6 +315,33 @@ sram-counts-bad:
 	$(SRAM_COUNT) --log $(SRAM_COUNTS_DIR)/bad/workload.log >$(SRAM_COUNTS_DIR)/bad/counts.txt 2>&1; test $$? -eq 1
 	grep -E 'FAIL, repeated reads cost [0-9.]+ mW, more than' $(SRAM_COUNTS_DIR)/bad/counts.txt
 	@echo "sram-counts-bad: the log without one macro and the schedulers without the repeat test both fail"
+
+# Planted faults of the memory test, outside sign-off, because the bench has
+# no reach into the design. The project's own SRAM models take the place of
+# the kit's. Every fault must end with mbist_fail high and exactly its
+# macro's bit of MBIST_STATUS set, and the clean model with none.
+MBIST_FAULTS_OUT ?= build/mbist_faults
+
+.PHONY: mbist-faults mbist-faults-bad
+mbist-faults:
+	$(MAKE) --no-print-directory mbist-faults-sim MBIST_FAULTS_DIR=$(MBIST_FAULTS_OUT)/rtl
+
+# the check must fail on a copy of the RTL in which the collar of the
+# running-sum macro of line parity 1 never compares, and name the faults
+# planted in those two macros as missed
+mbist-faults-bad:
+	rm -rf $(MBIST_FAULTS_OUT)/bad
+	mkdir -p $(MBIST_FAULTS_OUT)/bad/rtl
+	cp rtl/*.sv $(MBIST_FAULTS_OUT)/bad/rtl/
+	patch -s -d $(MBIST_FAULTS_OUT)/bad/rtl <tests/mbist/no_compare.patch
+	sed -e 's,^rtl/,$(MBIST_FAULTS_OUT)/bad/rtl/,' rtl/files.f >$(MBIST_FAULTS_OUT)/bad/files.f
+	$(MAKE) --no-print-directory mbist-faults-sim MBIST_FAULTS_DIR=$(MBIST_FAULTS_OUT)/bad \
+	  MBIST_FAULTS_RTL=$(MBIST_FAULTS_OUT)/bad/files.f >$(MBIST_FAULTS_OUT)/bad/check.log 2>&1; test $$? -ne 0
+	for run in stuck_at_0 address_pin_0 last_read_sum first_read; do \
+	  grep -E "^MISS $$run: fault " $(MBIST_FAULTS_OUT)/bad/check.log || { echo "not reported: $$run"; exit 1; }; \
+	done
+	grep -Fx '11 passed, 4 failed' $(MBIST_FAULTS_OUT)/bad/check.log
+	@echo "mbist-faults-bad: the collars that never compare miss every fault of their macros"
 
 # The whole sign-off, outside CI: synthesis and the flow to GDS in a run of
 # its own, from nothing, then the sign-off command and the project's own
