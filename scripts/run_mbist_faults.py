@@ -10,7 +10,9 @@ import sys
 import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-DONE_EDGE = 22536
+# mbist_done after R in the first test, and in a second one without a reset,
+# which finds the input stopped already
+DONE_EDGES = {1: 22536, 2: 22535}
 RUN_SECONDS = 300
 
 # macro of each fail bit: (pass, store, words)
@@ -28,8 +30,8 @@ CLASSES = {
 }
 REQUIRED_CLASSES = ["stuck bit", "aliased addresses", "open address pin", "coupled bits", "stuck write enable"]
 
-RESULT = re.compile(r"^MBIST RESULT fault=(\S+) macro=(\S+) expected=(\S+) observed=(\S+) mbist_fail=(\S+) "
-                    r"done_edge=(-?\d+) status=(\S+) busy_status=(\S+)$")
+RESULT = re.compile(r"^MBIST RESULT test=(\d) fault=(\S+) macro=(\S+) expected=(\S+) observed=(\S+) "
+                    r"mbist_fail=(\S+) done_edge=(-?\d+) status=(\S+) busy_status=(\S+) order_errors=(\d+)$")
 
 
 def read_runs(path):
@@ -66,42 +68,68 @@ def coverage(runs):
     return problems
 
 
+def number_of(text, base):
+    try:
+        return int(text, base)
+    except ValueError:
+        return -1
+
+
 def judge(run, log_text, status):
     """The verdict of one run and the fields of its table row."""
     row = {"fail": "-", "status": "-", "observed": "-", "done": "-"}
     lines = log_text.splitlines()
     results = [RESULT.match(line) for line in lines if line.startswith("MBIST RESULT")]
     verdicts = [line for line in lines if line.startswith(("MBIST PASS", "MBIST FAIL"))]
-    if len(results) != 1 or results[0] is None or len(verdicts) != 1:
+    if len(results) != 2 or None in results or len(verdicts) != 1:
         return "UNPARSED", row, [f"{len(results)} result lines and {len(verdicts)} verdicts in the log"]
-    fields = results[0].groups()
-    row.update(fail=fields[4], observed=fields[3], done=fields[5], status=fields[6])
+    tests = {}
+    shown = {}
+    for result in results:
+        number, _, _, expected, observed, mbist_fail, done_edge, register, _, wrong = result.groups()
+        shown[number] = (observed, mbist_fail, done_edge, register[-3:])
+        # an unknown value (x or z) is judged as a wrong one
+        tests[int(number)] = (number_of(expected, 16), number_of(observed, 16), number_of(mbist_fail, 2),
+                              int(done_edge), number_of(register, 16), int(wrong))
+    if sorted(tests) != [1, 2]:
+        return "UNPARSED", row, ["no result of test 1 and test 2"]
+    row.update(observed="/".join(shown[n][0] for n in "12"), fail="/".join(shown[n][1] for n in "12"),
+               done="/".join(shown[n][2] for n in "12"), status="/".join(shown[n][3] for n in "12"))
+
+    # a fault of one read has passed by the second test
+    wanted = {1: run["expected"], 2: 0 if run["kind"] == "read_flip" else run["expected"]}
     problems = []
-    try:
-        mbist_fail = int(fields[4], 2)
-        register = int(fields[6], 16)
-        observed = int(fields[3], 16)
-        done_edge = int(fields[5])
-    except ValueError:
-        return "UNPARSED", row, [f"unknown value in '{results[0].string}'"]
-    expected = run["expected"]
-    if register & 0xFF != expected or mbist_fail != (expected != 0):
-        problems.append(f"MBIST_STATUS FAIL {register & 0xFF:02x} and mbist_fail {mbist_fail}, "
-                        f"expected {expected:02x} and {int(expected != 0)}")
-    if register >> 8 & 3 != 1:
-        problems.append(f"MBIST_STATUS DONE and BUSY {register >> 8 & 3:02b}, expected 01")
-    if done_edge != DONE_EDGE:
-        problems.append(f"mbist_done at R+{done_edge}, expected R+{DONE_EDGE}")
-    if observed != expected:
-        problems.append(f"macros {observed:02x} read data that differs from the algorithm")
+    unseen = False
+    missed = False
+    for number in (1, 2):
+        expected, observed, mbist_fail, done_edge, register, wrong = tests[number]
+        want = wanted[number]
+        if expected != want:
+            problems.append(f"test {number}: the bench expects {expected:02x}, the list {want:02x}")
+        if register < 0 or mbist_fail < 0:
+            problems.append(f"test {number}: MBIST_STATUS or mbist_fail unknown")
+            continue
+        if register & 0xFF != want or mbist_fail != (want != 0):
+            problems.append(f"test {number}: MBIST_STATUS FAIL {register & 0xFF:02x} and mbist_fail {mbist_fail}, "
+                            f"expected {want:02x} and {int(want != 0)}")
+            missed |= want != 0 and register & want == 0
+        if register >> 8 != 1:
+            problems.append(f"test {number}: MBIST_STATUS bits 31:8 {register >> 8:x}, expected DONE alone")
+        if done_edge != DONE_EDGES[number]:
+            problems.append(f"test {number}: mbist_done at R+{done_edge}, expected R+{DONE_EDGES[number]}")
+        if wrong:
+            problems.append(f"test {number}: {wrong} macro accesses that differ from the algorithm")
+        elif observed != want or expected < 0:
+            problems.append(f"test {number}: macros {observed:02x} read data that differs from the algorithm")
+            unseen = True
     if status != 0 or verdicts[0] != "MBIST PASS":
         problems.append(f"bench '{verdicts[0]}', exit status {status}")
     if not problems:
         return "PASS", row, []
     # a fault that never reached the macro's read data tests nothing
-    if observed != expected:
+    if unseen:
         return "UNSEEN", row, problems
-    if expected != 0 and register & expected == 0:
+    if missed:
         return "MISS", row, problems
     return "FAIL", row, problems
 
@@ -157,13 +185,15 @@ def main():
             path = next((word.split("=", 1)[1] for word in run["plusargs"] if word.startswith("+fault_macro=")), "-")
             notes.append(f"{verdict} {run['name']}: fault {run['kind']} in {path}: {'; '.join(problems)} "
                          f"(log {log_path})")
-            for line in log_path.read_text(errors="replace").splitlines():
-                if line.startswith(("MBIST ERROR", "MBIST MODEL ERROR", "MBIST MONITOR ERROR", "Error", "error")):
-                    notes.append(f"    {line}")
-                    if len(notes) > 400:
-                        break
+            log_lines = log_path.read_text(errors="replace").splitlines()
+            shown = [line for line in log_lines if line.startswith(("MBIST ERROR", "MBIST MODEL ERROR",
+                                                                      "MBIST MONITOR ERROR"))]
+            if verdict in ("UNPARSED", "TIMEOUT"):
+                shown += log_lines[-3:]
+            notes += [f"    {line}" for line in shown[:20]]
 
-    header = ("run", "fault", "expected", "at macros", "mbist_fail", "MBIST_STATUS", "done R+", "seconds", "verdict")
+    header = ("run", "fault", "expected", "at macros", "mbist_fail", "MBIST_STATUS", "mbist_done R+", "seconds",
+              "verdict")
     widths = [max(len(str(row[column])) for row in table + [header]) for column in range(len(header))]
     lines = ["  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip()
              for row in [header] + table]

@@ -19,10 +19,10 @@ package mbe_fault_pkg;
   string planted_at;
   string planted_kind;
 
-  // model errors: unknown or BIST-port accesses, bad fault arguments
+  // unknown or BIST-port accesses and bad fault arguments
   int model_errors;
 
-  // access monitors; the bench sets the edge at which the test starts
+  // access monitors, against the test start that the bench sets
   bit checking;
   realtime test_start = -1.0;
   int monitors [MACROS];

@@ -93,8 +93,8 @@ module mbe_mbist_monitor #(
   endfunction
 
   // the pins as the macro samples them, against the step that the edge
-  // should perform; read data is judged at the next edge, where the
-  // capture register takes it
+  // should perform. Read data is judged at the next edge, where the capture
+  // register takes it.
   always @(posedge clk) begin
     realtime now;
     int step;

@@ -4,10 +4,13 @@ module mbe_mbist_tb;
   localparam int SETTLE_CYCLES = 20;
   localparam int ERROR_LINES = 20;
 
-  // edges after R, the first edge that samples mbist_run high
+  // edges after R, the first edge that samples mbist_run high; a second
+  // test finds the input stopped already and starts one edge earlier
   localparam int STOP_EDGE = 3;
   localparam int TEST_EDGE = 4;
-  localparam int DONE_EDGE = 22536;
+  localparam int AGAIN_TEST_EDGE = 3;
+  localparam int TEST_EDGES = 22532;
+  localparam int DRAIN_READ_EDGE = 3;
   localparam int BUSY_READ_EDGE = 1000;
   localparam int WATCHDOG_EDGES = 30000;
   localparam int HOLD_CYCLES = 40;
@@ -107,15 +110,11 @@ module mbe_mbist_tb;
   longint fall_edge;
   longint done_edge;
   logic done_fail;
-  logic [7:0] expect_fail;
-  string fault_kind;
-  logic [31:0] busy_status;
-  logic [31:0] done_status;
-  logic [31:0] idle_status;
-  logic [31:0] reset_status;
+  bit first_test;
   bit test_phase;
   bit hold_phase;
-  bit reset_phase;
+  logic [7:0] expect_fail;
+  string fault_kind;
 
   function automatic void fail(input string message);
     errors++;
@@ -124,7 +123,7 @@ module mbe_mbist_tb;
     end
   endfunction
 
-  // clocks; ctl_clk rises in the same time step as every other clk edge
+  // ctl_clk rises in the same time step as every other clk edge
   initial begin
     clk = 1'b0;
     ctl_clk = 1'b0;
@@ -142,7 +141,8 @@ module mbe_mbist_tb;
   end
 
   // register port
-  task automatic read_register(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response);
+  task automatic read_register(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response,
+                               output realtime accepted);
     int waited;
     @(negedge clk);
     s_axil_araddr = address;
@@ -152,6 +152,7 @@ module mbe_mbist_tb;
       @(posedge ctl_clk);
       waited++;
     end while (s_axil_arready !== 1'b1 && waited < 100);
+    accepted = $realtime;
     @(negedge clk);
     s_axil_arvalid = 1'b0;
     while (s_axil_rvalid !== 1'b1 && waited < 100) begin
@@ -195,7 +196,8 @@ module mbe_mbist_tb;
 
   task automatic expect_status(input string when, input logic [31:0] want, output logic [31:0] data);
     logic [1:0] response;
-    read_register(ADDRESS_MBIST_STATUS, data, response);
+    realtime accepted;
+    read_register(ADDRESS_MBIST_STATUS, data, response, accepted);
     $display("MBIST NOTE MBIST_STATUS %s: %h, response %b", when, data, response);
     if (response !== OKAY) begin
       fail($sformatf("MBIST_STATUS read %s answered %b", when, response));
@@ -205,16 +207,16 @@ module mbe_mbist_tb;
     end
   endtask
 
-  // pins between edges: the test's own edges counted from R, then the
-  // fall of mbist_run counted from its first sampling edge
+  // pins between edges: a test's own edges counted from R, then the fall
+  // of mbist_run counted from its first sampling edge F
   always @(negedge clk) begin
     longint since;
     if (test_phase) begin
       since = edge_count - run_edge;
-      if (since == STOP_EDGE - 1 && s_axis_tready !== 1'b1) begin
+      if (first_test && since == STOP_EDGE - 1 && s_axis_tready !== 1'b1) begin
         fail($sformatf("s_axis_tready is %b after edge R+%0d, before the stop", s_axis_tready, since));
       end
-      if (since >= STOP_EDGE && s_axis_tready !== 1'b0) begin
+      if ((since >= STOP_EDGE || !first_test) && s_axis_tready !== 1'b0) begin
         fail($sformatf("s_axis_tready is %b after edge R+%0d", s_axis_tready, since));
       end
       if ($isunknown({mbist_done, mbist_fail})) begin
@@ -246,11 +248,141 @@ module mbe_mbist_tb;
     end
   end
 
-  initial begin
+  // every macro against the algorithm at its pins, with fresh counts for
+  // the next test
+  task automatic check_macros(input int number, output logic [7:0] observed, output int wrong);
+    int words;
+    realtime start;
+    start = mbe_fault_pkg::test_start;
+    observed = '0;
+    wrong = 0;
+    for (int index = 0; index < mbe_fault_pkg::MACROS; index++) begin
+      words = (index % 4 < 2) ? 1024 : 512;
+      $display("MBIST MACRO test %0d macro %0d %s: %0d monitor, %0d accesses, first at S+%0d, last at S+%0d, %0d order errors, %0d read mismatches",
+               number, index, mbe_fault_pkg::MACRO_PATH[index], mbe_fault_pkg::monitors[index],
+               mbe_fault_pkg::accesses[index], int'((mbe_fault_pkg::first_access[index] - start) / PERIOD),
+               int'((mbe_fault_pkg::last_access[index] - start) / PERIOD), mbe_fault_pkg::order_errors[index],
+               mbe_fault_pkg::read_mismatches[index]);
+      if (mbe_fault_pkg::monitors[index] != 1) begin
+        fail($sformatf("macro %0d has %0d monitors", index, mbe_fault_pkg::monitors[index]));
+      end
+      wrong += mbe_fault_pkg::order_errors[index] + (mbe_fault_pkg::accesses[index] != 22 * words);
+      if (mbe_fault_pkg::accesses[index] != 22 * words || mbe_fault_pkg::order_errors[index] != 0) begin
+        fail($sformatf("test %0d, macro %0d: %0d accesses, %0d order errors, expected %0d and 0", number, index,
+                       mbe_fault_pkg::accesses[index], mbe_fault_pkg::order_errors[index], 22 * words));
+      end
+      if (mbe_fault_pkg::first_access[index] != start + 2 * PERIOD
+          || mbe_fault_pkg::last_access[index] != start + (22 * words + 1) * PERIOD) begin
+        fail($sformatf("test %0d, macro %0d: accesses from %0t to %0t, expected S+2 to S+%0d", number, index,
+                       mbe_fault_pkg::first_access[index], mbe_fault_pkg::last_access[index], 22 * words + 1));
+      end
+      observed[index] = mbe_fault_pkg::read_mismatches[index] != 0;
+      mbe_fault_pkg::accesses[index] = 0;
+      mbe_fault_pkg::order_errors[index] = 0;
+      mbe_fault_pkg::read_mismatches[index] = 0;
+      mbe_fault_pkg::first_access[index] = -1.0;
+      mbe_fault_pkg::last_access[index] = -1.0;
+    end
+  endtask
+
+  // one test from the rise of mbist_run to its fall; before it the
+  // register holds the result of the test before, if any
+  task automatic run_test(input int number, input int test_edge, input logic [8:0] previous, input logic [7:0] want);
+    realtime run_time;
+    realtime accepted;
+    logic [31:0] drain_status;
+    logic [31:0] busy_status;
+    logic [31:0] done_status;
     logic [31:0] data;
     logic [1:0] response;
     logic [7:0] observed;
-    int words;
+    int wrong;
+
+    first_test = (number == 1);
+    done_edge = -1;
+
+    // mbist_run rises before an edge that ctl_clk skips, so that a read
+    // started at once is accepted at R+3, the one edge that shows the drain
+    @(negedge clk);
+    while (ctl_clk !== 1'b1) begin
+      @(negedge clk);
+    end
+    mbist_run = 1'b1;
+    @(posedge clk);
+    run_time = $realtime;
+    mbe_fault_pkg::test_start = run_time + test_edge * PERIOD;
+    #1;
+    run_edge = edge_count;
+    test_phase = 1'b1;
+
+    read_register(ADDRESS_MBIST_STATUS, drain_status, response, accepted);
+    $display("MBIST NOTE MBIST_STATUS at R+%0d of test %0d: %h, response %b", int'((accepted - run_time) / PERIOD),
+             number, drain_status, response);
+    if (accepted != run_time + DRAIN_READ_EDGE * PERIOD) begin
+      fail($sformatf("test %0d: the read in the drain was accepted at R+%0d, not R+%0d", number,
+                     int'((accepted - run_time) / PERIOD), DRAIN_READ_EDGE));
+    end else if (response !== OKAY || drain_status !== {22'd0, 1'b1, previous}) begin
+      fail($sformatf("test %0d: MBIST_STATUS in the drain reads %h, response %b, expected %h", number, drain_status,
+                     response, {22'd0, 1'b1, previous}));
+    end
+
+    wait (edge_count - run_edge >= BUSY_READ_EDGE);
+    read_register(ADDRESS_MBIST_STATUS, busy_status, response, accepted);
+    $display("MBIST NOTE MBIST_STATUS while test %0d runs: %h, response %b", number, busy_status, response);
+    if (response !== OKAY || busy_status[STATUS_BUSY] !== 1'b1 || busy_status[STATUS_DONE] !== 1'b0) begin
+      fail($sformatf("MBIST_STATUS while test %0d runs reads %h, response %b, expected BUSY 1 and DONE 0", number,
+                     busy_status, response));
+    end
+
+    while (done_edge < 0 && edge_count - run_edge < WATCHDOG_EDGES) begin
+      @(posedge clk);
+    end
+    if (done_edge < 0) begin
+      fail($sformatf("test %0d: mbist_done never rose in %0d edges", number, WATCHDOG_EDGES));
+    end else if (done_edge != test_edge + TEST_EDGES) begin
+      fail($sformatf("test %0d: mbist_done rose at edge R+%0d, expected R+%0d", number, done_edge,
+                     test_edge + TEST_EDGES));
+    end
+    if (done_edge >= 0 && done_fail !== (|want)) begin
+      fail($sformatf("test %0d: mbist_fail is %b with mbist_done, expected %b", number, done_fail, |want));
+    end
+
+    // result held while mbist_run stays high, and a write refused
+    repeat (HOLD_CYCLES) @(negedge clk);
+    expect_status($sformatf("after test %0d", number), {22'd0, 1'b0, 1'b1, want}, done_status);
+    write_register(ADDRESS_MBIST_STATUS, 32'h3FF, response);
+    if (response !== SLVERR) begin
+      fail($sformatf("a write of MBIST_STATUS answered %b", response));
+    end
+    expect_status("after a refused write", {22'd0, 1'b0, 1'b1, want}, data);
+
+    // both pins fall two edges after mbist_run, and the register keeps its result
+    @(negedge clk);
+    mbist_run = 1'b0;
+    @(posedge clk);
+    #1;
+    test_phase = 1'b0;
+    fall_edge = edge_count;
+    hold_phase = 1'b1;
+    repeat (HOLD_CYCLES) @(negedge clk);
+    expect_status("after mbist_run fell", {22'd0, 1'b0, 1'b1, want}, data);
+    hold_phase = 1'b0;
+
+    check_macros(number, observed, wrong);
+    if (observed !== want) begin
+      fail($sformatf("test %0d: read data differs from the algorithm in macros %h, expected %h", number, observed,
+                     want));
+    end
+    $display("MBIST RESULT test=%0d fault=%s macro=%s expected=%h observed=%h mbist_fail=%b done_edge=%0d status=%h busy_status=%h order_errors=%0d",
+             number, fault_kind, (mbe_fault_pkg::planted_at.len() > 0) ? mbe_fault_pkg::planted_at : "-", want,
+             observed, done_fail, done_edge, done_status, busy_status, wrong);
+  endtask
+
+  initial begin
+    logic [31:0] data;
+    logic [1:0] response;
+    realtime accepted;
+    logic [7:0] again_fail;
 
     $timeformat(-9, 0, " ns", 0);
     errors = 0;
@@ -258,9 +390,9 @@ module mbe_mbist_tb;
     run_edge = -1;
     fall_edge = -1;
     done_edge = -1;
+    first_test = 1'b1;
     test_phase = 1'b0;
     hold_phase = 1'b0;
-    reset_phase = 1'b0;
 
     if (!$value$plusargs("expect_fail=%h", expect_fail)) begin
       fail("no +expect_fail");
@@ -298,65 +430,22 @@ module mbe_mbist_tb;
     mbe_fault_pkg::checking = 1'b1;
     repeat (SETTLE_CYCLES) @(negedge clk);
 
-    read_register(ADDRESS_ID, data, response);
+    read_register(ADDRESS_ID, data, response, accepted);
     if (data !== ID_VALUE || response !== OKAY) begin
       fail($sformatf("ID reads %h, response %b", data, response));
     end
-    expect_status("after reset", '0, reset_status);
+    expect_status("after reset", '0, data);
     if (mbist_done !== 1'b0 || mbist_fail !== 1'b0 || s_axis_tready !== 1'b1) begin
       fail($sformatf("idle pins: mbist_done %b, mbist_fail %b, s_axis_tready %b", mbist_done, mbist_fail,
                      s_axis_tready));
     end
 
-    // one test: R is the first edge that samples mbist_run high
-    @(negedge clk);
-    mbist_run = 1'b1;
-    @(posedge clk);
-    mbe_fault_pkg::test_start = $realtime + TEST_EDGE * PERIOD;
-    #1;
-    run_edge = edge_count;
-    test_phase = 1'b1;
+    run_test(1, TEST_EDGE, 9'h000, expect_fail);
 
-    wait (edge_count - run_edge >= BUSY_READ_EDGE);
-    read_register(ADDRESS_MBIST_STATUS, busy_status, response);
-    $display("MBIST NOTE MBIST_STATUS while testing: %h, response %b", busy_status, response);
-    if (response !== OKAY || busy_status[STATUS_BUSY] !== 1'b1 || busy_status[STATUS_DONE] !== 1'b0) begin
-      fail($sformatf("MBIST_STATUS while testing reads %h, response %b, expected BUSY 1 and DONE 0", busy_status,
-                     response));
-    end
-
-    while (done_edge < 0 && edge_count - run_edge < WATCHDOG_EDGES) begin
-      @(posedge clk);
-    end
-    if (done_edge < 0) begin
-      fail($sformatf("mbist_done never rose in %0d edges", WATCHDOG_EDGES));
-    end else if (done_edge != DONE_EDGE) begin
-      fail($sformatf("mbist_done rose at edge R+%0d, expected R+%0d", done_edge, DONE_EDGE));
-    end
-    if (done_edge >= 0 && done_fail !== (|expect_fail)) begin
-      fail($sformatf("mbist_fail is %b with mbist_done, expected %b", done_fail, |expect_fail));
-    end
-
-    // result held while mbist_run stays high; a write is refused
-    repeat (HOLD_CYCLES) @(negedge clk);
-    expect_status("after the test", {22'd0, 1'b0, 1'b1, expect_fail}, done_status);
-    write_register(ADDRESS_MBIST_STATUS, 32'h3FF, response);
-    if (response !== SLVERR) begin
-      fail($sformatf("a write of MBIST_STATUS answered %b", response));
-    end
-    expect_status("after a refused write", {22'd0, 1'b0, 1'b1, expect_fail}, data);
-
-    // mbist_run falls: both pins low two edges later, the register keeps its result
-    @(negedge clk);
-    mbist_run = 1'b0;
-    @(posedge clk);
-    #1;
-    test_phase = 1'b0;
-    fall_edge = edge_count;
-    hold_phase = 1'b1;
-    repeat (HOLD_CYCLES) @(negedge clk);
-    expect_status("after mbist_run fell", {22'd0, 1'b0, 1'b1, expect_fail}, idle_status);
-    hold_phase = 1'b0;
+    // a second test without a reset must clear the result of the first, and
+    // a fault of one read has passed by then
+    again_fail = (fault_kind == "read_flip") ? 8'h00 : expect_fail;
+    run_test(2, AGAIN_TEST_EDGE, {1'b1, expect_fail}, again_fail);
 
     // a core reset clears the register and opens the input again
     @(negedge clk);
@@ -370,48 +459,17 @@ module mbe_mbist_tb;
                      mbist_done, mbist_fail));
     end
 
-    // every macro against the algorithm, as seen at its pins
-    observed = '0;
-    for (int index = 0; index < mbe_fault_pkg::MACROS; index++) begin
-      words = (index % 4 < 2) ? 1024 : 512;
-      $display("MBIST MACRO %0d %s: %0d monitor, %0d accesses, first at S+%0d, last at S+%0d, %0d order errors, %0d read mismatches",
-               index, mbe_fault_pkg::MACRO_PATH[index], mbe_fault_pkg::monitors[index],
-               mbe_fault_pkg::accesses[index],
-               int'((mbe_fault_pkg::first_access[index] - mbe_fault_pkg::test_start) / PERIOD),
-               int'((mbe_fault_pkg::last_access[index] - mbe_fault_pkg::test_start) / PERIOD),
-               mbe_fault_pkg::order_errors[index], mbe_fault_pkg::read_mismatches[index]);
-      if (mbe_fault_pkg::monitors[index] != 1) begin
-        fail($sformatf("macro %0d has %0d monitors", index, mbe_fault_pkg::monitors[index]));
-      end
-      if (mbe_fault_pkg::accesses[index] != 22 * words || mbe_fault_pkg::order_errors[index] != 0) begin
-        fail($sformatf("macro %0d: %0d accesses, %0d order errors, expected %0d and 0", index,
-                       mbe_fault_pkg::accesses[index], mbe_fault_pkg::order_errors[index], 22 * words));
-      end
-      if (mbe_fault_pkg::first_access[index] != mbe_fault_pkg::test_start + 2 * PERIOD
-          || mbe_fault_pkg::last_access[index] != mbe_fault_pkg::test_start + (22 * words + 1) * PERIOD) begin
-        fail($sformatf("macro %0d: accesses from %0t to %0t, expected S+2 to S+%0d", index,
-                       mbe_fault_pkg::first_access[index], mbe_fault_pkg::last_access[index], 22 * words + 1));
-      end
-      observed[index] = mbe_fault_pkg::read_mismatches[index] != 0;
-    end
-
-    // the planted fault and what it showed at the macro outputs
+    // the planted fault
     if (fault_kind != "none" && mbe_fault_pkg::planted != 1) begin
       fail($sformatf("fault %s planted in %0d macros", fault_kind, mbe_fault_pkg::planted));
     end
     if (fault_kind == "none" && mbe_fault_pkg::planted != 0) begin
       fail("a fault is planted in a clean run");
     end
-    if (observed !== expect_fail) begin
-      fail($sformatf("read data differs from the algorithm in macros %h, expected %h", observed, expect_fail));
-    end
     if (mbe_fault_pkg::model_errors != 0) begin
       fail($sformatf("%0d model errors", mbe_fault_pkg::model_errors));
     end
 
-    $display("MBIST RESULT fault=%s macro=%s expected=%h observed=%h mbist_fail=%b done_edge=%0d status=%h busy_status=%h",
-             fault_kind, (mbe_fault_pkg::planted_at.len() > 0) ? mbe_fault_pkg::planted_at : "-", expect_fail,
-             observed, done_fail, done_edge, done_status, busy_status);
     if (errors == 0) begin
       $display("MBIST PASS");
     end else begin
