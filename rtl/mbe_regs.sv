@@ -292,6 +292,7 @@ module mbe_regs (
   logic        read_ready;
   logic        read_fire;
   logic        read_mapped;
+  logic [31:0] read_view;
   logic [31:0] read_word;
   logic        read_clk;
   logic        read_stall_count;
@@ -308,12 +309,11 @@ module mbe_regs (
   assign read_stall_count = s_axil_araddr == {INDEX_STALL_COUNT, 2'b00};
   assign read_mbist_status = s_axil_araddr == {INDEX_MBIST_STATUS, 2'b00};
   assign read_mapped = register_mapped(s_axil_araddr) | read_stall_count | read_mbist_status;
-  assign read_word = read_stall_count ? {fields, stalls}
-                   : read_mbist_status ? {22'd0, mbist_status}
-                   : read_mapped ? register_view(s_axil_araddr[7:2], commit_pending, status_sticky,
-                                                 shadow_width, shadow_height, shadow_shutter,
-                                                 transforms_flat)
-                   : 32'd0;
+  assign read_view = register_view(s_axil_araddr[7:2], commit_pending, status_sticky, shadow_width,
+                                   shadow_height, shadow_shutter, transforms_flat);
+  assign read_word = ({32{read_stall_count}} & {fields, stalls})
+                   | ({32{read_mbist_status}} & {22'd0, mbist_status})
+                   | ({32{register_mapped(s_axil_araddr)}} & read_view);
 
   always_ff @(posedge ctl_clk or negedge ctl_reset_n) begin
     if (!ctl_reset_n) begin
