@@ -1002,7 +1002,9 @@ history banks' last compare                        ``R + 22,535``
 ``mbist_done`` high, ``mbist_fail`` valid          ``R + 22,536``
 =================================================  ================
 
-The test takes 22,536 cycles, 225.4 us at 100 MHz. A core reset at any time
+The test takes 22,536 cycles, 225.4 us at 100 MHz. A second test without a
+core reset between finds the stop flag already set, so it starts at
+``R + 3`` and ``mbist_done`` rises at ``R + 22,535``. A core reset at any time
 returns the sequencer to idle and clears the stop flag, the fail bits and
 ``DONE``. In ``shift`` no macro is enabled, whatever the sequencer holds,
 because ``test_mode`` closes every A_MEN gate.
