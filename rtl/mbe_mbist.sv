@@ -73,9 +73,7 @@ module mbe_mbist
 
   // operation streams of the 1024- and 512-word macros, each delayed by three
   // edges to its compare, which is made one edge after the capture
-  mbist_op_t operation [2];
-  mbist_op_t compare [2];
-  logic      test_clk;
+  logic test_clk;
 
   mbe_clock_gate u_test_gate (
     .clk(clk),
@@ -109,53 +107,53 @@ module mbe_mbist
       .address(march_address)
     );
 
-    logic            stage_valid [1:3];
-    logic            stage_write [1:3];
-    logic            stage_invert [1:3];
-    logic            stage_checkerboard [1:3];
-    logic            stage_address_word [1:3];
-    logic [BITS-1:0] stage_address [1:3];
+    logic [3:1]           stage_valid;
+    logic [3:1]           stage_write;
+    logic [3:1]           stage_invert;
+    logic [3:1]           stage_checkerboard;
+    logic [3:1]           stage_address_word;
+    logic [3:1][BITS-1:0] stage_address;
 
     always_ff @(posedge test_clk or negedge reset_n) begin
       if (!reset_n) begin
-        for (int k = 1; k <= 3; k++) begin
-          stage_valid[k] <= 1'b0;
-        end
+        stage_valid <= '0;
       end else begin
-        stage_valid[1] <= march_valid;
-        stage_valid[2] <= stage_valid[1];
-        stage_valid[3] <= stage_valid[2];
+        stage_valid <= {stage_valid[2:1], march_valid};
       end
     end
 
     always_ff @(posedge test_clk) begin
-      stage_write[1] <= march_write;
-      stage_invert[1] <= march_invert;
-      stage_checkerboard[1] <= march_checkerboard;
-      stage_address_word[1] <= march_address_word;
-      stage_address[1] <= march_address;
-      for (int k = 2; k <= 3; k++) begin
-        stage_write[k] <= stage_write[k - 1];
-        stage_invert[k] <= stage_invert[k - 1];
-        stage_checkerboard[k] <= stage_checkerboard[k - 1];
-        stage_address_word[k] <= stage_address_word[k - 1];
-        stage_address[k] <= stage_address[k - 1];
-      end
+      stage_write <= {stage_write[2:1], march_write};
+      stage_invert <= {stage_invert[2:1], march_invert};
+      stage_checkerboard <= {stage_checkerboard[2:1], march_checkerboard};
+      stage_address_word <= {stage_address_word[2:1], march_address_word};
+      stage_address <= {stage_address[2:1], march_address};
     end
 
+    mbist_op_t operation;
+    mbist_op_t compare;
+
     always_comb begin
-      operation[s].valid = march_valid;
-      operation[s].write = march_write;
-      operation[s].invert = march_invert;
-      operation[s].checkerboard = march_checkerboard;
-      operation[s].address_word = march_address_word;
-      operation[s].address = 10'(march_address);
-      compare[s].valid = stage_valid[3] & ~stage_write[3];
-      compare[s].write = 1'b0;
-      compare[s].invert = stage_invert[3];
-      compare[s].checkerboard = stage_checkerboard[3];
-      compare[s].address_word = stage_address_word[3];
-      compare[s].address = 10'(stage_address[3]);
+      operation.valid = march_valid;
+      operation.write = march_write;
+      operation.invert = march_invert;
+      operation.checkerboard = march_checkerboard;
+      operation.address_word = march_address_word;
+      operation.address = 10'(march_address);
+      compare.valid = stage_valid[3] & ~stage_write[3];
+      compare.write = 1'b0;
+      compare.invert = stage_invert[3];
+      compare.checkerboard = stage_checkerboard[3];
+      compare.address_word = stage_address_word[3];
+      compare.address = 10'(stage_address[3]);
+    end
+
+    if (s == 0) begin : g_history
+      assign history_operation = operation;
+      assign history_compare = compare;
+    end else begin : g_store
+      assign store_operation = operation;
+      assign store_compare = compare;
     end
 
     // the 1024-word stream is the longer one, and the test ends one edge
@@ -174,11 +172,6 @@ module mbe_mbist
       assign finish = retired & ~stage_valid[3];
     end
   end
-
-  assign history_operation = operation[0];
-  assign history_compare = compare[0];
-  assign store_operation = operation[1];
-  assign store_compare = compare[1];
 
   // the empty pipeline leaves the hold low, so no test access is held
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(testing & pipe_hold))
