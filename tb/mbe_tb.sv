@@ -35,12 +35,25 @@ module mbe_tb;
   localparam int STALL_HISTORY = 16;
   localparam int MARK_BURST = 260;
 
+  // memory test: edges counted from R, the first clk edge that samples
+  // mbist_run high, or from F, the first that samples it low again
+  localparam int MBIST_STOP_EDGE = 3;
+  localparam int MBIST_START_EDGE = 4;
+  localparam int MBIST_DONE_EDGE = 22536;
+  localparam int MBIST_TEST_EDGES = MBIST_DONE_EDGE - MBIST_START_EDGE;
+  localparam int MBIST_FALL_EDGE = 2;
+  localparam int MBIST_WAIT_LIMIT = 60000;
+  localparam logic [31:0] MBIST_IDLE = 32'h0;
+  localparam logic [31:0] MBIST_PASSED = 32'h100;
+  localparam logic [31:0] MBIST_BUSY = 32'h200;
+
   // register map
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_CONTROL = 8'h04;
   localparam logic [7:0] ADDRESS_STATUS = 8'h08;
   localparam logic [7:0] ADDRESS_STALL_COUNT = 8'h18;
-  localparam logic [31:0] ID_VALUE = 32'h4D42_4502;
+  localparam logic [7:0] ADDRESS_MBIST_STATUS = 8'h1C;
+  localparam logic [31:0] ID_VALUE = 32'h4D42_4503;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
@@ -57,7 +70,7 @@ module mbe_tb;
     32'h00FF_FFFF, 32'h00FF_FFFF, 32'h00FF_FFFF, 32'h00FF_FFFF, 32'h00FF_FFFF, 32'h00FF_FFFF,
     32'h00FF_FFFF, 32'h00FF_FFFF, 32'h00FF_FFFF, 32'h00FF_FFFF, 32'h00FF_FFFF, 32'h00FF_FFFF};
   localparam logic [7:0] UNMAPPED [10] = '{
-    8'h1A, 8'h1C, 8'h38, 8'h3C, 8'h58, 8'h5C, 8'h60, 8'h80, 8'hFC, 8'h0D};
+    8'h1A, 8'h1E, 8'h38, 8'h3C, 8'h58, 8'h5C, 8'h60, 8'h80, 8'hFC, 8'h0D};
 
   // ports
   logic clk;
@@ -93,6 +106,9 @@ module mbe_tb;
   logic test_mode;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
+  logic mbist_run;
+  logic mbist_done;
+  logic mbist_fail;
 
   mbe dut (
     .clk(clk),
@@ -127,7 +143,10 @@ module mbe_tb;
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in),
-    .scan_out(scan_out)
+    .scan_out(scan_out),
+    .mbist_run(mbist_run),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail)
   );
 
   // run state
@@ -202,6 +221,7 @@ module mbe_tb;
   int axil_writes;
   bit read_busy;
   realtime read_accept_time;
+  longint read_accept_cycle;
 
   // stall count taken at the input port: the running count, whether a field
   // mark has started it, and each value of {FIELDS, STALLS} with the time of
@@ -230,6 +250,26 @@ module mbe_tb;
   bit ctl_seen_reset;
   bit ctl_in_reset;
   bit out_of_reset;
+
+  // memory test: the sampled edges of mbist_run and of the pins, and the
+  // input stop as the specification defines it from the pixel parity
+  bit mbist_requested;
+  bit mbist_armed;
+  longint mbist_rise_cycle;
+  longint mbist_fall_cycle;
+  longint mbist_done_cycle;
+  logic mbist_fail_held;
+  bit input_next_odd;
+  bit input_stop_due;
+  bit input_stop_broken;
+  longint input_stop_cycle;
+  longint last_mvalid_cycle;
+
+  // throughput
+  bit measuring;
+  longint busy_cycles;
+  longint busy_pixels;
+  longint workload_figure;
 
   // protocol monitors
   int aw_count;
@@ -270,6 +310,7 @@ module mbe_tb;
   logic drive_scan_en;
   logic drive_test_mode;
   logic [7:0] drive_scan_in;
+  logic drive_mbist_run;
   logic seen_rst_n;
   logic seen_s_axis_tvalid;
   logic seen_s_axis_tready;
@@ -278,6 +319,9 @@ module mbe_tb;
   logic [1:0] seen_m_axis_tuser;
   logic seen_m_axis_tvalid;
   logic seen_m_axis_tready;
+  logic seen_mbist_run;
+  logic seen_mbist_done;
+  logic seen_mbist_fail;
   logic seen_ctl_rst_n;
   logic seen_s_axil_awvalid;
   logic seen_s_axil_awready;
@@ -314,6 +358,7 @@ module mbe_tb;
     scan_en = drive_scan_en;
     test_mode = drive_test_mode;
     scan_in = drive_scan_in;
+    mbist_run = drive_mbist_run;
   end
 
   always @(posedge clk) begin
@@ -325,6 +370,9 @@ module mbe_tb;
     seen_m_axis_tuser = m_axis_tuser;
     seen_m_axis_tvalid = m_axis_tvalid;
     seen_m_axis_tready = m_axis_tready;
+    seen_mbist_run = mbist_run;
+    seen_mbist_done = mbist_done;
+    seen_mbist_fail = mbist_fail;
     if (!seen_rst_n) begin
       core_low_run++;
       core_high_run = 0;
@@ -717,6 +765,88 @@ module mbe_tb;
     end
   end
 
+  // Memory test pins. They are low unless a test was requested, rise
+  // together, stay steady while mbist_run is high and until the synchronized
+  // run falls at edge F + 1, and are low after edge F + 2.
+  always @(clk_sampled) begin
+    if (out_of_reset) begin
+      if ($isunknown({seen_mbist_done, seen_mbist_fail}))
+        fail("mbist_done or mbist_fail unknown");
+      if (seen_mbist_run === 1'b1 && !mbist_requested) begin
+        mbist_requested = 1;
+        mbist_armed = 1;
+        mbist_rise_cycle = cycle;
+        mbist_fall_cycle = -1;
+        mbist_done_cycle = -1;
+      end
+      if (!mbist_requested) begin
+        if (seen_mbist_done !== 1'b0 || seen_mbist_fail !== 1'b0)
+          fail($sformatf("mbist_done %b, mbist_fail %b with no memory test requested", seen_mbist_done, seen_mbist_fail));
+      end else if (mbist_fall_cycle < 0 || cycle <= mbist_fall_cycle + MBIST_FALL_EDGE) begin
+        if (mbist_done_cycle < 0) begin
+          if (seen_mbist_done === 1'b1) begin
+            mbist_done_cycle = cycle - 1;
+            mbist_fail_held = seen_mbist_fail;
+          end else if (seen_mbist_fail !== 1'b0) begin
+            fail("mbist_fail high without mbist_done");
+          end
+        end else if (seen_mbist_done !== 1'b1 || seen_mbist_fail !== mbist_fail_held) begin
+          fail($sformatf("memory test result changed to mbist_done %b, mbist_fail %b before the synchronized run fell",
+                         seen_mbist_done, seen_mbist_fail));
+          mbist_fail_held = seen_mbist_fail;
+        end
+        if (seen_mbist_run === 1'b0 && mbist_fall_cycle < 0)
+          mbist_fall_cycle = cycle;
+      end else begin
+        if (seen_mbist_done !== 1'b0 || seen_mbist_fail !== 1'b0)
+          fail($sformatf("mbist_done %b, mbist_fail %b after edge F + %0d", seen_mbist_done, seen_mbist_fail,
+                         MBIST_FALL_EDGE));
+        mbist_requested = 0;
+      end
+    end
+  end
+
+  // Input stop of a memory test. From edge R + 3 on, the input stops at the
+  // first edge after which the next pixel is even, and s_axis_tready stays
+  // low until the core reset.
+  always @(clk_sampled) begin
+    bit transfer;
+    transfer = seen_s_axis_tvalid === 1'b1 && seen_s_axis_tready === 1'b1;
+    if (!seen_rst_n && core_low_run >= 2) begin
+      input_next_odd = 0;
+      input_stop_due = 0;
+      input_stop_broken = 0;
+      input_stop_cycle = -1;
+      mbist_armed = 0;
+    end else if (core_seen_reset) begin
+      if (input_stop_due && seen_s_axis_tready !== 1'b0 && !input_stop_broken) begin
+        fail($sformatf("s_axis_tready %b after the input stop of a memory test at edge R + %0d", seen_s_axis_tready,
+                       input_stop_cycle - mbist_rise_cycle));
+        input_stop_broken = 1;
+      end
+      if (transfer)
+        input_next_odd = seen_s_axis_tuser[0] === 1'b1 || !input_next_odd;
+      if (mbist_armed && !input_stop_due && cycle >= mbist_rise_cycle + MBIST_STOP_EDGE && !input_next_odd) begin
+        input_stop_due = 1;
+        input_stop_cycle = cycle;
+      end
+    end
+    if (seen_m_axis_tvalid === 1'b1)
+      last_mvalid_cycle = cycle;
+  end
+
+  // Throughput of every run: input pixels per 1,000 cycles in which the bench
+  // offers input or still expects output words. Memory tests and the video
+  // that follows them are not counted.
+  always @(clk_sampled) begin
+    if (measuring && out_of_reset) begin
+      if (seen_s_axis_tvalid === 1'b1 || !expected_idle())
+        busy_cycles++;
+      if (seen_s_axis_tvalid === 1'b1 && seen_s_axis_tready === 1'b1)
+        busy_pixels++;
+    end
+  end
+
   // port protocol and unknown values after reset
   always @(clk_sampled) begin
     if (out_of_reset && !core_in_reset && seen_rst_n) begin
@@ -846,6 +976,7 @@ module mbe_tb;
       end
     end while (seen_s_axil_arready !== 1'b1);
     read_accept_time = $realtime;
+    read_accept_cycle = cycle;
     drive_s_axil_arvalid = 1'b0;
     do begin
       @(ctl_sampled);
@@ -1168,7 +1299,8 @@ module mbe_tb;
       longint cycles;
       cycles = last_output_cycle - start_cycle + 1;
       $display("workload: %0d pixels in %0d cycles from the first field mark to the last output word", pixels, cycles);
-      $display("FIGURE pixels_per_kcycle %0d", (pixels * 1000) / cycles);
+      workload_figure = (pixels * 1000) / cycles;
+      $display("FIGURE pixels_per_kcycle %0d", workload_figure);
       $display("FIGURE cycles %0d", cycles);
       $display("FIGURE window_start_ns %0d", longint'(start_time));
       $display("FIGURE window_end_ns %0d", longint'($realtime));
@@ -1180,6 +1312,7 @@ module mbe_tb;
     if (!expected_idle())
       fail("output words still expected at the end of the run");
     read_expect(ADDRESS_STATUS, status, OKAY, "status at the end of the run");
+    read_expect(ADDRESS_MBIST_STATUS, MBIST_IDLE, OKAY, "MBIST_STATUS at the end of the run");
     check_stalls("at the end of the run");
   endtask
 
@@ -1188,6 +1321,237 @@ module mbe_tb;
     check_stall_count(what, data);
     if (data !== 32'h0)
       fail($sformatf("%s: STALL_COUNT reads %h, expected 0", what, data));
+  endtask
+
+  // Regression floors of the throughput, about 2% under what each run gave
+  // on the release 1.2 design. Only the workload's 726 is the specification's.
+  localparam int WORKLOAD_FLOOR = 726;
+
+  function automatic int throughput_floor();
+    case (test_name)
+      "octants": return 944;
+      "rising": return 902;
+      "lengths": return 848;
+      "edges": return 969;
+      "stalls": return seed == 2 ? 93 : 98;
+      "registers": return 481;
+      "resets": return 696;
+      "fieldmarks": return 712;
+      "chroma": return 430;
+      "linestart": return 860;
+      default: return -1;
+    endcase
+  endfunction
+
+  task automatic judge_throughput();
+    longint figure;
+    int minimum;
+    if (!measuring)
+      return;
+    measuring = 0;
+    if (busy_cycles == 0) begin
+      fail("no cycle with video in flight, so no throughput");
+      return;
+    end
+    figure = (busy_pixels * 1000) / busy_cycles;
+    $display("throughput: %0d input pixels in %0d cycles with video in flight, %0d per 1,000 cycles",
+             busy_pixels, busy_cycles, figure);
+    if (test_name == "workload") begin
+      if (workload_figure < 0)
+        fail("the workload figure was not measured");
+      else if (workload_figure < WORKLOAD_FLOOR)
+        fail($sformatf("workload throughput %0d pixels per 1,000 cycles, below %0d", workload_figure, WORKLOAD_FLOOR));
+      return;
+    end
+    minimum = throughput_floor();
+    if (minimum < 0)
+      fail($sformatf("no throughput floor for run %s seed %0d", test_name, seed));
+    else if (figure < minimum)
+      fail($sformatf("throughput %0d pixels per 1,000 cycles, below the floor of %0d", figure, minimum));
+  endtask
+
+  task automatic wait_cycle(input longint target);
+    while (cycle < target)
+      @(clk_sampled);
+  endtask
+
+  // A read of MBIST_STATUS during a test. Reads accepted at an edge close to
+  // the rise of mbist_done may see either side of it.
+  task automatic mbist_status_during(input string what);
+    logic [31:0] value;
+    longint accepted;
+    read_value(ADDRESS_MBIST_STATUS, value);
+    accepted = read_accept_cycle;
+    repeat (4) @(clk_sampled);
+    if (mbist_done_cycle < 0 || accepted < mbist_done_cycle - 1) begin
+      if (value !== MBIST_BUSY)
+        fail($sformatf("%s: MBIST_STATUS %h, expected %h", what, value, MBIST_BUSY));
+    end else if (accepted > mbist_done_cycle + 2) begin
+      if (value !== MBIST_PASSED)
+        fail($sformatf("%s: MBIST_STATUS %h after mbist_done, expected %h", what, value, MBIST_PASSED));
+    end else if (value !== MBIST_BUSY && value !== MBIST_PASSED) begin
+      fail($sformatf("%s: MBIST_STATUS %h at the rise of mbist_done", what, value));
+    end
+  endtask
+
+  // After a passed test: the register, refused writes, the fall of both pins
+  // at edge F + 2, and a core reset, which alone lets input in again.
+  task automatic mbist_finish(input string what);
+    longint fall;
+    if (seen_mbist_fail !== 1'b0)
+      fail($sformatf("%s: mbist_fail high after a test of fault-free memories", what));
+    read_expect(ADDRESS_MBIST_STATUS, MBIST_PASSED, OKAY, {what, ": MBIST_STATUS after the test"});
+    write_expect(ADDRESS_MBIST_STATUS, 32'hFFFF_FFFF, 4'hF, SLVERR, {what, ": write to MBIST_STATUS"});
+    write_expect(ADDRESS_MBIST_STATUS, 32'h0, 4'hF, SLVERR, {what, ": write of 0 to MBIST_STATUS"});
+    read_expect(ADDRESS_MBIST_STATUS, MBIST_PASSED, OKAY, {what, ": MBIST_STATUS after refused writes"});
+    read_expect(ADDRESS_ID, ID_VALUE, OKAY, {what, ": ID after the test"});
+    repeat (100) @(clk_sampled);
+    drive_mbist_run = 1'b0;
+    do
+      @(clk_sampled);
+    while (seen_mbist_run !== 1'b0);
+    fall = cycle;
+    wait_cycle(fall + MBIST_FALL_EDGE + 2);
+    if (mbist_requested)
+      fail($sformatf("%s: the memory test pins did not return to idle", what));
+    read_expect(ADDRESS_MBIST_STATUS, MBIST_PASSED, OKAY, {what, ": DONE kept after mbist_run falls"});
+    repeat (100) @(clk_sampled);
+    if (!input_stop_due)
+      fail($sformatf("%s: the input never stopped", what));
+    apply_reset(RESET_CORE, RESET_CYCLES);
+    wait_reset_over();
+    read_expect(ADDRESS_MBIST_STATUS, MBIST_IDLE, OKAY, {what, ": MBIST_STATUS after the core reset"});
+  endtask
+
+  task automatic mbist_video(input int record, input string what);
+    int serial;
+    commit_set(record_set[record]);
+    serial = expect_field(record, 0);
+    send_record(record, GAPS_NONE);
+    wait_field(serial);
+    if (outcome[serial] != OUTCOME_PRIMARY)
+      fail($sformatf("%s: field after the test and the core reset: output %s", what, outcome_name(outcome[serial])));
+  endtask
+
+  // One test of fault-free memories with the block idle after a core reset,
+  // with mbist_done checked on its edge
+  task automatic memory_test_idle(input int record);
+    longint rise;
+    judge_throughput();
+    wait_idle();
+    apply_reset(RESET_CORE, RESET_CYCLES);
+    wait_reset_over();
+    repeat (20) @(clk_sampled);
+    read_expect(ADDRESS_MBIST_STATUS, MBIST_IDLE, OKAY, "MBIST_STATUS after a core reset");
+    if (seen_s_axis_tready !== 1'b1)
+      fail("s_axis_tready low with the block idle before the memory test");
+
+    // mbist_run changes at a falling edge, so R is the next rising edge
+    drive_mbist_run = 1'b1;
+    do
+      @(clk_sampled);
+    while (seen_mbist_run !== 1'b1);
+    rise = cycle;
+    wait_cycle(rise + MBIST_STOP_EDGE);
+    if (seen_s_axis_tready !== 1'b1)
+      fail("idle memory test: s_axis_tready fell before edge R + 3");
+    @(clk_sampled);
+    if (seen_s_axis_tready !== 1'b0 || input_stop_cycle != rise + MBIST_STOP_EDGE)
+      fail("idle memory test: s_axis_tready not low after edge R + 3");
+    repeat (10) @(clk_sampled);
+
+    // the reads of BUSY also keep the watchdog quiet
+    while (cycle < rise + MBIST_DONE_EDGE - 2500) begin
+      mbist_status_during("idle memory test");
+      repeat (2000) @(clk_sampled);
+    end
+    wait_cycle(rise + MBIST_DONE_EDGE + 1);
+    if (mbist_done_cycle < 0)
+      fail($sformatf("idle memory test: mbist_done still low after edge R + %0d", MBIST_DONE_EDGE));
+    else if (mbist_done_cycle != rise + MBIST_DONE_EDGE)
+      fail($sformatf("idle memory test: mbist_done rose at edge R + %0d, expected R + %0d", mbist_done_cycle - rise,
+                     MBIST_DONE_EDGE));
+    else
+      $display("memory test: mbist_done rose at edge R + %0d with mbist_fail %b", MBIST_DONE_EDGE, seen_mbist_fail);
+    mbist_finish("idle memory test");
+    mbist_video(record, "idle memory test");
+  endtask
+
+  // A test requested in mid-line while the output buffer holds a word that
+  // the sink refuses and the input waits behind it. No transfer may be cut,
+  // the input stops at a pixel pair, and every output of the accepted pixels
+  // leaves before the test. The output is held from input pixel hold_from,
+  // whose parity decides whether the input stops at once or only after the
+  // odd pixel that completes its pair.
+  task automatic memory_test_in_flight(input int record, input int hold_from);
+    int serial;
+    int accepted;
+    int rise_position;
+    int column;
+    int want;
+    longint rise;
+    longint start;
+    judge_throughput();
+    serial = expect_field(record, 0);
+    fork
+      send_record(record, GAPS_NONE);
+      begin
+        int refused;
+        while (stream_position < hold_from)
+          @(clk_sampled);
+        ready_mode = READY_HELD;
+        refused = 0;
+        while (refused < 8) begin
+          @(clk_sampled);
+          refused = (seen_s_axis_tvalid === 1'b1 && seen_s_axis_tready === 1'b0) ? refused + 1 : 0;
+        end
+        drive_mbist_run = 1'b1;
+        do
+          @(clk_sampled);
+        while (seen_mbist_run !== 1'b1);
+        rise = cycle;
+        rise_position = stream_position;
+        column = stream_position % 512;
+        if (seen_m_axis_tvalid !== 1'b1 || seen_m_axis_tready !== 1'b0 || column < 2)
+          fail("memory test not requested in mid-line with a refused output word");
+        repeat (300) @(clk_sampled);
+        mbist_status_during("memory test behind a held output");
+        ready_mode = READY_RANDOM;
+        while (mbist_done_cycle < 0 && cycle < rise + MBIST_WAIT_LIMIT) begin
+          repeat (2000) @(clk_sampled);
+          mbist_status_during("memory test after video");
+        end
+        ready_mode = READY_ALWAYS;
+        accepted = stream_position;
+        want = outputs_before(record, accepted - 1);
+        start = mbist_done_cycle - MBIST_TEST_EDGES;
+        $display("memory test in flight: requested after %0d pixels (column %0d), input stopped at edge R + %0d after %0d pixels",
+                 rise_position, column, input_stop_cycle - rise, accepted);
+        if (mbist_done_cycle >= 0)
+          $display("memory test in flight: test from edge R + %0d, last output transfer at R + %0d",
+                   start - rise, last_output_cycle - rise);
+        if (mbist_done_cycle < 0)
+          fail($sformatf("memory test in flight: no mbist_done within %0d cycles", MBIST_WAIT_LIMIT));
+        else if (start < rise + MBIST_START_EDGE)
+          fail($sformatf("memory test in flight: mbist_done at R + %0d, so the test started before R + %0d",
+                         mbist_done_cycle - rise, MBIST_START_EDGE));
+        if (!input_stop_due)
+          fail("memory test in flight: the input did not stop at a pixel pair");
+        else if (mbist_done_cycle >= 0 && start <= input_stop_cycle)
+          fail("memory test in flight: the test started before the input stopped");
+        if (mbist_done_cycle >= 0 && last_mvalid_cycle >= start)
+          fail($sformatf("memory test in flight: m_axis_tvalid high at edge S + %0d", last_mvalid_cycle - start));
+        if (accepted % 2 != 0)
+          fail($sformatf("memory test in flight: input stopped after %0d pixels, an even column last", accepted));
+        if (outputs_seen[serial] != want)
+          fail($sformatf("memory test in flight: %0d output words of the %0d accepted pixels, expected %0d",
+                         outputs_seen[serial], accepted, want));
+        mbist_finish("memory test in flight");
+      end
+    join
+    if (outcome[serial] != OUTCOME_CUT)
+      fail($sformatf("memory test in flight: field output %s", outcome_name(outcome[serial])));
+    mbist_video(record, "memory test in flight");
   endtask
 
   // runs
@@ -1241,6 +1605,7 @@ module mbe_tb;
     read_expect(ADDRESS_CONTROL, 32'h0, OKAY, "CONTROL after reset");
     read_expect(ADDRESS_STATUS, 32'h0, OKAY, "STATUS after reset");
     read_expect(ADDRESS_STALL_COUNT, 32'h0, OKAY, "STALL_COUNT after reset");
+    read_expect(ADDRESS_MBIST_STATUS, MBIST_IDLE, OKAY, "MBIST_STATUS after reset");
     check_shadow(-1, "reset value");
 
     // write and read back
@@ -2165,6 +2530,22 @@ module mbe_tb;
     last_bvalid = 0;
     last_rvalid = 0;
     last_mvalid = 0;
+    mbist_requested = 0;
+    mbist_armed = 0;
+    mbist_rise_cycle = -1;
+    mbist_fall_cycle = -1;
+    mbist_done_cycle = -1;
+    mbist_fail_held = 1'b0;
+    input_next_odd = 0;
+    input_stop_due = 0;
+    input_stop_broken = 0;
+    input_stop_cycle = -1;
+    last_mvalid_cycle = -1;
+    read_accept_cycle = -1;
+    measuring = 1;
+    busy_cycles = 0;
+    busy_pixels = 0;
+    workload_figure = -1;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2213,6 +2594,8 @@ module mbe_tb;
     drive_test_mode = 1'b0;
     scan_in = '0;
     drive_scan_in = '0;
+    mbist_run = 1'b0;
+    drive_mbist_run = 1'b0;
 
     load_case(test_name);
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
@@ -2243,12 +2626,19 @@ module mbe_tb;
         ready_mode = READY_ALWAYS;
         long_stall(record_count - 1);
         end_checks(32'h0);
+        memory_test_in_flight(record_count - 1, seed == 2 ? 713 : 712);
+        end_checks(32'h0);
       end
-      "registers": test_registers();
+      "registers": begin
+        test_registers();
+        memory_test_idle(0);
+        end_checks(32'h0);
+      end
       "resets": test_resets();
       "fieldmarks": test_fieldmarks();
       default: fail({"unknown test ", test_name});
     endcase
+    judge_throughput();
     finish_bench();
   end
 
