@@ -1465,7 +1465,8 @@ module mbe_tb;
       mbist_status_during("idle memory test");
       repeat (2000) @(clk_sampled);
     end
-    wait_cycle(rise + MBIST_DONE_EDGE + 1);
+    // one edge more, so that the pin monitor has taken the sample after R + 22,536
+    wait_cycle(rise + MBIST_DONE_EDGE + 2);
     if (mbist_done_cycle < 0)
       fail($sformatf("idle memory test: mbist_done still low after edge R + %0d", MBIST_DONE_EDGE));
     else if (mbist_done_cycle != rise + MBIST_DONE_EDGE)
@@ -1525,8 +1526,10 @@ module mbe_tb;
         accepted = stream_position;
         want = outputs_before(record, accepted - 1);
         start = mbist_done_cycle - MBIST_TEST_EDGES;
-        $display("memory test in flight: requested after %0d pixels (column %0d), input stopped at edge R + %0d after %0d pixels",
-                 rise_position, column, input_stop_cycle - rise, accepted);
+        $display("memory test in flight: requested after %0d pixels (column %0d), %0d pixels accepted in all",
+                 rise_position, column, accepted);
+        if (input_stop_due)
+          $display("memory test in flight: input stopped at edge R + %0d", input_stop_cycle - rise);
         if (mbist_done_cycle >= 0)
           $display("memory test in flight: test from edge R + %0d, last output transfer at R + %0d",
                    start - rise, last_output_cycle - rise);
