@@ -1478,6 +1478,44 @@ module mbe_tb;
     mbist_video(record, "idle memory test");
   endtask
 
+  // Waits for the end of a test requested at edge rise with video in flight,
+  // then checks the input stop, that the output of every accepted pixel left
+  // before the test started at S, and the result.
+  task automatic mbist_drain_checks(input int record, input int serial, input longint rise, input string what);
+    int accepted;
+    int want;
+    longint start;
+    while (mbist_done_cycle < 0 && cycle < rise + MBIST_WAIT_LIMIT) begin
+      repeat (2000) @(clk_sampled);
+      mbist_status_during(what);
+    end
+    accepted = stream_position;
+    want = outputs_before(record, accepted - 1);
+    start = mbist_done_cycle - MBIST_TEST_EDGES;
+    $display("%s: %0d pixels accepted in all", what, accepted);
+    if (input_stop_due)
+      $display("%s: input stopped at edge R + %0d", what, input_stop_cycle - rise);
+    if (mbist_done_cycle >= 0)
+      $display("%s: test from edge R + %0d, last output transfer at R + %0d", what, start - rise,
+               last_output_cycle - rise);
+    if (mbist_done_cycle < 0)
+      fail($sformatf("%s: no mbist_done within %0d cycles", what, MBIST_WAIT_LIMIT));
+    else if (start < rise + MBIST_START_EDGE)
+      fail($sformatf("%s: mbist_done at R + %0d, so the test started before R + %0d", what, mbist_done_cycle - rise,
+                     MBIST_START_EDGE));
+    if (!input_stop_due)
+      fail($sformatf("%s: the input did not stop at a pixel pair", what));
+    else if (mbist_done_cycle >= 0 && start <= input_stop_cycle)
+      fail($sformatf("%s: the test started before the input stopped", what));
+    if (mbist_done_cycle >= 0 && last_mvalid_cycle >= start)
+      fail($sformatf("%s: m_axis_tvalid high at edge S + %0d", what, last_mvalid_cycle - start));
+    if (accepted % 2 != 0)
+      fail($sformatf("%s: input stopped after %0d pixels, an even column last", what, accepted));
+    if (outputs_seen[serial] != want)
+      fail($sformatf("%s: %0d output words of the %0d accepted pixels, expected %0d", what, outputs_seen[serial],
+                     accepted, want));
+  endtask
+
   // A test requested in mid-line while the output buffer holds a word that
   // the sink refuses and the input waits behind it. No transfer may be cut,
   // the input stops at a pixel pair, and every output of the accepted pixels
@@ -1486,12 +1524,7 @@ module mbe_tb;
   // odd pixel that completes its pair.
   task automatic memory_test_in_flight(input int record, input int hold_from);
     int serial;
-    int accepted;
-    int rise_position;
-    int column;
-    int want;
     longint rise;
-    longint start;
     judge_throughput();
     serial = expect_field(record, 0);
     fork
@@ -1511,50 +1544,68 @@ module mbe_tb;
           @(clk_sampled);
         while (seen_mbist_run !== 1'b1);
         rise = cycle;
-        rise_position = stream_position;
-        column = stream_position % 512;
-        if (seen_m_axis_tvalid !== 1'b1 || seen_m_axis_tready !== 1'b0 || column < 2)
+        $display("memory test in flight: requested after %0d pixels (column %0d)", stream_position,
+                 stream_position % 512);
+        if (seen_m_axis_tvalid !== 1'b1 || seen_m_axis_tready !== 1'b0 || stream_position % 512 < 2)
           fail("memory test not requested in mid-line with a refused output word");
         repeat (300) @(clk_sampled);
         mbist_status_during("memory test behind a held output");
         ready_mode = READY_RANDOM;
-        while (mbist_done_cycle < 0 && cycle < rise + MBIST_WAIT_LIMIT) begin
-          repeat (2000) @(clk_sampled);
-          mbist_status_during("memory test after video");
-        end
+        mbist_drain_checks(record, serial, rise, "memory test in flight");
         ready_mode = READY_ALWAYS;
-        accepted = stream_position;
-        want = outputs_before(record, accepted - 1);
-        start = mbist_done_cycle - MBIST_TEST_EDGES;
-        $display("memory test in flight: requested after %0d pixels (column %0d), %0d pixels accepted in all",
-                 rise_position, column, accepted);
-        if (input_stop_due)
-          $display("memory test in flight: input stopped at edge R + %0d", input_stop_cycle - rise);
-        if (mbist_done_cycle >= 0)
-          $display("memory test in flight: test from edge R + %0d, last output transfer at R + %0d",
-                   start - rise, last_output_cycle - rise);
-        if (mbist_done_cycle < 0)
-          fail($sformatf("memory test in flight: no mbist_done within %0d cycles", MBIST_WAIT_LIMIT));
-        else if (start < rise + MBIST_START_EDGE)
-          fail($sformatf("memory test in flight: mbist_done at R + %0d, so the test started before R + %0d",
-                         mbist_done_cycle - rise, MBIST_START_EDGE));
-        if (!input_stop_due)
-          fail("memory test in flight: the input did not stop at a pixel pair");
-        else if (mbist_done_cycle >= 0 && start <= input_stop_cycle)
-          fail("memory test in flight: the test started before the input stopped");
-        if (mbist_done_cycle >= 0 && last_mvalid_cycle >= start)
-          fail($sformatf("memory test in flight: m_axis_tvalid high at edge S + %0d", last_mvalid_cycle - start));
-        if (accepted % 2 != 0)
-          fail($sformatf("memory test in flight: input stopped after %0d pixels, an even column last", accepted));
-        if (outputs_seen[serial] != want)
-          fail($sformatf("memory test in flight: %0d output words of the %0d accepted pixels, expected %0d",
-                         outputs_seen[serial], accepted, want));
         mbist_finish("memory test in flight");
       end
     join
     if (outcome[serial] != OUTCOME_CUT)
       fail($sformatf("memory test in flight: field output %s", outcome_name(outcome[serial])));
     mbist_video(record, "memory test in flight");
+  endtask
+
+  // A test requested just after a field-mark transfer, while the marked pixel
+  // waits in the input buffer through the drain of the field before and the
+  // setup. That field must be complete, and the marked pair must have left
+  // the input buffer and the pipeline before the test starts.
+  task automatic memory_test_at_mark(input int record);
+    int previous;
+    int serial;
+    longint previous_last;
+    longint earliest;
+    longint rise;
+    judge_throughput();
+    previous = expect_field(record, 0);
+    serial = -1;
+    fork
+      begin
+        send_record(record, GAPS_NONE);
+        previous_last = cycle;
+        serial = expect_field(record, 0);
+        send_record(record, GAPS_NONE);
+      end
+      begin
+        wait (serial >= 0);
+        while (stream_position < 1)
+          @(clk_sampled);
+        drive_mbist_run = 1'b1;
+        do
+          @(clk_sampled);
+        while (seen_mbist_run !== 1'b1);
+        rise = cycle;
+        mbist_drain_checks(record, serial, rise, "memory test at a field mark");
+
+        // In a steady stream the engine takes the field's last pixel at the
+        // edge after its transfer, the marked pixel 68 edges later and its
+        // partner on the next edge. The partner then needs the 26 edges of a
+        // drain to leave the pipeline, and only then may the test start.
+        earliest = previous_last + 1 + 68 + 1 + 26;
+        if (mbist_done_cycle >= 0 && mbist_done_cycle - MBIST_TEST_EDGES < earliest)
+          fail($sformatf("memory test at a field mark: test started at edge R + %0d, before the marked pair left at R + %0d",
+                         mbist_done_cycle - MBIST_TEST_EDGES - rise, earliest - rise));
+        if (outcome[previous] != OUTCOME_PRIMARY)
+          fail($sformatf("memory test at a field mark: the field before it %s", outcome_name(outcome[previous])));
+        mbist_finish("memory test at a field mark");
+      end
+    join
+    mbist_video(record, "memory test at a field mark");
   endtask
 
   // runs
@@ -2638,7 +2689,11 @@ module mbe_tb;
         end_checks(32'h0);
       end
       "resets": test_resets();
-      "fieldmarks": test_fieldmarks();
+      "fieldmarks": begin
+        test_fieldmarks();
+        memory_test_at_mark(9);
+        end_checks(32'h0);
+      end
       default: fail({"unknown test ", test_name});
     endcase
     judge_throughput();
