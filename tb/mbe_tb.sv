@@ -10,6 +10,8 @@ module mbe_tb;
 
   localparam int RULE_COMMIT = 1;
   localparam int RULE_FULL_RATE = 2;
+  localparam int RULE_EARLY = 4;
+  localparam int EARLY_GAP_CYCLES = 40;
 
   localparam int GAPS_NONE = 0;
   localparam int GAPS_PAIRS = 1;
@@ -947,6 +949,23 @@ module mbe_tb;
       read_expect(SHADOW_ADDRESS[i], (s < 0 ? SHADOW_RESET[i] : set_value[s][i]) & SHADOW_MASK[i], OKAY, what);
   endtask
 
+  // A record with RULE_EARLY stops before its field ends, and its last pair
+  // follows an input gap longer than the pipeline, so that the next field's
+  // drain starts with that pair alone inside. The run then ends with
+  // EARLY_MARK set.
+  function automatic int early_gap(input int record, input int index);
+    if ((record_rule[record] & RULE_EARLY) != 0 && index == record_inputs[record] - 2)
+      return EARLY_GAP_CYCLES;
+    return 0;
+  endfunction
+
+  function automatic logic [31:0] plain_status();
+    for (int r = 0; r < record_count; r++)
+      if ((record_rule[r] & RULE_EARLY) != 0)
+        return 32'h4;
+    return 32'h0;
+  endfunction
+
   // stream source
   task automatic send_record(input int record, input int gaps);
     int count;
@@ -975,6 +994,7 @@ module mbe_tb;
         else if (draw(RNG_STREAM, 4) == 0)
           gap = 1 + draw(RNG_STREAM, 4);
       end
+      gap += early_gap(record, i);
       if (gap > 0) begin
         drive_s_axis_tvalid = 1'b0;
         repeat (gap) begin
@@ -1193,7 +1213,7 @@ module mbe_tb;
   // runs
   task automatic test_plain(input int gaps, input bit measure);
     run_records(0, record_count - 1, gaps, measure);
-    end_checks(32'h0);
+    end_checks(plain_status());
   endtask
 
   // One field whose input waits behind a held output for more than 2**16
