@@ -17,6 +17,7 @@ CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", 
 NONE = (1 << 36) - 1
 COMMIT = 1
 FULL_RATE = 2
+EARLY = 4
 ONE = 4096
 
 
@@ -184,7 +185,20 @@ def octants():
         gradient = [rng.choice((-1, 1)) * rng.uniform(0.01, 0.04) for _ in range(4)]
         params = centred(544, 4, 128 + 16 * n, vx, vy, *gradient)
         fields.append((params, COMMIT, "velocity (%d, %d)" % (vx, vy)))
-    return plain("octants", "all eight velocity octants, 544x4, one commit per field", fields, seed=2)
+    case = plain("octants", "all eight velocity octants, 544x4, one commit per field", fields, seed=2)
+    rng = random.Random(108)
+    # the last pair of a field ended early in its useful columns arrives
+    # after an input gap, so the next field's drain starts with that pair
+    # alone in the pipeline; the next field walks in another direction, and
+    # a setup started before the pair has left gives it the new walk; the
+    # walk is horizontal with L steady, so the pair's tails are taken off
+    level = case.add_set(centred(544, 4, 224, 10, 0, 0.02, 0.2))
+    steep = case.add_set(centred(544, 4, 192, 3, 10, 0.02, 0.3, 0.01, 0.2))
+    ended = 512 + 202
+    case.add_field(field_words(case.sets[level], rng, count=ended), level, COMMIT | EARLY,
+                   note="horizontal, L = 7, ends early after stripe 0, line 1, column 201, its last pair after a gap")
+    case.add_field(field_words(case.sets[steep], rng), steep, COMMIT, note="steep N = 77 after the early end")
+    return case
 
 
 def rising():
@@ -196,7 +210,15 @@ def rising():
         fields.append((centred(96, 6, 64, vx, vy, 0.01, 0.2, -0.01, 0.0), COMMIT, "rising, " + label))
     fields.append((centred(96, 6, 64, 20, 20, 0.02, 0.0, 0.02, 0.0), COMMIT, "falling diagonal"))
     fields.append((centred(96, 6, 64, 20, -20, 0.02, 0.0, -0.02, 0.0), COMMIT, "rising diagonal"))
-    return plain("rising", "shallow rising angles, the mapping boundaries and the diagonals, 96x6", fields, seed=3)
+    # |vy| above 128 pixels, so that bit 19 of the velocity decides the axis
+    fields.append((centred(96, 6, 12, 130, 130), COMMIT, "falling diagonal at 130 pixels, shutter 12"))
+    fields.append((centred(96, 6, 12, 129, 131, 0.01, 0.0, 0.0, 0.01), COMMIT, "steep (129, 131), shutter 12"))
+    case = plain("rising", "shallow rising angles, the mapping boundaries and the diagonals, 96x6", fields, seed=3)
+    # a lone marked pixel with no input behind it: the mark word stays at
+    # the head of the input buffer after its transfer and must not count again
+    rng = random.Random(31)
+    case.add_field([[rng.randrange(1 << 32), 3]], len(fields) - 1, note="one-pixel field, then no input")
+    return case
 
 
 def lengths():
@@ -211,6 +233,10 @@ def lengths():
          "vertical walk, Lt = |x - 300|, L of neighbouring pixels differs"),
         (motion(544, 8, 256, de=-ONE, df=7 * ONE), COMMIT, "vertical walk, Lt = 7 - y, both tails in adjacent lines"),
         (motion(544, 8, 256, db=-ONE, dc=7 * ONE, de=-ONE, df=7 * ONE), COMMIT, "diagonal walk, Lt = 7 - y"),
+        # every accumulator moves along the line, so the value and phase
+        # registers load with every pixel
+        (centred(544, 4, 224, 12, 150 * 12 / 256, 0.025, 0.3, 0.02, 0.1), COMMIT,
+         "x-major n = 150, column steps of gx, gy and the phase nonzero, L changing along the line"),
     ]
     return plain("lengths", "smear lengths: constant 1 and 7, changing at every pixel, shrinking", fields, seed=4)
 
@@ -227,6 +253,7 @@ def edges():
         # one column left per line, so the sums kept for the last seven
         # columns of a line reach the output ten to sixteen lines down
         (centred(1280, 20, 256, 20, -20), COMMIT, "1280x20, steep rising diagonal N = -256, L = 7"),
+        (centred(484, 2, 256, 9, 4, 0.01, 0, 0, 0.2), COMMIT, "484x2, last stripe 36 wide"),
     ]
     return plain("edges", "field and stripe edges, 1920- and 1280-wide fields", fields, seed=5)
 
@@ -345,8 +372,11 @@ def fieldmarks_case():
                    note="ends early after stripe 1, line 0, column 41 (odd)")
     case.add_field(field_words(case.sets[a], rng, count=1024 + 41), a,
                    note="ends early after stripe 1, line 0, column 40 (even, dropped)")
-    case.add_field(field_words(case.sets[a], rng, count=300), a, note="ends early in stripe 0, line 0, column 299")
     case.add_field(field_words(case.sets[a], rng, count=513), a, note="ends early after stripe 0, line 1, column 0")
+    # column 480 of a stripe's first line gives the next stripe's origin;
+    # the complete field behind it shows a stale origin from its line 1 on
+    case.add_field(field_words(case.sets[a], rng, count=481), a,
+                   note="ends early after stripe 0, line 0, column 480 (even, dropped)")
     case.add_field(field_words(case.sets[a], rng, late=7), a, note="complete, then seven unmarked pixels")
     marked = field_words(case.sets[a], rng)
     marked[700][1] |= 1
