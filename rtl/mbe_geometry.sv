@@ -467,4 +467,42 @@ module mbe_geometry
 
   assign busy = pair_valid | accumulate_valid | out_valid;
 
+  // checks
+  // After every edge that loads a stage, its line-gated registers must hold
+  // what they would hold had they loaded with the pixel.
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+                   !($past(accept)
+                     && (pair_line != $past(line) || pair_stripe_first != $past(stripe_first))))
+    else $error("geometry pair stage line or stripe flag not loaded");
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+                   !($past(pair_move)
+                     && (accumulate_line != $past(pair_line)
+                         || accumulate_stripe_first != $past(pair_stripe_first))))
+    else $error("geometry accumulate stage line or stripe flag not loaded");
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+                   !($past(~pipe_hold & accumulate_valid)
+                     && (out_line != $past(accumulate_line) || out_stripe_first != $past(accumulate_stripe_first))))
+    else $error("geometry output stage line or stripe flag not loaded");
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+                   !($past(~pipe_hold & accumulate_valid) && out_phase != $past(phase)))
+    else $error("geometry output stage phase not loaded");
+
+  // position: only a setup and a line end load it, so every other accepted
+  // pixel must find it already holding its next value
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+                   !($past(accept | setup_done)
+                     && line != $past(setup_done | end_of_stripe ? 11'd0 : end_of_line ? line + 11'd1 : line)))
+    else $error("geometry position line not loaded");
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+                   !($past(accept | setup_done)
+                     && stripe_first != $past(setup_done | (stripe_first & ~end_of_stripe))))
+    else $error("geometry position stripe flag not loaded");
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+                   !($past(accept | setup_done)
+                     && (remaining != $past(setup_done ? image_width : end_of_stripe ? remaining_next : remaining)
+                         || last_column != $past(setup_done ? first_last_column
+                                                 : end_of_stripe ? next_last_column : last_column)
+                         || last_line != $past(setup_done ? field_height - 11'd1 : last_line))))
+    else $error("geometry position width or last line not loaded");
+
 endmodule

@@ -530,4 +530,36 @@ module mbe_pass (
 
   assign busy = pair_busy | inside_busy | history_busy;
 
+  // checks
+  // The line, stripe flag, phase and span registers of a stage sit behind a
+  // second gate, so after every edge that loads the stage they must hold
+  // what they would hold had they loaded with the pixel.
+  for (genvar s = 2; s <= 7; s++) begin : g_pixel_check
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+                     !($past(advance & valid[s - 1])
+                       && (pixel[s].line != $past(pixel[s - 1].line)
+                           || pixel[s].stripe_first != $past(pixel[s - 1].stripe_first))))
+      else $error("pass stage %0d line or stripe flag not loaded", s);
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+                     !($past(advance & valid[s - 1]) && pixel[s].phase != $past(pixel[s - 1].phase)))
+      else $error("pass stage %0d phase not loaded", s);
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+                     !($past(advance & valid[s - 1]) && pixel[s].columns_left != $past(pixel[s - 1].columns_left)))
+      else $error("pass stage %0d columns left not kept by the span", s);
+  end
+
+  for (genvar s = 8; s <= 10; s++) begin : g_late_check
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+                     !($past(advance & valid[s - 1])
+                       && (late_pixel[s].line != $past(late_pixel[s - 1].line)
+                           || late_pixel[s].stripe_first != $past(late_pixel[s - 1].stripe_first))))
+      else $error("pass stage %0d line or stripe flag not loaded", s);
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+                     !($past(advance & valid[s - 1]) && late_pixel[s].phase != $past(late_pixel[s - 1].phase)))
+      else $error("pass stage %0d phase not loaded", s);
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+                     !($past(advance & valid[s - 1]) && late_pixel[s].columns_left != $past(late_pixel[s - 1].columns_left)))
+      else $error("pass stage %0d columns left not kept by the span", s);
+  end
+
 endmodule

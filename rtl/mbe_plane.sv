@@ -83,4 +83,12 @@ module mbe_plane #(
     end
   end
 
+  // checks
+  // With a zero column step the value gate opens only at line and stripe
+  // starts, so after every moving pixel the value must be the one that a
+  // load would have given. The module has no reset, hence the exact
+  // compares, which keep an unknown state before the first field quiet.
+  assert property (@(posedge clk) !($past(advance) === 1'b1 && value !== $past(value_next)))
+    else $error("plane value not loaded");
+
 endmodule
