@@ -50,7 +50,8 @@ check-floorplan-bad:
 	@echo "check-floorplan-bad: every planted fault reported"
 
 # continuous integration: the model and its cases, the bench with mutants and
-# coverage, the four-state reset check, the unit test of the stall counter,
+# coverage, the bench again in the simulator with the RTL's assertions live,
+# the four-state reset check, the unit test of the stall counter,
 # the SRAM access counts of the workload, the planted faults of the memory
 # test and the others that need no layout, then the flow through placement
 # with its checks, the placed netlist with its stitched chains proved equal
@@ -61,6 +62,7 @@ ci-function:
 	$(PYTHON) model/make_cases.py
 	git diff --exit-code --stat -- tests/cases
 	signoff run signoff/mbe.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+	$(MAKE) sim
 	$(MAKE) xcheck
 	$(MAKE) stall-count-test
 	$(MAKE) stall-count-test-bad

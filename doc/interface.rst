@@ -255,6 +255,9 @@ leave the engine, and then runs the test:
 
 Lowering ``mbist_run`` before the test has started returns the sequencer to
 idle with no test, and the input stays stopped until the next core reset.
+If the last accepted pixel is the even pixel of a pair and its partner never
+comes, the input is never stopped and the test waits in drain. A core reset
+before the test, as in the sequence above, avoids this.
 Once started, the test runs to its end. The test draws about 70 mW of macro
 power at the typical corner (integration notes, Memory self-test).
 

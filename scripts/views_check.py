@@ -281,7 +281,7 @@ def check_sdc(args, report):
     except (OSError, ValueError) as error:
         report.check(False, "sdc/ports", f"LEF view unreadable: {error}")
         return
-    timed = sorted(name for name in pins if re.match(r"(s_axis|m_axis|s_axil|scan_in|scan_out)", name))
+    timed = sorted(name for name in pins if re.match(r"(s_axis|m_axis|s_axil|scan_in|scan_out|mbist_done|mbist_fail)", name))
     delay = re.compile(r"set_(input|output)_delay (-?[\d.]+) -clock \[get_clocks \{(\w+)\}\]"
                        r"(?: -(?:rise|fall))? -(min|max) -add_delay \[get_ports \{([^}]+)\}\]")
     for mode, case, corner in (("func", "0", "slow"), ("shift", "1", "slow"), ("func", "0", "fast"), ("shift", "1", "fast")):
