@@ -450,3 +450,44 @@ router's violations.
      - 0
      - 804,420
      - ``signoff-5.rst``
+   * - ``q1``
+     - 223e8a0 with the flow of release 1.3 (decap, pins, constraints)
+     - GDS; the first layout with the memory self-test
+     - +1.540 (flow)
+     - 0
+     - +0.030 (flow)
+     - 71 to 8 after repair, 0 at detailed route
+     - 0
+     - not read
+     - ``mbist-1.rst``
+   * - ``q2``
+     - aa48579 (register file read data as an OR)
+     - GDS
+     - +1.980 (flow)
+     - 0
+     - +0.090 (flow)
+     - small, 0 at detailed route
+     - 0
+     - not read
+     - ``mbist-1.rst``
+   * - ``q3``
+     - 924a456 (release 1.3 RTL)
+     - GDS
+     - +1.820 (flow)
+     - 0
+     - +0.070 (flow)
+     - 51 to 8 after repair, 0 at detailed route
+     - 0
+     - not read
+     - ``decap-1.rst``
+   * - ``s1``, sign-off ``s1``
+     - 20ef448 (layout identical to ``q3``)
+     - ``make signoff``: SIGNOFF FAIL on the record of release 1.2 alone,
+       30 checks passing; every own check passing
+     - +1.627
+     - 0
+     - +0.061
+     - 51 to 8 after repair, 0 at detailed route
+     - 0
+     - 845,599
+     - ``mbist-1.rst``, ``decap-1.rst``, ``signoff-6.rst``
