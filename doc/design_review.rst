@@ -22,7 +22,10 @@ all 576 SRAM inputs meet hold at both corners) and the hold-enable report
 which release 1.2 keeps unchanged, by the unit bench of the counter
 (``make stall-count-test``) and by the sign-off run ``eco1-r1`` of the
 release 1.1 layout (``runs/eco-1.rst``). P1 to P3 are covered by the sign-off
-runs of release 1.2 and its power record (``runs/power-1.rst``).
+runs of release 1.2 and its power record (``runs/power-1.rst``). M1 to M4
+are covered by sign-off run ``s1`` of the release 1.3 layout, by
+``make mbist-faults`` and by the decap report (``runs/mbist-1.rst``,
+``runs/decap-1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +291,7 @@ runs of release 1.2 and its power record (``runs/power-1.rst``).
        ``mbist_done`` checked on its exact edge and ``MBIST_STATUS`` read.
        Faults are planted by an own check with the project's own SRAM model.
        Fail-path survivors are listed and shown to fail that check.
-     - bench run ``resets`` on RTL and netlists; ``make mbist-faults`` and
+     - bench run ``registers`` on RTL and netlists; ``make mbist-faults`` and
        ``make mbist-faults-bad``; the mutant record
    * - M3
      - Decap placed before routing takes the sites of the hold repair after
@@ -309,5 +312,6 @@ runs of release 1.2 and its power record (``runs/power-1.rst``).
      - The sequencer starts only when both passes and both buffers are
        empty. It stops the input at a pixel-pair boundary, as a field-mark
        drain does, and keeps it stopped until the next core reset.
-     - bench run ``stalls`` (a test requested in mid-line under output
-       back-pressure)
+     - bench runs ``stalls`` and ``stalls +seed=2`` (a test requested in
+       mid-line under output back-pressure); ``fieldmarks`` (a test requested
+       during a field-mark drain)
