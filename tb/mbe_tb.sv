@@ -1807,7 +1807,15 @@ module mbe_tb;
                stall_updates_since_reset, figure);
     check_stalls("after the update");
     wait_field(serial);
-    read_expect(ADDRESS_STATUS, 32'h4, OKAY, "EARLY_MARK after the burst of field marks");
+
+    // write lines that change with both valids low clear nothing
+    drive_s_axil_awaddr = ADDRESS_ID;
+    repeat (4) @(ctl_sampled);
+    drive_s_axil_awaddr = ADDRESS_STATUS;
+    drive_s_axil_wdata = 32'hFFFF_FFFF;
+    drive_s_axil_wstrb = 4'hF;
+    repeat (4) @(ctl_sampled);
+    read_expect(ADDRESS_STATUS, 32'h4, OKAY, "EARLY_MARK after the burst of field marks and idle write lines");
     write_expect(ADDRESS_STATUS, 32'h4, 4'hF, OKAY, "clear EARLY_MARK");
 
     // a pending commit refuses the shadow set and a second commit
