@@ -394,10 +394,12 @@ with ``make mbist-faults-sim`` and ``MBIST_FAULTS_RTL`` naming its
    * - B2/102 (control)
      - ``mbe_bank_scheduler.sv:261``, pass 0, bank 1
      - ``captured[0]`` stuck at 1
-     - not examined
-     - ``captured`` is read only on conflict edges. No bench run fails, and
-       whether a conflict can start with no word captured was not worked
-       out.
+     - no
+     - ``captured`` is read only on conflict edges, and a stuck bit 0 ends
+       a conflict early only when it starts with no word captured. That
+       needs a tail read still outstanding when its pixel enters stage 3,
+       that is a stage 3 read, which no bench run issues (as 3/30). By
+       reasoning, not shown.
    * - B2/104 (control)
      - ``mbe_bank_scheduler.sv:286``, pass 1, bank 0
      - ``last_read`` loaded on every edge
@@ -491,9 +493,9 @@ Not checked
 
 * The new check ran in the sign-off bench alone. ``make sim``, coverage and
   the netlist simulations were not run with it.
-* B2/29, B2/98 and B2/102 were not examined beyond the bench result.
-* The redundancy of 8/30, 8/103, B2/109, B3/1 and B3/103 rests on reading
-  the RTL. The RTL assertions were not run on any survivor.
+* B2/29 and B2/98 were not examined beyond the bench result.
+* The verdicts on 8/30, 8/103, B2/102, B2/109, B3/1 and B3/103 rest on
+  reading the RTL. The RTL assertions were not run on any survivor.
 * The scan shift simulation (B2/17) and the SRAM access count (B2/104,
   B3/103) were not run.
 * The hand-made copies of the march stream mutants use ``ADDRESS_BITS`` to
