@@ -480,19 +480,39 @@ the exact edge that the bench checks.
 Better tests
 ------------
 
-Only 8/12 is reached by a short bench run and changes a port, and commit
+Of the survivors examined, only 8/12 is reached by a short bench run and
+changes a port, and commit
 a3b0381 adds its check to ``registers``: the write address, data and strobes
 are changed to STATUS with both valids low for four ``ctl_clk`` cycles, and
-EARLY_MARK must still read back. The other survivors either change no port
-of the block with fault-free memories, or change only the power or the
-timing, or were not examined. The bench has no reach into the design, and
-its runs and their number stay as they are.
+EARLY_MARK must still read back. The ``registers`` run was also made in the
+project's own simulator on the RTL (with its assertions) and on a hand-made
+copy of 8/12:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - design
+     - bench of c8d115e
+     - bench of a3b0381
+   * - RTL
+     - BENCH PASS (sign-off)
+     - BENCH PASS
+   * - copy with the status clear of 8/12
+     - BENCH PASS
+     - BENCH FAIL, 1 error at cycle 15,507
+
+The other survivors either change no port of the block with fault-free
+memories, or change only the power or the timing, or were not examined. The
+bench has no reach into the design, and its runs and their number stay as
+they are.
 
 Not checked
 -----------
 
-* The new check ran in the sign-off bench alone. ``make sim``, coverage and
-  the netlist simulations were not run with it.
+* The new check ran in the sign-off bench and in the ``registers`` run of
+  the simulator. The other eleven runs of ``make sim``, coverage and the
+  netlist simulations were not run with it.
 * B2/29 and B2/98 were not examined beyond the bench result.
 * The verdicts on 8/30, 8/103, B2/102, B2/109, B3/1 and B3/103 rest on
   reading the RTL. The RTL assertions were not run on any survivor.
