@@ -38,13 +38,20 @@ Runs
            all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
 
 The configured draw is that of sign-off run ``int-function`` on the same
-sources, with coverage (``--only design,bench,coverage,mutants``). Its bench
-passed 16 of 16 items with 13.2 s of simulation (``rtl_simulation_s``),
-lines were covered 1,003 of 1,004 (99.9%) and branches 336 of 345 (97.4%).
-The draws of seeds 3, 4 and 8 used the bench of c8d115e. The second seed 8
-run, the restricted draws B and the bench additions below used the bench of
-a3b0381, whose only change is in the ``registers`` run. Coverage and the
-netlist simulations were not part of these runs.
+sources, which also ran the lock, bench and coverage checks:
+
+.. code-block:: text
+
+   all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   lines: 99.9 % (at least 90), 1003 of 1004 covered; not rtl/mbe_bank_scheduler.sv:112
+   branches: 97.391 % (at least 90), 336 of 345 covered
+
+Its bench passed 16 of 16 items with 13.2 s of simulation
+(``rtl_simulation_s``). The draws of seeds 3, 4 and 8 and draw A used the
+bench of c8d115e. The second seed 8 run, the draws B and the bench runs
+below used the bench of a3b0381, whose only change is in the ``registers``
+run. Coverage and the netlist simulations were not part of these runs.
 
 Draws over all modules
 ----------------------
@@ -178,10 +185,9 @@ Survivors
 ---------
 
 "Shown" means that a run made the mutant fail. A hand-made copy applies the
-drawn change under ``build/scratch/hand``. The drawn name does not say which
-instance of the march stream a change hits beyond ``g_stream``, so the
-copies select the stream by ``ADDRESS_BITS`` (10 for the 1024-word stream,
-9 for the 512-word one). Where the copy could not select one instance it
+drawn change under ``build/scratch/hand``. Both march streams are
+instances of one module, so the copies select the stream by
+``ADDRESS_BITS`` (10 for the 1024-word stream, 9 for the 512-word one). Where the copy could not select one instance it
 applies the change to both passes, as the table says. Every copy was run
 with ``make mbist-faults-sim`` and ``MBIST_FAULTS_RTL`` naming its
 ``files.f``, as ``make mbist-faults-bad`` runs its patched copy.
