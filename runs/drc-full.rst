@@ -39,8 +39,14 @@ wire and via), then runs the deck, partly in tiles on a die of this size.
      - 862
      - 0
      - 1,605 s
+   * - ``drc-full-s1``
+     - flow run ``s1``, the layout of release 1.3 with 95,598 decap cells
+       placed before detailed routing (``decap-1.rst``)
+     - 862
+     - 0
+     - 2,193 s
 
-The whole runs on ``r21`` and ``eco1-r1`` passed all three items:
+The whole runs on ``r21``, ``eco1-r1`` and ``s1`` passed all three items:
 
 .. code-block:: text
 
@@ -51,4 +57,7 @@ The whole runs on ``r21`` and ``eco1-r1`` passed all three items:
 ``drc-full-2``, on the layout of a90b12b, was stopped once that layout was
 replaced. The SRAMs are black boxes to the deck, whose spacing and shorts
 to their metal are checked but not their insides, and the density rules are
-not part of the deck (``density-1.rst`` and the integration notes).
+not part of the deck (``density-1.rst`` and the integration notes). On
+``s1`` rule M1.b, which the decap cells broke when they were placed as fill
+after routing in release 1.0, found nothing. The deck took a third longer
+than on the release 1.0 and 1.1 layouts, whose rows held plain fillers.
