@@ -733,6 +733,24 @@ are removed, and so is the copy of the running sums. Synthesis of commit
        whose loop had 2.6 ns of setup slack at the slow corner before the change
        (run p0), which covers the buffering of the added loads.
 
+Release 1.3 adds 26 gates for the memory self-test, for 220 gates and 8,466
+registers (synthesized netlist of sign-off run ``s1``, commit 20ef448):
+
+* the sequencer's state registers, its test registers and the operation
+  registers of each of its two streams (4),
+* the fail bit of each of the eight collars (8),
+* data bits 63:60 of each history bank (4),
+* data bits 63:55 of each running-sum store (2) and the added capture bits of
+  each running-sum macro (4),
+* the parity flag and the stop flag at the input buffer (2),
+* the stage 8 length register of each pass (2), which takes the test data at
+  its D input and loads for a moving valid pixel or in a test.
+
+Of the added registers only the parity flag, at every input transfer, the
+two synchronizer flip-flops of ``mbist_run``, at every edge, and the
+sequencer's state registers, while ``mbist_run`` is high, are clocked outside
+a test.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -1255,6 +1273,137 @@ after synthesis, and its utilization is 52.5% (run ``p2``, ``make reports``):
      - a buffer at each port
    * - rebuilt logic
      - 16
+     - logic rebuilt by timing repair
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 adds the memory self-test and lays the block out anew. The
+synthesized netlist of sign-off run ``s1`` (commit 20ef448) compares with
+that of release 1.2 as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 1.2
+     - release 1.3
+     - difference
+   * - cells
+     - 28,604
+     - 30,758
+     - +2,154
+   * - registers
+     - 8,250
+     - 8,466
+     - +216
+   * - clock gates
+     - 194
+     - 220
+     - +26
+
+The added registers, counted by name in the same netlist, are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - registers
+     - count
+   * - sequencer ``u_mbist``: state, test flags, the operation registers of
+       both streams and their compare stages
+     - 134
+   * - capture bits 63:60 of the four history banks and 63:55 of the four
+       running-sum macros
+     - 52
+   * - write data bits 63:55 of the running-sum store, one register in each
+       pass
+     - 18
+   * - fail bits, one in each collar
+     - 8
+   * - ``mbist_run`` synchronizer (``u_mbist_sync``)
+     - 2
+   * - parity and stop flags at the input buffer
+     - 2
+   * - total
+     - 216
+
+Data bits 63:60 of each history bank, which the collar loads in a test, are
+16 registers in place of the 16 that held 0 before, so they add none.
+
+The sequencer has no placement guide. Timing-driven placement sets it, and in
+flow run ``s1`` its registers lie between x = 1198 and 1571 um, west of the
+die centre at x = 1539.84 um. The registers of ``done``, ``failed``,
+``draining`` and ``ended`` sit in the north band (y = 1312 to 1334 um), the
+test flags at the height of the history channels (y = 869 to 877 um), and
+the registers of the two streams spread between y = 344 and 968 um toward
+the collars (final DEF of ``s1``).
+
+From release 1.3 the rows hold decap cells (``sg13g2_decap_4`` and
+``sg13g2_decap_8``). The kit's decap cells break rule M1.b when they are
+placed as fill after detailed routing, so they are placed at the end of
+global routing, after its design, timing and antenna repairs, and the router
+draws around them. No decap is placed in these places:
+
+* the SRAM channels between facing pin edges, from the core edge to 30 um
+  past the inner edge of the tower, so the channel mouths are included,
+  because the channels hold the SRAM input paths whose hold repair needs
+  sites;
+* a band of 10 um along every macro pin edge;
+* the tower gaps and every placement blockage.
+
+In every free gap of a row a slot of 12 sites, room for one hold delay cell,
+is left free, then at most 36 sites of decap are placed, and so on. At least
+25% of the free sites of every region therefore stays free for the hold
+repair after routing, and a free slot is never more than about 17 um away
+along a row. The share is sized on the largest repair after routing on
+record. Release 1.0, at a margin of 0.1 ns, added 2,062 buffers there, about
+18,700 sites, while the decap regions had about 1.06 million free sites at
+global route in release 1.2, so a quarter of them is about 14 times that
+repair. Release 1.2 added no cell after routing.
+
+In flow run ``s1`` (``make decap-report``) 95,598 decap cells give 3.33 nF,
+0.711 nF per mm2 of core, and each region keeps 32.3% to 38.4% of its free
+sites. The hold repair after routing added no cell (``runs/decap-1.rst``).
+
+The routed block holds 38,647 cells, filler and decap cells apart, 7,889
+(25.6%) of them added after synthesis, and its utilization is 53.4% (run
+``s1``, ``make reports``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - class
+     - cells
+     - cause
+   * - clock tree
+     - 1,756
+     - clock tree buffers and the eight SRAM clock taps
+   * - tie cells
+     - 1,733
+     - reset pins of flip-flops without reset, SRAM test pins, tied data
+   * - timing rebuffers
+     - 1,610
+     - buffering of the timing-driven global placement
+   * - trees of wide nets
+     - 1,442
+     - both resets and the enables of 32 loads or more
+   * - test input trees
+     - 1,246
+     - ``scan_en`` and ``test_mode``
+   * - hold buffers
+     - 998
+     - hold repair after the clock tree, at global route and after routing
+   * - design repair
+     - 382
+     - slew, capacitance, fanout and wire length
+   * - port buffers
+     - 162
+     - a buffer at each port
+   * - rebuilt logic
+     - 14
      - logic rebuilt by timing repair
 
 Throughput
