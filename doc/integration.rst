@@ -577,10 +577,11 @@ The sign-off run holds the release GDS to the kit's main DRC rules with no
 marker, and to LVS, with the SRAMs as black boxes whose pins and surroundings
 are checked. Run ``s1`` found no marker with the main deck of 590 rules, and
 LVS compared 238,326 instances, 39,269 nets and 197 ports without a fault. The
-kit's whole deck, the extra rules included (862 rules), is run on the release
-1.3 layout with ``make drc-full`` as run ``drc-full-s1``, and
-``runs/drc-full.rst`` gives its result. It found no marker on the layouts of
-releases 1.0 and 1.1, and it was not run on the release 1.2 layout.
+kit's whole deck, the extra rules included (862 rules), ran on the release
+1.3 layout with ``make drc-full`` as run ``drc-full-s1`` and found no marker
+in 2,193 s, rule M1.b included, so the decap placed before routing is clean
+(``runs/drc-full.rst``). It found no marker on the layouts of releases 1.0
+and 1.1, and it was not run on the release 1.2 layout.
 
 Hand-off report
 ---------------

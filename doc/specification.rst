@@ -856,7 +856,7 @@ tests the eight macros through their functional ports, so that those nets
 are tested together with the arrays. The macros' own BIST ports stay tied
 off, A_BM stays all ones and A_DLY stays 1.
 
-A sequencer, ``mbe_mbist`` (``u_mbist``), runs on ``clk`` near the die center
+A sequencer, ``mbe_mbist`` (``u_mbist``), runs on ``clk`` between the towers
 and is cleared by the synchronized core reset. It drives a collar,
 ``mbe_mbist_collar``, next to each macro in the channels of the towers. A
 collar makes its macro's write data and expected read data from a few control
