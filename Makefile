@@ -342,7 +342,7 @@ mbist-faults-bad:
 	for run in stuck_at_0 address_pin_0 last_read_sum first_read; do \
 	  grep -E "^MISS $$run: fault " $(MBIST_FAULTS_OUT)/bad/check.log || { echo "not reported: $$run"; exit 1; }; \
 	done
-	grep -Fx '11 passed, 4 failed' $(MBIST_FAULTS_OUT)/bad/check.log
+	grep -qFx '11 passed, 4 failed' $(MBIST_FAULTS_OUT)/bad/check.log
 	@echo "mbist-faults-bad: the collars that never compare miss every fault of their macros"
 
 # The whole sign-off, outside CI: synthesis and the flow to GDS in a run of
