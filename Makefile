@@ -389,6 +389,7 @@ signoff:
 	$(call signoff_step,views-check,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) views-check VIEWS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics)
 	$(call signoff_step,density,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) density)
 	$(call signoff_step,stall-count,$(MAKE) stall-count-test)
+	$(call signoff_step,mbist-faults,$(MAKE) mbist-faults)
 	$(call signoff_step,power-report,$(MAKE) power-report POWER_RUN=$(SIGNOFF_OUT) POWER_RESULTS=$(SIGNOFF_RESULTS))
 	$(call signoff_step,decap-report,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) decap-report)
 	$(call signoff_step,clock-levels,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) clock-levels REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics)
