@@ -491,3 +491,14 @@ router's violations.
      - 0
      - 845,599
      - ``mbist-1.rst``, ``decap-1.rst``, ``signoff-6.rst``
+   * - ``make signoff`` from a clean checkout, release 1.3
+     - 0ae29e4 (layout identical to ``s1``)
+     - whole sign-off, SIGNOFF PASS (31 checks), own checks pass, the
+       memory self-test's planted faults included; ``--release`` SIGNOFF PASS
+     - +1.627
+     - 0
+     - +0.061
+     - 51 to 8 after repair, 0 at detailed route
+     - 0
+     - 845,599
+     - ``signoff-6.rst``

@@ -79,3 +79,47 @@ and 20 of 20 in control logic, coverage reached 99.9% of lines and 97.4% of
 branches, and the rtl check rests 69 of 27,965 compare points on random
 cycles. The goals held: throughput 726, workload energy 36,876 nJ against
 41,270, die area 4,784,529 um2.
+
+Clean checkout of 0ae29e4
+-------------------------
+
+Release 1.3 is commit 0ae29e4, which holds the record of ``s1-record``, the
+documents that name its runs, and a ``make signoff`` that runs the planted
+faults of the memory self-test among its own checks. ``make signoff`` ran on
+a clean checkout of it beside the lock. It rebuilt the block from the RTL to
+GDS and its views, whose final DEF is identical to that of ``s1``, signed it
+off and ran the own checks (``build/signoff/signoff-logs/verdicts.txt``):
+
+.. code-block:: text
+
+   signoff         PASS  SIGNOFF PASS mbe: 31 passed; not applicable: frozen, rebuilt, levels
+   xcheck          PASS  xcheck: PASS
+   scan-flush      PASS  scan-flush: PASS, 8 chains, 8466 flops, 1358 shift cycles
+   reports         PASS  CELLS PASS
+   check-floorplan PASS  floorplan check: all passed
+   views-check     PASS  VIEWS CHECK PASS
+   density         PASS  density: PASS
+   stall-count     PASS  grep -Fxq 'STALL COUNT PASS' build/stall_count/unit.log
+   mbist-faults    PASS  15 passed, 0 failed
+   power-report    PASS  POWER CLASSES PASS
+   decap-report    PASS  DECAP PASS
+   clock-levels    PASS  LEVELS ungated trunk        sg13g2_buf_8        27 nets, worst load slew 0.137 ns, deepest level 10
+
+The record of ``s1-record`` matched, ``signoff/pending`` is empty, the feed
+points equalled the committed ones, and the checkout was left unmodified.
+Two earlier clean checkouts, of a5c8c79 and df93013, gave the same verdicts
+on the same layout without the planted-fault step, and ``--release`` on the
+layout of df93013 gave SIGNOFF PASS (31 checks).
+
+Release bars
+------------
+
+``signoff run signoff/mbe.toml --release`` on the layout of that checkout, in
+its own output folder (``build/signoff/release``), with nothing open:
+
+.. code-block:: text
+
+   SIGNOFF PASS mbe: 31 passed; not applicable: frozen, rebuilt, levels
+
+A CI run (``.ci/run``) on a clean clone of 0ae29e4 with an empty home folder
+passed in 4 minutes 6 seconds.
