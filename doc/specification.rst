@@ -806,6 +806,14 @@ a set at the same edge wins.
 crossings need no synchronizers. Every path between the two domains is timed as
 an ordinary path of one ``clk`` period.
 
+From release 1.4 the constraints of both modes state a window for ``ctl_clk``
+at the pins: it may arrive up to 0.30 ns early or late against ``clk`` at
+every corner. Paths between the domains carry 0.35 ns of hold uncertainty
+(the 0.05 ns of the requirements plus the window) and 0.9 ns of setup
+uncertainty (the 0.6 ns that allows for the divider's jitter plus the window),
+in both directions, so every timing run checks the window and the hold repair
+closes the crossing paths against it.
+
 Stall count
 ~~~~~~~~~~~
 
@@ -1050,6 +1058,82 @@ A reset pin must be sampled low on two edges before its synchronizer asserts.
 Every register that the reset clears is then cleared at once, and after a
 control reset the commit acknowledge clears at the next ``clk`` edge. The
 minimum length in Resets covers both.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.4 the layout carries clusters of spare cells, so that a fix
+found after the base layers are made can go in by metal and vias alone. Each
+cluster holds fifteen cells, about 209 um2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - cell
+     - count
+     - instance names
+   * - ``sg13g2_inv_2``
+     - 2
+     - ``spare_N_inv_0``, ``spare_N_inv_1``
+   * - ``sg13g2_nand2_1``
+     - 2
+     - ``spare_N_nand_0``, ``spare_N_nand_1``
+   * - ``sg13g2_nor2_1``
+     - 2
+     - ``spare_N_nor_0``, ``spare_N_nor_1``
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - ``spare_N_aoi``
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - ``spare_N_oai``
+   * - ``sg13g2_mux2_1``
+     - 1
+     - ``spare_N_mux``
+   * - ``sg13g2_xor2_1``
+     - 1
+     - ``spare_N_xor``
+   * - ``sg13g2_buf_4``
+     - 1
+     - ``spare_N_buf``
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - ``spare_N_delay``
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - ``spare_N_flop``
+   * - ``sg13g2_tielo``
+     - 1
+     - ``spare_N_tielo``, drives net ``spare_N_low``
+   * - ``sg13g2_tiehi``
+     - 1
+     - ``spare_N_tiehi``, output open
+
+Every logic cell and register of the block, those in the SRAM channels and at
+the north pins included, lies within 150 um (Manhattan, cell centre to the
+farthest cell of the cluster) of a whole cluster. The count follows from that
+rule. The clusters are inserted after the first global placement, before the
+scan stitch, on a diagonal lattice whose points reach 150 um less the
+cluster's half outline and a 10 um margin for legalization. A point with no
+logic in reach is dropped, a point on a macro, its halo, a pin-edge band or a
+blockage moves to the nearest free place, and logic still out of reach gets a
+cluster of its own. No cluster lies in the 10 um bands at the macro pin edges.
+
+Every input of a spare gate is tied to the cluster's ``tielo``, and the
+outputs are open. The gates and tie cells are ``dont_touch``, so that no
+repair uses, sizes or removes them. The spare flop is a full ``clk`` register:
+its clock is a sink of the ungated ``clk`` tree, its reset is on the core
+reset tree, its scan enable on the ``scan_en`` tree, and it is stitched into
+the nearest ``clk`` chain by location with the chains kept balanced. Only its
+D input is tied to the cluster's ``tielo``, and it is not ``dont_touch``,
+because the tree builder must be able to buffer its clock. It holds 0 in
+operation and takes part in scan like every other register.
+
+A metal-only change disconnects a spare's inputs from ``spare_N_low`` and
+connects them and its output to the change's nets, then routes the touched
+nets again. The spare list of the integration notes gives each spare's cell
+and location.
 
 Size
 ----
