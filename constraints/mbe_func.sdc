@@ -11,9 +11,15 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set_clock_uncertainty -setup 0.6 [get_clocks ctl_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks ctl_clk]
 
-# the divider's jitter counts on paths between the domains in both directions
-set_clock_uncertainty -setup 0.6 -from [get_clocks clk] -to [get_clocks ctl_clk]
-set_clock_uncertainty -setup 0.6 -from [get_clocks ctl_clk] -to [get_clocks clk]
+# ctl_clk window at the pins
+# The chip may deliver ctl_clk up to 0.30 ns early or late against clk, at
+# every corner. Paths between the domains therefore get the 0.05 ns of hold
+# uncertainty plus that window, and the 0.6 ns of setup uncertainty that
+# allows for the divider's jitter plus the same window, in both directions.
+set_clock_uncertainty -setup 0.9 -from [get_clocks clk] -to [get_clocks ctl_clk]
+set_clock_uncertainty -setup 0.9 -from [get_clocks ctl_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 0.35 -from [get_clocks clk] -to [get_clocks ctl_clk]
+set_clock_uncertainty -hold 0.35 -from [get_clocks ctl_clk] -to [get_clocks clk]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -9,9 +9,15 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set_clock_uncertainty -setup 0.6 [get_clocks ctl_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks ctl_clk]
 
-# the wider of the two uncertainties counts on paths between the domains
-set_clock_uncertainty -setup 0.6 -from [get_clocks clk] -to [get_clocks ctl_clk]
-set_clock_uncertainty -setup 0.6 -from [get_clocks ctl_clk] -to [get_clocks clk]
+# ctl_clk window at the pins
+# The tester, like the chip in operation, may deliver ctl_clk up to 0.30 ns
+# early or late against clk. Paths between the domains get that window on
+# top of the wider setup uncertainty and of the hold uncertainty, in both
+# directions, as in func.
+set_clock_uncertainty -setup 0.9 -from [get_clocks clk] -to [get_clocks ctl_clk]
+set_clock_uncertainty -setup 0.9 -from [get_clocks ctl_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 0.35 -from [get_clocks clk] -to [get_clocks ctl_clk]
+set_clock_uncertainty -hold 0.35 -from [get_clocks ctl_clk] -to [get_clocks clk]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
