@@ -53,6 +53,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export POST_GLOBAL_PLACE_TCL = $(MBE_FLOW)/post_global_place.tcl
+
+# spare clusters (spares.tcl): every logic cell within MBE_SPARE_REACH um
+# (Manhattan) of a whole cluster, placed with MBE_SPARE_MARGIN um in hand for
+# legalization and the cells that the tree and the repairs add
+export MBE_SPARE_REACH = 150
+export MBE_SPARE_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # clock tree

@@ -1,3 +1,6 @@
+# spare clusters first, so that the chains and trees below take their flops
+source $::env(MBE_FLOW)/spares.tcl
+
 source $::env(MBE_FLOW)/scan_stitch.tcl
 
 # test inputs: balanced trees under the fanout limit of 8
