@@ -18,7 +18,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mbe/base
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/mbe/base
 FLOORPLAN_SCRIPTS = flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/post_floorplan.tcl \
 	flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/post_global_place.tcl flow/scan_stitch.tcl flow/enable_tree.tcl flow/tie_merge.tcl
+PLACE_SCRIPTS = flow/post_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/enable_tree.tcl flow/tie_merge.tcl
 CTS_SCRIPTS = flow/pre_cts.tcl flow/clock_leaves.tcl flow/clock_trunk.tcl flow/sram_clock.tcl flow/post_cts.tcl
 ROUTE_SCRIPTS = flow/pre_global_route.tcl flow/post_global_route.tcl flow/decap.tcl
 
@@ -142,6 +142,12 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.def
 	$(FLOW_MAKE) do-gds
 
 $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef: $(FLOW_RESULTS)/6_final.gds
+
+# the instances that no repair may touch, which the DEF does not carry, for
+# the spare report
+$(FLOW_RESULTS)/%_dont_touch.txt: $(FLOW_RESULTS)/%.def flow/dont_touch.tcl
+	ODB_FILE=$(FLOW_RESULTS)/$*.odb LIST_FILE=$@ \
+	  $(LAYPNR) -exit -no_init -threads 1 $(abspath flow/dont_touch.tcl) >$(FLOW_LOGS)/dont_touch_$*.log 2>&1
 
 # stage reports: slack by corner, clock arrivals, SRAM hold, clock gates,
 # trees, antennas, and from the logs the tree builder's summary, the
