@@ -1,5 +1,6 @@
 # spare clusters first, so that the chains and trees below take their flops
 source $::env(MBE_FLOW)/spares.tcl
+source $::env(MBE_FLOW)/port_buffers.tcl
 
 source $::env(MBE_FLOW)/scan_stitch.tcl
 
