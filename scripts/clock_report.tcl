@@ -78,3 +78,24 @@ proc worst {from to side} {
 foreach {from to} {clk ctl_clk ctl_clk clk} {
   puts [format "CROSS %s %s %.3f %.3f" $from $to [worst $from $to max] [worst $from $to min]]
 }
+
+# hold repair cells on the paths between the clocks: every endpoint's worst
+# hold path, and the cells on it that the repair named
+foreach {from to} {clk ctl_clk ctl_clk clk} {
+  set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min \
+    -group_path_count 100000 -endpoint_path_count 1]
+  set cells [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set inst [$pin instance]
+      if {$inst eq "NULL" || $inst eq ""} continue
+      set name [get_full_name $inst]
+      if {[regexp {^hold[0-9]+$} $name]} { dict set cells $name [get_property [get_cells $name] ref_name] }
+    }
+  }
+  set kinds [dict create]
+  dict for {name master} $cells { dict incr kinds $master }
+  puts [format "CROSSCELLS %s %s %d %d %s" $from $to [llength $paths] [dict size $cells] \
+    [join [lmap {master count} [lsort -stride 2 [dict get $kinds]] {format "%s=%d" $master $count}] ","]]
+}

@@ -13,6 +13,7 @@ def main(paths):
     errors = []
     rows = []
     crossings = {}
+    cells = {}
     utilization = None
     for path in paths:
         corner = re.sub(r"^clock_|\.log$", "", os.path.basename(path))
@@ -31,6 +32,9 @@ def main(paths):
                 found.add((clock, kind))
             elif line.startswith("CROSS "):
                 crossings[(corner, fields[1], fields[2])] = (float(fields[3]), float(fields[4]))
+            elif line.startswith("CROSSCELLS "):
+                cells[(corner, fields[1], fields[2])] = (int(fields[3]), int(fields[4]),
+                                                        fields[5] if len(fields) > 5 else "")
             elif line.startswith("UTILIZATION ") and utilization is None:
                 utilization = line[12:]
             elif line.startswith("ERROR") or line.startswith("SESSION"):
@@ -43,6 +47,8 @@ def main(paths):
         for pair in [("clk", "ctl_clk"), ("ctl_clk", "clk")]:
             if (corner,) + pair not in crossings:
                 errors.append(f"{corner}: no slack from {pair[0]} to {pair[1]}")
+            if (corner,) + pair not in cells:
+                errors.append(f"{corner}: no count of hold cells from {pair[0]} to {pair[1]}")
     if utilization:
         print(f"utilization: {utilization}")
     else:
@@ -52,7 +58,8 @@ def main(paths):
     for clock, corner, kind, count, low, mean, high, skew in sorted(rows, key=lambda row: (row[0], row[1])):
         print(f"{clock:<8} {corner:<18} {kind:<9} {count:>6} {low:>9} {mean:>10} {high:>9} {skew:>10}")
     print()
-    print("paths between the clocks: worst slack, and the skew that ctl_clk may have at its pin")
+    print("paths between the clocks: worst slack with the stated window of the SDC, and the margin")
+    print("that ctl_clk has at its pin beyond that window")
     print("corner             clk>ctl setup  hold  ctl>clk setup  hold   ctl_clk late  ctl_clk early")
     for corner in sorted({key[0] for key in crossings}):
         forward = crossings.get((corner, "clk", "ctl_clk"))
@@ -62,6 +69,11 @@ def main(paths):
             early = min(forward[0], backward[1])
             print(f"{corner:<18} {forward[0]:>13.3f} {forward[1]:>5.3f} {backward[0]:>13.3f} {backward[1]:>5.3f}"
                   f" {late:>13.3f} {early:>14.3f}")
+    print()
+    print("hold repair cells on the worst hold path of each endpoint between the clocks")
+    print("corner             path           endpoints  cells  kinds")
+    for (corner, source, target), (ends, count, kinds) in sorted(cells.items()):
+        print(f"{corner:<18} {source + '>' + target:<14} {ends:>9} {count:>6}  {kinds}")
     for error in errors:
         print(f"FAIL {error}")
     print("CLOCKS " + ("FAIL" if errors else "PASS"))
