@@ -617,7 +617,8 @@ decode in the three normalizers of their pass and the running-sum store's
 write data, and they give both rows their worst slack, now at 7 buffer
 levels. In release 1.3 the stage 8 length register also takes the memory
 self-test's data through a multiplexer at its D input and has a clock gate of
-its own. ``pipe_hold`` had +3.729 ns in release 1.1.
+its own. From release 1.4 it shares the gate of the luma running-sum loop,
+which has the same enable. ``pipe_hold`` had +3.729 ns in release 1.1.
 
 The worst setup slack of the whole block is +1.627 ns in ``func`` and
 +4.119 ns in ``shift`` [+1.658, +4.160]. In ``func`` it lies in the

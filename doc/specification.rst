@@ -751,6 +751,38 @@ two synchronizer flip-flops of ``mbist_run``, at every edge, and the
 sequencer's state registers, while ``mbist_run`` is high, are clocked outside
 a test.
 
+In release 1.4 nine of these gates are merged into others, because each
+needed trunk buffers of the ungated ``clk`` tree of its own and saved little
+(``runs/energy-1.rst``). Gates with the same enable that sit together now
+serve all their registers, and two register groups join an existing gate.
+Every register holds the same value after every edge as before. The
+self-test keeps 17 gates, and the synthesized netlist of flow run ``e1`` has
+211 gates and 8,466 registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - registers
+     - clocking from release 1.4
+   * - fail bits of the two collars of a pass's history banks
+     - One gate in the history of the pass (``u_history.u_fail_gate``),
+       enabled as a test starts and at each compare of the 1024-word stream.
+   * - data bits 63:60 and capture bits 63:60 of both history banks of a
+       pass
+     - One gate in the history of the pass (``u_history.u_test_gate``),
+       enabled in a test.
+   * - fail bits of the two collars of a pass's running-sum macros
+     - One gate in the store (``u_sumstore.u_fail_gate``), enabled as a test
+       starts and at each compare of the 512-word stream.
+   * - stage 8 length register of a pass
+     - The loop gate of the luma running sum (``g_component[0]``), whose
+       enable, a moving valid pixel in stage 7 or a test, is the one that the
+       register had.
+   * - stop flag at the input buffer
+     - The sequencer's state gate. Outside the drain the flag's next value is
+       its own, so the wider enable leaves it as it was.
+
 Clock tree
 ~~~~~~~~~~
 

@@ -163,7 +163,7 @@ module mbe
   logic input_transfer;
   logic input_even_after;
   logic parity_clk;
-  logic stop_clk;
+  logic mbist_state_clk;
 
   assign input_transfer = s_axis_tvalid & s_axis_tready;
   assign input_even_after = input_transfer ? input_next_odd & ~s_axis_tuser[0] : ~input_next_odd;
@@ -184,14 +184,9 @@ module mbe
     end
   end
 
-  mbe_clock_gate u_stop_gate (
-    .clk(clk),
-    .enable(mbist_draining),
-    .test_enable(scan_en),
-    .gated_clk(stop_clk)
-  );
-
-  always_ff @(posedge stop_clk or negedge core_reset_n) begin
+  // the stop flag keeps its value unless the sequencer drains, so it runs on
+  // the sequencer's state clock, whose enable covers the drain
+  always_ff @(posedge mbist_state_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       input_stopped <= 1'b0;
     end else begin
@@ -293,6 +288,7 @@ module mbe
     .setup_busy_next(setup_busy_next),
     .pipe_hold(pipe_hold),
     .fail({pass1_fail, pass0_fail}),
+    .state_clk(mbist_state_clk),
     .draining(mbist_draining),
     .test(mbist_test),
     .start(mbist_start),

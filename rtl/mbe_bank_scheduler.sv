@@ -16,6 +16,8 @@ module mbe_bank_scheduler (
   output logic        conflict,
   output logic        busy,
   input  logic        mbist_test,
+  input  logic        mbist_test_clk,
+  input  logic        mbist_fail_clk,
   input  logic        mbist_start,
   input  mbe_pkg::mbist_op_t mbist_operation,
   input  mbe_pkg::mbist_op_t mbist_compare,
@@ -210,9 +212,8 @@ module mbe_bank_scheduler (
   mbe_mbist_collar #(
     .ADDRESS_BITS(10)
   ) u_collar (
-    .clk(clk),
+    .fail_clk(mbist_fail_clk),
     .reset_n(reset_n),
-    .scan_en(scan_en),
     .start(mbist_start),
     .operation(mbist_operation),
     .compare(mbist_compare),
@@ -311,17 +312,9 @@ module mbe_bank_scheduler (
   end
 
   // data bits that only the memory test writes; they are 0 from reset, and a
-  // test is always followed by a reset before video
-  logic test_clk;
-
-  mbe_clock_gate u_test_gate (
-    .clk(clk),
-    .enable(mbist_test),
-    .test_enable(scan_en),
-    .gated_clk(test_clk)
-  );
-
-  always_ff @(posedge test_clk or negedge reset_n) begin
+  // test is always followed by a reset before video. Their clock is enabled
+  // by mbist_test and shared by both banks.
+  always_ff @(posedge mbist_test_clk or negedge reset_n) begin
     if (!reset_n) begin
       access_data_high <= '0;
     end else begin
@@ -351,7 +344,7 @@ module mbe_bank_scheduler (
 
   logic [63:60] capture_high;
 
-  always_ff @(posedge test_clk) begin
+  always_ff @(posedge mbist_test_clk) begin
     capture_high <= read_data[63:60];
   end
 

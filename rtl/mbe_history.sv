@@ -134,6 +134,25 @@ module mbe_history (
     end
   end
 
+  // memory test clocks, each shared by both banks, because a gate per bank
+  // cost more ungated clock trunk than it saved
+  logic mbist_test_clk;
+  logic mbist_fail_clk;
+
+  mbe_clock_gate u_test_gate (
+    .clk(clk),
+    .enable(mbist_test),
+    .test_enable(scan_en),
+    .gated_clk(mbist_test_clk)
+  );
+
+  mbe_clock_gate u_fail_gate (
+    .clk(clk),
+    .enable(mbist_start | mbist_compare.valid),
+    .test_enable(scan_en),
+    .gated_clk(mbist_fail_clk)
+  );
+
   // banks
   logic bank_conflict [2];
   logic bank_busy [2];
@@ -169,6 +188,8 @@ module mbe_history (
       .conflict(bank_conflict[b]),
       .busy(bank_busy[b]),
       .mbist_test(mbist_test),
+      .mbist_test_clk(mbist_test_clk),
+      .mbist_fail_clk(mbist_fail_clk),
       .mbist_start(mbist_start),
       .mbist_operation(mbist_operation),
       .mbist_compare(mbist_compare),

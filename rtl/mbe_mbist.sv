@@ -12,6 +12,7 @@ module mbe_mbist
   input  logic      setup_busy_next,
   input  logic      pipe_hold,
   input  logic [7:0] fail,
+  output logic      state_clk,
   output logic      draining,
   output logic [1:0] test,
   output logic      start,
@@ -40,8 +41,6 @@ module mbe_mbist
     testing_next = start | (testing & ~finish);
     done_next = (testing & finish) | (done & run);
   end
-
-  logic state_clk;
 
   mbe_clock_gate u_state_gate (
     .clk(clk),

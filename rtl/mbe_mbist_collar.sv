@@ -3,9 +3,8 @@ module mbe_mbist_collar
 #(
   parameter int ADDRESS_BITS = 10
 ) (
-  input  logic                    clk,
+  input  logic                    fail_clk,
   input  logic                    reset_n,
-  input  logic                    scan_en,
   input  logic                    start,
   input  mbist_op_t               operation,
   input  mbist_op_t               compare,
@@ -39,18 +38,11 @@ module mbe_mbist_collar
   assign address = operation.address[ADDRESS_BITS-1:0];
   assign data = pattern(operation);
 
-  // sticky fail bit, cleared as a test starts
+  // sticky fail bit, cleared as a test starts. Its clock is enabled by
+  // start | compare.valid, and one gate serves the collars of one stream.
   logic mismatch;
-  logic fail_clk;
 
   assign mismatch = |(capture ^ pattern(compare));
-
-  mbe_clock_gate u_fail_gate (
-    .clk(clk),
-    .enable(start | compare.valid),
-    .test_enable(scan_en),
-    .gated_clk(fail_clk)
-  );
 
   always_ff @(posedge fail_clk or negedge reset_n) begin
     if (!reset_n) begin

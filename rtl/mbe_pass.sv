@@ -288,6 +288,7 @@ module mbe_pass (
 
   // running sums: Y, Cb, Cr, K
   logic [12:0] sum [4];
+  logic        loop_clk [4];
   logic [54:0] write_word;
   logic [54:0] mbist_word;
 
@@ -300,17 +301,9 @@ module mbe_pass (
       end
     end else begin : g_store
       // the stage 8 length also drives store data bits 54:52, which a memory
-      // test writes through it; the test flag joins the valid bit, not the hold
-      logic length_clk;
-
-      mbe_clock_gate u_length_gate (
-        .clk(clk),
-        .enable(advance & (valid[7] | mbist_test)),
-        .test_enable(scan_en),
-        .gated_clk(length_clk)
-      );
-
-      always_ff @(posedge length_clk) begin
+      // test writes through it. It loads with the running-sum loop registers,
+      // whose gate has the same enable, advance & (valid[7] | mbist_test).
+      always_ff @(posedge loop_clk[0]) begin
         length_register <= mbist_test ? mbist_word[54:52] : length[7];
       end
     end
@@ -450,6 +443,7 @@ module mbe_pass (
       .line_sample(line_field[c]),
       .mbist_test(mbist_test),
       .mbist_sum(mbist_word[13 * c +: 13]),
+      .loop_clk(loop_clk[c]),
       .sum(sum[c])
     );
   end

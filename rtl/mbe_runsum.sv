@@ -14,6 +14,7 @@ module mbe_runsum (
   input  logic [9:0]  line_sample [mbe_pkg::LMAX],
   input  logic        mbist_test,
   input  logic [12:0] mbist_sum,
+  output logic        loop_clk,
   output logic [12:0] sum
 );
 
@@ -22,7 +23,6 @@ module mbe_runsum (
 
   logic advance;
   logic load_clk;
-  logic loop_clk;
 
   assign advance = ~pipe_hold;
 

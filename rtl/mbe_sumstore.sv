@@ -134,6 +134,16 @@ module mbe_sumstore (
   assign macro_data = {data_high, write_word};
   assign mbist_word = test_data[0][54:0];
 
+  // fail bits of both collars on one gate
+  logic fail_clk;
+
+  mbe_clock_gate u_fail_gate (
+    .clk(clk),
+    .enable(mbist_start | mbist_compare.valid),
+    .test_enable(scan_en),
+    .gated_clk(fail_clk)
+  );
+
   for (genvar k = 0; k < 2; k++) begin : g_macro
     logic capture_clk;
 
@@ -181,9 +191,8 @@ module mbe_sumstore (
     mbe_mbist_collar #(
       .ADDRESS_BITS(9)
     ) u_collar (
-      .clk(clk),
+      .fail_clk(fail_clk),
       .reset_n(reset_n),
-      .scan_en(scan_en),
       .start(mbist_start),
       .operation(mbist_operation),
       .compare(mbist_compare),
