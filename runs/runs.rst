@@ -502,3 +502,23 @@ router's violations.
      - 0
      - 845,599
      - ``signoff-6.rst``
+   * - ``e0``
+     - 60191a8 (release 1.3 RTL)
+     - clock tree
+     - +1.550 (flow)
+     - 0
+     - +0.100 (flow)
+     - not routed
+     - not routed
+     - 843,197
+     - ``energy-1.rst``
+   * - ``e1``
+     - e6fc0ee (self-test gates merged)
+     - clock tree
+     - +1.900 (flow)
+     - 0
+     - +0.100 (flow)
+     - not routed
+     - not routed
+     - 837,313
+     - ``energy-1.rst``
