@@ -56,9 +56,12 @@ export POST_GLOBAL_PLACE_TCL = $(MBE_FLOW)/post_global_place.tcl
 
 # spare clusters (spares.tcl): every logic cell within MBE_SPARE_REACH um
 # (Manhattan) of a whole cluster, placed with MBE_SPARE_MARGIN um in hand for
-# legalization and the cells that the tree and the repairs add
+# legalization; logic and the strips beside the towers sampled every
+# MBE_SPARE_SAMPLE um, cluster places tried every MBE_SPARE_GRID um
 export MBE_SPARE_REACH = 150
 export MBE_SPARE_MARGIN = 10
+export MBE_SPARE_SAMPLE = 10
+export MBE_SPARE_GRID = 20
 export TNS_END_PERCENT = 100
 
 # clock tree

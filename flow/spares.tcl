@@ -1,10 +1,8 @@
 # Spare cell clusters for metal-only changes, inserted after the first global
 # placement so that the scan stitch and the reset and scan-enable trees take
-# the spare flops like any other clk flop. Cluster points lie on a diagonal
-# lattice whose Manhattan reach is MBE_SPARE_REACH, a point with no logic in
-# reach is dropped, and a point on a macro, a pin-edge band or a blockage
-# moves to the nearest free place. Logic that is still out of reach then gets
-# a cluster of its own.
+# the spare flops like any other clk flop. Clusters go to free places, off
+# macros, pin-edge bands and blockages, chosen greedily until every logic
+# cell lies within MBE_SPARE_REACH (Manhattan) of one.
 
 set spare_kinds {
   {inv_0 sg13g2_inv_2} {inv_1 sg13g2_inv_2} {nand_0 sg13g2_nand2_1} {nand_1 sg13g2_nand2_1}
@@ -117,7 +115,7 @@ proc spare_free {x y} {
   set x2 [expr {$x + $half_width}]
   set y1 [expr {$y - $half_height}]
   set y2 [expr {$y + $half_height}]
-  if {$x1 < [$core xMin] + $row_height || $x2 > [$core xMax] - $row_height} { return 0 }
+  if {$x1 < [$core xMin] || $x2 > [$core xMax]} { return 0 }
   if {$y1 < [$core yMin] + $row_height || $y2 > [$core yMax] - $row_height} { return 0 }
   foreach box $::spare_keepouts {
     lassign $box bx1 by1 bx2 by2
@@ -126,9 +124,9 @@ proc spare_free {x y} {
   return 1
 }
 
-# the free place nearest a point, searched on a grid of rows and 4 um steps
+# the free place nearest a point, searched on a grid of rows and 2 um steps
 proc spare_nearest_free {x y} {
-  set step [spare_um 4]
+  set step [spare_um 2]
   set rows_step $::spare_row_height
   for {set ring 0} {$ring < 200} {incr ring} {
     set best ""
@@ -147,82 +145,190 @@ proc spare_nearest_free {x y} {
   utl::error FLW 970 "no free place for a spare cluster near ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um"
 }
 
-# logic cells as placed. The few that the global placement leaves on a macro
-# are left out, since legalization moves them to its edge.
-set macro_boxes {}
+# Places that must lie within reach: every logic cell as placed, on a grid
+# of MBE_SPARE_SAMPLE um, and the strips between the towers and the core's
+# west and east edges, where the clock trunk and the trees of the test inputs
+# and resets add buffers later. Cells that the global placement leaves on a
+# macro or a blockage are left out, since legalization moves them to its
+# edge.
+set blocked {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+  if {[[$inst getMaster] isBlock]} { lappend blocked [$inst getBBox] }
 }
-set logic {}
+foreach blockage [$block getBlockages] {
+  lappend blocked [$blockage getBBox]
+}
+proc spare_blocked {x y margin} {
+  foreach box $::spare_blocked {
+    if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+set ::spare_blocked $blocked
+
+set sample [spare_um $::env(MBE_SPARE_SAMPLE)]
+set demand [dict create]
 foreach inst [$block getInsts] {
   if {![spare_logic_cell $inst]} continue
   lassign [spare_center $inst] x y
-  set on_macro 0
-  foreach box $macro_boxes {
-    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { set on_macro 1 }
+  if {[spare_blocked $x $y 0]} continue
+  dict set demand [list [expr {$x / $sample}] [expr {$y / $sample}]] 1
+}
+set towers_west [tcl::mathfunc::min {*}[lmap box $blocked { $box xMin }]]
+set towers_east [tcl::mathfunc::max {*}[lmap box $blocked { $box xMax }]]
+for {set y [expr {[$core yMin] + $sample / 2}]} {$y < [$core yMax]} {incr y $sample} {
+  for {set x [expr {[$core xMin] + $sample / 2}]} {$x < [$core xMax]} {incr x $sample} {
+    if {$x > $towers_west - $halo && $x < $towers_east + $halo} continue
+    if {![spare_blocked $x $y $halo]} { dict set demand [list [expr {$x / $sample}] [expr {$y / $sample}]] 1 }
   }
-  if {!$on_macro} { lappend logic [list $x $y] }
+}
+set places [lmap key [dict keys $demand] {
+  list [expr {[lindex $key 0] * $sample + $sample / 2}] [expr {[lindex $key 1] * $sample + $sample / 2}]
+}]
+
+# Candidate cluster places lie on a grid of free places. The reach counts to
+# the far corner of the cluster, so a candidate reaches the places within
+# the rule less the outline's half perimeter and a margin for legalization.
+set cover_reach [expr {$reach - $half_width - $half_height - [spare_um $::env(MBE_SPARE_MARGIN)]}]
+set bucket [spare_um 40]
+set buckets [dict create]
+set index 0
+foreach place $places {
+  dict lappend buckets [list [expr {[lindex $place 0] / $bucket}] [expr {[lindex $place 1] / $bucket}]] $index
+  incr index
+}
+set step [spare_um $::env(MBE_SPARE_GRID)]
+set candidates {}
+set covers {}
+for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
+  set row_places {}
+  for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+    if {[spare_free $x $y]} { lappend row_places [list $x $y] }
+  }
+
+  # the strips beside the towers are narrower than the grid
+  foreach edge [list [$core xMin] [$core xMax]] {
+    set place [spare_nearest_free $edge $y]
+    if {[lindex $place 1] == $y && abs([lindex $place 0] - $edge) < $step * 2} { lappend row_places $place }
+  }
+
+  foreach place [lsort -unique $row_places] {
+    lassign $place cx cy
+    set reached {}
+    for {set bx [expr {($cx - $cover_reach) / $bucket}]} {$bx <= ($cx + $cover_reach) / $bucket} {incr bx} {
+      for {set by [expr {($cy - $cover_reach) / $bucket}]} {$by <= ($cy + $cover_reach) / $bucket} {incr by} {
+        if {![dict exists $buckets [list $bx $by]]} continue
+        foreach i [dict get $buckets [list $bx $by]] {
+          lassign [lindex $places $i] px py
+          if {abs($px - $cx) + abs($py - $cy) <= $cover_reach} { lappend reached $i }
+        }
+      }
+    }
+    if {[llength $reached]} {
+      lappend candidates $place
+      lappend covers $reached
+    }
+  }
 }
 
-# The reach counts to the far corner of the cluster, so the lattice's reach
-# is the outline's half perimeter and a margin for legalization short of the
-# rule. A point in a keep-out moves to the nearest free place if that is
-# close, and is dropped otherwise.
-set lattice_reach [expr {$reach - $half_width - $half_height - [spare_um $::env(MBE_SPARE_MARGIN)]}]
-set points {}
-set row 0
-for {set y [expr {[$core yMin] + $lattice_reach / 2}]} {$y < [$core yMax]} {incr y $lattice_reach} {
-  set offset [expr {$row % 2 ? $lattice_reach : 0}]
-  for {set x [expr {[$core xMin] + $lattice_reach / 2 + $offset}]} {$x < [$core xMax] + $lattice_reach} {incr x [expr {2 * $lattice_reach}]} {
-    set used 0
-    foreach cell $logic {
-      if {abs([lindex $cell 0] - $x) + abs([lindex $cell 1] - $y) <= $lattice_reach} { set used 1; break }
+# Clusters first on a diagonal lattice of that reach, which covers open
+# ground with the fewest. A lattice point in a keep-out moves to the nearest
+# free place if that is close, and is dropped otherwise. Then, greedily, the
+# candidate that reaches the most places still out of reach, until none is
+# left; counts are brought up to date only for the candidate on top. Places
+# that no candidate reaches get a cluster at the free place nearest to them.
+proc spare_reached {px py} {
+  set reach $::spare_cover_reach
+  set bucket $::spare_bucket
+  set reached {}
+  for {set bx [expr {($px - $reach) / $bucket}]} {$bx <= ($px + $reach) / $bucket} {incr bx} {
+    for {set by [expr {($py - $reach) / $bucket}]} {$by <= ($py + $reach) / $bucket} {incr by} {
+      if {![dict exists $::spare_buckets [list $bx $by]]} continue
+      foreach i [dict get $::spare_buckets [list $bx $by]] {
+        lassign [lindex $::spare_places $i] qx qy
+        if {abs($qx - $px) + abs($qy - $py) <= $reach} { lappend reached $i }
+      }
     }
-    if {!$used} continue
-    set point [spare_nearest_free $x $y]
-    if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $lattice_reach / 4} { lappend points $point }
   }
-  incr row
-}
-set lattice_points [llength $points]
-
-# Logic still out of reach, west to east, gets clusters one at a time. Each
-# goes to the free place, among a few that still reach the westmost cell
-# left, that reaches the most cells left.
-proc spare_uncovered {cells points limit} {
-  set left {}
-  foreach cell $cells {
-    lassign $cell cx cy
-    set covered 0
-    foreach point $points {
-      if {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy) <= $limit} { set covered 1; break }
-    }
-    if {!$covered} { lappend left $cell }
-  }
-  return $left
+  return $reached
 }
 
-set left [lsort -integer -index 0 [spare_uncovered $logic $points $lattice_reach]]
-while {[llength $left]} {
-  lassign [lindex $left 0] cx cy
-  set best ""
-  foreach {fx fy} {0 0 0.5 0 0.9 0 0.45 0.45 0.45 -0.45 0 0.9 0 -0.9 0.25 0.65 0.25 -0.65} {
-    set candidate [spare_nearest_free [expr {$cx + round($fx * $lattice_reach)}] [expr {$cy + round($fy * $lattice_reach)}]]
-    lassign $candidate px py
-    if {abs($px - $cx) + abs($py - $cy) > $lattice_reach} continue
-    set count 0
-    foreach cell $left {
-      if {abs([lindex $cell 0] - $px) + abs([lindex $cell 1] - $py) <= $lattice_reach} { incr count }
+proc spare_cover {phase_x phase_y} {
+  set reach $::spare_cover_reach
+  set core $::spare_core
+  set covered [lrepeat [llength $::spare_places] 0]
+  set left [llength $::spare_places]
+  set points {}
+  set row 0
+  for {set y [expr {[$core yMin] + $phase_y}]} {$y < [$core yMax]} {incr y $reach} {
+    set offset [expr {$row % 2 ? $reach : 0}]
+    for {set x [expr {[$core xMin] + $phase_x + $offset}]} {$x < [$core xMax] + $reach} {incr x [expr {2 * $reach}]} {
+      set point [spare_nearest_free $x $y]
+      lassign $point px py
+      if {abs($px - $x) + abs($py - $y) > $reach / 4} continue
+      set reached [spare_reached $px $py]
+      if {![llength $reached]} continue
+      lappend points $point
+      foreach i $reached {
+        if {![lindex $covered $i]} {
+          lset covered $i 1
+          incr left -1
+        }
+      }
     }
-    if {$best eq "" || $count > [lindex $best 0]} { set best [list $count $candidate] }
+    incr row
   }
-  if {$best eq ""} {
-    utl::error FLW 974 "no free place for a spare cluster within reach of ([expr {$cx / 1000.0}], [expr {$cy / 1000.0}]) um"
+  set lattice [llength $points]
+
+  set gains [lmap reached $::spare_covers { llength $reached }]
+  while {$left > 0} {
+    set best -1
+    set best_gain 0
+    set position 0
+    foreach gain $gains {
+      if {$gain > $best_gain} { set best $position; set best_gain $gain }
+      incr position
+    }
+    if {$best < 0} break
+    set gain 0
+    foreach i [lindex $::spare_covers $best] {
+      if {![lindex $covered $i]} { incr gain }
+    }
+    lset gains $best $gain
+    if {$gain < $best_gain} continue
+    lappend points [lindex $::spare_candidates $best]
+    foreach i [lindex $::spare_covers $best] {
+      if {![lindex $covered $i]} {
+        lset covered $i 1
+        incr left -1
+      }
+    }
+    lset gains $best 0
   }
-  lappend points [lindex $best 1]
-  set left [spare_uncovered $left [list [lindex $best 1]] $lattice_reach]
+
+  set index 0
+  foreach place $::spare_places {
+    if {![lindex $covered $index]} {
+      lassign $place x y
+      set point [spare_nearest_free $x $y]
+      lappend points $point
+      foreach i [spare_reached {*}$point] { lset covered $i 1 }
+      lset covered $index 1
+    }
+    incr index
+  }
+  list $lattice $points
 }
-set added [expr {[llength $points] - $lattice_points}]
+
+set ::spare_cover_reach $cover_reach
+set ::spare_bucket $bucket
+set ::spare_buckets $buckets
+set ::spare_places $places
+set ::spare_candidates $candidates
+set ::spare_covers $covers
+lassign [spare_cover [expr {$cover_reach / 2}] [expr {$cover_reach / 2}]] lattice_points points
 
 # trees that the spare flops join: the core reset, scan_en and clk
 set clock_net [[$block findBTerm clk] getNet]
@@ -292,5 +398,5 @@ foreach inst [$block getInsts] {
   }
 }
 set dbu [$block getDbUnitsPerMicron]
-utl::info FLW 973 [format "%d spare clusters (%d added for reach), %.0f um2, lattice reach %.1f um" \
-  $index $added [expr {$area / $dbu / $dbu}] [expr {double($lattice_reach) / $dbu}]]
+utl::info FLW 973 [format "%d spare clusters (%d on the lattice) for %d places, %.0f um2, cover reach %.1f um" \
+  $index $lattice_points [llength $places] [expr {$area / $dbu / $dbu}] [expr {double($cover_reach) / $dbu}]]
