@@ -392,6 +392,8 @@ signoff:
 	$(call signoff_step,mbist-faults,$(MAKE) mbist-faults)
 	$(call signoff_step,power-report,$(MAKE) power-report POWER_RUN=$(SIGNOFF_OUT) POWER_RESULTS=$(SIGNOFF_RESULTS))
 	$(call signoff_step,decap-report,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) decap-report)
+	$(call signoff_step,spare-report,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) spare-report)
+	$(call signoff_step,spare-report-bad,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) spare-report-bad)
 	$(call signoff_step,clock-levels,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) clock-levels REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics)
 	@cat $(SIGNOFF_LOGS)/verdicts.txt
 	! grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/verdicts.txt
@@ -454,6 +456,56 @@ decap-report-bad:
 	grep -E '^FAIL decap placement: [0-9]+ decap cells outside the decap regions .*in channel' $(DECAP_BAD)/decap.txt
 	grep -Fx 'DECAP FAIL' $(DECAP_BAD)/decap.txt
 	@echo "decap-report-bad: the decap cells in the SRAM channels are reported"
+
+# Spare cell clusters of a layout (6_final.def by default): completeness,
+# reach, tied inputs, open outputs, dont_touch, and the spare flops' clock,
+# reset, scan enable and chains. The DEF does not carry dont_touch, so the
+# list is first written from the stage's database beside it. The layout is
+# never remade here (make -o), and a list older than its DEF is written
+# again. SPARE_USED names the spares that a metal-only change has used.
+SPARE_DEF ?= $(FLOW_RESULTS)/6_final.def
+SPARE_DONT_TOUCH = $(abspath $(SPARE_DEF:.def=_dont_touch.txt))
+SPARE_DIR ?= $(FLOW_WORK)/spares
+SPARE_USED ?=
+SPARE_LIST ?=
+SPARE_BAD = build/spare-bad
+SPARE_REPORT = $(PYTHON) scripts/spare_report.py $(addprefix --lef ,$(FLOW_LEFS))
+
+.PHONY: spare-report spare-report-bad spare-list
+spare-report:
+	@test -f $(SPARE_DEF) || { echo "spare-report: no layout $(SPARE_DEF)"; exit 1; }
+	test $(SPARE_DONT_TOUCH) -nt $(SPARE_DEF) || rm -f $(SPARE_DONT_TOUCH)
+	$(MAKE) --no-print-directory -o $(abspath $(SPARE_DEF)) $(SPARE_DONT_TOUCH)
+	mkdir -p $(SPARE_DIR)
+	$(SPARE_REPORT) --def $(SPARE_DEF) --dont-touch $(SPARE_DONT_TOUCH) $(if $(SPARE_USED),--used $(SPARE_USED)) \
+	  $(if $(SPARE_LIST),--list $(SPARE_LIST) --list-command 'make spare-list FLOW_RUN=$(FLOW_RUN)') \
+	  >$(SPARE_DIR)/spares.txt; status=$$?; cat $(SPARE_DIR)/spares.txt; test $$status -eq 0
+
+# the spare list of the integration notes, from the release layout; the list
+# is written even where the report fails
+spare-list:
+	$(MAKE) --no-print-directory spare-report SPARE_LIST=doc/spare_cells.csv
+
+# The report must fail on a copy of the layout and its list with five faults:
+# a cluster without its xor, a spare output on a logic net, a spare gate off
+# the dont_touch list, a spare flop cut out of its chain, and the clusters
+# around the die centre removed. The copy is planted at run time, and the
+# planter names the items that must fail.
+spare-report-bad:
+	@test -f $(SPARE_DEF) || { echo "spare-report-bad: no layout $(SPARE_DEF)"; exit 1; }
+	test $(SPARE_DONT_TOUCH) -nt $(SPARE_DEF) || rm -f $(SPARE_DONT_TOUCH)
+	$(MAKE) --no-print-directory -o $(abspath $(SPARE_DEF)) $(SPARE_DONT_TOUCH)
+	rm -rf $(SPARE_BAD)
+	mkdir -p $(SPARE_BAD)
+	$(PYTHON) scripts/spare_faults.py --def $(SPARE_DEF) --dont-touch $(SPARE_DONT_TOUCH) --out $(SPARE_BAD)
+	test $$(wc -l <$(SPARE_BAD)/expected.txt) -eq 5
+	$(SPARE_REPORT) --def $(SPARE_BAD)/mbe.def --dont-touch $(SPARE_BAD)/dont_touch.txt \
+	  >$(SPARE_BAD)/report.txt; test $$? -eq 1
+	while read -r item; do \
+	  grep -F "FAIL $$item:" $(SPARE_BAD)/report.txt || { echo "not reported: $$item"; exit 1; }; \
+	done <$(SPARE_BAD)/expected.txt
+	grep -Fx 'SPARE REPORT FAIL' $(SPARE_BAD)/report.txt
+	@echo "spare-report-bad: every planted fault reported"
 
 # The kit's whole DRC deck, extra rules included, on one layout: the sign-off
 # configuration with extra_rules set, judged for drc alone. It runs on one
