@@ -34,6 +34,7 @@ MAX_FANOUT = 8
 MAX_ENABLE_DEPTH = 10
 
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
+SPARE_FLOP = re.compile(r"^spare_\d+_flop$")
 PLAIN_FLOP = re.compile(r"^sg13g2_(dfrbp|dfrbpq|dfbb|edf)")
 REPEATER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp")
@@ -471,7 +472,9 @@ def check_scan(design, masters):
         check(end == f"scan_out[{index}]", f"chain {index} ends", f"{start} reaches {end}")
         clocks = {source_port(pin_net.get((inst, "CLK"))) for inst in chain}
         expected = "ctl_clk" if index == CONTROL_CHAIN else "clk"
-        check(clocks == {expected}, f"chain {index} clock", f"{len(chain)} flops on {sorted(map(str, clocks))}")
+        spares = sum(1 for inst in chain if SPARE_FLOP.match(inst))
+        check(clocks == {expected}, f"chain {index} clock",
+              f"{len(chain)} flops, {spares} of them spare, on {sorted(map(str, clocks))}")
         repeated = seen & set(chain)
         seen |= set(chain)
         check(not repeated, f"chain {index} unique", f"{len(repeated)} flops also on an earlier chain")
@@ -482,7 +485,9 @@ def check_scan(design, masters):
                   + (" is a synchronizer's first stage" if first_stage else ""))
         lengths[index] = len(chain)
     missing = flops - seen
-    check(not missing, "chain coverage", f"{len(seen)} of {len(flops)} scan flops on a chain, e.g. missing {[unescape(m) for m in list(missing)[:3]]}")
+    spares = sum(1 for inst in seen if SPARE_FLOP.match(inst))
+    check(not missing, "chain coverage", f"{len(seen)} of {len(flops)} scan flops on a chain, {spares} of them spare, "
+          f"e.g. missing {[unescape(m) for m in list(missing)[:3]]}")
     core = [lengths[i] for i in range(CHAINS) if i != CONTROL_CHAIN]
     balanced = min(core) > 0 and max(core) / min(core) <= CHAIN_BALANCE
     check(balanced, "chain balance", f"clk chains {min(core)} to {max(core)} flops")

@@ -12,6 +12,7 @@ CHAINS = 8
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d+$")
 REPEATER = re.compile(r"^sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
+SPARE_FLOP = re.compile(r"^spare_\d+_flop$")
 REPORT_LINE = re.compile(r"chain (\d+)\s+(\S+)\s+(\d+) flops\s+(\S+) \.\. (\S+)")
 
 
@@ -304,14 +305,16 @@ def main():
 
     # trace of the netlist under test
     print(f"netlist {under_test}, {len(flops)} scan flops, expected lengths from the {source}")
-    print(f"{'chain':>5} {'expected':>8} {'traced':>7} {'inverted':>8}  fault")
+    print(f"{'chain':>5} {'expected':>8} {'traced':>7} {'spare':>6} {'inverted':>8}  fault")
     on_chains = {}
     for chain in range(CHAINS):
         chain_flops, parity, faults = traced[chain]
         for flop in chain_flops:
             on_chains.setdefault(flop, []).append(chain)
         fault = faults[0] if faults else ""
-        print(f"{chain:>5} {expected[chain]:>8} {len(chain_flops):>7} {('yes' if parity else 'no'):>8}  {fault}")
+        spares = sum(1 for flop in chain_flops if SPARE_FLOP.match(flop))
+        print(f"{chain:>5} {expected[chain]:>8} {len(chain_flops):>7} {spares:>6} {('yes' if parity else 'no'):>8}  "
+              f"{fault}")
         if faults:
             failures.append(f"chain {chain}: {fault}")
         elif len(chain_flops) != expected[chain]:
@@ -320,7 +323,9 @@ def main():
             failures.append(f"chain {chain}: inverts, which the bench does not expect")
     off_chains = sorted(flops - set(on_chains))
     shared = sorted(flop for flop, chains in on_chains.items() if len(chains) > 1)
-    print(f"{len(flops) - len(off_chains)} of {len(flops)} scan flops on a chain")
+    spares = sum(1 for flop in on_chains if SPARE_FLOP.match(flop))
+    print(f"{len(flops) - len(off_chains)} of {len(flops)} scan flops on a chain, among them {spares} of the "
+          f"{sum(1 for flop in flops if SPARE_FLOP.match(flop))} spare flops")
     if off_chains:
         failures.append(f"{len(off_chains)} scan flops on no chain, first {off_chains[0]}")
     if shared:
@@ -347,7 +352,7 @@ def main():
     if failures:
         print("scan-flush: FAIL")
         return 1
-    print(f"scan-flush: PASS, {CHAINS} chains, {len(flops)} flops, {shift_cycles} shift cycles")
+    print(f"scan-flush: PASS, {CHAINS} chains, {len(flops)} flops ({spares} spare), {shift_cycles} shift cycles")
     return 0
 
 
