@@ -26,9 +26,12 @@ FAMILIES = [
               r"|mux[24]|dlhq|dlhr|dlhrq|dllr|dllrq)_\d+|sg13g2_sighold"),
 ]
 
+SPARE = re.compile(r"spare_\d+_(\w+)")
+
 CLASS_ROWS = [
     ("macro", "SRAM macros"),
     ("flop", "flip-flops"),
+    ("spare flop", "spare flops"),
     ("gate", "clock gates"),
     ("clock clk", "clock buffers, clk"),
     ("clock ctl_clk", "clock buffers, ctl_clk"),
@@ -36,6 +39,7 @@ CLASS_ROWS = [
     ("delay", "delay cells"),
     ("logic", "other logic"),
     ("tie", "tie cells"),
+    ("spare gate", "spare gates and ties"),
     ("antenna", "antenna diodes"),
     ("filler", "fillers and decaps"),
 ]
@@ -271,7 +275,10 @@ def report(arguments):
     levels = defaultdict(lambda: [0, 0.0, Counter()])
     for name, (cell, total) in power.items():
         kind = family(cell)
-        if kind == "buffer" and name in buffers:
+        spare = SPARE.fullmatch(name)
+        if spare:
+            kind = "spare flop" if spare.group(1) == "flop" else "spare gate"
+        elif kind == "buffer" and name in buffers:
             clock = buffers[name][0]
             level = tree_level(name, buffers, instances, loads)
             kind = f"clock {clock}"
@@ -322,6 +329,35 @@ def report(arguments):
                                 sorted(sizes.items(), key=lambda item: (item[0].split("_")[0], int(item[0].split("_")[-1]))))
             lines.append(f"{clock + ' ' + level:<28} {count:>6,} {watts * 1000:>8.3f} "
                          f"{watts * 1000 * to_nj:>9,.1f}  {by_size}")
+    # Each clk buffer that clocks a spare flop directly is split over the
+    # clock pins that it drives, by count.
+    spare_flops = {name for name, (clock, _) in sinks.items() if clock == "clk" and SPARE.fullmatch(name)}
+    leaf_watts = 0.0
+    spare_watts = 0.0
+    leaves = 0
+    for name in buffers:
+        _, pins = instances[name]
+        driven = [load for load, pin in loads.get(pins.get("X", pins.get("Y")), []) if pin in ("CLK", "A_CLK")]
+        spared = [load for load in driven if load in spare_flops]
+        if not spared:
+            continue
+        watts = power[name][1] if name in power else 0.0
+        leaves += 1
+        leaf_watts += watts
+        spare_watts += watts * len(spared) / len(driven)
+    spare_count = sum(1 for name, (cell, _) in power.items() if family(cell) == "flop" and SPARE.fullmatch(name))
+    own_watts = classes.get("spare flop", (0, 0.0))[1]
+    ungated = levels[("clk", "ungated leaf")][1] if ("clk", "ungated leaf") in levels else 0.0
+    every = ungated + (levels[("clk", "gated leaf")][1] if ("clk", "gated leaf") in levels else 0.0)
+    lines.append(f"spare flops: {len(spare_flops)} of {spare_count} on the clk tree, clocked by {leaves} buffers that "
+                 f"take {leaf_watts * 1000:.3f} mW")
+    lines.append(f"spare flops' share of the clk leaves: {spare_watts * 1000:.3f} mW, "
+                 f"{percent(spare_watts, leaf_watts):.1f}% of those buffers, {percent(spare_watts, ungated):.1f}% of "
+                 f"the ungated leaves ({ungated * 1000:.3f} mW), {percent(spare_watts, every):.1f}% of all leaves "
+                 f"({every * 1000:.3f} mW); each buffer's power is split over the clock pins that it drives, by count")
+    if spare_count:
+        lines.append(f"spare flops with their share of the leaves: {(own_watts + spare_watts) * 1000:.3f} mW, "
+                     f"{(own_watts + spare_watts) * 1e6 / spare_count:.2f} uW a flop")
     if strays:
         lines.append("other loads on clock nets, not followed: " +
                      ", ".join(f"{name} {count}" for name, count in sorted(strays.items())))
