@@ -232,7 +232,8 @@ density-bad:
 	grep -F 'density: FAIL, cannot read' $(DENSITY_BAD)/cut.log
 	@echo "density-bad: the missing layer and the unreadable GDS are reported"
 
-# power of a sign-off run by class over the workload window, with SRAM
+# power of a sign-off run by class over the workload window, the spare cells
+# and the spare flops' share of their clock buffers included, with SRAM
 # accesses and gate enables from its activity; a report, as sign-off alone
 # judges the energy, but it fails when the classes miss power_mw by over 0.1%
 POWER_RUN ?= build/signoff/$(SIGNOFF_RUN)
