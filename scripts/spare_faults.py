@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of a layout of mbe and its dont_touch list with faults planted for the spare report.
-
-The faults: one cluster without its xor, one spare nand whose output joins a
-logic net, one spare o21ai off the dont_touch list, one spare flop taken out
-of its chain with the chain closed behind it, and every cluster within
-REGION_RADIUS of the cluster nearest the die centre removed, each of their
-flops taken out of its chain first. The clusters of the four single faults
-are the lowest-numbered outside that region. The items that the report must
-fail are written to expected.txt, one a line.
-"""
+"""Copy of a layout of mbe and its dont_touch list with faults planted for the spare report."""
 
 import argparse
 import os
@@ -141,7 +132,7 @@ def main():
     data = bypass(f"spare_{cut}_flop")
     print(f"planted: spare_{cut}_flop cut out of its chain, its successor fed from net {data.name}")
 
-    # the copy
+    # the copy, and the items that the report must fail, one a line
     for net in nets:
         kept = [item for item in net.connections if item[0] not in gone]
         if len(kept) != len(net.connections):

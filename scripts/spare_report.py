@@ -1,10 +1,8 @@
 #!/usr/bin/env python3
 """Spare cell clusters of a layout of mbe against the rules of the specification.
 
-Exit status 0 only when every cluster is complete, every logic cell lies
-within reach of a whole cluster, the spare gates and ties are tied, open and
-dont_touch, and every spare flop is clocked, reset, scan-enabled and on a
-scan chain. A file, section or line that cannot be read is a failure.
+Exit status 0 only when every rule holds; a file, section or line that cannot
+be read is a failure.
 """
 
 import argparse
