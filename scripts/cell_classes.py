@@ -12,6 +12,7 @@ from collections import Counter
 CLASSES = [
     ("fill", None, r"^sg13g2_(fill|decap)", "filler cells, not counted"),
     ("macros", None, r"^RM_IHPSG13", "SRAM macros"),
+    ("spare cells", r"^spare_", None, "spare clusters for metal-only changes, inserted at placement"),
     ("scan flops", None, r"^sg13g2_sdfrbpq", "every flop swapped for its scan twin after the floorplan (swapped, not added)"),
     ("clock gates", None, r"^sg13g2_slgcp", "instantiated in the RTL"),
     ("tie cells", None, r"^sg13g2_tie(hi|lo)", "constant pins: reset pins of flops without reset, SRAM test pins, tied data"),
@@ -23,7 +24,7 @@ CLASSES = [
     ("test input trees", r"^(scan_en|test_mode)_tree", None, "scan_en and test_mode trees built at placement"),
     ("design repair", r"^(load_slew|fanout|split|wire|max_cap|max_length|max_fanout)", None,
      "slew, capacitance, fanout and wire repair at placement and after"),
-    ("port buffers", r"^(input|output)\d", None, "a buffer at each port"),
+    ("port buffers", r"^((input|output)\d|port_buffer_)", None, "a buffer at each port"),
     ("antenna diodes", None, r"antenna", "antenna repair"),
     ("rebuilt logic", r"^remap", None, "logic rebuilt by timing repair"),
     ("logic", None, r"^sg13g2_", "cells of the synthesized netlist, resized in place"),
