@@ -255,11 +255,17 @@ leave the engine, and then runs the test:
 
 Lowering ``mbist_run`` before the test has started returns the sequencer to
 idle with no test, and the input stays stopped until the next core reset.
-If the last accepted pixel is the even pixel of a pair and its partner never
-comes, the input is never stopped and the test waits in drain. A core reset
-before the test, as in the sequence above, avoids this.
-Once started, the test runs to its end. The test draws about 70 mW of macro
-power at the typical corner (integration notes, Memory self-test).
+``BUSY`` clears at the second edge after the first edge that samples
+``mbist_run`` low. If the last accepted pixel is the even pixel of a pair and
+its partner never comes, the input is never stopped and the test waits in
+drain. A core reset before the test, as in the sequence above, avoids this.
+
+Once started, the test runs to its end. If ``mbist_run`` falls during the
+test, ``mbist_done`` rises at the end as usual, with ``mbist_fail`` valid, and
+both fall at the next edge. ``MBIST_STATUS`` keeps ``DONE`` and ``FAIL`` until
+the next test or core reset. The specification (Memory self-test, Mode
+changes) gives the edges. The test draws about 70 mW of macro power at the
+typical corner (integration notes, Memory self-test).
 
 Register access
 ---------------
@@ -438,10 +444,17 @@ meet on one address or resource, the outcome is as follows.
        leaves before the test starts (Memory self-test).
    * - ``mbist_run`` during a field-mark drain or setup (new in release 1.3)
      - The test waits until the setup has ended and the engine is empty.
+   * - ``mbist_run`` falling during a self-test (new in release 1.3)
+     - The test runs to its end. ``mbist_done`` is then high for one cycle,
+       with ``mbist_fail`` valid, and ``MBIST_STATUS`` keeps the result.
    * - ``rst_n`` during a self-test (new in release 1.3)
      - The test ends without a result, ``mbist_done`` and ``mbist_fail``
-       fall, and ``MBIST_STATUS`` reads 0. If ``mbist_run`` is still high
-       after the reset, a new test starts.
+       fall, and ``MBIST_STATUS`` reads 0. No macro is enabled from the reset
+       until a pixel is taken or a new test starts. ``mbist_run`` is sampled
+       through the reset. If it is high at the first ``clk`` edge that samples
+       ``rst_n`` high, a new test starts with that edge as ``R``, and
+       ``mbist_done`` rises 22,536 edges after it. If it is low there, the
+       block stays idle and takes video.
    * - ``ctl_rst_n`` during a self-test (new in release 1.3)
      - The test carries on. ``MBIST_STATUS`` can be read once the control
        reset has ended.

@@ -1027,6 +1027,53 @@ returns the sequencer to idle and clears the stop flag, the fail bits and
 ``DONE``. In ``shift`` no macro is enabled, whatever the sequencer holds,
 because ``test_mode`` closes every A_MEN gate.
 
+Mode changes
+^^^^^^^^^^^^
+
+``F`` is the first ``clk`` edge at which the synchronizer's first stage
+samples ``mbist_run`` low after it was high. The sequencer sees the low level
+from edge ``F + 2``, as it sees the rise from ``R + 2``.
+
+If ``mbist_run`` falls in drain, the sequencer is in idle from edge ``F + 2``
+and makes no test. ``BUSY`` clears at that edge, and ``DONE`` and the fail
+bits keep their values. A test can still start at edge ``F + 1`` at the
+latest, and it then runs to its end. A stop flag that was set stays set, so
+``s_axis_tready`` stays low until the next core reset, and once the accepted
+pixels have left the engine no macro is enabled until that reset.
+
+If ``mbist_run`` falls during the test, the test runs to its end edge
+(``S + 22,532``, which is ``R + 22,536`` for a test from an idle engine).
+``mbist_done`` and ``mbist_fail`` fall at edge ``F + 2`` or at the edge after
+the end edge, whichever is later. With ``F`` before the end edge, the
+sequencer passes through done for one cycle: ``mbist_done``, and
+``mbist_fail`` if a fail bit is set, are high from the end edge to the next
+edge alone. ``DONE`` and the fail bits are set from the end edge, with
+``BUSY`` clear, and are kept until the next test or core reset. The stop flag
+stays set.
+
+The synchronizer has no reset and samples ``mbist_run`` through a core reset.
+The sequencer leaves the reset in idle and acts on the synchronizer's output
+again from the third edge that samples ``rst_n`` high. After a core reset,
+``R`` is therefore the first edge, from the first edge that samples ``rst_n``
+high on, at which the first stage samples ``mbist_run`` high:
+
+* A ``mbist_run`` that is high at the first edge that samples ``rst_n`` high
+  starts a new test with ``R`` at that edge, and the events fall on the edges
+  of the table above. The sequencer is in drain at ``R + 2``, the stop flag is
+  set at ``R + 3``, the test starts at ``R + 4`` and ``mbist_done`` rises at
+  ``R + 22,536``. With no input offered, ``s_axis_tready`` is high at edge
+  ``R + 3`` alone, the fourth edge that samples ``rst_n`` high.
+* A ``mbist_run`` that is low at that edge leaves the sequencer in idle, and
+  the engine takes video as after any core reset. Lowering ``mbist_run`` at
+  the same time as ``rst_n`` rises is the latest change that gives this.
+
+A core reset during a test ends it without a result. From the edge at which
+the synchronized core reset asserts, ``mbist_done`` and ``mbist_fail`` are
+low, a read of ``MBIST_STATUS`` accepted after that edge returns 0, and no
+macro is enabled. The reset clears the
+enable registers in front of the A_MEN gates, so after it no macro is enabled
+until the engine takes a pixel or a new test starts.
+
 Reset implementation
 ~~~~~~~~~~~~~~~~~~~~
 
