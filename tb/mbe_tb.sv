@@ -43,8 +43,11 @@ module mbe_tb;
   localparam int MBIST_START_EDGE = 4;
   localparam int MBIST_DONE_EDGE = 22536;
   localparam int MBIST_TEST_EDGES = MBIST_DONE_EDGE - MBIST_START_EDGE;
+  localparam int MBIST_DRAIN_EDGE = 2;
   localparam int MBIST_FALL_EDGE = 2;
   localparam int MBIST_WAIT_LIMIT = 60000;
+  localparam int MBIST_CUT_EDGE = 8000;
+  localparam int MBIST_QUIET_CYCLES = 400;
   localparam logic [31:0] MBIST_IDLE = 32'h0;
   localparam logic [31:0] MBIST_PASSED = 32'h100;
   localparam logic [31:0] MBIST_BUSY = 32'h200;
@@ -260,12 +263,22 @@ module mbe_tb;
   longint mbist_rise_cycle;
   longint mbist_fall_cycle;
   longint mbist_done_cycle;
+  longint mbist_late_end;
   logic mbist_fail_held;
   bit input_next_odd;
   bit input_stop_due;
   bit input_stop_broken;
   longint input_stop_cycle;
   longint last_mvalid_cycle;
+  realtime ctl_open_time;
+
+  // Windows in which no macro may be enabled. The bench cannot see A_MEN,
+  // so monitors bound into the macros in the simulator's own runs judge it
+  // and count here the falling edges that they watched.
+  bit macros_quiet;
+  longint quiet_cycles;
+  int enable_monitors = 0;
+  longint quiet_watched = 0;
 
   // throughput
   bit measuring;
@@ -342,6 +355,8 @@ module mbe_tb;
   event ctl_sampled;
 
   always @(negedge clk) begin
+    if (macros_quiet)
+      quiet_cycles++;
     rst_n = drive_rst_n;
     ctl_rst_n = drive_ctl_rst_n;
     s_axis_tdata = drive_s_axis_tdata;
@@ -418,6 +433,8 @@ module mbe_tb;
       ctl_low_run = 0;
     end
     ctl_in_reset = (!seen_ctl_rst_n && ctl_low_run >= 3) || (seen_ctl_rst_n && ctl_seen_reset && ctl_high_run <= 3);
+    if (seen_ctl_rst_n && ctl_seen_reset && ctl_high_run == 4)
+      ctl_open_time = $realtime;
     ctl_cycle++;
     -> ctl_sampled;
   end
@@ -478,6 +495,11 @@ module mbe_tb;
              test_name, input_words, output_words, axil_writes, axil_reads, cycle);
     $display("stall count: %0d updates, %0d reads of STALL_COUNT compared, largest STALLS %0d",
              stall_updates, stall_reads, stall_largest);
+    $display("SRAM enable monitors: %0d, %0d cycles with every macro idle, %0d macro cycles watched",
+             enable_monitors, quiet_cycles, quiet_watched);
+    if (enable_monitors != 0 && (enable_monitors != 8 || quiet_watched != 8 * quiet_cycles))
+      fail($sformatf("%0d SRAM enable monitors watched %0d macro cycles, expected 8 monitors and %0d",
+                     enable_monitors, quiet_watched, 8 * quiet_cycles));
     if (stall_reader_on && stall_reads < stall_updates)
       fail($sformatf("STALL_COUNT read after only %0d of %0d updates", stall_reads, stall_updates));
     if (errors == 0) begin
@@ -767,43 +789,73 @@ module mbe_tb;
     end
   end
 
-  // Memory test pins. They are low unless a test was requested, rise
-  // together, stay steady while mbist_run is high and until the synchronized
-  // run falls at edge F + 1, and are low after edge F + 2.
+  // Memory test pins. They are low unless a test was requested and rise
+  // together at the end of a test. They hold until edge F + 2, or until the
+  // edge after the end where a test ends after mbist_run fell, and are low
+  // after it. A core reset clears them from the third edge that samples
+  // rst_n low, and R is counted again from the first edge that samples it
+  // high.
   always @(clk_sampled) begin
+    longint hold_until;
     if (out_of_reset) begin
       if ($isunknown({seen_mbist_done, seen_mbist_fail}))
         fail("mbist_done or mbist_fail unknown");
-      if (seen_mbist_run === 1'b1 && !mbist_requested) begin
-        mbist_requested = 1;
-        mbist_armed = 1;
-        mbist_rise_cycle = cycle;
-        mbist_fall_cycle = -1;
-        mbist_done_cycle = -1;
-      end
-      if (!mbist_requested) begin
+      if (!seen_rst_n && core_low_run >= 3) begin
         if (seen_mbist_done !== 1'b0 || seen_mbist_fail !== 1'b0)
-          fail($sformatf("mbist_done %b, mbist_fail %b with no memory test requested", seen_mbist_done, seen_mbist_fail));
-      end else if (mbist_fall_cycle < 0 || cycle <= mbist_fall_cycle + MBIST_FALL_EDGE) begin
-        if (mbist_done_cycle < 0) begin
-          if (seen_mbist_done === 1'b1) begin
-            mbist_done_cycle = cycle - 1;
-            mbist_fail_held = seen_mbist_fail;
-          end else if (seen_mbist_fail !== 1'b0) begin
-            fail("mbist_fail high without mbist_done");
-          end
-        end else if (seen_mbist_done !== 1'b1 || seen_mbist_fail !== mbist_fail_held) begin
-          fail($sformatf("memory test result changed to mbist_done %b, mbist_fail %b before the synchronized run fell",
-                         seen_mbist_done, seen_mbist_fail));
-          mbist_fail_held = seen_mbist_fail;
-        end
-        if (seen_mbist_run === 1'b0 && mbist_fall_cycle < 0)
-          mbist_fall_cycle = cycle;
-      end else begin
-        if (seen_mbist_done !== 1'b0 || seen_mbist_fail !== 1'b0)
-          fail($sformatf("mbist_done %b, mbist_fail %b after edge F + %0d", seen_mbist_done, seen_mbist_fail,
-                         MBIST_FALL_EDGE));
+          fail($sformatf("mbist_done %b, mbist_fail %b while the core reset acts", seen_mbist_done, seen_mbist_fail));
         mbist_requested = 0;
+        mbist_done_cycle = -1;
+        mbist_late_end = -1;
+      end else begin
+        if (seen_mbist_run === 1'b1 && !mbist_requested && seen_rst_n === 1'b1) begin
+          mbist_requested = 1;
+          mbist_armed = 1;
+          mbist_rise_cycle = cycle;
+          mbist_fall_cycle = -1;
+          mbist_done_cycle = -1;
+        end
+        if (!mbist_requested) begin
+          if (seen_mbist_done !== 1'b0 || seen_mbist_fail !== 1'b0)
+            fail($sformatf("mbist_done %b, mbist_fail %b with no memory test requested", seen_mbist_done,
+                           seen_mbist_fail));
+        end else begin
+          if (mbist_done_cycle < 0) begin
+            if (seen_mbist_done === 1'b1) begin
+              mbist_done_cycle = cycle - 1;
+              mbist_fail_held = seen_mbist_fail;
+              if (mbist_fall_cycle >= 0 && mbist_done_cycle > mbist_fall_cycle + 1
+                  && mbist_done_cycle != mbist_late_end)
+                fail($sformatf("mbist_done rose at edge F + %0d, after mbist_run fell, where no test was to end",
+                               mbist_done_cycle - mbist_fall_cycle));
+            end else if (seen_mbist_fail !== 1'b0) begin
+              fail("mbist_fail high without mbist_done");
+            end
+          end else begin
+            hold_until = cycle;
+            if (mbist_fall_cycle >= 0)
+              hold_until = (mbist_done_cycle + 1 > mbist_fall_cycle + MBIST_FALL_EDGE) ? mbist_done_cycle + 1
+                                                                                      : mbist_fall_cycle + MBIST_FALL_EDGE;
+            if (cycle <= hold_until) begin
+              if (seen_mbist_done !== 1'b1 || seen_mbist_fail !== mbist_fail_held) begin
+                fail($sformatf("memory test result changed to mbist_done %b, mbist_fail %b before edge %s",
+                               seen_mbist_done, seen_mbist_fail, mbist_fall_cycle < 0 ? "F + 2" : "F + 2 or the end"));
+                mbist_fail_held = seen_mbist_fail;
+              end
+            end else if (seen_mbist_done !== 1'b0 || seen_mbist_fail !== 1'b0) begin
+              fail($sformatf("mbist_done %b, mbist_fail %b after edge %0d, the later of F + %0d and the edge after the end",
+                             seen_mbist_done, seen_mbist_fail, hold_until, MBIST_FALL_EDGE));
+            end
+          end
+          if (seen_mbist_run === 1'b0 && mbist_fall_cycle < 0)
+            mbist_fall_cycle = cycle;
+
+          // the request is over once the pins are due low and no test is left to end
+          if (mbist_fall_cycle >= 0 && cycle > mbist_fall_cycle + MBIST_FALL_EDGE
+              && (mbist_done_cycle >= 0 ? cycle > mbist_done_cycle + 1 : mbist_late_end < 0)) begin
+            mbist_requested = 0;
+            mbist_late_end = -1;
+          end
+        end
       end
     end
   end
@@ -1626,6 +1678,323 @@ module mbe_tb;
       end
     join
     mbist_video(record, "memory test at a field mark");
+  endtask
+
+  // ctl_clk rises with the odd clk edges
+  function automatic bit ctl_edge(input longint at);
+    return at % 2 == 1;
+  endfunction
+
+  // the first edge from earliest on whose edge offset later is a ctl_clk edge
+  function automatic longint ctl_aligned(input longint earliest, input int offset);
+    return ctl_edge(earliest + offset) ? earliest : earliest + 1;
+  endfunction
+
+  // mbist_run changes at a falling edge, so the edge after it samples it
+  task automatic mbist_run_at(input longint at, input logic level, input string what);
+    if (cycle >= at)
+      fail($sformatf("%s: mbist_run due at edge %0d, now %0d", what, at, cycle));
+    wait_cycle(at - 1);
+    drive_mbist_run = level;
+    @(clk_sampled);
+    if (seen_mbist_run !== level)
+      fail($sformatf("%s: mbist_run not sampled %b at its edge", what, level));
+  endtask
+
+  // the clk edge at time t, counted as cycle counts them
+  function automatic longint edge_at(input realtime t);
+    return longint'((t - period_ns / 2.0) / period_ns) + 1;
+  endfunction
+
+  // A read of MBIST_STATUS accepted exactly at clk edge target, a ctl_clk
+  // edge, which returns the register as it stood before that edge. The slave
+  // raises s_axil_arready in the ctl_clk cycle after it sees the request, so
+  // the request is offered one ctl_clk cycle ahead. The read channel is taken
+  // at once, so that the STALL_COUNT reader cannot delay the request.
+  task automatic read_status_at(input longint target, input logic [31:0] want, input string what);
+    logic [31:0] data;
+    int waited;
+    while (read_busy)
+      @(ctl_sampled);
+    read_busy = 1;
+    if (!ctl_edge(target) || cycle >= target - 2) begin
+      fail($sformatf("%s: no read can be accepted at edge %0d (now %0d)", what, target, cycle));
+      read_busy = 0;
+      return;
+    end
+    wait_cycle(target - 3);
+    drive_s_axil_araddr = ADDRESS_MBIST_STATUS;
+    drive_s_axil_arvalid = 1'b1;
+    drive_s_axil_rready = 1'b1;
+    waited = 0;
+    do begin
+      @(ctl_sampled);
+      waited++;
+    end while (seen_s_axil_arready !== 1'b1 && waited < 64);
+    read_accept_time = $realtime;
+    drive_s_axil_arvalid = 1'b0;
+    do begin
+      @(ctl_sampled);
+      waited++;
+    end while (seen_s_axil_rvalid !== 1'b1 && waited < 64);
+    data = seen_s_axil_rdata;
+    read_busy = 0;
+    if (waited >= 64) begin
+      fail($sformatf("%s: read of MBIST_STATUS got no response", what));
+      return;
+    end
+    axil_reads++;
+    if (edge_at(read_accept_time) != target)
+      fail($sformatf("%s: read accepted at edge %0d, not at %0d", what, edge_at(read_accept_time), target));
+    else if (seen_s_axil_rresp !== OKAY || data !== want)
+      fail($sformatf("%s: MBIST_STATUS read %h response %b, expected %h", what, data, seen_s_axil_rresp, want));
+  endtask
+
+  // MBIST_STATUS while a test runs, which also keeps the watchdog quiet
+  task automatic mbist_wait_until(input longint at, input string what);
+    while (cycle < at - 2500) begin
+      mbist_status_during(what);
+      repeat (2000) @(clk_sampled);
+    end
+    wait_cycle(at);
+  endtask
+
+  // After a core reset, mbist_run rises with the block idle, so that
+  // mbist_done is due at R + 22,536, and edge R + offset is a ctl_clk edge
+  task automatic mbist_start_idle(input string what, input int offset, output longint rise);
+    judge_throughput();
+    wait_idle();
+    apply_reset(RESET_CORE, RESET_CYCLES);
+    wait_reset_over();
+    repeat (20) @(clk_sampled);
+    read_expect(ADDRESS_MBIST_STATUS, MBIST_IDLE, OKAY, {what, ": MBIST_STATUS before the test"});
+    rise = ctl_aligned(cycle + 2, offset);
+    mbist_run_at(rise, 1'b1, what);
+    wait_cycle(rise + MBIST_STOP_EDGE + 1);
+    if (input_stop_cycle != rise + MBIST_STOP_EDGE)
+      fail($sformatf("%s: input stopped at edge R + %0d, expected R + %0d", what, input_stop_cycle - rise,
+                     MBIST_STOP_EDGE));
+  endtask
+
+  task automatic mbist_check_done(input longint rise, input string what);
+    if (mbist_done_cycle < 0)
+      fail($sformatf("%s: mbist_done still low after edge R + %0d", what, MBIST_DONE_EDGE));
+    else if (mbist_done_cycle != rise + MBIST_DONE_EDGE)
+      fail($sformatf("%s: mbist_done rose at edge R + %0d, expected R + %0d", what, mbist_done_cycle - rise,
+                     MBIST_DONE_EDGE));
+    else if (mbist_fail_held !== 1'b0)
+      fail($sformatf("%s: mbist_fail high after a test of fault-free memories", what));
+    else
+      $display("%s: mbist_done rose at edge R + %0d with mbist_fail %b", what, MBIST_DONE_EDGE, mbist_fail_held);
+  endtask
+
+  // mbist_run raised and lowered twice while the engine cannot drain behind
+  // a held output. The input has stopped after pixel last, a complete pair,
+  // so the stop falls on R + 3. Reads at edges R + 2 and F + 2, then R + 3
+  // and F + 3, bracket the drain. Once the accepted pixels have left, no test
+  // may start, the offered input must wait and no macro may be enabled until
+  // the core reset.
+  task automatic memory_test_abort(input int record, input int last);
+    localparam string WHAT = "memory test left in the drain";
+    int serial;
+    int want;
+    longint rise;
+    longint fall;
+    judge_throughput();
+    serial = expect_field(record, 0);
+    stop_after = last;
+    fork
+      send_record(record, GAPS_NONE);
+      begin
+        wait (stopped);
+        ready_mode = READY_HELD;
+        repeat (40) @(clk_sampled);
+        if (seen_m_axis_tvalid !== 1'b1 || outcome[serial] != OUTCOME_OPEN)
+          fail({WHAT, ": no output word held"});
+
+        rise = ctl_aligned(cycle + 2, MBIST_DRAIN_EDGE);
+        fork
+          read_status_at(rise + MBIST_DRAIN_EDGE, MBIST_IDLE, {WHAT, ": at edge R + 2"});
+          mbist_run_at(rise, 1'b1, WHAT);
+        join
+        wait_cycle(rise + MBIST_STOP_EDGE + 1);
+        if (input_stop_cycle != rise + MBIST_STOP_EDGE)
+          fail($sformatf("%s: input stopped at edge R + %0d, expected R + %0d", WHAT, input_stop_cycle - rise,
+                         MBIST_STOP_EDGE));
+        repeat (60) @(clk_sampled);
+        read_expect(ADDRESS_MBIST_STATUS, MBIST_BUSY, OKAY, {WHAT, ": MBIST_STATUS in the drain"});
+        fall = ctl_aligned(cycle + 2, MBIST_FALL_EDGE);
+        fork
+          read_status_at(fall + MBIST_FALL_EDGE, MBIST_BUSY, {WHAT, ": at edge F + 2"});
+          mbist_run_at(fall, 1'b0, WHAT);
+        join
+        repeat (20) @(clk_sampled);
+
+        // again, with the stop flag set already
+        rise = ctl_aligned(cycle + 2, MBIST_DRAIN_EDGE + 1);
+        fork
+          read_status_at(rise + MBIST_DRAIN_EDGE + 1, MBIST_BUSY, {WHAT, ": at edge R + 3 of the second request"});
+          mbist_run_at(rise, 1'b1, WHAT);
+        join
+        repeat (60) @(clk_sampled);
+        fall = ctl_aligned(cycle + 2, MBIST_FALL_EDGE + 1);
+        fork
+          read_status_at(fall + MBIST_FALL_EDGE + 1, MBIST_IDLE, {WHAT, ": at edge F + 3 of the second request"});
+          mbist_run_at(fall, 1'b0, WHAT);
+        join
+
+        // the accepted pixels leave, then nothing moves
+        want = outputs_before(record, last);
+        ready_mode = READY_ALWAYS;
+        repeat (2000) begin
+          if (outputs_seen[serial] >= want)
+            break;
+          @(clk_sampled);
+        end
+        if (outputs_seen[serial] != want)
+          fail($sformatf("%s: %0d output words of the %0d accepted pixels, expected %0d", WHAT, outputs_seen[serial],
+                         last + 1, want));
+        repeat (100) @(clk_sampled);
+        macros_quiet = 1;
+        stop_release = 1;
+        repeat (MBIST_QUIET_CYCLES) @(clk_sampled);
+        if (!input_stop_due)
+          fail({WHAT, ": the input never stopped"});
+        if (seen_s_axis_tvalid !== 1'b1)
+          fail({WHAT, ": no input offered after the drain"});
+        if (outputs_seen[serial] != want)
+          fail($sformatf("%s: %0d output words after the drain, expected %0d", WHAT, outputs_seen[serial], want));
+        read_expect(ADDRESS_MBIST_STATUS, MBIST_IDLE, OKAY, {WHAT, ": MBIST_STATUS with the engine empty"});
+        $display("%s: %0d pixels accepted, input stopped at edge R + %0d of the first request, %0d output words",
+                 WHAT, last + 1, MBIST_STOP_EDGE, outputs_seen[serial]);
+        apply_reset(RESET_CORE, RESET_CYCLES);
+      end
+    join
+    wait_reset_over();
+    repeat (20) @(clk_sampled);
+    macros_quiet = 0;
+    read_expect(ADDRESS_MBIST_STATUS, MBIST_IDLE, OKAY, {WHAT, ": MBIST_STATUS after the core reset"});
+    if (outcome[serial] != OUTCOME_CUT)
+      fail($sformatf("%s: field output %s", WHAT, outcome_name(outcome[serial])));
+    mbist_video(record, WHAT);
+  endtask
+
+  // mbist_run lowered in the middle of a test, which must still end on its
+  // edge. mbist_done is then high for the one cycle after it, and a read at
+  // the edge after the end already shows DONE without BUSY.
+  task automatic memory_test_fall(input int record);
+    localparam string WHAT = "memory test with mbist_run lowered";
+    longint rise;
+    longint finish;
+    mbist_start_idle(WHAT, MBIST_DONE_EDGE + 1, rise);
+    finish = rise + MBIST_DONE_EDGE;
+    mbist_late_end = finish;
+    mbist_run_at(rise + MBIST_CUT_EDGE, 1'b0, WHAT);
+    repeat (10) @(clk_sampled);
+    read_expect(ADDRESS_MBIST_STATUS, MBIST_BUSY, OKAY, {WHAT, ": MBIST_STATUS after mbist_run fell"});
+    mbist_wait_until(finish - 10, WHAT);
+    read_status_at(finish + 1, MBIST_PASSED, {WHAT, ": at the edge after the end"});
+    wait_cycle(finish + 4);
+    mbist_check_done(rise, WHAT);
+    if (mbist_requested)
+      fail({WHAT, ": mbist_done did not fall at the edge after the end"});
+    read_expect(ADDRESS_MBIST_STATUS, MBIST_PASSED, OKAY, {WHAT, ": DONE kept"});
+    repeat (100) @(clk_sampled);
+    if (!input_stop_due)
+      fail({WHAT, ": the input never stopped"});
+    apply_reset(RESET_CORE, RESET_CYCLES);
+    wait_reset_over();
+    read_expect(ADDRESS_MBIST_STATUS, MBIST_IDLE, OKAY, {WHAT, ": MBIST_STATUS after the core reset"});
+    mbist_video(record, WHAT);
+  endtask
+
+  // A core reset of minimum length in the middle of a test. With keep_run
+  // clear, mbist_run falls at the release of rst_n, so that the first edge
+  // that samples rst_n high samples it low: the latest fall that leaves the
+  // block idle. The macros must then stay disabled from the reset until the
+  // next video, which must match the model. With keep_run set, a new test
+  // counts R from that edge and must end at R + 22,536.
+  task automatic memory_test_core_reset(input int record, input bit keep_run);
+    string what;
+    longint rise;
+    longint cut;
+    what = keep_run ? "core reset in a memory test, mbist_run held" : "core reset in a memory test, mbist_run lowered";
+    mbist_start_idle(what, 0, rise);
+    cut = ctl_aligned(rise + MBIST_CUT_EDGE, RESET_CYCLES + 1 + MBIST_STOP_EDGE);
+    mbist_wait_until(cut, what);
+    drive_rst_n = 1'b0;
+    fork
+      begin
+        while (core_low_run < 2)
+          @(clk_sampled);
+        macros_quiet = !keep_run;
+        @(clk_sampled);
+        read_expect(ADDRESS_MBIST_STATUS, MBIST_IDLE, OKAY, {what, ": MBIST_STATUS in the core reset"});
+      end
+      repeat (RESET_CYCLES) @(clk_sampled);
+    join
+    wait_cycle(cut + RESET_CYCLES);
+    drive_rst_n = 1'b1;
+    if (!keep_run)
+      drive_mbist_run = 1'b0;
+    @(clk_sampled);
+    rise = cycle;
+    if (seen_rst_n !== 1'b1)
+      fail({what, ": rst_n not sampled high at its edge"});
+    if (keep_run) begin
+      fork
+        read_status_at(rise + MBIST_STOP_EDGE, MBIST_BUSY, {what, ": at edge R + 3 after the reset"});
+        begin
+          wait_cycle(rise + MBIST_STOP_EDGE);
+          if (seen_s_axis_tready !== 1'b1)
+            fail({what, ": s_axis_tready low at edge R + 3, the fourth edge after the reset"});
+          @(clk_sampled);
+          if (seen_s_axis_tready !== 1'b0 || input_stop_cycle != rise + MBIST_STOP_EDGE)
+            fail({what, ": s_axis_tready not low after edge R + 3"});
+        end
+      join
+      if (mbist_rise_cycle != rise)
+        fail($sformatf("%s: the request is counted from edge R + %0d, not from the first edge after the reset",
+                       what, mbist_rise_cycle - rise));
+      mbist_wait_until(rise + MBIST_DONE_EDGE + 2, what);
+      mbist_check_done(rise, what);
+      mbist_finish(what);
+    end else begin
+      wait_reset_over();
+      while (cycle < rise + MBIST_QUIET_CYCLES) begin
+        @(clk_sampled);
+        if (!core_in_reset && seen_s_axis_tready !== 1'b1)
+          fail($sformatf("%s: s_axis_tready low at edge %0d after the reset", what, cycle - rise));
+      end
+      read_expect(ADDRESS_MBIST_STATUS, MBIST_IDLE, OKAY, {what, ": MBIST_STATUS after the reset"});
+      macros_quiet = 0;
+      $display("%s: idle after the reset, input open, %0d cycles with every macro to be idle so far", what,
+               quiet_cycles);
+    end
+    mbist_video(record, what);
+  endtask
+
+  // A control reset of minimum length in the middle of a test. The test ends
+  // on its edge with its result, and a read offered at the end of the reset
+  // is accepted at the fourth ctl_clk edge that samples ctl_rst_n high.
+  task automatic memory_test_control_reset(input int record);
+    localparam string WHAT = "control reset in a memory test";
+    logic [31:0] data;
+    longint rise;
+    mbist_start_idle(WHAT, 0, rise);
+    mbist_wait_until(rise + MBIST_CUT_EDGE, WHAT);
+    apply_reset(RESET_CONTROL, RESET_CYCLES);
+    read_value(ADDRESS_MBIST_STATUS, data);
+    if (read_accept_time != ctl_open_time)
+      fail({WHAT, ": MBIST_STATUS not read at the first edge after the control reset"});
+    if (data !== MBIST_BUSY)
+      fail($sformatf("%s: MBIST_STATUS %h after the control reset, expected %h", WHAT, data, MBIST_BUSY));
+    $display("%s: MBIST_STATUS %h read at edge R + %0d, the fourth ctl_clk edge after the reset", WHAT, data,
+             edge_at(read_accept_time) - rise);
+    mbist_wait_until(rise + MBIST_DONE_EDGE + 2, WHAT);
+    mbist_check_done(rise, WHAT);
+    mbist_finish(WHAT);
+    mbist_video(record, WHAT);
   endtask
 
   // runs
@@ -2617,12 +2986,16 @@ module mbe_tb;
     mbist_rise_cycle = -1;
     mbist_fall_cycle = -1;
     mbist_done_cycle = -1;
+    mbist_late_end = -1;
     mbist_fail_held = 1'b0;
     input_next_odd = 0;
     input_stop_due = 0;
     input_stop_broken = 0;
     input_stop_cycle = -1;
     last_mvalid_cycle = -1;
+    ctl_open_time = -1;
+    macros_quiet = 0;
+    quiet_cycles = 0;
     read_accept_cycle = -1;
     measuring = 1;
     busy_cycles = 0;
@@ -2714,12 +3087,20 @@ module mbe_tb;
       "registers": begin
         test_registers();
         memory_test_idle(0);
+        memory_test_fall(0);
         end_checks(32'h0);
       end
-      "resets": test_resets();
+      "resets": begin
+        test_resets();
+        memory_test_core_reset(0, 0);
+        memory_test_core_reset(0, 1);
+        memory_test_control_reset(0);
+        end_checks(32'h0);
+      end
       "fieldmarks": begin
         test_fieldmarks();
         memory_test_at_mark(9);
+        memory_test_abort(9, 301);
         end_checks(32'h0);
       end
       default: fail({"unknown test ", test_name});
