@@ -16,9 +16,13 @@ SIM_CELL_MODELS = $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 POPPY_RTL = poppy sim --timescale 1ns/1ps +define+FUNCTIONAL --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
 	$(SIM_SRAM_MODELS) tests/models/sg13g2_slgcp_1.sv -f rtl/files.f
 
-.PHONY: sim xcheck scan-flush
+.PHONY: sim sim-run xcheck scan-flush
 
-# every run of the top-level testbench, as design.json lists them
+# every run of the top-level testbench, as design.json lists them, with the
+# SRAM enable monitors bound into the macros; a run whose log does not count
+# all eight monitors fails
+SIM_ENABLE_MONITOR = tests/sram_enable/mbe_sram_enable_monitor.sv
+
 sim:
 	rm -rf $(SIM_DIR)
 	mkdir -p $(SIM_DIR)
@@ -27,14 +31,27 @@ sim:
 	failed=0; \
 	while read -r run; do \
 	  name=$$(echo "$$run" | sed -e 's/+test=//; s/ +seed=/_seed/; s/[^A-Za-z0-9_]/_/g'); \
-	  $(POPPY_RTL) tb/mbe_tb.sv --top mbe_tb --seed $(SIM_SEED) $$run >$(SIM_DIR)/$$name.log 2>&1; \
+	  $(POPPY_RTL) tb/mbe_tb.sv $(SIM_ENABLE_MONITOR) --top mbe_tb --seed $(SIM_SEED) $$run >$(SIM_DIR)/$$name.log 2>&1; \
 	  status=$$?; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/$$name.log | tail -1); \
+	  grep -q '^SRAM enable monitors: 8,' $(SIM_DIR)/$$name.log || verdict="$${verdict:-no verdict}, no SRAM enable monitors"; \
 	  printf '%-24s exit %d  %s\n' "$$run" $$status "$${verdict:-no verdict}"; \
 	  if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then failed=$$((failed + 1)); fi; \
 	done <$(SIM_DIR)/runs.txt; \
 	if [ $$failed -ne 0 ]; then echo "sim: FAIL, $$failed runs"; exit 1; fi; \
 	echo "sim: PASS, $$(wc -l <$(SIM_DIR)/runs.txt) runs"
+
+# one run of the testbench with the SRAM enable monitors, on the source list
+# SIM_RUN_RTL, so that a patched copy can be run
+SIM_RUN_RTL ?= rtl/files.f
+SIM_RUN_TEST ?= resets
+SIM_RUN_LOG ?= $(SIM_DIR)/$(SIM_RUN_TEST).log
+
+sim-run:
+	mkdir -p $(dir $(SIM_RUN_LOG))
+	poppy sim --timescale 1ns/1ps +define+FUNCTIONAL --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  $(SIM_SRAM_MODELS) tests/models/sg13g2_slgcp_1.sv -f $(SIM_RUN_RTL) tb/mbe_tb.sv $(SIM_ENABLE_MONITOR) \
+	  --top mbe_tb --seed $(SIM_SEED) +test=$(SIM_RUN_TEST) >$(SIM_RUN_LOG) 2>&1
 
 # four-state run from an unknown start through both resets; XCHECK_BUG names a
 # patch that the driver applies to a copy of the RTL
