@@ -117,3 +117,15 @@ mbist-faults-sim:
 	  poppy sim --timescale 1ns/1ps +define+FUNCTIONAL --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
 	  --seed $(SIM_SEED) $(MBIST_FAULTS_MODELS) tests/models/sg13g2_slgcp_1.sv -f $(MBIST_FAULTS_RTL) \
 	  tests/mbist/mbe_mbist_tb.sv --top mbe_mbist_tb
+
+# the same faults on a gate-level netlist of the block, with the kit's cell
+# models and the project's SRAM models in place of the macros: the clean run
+# and the first fault of each class
+MBIST_FAULTS_NETLIST_DIR ?= build/mbist_faults/netlist
+
+.PHONY: mbist-faults-netlist-sim
+mbist-faults-netlist-sim:
+	$(PYTHON) scripts/run_mbist_faults.py --each-class --source $(MBIST_FAULTS_NETLIST) --out $(MBIST_FAULTS_NETLIST_DIR) -- \
+	  poppy sim -nospecify --timescale 1ns/1ps +define+FUNCTIONAL --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  --seed $(SIM_SEED) $(MBIST_FAULTS_MODELS) $(SIM_CELL_MODELS) $(MBIST_FAULTS_NETLIST) \
+	  tests/mbist/mbe_mbist_tb.sv --top mbe_mbist_tb
