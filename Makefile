@@ -70,6 +70,7 @@ ci-function:
 	$(MAKE) sram-counts-bad
 	$(MAKE) mbist-faults
 	$(MAKE) mbist-faults-bad
+	$(MAKE) sram-enables-bad
 	$(MAKE) views-guard-bad
 
 ci: ci-function place check-floorplan check-floorplan-bad check-flow
@@ -345,6 +346,56 @@ mbist-faults-bad:
 	grep -qFx '11 passed, 4 failed' $(MBIST_FAULTS_OUT)/bad/check.log
 	@echo "mbist-faults-bad: the collars that never compare miss every fault of their macros"
 
+# The clean run and one fault of each class on a gate-level netlist of the
+# block, by default the synthesized one. The release runs it on its routed
+# netlist.
+MBIST_FAULTS_NETLIST ?= $(SYNTH_DIR)/mbe.v
+
+.PHONY: mbist-faults-netlist mbist-faults-netlist-bad
+mbist-faults-netlist:
+	@test -f $(MBIST_FAULTS_NETLIST) || { echo "mbist-faults-netlist: no netlist $(MBIST_FAULTS_NETLIST)"; exit 1; }
+	$(MAKE) --no-print-directory mbist-faults-netlist-sim MBIST_FAULTS_NETLIST=$(MBIST_FAULTS_NETLIST) \
+	  MBIST_FAULTS_NETLIST_DIR=$(MBIST_FAULTS_OUT)/netlist
+
+# the same on a copy of the netlist whose fail bits of pass 0's history bank 1
+# and running-sum macro of line parity 1 never set, which must miss the faults
+# planted in those two macros
+mbist-faults-netlist-bad:
+	@test -f $(MBIST_FAULTS_NETLIST) || { echo "mbist-faults-netlist-bad: no netlist $(MBIST_FAULTS_NETLIST)"; exit 1; }
+	rm -rf $(MBIST_FAULTS_OUT)/netlist-bad
+	$(PYTHON) scripts/run_mbist_faults.py --plant tests/mbist/no_compare_netlist.bug $(MBIST_FAULTS_NETLIST) \
+	  $(MBIST_FAULTS_OUT)/netlist-bad/mbe.v
+	$(MAKE) --no-print-directory mbist-faults-netlist-sim MBIST_FAULTS_NETLIST=$(MBIST_FAULTS_OUT)/netlist-bad/mbe.v \
+	  MBIST_FAULTS_NETLIST_DIR=$(MBIST_FAULTS_OUT)/netlist-bad >$(MBIST_FAULTS_OUT)/netlist-bad/check.log 2>&1; test $$? -ne 0
+	for run in alias_write last_read_sum; do \
+	  grep -E "^MISS $$run: fault " $(MBIST_FAULTS_OUT)/netlist-bad/check.log || { echo "not reported: $$run"; exit 1; }; \
+	done
+	grep -qFx '5 passed, 2 failed' $(MBIST_FAULTS_OUT)/netlist-bad/check.log
+	@echo "mbist-faults-netlist-bad: the fail bits that never set miss the faults of their macros"
+
+# The SRAM enable monitors of make sim must fail the resets run on a copy of
+# the RTL whose core reset sets the running-sum macros' enables, which only
+# they see: each such macro is enabled once after every core reset.
+SRAM_ENABLES_BAD = build/sram-enables-bad
+
+.PHONY: sram-enables-bad
+sram-enables-bad:
+	rm -rf $(SRAM_ENABLES_BAD)
+	mkdir -p $(SRAM_ENABLES_BAD)/rtl
+	cp rtl/*.sv $(SRAM_ENABLES_BAD)/rtl/
+	patch -s -d $(SRAM_ENABLES_BAD)/rtl <tests/sram_enable/enable_after_reset.patch
+	sed -e 's,^rtl/,$(SRAM_ENABLES_BAD)/rtl/,' rtl/files.f >$(SRAM_ENABLES_BAD)/files.f
+	$(MAKE) --no-print-directory sim-run SIM_RUN_RTL=$(SRAM_ENABLES_BAD)/files.f SIM_RUN_TEST=resets \
+	  SIM_RUN_LOG=$(SRAM_ENABLES_BAD)/resets.log; test $$? -ne 0
+	for macro in 'u_pass0.u_sumstore.g_macro[0]' 'u_pass0.u_sumstore.g_macro[1]' \
+	  'u_pass1.u_sumstore.g_macro[0]' 'u_pass1.u_sumstore.g_macro[1]'; do \
+	  grep -qF "$$macro.u_sram.u_macro.u_enable_monitor: A_MEN 1 while every macro must be idle" \
+	    $(SRAM_ENABLES_BAD)/resets.log || { echo "not reported: $$macro"; exit 1; }; \
+	done
+	! grep -F 'u_history' $(SRAM_ENABLES_BAD)/resets.log | grep -qF 'u_enable_monitor'
+	grep -q '^BENCH FAIL' $(SRAM_ENABLES_BAD)/resets.log
+	@echo "sram-enables-bad: the running-sum macros enabled after the core reset are reported"
+
 # The whole sign-off, outside CI: synthesis and the flow to GDS in a run of
 # its own, from nothing, then the sign-off command and the project's own
 # checks on that layout. Every verdict is collected in one file, and the
@@ -390,6 +441,7 @@ signoff:
 	$(call signoff_step,density,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) density)
 	$(call signoff_step,stall-count,$(MAKE) stall-count-test)
 	$(call signoff_step,mbist-faults,$(MAKE) mbist-faults)
+	$(call signoff_step,mbist-netlist,$(MAKE) mbist-faults-netlist MBIST_FAULTS_NETLIST=$(SIGNOFF_RESULTS)/6_final.v)
 	$(call signoff_step,power-report,$(MAKE) power-report POWER_RUN=$(SIGNOFF_OUT) POWER_RESULTS=$(SIGNOFF_RESULTS))
 	$(call signoff_step,decap-report,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) decap-report)
 	$(call signoff_step,clock-levels,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) clock-levels REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics)

@@ -29,6 +29,7 @@ CLASSES = {
     "read_flip": "read of one word",
 }
 REQUIRED_CLASSES = ["stuck bit", "aliased addresses", "open address pin", "coupled bits", "stuck write enable"]
+TIE = re.compile(r"^tie (\S+) ([A-Z_]+) (1'b[01])$")
 
 RESULT = re.compile(r"^MBIST RESULT test=(\d) fault=(\S+) macro=(\S+) expected=(\S+) observed=(\S+) "
                     r"mbist_fail=(\S+) done_edge=(-?\d+) status=(\S+) busy_status=(\S+) order_errors=(\d+)$")
@@ -66,6 +67,63 @@ def coverage(runs):
             bits |= run["expected"]
     problems += [f"no fault in macro {index}" for index in range(8) if not bits >> index & 1]
     return problems
+
+
+def each_class(runs):
+    """The clean run and the first run of every fault class, in list order."""
+    chosen = []
+    seen = set()
+    for run in runs:
+        group = "clean" if run["kind"] == "none" else CLASSES[run["kind"]]
+        if group not in seen and (run["kind"] != "none" or run["expected"] == 0):
+            seen.add(group)
+            chosen.append(run)
+    missing = [group for group in ["clean"] + sorted(set(CLASSES.values())) if group not in seen]
+    return chosen, missing
+
+
+def instance_span(text, name):
+    """Start and end of the pin list of the one instance whose name is the register name."""
+    pattern = re.compile(r"\\" + re.escape(name) + r"(\$\S*)?\s+\(")
+    found = list(pattern.finditer(text))
+    if len(found) != 1:
+        raise ValueError(f"{len(found)} instances of register {name}")
+    start = found[0].end()
+    depth = 1
+    position = start
+    while depth:
+        if position >= len(text):
+            raise ValueError(f"instance of register {name} has no end")
+        depth += {"(": 1, ")": -1}.get(text[position], 0)
+        position += 1
+    return start, position - 1
+
+
+def plant(bug, source, target):
+    """Copy a netlist with the edits of a bug file, each tying one pin of one register."""
+    lines = [line.strip() for line in bug.read_text().splitlines()]
+    if not lines or "deliberate test bug" not in lines[0]:
+        raise ValueError(f"{bug}: the first line must say 'deliberate test bug'")
+    text = source.read_text()
+    edits = 0
+    for line in lines[1:]:
+        if not line:
+            continue
+        match = TIE.match(line)
+        if not match:
+            raise ValueError(f"{bug}: cannot read '{line}'")
+        name, pin, value = match.groups()
+        start, end = instance_span(text, name)
+        pins, count = re.subn(r"\." + pin + r"\s*\([^()]*\)", f".{pin}({value})", text[start:end])
+        if count != 1:
+            raise ValueError(f"register {name} has {count} pins {pin}")
+        text = text[:start] + pins + text[end:]
+        edits += 1
+        print(f"plant: {pin} of {name} tied to {value}")
+    if not edits:
+        raise ValueError(f"{bug}: no edit")
+    target.parent.mkdir(parents=True, exist_ok=True)
+    target.write_text(text)
 
 
 def number_of(text, base):
@@ -137,10 +195,24 @@ def judge(run, log_text, status):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--faults", type=pathlib.Path, default=ROOT / "tests/mbist/faults.txt")
-    parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("--out", type=pathlib.Path)
     parser.add_argument("--only", help="comma-separated run names")
+    parser.add_argument("--each-class", action="store_true",
+                        help="the clean run and the first fault of every class alone")
+    parser.add_argument("--source", help="what is simulated, for the summary")
+    parser.add_argument("--plant", nargs=3, type=pathlib.Path, metavar=("BUG", "NETLIST", "COPY"),
+                        help="write a copy of a netlist with the edits of a bug file, and stop")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     options = parser.parse_args()
+    if options.plant:
+        try:
+            plant(*options.plant)
+        except (OSError, ValueError) as error:
+            print(f"mbist-faults: FAIL, {error}")
+            return 1
+        return 0
+    if options.out is None:
+        parser.error("--out is needed to run the faults")
     command = options.command[1:] if options.command[:1] == ["--"] else options.command
     if not command:
         parser.error("no simulator command after '--'")
@@ -151,6 +223,9 @@ def main():
         print(f"mbist-faults: FAIL, {error}")
         return 1
     gaps = coverage(runs)
+    if options.each_class:
+        runs, missing = each_class(runs)
+        gaps += [f"no {group} run" for group in missing]
     if options.only:
         names = options.only.split(",")
         runs = [run for run in runs if run["name"] in names]
@@ -195,8 +270,9 @@ def main():
     header = ("run", "fault", "expected", "at macros", "mbist_fail", "MBIST_STATUS", "mbist_done R+", "seconds",
               "verdict")
     widths = [max(len(str(row[column])) for row in table + [header]) for column in range(len(header))]
-    lines = ["  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip()
-             for row in [header] + table]
+    lines = [f"source: {options.source}"] if options.source else []
+    lines += ["  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip()
+              for row in [header] + table]
     lines += notes
     lines += [f"GAP {gap}" for gap in gaps]
     failed = sum(1 for row in table if row[-1] != "PASS") + len(gaps)
