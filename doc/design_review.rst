@@ -11,7 +11,9 @@ adds its rows here. S1 to S7 are the failing cases of a plain design of the
 specification (interface description, Stall count) and RTL. P1 to P3 are the
 findings on the power recovery of release 1.2, each fixed in its plan. M1 to
 M4 are the findings on the memory self-test and the decap of release 1.3,
-each fixed in its plan.
+each fixed in its plan. S4 (release 1.4) is the finding on the memory
+self-test across mode changes of release 1.4, fixed in its plan and in the
+specification (Memory self-test, Mode changes).
 
 Bench runs are named by their test name. Every check named in the table
 passes at commit 22a8caa: the twelve bench runs, the four-state reset
@@ -25,7 +27,9 @@ release 1.1 layout (``runs/eco-1.rst``). P1 to P3 are covered by the sign-off
 runs of release 1.2 and its power record (``runs/power-1.rst``). M1 to M4
 are covered by sign-off run ``s1`` of the release 1.3 layout, by
 ``make mbist-faults`` and by the decap report (``runs/mbist-1.rst``,
-``runs/decap-1.rst``).
+``runs/decap-1.rst``). S4 (release 1.4) is covered by the bench runs
+``resets``, ``registers`` and ``fieldmarks``, which pass in ``make sim`` and
+in the bench check of sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +319,15 @@ are covered by sign-off run ``s1`` of the release 1.3 layout, by
      - bench runs ``stalls`` and ``stalls +seed=2`` (a test requested in
        mid-line under output back-pressure); ``fieldmarks`` (a test requested
        during a field-mark drain)
+   * - S4 (release 1.4)
+     - A core reset during the test with ``mbist_run`` still high starts a
+       new test, so a case that expects idle and video after the reset fails,
+       or passes only by a change to the frozen RTL.
+     - medium
+     - Two cases. With ``mbist_run`` lowered no later than the release of
+       ``rst_n`` the block stays idle, no macro is enabled and the next video
+       is exact. With it held high a new test counts ``R`` from the first
+       edge that samples ``rst_n`` high and ends on its edge.
+     - bench run ``resets`` (both cases, and a control reset during a test);
+       ``registers`` and ``fieldmarks`` (``mbist_run`` falling during the
+       test and in the drain); A_MEN in ``make sim`` alone
