@@ -495,7 +495,7 @@ module mbe_tb;
              test_name, input_words, output_words, axil_writes, axil_reads, cycle);
     $display("stall count: %0d updates, %0d reads of STALL_COUNT compared, largest STALLS %0d",
              stall_updates, stall_reads, stall_largest);
-    $display("SRAM enable monitors: %0d, %0d cycles with every macro idle, %0d macro cycles watched",
+    $display("macro enable monitors: %0d, %0d cycles with every macro idle, %0d macro cycles watched",
              enable_monitors, quiet_cycles, quiet_watched);
     if (enable_monitors != 0 && (enable_monitors != 8 || quiet_watched != 8 * quiet_cycles))
       fail($sformatf("%0d SRAM enable monitors watched %0d macro cycles, expected 8 monitors and %0d",
