@@ -34,7 +34,7 @@ sim:
 	  $(POPPY_RTL) tb/mbe_tb.sv $(SIM_ENABLE_MONITOR) --top mbe_tb --seed $(SIM_SEED) $$run >$(SIM_DIR)/$$name.log 2>&1; \
 	  status=$$?; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/$$name.log | tail -1); \
-	  grep -q '^SRAM enable monitors: 8,' $(SIM_DIR)/$$name.log || verdict="$${verdict:-no verdict}, no SRAM enable monitors"; \
+	  grep -q '^macro enable monitors: 8,' $(SIM_DIR)/$$name.log || verdict="$${verdict:-no verdict}, no SRAM enable monitors"; \
 	  printf '%-24s exit %d  %s\n' "$$run" $$status "$${verdict:-no verdict}"; \
 	  if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then failed=$$((failed + 1)); fi; \
 	done <$(SIM_DIR)/runs.txt; \
