@@ -75,6 +75,21 @@ foreach row $spare_rows {
 set half_width [expr {[tcl::mathfunc::max {*}$row_widths] / 2}]
 set half_height [expr {[llength $spare_rows] * $row_height / 2}]
 
+# the farthest cell centre from the cluster's centre, Manhattan
+set extent 0
+set row_index 0
+foreach row $spare_rows width $row_widths {
+  set dy [expr {abs(($row_index + 0.5) * $row_height - $half_height)}]
+  set cursor [expr {-$width / 2.0}]
+  foreach kind $row {
+    set cell_width [[$db findMaster [lindex [lsearch -inline -index 0 $spare_kinds $kind] 1]] getWidth]
+    set extent [expr {max($extent, abs($cursor + $cell_width / 2.0) + $dy)}]
+    set cursor [expr {$cursor + $cell_width}]
+  }
+  incr row_index
+}
+set extent [expr {round($extent)}]
+
 # keep-outs: macros with their halo, the band at each macro pin edge with
 # the channel mouths, and every placement blockage
 set keepouts {}
@@ -145,10 +160,11 @@ proc spare_nearest_free {x y} {
   utl::error FLW 970 "no free place for a spare cluster near ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um"
 }
 
-# Places that must lie within reach: every logic cell as placed, on a grid
-# of MBE_SPARE_SAMPLE um, and the strips between the towers and the core's
-# west and east edges, where the clock trunk and the trees of the test inputs
-# and resets add buffers later. Cells that the global placement leaves on a
+# Places that must lie within reach: the free core, sampled every
+# MBE_SPARE_SAMPLE um, since the tree, the trees of the test inputs and
+# resets and the repairs add buffers later where no logic stands yet (the
+# strips beside the towers and the north band above them on run s4), and
+# every logic cell as placed. Cells that the global placement leaves on a
 # macro or a blockage are left out, since legalization moves them to its
 # edge.
 set blocked {}
@@ -176,11 +192,8 @@ foreach inst [$block getInsts] {
   if {[spare_blocked $x $y 0]} continue
   dict set demand [list [expr {$x / $sample}] [expr {$y / $sample}]] 1
 }
-set towers_west [tcl::mathfunc::min {*}[lmap box $blocked { $box xMin }]]
-set towers_east [tcl::mathfunc::max {*}[lmap box $blocked { $box xMax }]]
 for {set y [expr {[$core yMin] + $sample / 2}]} {$y < [$core yMax]} {incr y $sample} {
   for {set x [expr {[$core xMin] + $sample / 2}]} {$x < [$core xMax]} {incr x $sample} {
-    if {$x > $towers_west - $halo && $x < $towers_east + $halo} continue
     if {![spare_blocked $x $y $halo]} { dict set demand [list [expr {$x / $sample}] [expr {$y / $sample}]] 1 }
   }
 }
@@ -189,9 +202,10 @@ set places [lmap key [dict keys $demand] {
 }]
 
 # Candidate cluster places lie on a grid of free places. The reach counts to
-# the far corner of the cluster, so a candidate reaches the places within
-# the rule less the outline's half perimeter and a margin for legalization.
-set cover_reach [expr {$reach - $half_width - $half_height - [spare_um $::env(MBE_SPARE_MARGIN)]}]
+# the farthest cell of the cluster, so a candidate reaches the places within
+# the rule less that cell's distance and a margin for the sampling and for
+# legalization.
+set cover_reach [expr {$reach - $extent - [spare_um $::env(MBE_SPARE_MARGIN)]}]
 set bucket [spare_um 40]
 set buckets [dict create]
 set index 0
