@@ -6,30 +6,34 @@ finding is a concrete case, worked step by step through the plan, in which the
 plan fails. Every finding was fixed in the plan. R1 to R13 are the findings of
 that review, and C1 to C5 are further failing cases that the specification
 takes in. Later work that changes the architecture gets the same review and
-adds its rows here. S1 to S7 are the failing cases of a plain design of the
+adds its rows here. K1 to K7 are the failing cases of a plain design of the
 ``STALL_COUNT`` register added in release 1.1, each fixed in its
 specification (interface description, Stall count) and RTL. P1 to P3 are the
 findings on the power recovery of release 1.2, each fixed in its plan. M1 to
 M4 are the findings on the memory self-test and the decap of release 1.3,
-each fixed in its plan. S4 (release 1.4) is the finding on the memory
-self-test across mode changes of release 1.4, fixed in its plan and in the
-specification (Memory self-test, Mode changes).
+each fixed in its plan. S1 to S5 are the findings on the spare cells, the
+``ctl_clk`` window and the memory self-test across mode changes of release
+1.4, each fixed in its plan, S4 also in the specification (Memory self-test,
+Mode changes).
 
 Bench runs are named by their test name. Every check named in the table
 passes at commit 22a8caa: the twelve bench runs, the four-state reset
 simulation (``make xcheck``), the clock-tree record (``runs/cts-sram-clock.rst``,
 all 576 SRAM inputs meet hold at both corners) and the hold-enable report
 (``pipe_hold`` 4 buffer levels deep after routing, +3.61 ns, in
-``runs/route-main.rst``). S1 to S7 are covered by the bench of release 1.1,
+``runs/route-main.rst``). K1 to K7 are covered by the bench of release 1.1,
 which release 1.2 keeps unchanged, by the unit bench of the counter
 (``make stall-count-test``) and by the sign-off run ``eco1-r1`` of the
 release 1.1 layout (``runs/eco-1.rst``). P1 to P3 are covered by the sign-off
 runs of release 1.2 and its power record (``runs/power-1.rst``). M1 to M4
 are covered by sign-off run ``s1`` of the release 1.3 layout, by
 ``make mbist-faults`` and by the decap report (``runs/mbist-1.rst``,
-``runs/decap-1.rst``). S4 (release 1.4) is covered by the bench runs
-``resets``, ``registers`` and ``fieldmarks``, which pass in ``make sim`` and
-in the bench check of sign-off.
+``runs/decap-1.rst``). S1 to S5 are covered by the sign-off run of the
+release 1.4 layout, the spare report, the scan flush and the floorplan check
+on it, the sign-off run of the trial metal-only change
+(``runs/metal-eco-1.rst``) and the bench runs ``resets``, ``registers`` and
+``fieldmarks``, which pass in ``make sim`` and in the bench check of
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +180,7 @@ in the bench check of sign-off.
      - The last sums of each line stay in a register buffer and are read from
        there.
      - ``linestart``
-   * - S1
+   * - K1
      - A read mixes two updates. If ``FIELDS`` loads one edge after
        ``STALLS``, or the read samples the two fields at different edges, a
        read at the update edge returns the new field number with the old
@@ -186,7 +190,7 @@ in the bench check of sign-off.
        gate, and one ``ctl_clk`` edge captures both. A read accepted at that
        edge returns the previous update.
      - ``registers``
-   * - S2
+   * - K2
      - The figure includes the edge of the mark transfer, or stops when the
        marked pixel arrives and loses the drain and setup. With the input
        always valid the figure is then off by one edge, or by the whole
@@ -196,7 +200,7 @@ in the bench check of sign-off.
        strictly between the two count, and the mark transfer clears the
        count without adding to it.
      - ``fieldmarks``, ``stalls``
-   * - S3
+   * - K3
      - The first mark after a core reset publishes the stall edges of the
        discard period as field 1, which the host cannot tell from a real
        field.
@@ -204,7 +208,7 @@ in the bench check of sign-off.
      - A started flag. The first mark transfer after a core reset only
        starts the count, and both fields read 0 until the second.
      - ``resets``
-   * - S4
+   * - K4
      - A register on ``ctl_clk`` or on the control reset is cleared by
        ``ctl_rst_n``, so a reset of the register port loses a field's figure
        and renumbers the fields.
@@ -212,14 +216,14 @@ in the bench check of sign-off.
      - The count and both fields are on ``clk`` and cleared by the
        synchronized core reset alone.
      - ``resets``
-   * - S5
+   * - K5
      - A write to 0x18 is accepted with OKAY, or clears the count, so a
        stray host write corrupts a field's figure.
      - low
      - 0x18 is decoded for reads only. A write answers SLVERR, as one to
        ``ID``, and changes nothing.
      - ``registers``
-   * - S6
+   * - K6
      - Saturation at 0xFFFFFF needs 16,777,215 stall edges in one field,
        beyond every bench run, so a count that wraps passes the bench.
      - medium
@@ -227,7 +231,7 @@ in the bench check of sign-off.
        unit test of the counter at a small width.
      - ``make stall-count-test`` (width 4, saturation at 15, and its planted
        fault ``stall-count-test-bad``); no bench run reaches it
-   * - S7
+   * - K7
      - The ports arrive 4.5 ns into the period. A 24-bit increment and its
        saturation after the port miss the period, and registering the port
        first moves every update one edge late, so a read at the edge after
@@ -319,7 +323,42 @@ in the bench check of sign-off.
      - bench runs ``stalls`` and ``stalls +seed=2`` (a test requested in
        mid-line under output back-pressure); ``fieldmarks`` (a test requested
        during a field-mark drain)
-   * - S4 (release 1.4)
+   * - S1
+     - Two scan flops a cluster with every input tied and no chain. The
+       floorplan check counts every scan flop against chain coverage and the
+       scan flush fails on flops that no chain reaches, and a later change
+       that puts a spare flop into the function leaves a register on no
+       chain.
+     - high
+     - One spare flop a cluster, inserted before the scan stitch, clocked,
+       reset and scan-enabled like every other ``clk`` flop and stitched by
+       location with the chains kept balanced. Only its D is tied.
+     - ``make check-floorplan``, ``make scan-flush`` and ``make
+       spare-report`` on the release layout, which count the spare flops on
+       the chains
+   * - S2
+     - A spare flop with its clock tied is an unclocked register, which the
+       flow check, the early run and sign-off's ``constrained`` check fail,
+       and joining it to a clock later by metal puts a ninth sink on a leaf
+       built for eight, most of them gated.
+     - high
+     - The spare flop is a sink of the ungated ``clk`` tree and is not
+       ``dont_touch``. Its clock power is a line of the power class table.
+     - sign-off ``constrained`` and ``clocks`` on the release run; ``make
+       power-report``
+   * - S3
+     - A trial change that wires a spare into a next-state path without a
+       patched RTL fails ``equiv``, ``rtl``, the bench and the netlist
+       simulations by construction, so only ``frozen`` and timing judge it,
+       and the other checks first meet the spares at a real change.
+     - high
+     - The trial keeps the function (a spare inverter pair in a register's D
+       net, the spare flop as a clone of an ungated register taking half of
+       its loads), by metal alone, and runs the whole sign-off with the base
+       layers, pins and outline frozen, and the own checks on its layout.
+     - ``make metal-eco`` and its sign-off run, recorded in
+       ``runs/metal-eco-1.rst``
+   * - S4
      - A core reset during the test with ``mbist_run`` still high starts a
        new test, so a case that expects idle and video after the reset fails,
        or passes only by a change to the frozen RTL.
@@ -331,3 +370,13 @@ in the bench check of sign-off.
      - bench run ``resets`` (both cases, and a control reset during a test);
        ``registers`` and ``fieldmarks`` (``mbist_run`` falling during the
        test and in the drain); A_MEN in ``make sim`` alone
+   * - S5
+     - The 0.6 ns setup uncertainty between the clocks allows for the
+       divider's jitter. Relabelling it as the core clock's 0.3 ns plus the
+       window lets a ``ctl_clk`` that is 0.30 ns late use up the jitter
+       allowance on ``ctl_clk`` to ``clk`` paths.
+     - medium
+     - Setup uncertainty 0.9 ns and hold uncertainty 0.35 ns between the
+       clocks, both ways, in both modes.
+     - sign-off ``slack`` on the release run; the crossing table of the
+       integration notes at three corners (``make reports``)
