@@ -57,10 +57,11 @@ export POST_GLOBAL_PLACE_TCL = $(MBE_FLOW)/post_global_place.tcl
 # spare clusters (spares.tcl): every logic cell within MBE_SPARE_REACH um
 # (Manhattan) of a whole cluster. The free core is sampled every
 # MBE_SPARE_SAMPLE um and cluster places are tried every MBE_SPARE_GRID um,
-# with MBE_SPARE_MARGIN um in hand for the sampling (10 um) and legalization.
+# with MBE_SPARE_MARGIN um in hand for the sampling (6 um) and for the spare
+# flop, which legalization may move.
 export MBE_SPARE_REACH = 150
-export MBE_SPARE_MARGIN = 15
-export MBE_SPARE_SAMPLE = 10
+export MBE_SPARE_MARGIN = 12
+export MBE_SPARE_SAMPLE = 6
 export MBE_SPARE_GRID = 20
 export TNS_END_PERCENT = 100
 

@@ -367,7 +367,18 @@ dict for {root nets} $reset_loads {
 }
 utl::info FLW 972 "spare flops join the reset tree of [$reset_root getName] ($most flops)"
 
-# the clusters
+# the row segment at a height that holds a span, if any
+proc spare_row {y x1 x2} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x1 && [$box xMax] >= $x2} { return $row }
+  }
+  return ""
+}
+
+# The clusters. Gates and ties go on legal sites in the row's orientation and
+# stay FIRM, so that legalization moves the cells around them and not them,
+# and the reach holds as placed. The flop stays movable for the repairs.
 set index 0
 foreach point $points {
   lassign $point x y
@@ -375,12 +386,18 @@ foreach point $points {
   set instances [dict create]
   set row_y [expr {[$core yMin] + (($y - $half_height - [$core yMin]) / $row_height) * $row_height}]
   foreach row $spare_rows width $row_widths {
-    set cursor [expr {[$core xMin] + (($x - $width / 2 - [$core xMin]) / $site_width) * $site_width}]
+    set cursor [expr {$x - $width / 2}]
+    set segment [spare_row $row_y $cursor [expr {$cursor + $width}]]
+    if {$segment ne ""} {
+      set origin [[$segment getBBox] xMin]
+      set cursor [expr {$origin + (($cursor - $origin) / $site_width) * $site_width}]
+    }
     foreach kind $row {
       set master [$db findMaster [lindex [lsearch -inline -index 0 $spare_kinds $kind] 1]]
       set inst [odb::dbInst_create $block $master spare_${index}_$kind]
+      if {$segment ne ""} { $inst setOrient [$segment getOrient] }
       $inst setLocation $cursor $row_y
-      $inst setPlacementStatus PLACED
+      $inst setPlacementStatus [expr {$segment ne "" && $kind ne "flop" ? "FIRM" : "PLACED"}]
       incr cursor [$master getWidth]
       dict set instances $kind $inst
     }
