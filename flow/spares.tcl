@@ -119,6 +119,7 @@ set ::spare_core $core
 set ::spare_half_width $half_width
 set ::spare_half_height $half_height
 set ::spare_row_height $row_height
+set ::spare_site_width $site_width
 set ::spare_keepouts $keepouts
 
 proc spare_free {x y} {
@@ -269,6 +270,15 @@ proc spare_reached {px py} {
   return $reached
 }
 
+# a chosen cluster's outline, with a site and a row to spare, keeps the next
+# ones off
+proc spare_take {point} {
+  lassign $point x y
+  set width [expr {$::spare_half_width + $::spare_site_width}]
+  set height [expr {$::spare_half_height + $::spare_row_height}]
+  lappend ::spare_keepouts [list [expr {$x - $width}] [expr {$y - $height}] [expr {$x + $width}] [expr {$y + $height}]]
+}
+
 proc spare_cover {phase_x phase_y} {
   set reach $::spare_cover_reach
   set core $::spare_core
@@ -285,6 +295,7 @@ proc spare_cover {phase_x phase_y} {
       set reached [spare_reached $px $py]
       if {![llength $reached]} continue
       lappend points $point
+      spare_take $point
       foreach i $reached {
         if {![lindex $covered $i]} {
           lset covered $i 1
@@ -310,9 +321,11 @@ proc spare_cover {phase_x phase_y} {
     foreach i [lindex $::spare_covers $best] {
       if {![lindex $covered $i]} { incr gain }
     }
+    if {![spare_free {*}[lindex $::spare_candidates $best]]} { set gain 0 }
     lset gains $best $gain
     if {$gain < $best_gain} continue
     lappend points [lindex $::spare_candidates $best]
+    spare_take [lindex $::spare_candidates $best]
     foreach i [lindex $::spare_covers $best] {
       if {![lindex $covered $i]} {
         lset covered $i 1
@@ -328,6 +341,7 @@ proc spare_cover {phase_x phase_y} {
       lassign $place x y
       set point [spare_nearest_free $x $y]
       lappend points $point
+      spare_take $point
       foreach i [spare_reached {*}$point] { lset covered $i 1 }
       lset covered $index 1
     }
