@@ -8,6 +8,12 @@ size_clock_trunk clk
 source $::env(MBE_FLOW)/sram_clock.tcl
 hang_sram_clocks $::env(MBE_SRAM_CLOCK_LEAD) sg13g2_buf_8
 
+# The taps load the trunk nets that they hang on with a buffer and up to
+# 2.5 mm of wire each. Sized before them, such a net's buf_4 delayed every
+# register below it by 0.4 ns after routing (run s6), so the trunk is sized
+# again with its taps.
+size_clock_trunk clk
+
 # port budgets follow the built tree
 set ::clock_tree_built 1
 source $::env(MBE_SDC_FILE)
