@@ -242,3 +242,31 @@ and coverage, the netlist simulations, the scan shift simulation, and
 figures assume free-running clocks on the gated branches, so the change of
 the functional branches between the two trees (0.061 mW at full rate) is
 not weighed by their enables.
+
+Routed result
+-------------
+
+Two routed layouts with the spare cells and the ``ctl_clk`` window of
+release 1.4 judge the merge at sign-off: flow run ``s2`` has the 26 gates of
+release 1.3 (commit 759211c), and ``s3`` the merged gates (RTL of commit
+e6fc0ee, spare cover of commit ad2a9dd). Their sign-off power checks
+(``--only power,slack,clocks``) read:
+
+=============================  ==========  ==========
+figure                         ``s2``      ``s3``
+=============================  ==========  ==========
+sign-off power                 55.864 mW   55.522 mW
+workload energy                37,814 nJ   37,582 nJ
+clock gates                    220         211
+spare clusters                 117         115
+setup, slow corner             +1.596 ns   +0.866 ns
+hold, fast corner              +0.061 ns   +0.069 ns
+=============================  ==========  ==========
+
+The merge saves 0.342 mW, 231 nJ over the workload window, close to the
+estimate of about 240 nJ. Two spare clusters fewer account for about 16 nJ
+of it (spare report on ``s1``: 7.96 uW for each spare flop with its share of
+the leaves). The merge stays in release 1.4. The lower setup slack of ``s3``
+is on the ``ctl_clk`` to ``clk`` crossings, which carry the hold delay of
+the new window, and moves between layouts. The clock spread of the merged
+trees is treated in ``spares-1.rst`` (Clock tree).
