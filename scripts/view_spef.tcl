@@ -19,10 +19,18 @@ proc loads {name} {
   }
   set pin [get_pins -quiet $name]
   if {[llength $pin] != 1} { fail "cannot find the driver $name" }
-  set net [get_nets -quiet -of_objects $pin]
-  if {![llength $net]} { return 0 }
-  expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-        + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}
+
+  # spare cells leave their outputs open, which the timer cannot look up
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} { return 0 }
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} { incr count }
+  }
+  return $count
 }
 
 # a driver without parasitics counts only where its net has a load
