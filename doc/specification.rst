@@ -1569,6 +1569,21 @@ The routed block holds 38,647 cells, filler and decap cells apart, 7,889
      - 14
      - logic rebuilt by timing repair
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 adds the spare clusters, states the ``ctl_clk`` window in the
+constraints and merges nine of the self-test's clock gates into others
+(Clock gating), and lays the block out anew. The synthesized netlist of flow
+run ``s7`` (commit ef2ac9f) has 30,766 cells (30,758 in release 1.3), 8,466
+registers (unchanged) and 211 clock gates (220). The routed block holds
+41,266 cells, filler and decap cells apart, 10,500 (34.1%) of them added
+after synthesis, and its utilization is 54.2% (run ``s7``, ``make reports``).
+Against release 1.3 the spare clusters add 2,400 cells (160 of them flops)
+and 33,385 um2, and the hold repair of the crossings between the clocks,
+which now meets the stated window, adds most of the 250 further hold
+buffers (1,248 against 998, ``runs/window-1.rst``).
+
 Throughput
 ----------
 
