@@ -5,7 +5,9 @@ One row per run that reached a stage worth recording. Slack is in ns at the
 slow corner for setup and the fast corner for hold, with ideal clocks before
 the clock tree. Overflow is the global router's, first pass to last. Area is
 the standard-cell area in um2, filler cells aside. DRC counts the detailed
-router's violations.
+router's violations. Run names are reused from one release to the next
+(``s1`` of release 1.4 is not ``s1`` of release 1.3), and the commit tells
+them apart. The rows after ``e1`` are those of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -522,3 +524,73 @@ router's violations.
      - not routed
      - 837,313
      - ``energy-1.rst``
+   * - ``s1``
+     - af03060
+     - whole sign-off: FAIL on ``port_buffers`` (two ports without a buffer) and the record; spare report FAIL (reach 415.4 um)
+     - +1.139
+     - 0
+     - +0.064
+     - 5,193 to 12, 0 at detailed route
+     - 0
+     - 873,851
+     - ``spares-1.rst``
+   * - ``s2``
+     - 759211c (uncommitted at launch, same content)
+     - sign-off power, slack and clocks
+     - +1.596
+     - 0
+     - +0.061
+     - 6,072 to 61, 0 at detailed route
+     - 0
+     - 874,737
+     - ``energy-1.rst``
+   * - ``s3``
+     - e6fc0ee RTL with the spare cover of ad2a9dd
+     - sign-off power, slack and clocks
+     - +0.866
+     - 0
+     - +0.069
+     - 3,889 to 59, 0 at detailed route
+     - 0
+     - 880,786
+     - ``energy-1.rst``
+   * - ``s4``
+     - ad2a9dd
+     - whole sign-off: FAIL on the record and the views faults (views not built); spare report FAIL (reach 248.5 um)
+     - +1.325
+     - 0
+     - +0.062
+     - 4,562 to 16, 0 at detailed route
+     - 0
+     - 880,510
+     - ``spares-1.rst``
+   * - ``s5``
+     - df074f6
+     - GDS; spare report FAIL (reach 150.4 um)
+     - +1.390 (flow)
+     - 0
+     - +0.070 (flow)
+     - 4,848 to 39, 0 at detailed route
+     - 0
+     - 888,858
+     - ``spares-1.rst``
+   * - ``s6``
+     - 0296a0e
+     - GDS; hold -0.020 ns at the slow corner (flow), ``clk`` spread 0.671 ns
+     - +1.550 (flow)
+     - 0
+     - +0.010 (flow)
+     - 4,808 to 27, 0 at detailed route
+     - 0
+     - 882,455
+     - ``spares-1.rst``
+   * - ``s7``
+     - ef2ac9f
+     - whole sign-off: every check passes but the record of release 1.3; every own check passes
+     - +1.487
+     - 0
+     - +0.054
+     - 4,648 to 13, 0 at detailed route
+     - 0
+     - 882,339
+     - ``spares-1.rst``, ``window-1.rst``
