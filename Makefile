@@ -11,7 +11,7 @@ override FLOW_WORK := $(abspath $(RESULTS)/../../../..)
 override FLOW_RUN := $(notdir $(FLOW_WORK))
 endif
 
-include tools/synth.mk tools/flow.mk
+include tools/synth.mk tools/flow.mk tools/eco.mk
 
 # reference model self-checks, then the test cases that it generates
 model:

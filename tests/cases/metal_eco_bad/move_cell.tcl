@@ -1,0 +1,7 @@
+# deliberate bad input: a spare inverter moved by one site and used, which
+# changes the base layers
+set block [ord::get_db_block]
+set inverter [$block findInst spare_0_inv_0]
+lassign [$inverter getLocation] x y
+$inverter setLocation [expr {$x + 480}] $y
+eco_connect spare_0_inv_0 Y eco_bad_output
