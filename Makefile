@@ -26,6 +26,38 @@ sim:
 	@exit 1
 endif
 
+# the trial metal-only change on a routed release layout (ECO_BASE, a flow
+# run folder), which keeps the function; signoff/mbe_metal_eco.toml judges it
+TRIAL_RUN ?= metal-trial
+
+TRIAL_RESULTS = build/flow/$(TRIAL_RUN)/results/ihp-sg13g2/mbe/base
+TRIAL_OUT ?= build/signoff/$(TRIAL_RUN)
+
+.PHONY: metal-eco-trial metal-eco-trial-signoff metal-eco-trial-checks
+metal-eco-trial:
+	$(MAKE) --no-print-directory metal-eco ECO_RUN=$(TRIAL_RUN) ECO_EDITS=eco/trial_edits.tcl
+
+# the whole sign-off of the trial against the release layout it starts from
+metal-eco-trial-signoff:
+	@test -n "$(ECO_BASE)" || { echo "metal-eco-trial-signoff: ECO_BASE names no flow run"; exit 1; }
+	signoff run signoff/mbe_metal_eco.toml -D results=$(TRIAL_RESULTS) \
+	  -D base=$(abspath $(ECO_BASE))/results/ihp-sg13g2/mbe/base -j $(SIGNOFF_JOBS) --out $(TRIAL_OUT)
+
+# the own checks that judge the spares on the trial's final layout, each
+# verdict in one file as for make signoff
+metal-eco-trial-checks: SIGNOFF_LOGS = build/signoff/$(TRIAL_RUN)-checks
+metal-eco-trial-checks:
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	$(call signoff_step,spare-report,$(MAKE) FLOW_RUN=$(TRIAL_RUN) spare-report SPARE_USED=build/flow/$(TRIAL_RUN)/used_spares.txt)
+	$(call signoff_step,check-floorplan,$(MAKE) FLOW_RUN=$(TRIAL_RUN) check-floorplan CHECK_FLOORPLAN_DEF=$(TRIAL_RESULTS)/6_final.def)
+	$(call signoff_step,scan-flush,$(MAKE) FLOW_RUN=$(TRIAL_RUN) scan-flush SCAN_NETLIST=$(TRIAL_RESULTS)/6_final.v)
+	$(call signoff_step,decap-report,$(MAKE) FLOW_RUN=$(TRIAL_RUN) decap-report)
+	$(call signoff_step,density,$(MAKE) FLOW_RUN=$(TRIAL_RUN) density)
+	$(call signoff_step,feeds,$(MAKE) FLOW_RUN=$(TRIAL_RUN) feeds)
+	@cat $(SIGNOFF_LOGS)/verdicts.txt
+	! grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/verdicts.txt
+
 # the placed design against the floorplan and scan targets; the check judges
 # the layout as it stands and never remakes it, because the sign-off's faults
 # run it on a copied flow run whose files are older than the scripts
