@@ -43,6 +43,37 @@ metal-eco-trial-signoff:
 	signoff run signoff/mbe_metal_eco.toml -D results=$(TRIAL_RESULTS) \
 	  -D base=$(abspath $(ECO_BASE))/results/ihp-sg13g2/mbe/base -j $(SIGNOFF_JOBS) --out $(TRIAL_OUT)
 
+# worst setup and hold of the paths through the spares that a metal-only
+# change used, at the slow and fast corners with sign-off's parasitics of
+# the layout (ECO_PATHS_SPEF_DIR); a report, which fails when a used spare
+# lies on no timed path
+ECO_PATHS_RUN ?= $(TRIAL_RUN)
+ECO_PATHS_USED ?= build/flow/$(ECO_PATHS_RUN)/used_spares.txt
+ECO_PATHS_SPEF_DIR ?= build/signoff/$(ECO_PATHS_RUN)/parasitics
+ECO_PATHS_DIR ?= build/reports/$(ECO_PATHS_RUN)
+
+.PHONY: metal-eco-paths metal-eco-paths-bad
+metal-eco-paths:
+	mkdir -p $(ECO_PATHS_DIR)
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  MBE_DEF=build/flow/$(ECO_PATHS_RUN)/results/ihp-sg13g2/mbe/base/6_final.def MBE_LEFS="$(REPORT_LEFS)" \
+	    MBE_LIBS="$(call report_libs,$$corner)" MBE_SPEF=$(ECO_PATHS_SPEF_DIR)/$$corner.spef \
+	    MBE_SDC=constraints/mbe_func.sdc MBE_WORK=$(ECO_PATHS_DIR) MBE_ECO_USED=$(ECO_PATHS_USED) \
+	    openroad -exit -no_init -threads 1 scripts/eco_paths.tcl >$(ECO_PATHS_DIR)/eco_paths_$$corner.log 2>&1; \
+	  status=$$?; grep -E '^(PATHS|ERROR) ' $(ECO_PATHS_DIR)/eco_paths_$$corner.log | sed -e "s/^/$$corner /"; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# the report must fail on a list that names an unused spare inverter
+metal-eco-paths-bad:
+	mkdir -p build/reports/eco-paths-bad
+	{ cat $(ECO_PATHS_USED); echo spare_0_inv_1; } >build/reports/eco-paths-bad/used_spares.txt
+	$(MAKE) --no-print-directory metal-eco-paths ECO_PATHS_USED=build/reports/eco-paths-bad/used_spares.txt \
+	  ECO_PATHS_DIR=build/reports/eco-paths-bad >build/reports/eco-paths-bad/report.log 2>&1; test $$? -ne 0
+	grep -F 'PATHS spare_0_inv_1 through setup none' build/reports/eco-paths-bad/report.log
+	grep -F 'ERROR 2 queries of used spares found no timed path' build/reports/eco-paths-bad/report.log
+	@echo "metal-eco-paths-bad: the unused spare is reported"
+
 # the own checks that judge the spares on the trial's final layout, each
 # verdict in one file as for make signoff
 metal-eco-trial-checks: SIGNOFF_LOGS = build/signoff/$(TRIAL_RUN)-checks

@@ -25,7 +25,7 @@ proc nearest_cluster {inst_name kinds} {
   lindex $best 1
 }
 
-# inverter pair into a D net with over 7 ns of setup slack at the slow corner
+# inverter pair into a D net with several ns of setup slack at the slow corner
 set register {u_pass0.u_history.g_bank\[0\].u_scheduler.access_data\[48\]$_DFF_P_}
 set cluster [nearest_cluster $register {inv_0 inv_1}]
 set data [eco_net_of $register D]
