@@ -56,8 +56,12 @@ ECO_PATHS_DIR ?= build/reports/$(ECO_PATHS_RUN)
 metal-eco-paths:
 	mkdir -p $(ECO_PATHS_DIR)
 	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  case $$corner in \
+	    slow*) libs="$(call report_libs,slow_1p08V_125C)";; \
+	    fast*) libs="$(call report_libs,fast_1p32V_m40C)";; \
+	  esac; \
 	  MBE_DEF=build/flow/$(ECO_PATHS_RUN)/results/ihp-sg13g2/mbe/base/6_final.def MBE_LEFS="$(REPORT_LEFS)" \
-	    MBE_LIBS="$(call report_libs,$$corner)" MBE_SPEF=$(ECO_PATHS_SPEF_DIR)/$$corner.spef \
+	    MBE_LIBS="$$libs" MBE_SPEF=$(ECO_PATHS_SPEF_DIR)/$$corner.spef \
 	    MBE_SDC=constraints/mbe_func.sdc MBE_WORK=$(ECO_PATHS_DIR) MBE_ECO_USED=$(ECO_PATHS_USED) \
 	    openroad -exit -no_init -threads 1 scripts/eco_paths.tcl >$(ECO_PATHS_DIR)/eco_paths_$$corner.log 2>&1; \
 	  status=$$?; grep -E '^(PATHS|ERROR) ' $(ECO_PATHS_DIR)/eco_paths_$$corner.log | sed -e "s/^/$$corner /"; \
