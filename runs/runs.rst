@@ -502,3 +502,15 @@ router's violations.
      - 0
      - 845,599
      - ``signoff-6.rst``
+   * - ``metal-trial``, sign-off ``trial``
+     - 37ccd27 (metal-only change on ``s1``, not released)
+     - whole sign-off of ``signoff/mbe_metal_eco.toml``: SIGNOFF FAIL on
+       ``rtl``, ``electrical`` (as on ``s1``) and ``record``, 28 checks
+       passing; own checks pass but the spare report, not yet on this line
+     - +1.139
+     - 0
+     - +0.064
+     - not run, incremental route of 8 nets
+     - 0
+     - 873,851
+     - ``metal-eco-1.rst``
