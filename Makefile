@@ -11,7 +11,7 @@ override FLOW_WORK := $(abspath $(RESULTS)/../../../..)
 override FLOW_RUN := $(notdir $(FLOW_WORK))
 endif
 
-include tools/synth.mk tools/flow.mk
+include tools/synth.mk tools/flow.mk tools/eco.mk
 
 # reference model self-checks, then the test cases that it generates
 model:
@@ -25,6 +25,73 @@ sim:
 	@echo "sim: tools/sim.mk, which runs the testbench in the simulator, is missing" >&2
 	@exit 1
 endif
+
+# the trial metal-only change on a routed release layout (ECO_BASE, a flow
+# run folder), which keeps the function; signoff/mbe_metal_eco.toml judges it
+TRIAL_RUN ?= metal-trial
+
+TRIAL_RESULTS = build/flow/$(TRIAL_RUN)/results/ihp-sg13g2/mbe/base
+TRIAL_OUT ?= build/signoff/$(TRIAL_RUN)
+
+.PHONY: metal-eco-trial metal-eco-trial-signoff metal-eco-trial-checks
+metal-eco-trial:
+	$(MAKE) --no-print-directory metal-eco ECO_RUN=$(TRIAL_RUN) ECO_EDITS=eco/trial_edits.tcl
+
+# the whole sign-off of the trial against the release layout it starts from
+metal-eco-trial-signoff:
+	@test -n "$(ECO_BASE)" || { echo "metal-eco-trial-signoff: ECO_BASE names no flow run"; exit 1; }
+	signoff run signoff/mbe_metal_eco.toml -D results=$(TRIAL_RESULTS) \
+	  -D base=$(abspath $(ECO_BASE))/results/ihp-sg13g2/mbe/base -j $(SIGNOFF_JOBS) --out $(TRIAL_OUT)
+
+# worst setup and hold of the paths through the spares that a metal-only
+# change used, at the slow and fast corners with sign-off's parasitics of
+# the layout (ECO_PATHS_SPEF_DIR); a report, which fails when a used spare
+# lies on no timed path
+ECO_PATHS_RUN ?= $(TRIAL_RUN)
+ECO_PATHS_USED ?= build/flow/$(ECO_PATHS_RUN)/used_spares.txt
+ECO_PATHS_SPEF_DIR ?= build/signoff/$(ECO_PATHS_RUN)/parasitics
+ECO_PATHS_DIR ?= build/reports/$(ECO_PATHS_RUN)
+
+.PHONY: metal-eco-paths metal-eco-paths-bad
+metal-eco-paths:
+	mkdir -p $(ECO_PATHS_DIR)
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  case $$corner in \
+	    slow*) libs="$(call report_libs,slow_1p08V_125C)";; \
+	    fast*) libs="$(call report_libs,fast_1p32V_m40C)";; \
+	  esac; \
+	  MBE_DEF=build/flow/$(ECO_PATHS_RUN)/results/ihp-sg13g2/mbe/base/6_final.def MBE_LEFS="$(REPORT_LEFS)" \
+	    MBE_LIBS="$$libs" MBE_SPEF=$(ECO_PATHS_SPEF_DIR)/$$corner.spef \
+	    MBE_SDC=constraints/mbe_func.sdc MBE_WORK=$(ECO_PATHS_DIR) MBE_ECO_USED=$(ECO_PATHS_USED) \
+	    openroad -exit -no_init -threads 1 scripts/eco_paths.tcl >$(ECO_PATHS_DIR)/eco_paths_$$corner.log 2>&1; \
+	  status=$$?; grep -E '^(PATHS|ERROR) ' $(ECO_PATHS_DIR)/eco_paths_$$corner.log | sed -e "s/^/$$corner /"; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# the report must fail on a list that names an unused spare inverter
+metal-eco-paths-bad:
+	mkdir -p build/reports/eco-paths-bad
+	{ cat $(ECO_PATHS_USED); echo spare_0_inv_1; } >build/reports/eco-paths-bad/used_spares.txt
+	$(MAKE) --no-print-directory metal-eco-paths ECO_PATHS_USED=build/reports/eco-paths-bad/used_spares.txt \
+	  ECO_PATHS_DIR=build/reports/eco-paths-bad >build/reports/eco-paths-bad/report.log 2>&1; test $$? -ne 0
+	grep -F 'PATHS spare_0_inv_1 through setup none' build/reports/eco-paths-bad/report.log
+	grep -F 'ERROR 2 queries of used spares found no timed path' build/reports/eco-paths-bad/report.log
+	@echo "metal-eco-paths-bad: the unused spare is reported"
+
+# the own checks that judge the spares on the trial's final layout, each
+# verdict in one file as for make signoff
+metal-eco-trial-checks: SIGNOFF_LOGS = build/signoff/$(TRIAL_RUN)-checks
+metal-eco-trial-checks:
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	$(call signoff_step,spare-report,$(MAKE) FLOW_RUN=$(TRIAL_RUN) spare-report SPARE_USED=build/flow/$(TRIAL_RUN)/used_spares.txt)
+	$(call signoff_step,check-floorplan,$(MAKE) FLOW_RUN=$(TRIAL_RUN) check-floorplan CHECK_FLOORPLAN_DEF=$(TRIAL_RESULTS)/6_final.def)
+	$(call signoff_step,scan-flush,$(MAKE) FLOW_RUN=$(TRIAL_RUN) scan-flush SCAN_NETLIST=$(TRIAL_RESULTS)/6_final.v)
+	$(call signoff_step,decap-report,$(MAKE) FLOW_RUN=$(TRIAL_RUN) decap-report)
+	$(call signoff_step,density,$(MAKE) FLOW_RUN=$(TRIAL_RUN) density)
+	$(call signoff_step,feeds,$(MAKE) FLOW_RUN=$(TRIAL_RUN) feeds)
+	@cat $(SIGNOFF_LOGS)/verdicts.txt
+	! grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/verdicts.txt
 
 # the placed design against the floorplan and scan targets; the check judges
 # the layout as it stands and never remakes it, because the sign-off's faults

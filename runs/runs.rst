@@ -594,3 +594,15 @@ them apart. The rows after ``e1`` are those of release 1.4.
      - 0
      - 882,339
      - ``spares-1.rst``, ``window-1.rst``
+   * - ``metal-trial``, sign-off ``trial``
+     - 37ccd27 (metal-only change on ``s1``, not released)
+     - whole sign-off of ``signoff/mbe_metal_eco.toml``: SIGNOFF FAIL on
+       ``rtl``, ``electrical`` (as on ``s1``) and ``record``, 28 checks
+       passing; own checks pass but the spare report, not yet on this line
+     - +1.139
+     - 0
+     - +0.064
+     - not run, incremental route of 8 nets
+     - 0
+     - 873,851
+     - ``metal-eco-1.rst``
