@@ -490,39 +490,53 @@ def main():
         check(True, "scan chains", f"{len(on_chain)} spare flops on the chains (spares of flops by chain: "
               f"{', '.join(summary)})")
 
-    # reach: every logic cell to the farthest cell of its nearest whole cluster
-    whole = {}
-    for number, members in clusters.items():
-        if len(members) != len(KINDS) or any(name in taken for name in members.values()):
-            continue
-        if any(components[name]["at"] is None for name in members.values()):
-            continue
-        points = [centre(components[name], masters) for name in members.values()]
-        sums = [x + y for x, y in points]
-        differences = [x - y for x, y in points]
-        whole[number] = (min(sums), max(sums), min(differences), max(differences))
-    print(f"whole clusters {len(whole)} of {len(clusters)}")
-    logic = 0
-    distances = []
-    extents = list(whole.items())
-    for name, component in components.items():
-        master = masters[component["master"]]
-        if master["block"] or component["at"] is None or NOT_LOGIC.match(component["master"]) or SPARE_NAME.match(name):
-            continue
-        logic += 1
-        x, y = centre(component, masters)
-        total, difference = x + y, x - y
-        best = None
-        for number, (low_sum, high_sum, low_difference, high_difference) in extents:
-            distance = max(total - low_sum, high_sum - total, difference - low_difference, high_difference - difference)
-            if best is None or distance < best[0]:
-                best = (distance, number)
-        if best is not None:
-            distances.append((best[0], best[1], name, x, y))
+    # Reach: every logic cell to the farthest cell of its nearest whole
+    # cluster. After a metal-only change the used clusters are no longer
+    # whole and leave holes by design, so the rule is judged on the clusters
+    # as laid out, whose cells such a change cannot move, and the reach of
+    # the clusters still unused is given as a figure.
+    def cluster_extents(skip_used):
+        extents = {}
+        for number, members in clusters.items():
+            if len(members) != len(KINDS) or (skip_used and any(name in taken for name in members.values())):
+                continue
+            if any(components[name]["at"] is None for name in members.values()):
+                continue
+            points = [centre(components[name], masters) for name in members.values()]
+            sums = [x + y for x, y in points]
+            differences = [x - y for x, y in points]
+            extents[number] = (min(sums), max(sums), min(differences), max(differences))
+        return extents
+
+    def distances_to(extents):
+        logic = 0
+        distances = []
+        for name, component in components.items():
+            master = masters[component["master"]]
+            if master["block"] or component["at"] is None or NOT_LOGIC.match(component["master"]) \
+                    or SPARE_NAME.match(name):
+                continue
+            logic += 1
+            x, y = centre(component, masters)
+            total, difference = x + y, x - y
+            best = None
+            for number, (low_sum, high_sum, low_difference, high_difference) in extents.items():
+                distance = max(total - low_sum, high_sum - total, difference - low_difference,
+                               high_difference - difference)
+                if best is None or distance < best[0]:
+                    best = (distance, number)
+            if best is not None:
+                distances.append((best[0], best[1], name, x, y))
+        distances.sort(reverse=True)
+        return logic, distances
+
+    laid_out = cluster_extents(skip_used=False)
+    unused = cluster_extents(skip_used=True)
+    print(f"whole clusters {len(unused)} of {len(clusters)}")
+    logic, distances = distances_to(laid_out)
     if not distances:
         check(False, "reach", f"no whole cluster for {logic} logic cells" if logic else "no logic cell")
     else:
-        distances.sort(reverse=True)
         beyond = [entry for entry in distances if entry[0] > REACH_LIMIT]
         for distance, number, name, x, y in beyond[:10]:
             print(f"beyond reach: {unescape(name)} ({components[name]['master']}) at ({x:.1f}, {y:.1f}) um, "
@@ -535,7 +549,18 @@ def main():
         distance, number, name, x, y = distances[0]
         check(not beyond, "reach", f"largest distance {distance:.1f} um, from {unescape(name)} "
               f"({components[name]['master']}) at ({x:.1f}, {y:.1f}) um to the farthest cell of cluster {number}, "
-              f"{len(beyond)} of {logic} logic cells beyond {REACH_LIMIT:g} um")
+              f"{len(beyond)} of {logic} logic cells beyond {REACH_LIMIT:g} um"
+              + (", the clusters as laid out" if used else ""))
+    if used:
+        logic, distances = distances_to(unused)
+        if distances:
+            distance, number, name, x, y = distances[0]
+            beyond = sum(1 for entry in distances if entry[0] > REACH_LIMIT)
+            print(f"reach after the change: largest distance {distance:.1f} um to the {len(unused)} clusters "
+                  f"that are still whole, from {unescape(name)} at ({x:.1f}, {y:.1f}) um, {beyond} of {logic} "
+                  f"logic cells beyond {REACH_LIMIT:g} um (a figure, not judged)")
+        else:
+            print("reach after the change: no whole cluster left (a figure, not judged)")
 
     if args.list:
         kind_order = list(KINDS)
