@@ -8,26 +8,36 @@ rectangle whose north side is about twice its east side. The outline and the
 pin order are fixed at RTL freeze and do not change after it.
 
 The die is 3079.68 um wide (north side) and 1553.58 um high, 4.785 mm2, with
-the core at 3060.48 x 1530.90 um. The release 1.3 layout holds 38,647 cells,
-filler and decap cells and macros apart, and the eight SRAM macros, at 53.4%
-of the core (52.5% in release 1.2).
+the core at 3060.48 x 1530.90 um. The release 1.4 layout holds 41,266 cells,
+filler and decap cells and macros apart, 2,400 of them spare cells, and the
+eight SRAM macros, at 54.2% of the core (53.4% in release 1.3).
 
-Release 1.3 adds a memory built-in self-test (MBIST) of the eight SRAM macros
-through their functional ports. It is run from three new pins on the west
-edge, ``mbist_run``, ``mbist_done`` and ``mbist_fail``, and its result per
-macro is read in the read-only register ``MBIST_STATUS`` at 0x1C (interface
-description, Memory self-test). ``ID`` reads 0x4D424503 (version 3), so a
-driver can tell release 1.3 from releases 1.1 and 1.2, which read
-0x4D424502. With ``mbist_run`` held low the block behaves at its ports as
-release 1.2 does, ``STALL_COUNT`` at 0x18 included. Release 1.3 also places
-decap cells in the rows.
+Release 1.4 readies the block for changes made once the chip's base layers
+are frozen, and it states the window in which the chip may deliver ``ctl_clk``. The rows
+hold 160 clusters of spare cells, so that a fix can go in by metal and vias
+alone (Spare cells). The constraints allow ``ctl_clk`` to arrive up to
+0.30 ns early or late against ``clk`` at the pins, and every timing run of
+the block holds that window (Clocks). Nine of the 26 clock gates of the
+memory self-test are merged into others with the same enable, which takes
+energy out of the ungated ``clk`` tree (Power). The bench gains cases of the
+self-test across mode changes and resets, and the self-test's planted faults
+also run on the routed netlist (Test).
 
-Release 1.3 is a new layout of the block, built from the RTL. The north pins,
+The ports, the registers and the function are those of release 1.3. ``ID``
+still reads 0x4D424503 (version 3), so a driver cannot tell release 1.4 from
+release 1.3 and has no need to. The memory built-in self-test (MBIST) of
+release 1.3 tests the eight SRAM macros through their functional ports. It
+is run from three west-edge pins, ``mbist_run``, ``mbist_done`` and
+``mbist_fail``, and its result per macro is read in the read-only register
+``MBIST_STATUS`` at 0x1C (interface description, Memory self-test). With
+``mbist_run`` held low the block behaves at its ports as release 1.2 does,
+``STALL_COUNT`` at 0x18 included.
+
+Release 1.4 is a new layout of the block, built from the RTL. The pins,
 outline, clocks, modes, stream and AXI4-Lite budgets, layers and supply pins
-are those of release 1.2. On the west edge the test pins moved to make room
-for the three new pins (Pins). Every cell, tree and route inside the block is
-new, so the chip must take every view of release 1.3 and time the block
-again with them.
+are those of release 1.3. Every cell, tree and route inside the block is new,
+so the chip must take every view of release 1.4 and time the block again
+with them.
 
 Deliverables
 ------------
@@ -39,11 +49,15 @@ builds the layout from a clean checkout in a flow run of its own, named by
 ``SIGNOFF_RUN`` (``signoff`` by default), so its views are in
 ``build/flow/signoff/views/``.
 
-The figures in these notes come from the release 1.3 layout, flow run ``s1``,
-with its sign-off run ``s1`` and ``make reports`` on that layout with the
-parasitics of that run (``runs/signoff-6.rst``). Where a figure of release
-1.2 (run ``p2``, ``runs/signoff-5.rst``) differs and the difference matters
-to the chip, it is given in brackets.
+The figures in these notes come from the release 1.4 layout, flow run ``s7``
+(commit ef2ac9f), with its sign-off run ``s7`` and ``make reports`` on that
+layout with the parasitics of that run. Where a figure of release 1.3 (run
+``s1``, ``runs/signoff-6.rst``) differs and the difference matters to the
+chip, it is given in brackets. Sign-off run ``s7`` passed every check but
+``record``, which holds a run's figures against those recorded for release
+1.3. It failed on the cell area, the power and the wire length, which the
+spare cells and the new layout moved beyond the record's tolerance, and the
+release records its own figures in their place.
 
 =========================  ===============================================  ==========================
 view                       content                                          use in the chip
@@ -89,9 +103,9 @@ the corner and that SPEF. Because the arrival at the fast corner is less than
 half that at the slow corner, each mode has a view for each corner, and a chip
 run must read the views and the SPEF of the corner that it times.
 
-The SDC views of run ``s1`` name commit c8d115e, the commit that the run
-checked out. The changes of commit 20ef448, which the run had in its working
-tree, touch no RTL, constraint or layout script (``runs/signoff-6.rst``).
+The SDC views of run ``s7`` name commit f212b81, the commit at which the
+views were built. The layout was made at commit ef2ac9f, and f212b81 adds
+only two run records to it.
 
 The sign-off command's planted faults read the views, so ``make signoff``
 builds them before the whole run. It first runs the extraction alone
@@ -110,15 +124,19 @@ reads that corner's SPEF view, in the SDC and the Liberty comparisons alike.
 In ``make signoff`` the SPEF views are compared with the extraction of the
 whole run.
 
-In run ``s1`` the LEF view held the 195 signal ports in the order of
-``flow/pin_order.txt``, 170 on the north edge and 25 on the west edge [192
-and 22]. Both SPEF views equalled the sign-off extraction and annotated every
-loaded net of the layout's 39,269 [36,409]. The 11 drivers without
-parasitics drive nothing [63]. The SDC views gave the block's own port slack
-within 0.1 ps at both corners in both modes, and the Liberty views within
-8.0 ps at the slow corner and 5.9 ps at the fast corner, against a tolerance
-of 20 ps (``runs/views-2.rst`` describes the method). The netlist view has
-38,655 instances, all linked.
+In run ``s7`` the LEF view held the 195 signal ports in the order of
+``flow/pin_order.txt``, 170 on the north edge and 25 on the west edge. Both
+SPEF views equalled the sign-off extraction and annotated every loaded net of
+the layout's 39,808 [39,269]. The 2,251 drivers without parasitics drive
+nothing [11], and most of them are the open outputs of the spare cells. The
+SDC views gave the block's own port slack within 0.1 ps at both corners in
+both modes, and the Liberty views within 5.3 ps at the slow corner and
+2.9 ps at the fast corner, against a tolerance of 20 ps (``runs/views-2.rst``
+describes the method). The netlist view has 41,274 instances, all linked
+[38,655].
+
+The spare list, ``doc/spare_cells.csv``, is generated from the routed layout
+and committed beside these notes (Spare cells).
 
 Pins
 ----
@@ -141,23 +159,11 @@ neighbouring blocks.
 North pins are on Metal2 and west pins on Metal3. Along the north edge the
 input stream takes x = 257.28 to 607.20 um and the output stream x = 1364.64
 to 1714.56 um, both at a 10 um pitch, and AXI4-Lite x = 2356.80 to 2938.56 um
-at a 6 um pitch, as in release 1.2. On the west edge the clocks and resets
-lie at y = 890.82 to 908.88 um, at the height of the history channels, as
-before. The 21 test pins lie in the north band at a pitch of about 6 um:
-
-=================  ===========  ===========
-pin                release 1.3  release 1.2
-=================  ===========  ===========
-``test_mode``      1357.44      1366.68
-``scan_out[7]``    1459.50      1468.74
-``mbist_run``      1465.38      none
-``mbist_done``     1471.26      none
-``mbist_fail``     1477.56      none
-=================  ===========  ===========
-
-The table gives the pin centres in um. Every test pin of release 1.2 moved
-9.24 um south, so the chip must take the west pins from the LEF view of
-release 1.3.
+at a 6 um pitch. On the west edge the clocks and resets lie at y = 890.82 to
+908.88 um, at the height of the history channels. The 21 test pins lie in the
+north band at a pitch of about 6 um, from ``test_mode`` at y = 1357.44 um to
+``mbist_fail`` at y = 1477.56 um. The floorplan is that of release 1.3, and
+so are the pin positions in the LEF view of ``s7``.
 
 Clocks
 ------
@@ -172,45 +178,69 @@ synchronizers.
 The SDC of each mode defines both clocks at their pins, with coinciding rising
 edges and no latency outside the block. The chip must deliver ``ctl_clk`` with
 that phase at the block boundary, so that each rising edge at the ``ctl_clk``
-pin arrives together with a rising edge at the ``clk`` pin, within the skew
-that the block tolerates. The AXI4-Lite master must run on the same
-``ctl_clk``, because the register port's budgets count from that clock.
+pin arrives together with a rising edge at the ``clk`` pin, within the window
+below. The AXI4-Lite master must run on the same ``ctl_clk``, because the
+register port's budgets count from that clock.
 
-The paths between the two clocks bound that skew. Their worst slacks below
-come from ``make reports`` on the release 1.3 layout (run ``s1``) with the
-parasitics of its sign-off run, and include the uncertainties and derates of
-the SDC.
+From release 1.4 the SDC states that window. ``ctl_clk`` may arrive at its pin
+up to 0.30 ns before or after ``clk``, at every corner and in both modes. The
+constraints carry the window as inter-clock uncertainty on the paths between
+the two clocks, in both directions:
 
-=======================  ==============  ==============  ==============
-path                     slow corner     typical corner  fast corner
-=======================  ==============  ==============  ==============
-``clk`` to ``ctl_clk``   setup +5.897,   setup +7.274,   setup +8.043,
-                         hold +1.107     hold +0.682     hold +0.443
-``ctl_clk`` to ``clk``   setup +2.314,   setup +4.956,   setup +6.480,
-                         hold +0.532     hold +0.288     hold +0.168
-=======================  ==============  ==============  ==============
+=====  ===========  ========================================================
+check  uncertainty  made of
+=====  ===========  ========================================================
+hold   0.35 ns      the specification's hold uncertainty of 0.05 ns and the
+                    window
+setup  0.9 ns       the 0.6 ns that allows for the divider's jitter and the
+                    window
+=====  ===========  ========================================================
 
-A ``ctl_clk`` edge that arrives late at its pin takes from the setup slack of
-the paths out of ``ctl_clk`` and from the hold slack of the paths into it, and
-an early edge the reverse. The block therefore tolerates ``ctl_clk`` up to
-0.443 ns after ``clk`` and up to 0.168 ns before it, both bounded by hold at
-the fast corner [0.409 ns late, 0.213 ns early].
+Every timing run of the block and sign-off therefore check the window, and
+the hold repair of the flow closes the crossing paths against it. Up to
+release 1.3 these notes gave a measured tolerance instead, which no
+constraint held and which moved with each layout (0.443 ns late and
+0.168 ns early in release 1.3). A chip designed to that
+tolerance is inside the window on the early side, but it must check that its
+``ctl_clk`` arrives no more than 0.30 ns after ``clk`` at the block's pins.
 
-The late bound grew and the early bound shrank. Both trees reach their
-registers later than in release 1.2 at the fast corner, by 0.022 ns on
-average for ``clk`` and 0.023 ns for ``ctl_clk``, so the means do not explain
-the change. It comes from the clock arrival at the few registers on the
-worst crossings, which the new placement and tree set. At the fast corner
-the late bound is set by the read of ``STALL_COUNT``, from a stall-count
-register clocked at 0.890 ns to an ``s_axil_rdata`` register clocked at
-0.697 ns. The early bound is set by the commit copy from a shadow register
-clocked at 0.640 ns into the active set, whose registers sit behind the
-active-set gate and are clocked at 1.012 ns, 0.086 ns after the ``clk``
-mean. These paths were reported from the ``s1`` layout in a timing session
-set up as ``make reports`` sets it. The paths of release 1.2 were not
-reported, so the change is not traced to single cells. A chip that was
-designed to the window of release 1.2 must check that its ``ctl_clk``
-arrives no more than 0.168 ns before ``clk`` at the block's pins.
+The worst slacks of the paths between the clocks come from ``make reports``
+on the release 1.4 layout (run ``s7``) with the parasitics of its sign-off
+run. They include the window, and the last two columns give what is left
+beyond it. A ``ctl_clk`` edge that arrives late takes from the hold slack of
+the paths into ``ctl_clk``, and an early edge from the hold slack of the paths
+out of it.
+
+=========  ===========  ===========  ===========  ===========  ===========  ===========
+corner     ``clk`` to   ``clk`` to   ``ctl_clk``  ``ctl_clk``  beyond the   beyond the
+           ``ctl_clk``  ``ctl_clk``  to ``clk``   to ``clk``   window,      window,
+           setup        hold         setup        hold         late         early
+=========  ===========  ===========  ===========  ===========  ===========  ===========
+slow       +5.647       +0.770       +1.518       +1.086       0.770        1.086
+typical    +6.985       +0.343       +4.340       +0.514       0.343        0.514
+fast       +7.735       +0.116       +5.979       +0.202       0.116        0.202
+=========  ===========  ===========  ===========  ===========  ===========  ===========
+
+All times are in ns. The window holds at every corner, with 0.116 ns to spare
+for a late ``ctl_clk`` and 0.202 ns for an early one, both at the fast corner.
+The block is specified to the window alone, and a later layout may use that
+margin.
+
+The ``ctl_clk`` tree is not balanced to ``clk``. Its registers are clocked
+0.60 ns before the ``clk`` registers at the slow corner and 0.27 ns before
+them at the fast corner (insertion delays below), so a path from the shadow
+set into the active set needs about 0.6 ns of data delay at the fast corner
+to meet 0.35 ns of hold uncertainty. The hold repair put 711 cells on the
+worst hold paths of the 189 endpoints that ``ctl_clk`` reaches in the ``clk``
+domain (296 ``sg13g2_buf_1``, 404 ``sg13g2_dlygate4sd3_1``, 9
+``sg13g2_dlygate4sd1_1`` and ``sg13g2_dlygate4sd2_1``, 2 ``sg13g2_buf_4``).
+It put none on the 111 endpoints that ``clk`` reaches in the ``ctl_clk``
+domain, whose paths run through the read multiplexers of the register file.
+The block holds 1,248 hold buffers in all [998] (``runs/window-1.rst``). The
+delay also lengthens the long paths through the same D pins, so the worst
+``ctl_clk`` to ``clk`` setup path, from a shadow transform register through
+the subtractor into the active set, has +1.518 ns at the slow corner
+[+2.314].
 
 The insertion delay runs from each clock pin to the clock pins of its
 registers, midway between the early and late arrival. It is the latency that
@@ -222,24 +252,27 @@ inputs their hold time.
 ===========  ===============  ======  =====================  =====================  =====================
 clock        sinks            count   slow (min, mean, max)  typical                fast
 ===========  ===============  ======  =====================  =====================  =====================
-``clk``      registers        8,101   1.918, 2.111, 2.259    1.245, 1.361, 1.448    0.843, 0.926, 0.979
-``clk``      SRAM clock pins  8       1.221, 1.329, 1.433    0.800, 0.875, 0.945    0.554, 0.608, 0.659
-``ctl_clk``  registers        365     1.467, 1.514, 1.535    0.941, 0.979, 0.991    0.641, 0.671, 0.680
+``clk``      registers        8,261   1.975, 2.142, 2.291    1.271, 1.377, 1.468    0.853, 0.935, 1.000
+``clk``      SRAM clock pins  8       1.193, 1.300, 1.383    0.805, 0.872, 0.935    0.566, 0.618, 0.667
+``ctl_clk``  registers        365     1.491, 1.542, 1.560    0.959, 0.987, 1.000    0.650, 0.667, 0.677
 ===========  ===============  ======  =====================  =====================  =====================
 
-All times are in ns (``make reports`` on ``s1``). Sign-off gives the same
-2.111 ns as the block's insertion delay at the slow corner [2.066]. The
-``clk`` tree reaches 216 more flip-flops and 26 more clock gates than in
-release 1.2, 18 of the gates at the towers, in the channels or at their
-mouths, and its ungated trunk grew from 128 to 197 buffers to reach them
-(``runs/power-s1.txt``). The spread of its registers is 0.340 ns at the slow
-corner [0.383]. The ``ctl_clk`` tree is built with the arguments of release
-1.1 in a new placement. The registers at
-the ports lie within 0.192 ns of their clock's mean at every corner [0.187]
-(sign-off check ``clocks``), so the chip can time the boundary against the
-mean. The chip must deliver both clocks at the pins with their rising edges
-together and within the window above, with a slew at the pins no worse than
-that of the ``sg13g2_buf_2`` that drives every input in the block's timing.
+All times are in ns (``make reports`` on ``s7``). Sign-off gives the same
+2.142 ns as the block's insertion delay at the slow corner [2.111]. The
+``clk`` registers include the 160 spare flops, which hang on the ungated part
+of the tree. The tree serves 211 clock gates [220], and its ungated part has
+153 trunk and 80 leaf buffers [197 and 14] (``make power-report`` on sign-off
+run ``s7``). The spread of its registers is 0.316 ns at the slow corner
+[0.340], which is still over the tree builder's bound of 0.25 ns. Part of
+the spread came from trunk nets that were sized before the SRAM clock taps
+were hung on them, and the trunk is now sized again after the taps
+(``runs/spares-1.rst``, Clock tree). The ``ctl_clk`` tree is built with
+the arguments of release 1.1 in a new placement. The registers at the ports
+lie within 0.133 ns of their clock's mean at every corner [0.192] (sign-off
+check ``clocks``), so the chip can time the boundary against the mean. The
+chip must deliver both clocks at the pins with their rising edges together
+and within the window above, with a slew at the pins no worse than that of
+the ``sg13g2_buf_2`` that drives every input in the block's timing.
 
 In the ``shift`` mode both clocks run at the shift frequency of 25 MHz, again
 with coinciding rising edges.
@@ -273,27 +306,25 @@ effects:
 
 Each synchronized reset reaches its registers through a balanced buffer tree
 that is built at placement (``runs/closure-1.rst``). In the ``func`` mode the
-release 1.3 layout gives the figures below (``make reports`` on ``s1``). In
+release 1.4 layout gives the figures below (``make reports`` on ``s7``). In
 the ``shift`` mode ``test_mode`` holds both resets inactive, so they have no
 recovery or removal check there.
 
 =============  ===========  ===========  ==========================  ==========================
 reset          sinks        depth        recovery slack slow / fast  removal slack slow / fast
 =============  ===========  ===========  ==========================  ==========================
-core           776 [716]    24 [11]      +4.782 / +7.732 ns          +3.398 / +1.340 ns
-                                         [+6.813 / +8.532]           [+1.856 / +0.687]
-control        346 [346]    36 [12]      +13.744 / +17.077 ns        +4.729 / +1.907 ns
-                                         [+16.594 / +18.267]         [+2.182 / +0.858]
+core           936 [776]    11 [24]      +6.225 / +8.361 ns          +2.017 / +0.772 ns
+                                         [+4.782 / +7.732]           [+3.398 / +1.340]
+control        346          21 [36]      +15.334 / +17.773 ns        +3.245 / +1.283 ns
+                                         [+13.744 / +17.077]         [+4.729 / +1.907]
 =============  ===========  ===========  ==========================  ==========================
 
 The depth counts the repeaters on the wire from the synchronizer to the top of
-the tree and the levels of the tree. The core reset has 60 more sinks than in
-release 1.2. The depth of both trees grew to 24 and 36, against 11 and 12 in
-release 1.2, although the control reset kept its sinks. The cause was not
-traced. Delay that the hold repair added on the reset
-wires to meet removal would fit the lower recovery and the higher removal
-slack, but it was not confirmed. Both slacks keep a margin of more than
-1.3 ns at both corners.
+the tree and the levels of the tree. The core reset also reaches the 160
+spare flops. Both trees are shallower than in release 1.3, whose depths of
+24 and 36 were not traced, and the cause of the change was not traced
+either. The smallest margin is the removal slack of the core reset at the
+fast corner, +0.772 ns.
 
 Port budgets
 ------------
@@ -351,15 +382,33 @@ The block has full scan in eight chains, from ``scan_in[i]`` to
 ``ctl_clk`` flip-flops form a chain of their own. The chains are stitched by
 placement, so the flow sets their lengths and order.
 
-Chains 0 to 6 carry the ``clk`` flip-flops, 1,157 or 1,158 each (1,158 in
-chains 1 and 5), and chain 7 carries the 365 ``ctl_clk`` flip-flops, 8,466
-in all [1,126 or 1,127 on ``clk``, 8,250 in all]. The 216 flip-flops of the
-memory self-test join the ``clk`` chains. The lengths are traced in the
-routed netlist of the release layout by the scan shift simulation, which
-shifts a pattern through every chain in 1,358 shift cycles of 40 ns
-(``make scan-flush`` on ``s1``). The shift mode runs both clocks at 25 MHz
-with their rising edges together, and its SDC views time the scan ports with
-a quarter of that period each way.
+Chains 0 to 6 carry the ``clk`` flip-flops, 1,180 or 1,181 each, and chain 7
+carries the 365 ``ctl_clk`` flip-flops, 8,626 in all [1,157 or 1,158 on
+``clk``, 8,466 in all]. The 160 spare flops (Spare cells) are stitched into
+the ``clk`` chains by location, with the chains kept balanced:
+
+=====  ===========  ===========  ============
+chain  clock        flip-flops   spare flops
+=====  ===========  ===========  ============
+0      ``clk``      1,180        37
+1      ``clk``      1,180        14
+2      ``clk``      1,180        17
+3      ``clk``      1,181        17
+4      ``clk``      1,180        14
+5      ``clk``      1,180        14
+6      ``clk``      1,180        47
+7      ``ctl_clk``  365          0
+=====  ===========  ===========  ============
+
+The lengths are traced in the routed netlist of the release layout by the scan
+shift simulation, which shifts a pattern through every chain in 1,381 shift
+cycles of 40 ns [1,358] (``make scan-flush`` on ``s7``), and the floorplan
+check finds every spare flop on a chain. An unused spare flop captures 0,
+because its D input is tied low. A spare flop that a later change puts into
+the function stays on its chain, so no register of the change is left
+without scan. The shift mode runs both clocks at 25 MHz with their rising
+edges together, and its SDC views time the scan ports with a quarter of that
+period each way.
 
 =============  ===========  =====  =======  ================
 pin            operation    shift  capture  memory self-test
@@ -417,22 +466,40 @@ edges after the first edge that samples ``mbist_run`` high, 225.4 us at
 made at the ``clk`` frequency that the chip supplies, and its timing is
 signed off at 100 MHz.
 
+The interface description (Memory self-test, and Requests that meet) gives
+what the block does when ``mbist_run`` falls during the drain or the test, or
+when a reset arrives during the test, and the specification (Memory
+self-test, Mode changes) gives the edges. Release 1.4 adds a bench case for
+each of these. Note that the synchronizer of ``mbist_run`` samples the pin
+through a core reset. A ``mbist_run`` that is still high at the first
+``clk`` edge that samples ``rst_n`` high starts a new test, which stops the
+video input again, so the chip must lower ``mbist_run`` no later than it
+releases ``rst_n`` when video is to follow.
+
+The faults planted in the project's SRAM models, which stand in for the
+macros, ran on the RTL alone in release 1.3. From release 1.4 the clean model
+and one fault of each class also run on a netlist. ``make
+mbist-faults-netlist`` on the routed netlist of ``s7`` passed all seven runs,
+each in about 2 s with two simulator threads (``runs/mbist-netlist-1.rst``
+describes the check).
+
 While all eight macros are accessed on every edge, the macros draw about
 70.3 mW at the typical corner, about 1.3 times the block's whole workload
 power. Once the running-sum macros have finished, about halfway through,
 the history macros draw 40.6 mW. Over the whole test the macros take
-55.4 mW on average and 12.49 uJ. These figures are estimates from the access energies of
-the typical Liberty (91.83 pJ a read and 110.92 pJ a write of a 1024x64
-macro, 68.90 and 80.02 pJ of a 512x64 macro) and the access counts of the
-test (``runs/mbist-1.rst``). Sign-off measures power on the workload alone.
-With the workload's 26.39 mW outside the macros taken as an upper bound for
-the logic, the block draws at most about 96.7 mW during the test. Each DVE
-channel has one block, so two blocks tested together draw about twice that.
+55.4 mW on average and 12.49 uJ. These figures are estimates from the access
+energies of the typical Liberty (91.83 pJ a read and 110.92 pJ a write of a
+1024x64 macro, 68.90 and 80.02 pJ of a 512x64 macro) and the access counts
+of the test (``runs/mbist-1.rst``). Sign-off measures power on the workload
+alone. With the workload's 27.87 mW outside the macros (run ``s7``) taken as
+an upper bound for the logic, the block draws at most about 98.2 mW during
+the test [96.7]. Each DVE channel has one block, so two blocks tested
+together draw about twice that.
 
-Sign-off's static drop on the workload, 0.576 mV at 54.48 mW, scales by power
-to about 1.02 mV (0.085% of the rail) at 96.7 mW. The drop was not computed
-for the test's own distribution of current, which is weighted to the macro
-towers, so the figure is an estimate.
+Sign-off's static drop on the workload, 0.506 mV at 55.96 mW (run ``s7``),
+scales by power to about 0.89 mV (0.074% of the rail) at 98.2 mW. The drop
+was not computed for the test's own distribution of current, which is
+weighted to the macro towers, so the figure is an estimate.
 
 Power
 -----
@@ -442,41 +509,61 @@ The block's power is measured by sign-off at the typical corner (1.20 V,
 three whole fields with the input always valid and the output always ready,
 676,890 ns (67,689 ``clk`` cycles) at 726 input pixels per 1,000 cycles, and
 the energy is the power times that window. The same window and throughput
-hold for release 1.2. The memory self-test is idle in the window.
+hold for release 1.3. The memory self-test is idle in the window, and the
+spare flops are clocked on every edge of it.
 
-==========================  =================  =================
-figure                      release 1.3        release 1.2
-==========================  =================  =================
-power                       54.48 mW           53.89 mW
-energy over the window      36,876 nJ          36,476 nJ
-SRAM macros                 28.09 mW           28.09 mW
-clock network               7.66 mW            7.25 mW
-fillers and decap           0.074 mW           0.000 mW
-==========================  =================  =================
+================================  ===========  ===========  ===========
+class                             release 1.4  release 1.3  change
+                                  (mW)         (mW)         (nJ)
+================================  ===========  ===========  ===========
+SRAM macros                       28.090       28.091       -0.5
+flip-flops, spare flops apart     15.909       15.920       -7.6
+spare flops                       0.702        none         +475.1
+clock gates                       0.695        0.720        -16.6
+clock buffers, ``clk``            7.631        6.783        +573.8
+clock buffers, ``ctl_clk``        0.172        0.156        +10.8
+other buffers and inverters       1.425        1.470        -30.3
+delay cells                       0.012        0.019        -4.7
+other logic                       1.254        1.245        +6.0
+spare gates and ties              0.000        none         +0.2
+fillers and decap                 0.073        0.074        -1.1
+total                             55.963       54.479       +1,005.0
+================================  ===========  ===========  ===========
 
-The figures are ``power_mw``, ``workload_energy_nj``, ``macro_power_mw`` and
-``clock_power_mw`` of sign-off runs ``s1`` and ``p2``, and the leakage of the
-fillers and decap comes from ``make power-report`` on them. The goal is at
-most 41,270 nJ, 94% of release 1.1's energy, and the block uses 84.0% of
-release 1.1's 43,905 nJ.
+The total is sign-off's ``power_mw`` of runs ``s7`` and ``s1``, and the
+classes divide sign-off's per-instance power (``make power-report``,
+``runs/power-s1.txt`` for release 1.3). The energy over the window is
+37,881 nJ [36,876], and sign-off's own clock network figure
+(``clock_power_mw``) is 8.50 mW [7.66]. The goal is at most 41,270 nJ, 94%
+of release 1.1's energy, and the block uses 86.3% of release 1.1's
+43,905 nJ [84.0%].
 
-The energy is 400 nJ (1.10%) above release 1.2's, while the memory self-test
-and the decap were allowed 1%. The class table of ``make power-report``
-(``runs/power-s1.txt``) gives the cause. The ungated ``clk`` trunk grew from
-128 buffers and 1.480 mW to 197 buffers and 1.907 mW (+289 nJ) to reach the
-new clock gates of the self-test, while the gated levels below it fell a
-little, so the ``clk`` buffers as a whole add 237 nJ. The gates themselves
-add 39 nJ, the decap's leakage 50 nJ, other logic 57 nJ and the flip-flops
-21 nJ. The SRAM macros take the same power as in release 1.2. No attempt was
-made to share the self-test's clock gates.
+The energy is 1,005 nJ (2.7%) above release 1.3's, and most of it is the
+spare flops. With their share of the ``clk`` leaf buffers they take
+1.195 mW, 809 nJ over the window or 7.47 uW a flop. Of that, 475 nJ is in
+the flops themselves and 334 nJ in the leaves, each leaf buffer's power
+divided over the clock pins that it drives. The ungated trunk above those
+leaves is not divided by sink, so the whole cost of the spare flops is
+somewhat higher. The estimate before layout had been about 2 uW a flop
+besides its leaves, where a flop alone takes 4.4 uW. Without the spare flops
+and their leaves the energy would be 37,072 nJ, 0.5% above release 1.3's.
+
+The merged clock gates took about 231 nJ out, measured at sign-off on two
+layouts that differ in the merge (runs ``s2`` and ``s3``,
+``runs/energy-1.rst``). Of the other 240 nJ that the ``clk`` buffers add,
+176 nJ is in the ungated trunk, 2.167 mW in 153 buffers [1.907 mW in 197],
+which now also reaches the spare flops all over the core, and 59 nJ in the
+gated leaves.
 
 The SRAM power is sign-off's estimate, which takes the macro pins as
 independent. The workload's access counts times the Liberty's energy per
-access give 33.99 mW instead of 28.09 mW (``make sram-counts``), which would
-put the energy at 40,870 nJ, still inside the goal. The activity comes from a
-run without delays, so glitch power is left out. Both make the figure an
-estimate for the chip's power budget (``runs/memory-reads.rst``,
-``runs/power-1.rst``).
+access give 33.99 mW instead of 28.09 mW (``make sram-counts`` on the
+release 1.4 RTL), which would put the energy at about 41,875 nJ, above the
+goal of 41,270 nJ [40,870 nJ, inside it]. Sign-off judges the goal on its own
+estimate, which the block meets. The activity comes from a run without
+delays, so glitch power is left out. Both make the figure an estimate, and
+the chip's power budget should allow for the higher SRAM figure
+(``runs/memory-reads.rst``, ``runs/power-1.rst``).
 
 Power grid
 ----------
@@ -501,17 +588,18 @@ a grid with its TopMetal1 straps, the first ``VDD`` strap 37.5 um and the first
 source at the nominal supply: 451 points on ``VDD`` and 410 on ``VSS``
 (``scripts/feed_points.py``, which writes ``signoff/mbe_feeds.toml`` from the
 routed DEF). ``make signoff`` computes the points again from the final layout
-and fails unless they equal the committed file, and in run ``s1`` they did.
-A coarser chip grid needs the block's analysis run again at the chip's pitch.
+and fails unless they equal the committed file, and ``make feeds`` on ``s7``
+found them equal. A coarser chip grid needs the block's analysis run again at
+the chip's pitch.
 
-At the power of the workload run (Power, above), the sign-off run ``s1``
-measured a worst static drop of 0.576 mV (0.048%) on ``VDD`` and 0.396 mV
-(0.033%) on ``VSS`` [0.482 mV, 0.040%, on ``VSS`` at 53.89 mW]. The
+At the power of the workload run (Power, above), the sign-off run ``s7``
+measured a worst static drop of 0.506 mV (0.042%) on ``VDD`` and 0.427 mV
+(0.036%) on ``VSS`` [0.576 mV, 0.048%, on ``VDD`` at 54.48 mW]. The
 specification allows 3% on each rail from the supplies, and the drops of the
 levels add, so 2.95% of each rail (35.4 mV at 1.2 V) remains for the chip's
 grid from its supplies down to the TopMetal2 straps over the block. During
-the memory self-test the block's drop is about 0.085% (Memory self-test), and
-2.91% (35.0 mV) remains.
+the memory self-test the block's drop is about 0.074% (Memory self-test), and
+2.92% (35.1 mV) remains.
 
 Layers, fill and DRC
 --------------------
@@ -525,23 +613,29 @@ clean, and fillers take the sites left after routing. No decap lies in the
 SRAM channels (from the core edge to 30 um past the inner edge of each
 tower), within 10 um of a macro pin edge, in the tower gaps or under a
 placement blockage, and at least a quarter of the free sites of every other
-region is left for hold repair after routing. ``make decap-report`` on
-``s1`` gives the figures below. The capacitance is simulated from the kit's
-cell netlists at 1.2 V and 25 C with the typical models (17.92 fF for
-``sg13g2_decap_4``, 35.48 fF for ``sg13g2_decap_8``), because neither the
-Liberty nor the LEF gives it.
+region is left for hold repair after routing. The spare clusters are placed
+before the decap, which keeps its free share around them. ``make
+decap-report`` on ``s7`` gives the figures below. The capacitance is
+simulated from the kit's cell netlists at 1.2 V and 25 C with the typical
+models (17.92 fF for ``sg13g2_decap_4``, 35.48 fF for ``sg13g2_decap_8``),
+because neither the Liberty nor the LEF gives it.
 
-=======================================  =====================================
-figure                                   release 1.3
-=======================================  =====================================
-decap cells                              95,598 (3,428 ``sg13g2_decap_4``,
-                                         92,170 ``sg13g2_decap_8``)
-capacitance                              3.33 nF
-per mm2 of core (4.685 mm2)              0.711 nF
-per mm2 of rows (2.954 mm2)              1.128 nF
-free sites kept beside the decap         32.3% to 38.4% by region
-cells added after routing                0
-=======================================  =====================================
+=======================================  ===========================  ===========================
+figure                                   release 1.4                  release 1.3
+=======================================  ===========================  ===========================
+decap cells                              93,632 (3,470                95,598 (3,428
+                                         ``sg13g2_decap_4``, 90,162   ``sg13g2_decap_4``, 92,170
+                                         ``sg13g2_decap_8``)          ``sg13g2_decap_8``)
+capacitance                              3.26 nF                      3.33 nF
+per mm2 of core (4.685 mm2)              0.696 nF                     0.711 nF
+per mm2 of rows (2.954 mm2)              1.104 nF                     1.128 nF
+free sites kept beside the decap         32.4% to 38.9% by region     32.3% to 38.4% by region
+cells added after routing                0                            0
+=======================================  ===========================  ===========================
+
+In ``s7`` the hold repair inserted 780 buffers after the clock tree and 468
+at global route, which are all 1,248 hold buffers of the layout, so the
+repair after routing added no cell (flow logs of ``s7``).
 
 The block is handed off without metal fill, and the chip fills over it. The
 flow's stock fill put shapes on TopMetal2, which belongs to the chip, and left
@@ -549,23 +643,23 @@ the lower metals short of their global minimum all the same
 (``runs/route-main.rst``). Every layer of the block lies below the global
 minimum density of the kit's rules except GatPoly, and none lies above a
 maximum, so the chip's fill must add Activ and every metal over the block.
-Activ, GatPoly and Metal1 are denser than in release 1.2 (31.54%, 25.27% and
-25.54%), because the rows now hold decap where they held fillers, and each is
-still below its global minimum where it has one. The densities of the release 1.3 GDS (run ``s1``), from
-``make density`` (``scripts/layer_density.py``, windows of 800 um stepped by
-400 um as in the kit's density rules), in percent:
+Every layer lies within 0.25 percentage points of its density in release
+1.3. The
+densities of the release 1.4 GDS (run ``s7``), from ``make density``
+(``scripts/layer_density.py``, windows of 800 um stepped by 400 um as in the
+kit's density rules), in percent:
 
 =========  ======  ============  =====  ===============  =============  ===============
 layer      global  global limit  room   windows min-max  window limit   room in windows
 =========  ======  ============  =====  ===============  =============  ===============
-Activ      34.85   35 to 55      20.15  31.03 to 38.45   25 to 65       26.55
-GatPoly    25.82   at least 15   none   19.98 to 31.37   none           none
-Metal1     34.26   35 to 60      25.74  33.52 to 35.46   25 to 75       39.54
-Metal2     16.19   35 to 60      43.81  4.04 to 31.56    25 to 75       43.44
-Metal3     18.59   35 to 60      41.41  4.79 to 35.10    25 to 75       39.90
-Metal4     19.48   35 to 60      40.52  3.72 to 39.09    25 to 75       35.91
-Metal5     6.71    35 to 60      53.29  3.53 to 9.86     25 to 75       65.14
-TopMetal1  8.69    25 to 70      61.31  7.92 to 10.13    none           none
+Activ      34.89   35 to 55      20.11  31.05 to 38.44   25 to 65       26.56
+GatPoly    25.65   at least 15   none   19.90 to 30.94   none           none
+Metal1     34.30   35 to 60      25.70  33.58 to 35.40   25 to 75       39.60
+Metal2     16.21   35 to 60      43.79  4.16 to 31.56    25 to 75       43.44
+Metal3     18.69   35 to 60      41.31  4.95 to 35.20    25 to 75       39.80
+Metal4     19.65   35 to 60      40.35  4.03 to 39.19    25 to 75       35.81
+Metal5     6.95    35 to 60      53.05  3.88 to 10.04    25 to 75       64.96
+TopMetal1  8.88    25 to 70      61.12  7.84 to 10.55    none           none
 TopMetal2  0.00    25 to 70      70.00  0.00             none           none
 =========  ======  ============  =====  ===============  =============  ===============
 
@@ -575,13 +669,83 @@ towers.
 
 The sign-off run holds the release GDS to the kit's main DRC rules with no
 marker, and to LVS, with the SRAMs as black boxes whose pins and surroundings
-are checked. Run ``s1`` found no marker with the main deck of 590 rules, and
-LVS compared 238,326 instances, 39,269 nets and 197 ports without a fault. The
-kit's whole deck, the extra rules included (862 rules), ran on the release
-1.3 layout with ``make drc-full`` as run ``drc-full-s1`` and found no marker
-in 2,193 s, rule M1.b included, so the decap placed before routing is clean
-(``runs/drc-full.rst``). It found no marker on the layouts of releases 1.0
-and 1.1, and it was not run on the release 1.2 layout.
+are checked. Run ``s7`` found no marker with the main deck of 590 rules, and
+LVS compared 237,585 instances, 42,048 nets and 197 ports without a fault.
+The kit's whole deck, the extra rules included (862 rules), ran on the
+release 1.3 layout with ``make drc-full`` as run ``drc-full-s1`` and found no
+marker in 2,193 s, rule M1.b included, so the decap placed before routing is
+clean (``runs/drc-full.rst``). It found no marker on the layouts of releases
+1.0 and 1.1, and it was not run on the release 1.2 layout. The whole deck on
+the release 1.4 layout (run ``drc-full-s7``) had not finished when these
+notes were written, and its result is recorded with the release.
+
+Spare cells
+-----------
+
+From release 1.4 the rows hold 160 clusters of spare cells, so that a fix
+found after the chip's base layers are made can go in by metal and vias
+alone. Each cluster holds fifteen cells: two inverters, two NAND2 and two
+NOR2 gates, an AOI21, an OAI21, a multiplexer, an XOR2, a
+``sg13g2_buf_4``, a delay cell, one scan flip-flop with reset, and a tie-low
+and a tie-high cell of its own. The specification (Spare cells) gives the
+cells and their instance names, which begin with ``spare_`` and the cluster
+number. Every input of a spare gate is tied to its cluster's tie-low cell,
+and every output is open. The gates and tie cells are ``dont_touch``, so no
+repair uses, sizes or removes them.
+
+The spare flop is a full ``clk`` register. Its clock is a sink of the ungated
+``clk`` tree, its reset is on the core reset tree and its scan enable on the
+``scan_en`` tree, and it is stitched into a ``clk`` scan chain (Test). Only
+its D input is tied low, so it holds 0 in operation. It is not
+``dont_touch``, so that the tree builder can buffer its clock, and the repair
+sized five of the 160 up to ``sg13g2_sdfrbp_2``.
+
+Every logic cell and register of the block lies within 150 um (Manhattan, to
+the farthest cell of the cluster) of a whole cluster, and the count follows
+from that rule. The clusters lie over the whole free core, the SRAM
+channels, the strips beside the towers and the north band included. None
+lies in the 10 um bands along the macro pin edges.
+
+=======================================  ======================================
+figure                                   release 1.4
+=======================================  ======================================
+clusters                                 160
+spare cells                              2,400, of which 160 flip-flops
+area                                     33,403 um2, 208.8 um2 a cluster
+largest distance from a logic cell to    138.6 um, none of 37,161 logic
+a whole cluster                          cells beyond 150 um
+largest distance from a register         138.1 um
+share of the core in the rows            0.72% (of 4.646 mm2)
+utilization in the rows                  54.64% with the spares, 53.92%
+                                         without
+=======================================  ======================================
+
+The figures come from ``make spare-report`` on ``s7``, which also checks that
+every cluster is whole, tied, ``dont_touch`` and placed, and that every spare
+flop is clocked, reset and on a chain. The report measures the core as the
+extent of the rows (4.646 mm2), where sign-off takes the whole core
+(4.685 mm2) for the utilization of 54.2% given above. The largest distance
+lies between a NOR2 gate in the north band at (2198.4, 1321.1) um and cluster
+85.
+
+``doc/spare_cells.csv`` is the spare list. It gives each spare's cluster,
+instance, cell, placement point (x and y in um, as in the DEF) and
+orientation, 2,400 rows generated from the routed layout of ``s7`` by
+``make spare-list``, and its first line names the run. A change finds its
+spares there and by name in the DEF and netlist views.
+
+A metal-only change runs on the routed layout with ``make metal-eco``, which
+takes the flow run and an edit file that connects spares to the change's
+nets. The stage keeps the master, place and orientation of every cell, and
+routes the touched nets again. The trial change on the release 1.4 layout,
+which puts a spare inverter pair into the D net of a register and makes a
+spare flop a clone of an ungated register, is recorded in
+``runs/metal-eco-1.rst``.
+
+The spare gates and tie cells only leak, 0.2 nJ over the workload window.
+The spare flops are clocked on every edge, and with their share of the
+``clk`` leaves they take 1.195 mW, 809 nJ of the workload's energy
+(Power).
 
 Hand-off report
 ---------------
@@ -595,7 +759,7 @@ ports of its pass. The hand-off report gives, in every mode, the worst setup
 slack of each of these nets and the depth of its buffer tree, counted in
 buffers and inverters from the driving register to the farthest load.
 
-The table comes from ``make reports`` on the release 1.3 layout (run ``s1``)
+The table comes from ``make reports`` on the release 1.4 layout (run ``s7``)
 at the slow corner, with the parasitics of its sign-off run. Depth is the
 deepest tree of the row's nets, sinks the most loads of one tree, and the
 slack the worst of the row.
@@ -603,31 +767,30 @@ slack the worst of the row.
 ===============  =====  ========  ========  ===================  ====================
 net              nets   depth     sinks     ``func`` slack (ns)  ``shift`` slack (ns)
 ===============  =====  ========  ========  ===================  ====================
-``pipe_hold``    1      3 [3]     70 [68]   +3.907 [+3.945]      +33.907
-length           57     7 [6]     27 [26]   +2.427 [+2.612]      +32.427
-reciprocal       6      7 [6]     27 [26]   +2.427 [+2.612]      +32.427
-tail select      64     1 [1]     5 [5]     +8.159 [+7.808]      +38.159
-tail address     40     0 [0]     4 [4]     +6.732 [+7.176]      +36.732
+``pipe_hold``    1      4 [3]     72 [70]   +3.642 [+3.907]      +33.643
+length           57     5 [7]     25 [27]   +2.465 [+2.427]      +32.465
+reciprocal       6      5 [7]     25 [27]   +2.465 [+2.427]      +32.465
+tail select      64     1         5         +7.964 [+8.159]      +37.964
+tail address     40     0         4         +7.041 [+6.732]      +37.041
 ===============  =====  ========  ========  ===================  ====================
 
 The block registers no reciprocal. Each normalizer decodes it from the stage
 8 length, so the reciprocal row follows the nets of the stage 8 length
 registers, which also belong to the length row. Those registers drive the
 decode in the three normalizers of their pass and the running-sum store's
-write data, and they give both rows their worst slack, now at 7 buffer
-levels. In release 1.3 the stage 8 length register also takes the memory
-self-test's data through a multiplexer at its D input and has a clock gate of
-its own. From release 1.4 it shares the gate of the luma running-sum loop,
-which has the same enable. ``pipe_hold`` had +3.729 ns in release 1.1.
+write data, and they give both rows their worst slack, now at 5 buffer
+levels. The stage 8 length register takes the memory self-test's data
+through a multiplexer at its D input. From release 1.4 it runs on the clock
+gate of the luma running-sum loop, which has the same enable, where in
+release 1.3 it had a gate of its own.
 
-The worst setup slack of the whole block is +1.627 ns in ``func`` and
-+4.119 ns in ``shift`` [+1.658, +4.160]. In ``func`` it lies in the
-running-sum loop of pass 1 (a tail register to a sum register of the key
-component), one of the two paths that pipelining cannot relieve, and in
-``shift`` on the bound from ``mbist_run`` to its synchronizer. The worst hold
-slack is +0.061 ns at the fast corner [+0.033], into A_DIN[62] of a history
-SRAM from one of the registers of data bits 63:60, which the memory
-self-test loads.
+The worst setup slack of the whole block is +1.487 ns in ``func`` and
++3.603 ns in ``shift`` [+1.627, +4.119] (sign-off run ``s7``). In ``func``
+it lies in the geometry unit's per-field setup, from a step register to an
+origin register, and in ``shift`` on the bound from ``rst_n`` to its
+synchronizer. The worst hold slack is +0.054 ns at the fast corner [+0.061],
+on a scan path from the spare flop ``spare_102_flop`` into the scan data pin
+of a history register (``u_pass0.u_history.line_sample[85]``).
 
 Pin order
 ---------
@@ -636,5 +799,5 @@ Pin order
 west-edge pin from south to north, and ``make views`` copies it beside the
 LEF view. It is the reference for the pins of the resampler, the compositor
 and the register bus along the render spine. The north-edge order does not
-change after the RTL freeze. Release 1.3 appends the three memory self-test
-pins to the west-edge list.
+change after the RTL freeze. Release 1.3 appended the three memory self-test
+pins to the west-edge list, and release 1.4 changes no pin.
