@@ -18,8 +18,8 @@ hold 160 clusters of spare cells, so that a fix can go in by metal and vias
 alone (Spare cells). The constraints allow ``ctl_clk`` to arrive up to
 0.30 ns early or late against ``clk`` at the pins, and every timing run of
 the block holds that window (Clocks). Nine of the 26 clock gates of the
-memory self-test are merged into others with the same enable, which takes
-energy out of the ungated ``clk`` tree (Power). The bench gains cases of the
+memory self-test are merged into others, which takes energy out of the
+ungated ``clk`` tree (Power). The bench gains cases of the
 self-test across mode changes and resets, and the self-test's planted faults
 also run on the routed netlist (Test).
 
@@ -672,12 +672,11 @@ marker, and to LVS, with the SRAMs as black boxes whose pins and surroundings
 are checked. Run ``s7`` found no marker with the main deck of 590 rules, and
 LVS compared 237,585 instances, 42,048 nets and 197 ports without a fault.
 The kit's whole deck, the extra rules included (862 rules), ran on the
-release 1.3 layout with ``make drc-full`` as run ``drc-full-s1`` and found no
-marker in 2,193 s, rule M1.b included, so the decap placed before routing is
-clean (``runs/drc-full.rst``). It found no marker on the layouts of releases
-1.0 and 1.1, and it was not run on the release 1.2 layout. The whole deck on
-the release 1.4 layout (run ``drc-full-s7``) had not finished when these
-notes were written, and its result is recorded with the release.
+release 1.4 layout with ``make drc-full`` as run ``drc-full-s7`` and found no
+marker in 1,886 s, rule M1.b included, so the decap and the spare cells are
+clean. The GDS held the same cells and wires as the database. The whole deck
+found no marker on the layouts of releases 1.0, 1.1 and 1.3 either
+(``runs/drc-full.rst``), and it was not run on the release 1.2 layout.
 
 Spare cells
 -----------
