@@ -1580,7 +1580,7 @@ registers (unchanged) and 211 clock gates (220). The routed block holds
 41,266 cells, filler and decap cells apart, 10,500 (34.1%) of them added
 after synthesis, and its utilization is 54.2% (run ``s7``, ``make reports``).
 Against release 1.3 the spare clusters add 2,400 cells (160 of them flops)
-and 33,385 um2, and the hold repair of the crossings between the clocks,
+and 33,403 um2, and the hold repair of the crossings between the clocks,
 which now meets the stated window, adds most of the 250 further hold
 buffers (1,248 against 998, ``runs/window-1.rst``).
 
