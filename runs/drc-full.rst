@@ -45,8 +45,15 @@ wire and via), then runs the deck, partly in tiles on a die of this size.
      - 862
      - 0
      - 2,193 s
+   * - ``drc-full-s7``
+     - flow run ``s7`` of release 1.4 (ef2ac9f), with 160 spare clusters,
+       their gates and ties FIRM, and 93,632 decap cells
+     - 862
+     - 0
+     - 1,886 s
 
-The whole runs on ``r21``, ``eco1-r1`` and ``s1`` passed all three items:
+The whole runs on ``r21``, ``eco1-r1``, ``s1`` (release 1.3) and ``s7``
+(release 1.4) passed all three items:
 
 .. code-block:: text
 
