@@ -606,3 +606,16 @@ them apart. The rows after ``e1`` are those of release 1.4.
      - 0
      - 873,851
      - ``metal-eco-1.rst``
+   * - ``metal-trial-s7``, sign-off ``metal-trial-s7-signoff``
+     - 118e4cc (metal-only change on ``s7``, not released)
+     - whole sign-off of ``signoff/mbe_metal_eco.toml`` with ``--record``:
+       29 checks pass, ``rtl`` open on the clone, ``electrical`` and
+       ``record`` failed on stale pending rows (removed); every own check
+       passes
+     - +1.487
+     - 0
+     - +0.054
+     - not run, incremental route of 9 nets
+     - 0
+     - 882,339
+     - ``metal-eco-1.rst``
