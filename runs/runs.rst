@@ -619,3 +619,14 @@ them apart. The rows after ``e1`` are those of release 1.4.
      - 0
      - 882,339
      - ``metal-eco-1.rst``
+   * - ``signoff`` (clean checkout), ``release``
+     - 346f14c (layout identical to ``s7``)
+     - whole sign-off, SIGNOFF PASS (31 checks), every own check passes, the
+       spare report included; ``--release`` SIGNOFF PASS
+     - +1.487
+     - 0
+     - +0.054
+     - 4,648 to 13, 0 at detailed route
+     - 0
+     - 882,339
+     - ``signoff-7.rst``
