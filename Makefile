@@ -37,6 +37,31 @@ TRIAL_OUT ?= build/signoff/$(TRIAL_RUN)
 metal-eco-trial:
 	$(MAKE) --no-print-directory metal-eco ECO_RUN=$(TRIAL_RUN) ECO_EDITS=eco/trial_edits.tcl
 
+# Release 1.5 changes release 1.4 by metal alone. Its RTL, model and bench
+# changes are the patches of eco/, which are applied to a copy of the tree.
+# The copy's design file names the patched files from the root, and its
+# synthesis, with the release 1.4 script and settings, is the netlist that
+# the changed layout is compared with.
+ECO2_DIR = build/eco2
+ECO2_SOURCE = $(ECO2_DIR)/source
+ECO2_DESIGN = $(ECO2_DIR)/design.json
+ECO2_SYNTH = $(ECO2_DIR)/synth
+ECO2_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO2_TREE = Makefile design.json constraints flow model rtl scripts signoff tb tests tools
+
+.PHONY: eco2-source eco2-synth
+eco2-source:
+	rm -rf $(ECO2_SOURCE)
+	mkdir -p $(ECO2_SOURCE)
+	tar -cf - $(ECO2_TREE) | tar -xf - -C $(ECO2_SOURCE)
+	for patch in $(ECO2_PATCHES); do \
+	  patch -s -p1 -F0 --no-backup-if-mismatch -d $(ECO2_SOURCE) <$$patch || { echo "eco2-source: $$patch does not apply"; exit 1; }; \
+	done
+	$(PYTHON) scripts/eco_design.py --prefix $(ECO2_SOURCE) $(ECO2_SOURCE)/design.json >$(ECO2_DESIGN)
+
+eco2-synth: eco2-source
+	$(MAKE) --no-print-directory -C $(ECO2_SOURCE) synth SYNTH_DIR=$(abspath $(ECO2_SYNTH))
+
 # the whole sign-off of the trial against the release layout it starts from
 metal-eco-trial-signoff:
 	@test -n "$(ECO_BASE)" || { echo "metal-eco-trial-signoff: ECO_BASE names no flow run"; exit 1; }
