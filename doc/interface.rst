@@ -137,9 +137,9 @@ ignore writes. A write changes only the bytes whose ``WSTRB`` bit is set.
 =======  ================  ======  ==========  ================================================
 address  name              access  reset       content
 =======  ================  ======  ==========  ================================================
-0x00     ``ID``            RO      0x4D424503  block identifier and version (version 3
-                                               from release 1.3, 2 from release 1.1, 1
-                                               before)
+0x00     ``ID``            RO      0x4D424504  block identifier and version (version 4
+                                               from release 1.5, 3 from release 1.3, 2
+                                               from release 1.1, 1 before)
 0x04     ``CONTROL``       RW      0           bit 0 ``COMMIT``: write 1 to commit the shadow
                                                set; reads 1 while the commit is pending
 0x08     ``STATUS``        RO/W1C  0           bit 0 ``COMMIT_PENDING`` (RO), bit 1
@@ -240,25 +240,42 @@ and ``FAIL``. The control reset leaves the register as it is.
 Raising ``mbist_run`` during video stops the input, lets every accepted pixel
 leave the engine, and then runs the test:
 
-* ``s_axis_tready`` falls at the edge after the sequencer leaves idle (the
-  third edge after ``mbist_run`` is sampled high), or, if the last accepted
-  pixel is the even pixel of a pair, at the edge after its partner's
-  transfer. It stays low until the next core reset.
+* ``s_axis_tready`` falls at the edge after the sequencer leaves idle, the
+  third edge after the first edge that samples ``mbist_run`` high, whatever
+  the input was doing. It stays low until the next core reset. A transfer at
+  that edge, with ``s_axis_tready`` still high, is the last one accepted.
 * The output keeps to AXI4-Stream. A pixel offered on ``m_axis_`` stays
   offered until it is taken, and every accepted pixel's result leaves as in
-  normal operation, under any back-pressure.
+  normal operation, under any back-pressure, except a lone even pixel.
+* An even-column pixel whose odd partner was not accepted by the stop edge
+  is dropped without output, as at an early field mark. It is dropped once
+  the input buffer is empty and the engine is not held. A partner accepted
+  at the stop edge, or waiting in the input buffer, completes the pair, and
+  both pixels give output.
 * The test starts only when the input buffer, the geometry unit, both passes
   and the output buffer are empty and no setup is running. No test word
   reaches the output.
 * A field left incomplete by the stop does not complete. The video that
   follows the core reset starts with a field mark, as after any core reset.
 
+With an even pixel accepted before the stop, no partner, and the rest of the
+engine empty, the test starts one edge later than from an idle engine, and
+``mbist_done`` rises 22,537 edges after the first edge that samples
+``mbist_run`` high. The specification (Memory self-test, Sequence) gives the
+edges.
+
 Lowering ``mbist_run`` before the test has started returns the sequencer to
 idle with no test, and the input stays stopped until the next core reset.
 ``BUSY`` clears at the second edge after the first edge that samples
-``mbist_run`` low. If the last accepted pixel is the even pixel of a pair and
-its partner never comes, the input is never stopped and the test waits in
-drain. A core reset before the test, as in the sequence above, avoids this.
+``mbist_run`` low.
+
+Release 1.4 (``ID`` 0x4D424503) and earlier stop the input differently, and
+an integrator who holds both releases must allow for it. There, if the last
+accepted pixel is the even pixel of a pair, ``s_axis_tready`` falls only at
+the edge after its partner's transfer, and every accepted pixel gives
+output. If the partner never comes, the input is never stopped and the test
+waits in drain until a core reset, so the sequence above, with its core
+reset before the test, is the safe one for both releases.
 
 Once started, the test runs to its end. If ``mbist_run`` falls during the
 test, ``mbist_done`` rises at the end as usual, with ``mbist_fail`` valid, and

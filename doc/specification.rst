@@ -468,8 +468,9 @@ Geometry unit
        position steps.
    * - pair
      - sample and position
-     - An even pixel waits until its odd partner is taken, and a drain drops a
-       waiting even pixel. The accumulators step as the pixel leaves.
+     - An even pixel waits until its odd partner is taken. A drain drops a
+       waiting even pixel, and so does a stopped input with its buffer empty
+       (Memory self-test). The accumulators step as the pixel leaves.
    * - accumulate
      - ``gx``, ``gy`` (48 bits each), phase ``f``, sample and position
      - ``gx`` and ``gy`` are each rounded and clamped, and the larger gives
@@ -1022,17 +1023,22 @@ done     drives ``mbist_done`` high, and ``mbist_fail`` high if any fail
 =======  ==============================================================
 
 In idle, a high synchronized ``mbist_run`` moves the sequencer to drain. In
-drain, a low one moves it back to idle with no test. The input is stopped at
-a pixel-pair boundary of the accepted input, because an even pixel waits in
-the geometry unit's pair stage for its odd partner and would keep the
-pipeline busy. A parity flag follows the input transfers: it expects an even
-pixel after a core reset, an odd pixel after the transfer of a pixel that
-carries a line mark or that was expected even, and an even pixel otherwise.
-Once the sequencer is in drain and the next expected pixel is even, the stop
-flag is set, and the input buffer's ready register loads 0 at that edge. Every
-line has an even number of pixels, so every accepted pixel has its partner
-and leaves the engine. The stop flag stays set until the next core reset, also
-after the test. Video must follow a core reset, because the test has
+drain, a low one moves it back to idle with no test. The stop flag is set at
+the first edge at which the sequencer is in drain, and the input buffer's
+ready register loads 0 at the same edge, whatever the input was doing. The
+stop flag stays set until the next core reset, also after the test.
+
+An even pixel waits in the geometry unit's pair stage for its odd partner,
+which the stopped input may never deliver. The pair flag is therefore
+cleared at every edge at which the stop flag is set, the input buffer is
+empty and ``pipe_hold`` is low, which drops a lone even pixel without output,
+as an early field mark does. An odd pixel in the pair stage has moved on by
+then, because it leaves at the first edge with ``pipe_hold`` low. The clear
+is a term of its own in the pair flag's next value, apart from the drain
+decode of the field-mark sequence, which also starts a pending setup. A
+partner that was accepted at the stop edge, or that waits in the input
+buffer behind a held pipeline, is taken as usual when the hold ends, and the
+pair leaves whole. Video must follow a core reset, because the test has
 overwritten the history and the running sums and the geometry unit's place
 in the field is lost.
 
@@ -1059,6 +1065,24 @@ running-sum macros' last compare                   ``R + 11,271``
 history banks' last compare                        ``R + 22,535``
 ``mbist_done`` high, ``mbist_fail`` valid          ``R + 22,536``
 =================================================  ================
+
+With the rest of the engine empty, an even pixel that waits in the pair
+stage from before ``R``, with no partner offered, shifts the start by one
+edge:
+
+=================================================  ================
+event                                              edge
+=================================================  ================
+stop flag set, ``s_axis_tready`` low               ``R + 3``
+pair flag cleared, the even pixel dropped          ``R + 4``
+test starts (``S``)                                ``R + 5``
+``mbist_done`` high, ``mbist_fail`` valid          ``R + 22,537``
+=================================================  ================
+
+An even pixel transferred at ``R + 3`` is taken into the pair stage at
+``R + 4`` and dropped at ``R + 5``, so the test then starts at ``R + 6``.
+Pixels that are still in the passes or the output buffer delay the start
+until they have left, by the same rule.
 
 The test takes 22,536 cycles, 225.4 us at 100 MHz. A second test without a
 core reset between finds the stop flag already set, so it starts at
@@ -1583,6 +1607,46 @@ Against release 1.3 the spare clusters add 2,400 cells (160 of them flops)
 and 33,403 um2, and the hold repair of the crossings between the clocks,
 which now meets the stated window, adds most of the 250 further hold
 buffers (1,248 against 998, ``runs/window-1.rst``).
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 changes the input stop of the memory self-test (Memory
+self-test, Sequence) and moves ``ID`` to version 4, and is made on the routed
+release 1.4 layout by metal and vias alone. Every cell, its place and
+orientation, the fill, the pins, the outline, TopVia1 and TopMetal1 stay as
+they are. Metal1 to Metal5 and Via1 to Via4 rewire the logic to spare cells
+of three clusters (Spare cells):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - change
+     - cluster
+     - spares and connections
+   * - input stop
+     - 82
+     - The pair-boundary input of the stop flag's next value (an ``a21o``
+       input) moves to the cluster's ``tiehi``, so the flag follows the
+       drain alone. The enable of the parity register's clock gate moves
+       to the cluster's ``tielo``, so that register keeps its reset value
+       and no live register is left that the release 1.5 RTL lacks.
+   * - pair flag clear
+     - 73
+     - Two inverters and an ``o21ai`` AND the flag's next value with the
+       stop flag low or the input buffer holding a pixel.
+   * - ``ID`` version 4
+     - 86
+     - Two ``nand2`` and two ``nor2`` decode read address 0x00 from terms
+       of the existing address decode. For that address an ``a21oi`` and an
+       ``o21ai``, each behind an inverter, force read data bits 0 and 1 low,
+       and the ``mux2`` selects the cluster's ``tiehi`` for bit 2.
+
+The RTL of release 1.5 is that of release 1.4 with the patch in ``eco/``,
+which drops the parity register and adds the pair flag's clear. Its
+synthesis, with the release 1.4 script and settings, is the netlist that the
+changed layout is proved equal to.
 
 Throughput
 ----------
