@@ -1,15 +1,16 @@
 --- a/tb/mbe_tb.sv
 +++ b/tb/mbe_tb.sv
-@@ -43,6 +43,8 @@ module mbe_tb;
+@@ -43,6 +43,9 @@ module mbe_tb;
    localparam int MBIST_START_EDGE = 4;
    localparam int MBIST_DONE_EDGE = 22536;
    localparam int MBIST_TEST_EDGES = MBIST_DONE_EDGE - MBIST_START_EDGE;
 +  localparam int MBIST_LONE_START_EDGE = 5;
 +  localparam int MBIST_AGAIN_START_EDGE = 3;
++  localparam int MBIST_MARK_START_EDGE = 50;
    localparam int MBIST_DRAIN_EDGE = 2;
    localparam int MBIST_FALL_EDGE = 2;
    localparam int MBIST_WAIT_LIMIT = 60000;
-@@ -51,6 +53,7 @@ module mbe_tb;
+@@ -51,6 +54,7 @@ module mbe_tb;
    localparam logic [31:0] MBIST_IDLE = 32'h0;
    localparam logic [31:0] MBIST_PASSED = 32'h100;
    localparam logic [31:0] MBIST_BUSY = 32'h200;
@@ -17,7 +18,7 @@
  
    // register map
    localparam logic [7:0] ADDRESS_ID = 8'h00;
-@@ -58,7 +61,7 @@ module mbe_tb;
+@@ -58,7 +62,7 @@ module mbe_tb;
    localparam logic [7:0] ADDRESS_STATUS = 8'h08;
    localparam logic [7:0] ADDRESS_STALL_COUNT = 8'h18;
    localparam logic [7:0] ADDRESS_MBIST_STATUS = 8'h1C;
@@ -26,7 +27,7 @@
    localparam logic [1:0] OKAY = 2'b00;
    localparam logic [1:0] SLVERR = 2'b10;
  
-@@ -257,7 +260,7 @@ module mbe_tb;
+@@ -257,7 +261,7 @@ module mbe_tb;
    bit out_of_reset;
  
    // memory test: the sampled edges of mbist_run and of the pins, and the
@@ -35,7 +36,7 @@
    bit mbist_requested;
    bit mbist_armed;
    longint mbist_rise_cycle;
-@@ -265,7 +268,6 @@ module mbe_tb;
+@@ -265,7 +269,6 @@ module mbe_tb;
    longint mbist_done_cycle;
    longint mbist_late_end;
    logic mbist_fail_held;
@@ -43,7 +44,7 @@
    bit input_stop_due;
    bit input_stop_broken;
    longint input_stop_cycle;
-@@ -860,14 +862,11 @@ module mbe_tb;
+@@ -860,14 +863,11 @@ module mbe_tb;
      end
    end
  
@@ -61,7 +62,7 @@
        input_stop_due = 0;
        input_stop_broken = 0;
        input_stop_cycle = -1;
-@@ -878,9 +877,7 @@ module mbe_tb;
+@@ -878,9 +878,7 @@ module mbe_tb;
                         input_stop_cycle - mbist_rise_cycle));
          input_stop_broken = 1;
        end
@@ -72,7 +73,7 @@
          input_stop_due = 1;
          input_stop_cycle = cycle;
        end
-@@ -1552,9 +1549,15 @@ module mbe_tb;
+@@ -1552,9 +1550,15 @@ module mbe_tb;
  
    // Waits for the end of a test requested at edge rise with video in flight,
    // then checks the input stop, that the output of every accepted pixel left
@@ -90,7 +91,7 @@
      int want;
      longint start;
      while (mbist_done_cycle < 0 && cycle < rise + MBIST_WAIT_LIMIT) begin
-@@ -1562,9 +1565,13 @@ module mbe_tb;
+@@ -1562,9 +1566,13 @@ module mbe_tb;
        mbist_status_during(what);
      end
      accepted = stream_position;
@@ -106,7 +107,7 @@
      if (input_stop_due)
        $display("%s: input stopped at edge R + %0d", what, input_stop_cycle - rise);
      if (mbist_done_cycle >= 0)
-@@ -1576,13 +1583,14 @@ module mbe_tb;
+@@ -1576,13 +1584,14 @@ module mbe_tb;
        fail($sformatf("%s: mbist_done at R + %0d, so the test started before R + %0d", what, mbist_done_cycle - rise,
                       MBIST_START_EDGE));
      if (!input_stop_due)
@@ -124,7 +125,7 @@
      if (outputs_seen[serial] != want)
        fail($sformatf("%s: %0d output words of the %0d accepted pixels, expected %0d", what, outputs_seen[serial],
                       accepted, want));
-@@ -1590,10 +1598,10 @@ module mbe_tb;
+@@ -1590,10 +1599,10 @@ module mbe_tb;
  
    // A test requested in mid-line while the output buffer holds a word that
    // the sink refuses and the input waits behind it. No transfer may be cut,
@@ -139,7 +140,7 @@
    task automatic memory_test_in_flight(input int record, input int hold_from);
      int serial;
      longint rise;
-@@ -1623,7 +1631,7 @@ module mbe_tb;
+@@ -1623,7 +1632,7 @@ module mbe_tb;
          repeat (300) @(clk_sampled);
          mbist_status_during("memory test behind a held output");
          ready_mode = READY_RANDOM;
@@ -148,7 +149,7 @@
          ready_mode = READY_ALWAYS;
          mbist_finish("memory test in flight");
        end
-@@ -1662,7 +1670,7 @@ module mbe_tb;
+@@ -1662,7 +1671,7 @@ module mbe_tb;
            @(clk_sampled);
          while (seen_mbist_run !== 1'b1);
          rise = cycle;
@@ -157,7 +158,7 @@
  
          // In a steady stream the engine takes the field's last pixel at the
          // edge after its transfer, the marked pixel 68 edges later and its
-@@ -1997,6 +2005,235 @@ module mbe_tb;
+@@ -1997,6 +2006,262 @@ module mbe_tb;
      mbist_video(record, WHAT);
    endtask
  
@@ -334,6 +335,33 @@
 +    mbist_video(record, what);
 +  endtask
 +
++  // An even pixel waits in the pair stage, and the marked first pixel of the
++  // next field is taken at the stop edge R + 3. With the marked pixel at the
++  // head of the input buffer the stop does not drop the even pixel. It stays
++  // to the drain of the early field mark, which drops it at R + 5, so the
++  // setup begins at R + 6. The marked pixel is taken 42 edges after that,
++  // 68 less the 26 edges of a drain (interface description, Rate and
++  // latency), and is then a lone even pixel itself, dropped at R + 49, and
++  // the test starts at R + 50.
++  task automatic memory_test_mark_at_stop(input int record, input int last, input int marked);
++    localparam string WHAT = "memory test with an early field mark taken at the stop edge";
++    int serial;
++    longint rise;
++    lone_setup(record, last, serial, WHAT);
++    rise = ctl_aligned(cycle + 2, 0);
++    mbist_run_at(rise, 1'b1, WHAT);
++    send_pixel_at(marked, 0, rise + MBIST_STOP_EDGE, WHAT);
++    @(clk_sampled);
++    if (seen_s_axis_tready !== 1'b0 || input_stop_cycle != rise + MBIST_STOP_EDGE)
++      fail({WHAT, ": s_axis_tready not low after edge R + 3"});
++    lone_result(record, serial, last - 1, rise, rise + MBIST_MARK_START_EDGE, WHAT);
++    read_expect(ADDRESS_STATUS, 32'h4, OKAY, {WHAT, ": EARLY_MARK"});
++    mbist_finish(WHAT);
++    if (outcome[serial] != OUTCOME_CUT)
++      fail($sformatf("%s: field output %s", WHAT, outcome_name(outcome[serial])));
++    mbist_video(record, WHAT);
++  endtask
++
 +  // mbist_run falls around the start of a test that waits for a lone even
 +  // pixel to be dropped, S = R + 5. Sampled low first at F = S - 1, the
 +  // latest fall that still lets the test start at F + 1; at F = S - 2 the
@@ -393,7 +421,7 @@
    // runs
    task automatic test_plain(input int gaps, input bit measure);
      run_records(0, record_count - 1, gaps, measure);
-@@ -2988,7 +3225,6 @@ module mbe_tb;
+@@ -2988,7 +3253,6 @@ module mbe_tb;
      mbist_done_cycle = -1;
      mbist_late_end = -1;
      mbist_fail_held = 1'b0;
@@ -401,7 +429,7 @@
      input_stop_due = 0;
      input_stop_broken = 0;
      input_stop_cycle = -1;
-@@ -3074,7 +3310,12 @@ module mbe_tb;
+@@ -3074,7 +3338,12 @@ module mbe_tb;
      case (test_name)
        "workload": test_plain(GAPS_NONE, 1);
        "octants", "rising", "lengths", "edges", "linestart": test_plain(GAPS_NONE, 0);
@@ -415,7 +443,7 @@
        "stalls": begin
          ready_mode = READY_RANDOM;
          run_records(0, record_count - 1, GAPS_RANDOM, 0);
-@@ -3088,6 +3329,8 @@ module mbe_tb;
+@@ -3088,6 +3357,8 @@ module mbe_tb;
          test_registers();
          memory_test_idle(0);
          memory_test_fall(0);
@@ -424,11 +452,12 @@
          end_checks(32'h0);
        end
        "resets": begin
-@@ -3101,6 +3344,7 @@ module mbe_tb;
+@@ -3101,6 +3372,8 @@ module mbe_tb;
          test_fieldmarks();
          memory_test_at_mark(9);
          memory_test_abort(9, 301);
 +        memory_test_no_partner(9, 200, 8);
++        memory_test_mark_at_stop(9, 200, 8);
          end_checks(32'h0);
        end
        default: fail({"unknown test ", test_name});
