@@ -1629,19 +1629,20 @@ of three clusters (Spare cells):
      - 82
      - The pair-boundary input of the stop flag's next value (an ``a21o``
        input) moves to the cluster's ``tiehi``, so the flag follows the
-       drain alone. The enable of the parity register's clock gate moves
-       to the cluster's ``tielo``, so that register keeps its reset value
-       and no live register is left that the release 1.5 RTL lacks.
+       drain alone. The D input of the parity register moves to the
+       cluster's ``tielo``, as a spare flop's is tied, so that register
+       keeps its reset value and no live register is left that the release
+       1.5 RTL lacks.
    * - pair flag clear
      - 73
      - Two inverters and an ``o21ai`` AND the flag's next value with the
        stop flag low or the input buffer holding a pixel.
    * - ``ID`` version 4
      - 86
-     - Two ``nand2`` and two ``nor2`` decode read address 0x00 from terms
-       of the existing address decode. For that address an ``a21oi`` and an
-       ``o21ai``, each behind an inverter, force read data bits 0 and 1 low,
-       and the ``mux2`` selects the cluster's ``tiehi`` for bit 2.
+     - The buffer takes the existing decode of read address 0x00 into the
+       cluster. For that address two ``nor2``, each behind an inverter on
+       the word bit, force read data bits 0 and 1 low, and the ``mux2``
+       selects the cluster's ``tiehi`` for bit 2.
 
 The RTL of release 1.5 is that of release 1.4 with the patch in ``eco/``,
 which drops the parity register and adds the pair flag's clear. Its

@@ -129,7 +129,7 @@ layers = ["TopVia1", "TopMetal1"]
 reason = "release 1.5 changes connections of the release 1.4 layout by metal and vias alone, with spare cells"
 
 # The change's own targets: no cell is added, removed, moved or resized. The
-# edit file touches 30 nets (the three cluster tie nets among them), and the
+# edit file touches 22 nets (three cluster tie nets among them), and the
 # ceiling leaves a third more for neighbours that the router draws again.
 [[goal]]
 figure = "cells_added"
@@ -149,7 +149,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 30
 
 # The project's own checks, each shown to catch its bad input on a copy of
 # the judged run. The floorplan check reads the final DEF, since the change
