@@ -1616,7 +1616,7 @@ self-test, Sequence) and moves ``ID`` to version 4, and is made on the routed
 release 1.4 layout by metal and vias alone. Every cell, its place and
 orientation, the fill, the pins, the outline, TopVia1 and TopMetal1 stay as
 they are. Metal1 to Metal5 and Via1 to Via4 rewire the logic to spare cells
-of three clusters (Spare cells):
+of two clusters and to the tie cell of a third (Spare cells):
 
 .. list-table::
    :header-rows: 1
@@ -1628,8 +1628,8 @@ of three clusters (Spare cells):
    * - input stop
      - 82
      - The pair-boundary input of the stop flag's next value (an ``a21o``
-       input) moves to the cluster's ``tiehi``, so the flag follows the
-       drain alone. The D input of the parity register moves to the
+       input) moves to the drain, the gate's other AND input, so the flag
+       follows the drain alone. The D input of the parity register moves to the
        cluster's ``tielo``, as a spare flop's is tied, so that register
        keeps its reset value and no live register is left that the release
        1.5 RTL lacks.
