@@ -1616,7 +1616,7 @@ self-test, Sequence) and moves ``ID`` to version 4, and is made on the routed
 release 1.4 layout by metal and vias alone. Every cell, its place and
 orientation, the fill, the pins, the outline, TopVia1 and TopMetal1 stay as
 they are. Metal1 to Metal5 and Via1 to Via4 rewire the logic to spare cells
-of three clusters (Spare cells):
+of two clusters and to the tie cell of a third (Spare cells):
 
 .. list-table::
    :header-rows: 1
@@ -1628,20 +1628,21 @@ of three clusters (Spare cells):
    * - input stop
      - 82
      - The pair-boundary input of the stop flag's next value (an ``a21o``
-       input) moves to the cluster's ``tiehi``, so the flag follows the
-       drain alone. The enable of the parity register's clock gate moves
-       to the cluster's ``tielo``, so that register keeps its reset value
-       and no live register is left that the release 1.5 RTL lacks.
+       input) moves to the drain, the gate's other AND input, so the flag
+       follows the drain alone. The D input of the parity register moves to the
+       cluster's ``tielo``, as a spare flop's is tied, so that register
+       keeps its reset value and no live register is left that the release
+       1.5 RTL lacks.
    * - pair flag clear
      - 73
      - Two inverters and an ``o21ai`` AND the flag's next value with the
        stop flag low or the input buffer holding a pixel.
    * - ``ID`` version 4
      - 86
-     - Two ``nand2`` and two ``nor2`` decode read address 0x00 from terms
-       of the existing address decode. For that address an ``a21oi`` and an
-       ``o21ai``, each behind an inverter, force read data bits 0 and 1 low,
-       and the ``mux2`` selects the cluster's ``tiehi`` for bit 2.
+     - The buffer takes the existing decode of read address 0x00 into the
+       cluster. For that address two ``nor2``, each behind an inverter on
+       the word bit, force read data bits 0 and 1 low, and the ``mux2``
+       selects the cluster's ``tiehi`` for bit 2.
 
 The RTL of release 1.5 is that of release 1.4 with the patch in ``eco/``,
 which drops the parity register and adds the pair flag's clear. Its
