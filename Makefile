@@ -150,7 +150,8 @@ check-floorplan-bad:
 # coverage, the bench again in the simulator with the RTL's assertions live,
 # the four-state reset check, the unit test of the stall counter,
 # the SRAM access counts of the workload, the planted faults of the memory
-# test and the others that need no layout, then the flow through placement
+# test and the others that need no layout, the same function checks of the
+# patched copy of release 1.5, then the flow through placement
 # with its checks, the placed netlist with its stitched chains proved equal
 # to the RTL, and the early sign-off on the placed layout
 .PHONY: ci ci-function
@@ -169,6 +170,11 @@ ci-function:
 	$(MAKE) mbist-faults-bad
 	$(MAKE) sram-enables-bad
 	$(MAKE) views-guard-bad
+	$(MAKE) eco2-source
+	cd $(ECO2_SOURCE)/model && $(PYTHON) test_model.py
+	signoff run signoff/mbe_eco2.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-eco2
+	$(MAKE) -C $(ECO2_SOURCE) sim
+	$(MAKE) -C $(ECO2_SOURCE) xcheck
 
 ci: ci-function place check-floorplan check-floorplan-bad check-flow
 	$(MAKE) equivalence EQUIV_NETLIST=$(FLOW_RESULTS)/3_place.v EQUIV_SCAN=1 EQUIV_DIR=$(FLOW_WORK)/equivalence
