@@ -14,7 +14,9 @@ M4 are the findings on the memory self-test and the decap of release 1.3,
 each fixed in its plan. S1 to S5 are the findings on the spare cells, the
 ``ctl_clk`` window and the memory self-test across mode changes of release
 1.4, each fixed in its plan, S4 also in the specification (Memory self-test,
-Mode changes).
+Mode changes). E1 to E3 are the findings on the metal-only change of release
+1.5, each fixed in its plan, E1 also in the specification (Memory self-test,
+Sequence).
 
 Bench runs are named by their test name. Every check named in the table
 passes at commit 22a8caa: the twelve bench runs, the four-state reset
@@ -33,7 +35,15 @@ release 1.4 layout, the spare report, the scan flush and the floorplan check
 on it, the sign-off run of the trial metal-only change
 (``runs/metal-eco-1.rst``) and the bench runs ``resets``, ``registers`` and
 ``fieldmarks``, which pass in ``make sim`` and in the bench check of
-sign-off.
+sign-off. E1 to E3 are covered by the release 1.5 bench, run once on the
+release 1.4 RTL, where six of its twelve runs fail, and then on the patched
+RTL and both netlists, by the scratch sign-offs of the edit file and by the
+sign-off of the change's configuration (``runs/eco2-1.rst``, Verification,
+Release 1.5). The minor notes of that review are met by the identifier
+patched in the model and in all three benches, the planted self-test faults
+run on the changed netlist, the digest check of the rebuilt release 1.4
+layout before the edits (``make eco2-base-check``), and a ceiling of 30
+rerouted nets for the 22 that the edit file touches.
 
 .. list-table::
    :header-rows: 1
@@ -380,3 +390,49 @@ sign-off.
        clocks, both ways, in both modes.
      - sign-off ``slack`` on the release run; the crossing table of the
        integration notes at three corners (``make reports``)
+   * - E1
+     - An even pixel (column 200) is accepted, the source stops, and
+       ``mbist_run`` rises. With the pair-boundary term tied off the input
+       stops at ``R + 3``, but the even pixel waits in the geometry unit's
+       pair stage, which moves only on a further accepted pixel and counts as
+       busy, so the test still never starts. Clearing the flag on the stop
+       alone drops an odd partner accepted at ``R + 3``, and folding the stop
+       into the drain decode starts a pending setup.
+     - high
+     - The pair flag is cleared once the input is stopped and the input
+       buffer is empty, by a term of its own in the flag's next value (two
+       inverters and an ``o21ai`` of cluster 73).
+     - ``fieldmarks`` (no partner, start at ``R + 5``; an early field mark
+       at the stop edge, start at ``R + 50``), ``chroma`` (partner and even
+       pixel taken at the stop edge), ``stalls +seed=2`` (partner in the
+       input buffer under back-pressure), on RTL and both netlists
+   * - E2
+     - An ``ID`` read gives 0x4D424504 on the changed netlist, but a stage
+       that copies the release 1.4 synthesis as the comparison netlist, under
+       the release 1.4 design file, fails ``equiv`` on ``s_axil_rdata[2:0]``
+       and the stop logic, and the patched bench's ``ID`` read fails on that
+       netlist. Synthesis of the patched RTL drops the input parity
+       register, which the layout keeps clocked and live.
+     - high
+     - ``make eco2-source`` applies the patches of ``eco/`` to a copy with
+       its own design file, and ``make eco2-synth`` synthesizes it with the
+       release 1.4 script as the comparison netlist. The parity register is
+       made constant by its D tied to the ``tielo`` of cluster 82; tying its
+       clock gate's enable low, as planned, left the scan data pin behind it
+       unconstrained in the first scratch sign-off.
+     - scratch sign-offs ``eco2-scratch`` and ``eco2-scratch3``; ``equiv``
+       and ``rtl`` on the change's configuration
+   * - E3
+     - ``stalls +seed=2`` holds the output from pixel 713 with an even pixel
+       waiting. Release 1.4 stops after 716 accepted pixels and release 1.5
+       after 715, and the bench's monitors report that the input did not
+       stop at a pixel pair, an even column last and a missing output word,
+       so the bench, ``gatesim`` and the mutant check fail.
+     - high
+     - The bench patch states the release 1.5 stop (``R + 3`` in every case,
+       no output for a lone even pixel) in the monitors and drain checks,
+       and that run becomes a release 1.5 case.
+     - the patched bench on the release 1.4 RTL (``registers``,
+       ``fieldmarks``, ``chroma``, ``stalls +seed=2``, ``stalls`` and
+       ``resets`` fail), then on the patched RTL, the synthesized copy and
+       the changed layout; mutant draw 27 of 30, 20 of 20
