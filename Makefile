@@ -711,11 +711,12 @@ spare-report:
 	$(MAKE) --no-print-directory -o $(abspath $(SPARE_DEF)) $(SPARE_DONT_TOUCH)
 	mkdir -p $(SPARE_DIR)
 	$(SPARE_REPORT) --def $(SPARE_DEF) --dont-touch $(SPARE_DONT_TOUCH) $(if $(SPARE_USED),--used $(SPARE_USED)) \
-	  $(if $(SPARE_LIST),--list $(SPARE_LIST) --list-command 'make spare-list FLOW_RUN=$(FLOW_RUN)') \
+	  $(if $(SPARE_LIST),--list $(SPARE_LIST) --list-command 'make spare-list FLOW_RUN=$(FLOW_RUN)$(if $(SPARE_USED), SPARE_USED=$(SPARE_USED))') \
 	  >$(SPARE_DIR)/spares.txt; status=$$?; cat $(SPARE_DIR)/spares.txt; test $$status -eq 0
 
-# the spare list of the integration notes, from the release layout; the list
-# is written even where the report fails
+# the spare list of the integration notes, from the release layout, with the
+# spares that a change has used (SPARE_USED) marked; the list is written even
+# where the report fails
 spare-list:
 	$(MAKE) --no-print-directory spare-report SPARE_LIST=doc/spare_cells.csv
 
