@@ -12,6 +12,29 @@ the core at 3060.48 x 1530.90 um. The release 1.4 layout holds 41,266 cells,
 filler and decap cells and macros apart, 2,400 of them spare cells, and the
 eight SRAM macros, at 54.2% of the core (53.4% in release 1.3).
 
+Release 1.5 is the first change of the block by metal alone. It fixes the
+memory self-test's input stop, which in release 1.4 could wait for ever when
+the last accepted pixel was the even pixel of a pair and no partner came,
+and it moves ``ID`` to 0x4D424504 (version 4), so that a driver can tell it
+from release 1.4. Every cell, its place and orientation, the fill, the pins,
+the outline, TopVia1 and TopMetal1 are those of the release 1.4 layout, and
+only Metal1 to Metal5 and Via1 to Via4 are rewired, to ten spare cells of
+three clusters (Spare cells). For the chip:
+
+* ``s_axis_tready`` falls at the edge after the self-test's sequencer leaves
+  idle in every case (the third edge after ``mbist_run`` is sampled high),
+  and an even pixel whose partner was not accepted by then is dropped
+  without output. A test requested with such a pixel waiting starts one edge
+  later than from an idle engine, and ``mbist_done`` rises at
+  ``R + 22,537`` (interface description, Memory self-test).
+* ``ID`` reads 0x4D424504.
+* Nothing else changes at the ports. The LEF keeps the outline and every pin
+  of release 1.4, so a chip that holds the release 1.4 views can take the
+  release 1.5 ones in their place, GDS, netlist, SPEF and Liberty included.
+
+The sections below give the figures of release 1.5 where the change moved
+them and those of release 1.4 otherwise, which the change keeps.
+
 Release 1.4 readies the block for changes made once the chip's base layers
 are frozen, and it states the window in which the chip may deliver ``ctl_clk``. The rows
 hold 160 clusters of spare cells, so that a fix can go in by metal and vias
@@ -462,7 +485,11 @@ stopped, so the core must be reset before video follows.
 
 After a reset, with the engine idle, ``mbist_done`` rises 22,536 ``clk``
 edges after the first edge that samples ``mbist_run`` high, 225.4 us at
-100 MHz. A tester can wait that count or watch ``mbist_done``. The test is
+100 MHz. A tester can wait that count or watch ``mbist_done``. A test
+raised during video, which the production sequence avoids, starts once the
+accepted pixels have left. From release 1.5 it always starts: a lone even
+pixel is dropped, and with nothing else in the engine ``mbist_done`` rises
+one edge later. In release 1.4 such a test waited until a core reset. The test is
 made at the ``clk`` frequency that the chip supplies, and its timing is
 signed off at 100 MHz.
 
@@ -729,17 +756,34 @@ lies between a NOR2 gate in the north band at (2198.4, 1321.1) um and cluster
 
 ``doc/spare_cells.csv`` is the spare list. It gives each spare's cluster,
 instance, cell, placement point (x and y in um, as in the DEF) and
-orientation, 2,400 rows generated from the routed layout of ``s7`` by
-``make spare-list``, and its first line names the run. A change finds its
+orientation, and whether release 1.5 uses it, 2,400 rows generated from
+the changed layout by ``make spare-list`` with the change's used list, and
+its first line names the run. A change finds its
 spares there and by name in the DEF and netlist views.
 
 A metal-only change runs on the routed layout with ``make metal-eco``, which
 takes the flow run and an edit file that connects spares to the change's
 nets. The stage keeps the master, place and orientation of every cell, and
-routes the touched nets again. The trial change on the release 1.4 layout,
-which puts a spare inverter pair into the D net of a register and makes a
-spare flop a clone of an ungated register, is recorded in
-``runs/metal-eco-1.rst``.
+routes the touched nets again. A trial change on the release 1.4 layout
+(``runs/metal-eco-1.rst``) came first, and release 1.5 is the first real
+one (``runs/eco2-1.rst``). It uses ten spares:
+
+=========  ==============================================  =====================================
+cluster    spares                                          change
+=========  ==============================================  =====================================
+73         ``inv_0``, ``inv_1``, ``oai``                   clear of the pair flag
+82         ``tielo``                                       D of the parity register
+86         ``buf``, ``inv_0``, ``inv_1``, ``nor_0``,       ``ID`` read data bits 0 to 2
+           ``nor_1``, ``mux``
+=========  ==============================================  =====================================
+
+The release 1.5 spare list marks them in its ``used`` column. Clusters 73,
+82 and 86 are no longer whole, so 157 whole clusters are left for a next
+change. Their reach is 262.8 um, and 834 of the 37,161 logic cells lie more
+than 150 um from a whole cluster, the farthest a buffer at (1440.5,
+1203.9) um beside cluster 73 (``make spare-report`` with the used list, a
+figure that the report does not judge). A next change near those places has to reach farther or use the
+free cells of the used clusters.
 
 The spare gates and tie cells only leak, 0.2 nJ over the workload window.
 The spare flops are clocked on every edge, and with their share of the

@@ -51,9 +51,16 @@ wire and via), then runs the deck, partly in tiles on a die of this size.
      - 862
      - 0
      - 1,886 s
+   * - ``drc-full-eco2-scratch3``
+     - flow run ``eco2-scratch3``, release 1.5 by metal on ``s7``
+       (432189e); its GDS equals that of flow run ``eco2`` shape for shape
+       (``strmcmp``), and the DEFs are the same file
+     - 862
+     - 0
+     - 2,271 s
 
-The whole runs on ``r21``, ``eco1-r1``, ``s1`` (release 1.3) and ``s7``
-(release 1.4) passed all three items:
+The whole runs on ``r21``, ``eco1-r1``, ``s1`` (release 1.3), ``s7``
+(release 1.4) and ``eco2-scratch3`` (release 1.5) passed all three items:
 
 .. code-block:: text
 
