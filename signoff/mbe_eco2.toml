@@ -184,9 +184,12 @@ build = "patch -s -p1 -d build/eco2/source <tests/xcheck/pair_valid_reset.patch"
 command = "make -C build/eco2/source xcheck SIM_THREADS=1"
 says = "XCHECK ERROR m_axis_tvalid unknown"
 
+# The hand-off report counts the layout's cells against the flow run's
+# synthesized netlist, which the run itself does not read, since its
+# comparison netlist is the patched copy's, so the fault names it.
 [[fault]]
 name = "handoff_missing_nets"
-needs = ["$results/6_final.def"]
+needs = ["$results/6_final.def", "$results/1_2_yosys.v"]
 build = "sed -i -e 's/u_stall\\.output_full/u_stall.output_spare/g; s/length_register/length_stage/g' $results/6_final.def"
 command = "make reports RESULTS=$results"
 says = "MISSING pipe_hold: no register matches"
