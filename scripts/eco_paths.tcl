@@ -12,11 +12,16 @@ close $list
 if {[llength $used] == 0} { fail "the list of used spares is empty" }
 
 # A used spare gate is timed through its output, a used spare flop into its
-# D and out of its clock pin. Every one of them must lie on a timed path.
+# D and out of its clock pin. Every one of them must lie on a timed path,
+# except a used tie cell, which drives a constant.
 set missing 0
 foreach name $used {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { fail "no instance $name" }
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    puts "PATHS $name constant, a tie cell on no timed path"
+    continue
+  }
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     set queries [list into [list -to $name/D] from [list -from $name/CLK]]
   } else {
