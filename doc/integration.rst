@@ -32,8 +32,11 @@ three clusters (Spare cells). For the chip:
   of release 1.4, so a chip that holds the release 1.4 views can take the
   release 1.5 ones in their place, GDS, netlist, SPEF and Liberty included.
 
-The sections below give the figures of release 1.5 where the change moved
-them and those of release 1.4 otherwise, which the change keeps.
+The change moved no figure of these notes by more than its last digit:
+slack is equal at every corner, and the workload power is 55.957 mW against
+55.963 mW (``runs/eco2-1.rst``, flow run ``eco2``). The sections below
+therefore keep the figures of the release 1.4 layout, run ``s7``, except
+where they name release 1.5.
 
 Release 1.4 readies the block for changes made once the chip's base layers
 are frozen, and it states the window in which the chip may deliver ``ctl_clk``. The rows
@@ -70,7 +73,8 @@ into ``build/flow/RUN/views/``. The views are built, never committed, and
 ``make views-check`` holds each of them against the block. ``make signoff``
 builds the layout from a clean checkout in a flow run of its own, named by
 ``SIGNOFF_RUN`` (``signoff`` by default), so its views are in
-``build/flow/signoff/views/``.
+``build/flow/signoff/views/``. The views of release 1.5, which the chip
+takes, come from the changed layout in ``build/flow/eco2/views/``.
 
 The figures in these notes come from the release 1.4 layout, flow run ``s7``
 (commit ef2ac9f), with its sign-off run ``s7`` and ``make reports`` on that

@@ -1644,8 +1644,10 @@ of two clusters and to the tie cell of a third (Spare cells):
        the word bit, force read data bits 0 and 1 low, and the ``mux2``
        selects the cluster's ``tiehi`` for bit 2.
 
-The RTL of release 1.5 is that of release 1.4 with the patch in ``eco/``,
-which drops the parity register and adds the pair flag's clear. Its
+The change is flow run ``eco2`` (``runs/eco2-1.rst``). It touches 22 nets,
+and no cell is added, removed, moved or resized. The RTL of release 1.5 is
+that of release 1.4 with the patch in ``eco/``, which drops the parity
+register and adds the pair flag's clear. Its
 synthesis, with the release 1.4 script and settings, is the netlist that the
 changed layout is proved equal to.
 

@@ -7,7 +7,8 @@ the clock tree. Overflow is the global router's, first pass to last. Area is
 the standard-cell area in um2, filler cells aside. DRC counts the detailed
 router's violations. Run names are reused from one release to the next
 (``s1`` of release 1.4 is not ``s1`` of release 1.3), and the commit tells
-them apart. The rows after ``e1`` are those of release 1.4.
+them apart. The rows after ``e1`` are those of release 1.4, and those from
+``eco2-scratch`` on of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -630,3 +631,37 @@ them apart. The rows after ``e1`` are those of release 1.4.
      - 0
      - 882,339
      - ``signoff-7.rst``
+   * - ``eco2-scratch``
+     - cbb6478 (release 1.5 by metal on ``s7``, first edit file)
+     - sign-off without the bench checks: SIGNOFF FAIL on ``constrained``,
+       ``electrical`` and ``goals`` (``cells_added`` 2)
+     - +1.490
+     - 0
+     - +0.054
+     - not run, incremental route of 30 nets
+     - 0
+     - 882,339
+     - ``eco2-1.rst``
+   * - ``eco2-scratch3``
+     - 432189e (release 1.5, the released edit file)
+     - sign-off without the bench checks: 24 checks pass; the whole DRC
+       deck, 0 markers
+     - +1.487
+     - 0
+     - +0.054
+     - not run, incremental route of 22 nets
+     - 0
+     - 882,339
+     - ``eco2-1.rst``, ``drc-full.rst``
+   * - ``eco2``, sign-off ``eco2`` and ``eco2-faults``
+     - 432189e layout, ab96d92 and 31889ab configuration
+     - whole sign-off of ``signoff/mbe_eco2.toml`` with ``--record``: 30
+       checks pass, ``faults`` erred on one clean run (fixed, then 7 of 7);
+       every own check of ``make eco2-checks`` passes
+     - +1.487
+     - 0
+     - +0.054
+     - not run, incremental route of 22 nets
+     - 0
+     - 882,339
+     - ``eco2-1.rst``

@@ -16,6 +16,23 @@ mbe,setup_slack_ns,1.48734
 mbe,synth_cells,30766
 mbe,timed_endpoints,36542
 mbe,wire_length_um,3.16325e+06
+mbe_eco2,bench_cycles,67689
+mbe_eco2,bench_pixels_per_kcycle,726
+mbe_eco2,bench_window_end_ns,678065
+mbe_eco2,bench_window_start_ns,1175
+mbe_eco2,cell_area_um2,882339
+mbe_eco2,core_area_um2,4.68529e+06
+mbe_eco2,die_area_um2,4.78453e+06
+mbe_eco2,excepted_endpoints,12
+mbe_eco2,exceptions,12
+mbe_eco2,hold_slack_ns,0.054195
+mbe_eco2,max_delays_ns,5
+mbe_eco2,period_ns,10
+mbe_eco2,power_mw,55.9572
+mbe_eco2,setup_slack_ns,1.48733
+mbe_eco2,synth_cells,30714
+mbe_eco2,timed_endpoints,36540
+mbe_eco2,wire_length_um,3.16407e+06
 mbe_metal_eco,bench_cycles,67689
 mbe_metal_eco,bench_pixels_per_kcycle,726
 mbe_metal_eco,bench_window_end_ns,678065
