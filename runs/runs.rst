@@ -665,3 +665,15 @@ them apart. The rows after ``e1`` are those of release 1.4, and those from
      - 0
      - 882,339
      - ``eco2-1.rst``
+   * - ``signoff`` and ``eco2`` (clean checkout), ``eco2-release``
+     - 316e2d4 (layouts identical to ``s7`` and ``eco2``)
+     - whole sign-off of both configurations, SIGNOFF PASS (31 and 32
+       checks), every own check passes; ``--release`` of the change SIGNOFF
+       PASS
+     - +1.487
+     - 0
+     - +0.054
+     - not run, incremental route of 22 nets
+     - 0
+     - 882,339
+     - ``signoff-8.rst``
