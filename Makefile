@@ -26,73 +26,11 @@ sim:
 	@exit 1
 endif
 
-# Release 1.5 changes release 1.4 by metal alone. Its RTL, model and bench
-# changes are the patches of eco/, which are applied to a copy of the tree.
-# The copy's design file names the patched files from the root, and its
-# synthesis, with the release 1.4 script and settings, is the netlist that
-# the changed layout is compared with.
-ECO2_DIR = build/eco2
-ECO2_SOURCE = $(ECO2_DIR)/source
-ECO2_DESIGN = $(ECO2_DIR)/design.json
-ECO2_SYNTH = $(ECO2_DIR)/synth
-ECO2_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO2_TREE = Makefile design.json constraints flow model rtl scripts signoff tb tests tools
-
-.PHONY: eco2-source eco2-synth
-eco2-source:
-	rm -rf $(ECO2_SOURCE)
-	mkdir -p $(ECO2_SOURCE)
-	tar -cf - $(ECO2_TREE) | tar -xf - -C $(ECO2_SOURCE)
-	for patch in $(ECO2_PATCHES); do \
-	  patch -s -p1 -F0 --no-backup-if-mismatch -d $(ECO2_SOURCE) <$$patch || { echo "eco2-source: $$patch does not apply"; exit 1; }; \
-	done
-	$(PYTHON) scripts/eco_design.py --prefix $(ECO2_SOURCE) $(ECO2_SOURCE)/design.json >$(ECO2_DESIGN)
-
-eco2-synth: eco2-source
-	$(MAKE) --no-print-directory -C $(ECO2_SOURCE) synth SYNTH_DIR=$(abspath $(ECO2_SYNTH))
-
-# The change runs on the release 1.4 layout of make signoff (ECO2_BASE, a
-# flow run folder). The edit file names cells that synthesis generated, so
-# the stage first holds that layout and its netlist to the digests of the
-# release 1.4 run s7 (commit 346f14c), which its clean-checkout rebuild gave
-# again, and stops on a difference.
-ECO2_RUN ?= eco2
-ECO2_BASE ?= build/flow/$(SIGNOFF_RUN)
-ECO2_EDITS = eco/eco2_edits.tcl
-ECO2_RESULTS = build/flow/$(ECO2_RUN)/results/ihp-sg13g2/mbe/base
-ECO2_BASE_RESULTS = $(ECO2_BASE)/results/ihp-sg13g2/mbe/base
-ECO2_BASE_DEF_SHA256 = 408f61abb74195deb85cc2362f8601eace0c9bef692e60d01fbb7751207aedb6
-ECO2_BASE_NETLIST_SHA256 = ff2c0ca61bcc9f23a37357de8073e18f28203c520ff7a5c32791c122ef223e14
-
-.PHONY: eco2-base-check eco2-base-check-bad eco2-layout
-eco2-base-check:
-	@test -f $(ECO2_BASE_RESULTS)/6_final.def || { echo "eco2-base-check: no routed layout in $(ECO2_BASE_RESULTS)"; exit 1; }
-	printf '%s  %s\n%s  %s\n' $(ECO2_BASE_DEF_SHA256) $(ECO2_BASE_RESULTS)/6_final.def \
-	  $(ECO2_BASE_NETLIST_SHA256) $(ECO2_BASE_RESULTS)/1_2_yosys.v | sha256sum --strict -c - \
-	  || { echo "eco2-base-check: $(ECO2_BASE) is not the release 1.4 layout"; exit 1; }
-
-# the check must stop on a copy of the base whose DEF moves one cell
-ECO2_BASE_BAD = build/eco2-base-bad
-eco2-base-check-bad:
-	rm -rf $(ECO2_BASE_BAD)
-	mkdir -p $(ECO2_BASE_BAD)/results/ihp-sg13g2/mbe/base
-	cp $(ECO2_BASE_RESULTS)/1_2_yosys.v $(ECO2_BASE_BAD)/results/ihp-sg13g2/mbe/base/
-	perl -pe 's/^( *- spare_0_inv_0 sg13g2_inv_2 \+ \w+ \( )(\d+)/$$1.($$2 + 480)/e' \
-	  $(ECO2_BASE_RESULTS)/6_final.def >$(ECO2_BASE_BAD)/results/ihp-sg13g2/mbe/base/6_final.def
-	! cmp -s $(ECO2_BASE_RESULTS)/6_final.def $(ECO2_BASE_BAD)/results/ihp-sg13g2/mbe/base/6_final.def
-	$(MAKE) --no-print-directory eco2-base-check ECO2_BASE=$(ECO2_BASE_BAD) >$(ECO2_BASE_BAD)/check.log 2>&1; test $$? -ne 0
-	grep -F '6_final.def: FAILED' $(ECO2_BASE_BAD)/check.log
-	grep -Fx 'eco2-base-check: $(ECO2_BASE_BAD) is not the release 1.4 layout' $(ECO2_BASE_BAD)/check.log
-	@echo "eco2-base-check-bad: the moved cell stops the change"
-
-eco2-layout: eco2-base-check
-	$(MAKE) --no-print-directory metal-eco ECO_BASE=$(ECO2_BASE) ECO_RUN=$(ECO2_RUN) ECO_EDITS=$(ECO2_EDITS)
-
 # worst setup and hold of the paths through the spares that a metal-only
 # change used, at the slow and fast corners with sign-off's parasitics of
 # the layout (ECO_PATHS_SPEF_DIR); a report, which fails when a used spare
 # lies on no timed path
-ECO_PATHS_RUN ?= $(ECO2_RUN)
+ECO_PATHS_RUN ?= metal-eco
 ECO_PATHS_USED ?= build/flow/$(ECO_PATHS_RUN)/used_spares.txt
 ECO_PATHS_SPEF_DIR ?= build/signoff/$(ECO_PATHS_RUN)/parasitics
 ECO_PATHS_DIR ?= build/reports/$(ECO_PATHS_RUN)
@@ -150,8 +88,7 @@ check-floorplan-bad:
 # coverage, the bench again in the simulator with the RTL's assertions live,
 # the four-state reset check, the unit test of the stall counter,
 # the SRAM access counts of the workload, the planted faults of the memory
-# test and the others that need no layout, the same function checks of the
-# patched copy of release 1.5, then the flow through placement
+# test and the others that need no layout, then the flow through placement
 # with its checks, the placed netlist with its stitched chains proved equal
 # to the RTL, and the early sign-off on the placed layout
 .PHONY: ci ci-function
@@ -170,11 +107,6 @@ ci-function:
 	$(MAKE) mbist-faults-bad
 	$(MAKE) sram-enables-bad
 	$(MAKE) views-guard-bad
-	$(MAKE) eco2-source
-	cd $(ECO2_SOURCE)/model && $(PYTHON) test_model.py
-	signoff run signoff/mbe_eco2.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-eco2
-	$(MAKE) -C $(ECO2_SOURCE) sim
-	$(MAKE) -C $(ECO2_SOURCE) xcheck
 
 ci: ci-function place check-floorplan check-floorplan-bad check-flow
 	$(MAKE) equivalence EQUIV_NETLIST=$(FLOW_RESULTS)/3_place.v EQUIV_SCAN=1 EQUIV_DIR=$(FLOW_WORK)/equivalence
@@ -506,9 +438,7 @@ sram-enables-bad:
 # target fails unless the command says SIGNOFF PASS and every check passes.
 # The hand-off views carry sign-off's extraction, but the command's faults
 # plant theirs in the views, so the extraction runs alone first and the
-# views are built from it before the whole run. Release 1.5 is then made on
-# that release 1.4 layout and signed off by its own configuration, and the
-# target fails unless both pass.
+# views are built from it before the whole run.
 SIGNOFF_RUN ?= signoff
 SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_RUN)
 SIGNOFF_JOBS ?= 8
@@ -553,83 +483,8 @@ signoff:
 	$(call signoff_step,spare-report,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) spare-report)
 	$(call signoff_step,spare-report-bad,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) spare-report-bad)
 	$(call signoff_step,clock-levels,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) clock-levels REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics)
-	-$(MAKE) --no-print-directory eco2-signoff ECO2_BASE=build/flow/$(SIGNOFF_RUN)
-	@echo "release 1.4, signoff/mbe.toml"
-	@cat $(SIGNOFF_LOGS)/verdicts.txt
-	@echo "release 1.5, signoff/mbe_eco2.toml"
-	@cat $(ECO2_LOGS)/verdicts.txt
-	! grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/verdicts.txt $(ECO2_LOGS)/verdicts.txt
-
-# Release 1.5 on the release 1.4 layout that the target above has built: the
-# patched copy and its synthesis, the change by metal, sign-off's extraction
-# and the hand-off views of the changed layout, the command on the change's
-# configuration, and the own checks on its layout, netlist and patched
-# benches. The simulator runs of the patched benches run in the copy.
-ECO2_OUT ?= build/signoff/$(ECO2_RUN)
-ECO2_LOGS = build/signoff/$(ECO2_RUN)-logs
-ECO2_PARASITICS = build/signoff/$(ECO2_RUN)-parasitics
-ECO2_SIGNOFF_ARGS = -D results=$(ECO2_RESULTS) -D base=$(ECO2_BASE_RESULTS) -j $(SIGNOFF_JOBS)
-
-.PHONY: eco2-signoff eco2-checks
-eco2-signoff:
-	rm -rf $(ECO2_DIR) build/flow/$(ECO2_RUN) $(ECO2_LOGS)
-	mkdir -p $(ECO2_LOGS)
-	$(MAKE) eco2-synth
-	$(MAKE) eco2-layout
-	signoff run signoff/mbe_eco2.toml --only parasitics $(ECO2_SIGNOFF_ARGS) --out $(ECO2_PARASITICS) \
-	  >$(ECO2_LOGS)/parasitics.log 2>&1
-	grep -q '^PASS  *parasitics' $(ECO2_LOGS)/parasitics.log
-	$(MAKE) FLOW_RUN=$(ECO2_RUN) views VIEWS_SPEF_DIR=$(ECO2_PARASITICS)/parasitics
-	signoff run signoff/mbe_eco2.toml $(ECO2_SIGNOFF_ARGS) --out $(ECO2_OUT) >$(ECO2_LOGS)/signoff.log 2>&1; \
-	verdict=$$(tail -1 $(ECO2_LOGS)/signoff.log); \
-	printf '%-15s %s  %s\n' signoff $$(case "$$verdict" in "SIGNOFF PASS"*) echo PASS;; *) echo FAIL;; esac) \
-	  "$$verdict" >$(ECO2_LOGS)/verdicts.txt
-	$(MAKE) --no-print-directory eco2-checks
-
-eco2-checks: SIGNOFF_LOGS = $(ECO2_LOGS)
-eco2-checks:
-	mkdir -p $(SIGNOFF_LOGS)
-	$(call signoff_step,sim,$(MAKE) -C $(ECO2_SOURCE) sim)
-	$(call signoff_step,xcheck,$(MAKE) -C $(ECO2_SOURCE) xcheck)
-	$(call signoff_step,mbist-faults,$(MAKE) -C $(ECO2_SOURCE) mbist-faults)
-	$(call signoff_step,mbist-netlist,$(MAKE) -C $(ECO2_SOURCE) mbist-faults-netlist MBIST_FAULTS_NETLIST=$(abspath $(ECO2_RESULTS)/6_final.v))
-	$(call signoff_step,scan-flush,$(MAKE) FLOW_RUN=$(ECO2_RUN) scan-flush SCAN_NETLIST=$(ECO2_RESULTS)/6_final.v)
-	$(call signoff_step,check-floorplan,$(MAKE) FLOW_RUN=$(ECO2_RUN) check-floorplan CHECK_FLOORPLAN_DEF=$(ECO2_RESULTS)/6_final.def)
-	$(call signoff_step,reports,$(MAKE) FLOW_RUN=$(ECO2_RUN) reports REPORT_SPEF_DIR=$(ECO2_OUT)/parasitics)
-	$(call signoff_step,views-check,$(MAKE) FLOW_RUN=$(ECO2_RUN) views-check VIEWS_SPEF_DIR=$(ECO2_OUT)/parasitics)
-	$(call signoff_step,lef-compare,$(MAKE) eco2-lef-compare)
-	$(call signoff_step,lef-compare-bad,$(MAKE) eco2-lef-compare-bad)
-	$(call signoff_step,density,$(MAKE) FLOW_RUN=$(ECO2_RUN) density)
-	$(call signoff_step,power-report,$(MAKE) power-report POWER_RUN=$(ECO2_OUT) POWER_RESULTS=$(ECO2_RESULTS))
-	$(call signoff_step,decap-report,$(MAKE) FLOW_RUN=$(ECO2_RUN) decap-report)
-	$(call signoff_step,spare-report,$(MAKE) FLOW_RUN=$(ECO2_RUN) spare-report SPARE_USED=build/flow/$(ECO2_RUN)/used_spares.txt)
-	$(call signoff_step,eco-paths,$(MAKE) metal-eco-paths ECO_PATHS_RUN=$(ECO2_RUN) ECO_PATHS_SPEF_DIR=$(ECO2_OUT)/parasitics)
-	$(call signoff_step,eco-paths-bad,$(MAKE) metal-eco-paths-bad ECO_PATHS_RUN=$(ECO2_RUN) ECO_PATHS_SPEF_DIR=$(ECO2_OUT)/parasitics)
-	$(call signoff_step,clock-levels,$(MAKE) FLOW_RUN=$(ECO2_RUN) clock-levels REPORT_SPEF_DIR=$(ECO2_OUT)/parasitics)
-	$(call signoff_step,base-check-bad,$(MAKE) eco2-base-check-bad)
-	$(call signoff_step,metal-eco-bad,$(MAKE) metal-eco-bad ECO_BASE=$(ECO2_BASE))
 	@cat $(SIGNOFF_LOGS)/verdicts.txt
 	! grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/verdicts.txt
-
-# The hand-off LEF of the change must keep the outline and every pin of
-# release 1.4, and the comparison must fail on a copy with two pins swapped.
-ECO2_LEF_BASE = $(ECO2_BASE)/views/mbe.lef
-ECO2_LEF = build/flow/$(ECO2_RUN)/views/mbe.lef
-ECO2_LEF_BAD = build/eco2-lef-bad
-
-.PHONY: eco2-lef-compare eco2-lef-compare-bad
-eco2-lef-compare:
-	$(PYTHON) scripts/lef_compare.py --base $(ECO2_LEF_BASE) --changed $(ECO2_LEF)
-
-eco2-lef-compare-bad:
-	mkdir -p $(ECO2_LEF_BAD)
-	sed -e 's/s_axis_tdata\[0\]/s_axis_tdata[x]/g; s/s_axis_tdata\[1\]/s_axis_tdata[0]/g; s/s_axis_tdata\[x\]/s_axis_tdata[1]/g' \
-	  $(ECO2_LEF) >$(ECO2_LEF_BAD)/mbe.lef
-	$(PYTHON) scripts/lef_compare.py --base $(ECO2_LEF_BASE) --changed $(ECO2_LEF_BAD)/mbe.lef >$(ECO2_LEF_BAD)/report.txt; \
-	  test $$? -eq 1
-	grep -F "FAIL pins: 197 pins, missing [], added [], direction, use or shapes differ ['s_axis_tdata[0]', 's_axis_tdata[1]']" \
-	  $(ECO2_LEF_BAD)/report.txt
-	@echo "eco2-lef-compare-bad: the swapped pins are reported"
 
 # The feed points of the IR analysis follow the TopMetal1 straps of the
 # final layout. They are computed under build/ and must equal the committed

@@ -15,7 +15,7 @@ DROPPED_COLUMNS = 13
 MAPPING_LIMIT = 106
 
 # registers by byte address; the identifier holds the version in its low byte
-IDENTIFIER = 0x4D424503
+IDENTIFIER = 0x4D424504
 REGISTERS = {
     0x00: "ID",
     0x04: "CONTROL",

@@ -83,7 +83,7 @@ def test_stall_count():
     assert values[7] == 0
     assert values[-2] == (1 << 24) | 5
     assert values[-1] == (2 << 24) | 0
-    assert m.REGISTERS[0x18] == "STALL_COUNT" and m.IDENTIFIER == 0x4D424503
+    assert m.REGISTERS[0x18] == "STALL_COUNT" and m.IDENTIFIER == 0x4D424504
     assert m.REGISTERS[0x1C] == "MBIST_STATUS"
     # saturation and the field number wrapping, at a small width
     edges = [mark] + ([stall] * 20 + [mark]) * 257

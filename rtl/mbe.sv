@@ -152,37 +152,15 @@ module mbe
     .field_height(field_height)
   );
 
-  // input stop for the memory test. The input stops after a transfer that
-  // completes a pair, because a lone even pixel would wait in the pair stage
-  // for its partner and the pipeline would never drain. The stop holds until
-  // the next core reset.
+  // input stop for the memory test. The input stops once the sequencer
+  // drains, and a lone even pixel left in the pair stage is dropped when the
+  // input buffer is empty. The stop holds until the next core reset.
   logic mbist_draining;
   logic input_stopped;
   logic input_stop;
-  logic input_next_odd;
-  logic input_transfer;
-  logic input_even_after;
-  logic parity_clk;
   logic mbist_state_clk;
 
-  assign input_transfer = s_axis_tvalid & s_axis_tready;
-  assign input_even_after = input_transfer ? input_next_odd & ~s_axis_tuser[0] : ~input_next_odd;
-  assign input_stop = input_stopped | (mbist_draining & input_even_after);
-
-  mbe_clock_gate u_parity_gate (
-    .clk(clk),
-    .enable(input_transfer),
-    .test_enable(scan_en),
-    .gated_clk(parity_clk)
-  );
-
-  always_ff @(posedge parity_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      input_next_odd <= 1'b0;
-    end else begin
-      input_next_odd <= s_axis_tuser[0] | ~input_next_odd;
-    end
-  end
+  assign input_stop = input_stopped | mbist_draining;
 
   // the stop flag keeps its value unless the sequencer drains, so it runs on
   // the sequencer's state clock, whose enable covers the drain
@@ -240,6 +218,7 @@ module mbe
     .scan_en(scan_en),
     .pipe_hold(pipe_hold),
     .pipeline_empty(pipeline_empty),
+    .in_stopped(input_stopped),
     .in_valid(input_valid),
     .in_sample(input_word[29:0]),
     .in_user(input_word[31:30]),

@@ -6,6 +6,7 @@ module mbe_geometry
   input  logic             scan_en,
   input  logic             pipe_hold,
   input  logic             pipeline_empty,
+  input  logic             in_stopped,
 
   input  logic             in_valid,
   input  logic [29:0]      in_sample,
@@ -224,7 +225,8 @@ module mbe_geometry
   end
 
   // pair stage: an even pixel waits here for its odd partner, so that a pass
-  // never holds half a pair at a drain; an early mark drops the lone even pixel
+  // never holds half a pair at a drain; an early mark, or a stopped input with
+  // its buffer empty, drops the lone even pixel
   logic        pair_valid;
   logic [29:0] pair_sample;
   logic [9:0]  pair_column;
@@ -245,6 +247,8 @@ module mbe_geometry
     end else if (pair_move) begin
       pair_valid_next = 1'b0;
     end else if (state == DRAIN) begin
+      pair_valid_next = 1'b0;
+    end else if (in_stopped & ~in_valid) begin
       pair_valid_next = 1'b0;
     end else begin
       pair_valid_next = pair_valid;

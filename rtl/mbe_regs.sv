@@ -36,7 +36,7 @@ module mbe_regs (
   output logic [10:0] field_height
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h4D42_4503;
+  localparam logic [31:0] IDENTIFIER = 32'h4D42_4504;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 

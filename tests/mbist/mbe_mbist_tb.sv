@@ -20,7 +20,7 @@ module mbe_mbist_tb;
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_MBIST_STATUS = 8'h1C;
-  localparam logic [31:0] ID_VALUE = 32'h4D42_4503;
+  localparam logic [31:0] ID_VALUE = 32'h4D42_4504;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam int STATUS_DONE = 8;

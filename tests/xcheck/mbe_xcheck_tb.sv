@@ -217,7 +217,7 @@ module mbe_xcheck_tb;
     data = s_axil_rdata;
     reads_done++;
     $display("XCHECK NOTE read 0x%h: %h, response %b", address, data, s_axil_rresp);
-    if (address == 8'h00 && data !== 32'h4D42_4503) begin
+    if (address == 8'h00 && data !== 32'h4D42_4504) begin
       errors++;
       $display("XCHECK ERROR cycle %0d: ID reads %h", cycle, data);
     end
