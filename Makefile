@@ -575,10 +575,10 @@ spare-report:
 spare-list:
 	$(MAKE) --no-print-directory spare-report SPARE_LIST=doc/spare_cells.csv
 
-# The report must fail on a copy of the layout and its list with five faults:
+# The report must fail on a copy of the layout and its list with six faults:
 # a cluster without its xor, a spare output on a logic net, a spare gate off
-# the dont_touch list, a spare flop cut out of its chain, and the clusters
-# around the die centre removed. The copy is planted at run time, and the
+# the dont_touch list, a spare flop cut out of its chain, the clusters around
+# the die centre removed, and a spare flop on the ungated clock. The copy is planted at run time, and the
 # planter names the items that must fail.
 spare-report-bad:
 	@test -f $(SPARE_DEF) || { echo "spare-report-bad: no layout $(SPARE_DEF)"; exit 1; }
@@ -587,7 +587,7 @@ spare-report-bad:
 	rm -rf $(SPARE_BAD)
 	mkdir -p $(SPARE_BAD)
 	$(PYTHON) scripts/spare_faults.py --def $(SPARE_DEF) --dont-touch $(SPARE_DONT_TOUCH) --out $(SPARE_BAD)
-	test $$(wc -l <$(SPARE_BAD)/expected.txt) -eq 5
+	test $$(wc -l <$(SPARE_BAD)/expected.txt) -eq 6
 	$(SPARE_REPORT) --def $(SPARE_BAD)/mbe.def --dont-touch $(SPARE_BAD)/dont_touch.txt \
 	  >$(SPARE_BAD)/report.txt; test $$? -eq 1
 	while read -r item; do \

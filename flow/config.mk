@@ -63,6 +63,8 @@ export MBE_SPARE_REACH = 150
 export MBE_SPARE_MARGIN = 12
 export MBE_SPARE_SAMPLE = 6
 export MBE_SPARE_GRID = 20
+# spare flops in groups of at most this many, each behind a spare clock gate
+export MBE_SPARE_GROUP = 10
 export TNS_END_PERCENT = 100
 
 # clock tree

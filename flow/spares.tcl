@@ -445,3 +445,132 @@ foreach inst [$block getInsts] {
 set dbu [$block getDbUnitsPerMicron]
 utl::info FLW 973 [format "%d spare clusters (%d on the lattice) for %d places, %.0f um2, cover reach %.1f um" \
   $index $lattice_points [llength $places] [expr {$area / $dbu / $dbu}] [expr {double($cover_reach) / $dbu}]]
+
+# Spare flops behind spare clock gates, so that they draw no clock power in
+# operation. The clusters are split in halves across their longer extent
+# until a group holds at most MBE_SPARE_GROUP flops, and each group's gate
+# stands at its centre as a sink of the ungated tree. The functional enable
+# comes from one spare enable register, whose D is tied low at the tie of
+# the cluster nearest the core centre. A tie cell on the enable would be a
+# constant to the timer, which with scan_en held at 0 stops the gated
+# branches, leaves the spare flops unclocked and the scan data pins after
+# them unconstrained. The test enable is scan_en, so the chains shift
+# through every spare flop.
+proc spare_groups {members limit} {
+  if {[llength $members] <= $limit} { return [list $members] }
+  set xs [lmap member $members { lindex $member 1 }]
+  set ys [lmap member $members { lindex $member 2 }]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$span_x >= $span_y ? 1 : 2}]
+  set sorted [lsort -integer -index $axis [lsort -integer -index [expr {3 - $axis}] $members]]
+  set half [expr {([llength $sorted] + 1) / 2}]
+  concat [spare_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [spare_groups [lrange $sorted $half end] $limit]
+}
+
+set flops {}
+for {set cluster 0} {$cluster < $index} {incr cluster} {
+  lassign [lindex $points $cluster] x y
+  lappend flops [list $cluster $x $y]
+}
+set groups [spare_groups $flops $::env(MBE_SPARE_GROUP)]
+
+# Around the SRAMs the halves can hold clusters on both sides of a tower, so
+# members are then swapped between groups while that brings them nearer to
+# their groups' medoids.
+proc spare_medoid {group} {
+  set best ""
+  foreach member $group {
+    set sum 0
+    foreach other $group {
+      incr sum [expr {abs([lindex $other 1] - [lindex $member 1]) + abs([lindex $other 2] - [lindex $member 2])}]
+    }
+    if {$best eq "" || $sum < [lindex $best 0]} { set best [list $sum [lindex $member 1] [lindex $member 2]] }
+  }
+  lrange $best 1 2
+}
+proc spare_distance {member point} {
+  expr {abs([lindex $member 1] - [lindex $point 0]) + abs([lindex $member 2] - [lindex $point 1])}
+}
+for {set pass 0} {$pass < 20} {incr pass} {
+  set medoids [lmap group $groups { spare_medoid $group }]
+  set swaps 0
+  for {set first 0} {$first < [llength $groups]} {incr first} {
+    for {set second [expr {$first + 1}]} {$second < [llength $groups]} {incr second} {
+      set first_medoid [lindex $medoids $first]
+      set second_medoid [lindex $medoids $second]
+      for {set i 0} {$i < [llength [lindex $groups $first]]} {incr i} {
+        for {set j 0} {$j < [llength [lindex $groups $second]]} {incr j} {
+          set a [lindex $groups $first $i]
+          set b [lindex $groups $second $j]
+          set gain [expr {[spare_distance $a $first_medoid] + [spare_distance $b $second_medoid]
+                          - [spare_distance $a $second_medoid] - [spare_distance $b $first_medoid]}]
+          if {$gain > 0} {
+            lset groups $first $i $b
+            lset groups $second $j $a
+            incr swaps
+          }
+        }
+      }
+    }
+  }
+  if {!$swaps} break
+}
+
+set core_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set core_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set nearest ""
+foreach flop $flops {
+  lassign $flop cluster x y
+  set distance [expr {abs($x - $core_x) + abs($y - $core_y)}]
+  if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $cluster $x $y] }
+}
+lassign $nearest distance enable_cluster enable_x enable_y
+set enable_net [odb::dbNet_create $block spare_enable_q]
+set enable [odb::dbInst_create $block [$db findMaster sg13g2_sdfrbp_1] spare_enable]
+$enable setLocation [expr {$enable_x + $half_width + 2 * $site_width}] \
+  [expr {$enable_y - $half_height + $row_height}]
+$enable setPlacementStatus PLACED
+set tie_net [$block findNet spare_${enable_cluster}_low]
+$tie_net setDoNotTouch 0
+[$enable findITerm D] connect $tie_net
+$tie_net setDoNotTouch 1
+[$enable findITerm CLK] connect $clock_net
+[$enable findITerm RESET_B] connect $reset_net
+[$enable findITerm SCE] connect $scan_enable
+[$enable findITerm Q] connect $enable_net
+
+# Each gate stands beside the cluster of its group from which the farthest
+# member is nearest, so that a metal change can reach its enable from that
+# cluster's spares.
+set gate_master [$db findMaster sg13g2_slgcp_1]
+set group_index 0
+foreach group $groups {
+  set centre ""
+  foreach member $group {
+    lassign $member cluster x y
+    set farthest 0
+    foreach other $group {
+      set farthest [expr {max($farthest, abs([lindex $other 1] - $x) + abs([lindex $other 2] - $y))}]
+    }
+    if {$centre eq "" || $farthest < [lindex $centre 0]} { set centre [list $farthest $x $y] }
+  }
+  lassign $centre farthest x y
+  set gate [odb::dbInst_create $block $gate_master spare_gate_$group_index]
+  $gate setLocation [expr {$x - $half_width - 2 * $site_width - [$gate_master getWidth]}] \
+    [expr {$y - $half_height + $row_height}]
+  $gate setPlacementStatus PLACED
+  set gated [odb::dbNet_create $block spare_gclk_$group_index]
+  [$gate findITerm CLK] connect $clock_net
+  [$gate findITerm GATE] connect $enable_net
+  [$gate findITerm SCE] connect $scan_enable
+  [$gate findITerm GCLK] connect $gated
+  foreach member $group {
+    set flop [$block findInst spare_[lindex $member 0]_flop]
+    [$flop findITerm CLK] disconnect
+    [$flop findITerm CLK] connect $gated
+  }
+  incr group_index
+}
+utl::info FLW 974 "$group_index spare clock gates for $index spare flops, enable register beside cluster $enable_cluster"

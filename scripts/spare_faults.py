@@ -132,6 +132,18 @@ def main():
     data = bypass(f"spare_{cut}_flop")
     print(f"planted: spare_{cut}_flop cut out of its chain, its successor fed from net {data.name}")
 
+    # a spare flop moved from its gated branch onto the ungated tree, at the
+    # clock pin of a spare clock gate
+    gate_clock = pin_net.get(("spare_gate_0", "CLK"))
+    if gate_clock is None:
+        sys.exit("spare_faults: spare_gate_0 has no clock net")
+    ungated = next((number for number in others[4:] if number != cut
+                    and (f"spare_{number}_flop", "CLK") in pin_net), None)
+    if ungated is None:
+        sys.exit("spare_faults: no spare flop left for the ungated clock")
+    move((f"spare_{ungated}_flop", "CLK"), pin_net[(f"spare_{ungated}_flop", "CLK")], gate_clock)
+    print(f"planted: spare_{ungated}_flop clocked from net {gate_clock.name}, the ungated clock of spare_gate_0")
+
     # the copy, and the items that the report must fail, one a line
     for net in nets:
         kept = [item for item in net.connections if item[0] not in gone]
@@ -153,7 +165,7 @@ def main():
         handle.write("\n".join(names) + "\n")
     with open(os.path.join(args.out, "expected.txt"), "w") as handle:
         handle.write(f"cluster {missing} kinds\nopen output spare_{joined}_nand_0\ndont_touch spare_{untouched}_oai\n"
-                     f"scan chain spare_{cut}_flop\nreach\n")
+                     f"scan chain spare_{cut}_flop\nreach\nflop spare_{ungated}_flop\n")
     print(f"planted: {len(components) - len(kept_components)} components removed, copy in {args.out}")
 
 

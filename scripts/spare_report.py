@@ -35,6 +35,10 @@ TIES = ("tielo", "tiehi")
 # the repair may size the spare flop, which is not dont_touch
 FLOP_MASTER = re.compile(r"^sg13g2_sdfrbp_\d+$")
 SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+)$")
+GATE_NAME = re.compile(r"^spare_gate_(\d+)$")
+GATE_MASTER = "sg13g2_slgcp_1"
+ENABLE_NAME = "spare_enable"
+GROUP_LIMIT = 10
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 REPEATER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp")
@@ -247,6 +251,27 @@ class Layout:
                     found.extend(self.scan_loads(out, seen))
         return found
 
+    def sinks(self, net, seen=None):
+        """Input pins that a net reaches through repeaters, the repeaters left out."""
+        seen = seen if seen is not None else set()
+        if net in seen:
+            return []
+        seen.add(net)
+        found = []
+        for inst, pin in self.nets.get(net, []):
+            if inst == "PIN":
+                found.append((inst, pin))
+                continue
+            if self.direction(inst, pin) != "INPUT":
+                continue
+            if REPEATER.match(self.components[inst]["master"]):
+                out = self.pin_net.get((inst, "X")) or self.pin_net.get((inst, "Y"))
+                if out:
+                    found.extend(self.sinks(out, seen))
+            else:
+                found.append((inst, pin))
+        return found
+
     def chain(self, index):
         """Flops of chain index from scan_in to scan_out, and the fault that ends it early."""
         start = f"scan_in[{index}]"
@@ -311,7 +336,7 @@ def main():
     strays = []
     for name, component in components.items():
         found = SPARE_NAME.match(name)
-        if not name.startswith("spare_"):
+        if not name.startswith("spare_") or GATE_NAME.match(name) or name == ENABLE_NAME:
             continue
         if found is None or found.group(2) not in KINDS:
             strays.append(name)
@@ -398,10 +423,11 @@ def main():
                 net, others = layout.other_pins(name, pin)
                 if kind == "tielo":
                     foreign = [f"{unescape(inst)}/{other}" for inst, other in others
-                               if inst not in members.values() or layout.direction(inst, other) != "INPUT"]
+                               if (inst not in members.values() or layout.direction(inst, other) != "INPUT")
+                               and (inst, other) != (ENABLE_NAME, "D")]
                     if net != low or foreign:
                         check(False, f"open output {name}", f"{pin} on {unescape(net) if net else 'no net'}, "
-                              f"{low} expected with its cluster's inputs alone"
+                              f"{low} expected with its cluster's inputs alone (and the enable register's D)"
                               + (f", also drives {', '.join(foreign[:4])}" if foreign else ""))
                         counts["outputs"] += 1
                         taken.add(name)
@@ -429,6 +455,7 @@ def main():
     core_reset = reset_roots.most_common(1)[0][0] if reset_roots else None
     flop_names = {}
     flop_failures = 0
+    groups = defaultdict(list)
     for number in sorted(clusters):
         name = clusters[number].get("flop")
         if name is None:
@@ -446,8 +473,14 @@ def main():
         clock_root, gate = layout.root(clock) if clock else (None, None)
         if clock is None or clock_root is None:
             problems.append("CLK unconnected")
-        elif clock_root != "clk" or gate:
-            problems.append(f"CLK from {clock_root}" + (f" through gate {unescape(gate)}" if gate else ""))
+        elif clock_root != "clk":
+            problems.append(f"CLK from {clock_root}")
+        elif gate is None:
+            problems.append("CLK on the ungated clk tree")
+        elif not GATE_NAME.match(gate):
+            problems.append(f"CLK through gate {unescape(gate)}, no spare clock gate")
+        else:
+            groups[gate].append(name)
         reset = pin_net.get((name, "RESET_B"))
         reset_root = layout.root(reset)[0] if reset else None
         if reset is None or reset_root is None:
@@ -464,8 +497,97 @@ def main():
             flop_failures += 1
             check(False, f"flop {name}", "; ".join(problems))
     if not flop_failures:
-        check(True, "spare flops", f"{len(flop_names)}, unused ones with D on the low net, every one with CLK on "
-              f"the ungated clk tree, RESET_B on the core reset tree ({core_reset}), SCE on scan_en's tree")
+        check(True, "spare flops", f"{len(flop_names)}, unused ones with D on the low net, every one with CLK "
+              f"behind a spare clock gate, RESET_B on the core reset tree ({core_reset}), SCE on scan_en's tree")
+
+    # spare clock gates: on the ungated tree, enabled by the enable register
+    # alone unless a change has opened them, at most GROUP_LIMIT flops each
+    gates = sorted((name for name in components if GATE_NAME.match(name)),
+                   key=lambda item: int(GATE_NAME.match(item).group(1)))
+    check(bool(gates), "spare clock gates", f"{len(gates)} spare_gate_* instances")
+    gate_failures = 0
+    for gate in gates:
+        problems = []
+        master = components[gate]["master"]
+        if master != GATE_MASTER:
+            problems.append(f"a {master}, not {GATE_MASTER}")
+        clock = pin_net.get((gate, "CLK"))
+        clock_root, above = layout.root(clock) if clock else (None, None)
+        if clock_root != "clk" or above is not None:
+            problems.append(f"CLK from {clock_root}" + (f" through gate {unescape(above)}" if above else "")
+                            + ", not the ungated clk tree")
+        enable = pin_net.get((gate, "GATE"))
+        enable_root = layout.root(enable)[0] if enable else None
+        if gate in used:
+            print(f"OPENED {gate}: GATE from {enable_root}")
+        elif enable_root != f"{ENABLE_NAME}/Q":
+            problems.append(f"GATE from {enable_root}, not {ENABLE_NAME}/Q")
+        test = pin_net.get((gate, "SCE"))
+        test_root = layout.root(test)[0] if test else None
+        if test_root != "scan_en":
+            problems.append(f"SCE from {test_root}, not scan_en")
+        output = pin_net.get((gate, "GCLK"))
+        sinks = layout.sinks(output) if output else []
+        strangers = [f"{unescape(inst)}/{pin}" for inst, pin in sinks if inst not in flop_names]
+        if strangers:
+            problems.append(f"GCLK also clocks {', '.join(strangers[:4])}")
+        members = groups.get(gate, [])
+        if not members or len(members) > GROUP_LIMIT:
+            problems.append(f"{len(members)} spare flops, 1 to {GROUP_LIMIT} expected")
+        gate_at = centre(components[gate], masters) if components[gate]["at"] else None
+        farthest = max((abs(centre(components[flop], masters)[0] - gate_at[0])
+                        + abs(centre(components[flop], masters)[1] - gate_at[1])
+                        for flop in members if components[flop]["at"]), default=0.0) if gate_at else float("nan")
+        clusters_of = " ".join(str(flop_names[flop]) for flop in sorted(members, key=lambda item: flop_names[item]))
+        print(f"GROUP {gate}: {len(members)} flops of clusters {clusters_of}, farthest {farthest:.1f} um")
+        if problems:
+            gate_failures += 1
+            check(False, f"gate {gate}", "; ".join(problems))
+    if gates and not gate_failures:
+        sizes = Counter(len(members) for members in groups.values())
+        check(True, "gate groups", f"{len(gates)} gates on the ungated clk tree, each enabled by {ENABLE_NAME} "
+              f"and scan_en, clocking spare flops alone, groups of "
+              + ", ".join(f"{size} flops x {count}" for size, count in sorted(sizes.items())))
+
+    # the enable register, the one spare flop on the ungated tree
+    problems = []
+    if ENABLE_NAME not in components:
+        problems.append("missing")
+    else:
+        if not FLOP_MASTER.match(components[ENABLE_NAME]["master"]):
+            problems.append(f"a {components[ENABLE_NAME]['master']}")
+        if ENABLE_NAME in dont_touch:
+            problems.append("dont_touch, which keeps the tree builder off its clock")
+        clock = pin_net.get((ENABLE_NAME, "CLK"))
+        clock_root, above = layout.root(clock) if clock else (None, None)
+        if clock_root != "clk" or above is not None:
+            problems.append(f"CLK from {clock_root}" + (f" through gate {unescape(above)}" if above else "")
+                            + ", not the ungated clk tree")
+        data = pin_net.get((ENABLE_NAME, "D"))
+        tie = re.fullmatch(r"spare_(\d+)_low", data or "")
+        if tie is None:
+            problems.append(f"D on {unescape(data) if data else 'no net'}, not a cluster's low net")
+        reset = pin_net.get((ENABLE_NAME, "RESET_B"))
+        if (layout.root(reset)[0] if reset else None) != core_reset:
+            problems.append(f"RESET_B not on the core reset tree ({core_reset})")
+        test = pin_net.get((ENABLE_NAME, "SCE"))
+        if (layout.root(test)[0] if test else None) != "scan_en":
+            problems.append("SCE not on scan_en's tree")
+        output = pin_net.get((ENABLE_NAME, "Q"))
+        loads = layout.sinks(output) if output else []
+        enabled = {inst for inst, pin in loads if pin == "GATE" and GATE_NAME.match(inst)}
+        strangers = [f"{unescape(inst)}/{pin}" for inst, pin in loads
+                     if not (pin == "GATE" and GATE_NAME.match(inst)) and pin != "SCD"]
+        closed = [gate for gate in gates if gate not in used and gate not in enabled]
+        if strangers:
+            problems.append(f"Q also drives {', '.join(strangers[:4])}")
+        if closed:
+            problems.append(f"Q misses {', '.join(closed[:4])}")
+    if problems:
+        check(False, f"enable {ENABLE_NAME}", "; ".join(problems))
+    else:
+        check(True, "enable register", f"{ENABLE_NAME} on the ungated clk tree, D on {data}, RESET_B on the core "
+              f"reset tree, SCE on scan_en's tree, Q enabling {len(enabled)} gates")
 
     # scan chains
     chain_count = len([port for port in ports if re.fullmatch(r"scan_in\[\d+\]", port)])
@@ -474,7 +596,7 @@ def main():
     summary = []
     for index in range(chain_count):
         members, fault = layout.chain(index)
-        spares = [inst for inst in members if inst in flop_names]
+        spares = [inst for inst in members if inst in flop_names or inst == ENABLE_NAME]
         for inst in spares:
             on_chain[inst] = index
         summary.append(f"{index}: {len(spares)} of {len(members)}")
@@ -482,8 +604,8 @@ def main():
             chain_failures += 1
             check(False, f"chain {index}", f"scan_in[{index}] {fault}, {len(spares)} spare flops before it")
     check(chain_count > 0, "chains", f"{chain_count} scan_in ports")
-    for name in sorted(flop_names, key=lambda item: flop_names[item]):
-        if name not in on_chain:
+    for name in sorted(flop_names, key=lambda item: flop_names[item]) + [ENABLE_NAME]:
+        if name in components and name not in on_chain:
             chain_failures += 1
             check(False, f"scan chain {name}", "on no scan chain")
     if not chain_failures:
