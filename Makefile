@@ -474,6 +474,8 @@ signoff:
 	$(call signoff_step,reports,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) reports REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics)
 	$(call signoff_step,check-floorplan,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) check-floorplan)
 	$(call signoff_step,views-check,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) views-check VIEWS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics)
+	$(call signoff_step,lef-compare,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) lef-compare)
+	$(call signoff_step,lef-compare-bad,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) lef-compare-bad)
 	$(call signoff_step,density,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) density)
 	$(call signoff_step,stall-count,$(MAKE) stall-count-test)
 	$(call signoff_step,mbist-faults,$(MAKE) mbist-faults)
@@ -485,6 +487,36 @@ signoff:
 	$(call signoff_step,clock-levels,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) clock-levels REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics)
 	@cat $(SIGNOFF_LOGS)/verdicts.txt
 	! grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/verdicts.txt
+
+# The hand-off LEF must keep the outline and every pin of release 1.5, whose
+# outline and pins are kept in LEF_REFERENCE. make lef-reference writes that
+# file from the release 1.5 LEF (LEF_REFERENCE_SOURCE, views/mbe.lef of flow
+# run eco2 built from commit 316e2d4). The comparison must fail on a copy
+# with two pins swapped.
+LEF_REFERENCE = tests/fixtures/release_1.5/mbe.lef
+LEF_REFERENCE_SOURCE ?=
+LEF_CHANGED ?= $(FLOW_WORK)/views/mbe.lef
+LEF_BAD = build/lef-compare-bad
+
+.PHONY: lef-reference lef-compare lef-compare-bad
+lef-reference:
+	@test -f "$(LEF_REFERENCE_SOURCE)" || { echo "lef-reference: LEF_REFERENCE_SOURCE names no LEF"; exit 1; }
+	mkdir -p $(dir $(LEF_REFERENCE))
+	$(PYTHON) scripts/lef_compare.py --base $(LEF_REFERENCE_SOURCE) --write-reference $(LEF_REFERENCE) \
+	  --reference-command "make lef-reference"
+
+lef-compare:
+	$(PYTHON) scripts/lef_compare.py --base $(LEF_REFERENCE) --changed $(LEF_CHANGED)
+
+lef-compare-bad:
+	mkdir -p $(LEF_BAD)
+	sed -e 's/s_axis_tdata\[0\]/s_axis_tdata[x]/g; s/s_axis_tdata\[1\]/s_axis_tdata[0]/g; s/s_axis_tdata\[x\]/s_axis_tdata[1]/g' \
+	  $(LEF_CHANGED) >$(LEF_BAD)/mbe.lef
+	$(PYTHON) scripts/lef_compare.py --base $(LEF_REFERENCE) --changed $(LEF_BAD)/mbe.lef >$(LEF_BAD)/report.txt; \
+	  test $$? -eq 1
+	grep -F "FAIL pins: 197 pins, missing [], added [], direction, use or shapes differ ['s_axis_tdata[0]', 's_axis_tdata[1]']" \
+	  $(LEF_BAD)/report.txt
+	@echo "lef-compare-bad: the swapped pins are reported"
 
 # The feed points of the IR analysis follow the TopMetal1 straps of the
 # final layout. They are computed under build/ and must equal the committed
