@@ -88,9 +88,10 @@ check-floorplan-bad:
 # coverage, the bench again in the simulator with the RTL's assertions live,
 # the four-state reset check, the unit test of the stall counter,
 # the SRAM access counts of the workload, the planted faults of the memory
-# test and the others that need no layout, then the flow through placement
-# with its checks, the placed netlist with its stitched chains proved equal
-# to the RTL, and the early sign-off on the placed layout
+# test, the proof of mutant 29 and the others that need no layout, then the
+# flow through placement with its checks, the placed netlist with its
+# stitched chains proved equal to the RTL, and the early sign-off on the
+# placed layout
 .PHONY: ci ci-function
 ci-function:
 	cd model && $(PYTHON) test_model.py
@@ -106,6 +107,8 @@ ci-function:
 	$(MAKE) mbist-faults
 	$(MAKE) mbist-faults-bad
 	$(MAKE) sram-enables-bad
+	$(MAKE) mutant29-proof
+	$(MAKE) mutant29-proof-bad
 	$(MAKE) views-guard-bad
 
 ci: ci-function place check-floorplan check-floorplan-bad check-flow
@@ -431,6 +434,39 @@ sram-enables-bad:
 	! grep -F 'u_history' $(SRAM_ENABLES_BAD)/resets.log | grep -qF 'u_enable_monitor'
 	grep -q '^BENCH FAIL' $(SRAM_ENABLES_BAD)/resets.log
 	@echo "sram-enables-bad: the running-sum macros enabled after the core reset are reported"
+
+# Proof that mutant 29 of the configured draw, in_odd of pass 1's pairing
+# stage stuck at 1, changes no signal while scan_en is low. Pass 0 feeds the
+# unmutated stage and a copy that the proof script mutates, with the SRAM
+# read data free. Only a proved result passes.
+MUTANT29_DIR ?= build/formal/mutant29
+MUTANT29_WORK = $(abspath $(MUTANT29_DIR))
+
+.PHONY: mutant29-proof mutant29-proof-bad
+mutant29-proof:
+	mkdir -p $(MUTANT29_DIR)
+	(cd tests/formal/mutant29 && sby -f -d $(MUTANT29_WORK)/proof mutant29.sby proof) \
+	  >$(MUTANT29_DIR)/proof.log 2>&1; status=$$?; \
+	  grep -E 'summary: engine_0 .* returned|DONE' $(MUTANT29_DIR)/proof.log; test $$status -eq 0
+	grep -qF 'DONE (PASS, rc=0)' $(MUTANT29_DIR)/proof.log
+
+# the proof must fail with the stage fed from a free input in place of pass
+# 0, and with the partner term of the assertion at 0, which shows that an
+# even pixel waits in a reached state
+mutant29-proof-bad:
+	mkdir -p $(MUTANT29_DIR)
+	for task in free_input no_partner; do \
+	  (cd tests/formal/mutant29 && sby -f -d $(MUTANT29_WORK)/$$task mutant29.sby $$task) \
+	    >$(MUTANT29_DIR)/$$task.log 2>&1; status=$$?; \
+	  grep -E 'failed assertion|DONE' $(MUTANT29_DIR)/$$task.log; \
+	  test $$status -eq 2 || { echo "mutant29-proof-bad: $$task ended with $$status, not a failed proof"; exit 1; }; \
+	  grep -qF 'DONE (FAIL, rc=2)' $(MUTANT29_DIR)/$$task.log \
+	    && grep -qF 'counterexample trace:' $(MUTANT29_DIR)/$$task.log \
+	    && grep -qF 'failed assertion mutant29_harness.reference_partner' $(MUTANT29_DIR)/$$task.log \
+	    || { echo "mutant29-proof-bad: $$task failed without a counterexample to reference_partner"; exit 1; }; \
+	done
+	grep -qF 'failed assertion mutant29_harness.mutant_valid' $(MUTANT29_DIR)/free_input.log
+	@echo "mutant29-proof-bad: both variants fail with a counterexample"
 
 # The whole sign-off, outside CI: synthesis and the flow to GDS in a run of
 # its own, from nothing, then the sign-off command and the project's own

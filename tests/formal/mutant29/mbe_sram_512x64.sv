@@ -1,0 +1,15 @@
+module mbe_sram_512x64 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        hold,
+  input  logic        test_mode,
+  input  logic        write,
+  input  logic [8:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  // read data free on every step
+  assign read_data = $anyseq;
+
+endmodule
