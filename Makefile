@@ -268,32 +268,44 @@ density-bad:
 	grep -F 'density: FAIL, cannot read' $(DENSITY_BAD)/cut.log
 	@echo "density-bad: the missing layer and the unreadable GDS are reported"
 
-# power of a sign-off run by class over the workload window, the spare cells
-# and the spare flops' share of their clock buffers included, with SRAM
+# power of a sign-off run by class over the workload window, the spare line
+# and the spare cells' share of shared clock buffers included, with SRAM
 # accesses and gate enables from its activity; a report, as sign-off alone
 # judges the energy, but it fails when the classes miss power_mw by over 0.1%
+# or the spare line in operation draws more than POWER_SPARE_MAX_MW
 POWER_RUN ?= build/signoff/$(SIGNOFF_RUN)
 POWER_RESULTS ?=
 POWER_OUT ?= $(POWER_RUN)-power.txt
 POWER_GATES ?= $(POWER_OUT:.txt=-gates.tsv)
 POWER_NETLIST = $(if $(POWER_RESULTS),--netlist $(POWER_RESULTS)/6_final.v)
+POWER_SPARE_MAX_MW ?= 0.15
+POWER_CLASSES = $(PYTHON) scripts/power_classes.py --run $(POWER_RUN) $(POWER_NETLIST) \
+	--spare-max-mw $(POWER_SPARE_MAX_MW)
 
 .PHONY: power-report power-report-bad
 power-report:
-	$(PYTHON) scripts/power_classes.py --run $(POWER_RUN) $(POWER_NETLIST) --out $(POWER_OUT) --gates $(POWER_GATES)
+	$(POWER_CLASSES) --out $(POWER_OUT) --gates $(POWER_GATES)
 
-# the report must fail on the run's power table with one SRAM row taken out
+# the report must fail on the run's power table with one SRAM row taken out,
+# and on a copy in which every spare flop draws what one drew alone when it
+# was clocked on every edge (release 1.5, 4.39 uW without its leaves)
 POWER_BAD = build/power-bad
+POWER_BAD_SPARE_W = 4.39e-6
 power-report-bad:
 	@test -f $(POWER_RUN)/power/instances.tsv || { echo "power-report-bad: no $(POWER_RUN)/power/instances.tsv"; exit 1; }
 	mkdir -p $(POWER_BAD)
 	awk -F'\t' '$$2 ~ /^RM_IHPSG13_/ && !done {done = 1; next} {print}' $(POWER_RUN)/power/instances.tsv \
 	  >$(POWER_BAD)/instances.tsv
-	$(PYTHON) scripts/power_classes.py --run $(POWER_RUN) $(POWER_NETLIST) --instances $(POWER_BAD)/instances.tsv \
-	  >$(POWER_BAD)/power.txt; test $$? -eq 1
+	$(POWER_CLASSES) --instances $(POWER_BAD)/instances.tsv >$(POWER_BAD)/power.txt; test $$? -eq 1
 	grep -E "^FAIL classes add up to [0-9.]+ mW, sign-off's power_mw is [0-9.]+ mW" $(POWER_BAD)/power.txt
 	grep -Fx 'POWER CLASSES FAIL' $(POWER_BAD)/power.txt
-	@echo "power-report-bad: the missing SRAM row is reported"
+	awk -F'\t' -v OFS='\t' -v watts=$(POWER_BAD_SPARE_W) \
+	  '$$1 ~ /^spare_[0-9]+_flop$$/ {$$3 = sprintf("%.6e", watts - $$4 - $$5); $$6 = watts; changed++} {print} \
+	  END {if (!changed) exit 1}' $(POWER_RUN)/power/instances.tsv >$(POWER_BAD)/spare_instances.tsv
+	$(POWER_CLASSES) --instances $(POWER_BAD)/spare_instances.tsv >$(POWER_BAD)/spare_power.txt; test $$? -eq 1
+	grep -E "^FAIL spare line [0-9.]+ mW is above its bar of $(POWER_SPARE_MAX_MW) mW$$" $(POWER_BAD)/spare_power.txt
+	grep -Fx 'POWER CLASSES FAIL' $(POWER_BAD)/spare_power.txt
+	@echo "power-report-bad: the missing SRAM row and the spare flops clocked on every edge are reported"
 
 # Own unit test of the stall counter at a width of 4. It runs outside
 # sign-off, because no bench run reaches the saturation of the 24-bit count.

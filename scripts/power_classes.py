@@ -27,11 +27,13 @@ FAMILIES = [
 ]
 
 SPARE = re.compile(r"spare_\d+_(\w+)")
+SPARE_GATE = re.compile(r"spare_gate_\d+")
+SPARE_ENABLE = "spare_enable"
 
 CLASS_ROWS = [
     ("macro", "SRAM macros"),
     ("flop", "flip-flops"),
-    ("spare flop", "spare flops"),
+    ("spare", "spare flops, clock gates, leaves"),
     ("gate", "clock gates"),
     ("clock clk", "clock buffers, clk"),
     ("clock ctl_clk", "clock buffers, ctl_clk"),
@@ -192,6 +194,53 @@ def tree_level(instance, buffers, instances, loads):
     return "gated leaf" if driven else "gated intermediate"
 
 
+def spare_part(name):
+    match = SPARE.fullmatch(name)
+    if match and match.group(1) == "flop":
+        return "flop"
+    if SPARE_GATE.fullmatch(name):
+        return "gate"
+    if name == SPARE_ENABLE:
+        return "enable"
+    return None
+
+
+def clock_loads(instance, instances, loads):
+    _, pins = instances[instance]
+    output = pins.get("X", pins.get("Y"))
+    return [(load, pin) for load, pin in loads.get(output, []) if load != instance]
+
+
+def spare_buffers(buffers, instances, loads):
+    below = {}
+
+    def count(buffer):
+        if buffer not in below:
+            spare = other = 0
+            for load, pin in clock_loads(buffer, instances, loads):
+                if load in buffers and pin == "A":
+                    load_spare, load_other = count(load)
+                    spare += load_spare
+                    other += load_other
+                elif pin == "CLK" and spare_part(load):
+                    spare += 1
+                else:
+                    other += 1
+            below[buffer] = (spare, other)
+        return below[buffer]
+
+    for buffer in buffers:
+        count(buffer)
+    own = {buffer for buffer, (spare, other) in below.items() if spare and not other}
+    shared = {buffer for buffer, (spare, other) in below.items() if spare and other}
+    return own, shared
+
+
+def sizes_text(sizes):
+    return ", ".join(f"{cell} {number}" for cell, number in
+                     sorted(sizes.items(), key=lambda item: (item[0].split("_")[0], int(item[0].split("_")[-1]))))
+
+
 def unit_of(instance):
     parts = instance.split(".")
     units = [index for index, part in enumerate(parts[:-1]) if part.startswith("u_")]
@@ -269,15 +318,26 @@ def report(arguments):
             failures.append(f"{name} ({cell}) has power but no netlist cell")
 
     buffers, gates, sinks, strays, loads = trace_clocks(instances, ["clk", "ctl_clk"])
+    own_buffers, shared_buffers = spare_buffers(buffers, instances, loads)
 
     # classes
     classes = defaultdict(lambda: [0, 0.0])
     levels = defaultdict(lambda: [0, 0.0, Counter()])
+    spare_parts = defaultdict(lambda: [0, 0.0, Counter()])
     for name, (cell, total) in power.items():
         kind = family(cell)
-        spare = SPARE.fullmatch(name)
-        if spare:
-            kind = "spare flop" if spare.group(1) == "flop" else "spare gate"
+        part = spare_part(name) or ("buffer" if name in own_buffers else None)
+        if part:
+            expected = {"flop": "flop", "gate": "gate", "enable": "flop", "buffer": "buffer"}[part]
+            if kind != expected:
+                failures.append(f"{name} is {cell}, not a {expected} cell as its name says")
+            entry = spare_parts[part]
+            entry[0] += 1
+            entry[1] += total
+            entry[2][cell.replace("sg13g2_", "")] += 1
+            kind = "spare"
+        elif SPARE.fullmatch(name):
+            kind = "spare gate"
         elif kind == "buffer" and name in buffers:
             clock = buffers[name][0]
             level = tree_level(name, buffers, instances, loads)
@@ -303,15 +363,15 @@ def report(arguments):
                  f"{figures['sequential_power_mw']:.3f}, combinational {figures['combinational_power_mw']:.3f}, "
                  f"macro {figures['macro_power_mw']:.3f}")
     lines.append("")
-    lines.append(f"{'class':<30} {'cells':>7} {'mW':>8} {'share':>7} {'nJ':>9}")
+    lines.append(f"{'class':<34} {'cells':>7} {'mW':>8} {'share':>7} {'nJ':>9}")
     for key, label in CLASS_ROWS:
         count, watts = classes.get(key, (0, 0.0))
-        lines.append(f"{label:<30} {count:>7,} {watts * 1000:>8.3f} {percent(watts * 1000, total_mw):>6.1f}% "
+        lines.append(f"{label:<34} {count:>7,} {watts * 1000:>8.3f} {percent(watts * 1000, total_mw):>6.1f}% "
                      f"{watts * 1000 * to_nj:>9,.1f}")
-    lines.append(f"{'total':<30} {sum(count for count, _ in classes.values()):>7,} {total_mw:>8.3f} "
+    lines.append(f"{'total':<34} {sum(count for count, _ in classes.values()):>7,} {total_mw:>8.3f} "
                  f"{100.0:>6.1f}% {total_mw * to_nj:>9,.1f}")
     difference = round(percent(total_mw - figures["power_mw"], figures["power_mw"]), 3) + 0.0
-    lines.append(f"{'sign-off power_mw':<30} {'':>7} {figures['power_mw']:>8.3f} {difference:>+6.3f}% apart, at most "
+    lines.append(f"{'sign-off power_mw':<34} {'':>7} {figures['power_mw']:>8.3f} {difference:>+6.3f}% apart, at most "
                  f"{TOLERANCE * 100:g}%")
     if abs(total_mw - figures["power_mw"]) > TOLERANCE * figures["power_mw"]:
         failures.append(f"classes add up to {total_mw:.3f} mW, sign-off's power_mw is {figures['power_mw']:.3f} mW "
@@ -325,42 +385,57 @@ def report(arguments):
             if (clock, level) not in levels:
                 continue
             count, watts, sizes = levels[(clock, level)]
-            by_size = ", ".join(f"{cell} {number}" for cell, number in
-                                sorted(sizes.items(), key=lambda item: (item[0].split("_")[0], int(item[0].split("_")[-1]))))
             lines.append(f"{clock + ' ' + level:<28} {count:>6,} {watts * 1000:>8.3f} "
-                         f"{watts * 1000 * to_nj:>9,.1f}  {by_size}")
-    # Each clk buffer that clocks a spare flop directly is split over the
-    # clock pins that it drives, by count.
-    spare_flops = {name for name, (clock, _) in sinks.items() if clock == "clk" and SPARE.fullmatch(name)}
-    leaf_watts = 0.0
-    spare_watts = 0.0
-    leaves = 0
-    for name in buffers:
-        _, pins = instances[name]
-        driven = [load for load, pin in loads.get(pins.get("X", pins.get("Y")), []) if pin in ("CLK", "A_CLK")]
-        spared = [load for load in driven if load in spare_flops]
-        if not spared:
-            continue
-        watts = power[name][1] if name in power else 0.0
-        leaves += 1
-        leaf_watts += watts
-        spare_watts += watts * len(spared) / len(driven)
-    spare_count = sum(1 for name, (cell, _) in power.items() if family(cell) == "flop" and SPARE.fullmatch(name))
-    own_watts = classes.get("spare flop", (0, 0.0))[1]
-    ungated = levels[("clk", "ungated leaf")][1] if ("clk", "ungated leaf") in levels else 0.0
-    every = ungated + (levels[("clk", "gated leaf")][1] if ("clk", "gated leaf") in levels else 0.0)
-    lines.append(f"spare flops: {len(spare_flops)} of {spare_count} on the clk tree, clocked by {leaves} buffers that "
-                 f"take {leaf_watts * 1000:.3f} mW")
-    lines.append(f"spare flops' share of the clk leaves: {spare_watts * 1000:.3f} mW, "
-                 f"{percent(spare_watts, leaf_watts):.1f}% of those buffers, {percent(spare_watts, ungated):.1f}% of "
-                 f"the ungated leaves ({ungated * 1000:.3f} mW), {percent(spare_watts, every):.1f}% of all leaves "
-                 f"({every * 1000:.3f} mW); each buffer's power is split over the clock pins that it drives, by count")
-    if spare_count:
-        lines.append(f"spare flops with their share of the leaves: {(own_watts + spare_watts) * 1000:.3f} mW, "
-                     f"{(own_watts + spare_watts) * 1e6 / spare_count:.2f} uW a flop")
+                         f"{watts * 1000 * to_nj:>9,.1f}  {sizes_text(sizes)}")
     if strays:
         lines.append("other loads on clock nets, not followed: " +
                      ", ".join(f"{name} {count}" for name, count in sorted(strays.items())))
+
+    # spare line
+    spare_count, spare_watts = classes.get("spare", (0, 0.0))
+    spare_mw = spare_watts * 1000
+    lines.append("")
+    lines.append(f"{'spare line in operation':<34} {'cells':>7} {'mW':>8} {'nJ':>9}  cells by size")
+    for part, label in [("gate", "spare clock gates"), ("enable", "spare enable register"), ("flop", "spare flops"),
+                        ("buffer", "their own clock buffers")]:
+        count, watts, sizes = spare_parts.get(part, (0, 0.0, Counter()))
+        lines.append(f"{label:<34} {count:>7,} {watts * 1000:>8.3f} {watts * 1000 * to_nj:>9,.1f}  "
+                     f"{sizes_text(sizes)}".rstrip())
+    lines.append(f"{'spare line':<34} {spare_count:>7,} {spare_mw:>8.3f} {spare_mw * to_nj:>9,.1f}  "
+                 f"at most {arguments.spare_max_mw:g} mW")
+
+    spare_flops = [name for name in power if spare_part(name) == "flop"]
+    if not spare_flops:
+        failures.append("no spare flop (spare_N_flop) in the power table, so the spare line has nothing to judge")
+    ungated_spares = sum(1 for name in spare_flops if name in sinks and sinks[name][1] is None)
+    gated_spares = sum(1 for name in spare_flops if name in sinks and SPARE_GATE.fullmatch(sinks[name][1] or ""))
+    lines.append(f"spare flops: {len(spare_flops)}, {ungated_spares} on the ungated clk tree, {gated_spares} behind "
+                 f"spare clock gates, {len(spare_flops) - ungated_spares - gated_spares} elsewhere")
+
+    # A shared buffer's power is split over the clock pins and buffer inputs
+    # that it drives, by count; an input of a buffer of the spare line counts
+    # as a spare pin. The share stays in the clock buffer lines.
+    shared_watts = 0.0
+    share_watts = 0.0
+    shared_levels = Counter()
+    for name in shared_buffers:
+        driven = clock_loads(name, instances, loads)
+        spared = [load for load, pin in driven if (pin == "CLK" and spare_part(load)) or
+                  (pin == "A" and load in own_buffers)]
+        watts = power[name][1] if name in power else 0.0
+        shared_watts += watts
+        share_watts += watts * len(spared) / len(driven)
+        shared_levels[f"{buffers[name][0]} {tree_level(name, buffers, instances, loads)}"] += 1
+    by_level = ", ".join(f"{level} {count}" for level, count in sorted(shared_levels.items()))
+    lines.append(f"shared clock buffers: {len(shared_buffers)} clock spare cells and other sinks "
+                 f"({by_level or 'none'}), {shared_watts * 1000:.3f} mW")
+    lines.append(f"note, not in the spare line: the spare cells' share of the shared buffers is "
+                 f"{share_watts * 1000:.3f} mW, each buffer split over the clock pins and buffer inputs that it drives")
+    if spare_flops:
+        lines.append(f"spare line with that share: {(spare_watts + share_watts) * 1000:.3f} mW, "
+                     f"{(spare_watts + share_watts) * 1e6 / len(spare_flops):.2f} uW a spare flop")
+    if spare_mw > arguments.spare_max_mw:
+        failures.append(f"spare line {spare_mw:.3f} mW is above its bar of {arguments.spare_max_mw:g} mW")
 
     # memories
     lines.append("")
@@ -477,6 +552,7 @@ def main():
     parser.add_argument("--netlist", help="layout netlist, if not the run's own")
     parser.add_argument("--out", help="file for the table")
     parser.add_argument("--gates", help="file for every clock gate's share of edges and load")
+    parser.add_argument("--spare-max-mw", type=float, required=True, help="bar of the spare line in operation")
     arguments = parser.parse_args()
 
     try:
