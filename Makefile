@@ -367,6 +367,43 @@ sram-counts-bad:
 	grep -E 'FAIL, repeated reads cost [0-9.]+ mW, more than' $(SRAM_COUNTS_DIR)/bad/counts.txt
 	@echo "sram-counts-bad: the log without one macro and the schedulers without the repeat test both fail"
 
+# workload energy of a sign-off run with the SRAM energy from the access
+# counts of make sram-counts in place of sign-off's own SRAM power; it fails
+# above ENERGY_COUNTS_MAX_NJ
+ENERGY_RUN ?= build/signoff/$(SIGNOFF_RUN)
+ENERGY_COUNTS_JSON ?= $(SRAM_COUNTS_DIR)/counts.json
+ENERGY_COUNTS_MAX_NJ ?= 41200
+ENERGY_COUNTS_OUT ?= $(ENERGY_RUN)-energy-counts.txt
+ENERGY_COUNTS = $(PYTHON) scripts/energy_counts.py --run $(ENERGY_RUN) --max-nj $(ENERGY_COUNTS_MAX_NJ)
+
+.PHONY: energy-counts energy-counts-bad
+energy-counts:
+	$(ENERGY_COUNTS) --counts $(ENERGY_COUNTS_JSON) --out $(ENERGY_COUNTS_OUT)
+
+# the report must fail on a copy of the counts without pass 1's running-sum
+# macro 1, and on one whose reads and writes of every macro are 5% higher
+# (about 1,150 nJ more on the release 1.5 counts)
+ENERGY_BAD = build/energy-bad
+energy-counts-bad:
+	@test -f $(ENERGY_COUNTS_JSON) || { echo "energy-counts-bad: no $(ENERGY_COUNTS_JSON), run make sram-counts first"; exit 1; }
+	mkdir -p $(ENERGY_BAD)
+	$(PYTHON) -c 'import json, sys; counts = json.load(open(sys.argv[1])); \
+	  counts["macros"] = [row for row in counts["macros"] if row["macro"] != sys.argv[2]]; \
+	  json.dump(counts, open(sys.argv[3], "w"), indent=1)' \
+	  $(ENERGY_COUNTS_JSON) 'u_pass1.u_sumstore.g_macro[1].u_sram' $(ENERGY_BAD)/missing_macro.json
+	$(ENERGY_COUNTS) --counts $(ENERGY_BAD)/missing_macro.json >$(ENERGY_BAD)/missing_macro.txt; test $$? -eq 1
+	grep -Fx 'FAIL no counts of u_pass1.u_sumstore.g_macro[1].u_sram in $(ENERGY_BAD)/missing_macro.json' \
+	  $(ENERGY_BAD)/missing_macro.txt
+	$(PYTHON) -c 'import json, math, sys; counts = json.load(open(sys.argv[1])); \
+	  [row.update(reads=math.ceil(row["reads"] * 1.05), writes=math.ceil(row["writes"] * 1.05)) for row in counts["macros"]]; \
+	  json.dump(counts, open(sys.argv[2], "w"), indent=1)' \
+	  $(ENERGY_COUNTS_JSON) $(ENERGY_BAD)/raised.json
+	$(ENERGY_COUNTS) --counts $(ENERGY_BAD)/raised.json >$(ENERGY_BAD)/raised.txt; test $$? -eq 1
+	grep -E '^FAIL workload energy with the SRAM access counts [0-9,.]+ nJ is above its bar of [0-9,]+ nJ$$' \
+	  $(ENERGY_BAD)/raised.txt
+	grep -Fx 'ENERGY COUNTS FAIL' $(ENERGY_BAD)/raised.txt
+	@echo "energy-counts-bad: the missing macro and the raised accesses are reported"
+
 # Planted faults of the memory test, outside sign-off, because the bench has
 # no reach into the design. The project's own SRAM models take the place of
 # the kit's. Every fault must end with mbist_fail high and exactly its
@@ -458,6 +495,7 @@ SIGNOFF_LOGS = build/signoff/$(SIGNOFF_RUN)-logs
 SIGNOFF_PARASITICS = build/signoff/$(SIGNOFF_RUN)-parasitics
 # relative, so that the faults of the sign-off plant their inputs in its copy
 SIGNOFF_RESULTS = build/flow/$(SIGNOFF_RUN)/results/ihp-sg13g2/mbe/base
+SIGNOFF_COUNTS = build/signoff/$(SIGNOFF_RUN)-sram-counts
 
 define signoff_step
 	$(2) >$(SIGNOFF_LOGS)/$(1).log 2>&1; status=$$?; \
@@ -467,7 +505,7 @@ endef
 
 .PHONY: signoff
 signoff:
-	rm -rf $(SYNTH_DIR) build/flow/$(SIGNOFF_RUN) $(SIGNOFF_LOGS)
+	rm -rf $(SYNTH_DIR) build/flow/$(SIGNOFF_RUN) $(SIGNOFF_LOGS) $(SIGNOFF_COUNTS)
 	mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) synth
 	$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) gds
@@ -491,6 +529,9 @@ signoff:
 	$(call signoff_step,mbist-faults,$(MAKE) mbist-faults)
 	$(call signoff_step,mbist-netlist,$(MAKE) mbist-faults-netlist MBIST_FAULTS_NETLIST=$(SIGNOFF_RESULTS)/6_final.v)
 	$(call signoff_step,power-report,$(MAKE) power-report POWER_RUN=$(SIGNOFF_OUT) POWER_RESULTS=$(SIGNOFF_RESULTS))
+	$(call signoff_step,sram-counts,$(MAKE) sram-counts SRAM_COUNTS_DIR=$(SIGNOFF_COUNTS))
+	$(call signoff_step,energy-counts,$(MAKE) energy-counts ENERGY_RUN=$(SIGNOFF_OUT) SRAM_COUNTS_DIR=$(SIGNOFF_COUNTS))
+	$(call signoff_step,energy-counts-bad,$(MAKE) energy-counts-bad ENERGY_RUN=$(SIGNOFF_OUT) SRAM_COUNTS_DIR=$(SIGNOFF_COUNTS))
 	$(call signoff_step,decap-report,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) decap-report)
 	$(call signoff_step,spare-report,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) spare-report)
 	$(call signoff_step,spare-report-bad,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) spare-report-bad)
