@@ -271,32 +271,44 @@ density-bad:
 	grep -F 'density: FAIL, cannot read' $(DENSITY_BAD)/cut.log
 	@echo "density-bad: the missing layer and the unreadable GDS are reported"
 
-# power of a sign-off run by class over the workload window, the spare cells
-# and the spare flops' share of their clock buffers included, with SRAM
+# power of a sign-off run by class over the workload window, the spare line
+# and the spare cells' share of shared clock buffers included, with SRAM
 # accesses and gate enables from its activity; a report, as sign-off alone
 # judges the energy, but it fails when the classes miss power_mw by over 0.1%
+# or the spare line in operation draws more than POWER_SPARE_MAX_MW
 POWER_RUN ?= build/signoff/$(SIGNOFF_RUN)
 POWER_RESULTS ?=
 POWER_OUT ?= $(POWER_RUN)-power.txt
 POWER_GATES ?= $(POWER_OUT:.txt=-gates.tsv)
 POWER_NETLIST = $(if $(POWER_RESULTS),--netlist $(POWER_RESULTS)/6_final.v)
+POWER_SPARE_MAX_MW ?= 0.15
+POWER_CLASSES = $(PYTHON) scripts/power_classes.py --run $(POWER_RUN) $(POWER_NETLIST) \
+	--spare-max-mw $(POWER_SPARE_MAX_MW)
 
 .PHONY: power-report power-report-bad
 power-report:
-	$(PYTHON) scripts/power_classes.py --run $(POWER_RUN) $(POWER_NETLIST) --out $(POWER_OUT) --gates $(POWER_GATES)
+	$(POWER_CLASSES) --out $(POWER_OUT) --gates $(POWER_GATES)
 
-# the report must fail on the run's power table with one SRAM row taken out
+# the report must fail on the run's power table with one SRAM row taken out,
+# and on a copy in which every spare flop draws what one drew alone when it
+# was clocked on every edge (release 1.5, 4.39 uW without its leaves)
 POWER_BAD = build/power-bad
+POWER_BAD_SPARE_W = 4.39e-6
 power-report-bad:
 	@test -f $(POWER_RUN)/power/instances.tsv || { echo "power-report-bad: no $(POWER_RUN)/power/instances.tsv"; exit 1; }
 	mkdir -p $(POWER_BAD)
 	awk -F'\t' '$$2 ~ /^RM_IHPSG13_/ && !done {done = 1; next} {print}' $(POWER_RUN)/power/instances.tsv \
 	  >$(POWER_BAD)/instances.tsv
-	$(PYTHON) scripts/power_classes.py --run $(POWER_RUN) $(POWER_NETLIST) --instances $(POWER_BAD)/instances.tsv \
-	  >$(POWER_BAD)/power.txt; test $$? -eq 1
+	$(POWER_CLASSES) --instances $(POWER_BAD)/instances.tsv >$(POWER_BAD)/power.txt; test $$? -eq 1
 	grep -E "^FAIL classes add up to [0-9.]+ mW, sign-off's power_mw is [0-9.]+ mW" $(POWER_BAD)/power.txt
 	grep -Fx 'POWER CLASSES FAIL' $(POWER_BAD)/power.txt
-	@echo "power-report-bad: the missing SRAM row is reported"
+	awk -F'\t' -v OFS='\t' -v watts=$(POWER_BAD_SPARE_W) \
+	  '$$1 ~ /^spare_[0-9]+_flop$$/ {$$3 = sprintf("%.6e", watts - $$4 - $$5); $$6 = watts; changed++} {print} \
+	  END {if (!changed) exit 1}' $(POWER_RUN)/power/instances.tsv >$(POWER_BAD)/spare_instances.tsv
+	$(POWER_CLASSES) --instances $(POWER_BAD)/spare_instances.tsv >$(POWER_BAD)/spare_power.txt; test $$? -eq 1
+	grep -E "^FAIL spare line [0-9.]+ mW is above its bar of $(POWER_SPARE_MAX_MW) mW$$" $(POWER_BAD)/spare_power.txt
+	grep -Fx 'POWER CLASSES FAIL' $(POWER_BAD)/spare_power.txt
+	@echo "power-report-bad: the missing SRAM row and the spare flops clocked on every edge are reported"
 
 # Own unit test of the stall counter at a width of 4. It runs outside
 # sign-off, because no bench run reaches the saturation of the 24-bit count.
@@ -357,6 +369,43 @@ sram-counts-bad:
 	$(SRAM_COUNT) --log $(SRAM_COUNTS_DIR)/bad/workload.log >$(SRAM_COUNTS_DIR)/bad/counts.txt 2>&1; test $$? -eq 1
 	grep -E 'FAIL, repeated reads cost [0-9.]+ mW, more than' $(SRAM_COUNTS_DIR)/bad/counts.txt
 	@echo "sram-counts-bad: the log without one macro and the schedulers without the repeat test both fail"
+
+# workload energy of a sign-off run with the SRAM energy from the access
+# counts of make sram-counts in place of sign-off's own SRAM power; it fails
+# above ENERGY_COUNTS_MAX_NJ
+ENERGY_RUN ?= build/signoff/$(SIGNOFF_RUN)
+ENERGY_COUNTS_JSON ?= $(SRAM_COUNTS_DIR)/counts.json
+ENERGY_COUNTS_MAX_NJ ?= 41200
+ENERGY_COUNTS_OUT ?= $(ENERGY_RUN)-energy-counts.txt
+ENERGY_COUNTS = $(PYTHON) scripts/energy_counts.py --run $(ENERGY_RUN) --max-nj $(ENERGY_COUNTS_MAX_NJ)
+
+.PHONY: energy-counts energy-counts-bad
+energy-counts:
+	$(ENERGY_COUNTS) --counts $(ENERGY_COUNTS_JSON) --out $(ENERGY_COUNTS_OUT)
+
+# the report must fail on a copy of the counts without pass 1's running-sum
+# macro 1, and on one whose reads and writes of every macro are 5% higher
+# (about 1,150 nJ more on the release 1.5 counts)
+ENERGY_BAD = build/energy-bad
+energy-counts-bad:
+	@test -f $(ENERGY_COUNTS_JSON) || { echo "energy-counts-bad: no $(ENERGY_COUNTS_JSON), run make sram-counts first"; exit 1; }
+	mkdir -p $(ENERGY_BAD)
+	$(PYTHON) -c 'import json, sys; counts = json.load(open(sys.argv[1])); \
+	  counts["macros"] = [row for row in counts["macros"] if row["macro"] != sys.argv[2]]; \
+	  json.dump(counts, open(sys.argv[3], "w"), indent=1)' \
+	  $(ENERGY_COUNTS_JSON) 'u_pass1.u_sumstore.g_macro[1].u_sram' $(ENERGY_BAD)/missing_macro.json
+	$(ENERGY_COUNTS) --counts $(ENERGY_BAD)/missing_macro.json >$(ENERGY_BAD)/missing_macro.txt; test $$? -eq 1
+	grep -Fx 'FAIL no counts of u_pass1.u_sumstore.g_macro[1].u_sram in $(ENERGY_BAD)/missing_macro.json' \
+	  $(ENERGY_BAD)/missing_macro.txt
+	$(PYTHON) -c 'import json, math, sys; counts = json.load(open(sys.argv[1])); \
+	  [row.update(reads=math.ceil(row["reads"] * 1.05), writes=math.ceil(row["writes"] * 1.05)) for row in counts["macros"]]; \
+	  json.dump(counts, open(sys.argv[2], "w"), indent=1)' \
+	  $(ENERGY_COUNTS_JSON) $(ENERGY_BAD)/raised.json
+	$(ENERGY_COUNTS) --counts $(ENERGY_BAD)/raised.json >$(ENERGY_BAD)/raised.txt; test $$? -eq 1
+	grep -E '^FAIL workload energy with the SRAM access counts [0-9,.]+ nJ is above its bar of [0-9,]+ nJ$$' \
+	  $(ENERGY_BAD)/raised.txt
+	grep -Fx 'ENERGY COUNTS FAIL' $(ENERGY_BAD)/raised.txt
+	@echo "energy-counts-bad: the missing macro and the raised accesses are reported"
 
 # Planted faults of the memory test, outside sign-off, because the bench has
 # no reach into the design. The project's own SRAM models take the place of
@@ -482,6 +531,7 @@ SIGNOFF_LOGS = build/signoff/$(SIGNOFF_RUN)-logs
 SIGNOFF_PARASITICS = build/signoff/$(SIGNOFF_RUN)-parasitics
 # relative, so that the faults of the sign-off plant their inputs in its copy
 SIGNOFF_RESULTS = build/flow/$(SIGNOFF_RUN)/results/ihp-sg13g2/mbe/base
+SIGNOFF_COUNTS = build/signoff/$(SIGNOFF_RUN)-sram-counts
 
 define signoff_step
 	$(2) >$(SIGNOFF_LOGS)/$(1).log 2>&1; status=$$?; \
@@ -491,7 +541,7 @@ endef
 
 .PHONY: signoff
 signoff:
-	rm -rf $(SYNTH_DIR) build/flow/$(SIGNOFF_RUN) $(SIGNOFF_LOGS)
+	rm -rf $(SYNTH_DIR) build/flow/$(SIGNOFF_RUN) $(SIGNOFF_LOGS) $(SIGNOFF_COUNTS)
 	mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) synth
 	$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) gds
@@ -517,6 +567,9 @@ signoff:
 	$(call signoff_step,mbist-faults,$(MAKE) mbist-faults)
 	$(call signoff_step,mbist-netlist,$(MAKE) mbist-faults-netlist MBIST_FAULTS_NETLIST=$(SIGNOFF_RESULTS)/6_final.v)
 	$(call signoff_step,power-report,$(MAKE) power-report POWER_RUN=$(SIGNOFF_OUT) POWER_RESULTS=$(SIGNOFF_RESULTS))
+	$(call signoff_step,sram-counts,$(MAKE) sram-counts SRAM_COUNTS_DIR=$(SIGNOFF_COUNTS))
+	$(call signoff_step,energy-counts,$(MAKE) energy-counts ENERGY_RUN=$(SIGNOFF_OUT) SRAM_COUNTS_DIR=$(SIGNOFF_COUNTS))
+	$(call signoff_step,energy-counts-bad,$(MAKE) energy-counts-bad ENERGY_RUN=$(SIGNOFF_OUT) SRAM_COUNTS_DIR=$(SIGNOFF_COUNTS))
 	$(call signoff_step,decap-report,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) decap-report)
 	$(call signoff_step,spare-report,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) spare-report)
 	$(call signoff_step,spare-report-bad,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) spare-report-bad)
