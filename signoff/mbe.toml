@@ -59,6 +59,18 @@ name = "mbist_fail"
 modes = ["func"]
 output_pct = [0, 25]
 
+# Release 1.6 goals. The SRAM energy from the workload's access counts is a
+# fixed 3,994 nJ above sign-off's estimate of it, so the energy is held 70 nJ
+# inside the goal of 41,270 nJ on both ways of counting. The count-based
+# figure has a report of its own (make energy-counts).
+[[goal]]
+figure = "workload_energy_nj"
+max = 37200
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.033
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
