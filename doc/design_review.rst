@@ -16,7 +16,8 @@ each fixed in its plan. S1 to S5 are the findings on the spare cells, the
 1.4, each fixed in its plan, S4 also in the specification (Memory self-test,
 Mode changes). E1 to E3 are the findings on the metal-only change of release
 1.5, each fixed in its plan, E1 also in the specification (Memory self-test,
-Sequence).
+Sequence). G1 to G3 are the findings on the spare flops' gated branch of
+release 1.6.
 
 Bench runs are named by their test name. Every check named in the table
 passes at commit 22a8caa: the twelve bench runs, the four-state reset
@@ -42,8 +43,19 @@ sign-off of the change's configuration (``runs/eco2-1.rst``, Verification,
 Release 1.5). The minor notes of that review are met by the identifier
 patched in the model and in all three benches, the planted self-test faults
 run on the changed netlist, the digest check of the rebuilt release 1.4
-layout before the edits (``make eco2-base-check``), and a ceiling of 30
-rerouted nets for the 22 that the edit file touches.
+layout before the edits (``make eco2-base-check``, kept at commit 316e2d4),
+and a ceiling of 30 rerouted nets for the 22 that the edit file touches.
+
+G1 to G3 are the findings on the release 1.6 plan, which folds release 1.5
+into the RTL and puts the spare flops on a gated branch, each fixed in its
+plan. They are covered by the trial of the gated branch through the clock
+tree and its early sign-off (``runs/gates-1.rst``), the spare report and its
+bad input, the power report's spare line and the count-based energy report
+on the release layout, and the scratch metal change that opens one group
+(``runs/metal-eco-16.rst``). The minor notes of that review are met by the
+two energy goals, both derived from the same 3,994 nJ difference, the
+enable register exempted by name in the spare report, and the spare line,
+which counts the spare cells and the clock buffers that clock them alone.
 
 .. list-table::
    :header-rows: 1
@@ -436,3 +448,41 @@ rerouted nets for the 22 that the edit file touches.
        ``fieldmarks``, ``chroma``, ``stalls +seed=2``, ``stalls`` and
        ``resets`` fail), then on the patched RTL, the synthesized copy and
        the changed layout; mutant draw 27 of 30, 20 of 20
+   * - G1
+     - The gated branch is tried through global placement, but the spare
+       cells are inserted after it and the scan stitch and the clock tree
+       come later still. The trial database holds no spare gate, enable
+       register or spare flop, so an unclocked register or an unconstrained
+       scan data pin cannot show there, and the first run that could fail is
+       the release build.
+     - high
+     - The trial runs through spare insertion, the stitch and the clock tree,
+       and the early sign-off with its ``constrained`` check in both modes is
+       taken on that database.
+     - trial ``g1`` (early sign-off: no register clocked in no mode, no
+       unconstrained endpoint in either mode); spare line on the routed run
+       ``g2``, since sign-off's power check needs routed nets
+   * - G2
+     - The fallback of one spare flop for every fourth cluster puts 40 flops
+       on the ungated tree, 0.299 mW, above the spare line's cap, and leaves
+       the count-based energy 2 nJ under the goal before any trunk. The spare
+       report as written fails on every one of those flops.
+     - high
+     - The fallback is one flop for every eighth cluster (20 flops), and the
+       report would expect exactly those on the ungated tree. The gated
+       branch passed its trial, so the fallback was not built.
+     - spare report on the release layout (every spare flop behind a spare
+       gate, the enable register exempted by name) and its bad input, which
+       plants a spare flop on the ungated tree
+   * - G3
+     - At the first cap the count-based energy is 41,235 nJ. Opening one gate
+       of a 20-flop group by metal adds about 101 nJ (41,336 nJ), and moving
+       the flop's clock pin to a nearby leaf puts a ninth pin on a full leaf.
+     - high
+     - Groups of at most ten flops, the spare line capped at 0.15 mW, both
+       energy goals 70 nJ inside the goal, and a scratch metal change on the
+       release layout that opens one group and takes one of its flops into
+       service, judged with the power check.
+     - ``make power-report`` (spare line, bar 0.15 mW) and ``make
+       energy-counts`` (bar 41,200 nJ) with their bad inputs; sign-off goal
+       of 37,200 nJ; the scratch change's record
