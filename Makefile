@@ -198,6 +198,19 @@ clock-levels:
 	grep -E '^(NET|LEVELS) ' $(REPORT_DIR)/clock_levels.log >$(REPORT_DIR)/clock_levels.txt
 	grep '^LEVELS ' $(REPORT_DIR)/clock_levels.txt
 
+# the clk register spread at the slow corner: the earliest and latest
+# registers with their clock gates and tree depth, and the spread between
+# and within the gated branches; a report without a bar
+.PHONY: clock-spread
+clock-spread:
+	@test -n "$(REPORT_DEF)" || { echo "clock-spread: no layout in $(FLOW_RESULTS)"; exit 1; }
+	mkdir -p $(REPORT_DIR)
+	$(REPORT_SESSION) MBE_LIBS="$(call report_libs,slow_1p08V_125C)" MBE_SPEF="$(call report_spef,slow_1p08V_125C)" \
+	  MBE_SDC=constraints/mbe_func.sdc openroad -exit -no_init -threads 1 scripts/clock_spread.tcl \
+	  >$(REPORT_DIR)/clock_spread.log 2>&1
+	grep -E '^(SPREAD|EARLIEST|LATEST|DEPTH|BRANCH|BRANCHES) ' $(REPORT_DIR)/clock_spread.log >$(REPORT_DIR)/clock_spread.txt
+	grep -E '^(SPREAD|BRANCHES) ' $(REPORT_DIR)/clock_spread.txt
+
 # power of a layout at the typical corner with the workload activity of a
 # sign-off run (POWER_ACTIVITY), to judge a tree or register change before
 # routing; an estimate, since sign-off's power check decides
@@ -576,6 +589,7 @@ signoff:
 	$(call signoff_step,spare-report,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) spare-report)
 	$(call signoff_step,spare-report-bad,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) spare-report-bad)
 	$(call signoff_step,clock-levels,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) clock-levels REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics)
+	$(call signoff_step,clock-spread,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) clock-spread REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics)
 	@cat $(SIGNOFF_LOGS)/verdicts.txt
 	! grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/verdicts.txt
 
