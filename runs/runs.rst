@@ -7,8 +7,8 @@ the clock tree. Overflow is the global router's, first pass to last. Area is
 the standard-cell area in um2, filler cells aside. DRC counts the detailed
 router's violations. Run names are reused from one release to the next
 (``s1`` of release 1.4 is not ``s1`` of release 1.3), and the commit tells
-them apart. The rows after ``e1`` are those of release 1.4, and those from
-``eco2-scratch`` on of release 1.5.
+them apart. The rows after ``e1`` are those of release 1.4, those from
+``eco2-scratch`` on of release 1.5, and those from ``g1`` on of release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -677,3 +677,26 @@ them apart. The rows after ``e1`` are those of release 1.4, and those from
      - 0
      - 882,339
      - ``signoff-8.rst``
+   * - ``g1``
+     - c020a13 RTL, flow of 5837a94 before the grouping refinements
+     - clock tree; early sign-off on its database: lock, ``exceptions``,
+       ``constrained`` (both modes) and ``sdc`` pass, 36,570 timed endpoints
+     - +1.390
+     - 0
+     - +0.100
+     - not routed
+     - not routed
+     - 878,418
+     - ``gates-1.rst``
+   * - ``g2``, sign-off ``g2`` and ``g2-record``
+     - 5837a94 (release 1.6 flow, RTL of c020a13)
+     - GDS; whole sign-off: 30 checks pass, ``record`` fails on release
+       1.4's figures, then ``--record``; every own check of ``make
+       signoff`` passes; whole DRC deck
+     - +1.300
+     - 0
+     - +0.039
+     - 4,944 to 45, 0 at detailed route
+     - 0
+     - 884,839
+     - ``gates-1.rst``, ``signoff-9.rst``
