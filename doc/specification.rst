@@ -784,6 +784,13 @@ self-test keeps 17 gates, and the synthesized netlist of flow run ``e1`` has
      - The sequencer's state gate. Outside the drain the flag's next value is
        its own, so the wider enable leaves it as it was.
 
+The RTL of release 1.5 drops the parity register at the input buffer, which
+only the release 1.4 input stop read, together with its gate. Release 1.5
+itself was made by metal, so its layout keeps both, with the register's D
+input tied low (Release 1.5). From release 1.6 the RTL carries the change,
+and its synthesis has 210 gates and 8,465 registers (commit c020a13). The 16
+spare clock gates of the layout (Spare cells) are not part of the RTL.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -850,9 +857,9 @@ closes the crossing paths against it.
 Stall count
 ~~~~~~~~~~~
 
-New in release 1.1. The frozen RTL of release 1.0 is not edited. The stall
-count is added by the patches in ``eco/``, which make applies to a copy of
-the sources. ``mbe_stall_count`` watches the input handshake:
+New in release 1.1, where it was added by patches that make applied to a
+copy of the frozen release 1.0 sources. From release 1.2 it is part of the
+RTL. ``mbe_stall_count`` watches the input handshake:
 ``s_axis_tvalid`` and ``s_axis_tuser[1]`` at the ports, and ``s_axis_tready``
 from the register of the input buffer. It runs on ``clk`` and is cleared by
 the synchronized core reset. Its 57 registers form two groups, and each group
@@ -1149,8 +1156,8 @@ asynchronously. In the core these are the valid bits, the field-mark state, the
 flags of both buffers, the scheduler state and write queues, the setup sequence
 and the walk, the stall flags, the active set, the commit acknowledge, the
 status bits, from release 1.1 every register of the stall count, and from
-release 1.3 the self-test's state, stop flag, parity flag, fail bits and
-``DONE``. In the
+release 1.3 the self-test's state, stop flag, fail bits and ``DONE`` (and,
+in releases 1.3 and 1.4, the parity flag). In the
 control domain they are the AXI4-Lite flags, the shadow set and the commit
 request. The macros and the pipeline's data registers, apart
 from the geometry unit's output, are not reset. No unwritten macro word is ever
@@ -1225,18 +1232,72 @@ cluster of its own. No cluster lies in the 10 um bands at the macro pin edges.
 
 Every input of a spare gate is tied to the cluster's ``tielo``, and the
 outputs are open. The gates and tie cells are ``dont_touch``, so that no
-repair uses, sizes or removes them. The spare flop is a full ``clk`` register:
-its clock is a sink of the ungated ``clk`` tree, its reset is on the core
-reset tree, its scan enable on the ``scan_en`` tree, and it is stitched into
-the nearest ``clk`` chain by location with the chains kept balanced. Only its
-D input is tied to the cluster's ``tielo``, and it is not ``dont_touch``,
-because the tree builder must be able to buffer its clock. It holds 0 in
-operation and takes part in scan like every other register.
+repair uses, sizes or removes them. The spare flop is a full ``clk``
+register: its reset is on the core reset tree, its scan enable on the
+``scan_en`` tree, and it is stitched into the nearest ``clk`` chain by
+location with the chains kept balanced. Its clock comes from the spare clock
+gate of its group (below). Only its D input is tied to the cluster's
+``tielo``, and it is not ``dont_touch``, because the tree builder must be
+able to buffer its clock. In operation it is not clocked and holds 0 from the
+reset, and in scan it shifts like every other register. In releases 1.4 and
+1.5 its clock was a sink of the ungated ``clk`` tree, so it was clocked on
+every edge.
+
+Spare clock gates
+^^^^^^^^^^^^^^^^^
+
+From release 1.6 the spare flops are clocked through gates of their own, so
+that they draw no clock power in operation. The clusters are divided into
+groups of at most ten. The set is split in halves across its longer extent
+until every part holds ten or fewer, and members are then swapped between
+groups while a swap brings both nearer to their groups' medoids. Each group
+has one spare clock gate, placed beside its central cluster, the member from
+which the farthest member is nearest. All gates share one functional enable,
+the spare enable register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - cell
+     - instance
+     - connections
+   * - ``sg13g2_slgcp_1``, one for each group
+     - ``spare_gate_K``
+     - CLK a sink of the ungated ``clk`` tree, GATE on ``spare_enable_q``,
+       SCE on ``scan_en``, GCLK on ``spare_gclk_K``, which clocks the spare
+       flops of group ``K`` and nothing else
+   * - ``sg13g2_sdfrbp_1``, one
+     - ``spare_enable``
+     - CLK a sink of the ungated ``clk`` tree, D on the ``spare_N_low`` of
+       the cluster nearest the core centre, RESET_B on the core reset tree,
+       SCE on ``scan_en``, Q on ``spare_enable_q``; stitched into a ``clk``
+       chain like a spare flop
+
+The enable register is reset low and loads its tied-low D, so every gate
+stays closed in operation. The test enable is ``scan_en``, so the chains
+shift through every spare flop. The enable is a register and not a tie cell
+because a tie cell is a constant to the timer. With ``scan_en`` held at 0 by
+the functional case analysis, a tied enable stops the gated branches, so the
+spare flops are unclocked and the scan data pin after each of them on its
+chain is unconstrained. A register output is not a constant, so the branches
+stay clocked in timing analysis while the block never opens them.
+
+In the layout of flow run ``g2`` (commit 5837a94) the 160 spare flops form
+16 groups of ten, the farthest flop of a group lies 416 to 675 um from its
+gate, and the enable register sits beside cluster 48 (``make
+spare-report``). The clusters and their reach of 150 um are those of release
+1.4.
 
 A metal-only change disconnects a spare's inputs from ``spare_N_low`` and
 connects them and its output to the change's nets, then routes the touched
-nets again. The spare list of the integration notes gives each spare's cell
-and location.
+nets again. A change that takes a spare flop into service also opens the
+flop's group. It moves the GATE pin of the group's spare gate from
+``spare_enable_q`` to the output of a spare inverter of a nearby cluster,
+whose input stays on that cluster's ``spare_N_low``, so the enable is a
+constant 1. The ten flops of that group are then clocked on every edge, and
+the other groups stay closed. The spare list and the groups are given in the
+integration notes (Spare cells).
 
 Size
 ----
@@ -1645,11 +1706,78 @@ of two clusters and to the tie cell of a third (Spare cells):
        selects the cluster's ``tiehi`` for bit 2.
 
 The change is flow run ``eco2`` (``runs/eco2-1.rst``). It touches 22 nets,
-and no cell is added, removed, moved or resized. The RTL of release 1.5 is
-that of release 1.4 with the patch in ``eco/``, which drops the parity
-register and adds the pair flag's clear. Its
-synthesis, with the release 1.4 script and settings, is the netlist that the
-changed layout is proved equal to.
+and no cell is added, removed, moved or resized. At release 1.5 the RTL of
+the change was a patch that make applied to a copy of the release 1.4
+sources. The patch dropped the parity register and added the pair flag's
+clear, and the synthesis of that copy, with the release 1.4 script and
+settings, was the netlist that the changed layout was proved equal to. From
+release 1.6 the RTL carries the change itself (Release 1.6), and releases 1.4
+and 1.5 are built from commit 316e2d4 only.
+
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 carries the function of release 1.5 in the RTL and lays the block
+out anew, with the spare flops behind spare clock gates (Spare cells). The
+RTL, model and benches take the release 1.5 change at commit c020a13, so the
+function at the ports is that of release 1.5 and ``ID`` stays 0x4D424504.
+Synthesis gives 30,714 cells, 8,465 registers and 210 clock gates, the same
+netlist as the patched copy of release 1.5 (30,766, 8,466 and 211 in release
+1.4, whose layout release 1.5 kept).
+
+The routed block of flow run ``g2`` (commit 5837a94) holds 41,333 cells,
+filler and decap cells apart, 10,619 (34.6%) of them added after synthesis,
+and its utilization is 54.2% (``make reports`` and sign-off run ``g2``). It
+has 226 clock gates, the 210 of the RTL and 16 spare clock gates, and 2,417
+spare cells: the 2,400 of the clusters, the spare clock gates and the spare
+enable register. The largest distance from a logic cell to a whole cluster
+is 141.4 um (``make spare-report`` on ``g2``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - class
+     - cells
+     - cause
+   * - spare cells
+     - 2,417
+     - spare clusters, spare clock gates and the spare enable register
+   * - clock tree
+     - 1,883
+     - clock tree buffers and the eight SRAM clock taps
+   * - tie cells
+     - 1,736
+     - reset pins of flip-flops without reset, SRAM test pins, tied data
+   * - timing rebuffers
+     - 1,534
+     - buffering of the timing-driven global placement
+   * - trees of wide nets
+     - 1,474
+     - both resets and the enables of 32 loads or more
+   * - hold buffers
+     - 1,296
+     - hold repair after the clock tree and at global route
+   * - test input trees
+     - 1,271
+     - ``scan_en`` and ``test_mode``
+   * - design repair
+     - 244
+     - slew, capacitance, fanout and wire length
+   * - port buffers
+     - 162
+     - a buffer at each port
+   * - rebuilt logic
+     - 82
+     - logic rebuilt by timing repair
+   * - antenna diodes
+     - 1
+     - antenna repair
+
+In operation the spare line of the power class table takes 0.071 mW, where
+the spare flops and the buffers that clocked them alone took 1.367 mW in
+release 1.5, and the workload energy is 37,008 nJ against 37,877 nJ
+(sign-off runs ``g2`` and ``eco2``, ``runs/gates-1.rst``).
 
 Throughput
 ----------
