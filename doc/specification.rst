@@ -1250,10 +1250,10 @@ From release 1.6 the spare flops are clocked through gates of their own, so
 that they draw no clock power in operation. The clusters are divided into
 groups of at most ten. The set is split in halves across its longer extent
 until every part holds ten or fewer, and members are then swapped between
-groups while a swap brings both nearer to their groups' medoids. Each group
-has one spare clock gate, placed beside its central cluster, the member from
-which the farthest member is nearest. All gates share one functional enable,
-the spare enable register.
+groups while a swap shortens their summed distance to their groups' medoids.
+Each group has one spare clock gate, placed beside its central cluster, the
+member from which the farthest member is nearest. All gates share one
+functional enable, the spare enable register.
 
 .. list-table::
    :header-rows: 1
