@@ -8,18 +8,31 @@ rectangle whose north side is about twice its east side. The outline and the
 pin order are fixed at RTL freeze and do not change after it.
 
 The die is 3079.68 um wide (north side) and 1553.58 um high, 4.785 mm2, with
-the core at 3060.48 x 1530.90 um. The release 1.4 layout holds 41,266 cells,
-filler and decap cells and macros apart, 2,400 of them spare cells, and the
-eight SRAM macros, at 54.2% of the core (53.4% in release 1.3).
+the core at 3060.48 x 1530.90 um. The release 1.6 layout holds 41,333 cells,
+filler and decap cells and macros apart, 2,417 of them spare cells, and the
+eight SRAM macros, at 54.2% of the core (54.2% in release 1.5).
 
-Release 1.5 is the first change of the block by metal alone. It fixes the
+Release 1.6 is a new layout of the block, built from RTL that now carries the
+function of release 1.5. The ports, the registers and the function are those
+of release 1.5, and ``ID`` still reads 0x4D424504. The 160 spare flops no
+longer run on the core clock in operation. Each group of ten is clocked
+through a spare clock gate that stays closed, and a change by metal opens the
+group whose flop it needs (Spare cells). For the chip:
+
+* Nothing changes at the ports. The LEF view keeps the outline and all 197
+  pins of release 1.5, in direction, use and shapes (``make lef-compare`` on
+  flow run ``g2``).
+* Every cell, tree and route inside the block is new, so the chip must take
+  every view of release 1.6 and time the block again with them.
+* The workload energy falls from 37,877 nJ to 37,008 nJ, because the spare
+  flops are no longer clocked (Power).
+
+Release 1.5 was the first change of the block by metal alone, made on the
+release 1.4 layout with ten spare cells of three clusters. It fixed the
 memory self-test's input stop, which in release 1.4 could wait for ever when
 the last accepted pixel was the even pixel of a pair and no partner came,
-and it moves ``ID`` to 0x4D424504 (version 4), so that a driver can tell it
-from release 1.4. Every cell, its place and orientation, the fill, the pins,
-the outline, TopVia1 and TopMetal1 are those of the release 1.4 layout, and
-only Metal1 to Metal5 and Via1 to Via4 are rewired, to ten spare cells of
-three clusters (Spare cells). For the chip:
+and it moved ``ID`` to 0x4D424504 (version 4), so that a driver can tell it
+from release 1.4. From release 1.5:
 
 * ``s_axis_tready`` falls at the edge after the self-test's sequencer leaves
   idle in every case (the third edge after ``mbist_run`` is sampled high),
@@ -28,42 +41,20 @@ three clusters (Spare cells). For the chip:
   later than from an idle engine, and ``mbist_done`` rises at
   ``R + 22,537`` (interface description, Memory self-test).
 * ``ID`` reads 0x4D424504.
-* Nothing else changes at the ports. The LEF keeps the outline and every pin
-  of release 1.4, so a chip that holds the release 1.4 views can take the
-  release 1.5 ones in their place, GDS, netlist, SPEF and Liberty included.
+* Nothing else changed at the ports, and the LEF of release 1.5 kept the
+  outline and every pin of release 1.4.
 
-The change moved no figure of these notes by more than its last digit:
-slack is equal at every corner, and the workload power is 55.957 mW against
-55.963 mW (``runs/eco2-1.rst``, flow run ``eco2``). The sections below
-therefore keep the figures of the release 1.4 layout, run ``s7``, except
-where they name release 1.5.
-
-Release 1.4 readies the block for changes made once the chip's base layers
-are frozen, and it states the window in which the chip may deliver ``ctl_clk``. The rows
-hold 160 clusters of spare cells, so that a fix can go in by metal and vias
-alone (Spare cells). The constraints allow ``ctl_clk`` to arrive up to
-0.30 ns early or late against ``clk`` at the pins, and every timing run of
-the block holds that window (Clocks). Nine of the 26 clock gates of the
-memory self-test are merged into others, which takes energy out of the
-ungated ``clk`` tree (Power). The bench gains cases of the
-self-test across mode changes and resets, and the self-test's planted faults
-also run on the routed netlist (Test).
-
-The ports, the registers and the function are those of release 1.3. ``ID``
-still reads 0x4D424503 (version 3), so a driver cannot tell release 1.4 from
-release 1.3 and has no need to. The memory built-in self-test (MBIST) of
-release 1.3 tests the eight SRAM macros through their functional ports. It
-is run from three west-edge pins, ``mbist_run``, ``mbist_done`` and
-``mbist_fail``, and its result per macro is read in the read-only register
-``MBIST_STATUS`` at 0x1C (interface description, Memory self-test). With
-``mbist_run`` held low the block behaves at its ports as release 1.2 does,
-``STALL_COUNT`` at 0x18 included.
-
-Release 1.4 is a new layout of the block, built from the RTL. The pins,
-outline, clocks, modes, stream and AXI4-Lite budgets, layers and supply pins
-are those of release 1.3. Every cell, tree and route inside the block is new,
-so the chip must take every view of release 1.4 and time the block again
-with them.
+Release 1.4 readied the block for changes made once the chip's base layers
+are frozen and stated the window in which the chip may deliver ``ctl_clk``. The rows hold 160 clusters of spare cells, so that a fix can go
+in by metal and vias alone (Spare cells). The constraints allow ``ctl_clk``
+to arrive up to 0.30 ns early or late against ``clk`` at the pins, and every
+timing run of the block holds that window (Clocks). The memory built-in
+self-test (MBIST) of release 1.3 tests the eight SRAM macros through their
+functional ports. It is run from three west-edge pins, ``mbist_run``,
+``mbist_done`` and ``mbist_fail``, and its result per macro is read in the
+read-only register ``MBIST_STATUS`` at 0x1C (interface description, Memory
+self-test). With ``mbist_run`` held low the block behaves at its ports as
+release 1.2 does, ``STALL_COUNT`` at 0x18 included.
 
 Deliverables
 ------------
@@ -73,17 +64,20 @@ into ``build/flow/RUN/views/``. The views are built, never committed, and
 ``make views-check`` holds each of them against the block. ``make signoff``
 builds the layout from a clean checkout in a flow run of its own, named by
 ``SIGNOFF_RUN`` (``signoff`` by default), so its views are in
-``build/flow/signoff/views/``. The views of release 1.5, which the chip
-takes, come from the changed layout in ``build/flow/eco2/views/``.
+``build/flow/signoff/views/``. The views of release 1.6, which the chip
+takes, are those of that run.
 
-The figures in these notes come from the release 1.4 layout, flow run ``s7``
-(commit ef2ac9f), with its sign-off run ``s7`` and ``make reports`` on that
-layout with the parasitics of that run. Where a figure of release 1.3 (run
-``s1``, ``runs/signoff-6.rst``) differs and the difference matters to the
-chip, it is given in brackets. Sign-off run ``s7`` passed every check but
-``record``, which holds a run's figures against those recorded for release
-1.3. It failed on the cell area, the power and the wire length, which the
-spare cells and the new layout moved beyond the record's tolerance, and the
+The figures in these notes come from the release 1.6 layout, flow run ``g2``
+(commit 5837a94), with its sign-off run ``g2`` and the project's own reports
+on that layout with the parasitics of that run (``runs/gates-1.rst``). Where
+a figure of release 1.5 differs and the difference matters to the chip, it
+is given in brackets. Release 1.5 changed the release 1.4 layout by metal
+alone and moved no figure of these notes by more than its last digit, so a
+bracketed figure comes from run ``s7`` of release 1.4 (commit ef2ac9f,
+``runs/signoff-7.rst``) unless it names run ``eco2`` (``runs/eco2-1.rst``).
+Sign-off run ``g2`` passed 30 checks and failed ``record`` alone, because the
+record still held the figures of release 1.4, and the power of 54.674 mW
+lies more than the tolerance of 1.12 mW from the recorded 55.963 mW. The
 release records its own figures in their place.
 
 =========================  ===============================================  ==========================
@@ -130,10 +124,6 @@ the corner and that SPEF. Because the arrival at the fast corner is less than
 half that at the slow corner, each mode has a view for each corner, and a chip
 run must read the views and the SPEF of the corner that it times.
 
-The SDC views of run ``s7`` name commit f212b81, the commit at which the
-views were built. The layout was made at commit ef2ac9f, and f212b81 adds
-only two run records to it.
-
 The sign-off command's planted faults read the views, so ``make signoff``
 builds them before the whole run. It first runs the extraction alone
 (``signoff run --only parasitics``, 79 s in run ``s1``), builds the views
@@ -151,19 +141,21 @@ reads that corner's SPEF view, in the SDC and the Liberty comparisons alike.
 In ``make signoff`` the SPEF views are compared with the extraction of the
 whole run.
 
-In run ``s7`` the LEF view held the 195 signal ports in the order of
+In run ``g2`` the LEF view held the 195 signal ports in the order of
 ``flow/pin_order.txt``, 170 on the north edge and 25 on the west edge. Both
 SPEF views equalled the sign-off extraction and annotated every loaded net of
-the layout's 39,808 [39,269]. The 2,251 drivers without parasitics drive
-nothing [11], and most of them are the open outputs of the spare cells. The
-SDC views gave the block's own port slack within 0.1 ps at both corners in
-both modes, and the Liberty views within 5.3 ps at the slow corner and
-2.9 ps at the fast corner, against a tolerance of 20 ps (``runs/views-2.rst``
-describes the method). The netlist view has 41,274 instances, all linked
-[38,655].
+the layout's 39,874. The 2,252 drivers without parasitics drive nothing, and
+most of them are the open outputs of the spare cells. The SDC views gave the
+block's own port slack within 0.1 ps at both corners in both modes, and the
+Liberty views within 6.7 ps at the slow corner and 5.6 ps at the fast
+corner, against a tolerance of 20 ps (``runs/views-2.rst`` describes the
+method). The netlist view has 41,340 instances, all linked. ``make
+lef-compare`` holds the LEF view against the outline and pins of release
+1.5, kept in the repository without antenna figures and obstructions, which
+are therefore not compared, and ``make signoff`` runs it.
 
 The spare list, ``doc/spare_cells.csv``, is generated from the routed layout
-and committed beside these notes (Spare cells).
+of the release and committed beside these notes (Spare cells).
 
 Pins
 ----
@@ -190,7 +182,7 @@ at a 6 um pitch. On the west edge the clocks and resets lie at y = 890.82 to
 908.88 um, at the height of the history channels. The 21 test pins lie in the
 north band at a pitch of about 6 um, from ``test_mode`` at y = 1357.44 um to
 ``mbist_fail`` at y = 1477.56 um. The floorplan is that of release 1.3, and
-so are the pin positions in the LEF view of ``s7``.
+the pin positions in the LEF view of ``g2`` are those of release 1.5.
 
 Clocks
 ------
@@ -232,7 +224,7 @@ tolerance is inside the window on the early side, but it must check that its
 ``ctl_clk`` arrives no more than 0.30 ns after ``clk`` at the block's pins.
 
 The worst slacks of the paths between the clocks come from ``make reports``
-on the release 1.4 layout (run ``s7``) with the parasitics of its sign-off
+on the release 1.6 layout (run ``g2``) with the parasitics of its sign-off
 run. They include the window, and the last two columns give what is left
 beyond it. A ``ctl_clk`` edge that arrives late takes from the hold slack of
 the paths into ``ctl_clk``, and an early edge from the hold slack of the paths
@@ -243,31 +235,33 @@ corner     ``clk`` to   ``clk`` to   ``ctl_clk``  ``ctl_clk``  beyond the   beyo
            ``ctl_clk``  ``ctl_clk``  to ``clk``   to ``clk``   window,      window,
            setup        hold         setup        hold         late         early
 =========  ===========  ===========  ===========  ===========  ===========  ===========
-slow       +5.647       +0.770       +1.518       +1.086       0.770        1.086
-typical    +6.985       +0.343       +4.340       +0.514       0.343        0.514
-fast       +7.735       +0.116       +5.979       +0.202       0.116        0.202
+slow       +5.509       +0.967       +1.300       +1.087       0.967        1.087
+typical    +6.931       +0.457       +4.179       +0.530       0.457        0.530
+fast       +7.733       +0.163       +5.838       +0.242       0.163        0.242
 =========  ===========  ===========  ===========  ===========  ===========  ===========
 
-All times are in ns. The window holds at every corner, with 0.116 ns to spare
-for a late ``ctl_clk`` and 0.202 ns for an early one, both at the fast corner.
+All times are in ns. The window holds at every corner, with 0.163 ns to spare
+for a late ``ctl_clk`` and 0.242 ns for an early one, both at the fast corner
+[0.116 and 0.202].
 The block is specified to the window alone, and a later layout may use that
 margin.
 
 The ``ctl_clk`` tree is not balanced to ``clk``. Its registers are clocked
-0.60 ns before the ``clk`` registers at the slow corner and 0.27 ns before
+0.74 ns before the ``clk`` registers at the slow corner and 0.30 ns before
 them at the fast corner (insertion delays below), so a path from the shadow
-set into the active set needs about 0.6 ns of data delay at the fast corner
-to meet 0.35 ns of hold uncertainty. The hold repair put 711 cells on the
-worst hold paths of the 189 endpoints that ``ctl_clk`` reaches in the ``clk``
-domain (296 ``sg13g2_buf_1``, 404 ``sg13g2_dlygate4sd3_1``, 9
-``sg13g2_dlygate4sd1_1`` and ``sg13g2_dlygate4sd2_1``, 2 ``sg13g2_buf_4``).
-It put none on the 111 endpoints that ``clk`` reaches in the ``ctl_clk``
-domain, whose paths run through the read multiplexers of the register file.
-The block holds 1,248 hold buffers in all [998] (``runs/window-1.rst``). The
-delay also lengthens the long paths through the same D pins, so the worst
-``ctl_clk`` to ``clk`` setup path, from a shadow transform register through
-the subtractor into the active set, has +1.518 ns at the slow corner
-[+2.314].
+set into the active set needs about 0.65 ns of data delay at the fast corner
+to meet 0.35 ns of hold uncertainty. The hold repair put 613 cells [711] on
+the worst hold paths of the 189 endpoints that ``ctl_clk`` reaches in the
+``clk`` domain (535 ``sg13g2_dlygate4sd3_1``, 58 ``sg13g2_buf_1``, 20
+``sg13g2_dlygate4sd1_1`` and ``sg13g2_dlygate4sd2_1``). It put none on the
+111 endpoints that ``clk`` reaches in the ``ctl_clk`` domain, whose paths
+run through the read multiplexers of the register file. The block holds
+1,296 hold buffers in all [1,248] (``runs/window-1.rst`` describes the
+window's repair). The delay also lengthens the long paths through the same
+D pins, so the worst ``ctl_clk`` to ``clk`` setup path, from a shadow
+transform register through the subtractor into the active set, has
++1.300 ns at the slow corner [+1.518]. It is the worst setup path of the
+block in ``func``.
 
 The insertion delay runs from each clock pin to the clock pins of its
 registers, midway between the early and late arrival. It is the latency that
@@ -279,23 +273,24 @@ inputs their hold time.
 ===========  ===============  ======  =====================  =====================  =====================
 clock        sinks            count   slow (min, mean, max)  typical                fast
 ===========  ===============  ======  =====================  =====================  =====================
-``clk``      registers        8,261   1.975, 2.142, 2.291    1.271, 1.377, 1.468    0.853, 0.935, 1.000
-``clk``      SRAM clock pins  8       1.193, 1.300, 1.383    0.805, 0.872, 0.935    0.566, 0.618, 0.667
-``ctl_clk``  registers        365     1.491, 1.542, 1.560    0.959, 0.987, 1.000    0.650, 0.667, 0.677
+``clk``      registers        8,261   2.110, 2.284, 2.461    1.370, 1.479, 1.600    0.938, 1.012, 1.094
+``clk``      SRAM clock pins  8       1.422, 1.499, 1.577    0.935, 0.991, 1.043    0.654, 0.694, 0.731
+``ctl_clk``  registers        365     1.500, 1.549, 1.566    1.002, 1.019, 1.029    0.697, 0.712, 0.719
 ===========  ===============  ======  =====================  =====================  =====================
 
-All times are in ns (``make reports`` on ``s7``). Sign-off gives the same
-2.142 ns as the block's insertion delay at the slow corner [2.111]. The
-``clk`` registers include the 160 spare flops, which hang on the ungated part
-of the tree. The tree serves 211 clock gates [220], and its ungated part has
-153 trunk and 80 leaf buffers [197 and 14] (``make power-report`` on sign-off
-run ``s7``). The spread of its registers is 0.316 ns at the slow corner
-[0.340], which is still over the tree builder's bound of 0.25 ns. Part of
-the spread came from trunk nets that were sized before the SRAM clock taps
-were hung on them, and the trunk is now sized again after the taps
-(``runs/spares-1.rst``, Clock tree). The ``ctl_clk`` tree is built with
+All times are in ns (``make reports`` on ``g2``). Sign-off gives the same
+2.284 ns as the block's insertion delay at the slow corner [2.142]. The
+``clk`` registers include the 160 spare flops, which hang on the branches of
+the 16 spare clock gates, and the spare enable register, which hangs on the
+ungated part of the tree. The tree serves the 210 clock gates of the RTL and
+the 16 spare clock gates [211 clock gates]. Its ungated part has 248 trunk
+and 17 leaf buffers, and 74 buffers below the spare gates clock spare flops
+alone [132, 19 and 82 such buffers on the ungated part, run ``eco2``]
+(``make power-report``). The spread of its registers is 0.351 ns at the slow
+corner [0.316], which is still over the tree builder's bound of 0.25 ns.
+Its cause on this layout was not traced. The ``ctl_clk`` tree is built with
 the arguments of release 1.1 in a new placement. The registers at the ports
-lie within 0.133 ns of their clock's mean at every corner [0.192] (sign-off
+lie within 0.137 ns of their clock's mean at every corner [0.133] (sign-off
 check ``clocks``), so the chip can time the boundary against the mean. The
 chip must deliver both clocks at the pins with their rising edges together
 and within the window above, with a slew at the pins no worse than that of
@@ -333,25 +328,25 @@ effects:
 
 Each synchronized reset reaches its registers through a balanced buffer tree
 that is built at placement (``runs/closure-1.rst``). In the ``func`` mode the
-release 1.4 layout gives the figures below (``make reports`` on ``s7``). In
+release 1.6 layout gives the figures below (``make reports`` on ``g2``). In
 the ``shift`` mode ``test_mode`` holds both resets inactive, so they have no
 recovery or removal check there.
 
 =============  ===========  ===========  ==========================  ==========================
 reset          sinks        depth        recovery slack slow / fast  removal slack slow / fast
 =============  ===========  ===========  ==========================  ==========================
-core           936 [776]    11 [24]      +6.225 / +8.361 ns          +2.017 / +0.772 ns
-                                         [+4.782 / +7.732]           [+3.398 / +1.340]
-control        346          21 [36]      +15.334 / +17.773 ns        +3.245 / +1.283 ns
-                                         [+13.744 / +17.077]         [+4.729 / +1.907]
+core           936          10 [11]      +6.309 / +8.354 ns          +1.994 / +0.758 ns
+                                         [+6.225 / +8.361]           [+2.017 / +0.772]
+control        346          11 [21]      +16.679 / +18.295 ns        +2.053 / +0.824 ns
+                                         [+15.334 / +17.773]         [+3.245 / +1.283]
 =============  ===========  ===========  ==========================  ==========================
 
 The depth counts the repeaters on the wire from the synchronizer to the top of
 the tree and the levels of the tree. The core reset also reaches the 160
-spare flops. Both trees are shallower than in release 1.3, whose depths of
-24 and 36 were not traced, and the cause of the change was not traced
-either. The smallest margin is the removal slack of the core reset at the
-fast corner, +0.772 ns.
+spare flops and the spare enable register. The control reset tree is ten
+levels shallower than in release 1.5, and the cause was not traced. The
+smallest margin is the removal slack of the core reset at the fast corner,
++0.758 ns.
 
 Port budgets
 ------------
@@ -410,9 +405,10 @@ The block has full scan in eight chains, from ``scan_in[i]`` to
 placement, so the flow sets their lengths and order.
 
 Chains 0 to 6 carry the ``clk`` flip-flops, 1,180 or 1,181 each, and chain 7
-carries the 365 ``ctl_clk`` flip-flops, 8,626 in all [1,157 or 1,158 on
-``clk``, 8,466 in all]. The 160 spare flops (Spare cells) are stitched into
-the ``clk`` chains by location, with the chains kept balanced:
+carries the 365 ``ctl_clk`` flip-flops, 8,626 in all [the same]. The 160
+spare flops and the spare enable register (Spare cells) are stitched into
+the ``clk`` chains by location, with the chains kept balanced. Chain 3 holds
+the enable register beside its 17 spare flops.
 
 =====  ===========  ===========  ============
 chain  clock        flip-flops   spare flops
@@ -429,11 +425,13 @@ chain  clock        flip-flops   spare flops
 
 The lengths are traced in the routed netlist of the release layout by the scan
 shift simulation, which shifts a pattern through every chain in 1,381 shift
-cycles of 40 ns [1,358] (``make scan-flush`` on ``s7``), and the floorplan
-check finds every spare flop on a chain. An unused spare flop captures 0,
-because its D input is tied low. A spare flop that a later change puts into
-the function stays on its chain, so no register of the change is left
-without scan. The shift mode runs both clocks at 25 MHz with their rising
+cycles of 40 ns [1,381] (``make scan-flush`` on ``g2``), and the floorplan
+check finds every spare flop on a chain. In capture a group of spare flops is
+clocked only when the pattern has shifted 1 into the spare enable register,
+and an unused spare flop then captures 0, because its D input is tied low.
+Otherwise it keeps the bit shifted into it. A spare flop that a later change
+puts into the function stays on its chain, so no register of the change is
+left without scan. The shift mode runs both clocks at 25 MHz with their rising
 edges together, and its SDC views time the scan ports with a quarter of that
 period each way.
 
@@ -445,8 +443,8 @@ pin            operation    shift  capture  memory self-test
 ``mbist_run``  0            any    pattern  1
 =============  ===========  =====  =======  ================
 
-``scan_en`` is the test enable of every clock gate, so the gated clocks run
-during shift. While ``test_mode`` is high, the synchronized resets are held
+``scan_en`` is the test enable of every clock gate, the spare clock gates
+included, so the gated clocks run during shift. While ``test_mode`` is high, the synchronized resets are held
 inactive, so the reset pins do not disturb the chains, and no SRAM is enabled.
 The macros are then neither read nor written and their outputs keep what they
 last read, so the registers that capture SRAM read data take values that the
@@ -510,9 +508,8 @@ releases ``rst_n`` when video is to follow.
 The faults planted in the project's SRAM models, which stand in for the
 macros, ran on the RTL alone in release 1.3. From release 1.4 the clean model
 and one fault of each class also run on a netlist. ``make
-mbist-faults-netlist`` on the routed netlist of ``s7`` passed all seven runs,
-each in about 2 s with two simulator threads (``runs/mbist-netlist-1.rst``
-describes the check).
+mbist-faults-netlist`` on the routed netlist of ``g2`` passed all seven runs,
+each in 2.5 to 3.7 s (``runs/mbist-netlist-1.rst`` describes the check).
 
 While all eight macros are accessed on every edge, the macros draw about
 70.3 mW at the typical corner, about 1.3 times the block's whole workload
@@ -522,13 +519,13 @@ the history macros draw 40.6 mW. Over the whole test the macros take
 energies of the typical Liberty (91.83 pJ a read and 110.92 pJ a write of a
 1024x64 macro, 68.90 and 80.02 pJ of a 512x64 macro) and the access counts
 of the test (``runs/mbist-1.rst``). Sign-off measures power on the workload
-alone. With the workload's 27.87 mW outside the macros (run ``s7``) taken as
-an upper bound for the logic, the block draws at most about 98.2 mW during
-the test [96.7]. Each DVE channel has one block, so two blocks tested
+alone. With the workload's 26.58 mW outside the macros (run ``g2``) taken as
+an upper bound for the logic, the block draws at most about 96.9 mW during
+the test [98.2]. Each DVE channel has one block, so two blocks tested
 together draw about twice that.
 
-Sign-off's static drop on the workload, 0.506 mV at 55.96 mW (run ``s7``),
-scales by power to about 0.89 mV (0.074% of the rail) at 98.2 mW. The drop
+Sign-off's static drop on the workload, 0.628 mV at 54.67 mW (run ``g2``),
+scales by power to about 1.11 mV (0.093% of the rail) at 96.9 mW. The drop
 was not computed for the test's own distribution of current, which is
 weighted to the macro towers, so the figure is an estimate.
 
@@ -540,61 +537,84 @@ The block's power is measured by sign-off at the typical corner (1.20 V,
 three whole fields with the input always valid and the output always ready,
 676,890 ns (67,689 ``clk`` cycles) at 726 input pixels per 1,000 cycles, and
 the energy is the power times that window. The same window and throughput
-hold for release 1.3. The memory self-test is idle in the window, and the
-spare flops are clocked on every edge of it.
+hold for release 1.5. The memory self-test is idle in the window, and the
+spare clock gates stay closed through it.
 
 ================================  ===========  ===========  ===========
-class                             release 1.4  release 1.3  change
+class                             release 1.6  release 1.5  change
                                   (mW)         (mW)         (nJ)
 ================================  ===========  ===========  ===========
-SRAM macros                       28.090       28.091       -0.5
-flip-flops, spare flops apart     15.909       15.920       -7.6
-spare flops                       0.702        none         +475.1
-clock gates                       0.695        0.720        -16.6
-clock buffers, ``clk``            7.631        6.783        +573.8
-clock buffers, ``ctl_clk``        0.172        0.156        +10.8
-other buffers and inverters       1.425        1.470        -30.3
-delay cells                       0.012        0.019        -4.7
-other logic                       1.254        1.245        +6.0
-spare gates and ties              0.000        none         +0.2
-fillers and decap                 0.073        0.074        -1.1
-total                             55.963       54.479       +1,005.0
+SRAM macros                       28.090       28.090       +0.3
+flip-flops                        15.938       15.904       +23.0
+spare line                        0.071        1.367        -877.3
+clock gates                       0.689        0.695        -4.0
+clock buffers, ``clk``            6.937        6.966        -19.2
+clock buffers, ``ctl_clk``        0.204        0.172        +22.1
+other buffers and inverters       1.377        1.425        -32.9
+delay cells                       0.016        0.012        +2.2
+other logic                       1.278        1.252        +17.4
+tie cells, spare gates and ties   0.000        0.000        0.0
+fillers and decap                 0.073        0.073        -0.1
+total                             54.674       55.957       -868.7
 ================================  ===========  ===========  ===========
 
-The total is sign-off's ``power_mw`` of runs ``s7`` and ``s1``, and the
-classes divide sign-off's per-instance power (``make power-report``,
-``runs/power-s1.txt`` for release 1.3). The energy over the window is
-37,881 nJ [36,876], and sign-off's own clock network figure
-(``clock_power_mw``) is 8.50 mW [7.66]. The goal is at most 41,270 nJ, 94%
-of release 1.1's energy, and the block uses 86.3% of release 1.1's
-43,905 nJ [84.0%].
+The total is sign-off's ``power_mw`` of runs ``g2`` and ``eco2``, and the
+classes divide sign-off's per-instance power (``make power-report`` on both
+runs, ``runs/energy-counts-1.rst`` for release 1.5). The energy over the
+window is 37,008 nJ [37,877], and sign-off's own clock network figure
+(``clock_power_mw``) is 7.88 mW [8.50]. The specification's goal is at most
+41,270 nJ, 94% of release 1.1's energy, and the block uses 84.3% of release
+1.1's 43,905 nJ [86.3%]. Release 1.6 holds sign-off's figure to at most
+37,200 nJ and the figure with the SRAM access counts (below) to at most
+41,200 nJ, both 70 nJ inside that goal, so that the first change that opens
+a group of spare flops still meets it.
 
-The energy is 1,005 nJ (2.7%) above release 1.3's, and most of it is the
-spare flops. With their share of the ``clk`` leaf buffers they take
-1.195 mW, 809 nJ over the window or 7.47 uW a flop. Of that, 475 nJ is in
-the flops themselves and 334 nJ in the leaves, each leaf buffer's power
-divided over the clock pins that it drives. The ungated trunk above those
-leaves is not divided by sink, so the whole cost of the spare flops is
-somewhat higher. The estimate before layout had been about 2 uW a flop
-besides its leaves, where a flop alone takes 4.4 uW. Without the spare flops
-and their leaves the energy would be 37,072 nJ, 0.5% above release 1.3's.
+The spare line holds the spare cells that draw clock power and the clock
+buffers that clock spare cells alone. The clock gates line holds the gates of
+the RTL.
 
-The merged clock gates took about 231 nJ out, measured at sign-off on two
-layouts that differ in the merge (runs ``s2`` and ``s3``,
-``runs/energy-1.rst``). Of the other 240 nJ that the ``clk`` buffers add,
-176 nJ is in the ungated trunk, 2.167 mW in 153 buffers [1.907 mW in 197],
-which now also reaches the spare flops all over the core, and 59 nJ in the
-gated leaves.
+=================================  ==================  ==================
+part of the spare line             release 1.6         release 1.5
+=================================  ==================  ==================
+spare clock gates                  16, 0.024 mW        none
+spare enable register              1, 0.004 mW         none
+spare flops                        160, 0.014 mW       160, 0.702 mW
+their own clock buffers            74, 0.029 mW        82, 0.665 mW
+spare line                         251, 0.071 mW       242, 1.367 mW
+over the window                    48.0 nJ             925.3 nJ
+=================================  ==================  ==================
+
+The line meets its bar of 0.15 mW. Release 1.5 clocked its spare flops on
+every edge from the ungated ``clk`` tree, and 82 buffers of that tree
+clocked spare flops alone. In release 1.6 the spare flops and the 74
+buffers below the gates hang behind gates that stay closed through the
+window. The spare
+cells' share of the clock buffers that they share with other sinks, each
+buffer's power divided over the pins that it drives, is 0.089 mW [0.256]
+and stays in the clock buffer lines. With it the spare cells take
+0.160 mW, 1.00 uW a spare flop [1.623 mW, 10.14 uW]. Outside the spare line
+the energy moved by +8.6 nJ (0.02%). The ungated ``clk`` trunk takes
+2.022 mW in 248 buffers [1.950 mW in 132, and a further 0.217 mW in 21
+trunk buffers that reached spare flops alone].
+
+A change by metal that opens one group of ten spare flops clocks them and
+their own buffers on every edge. The estimate before layout was about 51 nJ
+of the workload, and the record of the scratch metal change on the release
+1.6 layout (``runs/metal-eco-16.rst``) gives the measured figure.
 
 The SRAM power is sign-off's estimate, which takes the macro pins as
 independent. The workload's access counts times the Liberty's energy per
-access give 33.99 mW instead of 28.09 mW (``make sram-counts`` on the
-release 1.4 RTL), which would put the energy at about 41,875 nJ, above the
-goal of 41,270 nJ [40,870 nJ, inside it]. Sign-off judges the goal on its own
-estimate, which the block meets. The activity comes from a run without
-delays, so glitch power is left out. Both make the figure an estimate, and
-the chip's power budget should allow for the higher SRAM figure
-(``runs/memory-reads.rst``, ``runs/power-1.rst``).
+access give 23,009.9 nJ over the window (33.99 mW) instead of sign-off's
+19,014.0 nJ (28.09 mW). With them the workload energy is 41,004 nJ
+[41,873], inside the bar of 41,200 nJ and 266 nJ under the specification's
+goal [869 nJ above it] (``make energy-counts`` on run ``g2``, with the
+counts of ``make sram-counts`` on the release 1.6 RTL). The two ways of
+counting differ by about 3,996 nJ in both releases, because the RTL and the
+workload fix the access counts. Sign-off judges the goal on its own
+estimate. The activity comes from a run without delays, so glitch power is
+left out. Both make the figure an estimate, and the chip's power budget
+should allow for the higher SRAM figure (``runs/memory-reads.rst``,
+``runs/energy-counts-1.rst``).
 
 Power grid
 ----------
@@ -619,18 +639,21 @@ a grid with its TopMetal1 straps, the first ``VDD`` strap 37.5 um and the first
 source at the nominal supply: 451 points on ``VDD`` and 410 on ``VSS``
 (``scripts/feed_points.py``, which writes ``signoff/mbe_feeds.toml`` from the
 routed DEF). ``make signoff`` computes the points again from the final layout
-and fails unless they equal the committed file, and ``make feeds`` on ``s7``
+and fails unless they equal the committed file, and ``make feeds`` on ``g2``
 found them equal. A coarser chip grid needs the block's analysis run again at
 the chip's pitch.
 
-At the power of the workload run (Power, above), the sign-off run ``s7``
-measured a worst static drop of 0.506 mV (0.042%) on ``VDD`` and 0.427 mV
-(0.036%) on ``VSS`` [0.576 mV, 0.048%, on ``VDD`` at 54.48 mW]. The
-specification allows 3% on each rail from the supplies, and the drops of the
-levels add, so 2.95% of each rail (35.4 mV at 1.2 V) remains for the chip's
-grid from its supplies down to the TopMetal2 straps over the block. During
-the memory self-test the block's drop is about 0.074% (Memory self-test), and
-2.92% (35.1 mV) remains.
+At the power of the workload run (Power, above), the sign-off run ``g2``
+measured a worst static drop of 0.628 mV (0.052%) on ``VDD`` and 0.455 mV
+(0.038%) on ``VSS`` [0.506 mV, 0.042%, on ``VDD`` at 55.96 mW]. The worst
+point on ``VDD`` lies at a clock buffer at (928.56, 1088.13) um. The drop is
+higher than in release 1.5 at less power, and the cause was not traced. The
+specification
+allows 3% on each rail from the supplies, and the drops of the levels add,
+so 2.95% of each rail (35.4 mV at 1.2 V) remains for the chip's grid from
+its supplies down to the TopMetal2 straps over the block. During the memory
+self-test the block's drop is about 0.093% (Memory self-test), and 2.91%
+(34.9 mV) remains.
 
 Layers, fill and DRC
 --------------------
@@ -646,27 +669,27 @@ tower), within 10 um of a macro pin edge, in the tower gaps or under a
 placement blockage, and at least a quarter of the free sites of every other
 region is left for hold repair after routing. The spare clusters are placed
 before the decap, which keeps its free share around them. ``make
-decap-report`` on ``s7`` gives the figures below. The capacitance is
+decap-report`` on ``g2`` gives the figures below. The capacitance is
 simulated from the kit's cell netlists at 1.2 V and 25 C with the typical
 models (17.92 fF for ``sg13g2_decap_4``, 35.48 fF for ``sg13g2_decap_8``),
 because neither the Liberty nor the LEF gives it.
 
 =======================================  ===========================  ===========================
-figure                                   release 1.4                  release 1.3
+figure                                   release 1.6                  release 1.5
 =======================================  ===========================  ===========================
-decap cells                              93,632 (3,470                95,598 (3,428
-                                         ``sg13g2_decap_4``, 90,162   ``sg13g2_decap_4``, 92,170
+decap cells                              93,388 (3,422                93,632 (3,470
+                                         ``sg13g2_decap_4``, 89,966   ``sg13g2_decap_4``, 90,162
                                          ``sg13g2_decap_8``)          ``sg13g2_decap_8``)
-capacitance                              3.26 nF                      3.33 nF
-per mm2 of core (4.685 mm2)              0.696 nF                     0.711 nF
-per mm2 of rows (2.954 mm2)              1.104 nF                     1.128 nF
-free sites kept beside the decap         32.4% to 38.9% by region     32.3% to 38.4% by region
+capacitance                              3.25 nF                      3.26 nF
+per mm2 of core (4.685 mm2)              0.694 nF                     0.696 nF
+per mm2 of rows (2.954 mm2)              1.101 nF                     1.104 nF
+free sites kept beside the decap         32.3% to 38.9% by region     32.4% to 38.9% by region
 cells added after routing                0                            0
 =======================================  ===========================  ===========================
 
-In ``s7`` the hold repair inserted 780 buffers after the clock tree and 468
-at global route, which are all 1,248 hold buffers of the layout, so the
-repair after routing added no cell (flow logs of ``s7``).
+In ``g2`` the hold repair inserted 973 buffers after the clock tree and 323
+at global route, which are all 1,296 hold buffers of the layout, so the
+repair after routing added no cell (flow logs of ``g2``).
 
 The block is handed off without metal fill, and the chip fills over it. The
 flow's stock fill put shapes on TopMetal2, which belongs to the chip, and left
@@ -674,23 +697,23 @@ the lower metals short of their global minimum all the same
 (``runs/route-main.rst``). Every layer of the block lies below the global
 minimum density of the kit's rules except GatPoly, and none lies above a
 maximum, so the chip's fill must add Activ and every metal over the block.
-Every layer lies within 0.25 percentage points of its density in release
-1.3. The
-densities of the release 1.4 GDS (run ``s7``), from ``make density``
+Every layer lies within 0.2 percentage points of its density in release 1.4
+(run ``s7``), globally and in every window's extreme. The densities of the
+release 1.6 GDS (run ``g2``), from ``make density``
 (``scripts/layer_density.py``, windows of 800 um stepped by 400 um as in the
 kit's density rules), in percent:
 
 =========  ======  ============  =====  ===============  =============  ===============
 layer      global  global limit  room   windows min-max  window limit   room in windows
 =========  ======  ============  =====  ===============  =============  ===============
-Activ      34.89   35 to 55      20.11  31.05 to 38.44   25 to 65       26.56
-GatPoly    25.65   at least 15   none   19.90 to 30.94   none           none
-Metal1     34.30   35 to 60      25.70  33.58 to 35.40   25 to 75       39.60
-Metal2     16.21   35 to 60      43.79  4.16 to 31.56    25 to 75       43.44
-Metal3     18.69   35 to 60      41.31  4.95 to 35.20    25 to 75       39.80
-Metal4     19.65   35 to 60      40.35  4.03 to 39.19    25 to 75       35.81
-Metal5     6.95    35 to 60      53.05  3.88 to 10.04    25 to 75       64.96
-TopMetal1  8.88    25 to 70      61.12  7.84 to 10.55    none           none
+Activ      34.89   35 to 55      20.11  31.05 to 38.46   25 to 65       26.54
+GatPoly    25.65   at least 15   none   19.93 to 31.08   none           none
+Metal1     34.30   35 to 60      25.70  33.62 to 35.47   25 to 75       39.53
+Metal2     16.19   35 to 60      43.81  4.03 to 31.55    25 to 75       43.45
+Metal3     18.73   35 to 60      41.27  5.02 to 35.15    25 to 75       39.85
+Metal4     19.69   35 to 60      40.31  3.91 to 39.21    25 to 75       35.79
+Metal5     6.95    35 to 60      53.05  3.83 to 10.00    25 to 75       65.00
+TopMetal1  8.89    25 to 70      61.11  7.66 to 10.56    none           none
 TopMetal2  0.00    25 to 70      70.00  0.00             none           none
 =========  ======  ============  =====  ===============  =============  ===============
 
@@ -700,14 +723,14 @@ towers.
 
 The sign-off run holds the release GDS to the kit's main DRC rules with no
 marker, and to LVS, with the SRAMs as black boxes whose pins and surroundings
-are checked. Run ``s7`` found no marker with the main deck of 590 rules, and
-LVS compared 237,585 instances, 42,048 nets and 197 ports without a fault.
-The kit's whole deck, the extra rules included (862 rules), ran on the
-release 1.4 layout with ``make drc-full`` as run ``drc-full-s7`` and found no
-marker in 1,886 s, rule M1.b included, so the decap and the spare cells are
-clean. The GDS held the same cells and wires as the database. The whole deck
-found no marker on the layouts of releases 1.0, 1.1 and 1.3 either
-(``runs/drc-full.rst``), and it was not run on the release 1.2 layout.
+are checked. Run ``g2`` found no marker with the main deck of 590 rules, and
+LVS compared 237,399 instances, 42,115 nets and 197 ports without a fault.
+The GDS held the same cells and wires as the database. The kit's whole deck,
+the extra rules included (862 rules), has not been run on a release 1.6
+layout. It found no marker on the layouts of releases 1.0, 1.1 and 1.3 to
+1.5, rule M1.b included, so the decap and the spare clusters were clean
+there (``runs/drc-full.rst``), and it was not run on the release 1.2
+layout. The spare clock gates and the enable register are new to the deck.
 
 Spare cells
 -----------
@@ -723,12 +746,27 @@ number. Every input of a spare gate is tied to its cluster's tie-low cell,
 and every output is open. The gates and tie cells are ``dont_touch``, so no
 repair uses, sizes or removes them.
 
-The spare flop is a full ``clk`` register. Its clock is a sink of the ungated
-``clk`` tree, its reset is on the core reset tree and its scan enable on the
-``scan_en`` tree, and it is stitched into a ``clk`` scan chain (Test). Only
-its D input is tied low, so it holds 0 in operation. It is not
+The spare flop is a full ``clk`` register. Its reset is on the core reset
+tree and its scan enable on the ``scan_en`` tree, and it is stitched into a
+``clk`` scan chain (Test). Only its D input is tied low. It is not
 ``dont_touch``, so that the tree builder can buffer its clock, and the repair
-sized five of the 160 up to ``sg13g2_sdfrbp_2``.
+sized eight of the 160 up to ``sg13g2_sdfrbp_2``.
+
+From release 1.6 the spare flops are clocked through 16 spare clock gates
+(``spare_gate_0`` to ``spare_gate_15``, ``sg13g2_slgcp_1``), one for each
+group of ten nearby clusters. Each gate is a sink of the ungated ``clk`` tree
+beside the central cluster of its group, and its output clocks the spare
+flops of the group and nothing else. The functional enable of every gate is
+the spare enable register ``spare_enable`` (``sg13g2_sdfrbp_1``), which is
+reset low on the core reset tree, takes its D from the tie-low cell of the
+cluster nearest the core centre, hangs on the ungated ``clk`` tree and is on
+a scan chain. The gates therefore stay closed in operation, and a spare flop
+holds 0 from the core reset. The test enable of every gate is ``scan_en``,
+so the chains shift through every spare flop (Test). The specification
+(Spare cells, Spare clock gates) gives the rules, and ``make spare-report``
+fails on a spare flop that hangs on the ungated tree. In releases 1.4 and 1.5
+the spare flops were sinks of the ungated tree and were clocked on every
+edge.
 
 Every logic cell and register of the block lies within 150 um (Manhattan, to
 the farthest cell of the cluster) of a whole cluster, and the count follows
@@ -736,63 +774,85 @@ from that rule. The clusters lie over the whole free core, the SRAM
 channels, the strips beside the towers and the north band included. None
 lies in the 10 um bands along the macro pin edges.
 
-=======================================  ======================================
-figure                                   release 1.4
-=======================================  ======================================
-clusters                                 160
-spare cells                              2,400, of which 160 flip-flops
-area                                     33,403 um2, 208.8 um2 a cluster
-largest distance from a logic cell to    138.6 um, none of 37,161 logic
-a whole cluster                          cells beyond 150 um
-largest distance from a register         138.1 um
-share of the core in the rows            0.72% (of 4.646 mm2)
-utilization in the rows                  54.64% with the spares, 53.92%
-                                         without
-=======================================  ======================================
+=======================================  ======================  ======================
+figure                                   release 1.6             release 1.5
+=======================================  ======================  ======================
+clusters                                 160                     160
+spare cells                              2,417: 2,400 in the     2,400
+                                         clusters, 16 spare
+                                         clock gates, the
+                                         enable register
+flip-flops among them                    161                     160
+area of the clusters                     33,414 um2, 208.8 um2   33,403 um2, 208.8 um2
+                                         a cluster               a cluster
+largest distance from a logic cell to    141.4 um, none of       138.6 um, none of
+a whole cluster                          37,196 beyond 150 um    37,161 beyond 150 um
+largest distance from a register         141.3 um                138.1 um
+share of the core in the rows            0.72% (of 4.646 mm2)    0.72%
+utilization in the rows                  54.70% with the         54.64% with the
+                                         spares, 53.98%          spares, 53.92%
+                                         without                 without
+=======================================  ======================  ======================
 
-The figures come from ``make spare-report`` on ``s7``, which also checks that
-every cluster is whole, tied, ``dont_touch`` and placed, and that every spare
-flop is clocked, reset and on a chain. The report measures the core as the
+The figures come from ``make spare-report`` on ``g2`` [``s7``], which also
+checks that every cluster is whole, tied, ``dont_touch`` and placed, that
+every spare flop is reset, on a chain and clocked through a spare clock gate
+of at most ten flops, and that every gate is enabled by the enable register. The report measures the core as the
 extent of the rows (4.646 mm2), where sign-off takes the whole core
 (4.685 mm2) for the utilization of 54.2% given above. The largest distance
-lies between a NOR2 gate in the north band at (2198.4, 1321.1) um and cluster
-85.
+lies between an AOI22 gate in the north band at (2165.8, 1351.4) um and
+cluster 98. In ``g2`` the enable register sits beside cluster 48, and the
+groups are these:
+
+====================  ==================================================  =============
+gate                  clusters of its spare flops                         farthest flop
+                                                                          (um)
+====================  ==================================================  =============
+``spare_gate_0``      0, 7, 8, 9, 19, 132, 133, 135, 158, 159             612.5
+``spare_gate_1``      53, 102, 105, 119, 120, 124, 138, 139, 147, 153     675.4
+``spare_gate_2``      52, 77, 78, 90, 103, 123, 140, 143, 149, 157        449.5
+``spare_gate_3``      79, 80, 91, 92, 93, 106, 112, 113, 116, 141         449.8
+``spare_gate_4``      1, 10, 11, 20, 26, 32, 33, 39, 128, 134             459.5
+``spare_gate_5``      2, 12, 21, 22, 27, 28, 34, 40, 41, 129              455.2
+``spare_gate_6``      45, 46, 47, 54, 55, 56, 64, 65, 71, 146             480.0
+``spare_gate_7``      57, 66, 72, 73, 81, 82, 94, 95, 107, 114            472.6
+``spare_gate_8``      3, 4, 5, 13, 14, 23, 24, 121, 125, 126              433.3
+``spare_gate_9``      29, 30, 35, 36, 37, 42, 43, 48, 49, 50              444.3
+``spare_gate_10``     15, 16, 31, 44, 104, 122, 130, 136, 142, 156        544.6
+``spare_gate_11``     6, 17, 18, 25, 38, 51, 131, 150, 151, 152           494.3
+``spare_gate_12``     58, 59, 67, 68, 74, 75, 83, 84, 96, 108             416.4
+``spare_gate_13``     60, 69, 76, 85, 86, 97, 98, 109, 115, 137           416.5
+``spare_gate_14``     61, 62, 87, 99, 100, 110, 117, 118, 144, 145        655.6
+``spare_gate_15``     63, 70, 88, 89, 101, 111, 127, 148, 154, 155        520.7
+====================  ==================================================  =============
 
 ``doc/spare_cells.csv`` is the spare list. It gives each spare's cluster,
 instance, cell, placement point (x and y in um, as in the DEF) and
-orientation, and whether release 1.5 uses it, 2,400 rows generated from
-the changed layout by ``make spare-list`` with the change's used list, and
-its first line names the run. A change finds its
-spares there and by name in the DEF and netlist views.
+orientation, and whether a change by metal uses it, 2,400 rows generated
+from the release layout by ``make spare-list``, and its first line names
+the run. A change finds its spares there, and the spare clock gates and the
+enable register by name in the DEF and netlist views.
 
 A metal-only change runs on the routed layout with ``make metal-eco``, which
 takes the flow run and an edit file that connects spares to the change's
 nets. The stage keeps the master, place and orientation of every cell, and
 routes the touched nets again. A trial change on the release 1.4 layout
-(``runs/metal-eco-1.rst``) came first, and release 1.5 is the first real
-one (``runs/eco2-1.rst``). It uses ten spares:
+(``runs/metal-eco-1.rst``) came first, and release 1.5 was the first real
+one, with ten spares of clusters 73, 82 and 86 of that layout
+(``runs/eco2-1.rst``). Release 1.6 is a new layout in which every cluster is
+whole and no spare is used.
 
-=========  ==============================================  =====================================
-cluster    spares                                          change
-=========  ==============================================  =====================================
-73         ``inv_0``, ``inv_1``, ``oai``                   clear of the pair flag
-82         ``tielo``                                       D of the parity register
-86         ``buf``, ``inv_0``, ``inv_1``, ``nor_0``,       ``ID`` read data bits 0 to 2
-           ``nor_1``, ``mux``
-=========  ==============================================  =====================================
+A change that takes a spare flop into service also opens the flop's group.
+It moves the GATE pin of the group's spare clock gate from the enable
+register's output (net ``spare_enable_q``) to the output of a spare inverter
+of a nearby cluster, whose input stays on that cluster's tie-low net, so the
+gate's enable is a constant 1. From then on the ten flops of that group are
+clocked on every edge, and the other groups stay closed. The energy that
+this adds is given under Power.
 
-The release 1.5 spare list marks them in its ``used`` column. Clusters 73,
-82 and 86 are no longer whole, so 157 whole clusters are left for a next
-change. Their reach is 262.8 um, and 834 of the 37,161 logic cells lie more
-than 150 um from a whole cluster, the farthest a buffer at (1440.5,
-1203.9) um beside cluster 73 (``make spare-report`` with the used list, a
-figure that the report does not judge). A next change near those places has to reach farther or use the
-free cells of the used clusters.
-
-The spare gates and tie cells only leak, 0.2 nJ over the workload window.
-The spare flops are clocked on every edge, and with their share of the
-``clk`` leaves they take 1.195 mW, 809 nJ of the workload's energy
-(Power).
+In operation the spare line takes 0.071 mW, 48.0 nJ of the workload's
+energy, and the spare gates and tie cells of the clusters only leak, 0.2 nJ
+over the window (Power).
 
 Hand-off report
 ---------------
@@ -806,7 +866,7 @@ ports of its pass. The hand-off report gives, in every mode, the worst setup
 slack of each of these nets and the depth of its buffer tree, counted in
 buffers and inverters from the driving register to the farthest load.
 
-The table comes from ``make reports`` on the release 1.4 layout (run ``s7``)
+The table comes from ``make reports`` on the release 1.6 layout (run ``g2``)
 at the slow corner, with the parasitics of its sign-off run. Depth is the
 deepest tree of the row's nets, sinks the most loads of one tree, and the
 slack the worst of the row.
@@ -814,30 +874,32 @@ slack the worst of the row.
 ===============  =====  ========  ========  ===================  ====================
 net              nets   depth     sinks     ``func`` slack (ns)  ``shift`` slack (ns)
 ===============  =====  ========  ========  ===================  ====================
-``pipe_hold``    1      4 [3]     72 [70]   +3.642 [+3.907]      +33.643
-length           57     5 [7]     25 [27]   +2.465 [+2.427]      +32.465
-reciprocal       6      5 [7]     25 [27]   +2.465 [+2.427]      +32.465
-tail select      64     1         5         +7.964 [+8.159]      +37.964
-tail address     40     0         4         +7.041 [+6.732]      +37.041
+``pipe_hold``    1      4         69 [72]   +3.084 [+3.642]      +33.084
+length           57     4 [5]     25        +2.413 [+2.465]      +32.413
+reciprocal       6      4 [5]     25        +2.413 [+2.465]      +32.413
+tail select      64     1         5         +6.124 [+7.964]      +28.624
+tail address     40     0         4         +6.711 [+7.041]      +36.712
 ===============  =====  ========  ========  ===================  ====================
 
 The block registers no reciprocal. Each normalizer decodes it from the stage
 8 length, so the reciprocal row follows the nets of the stage 8 length
 registers, which also belong to the length row. Those registers drive the
 decode in the three normalizers of their pass and the running-sum store's
-write data, and they give both rows their worst slack, now at 5 buffer
-levels. The stage 8 length register takes the memory self-test's data
+write data, and they give both rows their worst slack, now at 4 buffer
+levels [5]. The stage 8 length register takes the memory self-test's data
 through a multiplexer at its D input. From release 1.4 it runs on the clock
 gate of the luma running-sum loop, which has the same enable, where in
 release 1.3 it had a gate of its own.
 
-The worst setup slack of the whole block is +1.487 ns in ``func`` and
-+3.603 ns in ``shift`` [+1.627, +4.119] (sign-off run ``s7``). In ``func``
-it lies in the geometry unit's per-field setup, from a step register to an
-origin register, and in ``shift`` on the bound from ``rst_n`` to its
-synchronizer. The worst hold slack is +0.054 ns at the fast corner [+0.061],
-on a scan path from the spare flop ``spare_102_flop`` into the scan data pin
-of a history register (``u_pass0.u_history.line_sample[85]``).
+The worst setup slack of the whole block is +1.300 ns in ``func`` and
++4.084 ns in ``shift`` [+1.487, +3.603] (sign-off run ``g2``). In ``func``
+it lies on the ``ctl_clk`` to ``clk`` path from a shadow transform register
+through the subtractor into the active set (``u_regs.difference[47]``,
+Clocks), where release 1.5's lay in the geometry unit's per-field setup. In
+``shift`` it lies on the bound from ``mbist_run`` to its synchronizer. The
+worst hold slack is +0.039 ns at the fast corner [+0.054], on the scan path
+from ``scan_in[0]`` into the scan data pin of the spare flop
+``spare_135_flop``, against the release goal of at least +0.033 ns.
 
 Pin order
 ---------
@@ -847,4 +909,4 @@ west-edge pin from south to north, and ``make views`` copies it beside the
 LEF view. It is the reference for the pins of the resampler, the compositor
 and the register bus along the render spine. The north-edge order does not
 change after the RTL freeze. Release 1.3 appended the three memory self-test
-pins to the west-edge list, and release 1.4 changes no pin.
+pins to the west-edge list, and releases 1.4 to 1.6 change no pin.
