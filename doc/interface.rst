@@ -66,8 +66,9 @@ Input
 The input takes the pixels of each field in the order and format that the
 specification gives (Video format). ``s_axis_tready`` comes from the two-entry
 input buffer and never depends on an input port in the same cycle. It is low
-during a core reset, and otherwise only while the input buffer is full, which
-happens while the pipeline is held or a field mark is handled.
+during a core reset, after a memory self-test has stopped the input (Memory
+self-test), and otherwise only while the input buffer is full, which happens
+while the pipeline is held or a field mark is handled.
 
 A gap in the input never holds the pipeline. The pixels inside keep moving and
 leave, so the output of a line does not wait for later input, with one
@@ -138,8 +139,8 @@ ignore writes. A write changes only the bytes whose ``WSTRB`` bit is set.
 address  name              access  reset       content
 =======  ================  ======  ==========  ================================================
 0x00     ``ID``            RO      0x4D424504  block identifier and version (version 4
-                                               from release 1.5, 3 from release 1.3, 2
-                                               from release 1.1, 1 before)
+                                               in releases 1.5 and 1.6, 3 from release
+                                               1.3, 2 from release 1.1, 1 before)
 0x04     ``CONTROL``       RW      0           bit 0 ``COMMIT``: write 1 to commit the shadow
                                                set; reads 1 while the commit is pending
 0x08     ``STATUS``        RO/W1C  0           bit 0 ``COMMIT_PENDING`` (RO), bit 1
@@ -457,8 +458,10 @@ meet on one address or resource, the outcome is as follows.
    * - A write to ``MBIST_STATUS`` (new in release 1.3)
      - Refused with SLVERR. It changes nothing.
    * - ``mbist_run`` and the input stream (new in release 1.3)
-     - The input stops at a pixel-pair boundary and every accepted pixel
-       leaves before the test starts (Memory self-test).
+     - The input stops at the edge after the sequencer leaves idle, whatever
+       the input was doing. Every accepted pixel but a lone even pixel leaves
+       before the test starts (Memory self-test). Release 1.4 stopped at a
+       pixel-pair boundary instead.
    * - ``mbist_run`` during a field-mark drain or setup (new in release 1.3)
      - The test waits until the setup has ended and the engine is empty.
    * - ``mbist_run`` falling during a self-test (new in release 1.3)
