@@ -288,7 +288,12 @@ and 17 leaf buffers, and 74 buffers below the spare gates clock spare flops
 alone [132, 19 and 82 such buffers on the ungated part, run ``eco2``]
 (``make power-report``). The spread of its registers is 0.351 ns at the slow
 corner [0.316], which is still over the tree builder's bound of 0.25 ns.
-Its cause on this layout was not traced. The ``ctl_clk`` tree is built with
+It lies between the gated branches, whose mean arrivals are 0.279 ns apart
+(the latest in pass 0's SRAM capture and history bank branches in the
+south-west, the earliest on small gates near the core centre), while no
+branch spreads over more than 0.109 ns (``make clock-spread``, run ``g2``).
+The tree builder balances the gated branches against each other only
+coarsely. The ``ctl_clk`` tree is built with
 the arguments of release 1.1 in a new placement. The registers at the ports
 lie within 0.137 ns of their clock's mean at every corner [0.133] (sign-off
 check ``clocks``), so the chip can time the boundary against the mean. The
