@@ -731,11 +731,11 @@ marker, and to LVS, with the SRAMs as black boxes whose pins and surroundings
 are checked. Run ``g2`` found no marker with the main deck of 590 rules, and
 LVS compared 237,399 instances, 42,115 nets and 197 ports without a fault.
 The GDS held the same cells and wires as the database. The kit's whole deck,
-the extra rules included (862 rules), has not been run on a release 1.6
-layout. It found no marker on the layouts of releases 1.0, 1.1 and 1.3 to
-1.5, rule M1.b included, so the decap and the spare clusters were clean
-there (``runs/drc-full.rst``), and it was not run on the release 1.2
-layout. The spare clock gates and the enable register are new to the deck.
+the extra rules included (862 rules), found no marker on the release 1.6
+layout (run ``drc-full-g2``, 2,310 s), with the spare clock gates and the
+enable register, nor on the layouts of releases 1.0, 1.1 and 1.3 to 1.5,
+rule M1.b included (``runs/drc-full.rst``). It was not run on the release
+1.2 layout.
 
 Spare cells
 -----------

@@ -58,9 +58,17 @@ wire and via), then runs the deck, partly in tiles on a die of this size.
      - 862
      - 0
      - 2,271 s
+   * - ``drc-full-g2``
+     - flow run ``g2``, release 1.6 (5837a94); the clean-checkout release
+       build has the same DEF and a GDS equal to it shape for shape
+       (``strmcmp``)
+     - 862
+     - 0
+     - 2,310 s
 
 The whole runs on ``r21``, ``eco1-r1``, ``s1`` (release 1.3), ``s7``
-(release 1.4) and ``eco2-scratch3`` (release 1.5) passed all three items:
+(release 1.4), ``eco2-scratch3`` (release 1.5) and ``g2`` (release 1.6)
+passed all three items:
 
 .. code-block:: text
 
