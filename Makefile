@@ -26,10 +26,88 @@ sim:
 	@exit 1
 endif
 
+# Scratch metal-only change of release 1.6 on a routed layout (ECO_BASE, a
+# flow run folder, by default the one of make signoff): a spare clock gate
+# opened and one of its flops made a clone of a register. It is not
+# released. signoff/mbe_metal_eco.toml judges it against the layout that it
+# started from, which the stage notes in eco_base.txt.
+ECO_TRIAL_RUN ?= metal-eco-trial
+ECO_TRIAL_EDITS = eco/spare_flop_trial.tcl
+ECO_TRIAL_RESULTS = build/flow/$(ECO_TRIAL_RUN)/results/ihp-sg13g2/mbe/base
+ECO_TRIAL_OUT ?= build/signoff/$(ECO_TRIAL_RUN)
+
+.PHONY: metal-eco-trial metal-eco-trial-signoff metal-eco-trial-bad
+metal-eco-trial:
+	$(MAKE) --no-print-directory metal-eco ECO_BASE=$(or $(ECO_BASE),build/flow/$(SIGNOFF_RUN)) \
+	  ECO_RUN=$(ECO_TRIAL_RUN) ECO_EDITS=$(ECO_TRIAL_EDITS)
+
+# ECO_TRIAL_FLAGS=--record renews the configuration's rows of runs/signoff.csv
+ECO_TRIAL_FLAGS ?=
+metal-eco-trial-signoff:
+	@test -f build/flow/$(ECO_TRIAL_RUN)/eco_base.txt || { echo "metal-eco-trial-signoff: run make metal-eco-trial first"; exit 1; }
+	signoff run signoff/mbe_metal_eco.toml -D results=$(ECO_TRIAL_RESULTS) \
+	  -D base=$$(cat build/flow/$(ECO_TRIAL_RUN)/eco_base.txt)/results/ihp-sg13g2/mbe/base \
+	  $(ECO_TRIAL_FLAGS) -j $(SIGNOFF_JOBS) --out $(ECO_TRIAL_OUT)
+
+# the edit file must stop before any routing on a register behind a clock
+# gate, planted in tests/cases/metal_eco_bad
+metal-eco-trial-bad:
+	$(MAKE) --no-print-directory metal-eco ECO_BASE=$(or $(ECO_BASE),build/flow/$(SIGNOFF_RUN)) \
+	  ECO_RUN=metal-eco-trial-bad ECO_EDITS=tests/cases/metal_eco_bad/gated_register.tcl \
+	  >build/flow/metal-eco-trial-bad.log 2>&1; test $$? -ne 0
+	grep -F '[ERROR FLW-0997] u_geometry.last_line\[10\]$$_DFFE_PP0P_ is behind a clock gate' build/flow/metal-eco-trial-bad.log
+	! test -f build/flow/metal-eco-trial-bad/results/ihp-sg13g2/mbe/base/5_route.odb
+	@echo "metal-eco-trial-bad: the gated register stops the change"
+
+# energy of the opened group (gate, buffers below it and its flops) over the
+# workload window, from sign-off's power of the change and of its base
+# layout (ECO_TRIAL_BASE_SIGNOFF, the sign-off run of that layout)
+ECO_TRIAL_BASE_SIGNOFF ?= build/signoff/$(SIGNOFF_RUN)
+ECO_TRIAL_USED = build/flow/$(ECO_TRIAL_RUN)/used_spares.txt
+GROUP_ENERGY = $(PYTHON) scripts/group_energy.py --run $(ECO_TRIAL_OUT) --base $(ECO_TRIAL_BASE_SIGNOFF) \
+	--netlist $(ECO_TRIAL_RESULTS)/6_final.v --used $(ECO_TRIAL_USED)
+
+.PHONY: metal-eco-trial-energy metal-eco-trial-energy-bad metal-eco-trial-checks
+metal-eco-trial-energy:
+	$(GROUP_ENERGY)
+
+# the report must fail on a base power table without the opened gate's row
+GROUP_ENERGY_BAD = build/group-energy-bad
+metal-eco-trial-energy-bad:
+	mkdir -p $(GROUP_ENERGY_BAD)
+	gate=$$(grep -m 1 -x 'spare_gate_[0-9]*' $(ECO_TRIAL_USED)); test -n "$$gate"; \
+	  awk -F'\t' -v gate=$$gate '$$1 != gate' $(ECO_TRIAL_BASE_SIGNOFF)/power/instances.tsv \
+	    >$(GROUP_ENERGY_BAD)/instances.tsv; \
+	  $(GROUP_ENERGY) --base-instances $(GROUP_ENERGY_BAD)/instances.tsv >$(GROUP_ENERGY_BAD)/report.txt; \
+	  test $$? -eq 1 || exit 1; \
+	  grep -F "FAIL $$gate has no row in the power table of the base" $(GROUP_ENERGY_BAD)/report.txt
+	grep -Fx 'GROUP ENERGY FAIL' $(GROUP_ENERGY_BAD)/report.txt
+	@echo "metal-eco-trial-energy-bad: the missing gate row is reported"
+
+# the own checks that judge the spares on the change's final layout, each
+# verdict in one file as for make signoff
+metal-eco-trial-checks: SIGNOFF_LOGS = build/signoff/$(ECO_TRIAL_RUN)-checks
+metal-eco-trial-checks:
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	$(call signoff_step,spare-report,$(MAKE) FLOW_RUN=$(ECO_TRIAL_RUN) spare-report SPARE_USED=$(ECO_TRIAL_USED))
+	$(call signoff_step,check-floorplan,$(MAKE) FLOW_RUN=$(ECO_TRIAL_RUN) check-floorplan \
+	  CHECK_FLOORPLAN_DEF=$(ECO_TRIAL_RESULTS)/6_final.def)
+	$(call signoff_step,scan-flush,$(MAKE) FLOW_RUN=$(ECO_TRIAL_RUN) scan-flush SCAN_NETLIST=$(ECO_TRIAL_RESULTS)/6_final.v)
+	$(call signoff_step,eco-paths,$(MAKE) metal-eco-paths ECO_PATHS_RUN=$(ECO_TRIAL_RUN) \
+	  ECO_PATHS_SPEF_DIR=$(ECO_TRIAL_OUT)/parasitics)
+	$(call signoff_step,eco-paths-bad,$(MAKE) metal-eco-paths-bad ECO_PATHS_RUN=$(ECO_TRIAL_RUN) \
+	  ECO_PATHS_SPEF_DIR=$(ECO_TRIAL_OUT)/parasitics)
+	$(call signoff_step,energy,$(MAKE) metal-eco-trial-energy)
+	$(call signoff_step,energy-bad,$(MAKE) metal-eco-trial-energy-bad)
+	@cat $(SIGNOFF_LOGS)/verdicts.txt
+	! grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/verdicts.txt
+
 # worst setup and hold of the paths through the spares that a metal-only
-# change used, at the slow and fast corners with sign-off's parasitics of
+# change used, and the clock arrival of a spare flop against the register
+# that it clones, at the slow and fast corners with sign-off's parasitics of
 # the layout (ECO_PATHS_SPEF_DIR); a report, which fails when a used spare
-# lies on no timed path
+# lies on no timed path and drives no constant
 ECO_PATHS_RUN ?= metal-eco
 ECO_PATHS_USED ?= build/flow/$(ECO_PATHS_RUN)/used_spares.txt
 ECO_PATHS_SPEF_DIR ?= build/signoff/$(ECO_PATHS_RUN)/parasitics
