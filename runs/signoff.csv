@@ -37,16 +37,16 @@ mbe_metal_eco,bench_cycles,67689
 mbe_metal_eco,bench_pixels_per_kcycle,726
 mbe_metal_eco,bench_window_end_ns,678065
 mbe_metal_eco,bench_window_start_ns,1175
-mbe_metal_eco,cell_area_um2,882339
+mbe_metal_eco,cell_area_um2,884839
 mbe_metal_eco,core_area_um2,4.68529e+06
 mbe_metal_eco,die_area_um2,4.78453e+06
 mbe_metal_eco,excepted_endpoints,12
 mbe_metal_eco,exceptions,12
-mbe_metal_eco,hold_slack_ns,0.054193
+mbe_metal_eco,hold_slack_ns,0.038704
 mbe_metal_eco,max_delays_ns,5
 mbe_metal_eco,period_ns,10
-mbe_metal_eco,power_mw,55.9635
-mbe_metal_eco,setup_slack_ns,1.48734
-mbe_metal_eco,synth_cells,30766
-mbe_metal_eco,timed_endpoints,36544
-mbe_metal_eco,wire_length_um,3.16348e+06
+mbe_metal_eco,power_mw,54.7749
+mbe_metal_eco,setup_slack_ns,1.29963
+mbe_metal_eco,synth_cells,30714
+mbe_metal_eco,timed_endpoints,36570
+mbe_metal_eco,wire_length_um,3.18012e+06
