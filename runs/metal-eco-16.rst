@@ -8,8 +8,10 @@ service must therefore open its group first (review G3). This scratch change
 does both on a copy of scratch layout ``g2``, a routed release 1.6 candidate
 (the layout on which commit 5837a94 tried the gated branch; its views name
 commit c020a13 with changes not yet committed). It keeps the function, so
-that every check can judge it, and it is not released. The release layout
-is rebuilt, so the change must be made and judged again there.
+that every check can judge it, and it is not released. The clean-checkout
+build of release 1.6 (commit 5346e2b) gave the same DEF as ``g2`` and a GDS
+equal to it shape for shape (``signoff-9.rst``), so ``g2`` is the release
+layout and the change stands on it as made.
 
 The deciding run is flow run ``metal-eco-trial``, made by ``make
 metal-eco-trial FLOW_THREADS=4`` with ``ECO_BASE`` naming flow run ``g2``,
@@ -125,7 +127,10 @@ loads cost nothing that the figures show. The 70 nJ that both energy goals
 of release 1.6 keep below the goal of 41,270 nJ still cover this group, by
 1.5 nJ only. A group with a wider spread or more leaf buffers, or a second
 opened group, would not fit, so the margin should be set from the costliest
-group of the release layout, not from the flops alone.
+group of the release layout, not from the flops alone. On the release layout
+itself the count-based energy is 41,004 nJ (``signoff-9.rst``), so with
+this group open it comes to about 41,073 nJ, 197 nJ under the goal; the
+1.5 nJ hold only for a layout at the caps of 37,200 and 41,200 nJ.
 
 ===================================  ==========  ==========
 figure                               ``g2``      change
@@ -255,22 +260,28 @@ gated register stops the edit file, each before any routing.
 What failed
 -----------
 
-The spare report fails on the opened gate by its own rules::
+The spare report first failed on the opened gate by its own rules::
 
    FAIL used list: 3 used spares listed, 1 of them no spare cell of the layout (spare_gate_12)
    OPENED spare_gate_12: GATE from spare_74_tielo/L_LO
 
-Its gate check accepts an opened gate only when the used list names it,
-but its used-list check accepts only cluster members, and the spare clock
-gates belong to no cluster. Left off the list, the gate would fail the
-gate check instead, since its ``GATE`` no longer comes from
-``spare_enable/Q``. Every other item
-passed: the flops, gates, enable register, chains and the reach of the
-clusters as laid out (141.4 um). After the change 159 clusters are still
-whole, and their reach is 257.5 um (a figure), so a second change near
-cluster 74 must reach farther than the rule. The fault is the report's, so
-the change stays as it is, and until the report is mended it fails on every
-layout with an opened group.
+Its gate check accepted an opened gate only when the used list named it,
+but its used-list check accepted only cluster members, and the spare clock
+gates belong to no cluster. The used-list check now accepts a spare clock
+gate of the layout, and the report on the same layout and used list passes:
+
+.. code-block:: text
+
+   PASS used list: 3 used spares listed, 0 of them no spare cell of the layout
+   OPENED spare_gate_12: GATE from spare_74_tielo/L_LO
+   PASS enable register: spare_enable on the ungated clk tree, D on spare_48_low, ..., Q enabling 15 gates
+   SPARE REPORT PASS
+
+The flops, gates, enable register, chains and the reach of the clusters as
+laid out (141.4 um) pass. After the change 159 clusters are still whole, and
+their reach is 257.5 um (a figure), so a second change near cluster 74 must
+reach farther than the rule. The report prints the opened gate's enable at
+the tie behind the inverter, because it traces through inverters.
 
 The stage's list of used spares first named ``spare_48_tielo`` as well,
 because the spare enable register's D hangs on that tie in the base layout,
@@ -281,10 +292,8 @@ made again.
 What was not checked
 --------------------
 
-The change ran on ``g2``, not on the release layout, whose groups and cell
-names may differ; the edit file selects by rule for that reason, and the
-whole sign-off, ``make metal-eco-trial-checks`` and the figures above must
-be taken again there. Energy was measured on the locked workload only. No
+The edit file selects by rule, so that it serves a layout whose groups
+differ, but it has run only on ``g2``. Energy was measured on the locked workload only. No
 hand-off views were built, so ``views-check``, ``lef-compare`` and their
 faults were not run, nor were ``make
 power-report``, ``decap-report``, ``density`` and ``clock-levels`` on the

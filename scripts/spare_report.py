@@ -348,7 +348,8 @@ def main():
     check(not unplaced, "spare placement", f"{len(unplaced)} spare cells not placed"
           + (f" ({', '.join(unplaced[:4])})" if unplaced else ""))
     if used:
-        unknown = sorted(name for name in used if not any(name in members.values() for members in clusters.values()))
+        unknown = sorted(name for name in used if not any(name in members.values() for members in clusters.values())
+                         and not (GATE_NAME.match(name) and name in components))
         check(not unknown, "used list", f"{len(used)} used spares listed, {len(unknown)} of them no spare cell "
               f"of the layout" + (f" ({', '.join(unknown[:4])})" if unknown else ""))
 
