@@ -603,9 +603,12 @@ the energy moved by +8.6 nJ (0.02%). The ungated ``clk`` trunk takes
 trunk buffers that reached spare flops alone].
 
 A change by metal that opens one group of ten spare flops clocks them and
-their own buffers on every edge. The estimate before layout was about 51 nJ
-of the workload, and the record of the scratch metal change on the release
-1.6 layout (``runs/metal-eco-16.rst``) gives the measured figure.
+their own buffers on every edge. The scratch metal change on the release
+1.6 layout opened the group of ``spare_gate_12`` and added 68.5 nJ to the
+workload: 29.0 nJ in the ten flops, 37.6 nJ in the four buffers below the
+gate and 2.0 nJ in the gate, where the estimate before layout was about
+51 nJ (``runs/metal-eco-16.rst``). The chip's power budget should allow for
+about 70 nJ, or 0.10 mW, for each group that a change opens.
 
 The SRAM power is sign-off's estimate, which takes the macro pins as
 independent. The workload's access counts times the Liberty's energy per
