@@ -1,10 +1,22 @@
+# grade
+# MBE_CLK_PERIOD selects the speed grade by the clk period in ns: 10 for
+# grade 100, 8 for grade 125. The layout is built at 8 ns, so that is the
+# value when the variable is not set. Port delays and uncertainties are the
+# same in both grades.
+if {[info exists ::env(MBE_CLK_PERIOD)]} {
+  set clk_period $::env(MBE_CLK_PERIOD)
+} else {
+  set clk_period 8
+}
+set ctl_period [expr {2 * $clk_period}]
+
 # clocks
 # ctl_clk is divided by two from clk outside the block and enters on its own
 # port. Both waveforms rise at 0, which states the assumed alignment of their
 # rising edges at the pins, so paths between the domains are timed as
 # synchronous and no clock groups are set.
-create_clock -name clk -period 10 -waveform {0 5} [get_ports clk]
-create_clock -name ctl_clk -period 20 -waveform {0 10} [get_ports ctl_clk]
+create_clock -name clk -period $clk_period -waveform [list 0 [expr {$clk_period / 2.0}]] [get_ports clk]
+create_clock -name ctl_clk -period $ctl_period -waveform [list 0 $clk_period] [get_ports ctl_clk]
 
 set_clock_uncertainty -setup 0.3 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
@@ -67,7 +79,8 @@ set_output_delay {*}$control -min 0 $register_out
 
 # scan chains
 # The scan data pins of the flops are timed whatever scan_en holds, so the
-# scan ports keep a quarter of their clock's period here as in shift. Chain 7
+# scan ports keep a quarter of their grade 100 clock's period here as in
+# shift. Grade 125 keeps those delays, as it keeps every port delay. Chain 7
 # holds the ctl_clk flops, chains 0 to 6 the clk flops.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
@@ -83,8 +96,10 @@ set_output_delay {*}$control -min 0 [get_ports {scan_out[7]}]
 # resets
 # rst_n and ctl_rst_n are asynchronous and enter only the first stage of
 # their synchronizers. The setup bound keeps the wire from the pin to that
-# stage within half a core period, and hold has no meaning for such an input.
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
+# stage within half a core period (5.0 ns in grade 100, 4.0 ns in grade
+# 125), and hold has no meaning for such an input.
+set half_period [expr {$clk_period / 2.0}]
+set_max_delay $half_period -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]
 
 # memory test
@@ -92,10 +107,10 @@ set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]
 # synchronizer, so it is bounded like the resets and has no hold check.
 # mbist_done and mbist_fail are register outputs that stay steady from the
 # end of the test until the tester lowers mbist_run, so the tester reads them
-# as levels. They keep a quarter of the clk period, as the scan outputs do,
+# as levels. They keep the scan outputs' 2.5 ns in both grades,
 # which holds the route from the sequencer at the die centre to the west
 # edge short.
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports mbist_run]
+set_max_delay $half_period -ignore_clock_latency -from [get_ports mbist_run]
 set_false_path -hold -from [get_ports mbist_run]
 set memory_test_out [get_ports {mbist_done mbist_fail}]
 set_output_delay {*}$core -max 2.5 $memory_test_out

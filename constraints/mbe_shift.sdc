@@ -83,8 +83,15 @@ set_output_delay {*}$control -min 0 [get_ports {scan_out[7]}]
 # resets
 # rst_n and ctl_rst_n are asynchronous and enter only the first stage of
 # their synchronizers. The setup bound keeps the wire from the pin to that
-# stage within half a core period, and hold has no meaning for such an input.
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
+# stage within half a functional core period (5.0 ns in grade 100, 4.0 ns in
+# grade 125, with MBE_CLK_PERIOD as in the func constraints), and hold has no
+# meaning for such an input.
+if {[info exists ::env(MBE_CLK_PERIOD)]} {
+  set half_period [expr {$::env(MBE_CLK_PERIOD) / 2.0}]
+} else {
+  set half_period 4.0
+}
+set_max_delay $half_period -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]
 
 # memory test
@@ -92,7 +99,7 @@ set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]
 # synchronizer, so it is bounded like the resets and has no hold check. The
 # tester ignores mbist_done and mbist_fail while the chains shift, and they
 # get a quarter of the shift period like the other outputs.
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports mbist_run]
+set_max_delay $half_period -ignore_clock_latency -from [get_ports mbist_run]
 set_false_path -hold -from [get_ports mbist_run]
 set memory_test_out [get_ports {mbist_done mbist_fail}]
 set_output_delay {*}$core -max 10.0 $memory_test_out

@@ -1,0 +1,14 @@
+include = ["signoff/mbe125.limits.toml", "signoff/mbe_feeds.toml", "signoff/mbe_block.toml"]
+design = "design125.json"
+
+# grade 125: clk at 8 ns, ctl_clk at 16 ns, the period that the layout is
+# built at
+[[mode]]
+name = "func"
+sdc = ["constraints/mbe_func.sdc"]
+vars = { MBE_CLK_PERIOD = "8" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mbe_shift.sdc"]
+vars = { MBE_CLK_PERIOD = "8" }
