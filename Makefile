@@ -289,6 +289,34 @@ clock-spread:
 	grep -E '^(SPREAD|EARLIEST|LATEST|DEPTH|BRANCH|BRANCHES) ' $(REPORT_DIR)/clock_spread.log >$(REPORT_DIR)/clock_spread.txt
 	grep -E '^(SPREAD|BRANCHES) ' $(REPORT_DIR)/clock_spread.txt
 
+# setup endpoints within PATH_SLACK_MAX ns of failing at the slow corner in
+# func, at the clk period MBE_CLK_PERIOD (the SDC's default when unset),
+# sorted into the plan's path classes with count, worst slack, start and end
+PATH_SLACK_MAX ?= 2.6
+PATH_LOG ?= $(REPORT_DIR)/path_list.log
+.PHONY: path-classes path-classes-bad
+path-classes:
+	@test -n "$(REPORT_DEF)" || { echo "path-classes: no layout in $(FLOW_RESULTS)"; exit 1; }
+	mkdir -p $(REPORT_DIR)
+	$(REPORT_SESSION) MBE_LIBS="$(call report_libs,slow_1p08V_125C)" MBE_SPEF="$(call report_spef,slow_1p08V_125C)" \
+	  MBE_SDC=constraints/mbe_func.sdc MBE_SLACK_MAX=$(PATH_SLACK_MAX) \
+	  openroad -exit -no_init -threads 1 scripts/path_list.tcl >$(PATH_LOG) 2>&1
+	$(PYTHON) scripts/path_classes.py $(PATH_LOG) --label "$(notdir $(REPORT_DEF)) at $${MBE_CLK_PERIOD:-8} ns" \
+	  | tee $(REPORT_DIR)/path_classes.txt
+
+# the classes must fail on a list with an unparsed line and on one cut off
+# before its count
+path-classes-bad:
+	@test -f $(PATH_LOG) || { echo "path-classes-bad: run make path-classes first"; exit 1; }
+	mkdir -p build/path-classes-bad
+	{ cat $(PATH_LOG); echo 'PATH slack clk'; } >build/path-classes-bad/unparsed.log
+	$(PYTHON) scripts/path_classes.py build/path-classes-bad/unparsed.log >build/path-classes-bad/unparsed.txt; test $$? -eq 1
+	grep -F 'FAIL unparsed line: PATH slack clk' build/path-classes-bad/unparsed.txt
+	grep -v '^PATHS ' $(PATH_LOG) >build/path-classes-bad/cut.log
+	$(PYTHON) scripts/path_classes.py build/path-classes-bad/cut.log >build/path-classes-bad/cut.txt; test $$? -eq 1
+	grep -F 'FAIL no PATHS line: the list is cut off' build/path-classes-bad/cut.txt
+	@echo "path-classes-bad: the unparsed line and the cut-off list are reported"
+
 # power of a layout at the typical corner with the workload activity of a
 # sign-off run (POWER_ACTIVITY), to judge a tree or register change before
 # routing; an estimate, since sign-off's power check decides
