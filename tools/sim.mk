@@ -18,15 +18,18 @@ POPPY_RTL = poppy sim --timescale 1ns/1ps +define+FUNCTIONAL --threads $(SIM_THR
 
 .PHONY: sim sim-run xcheck scan-flush
 
-# every run of the top-level testbench, as design.json lists them, with the
+# every run of the top-level testbench, as the design file lists them
+# (SIM_DESIGN: design.json for grade 100, design125.json for grade 125), with the
 # SRAM enable monitors bound into the macros; a run whose log does not count
 # all eight monitors fails
 SIM_ENABLE_MONITOR = tests/sram_enable/mbe_sram_enable_monitor.sv
 
+SIM_DESIGN ?= design.json
+
 sim:
 	rm -rf $(SIM_DIR)
 	mkdir -p $(SIM_DIR)
-	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))' \
 	  >$(SIM_DIR)/runs.txt
 	failed=0; \
 	while read -r run; do \
