@@ -188,7 +188,10 @@ ROUTED_IMAGE_HIDDEN = Layers/Metal1 Rows/CoreSite Nets/Power Nets/Ground Misc/In
 # OpenROAD on the routed layout, so that they stand alone in a chip's timing
 # run. Their port delays count from the clock arrival inside the block, which
 # differs by more than a factor of two between the corners, so each mode has a
-# view for the slow corner and one for the fast corner.
+# view for the slow corner and one for the fast corner. Each speed grade has
+# its own set: mbe_*.sdc at 10 ns (grade 100) and mbe125_*.sdc at 8 ns (grade
+# 125), as NAME:PERIOD in VIEWS_GRADES.
+VIEWS_GRADES = mbe:10 mbe125:8
 VIEWS = $(FLOW_WORK)/views
 VIEWS_COMMIT ?= $(shell git describe --always --dirty --abbrev=7)
 VIEWS_SLOW_LIBS = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %slow_1p08V_125C.lib,$(FLOW_SRAM_LIBS))
@@ -243,18 +246,20 @@ views:
 	  test -s $(FLOW_RESULTS)/mbe_$$corner.lib || exit 1; \
 	  cp $$spef $(VIEWS)/mbe_$$corner.spef; \
 	done
-	for mode in func shift; do for corner in slow fast; do \
+	for grade in $(VIEWS_GRADES); do for mode in func shift; do for corner in slow fast; do \
+	  name=$${grade%%:*}; period=$${grade##*:}; \
 	  case $$corner in \
-	    slow) libs="$(VIEWS_SLOW_LIBS)"; view=$(VIEWS)/mbe_$$mode.sdc;; \
-	    fast) libs="$(VIEWS_FAST_LIBS)"; view=$(VIEWS)/mbe_$${mode}_fast.sdc;; \
+	    slow) libs="$(VIEWS_SLOW_LIBS)"; view=$(VIEWS)/$${name}_$$mode.sdc;; \
+	    fast) libs="$(VIEWS_FAST_LIBS)"; view=$(VIEWS)/$${name}_$${mode}_fast.sdc;; \
 	  esac; \
+	  MBE_CLK_PERIOD=$$period \
 	  MBE_DEF=$(FLOW_RESULTS)/6_final.def MBE_SPEF=$(VIEWS)/mbe_$$corner.spef MBE_LEFS="$(FLOW_LEFS)" \
 	    MBE_LIBS="$$libs" MBE_SDC=$(abspath constraints/mbe_$$mode.sdc) MBE_WORK=$(FLOW_WORK)/views_sdc \
 	    MBE_VIEW_SDC=$$view MBE_VIEW_MODE=$$mode MBE_VIEW_RUN=$(FLOW_RUN) \
 	    MBE_VIEW_COMMIT=$(VIEWS_COMMIT) MBE_VIEW_CORNER=$$corner \
-	    openroad -exit -no_init -threads 1 scripts/view_sdc.tcl >$(FLOW_LOGS)/view_sdc_$${mode}_$$corner.log 2>&1 \
-	    || { tail -3 $(FLOW_LOGS)/view_sdc_$${mode}_$$corner.log; exit 1; }; \
-	done; done
+	    openroad -exit -no_init -threads 1 scripts/view_sdc.tcl >$(FLOW_LOGS)/view_sdc_$${name}_$${mode}_$$corner.log 2>&1 \
+	    || { tail -3 $(FLOW_LOGS)/view_sdc_$${name}_$${mode}_$$corner.log; exit 1; }; \
+	done; done; done
 	cp $(FLOW_RESULTS)/mbe.lef $(FLOW_RESULTS)/mbe_slow.lib $(FLOW_RESULTS)/mbe_fast.lib $(VIEWS)/
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/mbe.v
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/mbe.gds

@@ -103,7 +103,7 @@ sram-counts-sim:
 	poppy sim --timescale 1ns/1ps +define+FUNCTIONAL --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
 	  $(SIM_SRAM_MODELS) tests/models/sg13g2_slgcp_1.sv -f $(SRAM_COUNTS_RTL) tb/mbe_tb.sv \
 	  tests/sram_counts/mbe_sram_monitor.sv --top mbe_tb --seed $(SIM_SEED) +test=workload \
-	  >$(SRAM_COUNTS_DIR)/workload.log 2>&1
+	  $(if $(SRAM_COUNTS_PERIOD),+period_ns=$(SRAM_COUNTS_PERIOD)) >$(SRAM_COUNTS_DIR)/workload.log 2>&1
 
 # planted faults of the memory test, with the project's own SRAM models in
 # place of the kit's; MBIST_FAULTS_RTL names the source list, so that a
