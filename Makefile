@@ -1,4 +1,5 @@
 PYTHON ?= python3
+comma := ,
 
 .PHONY: all model sim
 
@@ -163,19 +164,20 @@ check-floorplan-bad:
 	@echo "check-floorplan-bad: every planted fault reported"
 
 # continuous integration: the model and its cases, the bench with mutants and
-# coverage, the bench again in the simulator with the RTL's assertions live,
+# coverage, the bench at the grade 125 period, the bench again in the simulator with the RTL's assertions live,
 # the four-state reset check, the unit test of the stall counter,
 # the SRAM access counts of the workload, the planted faults of the memory
 # test, the proof of mutant 29 and the others that need no layout, then the
 # flow through placement with its checks, the placed netlist with its
 # stitched chains proved equal to the RTL, and the early sign-off on the
-# placed layout
+# placed layout in both grades
 .PHONY: ci ci-function
 ci-function:
 	cd model && $(PYTHON) test_model.py
 	$(PYTHON) model/make_cases.py
 	git diff --exit-code --stat -- tests/cases
 	signoff run signoff/mbe.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+	signoff run signoff/mbe125.toml --only lock,design,bench --out build/signoff/ci-function125
 	$(MAKE) sim
 	$(MAKE) xcheck
 	$(MAKE) stall-count-test
@@ -191,7 +193,8 @@ ci-function:
 
 ci: ci-function place check-floorplan check-floorplan-bad check-flow
 	$(MAKE) equivalence EQUIV_NETLIST=$(FLOW_RESULTS)/3_place.v EQUIV_SCAN=1 EQUIV_DIR=$(FLOW_WORK)/equivalence
-	signoff run signoff/mbe.toml --early $(FLOW_RESULTS)/3_place.def
+	signoff run signoff/mbe.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff/ci-early
+	signoff run signoff/mbe125.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff/ci-early125
 
 # the README's picture, reduced from the flow's picture of the layout
 LAYOUT_PICTURE ?= $(firstword $(wildcard $(FLOW_WORK)/layout.png) $(FLOW_WORK)/place.png)
@@ -457,7 +460,9 @@ stall-count-test-bad:
 
 # per-macro reads, writes and repeated reads of the workload window, with the
 # energy per access from the macros' typical Liberty; a bank that reads its
-# last word again is invisible at the ports, so the repeated reads have a bar
+# last word again is invisible at the ports, so the repeated reads have a bar.
+# SRAM_COUNTS_PERIOD=8 runs the workload at grade 125's period, whose window
+# in ns is the one that the grade's sign-off power takes.
 SRAM_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_COUNTS_DIR ?= build/sram_counts
 SRAM_REPEATED_MW = 0.1
@@ -637,31 +642,45 @@ mutant29-proof-bad:
 	@echo "mutant29-proof-bad: both variants fail with a counterexample"
 
 # The whole sign-off, outside CI: synthesis and the flow to GDS in a run of
-# its own, from nothing, then the sign-off command and the project's own
-# checks on that layout. Every verdict is collected in one file, and the
+# its own, from nothing, then the sign-off command in both grades and the
+# project's own checks on that layout, in each grade where a check depends
+# on the period (hand-off and clock reports, power classes, access counts and
+# energy, path classes). Every verdict is collected in one file, and the
 # target fails unless the command says SIGNOFF PASS and every check passes.
 # The hand-off views carry sign-off's extraction, but the command's faults
 # plant theirs in the views, so the extraction runs alone first and the
 # views are built from it before the whole run.
 SIGNOFF_RUN ?= signoff
 SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_RUN)
+SIGNOFF_OUT125 ?= build/signoff/$(SIGNOFF_RUN)-125
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS = build/signoff/$(SIGNOFF_RUN)-logs
 SIGNOFF_PARASITICS = build/signoff/$(SIGNOFF_RUN)-parasitics
 # relative, so that the faults of the sign-off plant their inputs in its copy
 SIGNOFF_RESULTS = build/flow/$(SIGNOFF_RUN)/results/ihp-sg13g2/mbe/base
 SIGNOFF_COUNTS = build/signoff/$(SIGNOFF_RUN)-sram-counts
+SIGNOFF_COUNTS125 = build/signoff/$(SIGNOFF_RUN)-125-sram-counts
 
 define signoff_step
 	$(2) >$(SIGNOFF_LOGS)/$(1).log 2>&1; status=$$?; \
-	printf '%-15s %s  %s\n' $(1) $$(test $$status -eq 0 && echo PASS || echo FAIL) \
+	printf '%-18s %s  %s\n' $(1) $$(test $$status -eq 0 && echo PASS || echo FAIL) \
 	  "$$(grep -v '^make' $(SIGNOFF_LOGS)/$(1).log | tail -1)" >>$(SIGNOFF_LOGS)/verdicts.txt
+endef
+
+# one configuration of the sign-off command on the layout, its verdict as a step
+define signoff_config
+	signoff run $(2) -D results=$(SIGNOFF_RESULTS) -j $(SIGNOFF_JOBS) --out $(3) \
+	  >$(SIGNOFF_LOGS)/$(1).log 2>&1; \
+	verdict=$$(tail -1 $(SIGNOFF_LOGS)/$(1).log); \
+	printf '%-18s %s  %s\n' $(1) $$(case "$$verdict" in "SIGNOFF PASS"*) echo PASS;; *) echo FAIL;; esac) \
+	  "$$verdict" >>$(SIGNOFF_LOGS)/verdicts.txt
 endef
 
 .PHONY: signoff
 signoff:
-	rm -rf $(SYNTH_DIR) build/flow/$(SIGNOFF_RUN) $(SIGNOFF_LOGS) $(SIGNOFF_COUNTS)
+	rm -rf $(SYNTH_DIR) build/flow/$(SIGNOFF_RUN) $(SIGNOFF_LOGS) $(SIGNOFF_COUNTS) $(SIGNOFF_COUNTS125)
 	mkdir -p $(SIGNOFF_LOGS)
+	: >$(SIGNOFF_LOGS)/verdicts.txt
 	$(MAKE) synth
 	$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) gds
 	$(MAKE) feeds FEEDS_DEF=$(SIGNOFF_RESULTS)/6_final.def FEEDS_OUT=build/signoff/$(SIGNOFF_RUN)-feeds.toml
@@ -669,14 +688,14 @@ signoff:
 	  --out $(SIGNOFF_PARASITICS) >$(SIGNOFF_LOGS)/parasitics.log 2>&1
 	grep -q '^PASS  *parasitics' $(SIGNOFF_LOGS)/parasitics.log
 	$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) views VIEWS_SPEF_DIR=$(SIGNOFF_PARASITICS)/parasitics
-	signoff run signoff/mbe.toml -D results=$(SIGNOFF_RESULTS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
-	  >$(SIGNOFF_LOGS)/signoff.log 2>&1; \
-	verdict=$$(tail -1 $(SIGNOFF_LOGS)/signoff.log); \
-	printf '%-15s %s  %s\n' signoff $$(case "$$verdict" in "SIGNOFF PASS"*) echo PASS;; *) echo FAIL;; esac) \
-	  "$$verdict" >$(SIGNOFF_LOGS)/verdicts.txt
+	$(call signoff_config,signoff,signoff/mbe.toml,$(SIGNOFF_OUT))
+	$(call signoff_config,signoff125,signoff/mbe125.toml,$(SIGNOFF_OUT125))
 	$(call signoff_step,xcheck,$(MAKE) xcheck)
 	$(call signoff_step,scan-flush,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) scan-flush SCAN_NETLIST=$(SIGNOFF_RESULTS)/6_final.v)
-	$(call signoff_step,reports,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) reports REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics)
+	$(call signoff_step,reports,MBE_CLK_PERIOD=10 $(MAKE) FLOW_RUN=$(SIGNOFF_RUN) reports \
+	  REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics)
+	$(call signoff_step,reports125,MBE_CLK_PERIOD=8 $(MAKE) FLOW_RUN=$(SIGNOFF_RUN) reports \
+	  REPORT_SPEF_DIR=$(SIGNOFF_OUT125)/parasitics REPORT_DIR=build/reports/$(SIGNOFF_RUN)-125)
 	$(call signoff_step,check-floorplan,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) check-floorplan)
 	$(call signoff_step,views-check,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) views-check VIEWS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics)
 	$(call signoff_step,lef-compare,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) lef-compare)
@@ -688,14 +707,21 @@ signoff:
 	$(call signoff_step,mbist-netlist,$(MAKE) mbist-faults-netlist MBIST_FAULTS_NETLIST=$(SIGNOFF_RESULTS)/6_final.v)
 	$(call signoff_step,power-report,$(MAKE) power-report POWER_RUN=$(SIGNOFF_OUT) POWER_RESULTS=$(SIGNOFF_RESULTS))
 	$(call signoff_step,power-report-bad,$(MAKE) power-report-bad POWER_RUN=$(SIGNOFF_OUT) POWER_RESULTS=$(SIGNOFF_RESULTS))
+	$(call signoff_step,power-report125,$(MAKE) power-report POWER_RUN=$(SIGNOFF_OUT125) POWER_RESULTS=$(SIGNOFF_RESULTS))
 	$(call signoff_step,sram-counts,$(MAKE) sram-counts SRAM_COUNTS_DIR=$(SIGNOFF_COUNTS))
+	$(call signoff_step,sram-counts125,$(MAKE) sram-counts SRAM_COUNTS_DIR=$(SIGNOFF_COUNTS125) SRAM_COUNTS_PERIOD=8)
 	$(call signoff_step,energy-counts,$(MAKE) energy-counts ENERGY_RUN=$(SIGNOFF_OUT) SRAM_COUNTS_DIR=$(SIGNOFF_COUNTS))
 	$(call signoff_step,energy-counts-bad,$(MAKE) energy-counts-bad ENERGY_RUN=$(SIGNOFF_OUT) SRAM_COUNTS_DIR=$(SIGNOFF_COUNTS))
+	$(call signoff_step,energy-counts125,$(MAKE) energy-counts ENERGY_RUN=$(SIGNOFF_OUT125) SRAM_COUNTS_DIR=$(SIGNOFF_COUNTS125))
 	$(call signoff_step,decap-report,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) decap-report)
 	$(call signoff_step,spare-report,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) spare-report)
 	$(call signoff_step,spare-report-bad,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) spare-report-bad)
 	$(call signoff_step,clock-levels,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) clock-levels REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics)
 	$(call signoff_step,clock-spread,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) clock-spread REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics)
+	$(call signoff_step,path-classes,MBE_CLK_PERIOD=8 $(MAKE) FLOW_RUN=$(SIGNOFF_RUN) path-classes \
+	  REPORT_SPEF_DIR=$(SIGNOFF_OUT125)/parasitics REPORT_DIR=build/reports/$(SIGNOFF_RUN)-125)
+	$(call signoff_step,path-classes-bad,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) path-classes-bad \
+	  REPORT_DIR=build/reports/$(SIGNOFF_RUN)-125)
 	@cat $(SIGNOFF_LOGS)/verdicts.txt
 	! grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/verdicts.txt
 
@@ -863,10 +889,18 @@ VIEWS_CHECK = $(PYTHON) scripts/views_check.py --pin-order flow/pin_order.txt --
 	--platform $(REPORT_PLATFORM) --spef-source $(VIEWS_SPEF_DIR) --jobs 4
 
 .PHONY: views-check views-check-bad
+# Grade 100's SDC views are judged with every other view; grade 125's SDC
+# views and the Liberty views against them are judged again at 8 ns.
+VIEWS_CHECK_125 = --sdc func=$(VIEWS)/mbe125_func.sdc --sdc shift=$(VIEWS)/mbe125_shift.sdc \
+	--sdc-fast func=$(VIEWS)/mbe125_func_fast.sdc --sdc-fast shift=$(VIEWS)/mbe125_shift_fast.sdc
+
 views-check:
 	mkdir -p $(VIEWS_CHECK_DIR)
-	$(VIEWS_CHECK) --views $(VIEWS) --work $(VIEWS_CHECK_DIR) --out $(VIEWS_CHECK_DIR)/views_check.txt \
+	MBE_CLK_PERIOD=10 $(VIEWS_CHECK) --views $(VIEWS) --work $(VIEWS_CHECK_DIR) --out $(VIEWS_CHECK_DIR)/views_check.txt \
 	  $(if $(VIEWS_CHECK_ONLY),--only $(VIEWS_CHECK_ONLY))
+	$(if $(filter-out sdc timing,$(subst $(comma), ,$(VIEWS_CHECK_ONLY))),,\
+	  MBE_CLK_PERIOD=8 $(VIEWS_CHECK) --views $(VIEWS) $(VIEWS_CHECK_125) --work $(VIEWS_CHECK_DIR)/grade125 \
+	  --out $(VIEWS_CHECK_DIR)/views_check125.txt --only $(or $(VIEWS_CHECK_ONLY),sdc$(comma)timing))
 
 # Each check must fail on a view with a planted fault: two north pins swapped,
 # rst_n moved to the east edge and m_axis_tready left out of the LEF; the SDC
@@ -879,6 +913,7 @@ views-check:
 # views no longer match; a cell that the kit lacks, and a renamed port, in
 # the netlist; the GDS with one SRAM cell left empty, as before the merge.
 VIEWS_BAD = build/views-check-$(FLOW_RUN)-bad
+views-check-bad: export MBE_CLK_PERIOD = 10
 views-check-bad:
 	rm -rf $(VIEWS_BAD)
 	mkdir -p $(VIEWS_BAD)

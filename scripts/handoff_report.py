@@ -12,7 +12,7 @@ import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
-ITEMS = ["pipe_hold", "length", "reciprocal", "tail_select", "tail_address"]
+ITEMS = ["pipe_hold", "pipe_hold_men", "length", "reciprocal", "tail_select", "tail_address"]
 
 
 def run_mode(args, mode, sdc):
@@ -87,6 +87,9 @@ def main():
         for item in ITEMS:
             if (mode, item) not in rows:
                 errors.append(f"{mode}: no row for {item}")
+        # test_mode holds every SRAM disabled in shift, so only func times the enables
+        if mode == "func" and rows.get((mode, "pipe_hold_men"), (0, 0, 0, ""))[3] == "none":
+            errors.append(f"{mode}: pipe_hold reaches no SRAM enable on a timed path")
 
     out = [f"hand-off report of {args.def_path}, slow corner"]
     for mode, session in sessions.items():

@@ -107,6 +107,22 @@ if {$bit} {
     lassign [tree $net] depth sinks
     row pipe_hold 1 $depth $sinks [setup_slack $driver] [$driver getName]
     incr roots
+
+    # the SRAM enables that the hold enable reaches, which the macro clock
+    # lead makes the tightest of its endpoints
+    set enables [get_pins -quiet -hierarchical */A_MEN]
+    if {![llength $enables]} {
+      puts "MISSING pipe_hold_men: no SRAM enable pin"
+      continue
+    }
+    set paths [find_timing_paths -path_delay max -through [get_pins [$driver getName]] -to $enables \
+      -group_path_count 1000 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      row pipe_hold_men 1 $depth 0 "" [$driver getName]
+      continue
+    }
+    set worst_men [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+    row pipe_hold_men 1 $depth [llength $paths] $worst_men [$driver getName]
   }
 }
 if {!$roots} { puts "MISSING pipe_hold: no net is reached by all $bit source registers" }

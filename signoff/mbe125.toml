@@ -12,3 +12,12 @@ vars = { MBE_CLK_PERIOD = "8" }
 name = "shift"
 sdc = ["constraints/mbe_shift.sdc"]
 vars = { MBE_CLK_PERIOD = "8" }
+
+# Power and IR drop come from the workload run over the window that it
+# prints, which holds whole fields with their setup and drain. The feed
+# points in mbe_feeds.toml stand for the chip's TopMetal2 grid.
+[power]
+workload = "test=workload,period_ns=8"
+mode = "func"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

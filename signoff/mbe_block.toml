@@ -102,15 +102,6 @@ what = "unread_input"
 names = ["s_axis_tdata[30]", "s_axis_tdata[31]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
 reason = "TDATA bits 31:30 are ignored at the input, and no register has bits above 23, so the top write byte and its strobe are ignored"
 
-# Power and IR drop come from the workload run over the window that it
-# prints, which holds whole fields with their setup and drain. The feed
-# points in mbe_feeds.toml stand for the chip's TopMetal2 grid.
-[power]
-workload = "test=workload"
-mode = "func"
-from_ns = "window_start_ns"
-to_ns = "window_end_ns"
-
 # The IHP extra rules run on one core and take over an hour on a core of
 # this size, so the deck runs the main rules as at a release. The routed
 # block has about 39,000 cells.
