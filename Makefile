@@ -725,12 +725,12 @@ signoff:
 	@cat $(SIGNOFF_LOGS)/verdicts.txt
 	! grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/verdicts.txt
 
-# The hand-off LEF must keep the outline and every pin of release 1.5, whose
+# The hand-off LEF must keep the outline and every pin of release 1.6, whose
 # outline and pins are kept in LEF_REFERENCE. make lef-reference writes that
-# file from the release 1.5 LEF (LEF_REFERENCE_SOURCE, views/mbe.lef of flow
-# run eco2 built from commit 316e2d4). The comparison must fail on a copy
-# with two pins swapped.
-LEF_REFERENCE = tests/fixtures/release_1.5/mbe.lef
+# file from the release 1.6 LEF (LEF_REFERENCE_SOURCE, views/mbe.lef of flow
+# run g2 built from commit 5346e2b), which equals release 1.5's. The
+# comparison must fail on a copy with two pins swapped.
+LEF_REFERENCE = tests/fixtures/release_1.6/mbe.lef
 LEF_REFERENCE_SOURCE ?=
 LEF_CHANGED ?= $(FLOW_WORK)/views/mbe.lef
 LEF_BAD = build/lef-compare-bad
