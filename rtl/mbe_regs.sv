@@ -109,6 +109,11 @@ module mbe_regs (
     return word;
   endfunction
 
+  function automatic logic [24:0] transform_difference(input logic [23:0] current,
+                                                       input logic [23:0] previous);
+    return {current[23], current} - {previous[23], previous};
+  endfunction
+
   function automatic logic register_mapped(input logic [7:0] address);
     logic [5:0] index;
     index = address[7:2];
@@ -269,6 +274,41 @@ module mbe_regs (
     assign shadow_transform[number] = transform_value;
   end
 
+  // transform differences, control domain
+  // The differences load from the shadow registers one ctl_clk edge after a
+  // transform write. The next write, COMMIT included, is accepted three edges
+  // after it at the earliest (bvalid, then write_ready, each take an edge), so
+  // commit_request rises two edges after the load and the copy never meets a
+  // stale difference.
+  logic             transform_written;
+  logic             difference_clk;
+  logic [5:0][24:0] shadow_difference;
+
+  always_ff @(posedge ctl_clk or negedge ctl_reset_n) begin
+    if (!ctl_reset_n) begin
+      transform_written <= 1'b0;
+    end else begin
+      transform_written <= write_accept & (write_index >= INDEX_CURRENT);
+    end
+  end
+
+  mbe_clock_gate u_difference_gate (
+    .clk(ctl_clk),
+    .enable(transform_written | ~ctl_reset_n),
+    .test_enable(scan_en),
+    .gated_clk(difference_clk)
+  );
+
+  always_ff @(posedge difference_clk or negedge ctl_reset_n) begin
+    if (!ctl_reset_n) begin
+      shadow_difference <= '0;
+    end else begin
+      for (int number = 0; number < 6; number++) begin
+        shadow_difference[number] <= transform_difference(shadow_transform[number], shadow_transform[number + 6]);
+      end
+    end
+  end
+
   // commit request and status clear, control domain
   always_ff @(posedge ctl_clk or negedge ctl_reset_n) begin
     if (!ctl_reset_n) begin
@@ -373,14 +413,20 @@ module mbe_regs (
       image_width <= 12'd1920;
       field_height <= 11'd540;
     end else begin
-      for (int number = 0; number < 6; number++) begin
-        difference[number] <= {shadow_transform[number][23], shadow_transform[number]}
-                              - {shadow_transform[number + 6][23], shadow_transform[number + 6]};
-      end
+      difference <= shadow_difference;
       shutter <= shadow_shutter;
       image_width <= {shadow_width, 1'b0};
       field_height <= shadow_height;
     end
+  end
+
+  // copy check
+  for (genvar number = 0; number < 6; number++) begin : g_copy_check
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+                     !($past(commit_take) === 1'b1
+                       && difference[number] != $past(transform_difference(shadow_transform[number],
+                                                                           shadow_transform[number + 6]))))
+      else $error("active difference %0d is not current less previous of the committed set", number);
   end
 
   // sticky status, core domain; a clear is applied once, and a set in the same cycle wins
