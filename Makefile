@@ -603,6 +603,23 @@ sram-enables-bad:
 	grep -q '^BENCH FAIL' $(SRAM_ENABLES_BAD)/resets.log
 	@echo "sram-enables-bad: the running-sum macros enabled after the core reset are reported"
 
+# The copy check of the register file must fail the registers run on a copy
+# of the RTL whose transform differences load at the transform write itself,
+# one edge early, so that the copy takes a difference without the last write.
+COPY_ASSERT_BAD = build/copy-assert-bad
+
+.PHONY: copy-assert-bad
+copy-assert-bad:
+	rm -rf $(COPY_ASSERT_BAD)
+	mkdir -p $(COPY_ASSERT_BAD)/rtl
+	cp rtl/*.sv $(COPY_ASSERT_BAD)/rtl/
+	patch -s -d $(COPY_ASSERT_BAD)/rtl <tests/copy/stale_difference.patch
+	sed -e 's,^rtl/,$(COPY_ASSERT_BAD)/rtl/,' rtl/files.f >$(COPY_ASSERT_BAD)/files.f
+	$(MAKE) --no-print-directory sim-run SIM_RUN_RTL=$(COPY_ASSERT_BAD)/files.f SIM_RUN_TEST=registers \
+	  SIM_RUN_LOG=$(COPY_ASSERT_BAD)/registers.log; test $$? -ne 0
+	grep -m 3 -F 'is not current less previous of the committed set' $(COPY_ASSERT_BAD)/registers.log
+	@echo "copy-assert-bad: the stale difference at the copy is reported"
+
 # Proof that mutant 29 of the configured draw, in_odd of pass 1's pairing
 # stage stuck at 1, changes no signal while scan_en is low. Pass 0 feeds the
 # unmutated stage and a copy that the proof script mutates, with the SRAM
