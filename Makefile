@@ -167,7 +167,8 @@ check-floorplan-bad:
 # coverage, the bench at the grade 125 period, the bench again in the simulator with the RTL's assertions live,
 # the four-state reset check, the unit test of the stall counter,
 # the SRAM access counts of the workload, the planted faults of the memory
-# test, the proof of mutant 29 and the others that need no layout, then the
+# test, the proof of mutant 29, the copy check's planted fault and the others
+# that need no layout, then the
 # flow through placement with its checks, the placed netlist with its
 # stitched chains proved equal to the RTL, and the early sign-off on the
 # placed layout in both grades
@@ -189,6 +190,7 @@ ci-function:
 	$(MAKE) sram-enables-bad
 	$(MAKE) mutant29-proof
 	$(MAKE) mutant29-proof-bad
+	$(MAKE) copy-assert-bad
 	$(MAKE) views-guard-bad
 
 ci: ci-function place check-floorplan check-floorplan-bad check-flow
