@@ -835,9 +835,15 @@ that sees ``commit_request`` clear. ``COMMIT_PENDING`` is the OR of the two.
 The interface description gives the resulting edge counts.
 
 The copy loads the whole active set at one edge. It holds the six differences
-``cur - prev`` (25 bits each), which six subtractors form during the copy,
-with ``sigma``, ``Wi`` and ``H``. The shadow set cannot change while a commit
-is pending, so the copy takes exactly the committed set. A write that clears a
+``cur - prev`` (25 bits each), with ``sigma``, ``Wi`` and ``H``. From release
+1.7 six subtractors in the control domain load the differences into
+``ctl_clk`` registers at the edge after each transform write, so the copy
+carries register outputs only. The earliest ``COMMIT`` is accepted three
+``ctl_clk`` edges after the last transform write, two edges after those
+registers load. The shadow set cannot change while a commit is pending, so
+the copy takes exactly the committed set. An assertion in the RTL checks at
+every copy that each active difference equals current less previous of the
+committed set. A write that clears a
 ``STATUS`` bit crosses in the same way. The control domain holds the clear for
 one ``ctl_clk`` cycle, and the core applies it at one ``clk`` edge only, where
 a set at the same edge wins.
