@@ -24,13 +24,16 @@ synth = "$results/1_2_yosys.v"
 def = "$results/$stage.def"
 gds = "$results/6_final.gds"
 
+# the scratch change is of release 1.6, which is judged at 10 ns
 [[mode]]
 name = "func"
 sdc = ["constraints/mbe_func.sdc"]
+vars = { MBE_CLK_PERIOD = "10" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/mbe_shift.sdc"]
+vars = { MBE_CLK_PERIOD = "10" }
 
 # The limits budget the ports in functional mode only. In shift every data
 # port gets a quarter of the shift period each way, and the scan ports get a
