@@ -64,6 +64,7 @@ module mbe_sumstore (
   logic       read_done [2];
   logic       read_parity_r2;
   logic       read_parity_r3;
+  logic       length_parity_r3;
   logic       buffer_pending;
   logic       buffer_parity;
   logic [2:0] buffer_index;
@@ -105,6 +106,7 @@ module mbe_sumstore (
     buffer_index <= write_left[2:0];
     read_parity_r2 <= read_parity;
     read_parity_r3 <= read_parity_r2;
+    length_parity_r3 <= read_parity_r2;
   end
 
   // macros and capture registers at their pins; the test writes bits 54:0
@@ -211,12 +213,11 @@ module mbe_sumstore (
   assign unused_test_data = ^test_data[1];
 
   // the read parity follows the read, so the word of stage 3 is picked by a
-  // register of its own and not by the pixel's line
-  logic [54:0] store_word;
-
-  assign store_word = capture_word[read_parity_r3];
-  assign store_length = store_word[54:52];
-  assign store_sums = store_word[51:0];
+  // register of its own and not by the pixel's line. The length, which starts
+  // the address generator's limiter, is picked by a copy of that register, so
+  // its select does not wait for the buffers of the 52 sum selects.
+  assign store_length = capture_word[length_parity_r3][54:52];
+  assign store_sums = capture_word[read_parity_r3][51:0];
 
   // line end buffers, one per line parity
   logic [54:0] buffer [2][COLUMNS];
@@ -278,6 +279,9 @@ module mbe_sumstore (
   // the pipeline makes no access during a memory test
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(mbist_test & (read_request | write_request)))
     else $error("store access of the pipeline during a memory test");
+
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !($past(advance) && length_parity_r3 !== read_parity_r3))
+    else $error("store length select differs from the sums select");
 
   for (genvar k = 0; k < 2; k++) begin : g_check
     assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(read_request & (read_parity == 1'(k)) & write_request & ~write_buffered & (write_parity == 1'(k))))
