@@ -49,22 +49,20 @@ module mbe_norm (
     endcase
   end
 
-  // rows 0 to 6 and 7 to 12, each added as one sum
+  // rows 0 to 8 and 9 to 12, each added as one sum; the four wide rows get
+  // the short sum
   logic [16:0] row [13];
   logic [16:0] sum_low;
   logic [16:0] sum_high;
 
   always_comb begin
-    for (int i = 0; i < 7; i++) begin
-      row[i] = {17{r8_sum[i]}} & (reciprocal >> (13 - i));
-    end
-    for (int i = 7; i < 13; i++) begin
+    for (int i = 0; i < 13; i++) begin
       row[i] = {17{r8_sum[i]}} & (reciprocal >> (13 - i));
     end
   end
 
-  assign sum_low = row[0] + row[1] + row[2] + row[3] + row[4] + row[5] + row[6];
-  assign sum_high = row[7] + row[8] + row[9] + row[10] + row[11] + row[12];
+  assign sum_low = row[0] + row[1] + row[2] + row[3] + row[4] + row[5] + row[6] + row[7] + row[8];
+  assign sum_high = row[9] + row[10] + row[11] + row[12];
 
   logic [16:0] partial_low;
   logic [16:0] partial_high;
