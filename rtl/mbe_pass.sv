@@ -389,6 +389,7 @@ module mbe_pass (
   // component fields: luma, Cb, Cr, key
   logic [12:0] predecessor_sum [4];
   logic [9:0]  r6_sample [4];
+  logic [9:0]  r7_sample [4];
   logic [9:0]  word_even [4][4];
   logic [9:0]  word_odd [4][4];
   logic [9:0]  line_field [4][LMAX];
@@ -397,6 +398,11 @@ module mbe_pass (
   assign r6_sample[1] = cb[6];
   assign r6_sample[2] = cr[6];
   assign r6_sample[3] = pixel[6].key;
+
+  assign r7_sample[0] = pixel[7].luma;
+  assign r7_sample[1] = cb[7];
+  assign r7_sample[2] = cr[7];
+  assign r7_sample[3] = pixel[7].key;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -438,6 +444,7 @@ module mbe_pass (
       .r6_predecessor_sum(predecessor_sum[c]),
       .r6_sample(r6_sample[c]),
       .r7_valid(valid[7]),
+      .r7_sample(r7_sample[c]),
       .word_even(word_even[c]),
       .word_odd(word_odd[c]),
       .line_sample(line_field[c]),
