@@ -415,13 +415,14 @@ column gives the logic between stage *s* and the next.
      - read requests, tail selects, stored sums
      - The bank word arrives at the macro output and is captured at the end of
        the stage. The predecessor sums are taken from the store word, the
-       buffer or zero.
+       buffer or zero. From release 1.7 each component subtracts its tails in
+       the current line from the sample here.
    * - 7
-     - bank capture registers and read slots, running-sum inputs (a copy of
-       the selects for each component)
-     - Tail samples are selected from the capture registers, the slots and the
-       line register, and the running-sum loop adds. The pair is queued for
-       writing as its odd pixel leaves.
+     - bank capture registers and read slots, running-sum inputs (for each
+       component the sample less its line tails and the word selects)
+     - Tail samples are selected from the capture registers and the slots,
+       and the running-sum loop adds. The pair is queued for writing as its
+       odd pixel leaves.
    * - 8
      - sums, ``L``, store macro input registers
      - The reciprocal is decoded from ``L``, and the normalizer sums its rows
@@ -436,8 +437,16 @@ column gives the logic between stage *s* and the next.
 
 Two loops close within one cycle, the limiter on ``L`` in stage 3 and the
 running sum in stage 7. The running-sum loop holds only the predecessor select
-and one adder, because the sample less its tails is formed beside it from
-registers outside the loop.
+and one adder, because the other terms come from registers outside the loop.
+From release 1.7 the tails that lie in the current line are subtracted from
+the sample in stage 6. The edge that loads the running-sum inputs shifts the
+line register exactly when stage 7 holds a pixel, and no edge before the
+loop edge shifts it again, so stage 6 takes each line tail from the stage 7
+sample and the line register, one place further along the line when stage 7
+is empty. The tails in history words exist only from the capture at the end
+of stage 6, so they are selected in stage 7 and enter the same add. Assertions
+in the RTL check that the line register holds what the loading edge took and
+that only an edge which moves a pixel out of stage 7 shifts it.
 
 The registers of the bank schedulers are the only ones that a held edge can
 change. They are the bank macro input registers, the capture registers and
