@@ -40,85 +40,144 @@ module mbe_setup
   localparam logic [5:0] DIRECTION_STEP = 6'd24;
   localparam logic [5:0] LAST_STEP = ORIGIN_STEP + 6'd1;
 
-  localparam int ALU = 44;
+  // the widest value is the origin, |Gc - 16 Ga| < 2^38, so 40 bits hold
+  // every row without overflow
+  localparam int ALU = 40;
   localparam int VELOCITY = 37;
   localparam logic [8:0] MAPPING_LIMIT = 9'd106;
 
   logic       busy;
   logic [5:0] step;
+  logic       final_step;
+  logic       control_clk;
 
   // sequence
-  assign busy_next = start | (busy & (step != LAST_STEP));
-  assign done = busy & (step == LAST_STEP);
+  assign busy_next = start | (busy & ~final_step);
+  assign done = busy & final_step;
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      busy <= 1'b0;
-      step <= '0;
-    end else begin
-      busy <= busy_next;
-      if (start) begin
-        step <= '0;
-      end else if (busy) begin
-        step <= step + 6'd1;
-      end
-    end
-  end
+  // open in reset as well, so that the counter also takes its reset value at
+  // a clock edge; a simulation that starts with reset low has no falling edge
+  mbe_clock_gate u_control_gate (
+    .clk(clk),
+    .enable(start | busy | ~reset_n),
+    .test_enable(scan_en),
+    .gated_clk(control_clk)
+  );
 
-  // step decode
-  logic        velocity_row;
-  logic        velocity_offset;
-  logic        coefficient_row;
-  logic        accumulator_clear;
-  logic [3:0]  centre_bit;
-  logic [3:0]  shutter_bit;
-  logic [1:0]  coefficient_term;
+  // every step's selects are decoded one step ahead and registered, so that
+  // the shift-add units and the divider see register outputs. The counter
+  // rests at 63 between setups, so that the start edge loads step 0 without
+  // start fanning out to every select.
+  logic [5:0]  step_following;
   logic [15:0] centre_column_wide;
   logic [15:0] centre_line_wide;
   logic [15:0] shutter_wide;
+  logic [3:0]  centre_bit;
+  logic [3:0]  shutter_bit;
 
   // widened to the index range, so that no read passes the end of a word
   assign centre_column_wide = 16'(centre_column);
   assign centre_line_wide = 16'(centre_line);
   assign shutter_wide = 16'(shutter);
 
-  assign velocity_row = step < VELOCITY_OFFSET;
-  assign velocity_offset = step == VELOCITY_OFFSET;
-  assign coefficient_row = (step >= COLUMN_FIRST) & (step <= OFFSET_LAST);
-  assign accumulator_clear = (step == VELOCITY_FIRST) | (step == COLUMN_FIRST) | (step == LINE_FIRST)
-                             | (step == OFFSET_FIRST);
-  assign centre_bit = 4'(VELOCITY_OFFSET - 6'd1 - step);
+  assign step_following = step + 6'd1;
+  assign centre_bit = 4'(VELOCITY_OFFSET - 6'd1 - step_following);
 
   always_comb begin
-    if (step <= COLUMN_LAST) begin
-      coefficient_term = 2'd0;
-      shutter_bit = 4'(COLUMN_LAST - step);
-    end else if (step <= LINE_LAST) begin
-      coefficient_term = 2'd1;
-      shutter_bit = 4'(LINE_LAST - step);
+    if (step_following <= COLUMN_LAST) begin
+      shutter_bit = 4'(COLUMN_LAST - step_following);
+    end else if (step_following <= LINE_LAST) begin
+      shutter_bit = 4'(LINE_LAST - step_following);
     end else begin
-      coefficient_term = 2'd2;
-      shutter_bit = 4'(OFFSET_LAST - step);
+      shutter_bit = 4'(OFFSET_LAST - step_following);
     end
   end
 
-  // one shift-add unit per axis (x: dA dB dC, y: dD dE dF)
+  always_ff @(posedge control_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      busy <= 1'b0;
+      step <= '1;
+      final_step <= 1'b0;
+    end else begin
+      busy <= busy_next;
+      step <= final_step ? '1 : step_following;
+      final_step <= step_following == LAST_STEP;
+    end
+  end
+
+  logic first_following;
+  logic first_row;
+  logic clear_row;
+  logic shift_row;
+  logic add_column;
+  logic add_line;
+  logic add_offset;
+  logic origin_row;
+
+  // the active set is copied on the start edge, so step 0 takes its centre
+  // bit from the copy itself (first_row) and not from a register
+  assign first_following = step_following == VELOCITY_FIRST;
+
+  always_ff @(posedge control_clk) begin
+    first_row <= first_following;
+    clear_row <= first_following | (step_following == COLUMN_FIRST)
+                 | (step_following == LINE_FIRST) | (step_following == OFFSET_FIRST);
+    shift_row <= (step_following < VELOCITY_OFFSET)
+                 | ((step_following >= COLUMN_FIRST) & (step_following <= OFFSET_LAST));
+    add_column <= 1'b0;
+    add_line <= 1'b0;
+    add_offset <= 1'b0;
+    origin_row <= 1'b0;
+    if (step_following < VELOCITY_OFFSET) begin
+      add_column <= ~first_following & centre_column_wide[centre_bit];
+      add_line <= ~first_following & centre_line_wide[centre_bit];
+    end else if (step_following == VELOCITY_OFFSET) begin
+      add_offset <= 1'b1;
+    end else if (step_following <= COLUMN_LAST) begin
+      add_column <= shutter_wide[shutter_bit];
+    end else if (step_following <= LINE_LAST) begin
+      add_line <= shutter_wide[shutter_bit];
+    end else if (step_following <= OFFSET_LAST) begin
+      add_offset <= shutter_wide[shutter_bit];
+    end else begin
+      origin_row <= 1'b1;
+    end
+  end
+
+  logic divide_load;
+  logic divide_absolute;
+  logic divide_order;
+  logic divide_first;
+  logic divide_row;
+
+  always_ff @(posedge control_clk) begin
+    divide_load <= step_following == VELOCITY_OFFSET;
+    divide_absolute <= step_following == ABSOLUTE_STEP;
+    divide_order <= step_following == ORDER_STEP;
+    divide_first <= step_following == DIVIDE_FIRST;
+    divide_row <= (step_following >= DIVIDE_FIRST) & (step_following <= DIVIDE_LAST);
+  end
+
+  // one shift-add unit per axis (x: dA dB dC, y: dD dE dF); the Gb and Hb rows
+  // use the line operand, so every operand has one select
   logic [1:0][ALU-1:0] accumulator;
   logic [1:0][ALU-1:0] result;
+  logic                column_select;
   logic                accumulator_clk;
   logic                column_clk;
   logic                line_clk;
+
+  // centre_line has no bit 10, so step 0 adds no line term
+  assign column_select = add_column | (first_row & centre_column[10]);
 
   for (genvar axis = 0; axis < 2; axis++) begin : g_axis
     logic signed [ALU-1:0] term_column;
     logic signed [ALU-1:0] term_line;
     logic signed [ALU-1:0] term_offset;
-    logic signed [ALU-1:0] term_coefficient;
     logic signed [ALU-1:0] column_coefficient;
     logic [ALU-1:0]        base;
     logic [ALU-1:0]        operand_a;
     logic [ALU-1:0]        operand_b;
-    logic                  carry;
 
     assign term_column = ALU'(signed'(difference[3 * axis]));
     assign term_line = ALU'(signed'(difference[3 * axis + 1]));
@@ -126,37 +185,16 @@ module mbe_setup
     assign column_coefficient = ALU'(signed'(step_column[axis]));
 
     always_comb begin
-      case (coefficient_term)
-        2'd0: term_coefficient = term_column;
-        2'd1: term_coefficient = term_line;
-        default: term_coefficient = term_offset;
-      endcase
-    end
-
-    always_comb begin
-      base = accumulator[axis];
-      operand_a = '0;
-      operand_b = '0;
-      carry = 1'b0;
-      if (accumulator_clear) begin
-        base = '0;
-      end
-      if (velocity_row) begin
+      base = clear_row ? '0 : accumulator[axis];
+      if (shift_row) begin
         base = base << 1;
-        operand_a = centre_column_wide[centre_bit] ? term_column : '0;
-        operand_b = centre_line_wide[centre_bit] ? term_line : '0;
-      end else if (velocity_offset) begin
-        operand_a = term_offset;
-      end else if (coefficient_row) begin
-        base = base << 1;
-        operand_a = shutter_wide[shutter_bit] ? term_coefficient : '0;
-      end else begin
-        operand_a = ~(column_coefficient << 4);
-        carry = 1'b1;
       end
     end
 
-    assign result[axis] = base + operand_a + operand_b + ALU'(carry);
+    assign operand_a = ({ALU{column_select}} & term_column) | ({ALU{add_offset}} & term_offset)
+                       | ({ALU{origin_row}} & ~(column_coefficient << 4));
+    assign operand_b = {ALU{add_line}} & term_line;
+    assign result[axis] = base + operand_a + operand_b + ALU'(origin_row);
 
     always_ff @(posedge accumulator_clk) begin
       accumulator[axis] <= result[axis];
@@ -173,11 +211,13 @@ module mbe_setup
 
   // Gc - 16 Ga from the origin step on; the last step only lets it settle in
   // a register, which keeps the setup's adder out of the origin load path
-  assign origin = accumulator;
+  for (genvar axis = 0; axis < 2; axis++) begin : g_origin
+    assign origin[axis] = 44'(signed'(accumulator[axis]));
+  end
 
   mbe_clock_gate u_accumulator_gate (
     .clk(clk),
-    .enable(busy & (step != LAST_STEP)),
+    .enable(busy & ~final_step),
     .test_enable(scan_en),
     .gated_clk(accumulator_clk)
   );
@@ -204,14 +244,12 @@ module mbe_setup
   logic                steep;
   logic                still;
   logic                divide_clk;
-  logic                divide_step;
   logic [VELOCITY:0]   trial;
   logic [VELOCITY+1:0] remainder;
   logic                quotient_bit;
   logic                divide_enable;
 
-  assign divide_step = (step >= DIVIDE_FIRST) & (step <= DIVIDE_LAST);
-  assign trial = (step == DIVIDE_FIRST) ? {1'b0, numerator} : {numerator, 1'b0};
+  assign trial = divide_first ? {1'b0, numerator} : {numerator, 1'b0};
   assign remainder = {1'b0, trial} - {2'b00, denominator};
   assign quotient_bit = ~remainder[VELOCITY+1];
   assign divide_enable = busy & (step >= VELOCITY_OFFSET) & (step <= DIVIDE_LAST);
@@ -224,21 +262,21 @@ module mbe_setup
   );
 
   always_ff @(posedge divide_clk) begin
-    if (step == VELOCITY_OFFSET) begin
+    if (divide_load) begin
       numerator <= result[0][VELOCITY-1:0];
       denominator <= result[1][VELOCITY-1:0];
-    end else if (step == ABSOLUTE_STEP) begin
+    end else if (divide_absolute) begin
       numerator <= numerator[VELOCITY-1] ? -numerator : numerator;
       denominator <= denominator[VELOCITY-1] ? -denominator : denominator;
       negative <= numerator[VELOCITY-1] ^ denominator[VELOCITY-1];
-    end else if (step == ORDER_STEP) begin
+    end else if (divide_order) begin
       steep <= denominator >= numerator;
       still <= (numerator == '0) & (denominator == '0);
       if (denominator < numerator) begin
         numerator <= denominator;
         denominator <= numerator;
       end
-    end else if (divide_step) begin
+    end else if (divide_row) begin
       numerator <= quotient_bit ? remainder[VELOCITY-1:0] : trial[VELOCITY-1:0];
       quotient <= {quotient[8:0], quotient_bit};
     end
