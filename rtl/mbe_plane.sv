@@ -67,19 +67,25 @@ module mbe_plane #(
   end
 
   // origin of the next stripe: column 480 of a stripe's first line lies at the
-  // next stripe's first column, so its value is taken there
+  // next stripe's first column, so its value is taken there. The gate opens as
+  // that pixel moves on and again in the next cycle, when the origin is loaded
+  // from the value register, which keeps the adders out of its path. Every
+  // other opening sets origin_due, so pipe_hold does not reach its input.
+  logic origin_due;
+
   mbe_clock_gate u_origin_gate (
     .clk(clk),
-    .enable(load_origin | (advance & next_origin)),
+    .enable(load_origin | origin_due | (advance & next_origin)),
     .test_enable(scan_en),
     .gated_clk(origin_clk)
   );
 
   always_ff @(posedge origin_clk) begin
+    origin_due <= ~load_origin & ~origin_due;
     if (load_origin) begin
       origin <= origin_value;
-    end else begin
-      origin <= value_next;
+    end else if (origin_due) begin
+      origin <= value;
     end
   end
 
@@ -90,5 +96,9 @@ module mbe_plane #(
   // compares, which keep an unknown state before the first field quiet.
   assert property (@(posedge clk) !($past(advance) === 1'b1 && value !== $past(value_next)))
     else $error("plane value not loaded");
+
+  // the cycle that takes the origin must not also move a pixel of column 480
+  assert property (@(posedge clk) !(origin_due === 1'b1 && advance === 1'b1 && next_origin === 1'b1))
+    else $error("plane origin taken while a pixel of column 480 moves");
 
 endmodule
