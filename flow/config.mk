@@ -86,10 +86,14 @@ export MBE_CLOCK_LEAF_LATER ?= 0.1
 export MBE_SDC_FILE := $(abspath $(SDC_FILE))
 
 # timing repair at both corners after the tree, with 0.1 ns of hold in hand
-# for the SRAM inputs
+# for the SRAM inputs and a setup margin
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN ?= 0.1
-export SETUP_SLACK_MARGIN ?= 0
+
+# At 8 ns the flow's nominal extraction read setup 0.3 to 0.45 ns better than
+# sign-off's maximum RC (trial t1 +0.300 against +0.014, run m1 +0.420
+# against -0.033 on the self-test collar), so repair aims that much higher.
+export SETUP_SLACK_MARGIN ?= 0.3
 
 # Hold repair after detailed routing aims at half that margin: extraction
 # moves a few ends by up to 0.07 ns, and the full margin there took twice

@@ -24,6 +24,11 @@ report_sram_hold
 
 # repair at both corners
 repair_timing_helper
+
+# Repair at 8 ns removed the rebuffer that the reset port ctl_rst_n met,
+# leaving the port on the synchronizer's D pin, so the port buffers are
+# checked again.
+source $::env(MBE_FLOW)/port_buffers.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
