@@ -17,7 +17,8 @@ each fixed in its plan. S1 to S5 are the findings on the spare cells, the
 Mode changes). E1 to E3 are the findings on the metal-only change of release
 1.5, each fixed in its plan, E1 also in the specification (Memory self-test,
 Sequence). G1 to G3 are the findings on the spare flops' gated branch of
-release 1.6.
+release 1.6. H1 and H2 are the findings on the 125 MHz speed grade of release
+1.7, and H3 to H5 its minor notes, each fixed in its plan.
 
 Bench runs are named by their test name. Every check named in the table
 passes at commit 22a8caa: the twelve bench runs, the four-state reset
@@ -486,3 +487,58 @@ which counts the spare cells and the clock buffers that clock them alone.
      - ``make power-report`` (spare line, bar 0.15 mW) and ``make
        energy-counts`` (bar 41,200 nJ) with their bad inputs; sign-off goal
        of 37,200 nJ; the scratch change's record
+   * - H1
+     - The running-sum fix formed the new sample less its tails one stage
+       ahead of the loop. Read as a new register, that is one more cycle in
+       each pass, two in the block, which moves the first output of each
+       line, the field-mark drain and the self-test start by two edges that
+       the locked bench checks, and leaves the throughput goal no room.
+     - high
+     - No stage is added. The tails in the current line are subtracted in
+       stage 6, the stage that loads the running-sum inputs, and the word
+       tails, which exist only from the capture at the end of stage 6, enter
+       the loop's one add. RTL assertions check the line register that the
+       early subtraction relies on. The copy and the setup keep their cycles
+       as well.
+     - the twelve bench runs in both grades on RTL and netlists (``bench``
+       and ``gatesim`` of both configurations), 67,689 workload cycles in both
+       grades as in release 1.6; the loop class before and after
+       (``runs/trial-125.rst``, ``runs/grade125-1.rst``)
+   * - H2
+     - Both energy targets were set at the goal of 41,270 nJ. Sign-off's
+       figure and the count-based one differ by a fixed 3,994 nJ, so that
+       gave the count-based figure 45,264 nJ and took away release 1.6's
+       70 nJ of room for one opened spare group.
+     - high
+     - Release 1.6's targets stand in both grades: 37,200 nJ by sign-off and
+       41,200 nJ with the access counts. The trial's power class table is
+       taken before the RTL changes, and each change has its own energy line.
+     - goal ``workload_energy_nj`` at most 37,200 in both configurations;
+       ``make energy-counts`` on each grade's sign-off run (bar 41,200 nJ);
+       trial power table in ``runs/trial-125.rst``
+   * - H3
+     - The read-path budget was taken from the Liberty's smallest slew and
+       load and a 0.15 ns flop setup. The measured access of 7.3 to 7.4 ns
+       and about 0.3 ns of setup leave +0.34 ns at 8 ns, and a longer macro
+       clock lead would cost ``pipe_hold`` its margin at the SRAM enables.
+     - minor
+     - The macro clock lead of release 1.6 is kept, and the hand-off report
+       gives ``pipe_hold`` at its ``A_MEN`` endpoints.
+     - history class of the path classes; row ``pipe_hold_men`` of ``make
+       reports`` in both grades
+   * - H4
+     - Differences registered on the ``clk`` side would keep the six
+       subtractors on the crossing.
+     - minor
+     - The differences are registered on the ``ctl_clk`` side, at the edge
+       after each transform write, and an RTL assertion checks at every copy
+       that they are current less previous of the committed set.
+     - the assertion in the bench runs, and ``make copy-assert-bad`` (a stale
+       difference makes it fire); copy class of the path classes
+   * - H5
+     - Port delays scaled with the period would move 0.9 to 2.2 ns of budget
+       onto the chip's neighbours.
+     - minor
+     - Grade 125 keeps the specification's port delays, and the block takes
+       the whole of the shorter period inside.
+     - ``sdc`` and port budget checks of ``signoff/mbe125.toml``
