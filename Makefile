@@ -672,7 +672,8 @@ mutant29-proof-bad:
 SIGNOFF_RUN ?= signoff
 SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_RUN)
 SIGNOFF_OUT125 ?= build/signoff/$(SIGNOFF_RUN)-125
-SIGNOFF_JOBS ?= 8
+# both configurations run side by side, each on half the machine
+SIGNOFF_JOBS ?= 7
 SIGNOFF_LOGS = build/signoff/$(SIGNOFF_RUN)-logs
 SIGNOFF_PARASITICS = build/signoff/$(SIGNOFF_RUN)-parasitics
 # relative, so that the faults of the sign-off plant their inputs in its copy
@@ -707,8 +708,9 @@ signoff:
 	  --out $(SIGNOFF_PARASITICS) >$(SIGNOFF_LOGS)/parasitics.log 2>&1
 	grep -q '^PASS  *parasitics' $(SIGNOFF_LOGS)/parasitics.log
 	$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) views VIEWS_SPEF_DIR=$(SIGNOFF_PARASITICS)/parasitics
-	$(call signoff_config,signoff,signoff/mbe.toml,$(SIGNOFF_OUT))
-	$(call signoff_config,signoff125,signoff/mbe125.toml,$(SIGNOFF_OUT125))
+	{ $(call signoff_config,signoff,signoff/mbe.toml,$(SIGNOFF_OUT)); } & \
+	{ $(call signoff_config,signoff125,signoff/mbe125.toml,$(SIGNOFF_OUT125)); } & \
+	wait
 	$(call signoff_step,xcheck,$(MAKE) xcheck)
 	$(call signoff_step,scan-flush,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) scan-flush SCAN_NETLIST=$(SIGNOFF_RESULTS)/6_final.v)
 	$(call signoff_step,reports,MBE_CLK_PERIOD=10 $(MAKE) FLOW_RUN=$(SIGNOFF_RUN) reports \
