@@ -20,14 +20,17 @@ set added {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {$name in {clk ctl_clk scan_en test_mode}} continue
+
+  # a bus bit's brackets would read as a bus index in the netlist and SPEF
+  set label [string map {[ _ ] _} $name]
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
   set iterms [$net getITerms]
   if {[$bterm getIoType] eq "INPUT"} {
     if {[llength $iterms] == 1 && [port_buffer_is_buffer [[lindex $iterms 0] getInst]]} continue
     if {![llength $iterms]} continue
-    set inst [odb::dbInst_create $block $master port_buffer_$name]
-    set inner [odb::dbNet_create $block port_buffer_${name}_net]
+    set inst [odb::dbInst_create $block $master port_buffer_$label]
+    set inner [odb::dbNet_create $block port_buffer_${label}_net]
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $inner
@@ -41,8 +44,8 @@ foreach bterm [$block getBTerms] {
     }
     if {$driver eq "" || ([llength $iterms] == 1 && [port_buffer_is_buffer [$driver getInst]])} continue
     if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
-    set inst [odb::dbInst_create $block $master port_buffer_$name]
-    set inner [odb::dbNet_create $block port_buffer_${name}_net]
+    set inst [odb::dbInst_create $block $master port_buffer_$label]
+    set inner [odb::dbNet_create $block port_buffer_${label}_net]
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $inner
