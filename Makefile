@@ -167,7 +167,8 @@ check-floorplan-bad:
 # coverage, the bench at the grade 125 period, the bench again in the simulator with the RTL's assertions live,
 # the four-state reset check, the unit test of the stall counter,
 # the SRAM access counts of the workload, the planted faults of the memory
-# test, the proof of mutant 29, the copy check's planted fault and the others
+# test, the proof of mutant 29, the planted faults of the copy and running-sum
+# checks and the others
 # that need no layout, then the
 # flow through placement with its checks, the placed netlist with its
 # stitched chains proved equal to the RTL, and the early sign-off on the
@@ -191,6 +192,7 @@ ci-function:
 	$(MAKE) mutant29-proof
 	$(MAKE) mutant29-proof-bad
 	$(MAKE) copy-assert-bad
+	$(MAKE) runsum-assert-bad
 	$(MAKE) views-guard-bad
 
 ci: ci-function place check-floorplan check-floorplan-bad check-flow
@@ -626,6 +628,23 @@ copy-assert-bad:
 	  SIM_RUN_LOG=$(COPY_ASSERT_BAD)/registers.log; test $$? -ne 0
 	grep -m 3 -F 'is not current less previous of the committed set' $(COPY_ASSERT_BAD)/registers.log
 	@echo "copy-assert-bad: the stale difference at the copy is reported"
+
+# the running sums' line checks must fire on a copy of the RTL whose current
+# line register shifts on every advancing edge; the bench alone passes the
+# run edges on it
+RUNSUM_ASSERT_BAD = build/runsum-assert-bad
+
+.PHONY: runsum-assert-bad
+runsum-assert-bad:
+	rm -rf $(RUNSUM_ASSERT_BAD)
+	mkdir -p $(RUNSUM_ASSERT_BAD)/rtl
+	cp rtl/*.sv $(RUNSUM_ASSERT_BAD)/rtl/
+	patch -s -d $(RUNSUM_ASSERT_BAD)/rtl <tests/runsum/shift_every_edge.patch
+	sed -e 's,^rtl/,$(RUNSUM_ASSERT_BAD)/rtl/,' rtl/files.f >$(RUNSUM_ASSERT_BAD)/files.f
+	$(MAKE) --no-print-directory sim-run SIM_RUN_RTL=$(RUNSUM_ASSERT_BAD)/files.f SIM_RUN_TEST=edges \
+	  SIM_RUN_LOG=$(RUNSUM_ASSERT_BAD)/edges.log; test $$? -ne 0
+	grep -m 3 -F 'shifted without a pixel leaving stage 7' $(RUNSUM_ASSERT_BAD)/edges.log
+	@echo "runsum-assert-bad: the line register's shift without a pixel is reported"
 
 # Proof that mutant 29 of the configured draw, in_odd of pass 1's pairing
 # stage stuck at 1, changes no signal while scan_en is low. Pass 0 feeds the

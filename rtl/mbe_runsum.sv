@@ -132,13 +132,13 @@ module mbe_runsum (
   // must hold what the loading edge foresaw, and only an edge that moves a
   // pixel out of stage 7 may shift it.
   for (genvar i = 0; i < LMAX; i++) begin : g_line_check
-    assert property (@(posedge clk) !$past(advance & r6_valid) || line_sample[i] === $past(r7_valid ? line_ahead[i] : line_ahead[i + 1]))
+    assert property (@(posedge clk) $past(advance & r6_valid) !== 1'b1 || line_sample[i] === $past(r7_valid ? line_ahead[i] : line_ahead[i + 1]))
       else $error("running sum line sample %0d not as foreseen at the tail load", i);
-    assert property (@(posedge clk) $past(advance & r7_valid) || line_sample[i] === $past(line_sample[i]))
+    assert property (@(posedge clk) $past(advance & r7_valid) !== 1'b0 || line_sample[i] === $past(line_sample[i]))
       else $error("running sum line sample %0d shifted without a pixel leaving stage 7", i);
   end
 
-  assert property (@(posedge clk) !(advance & r6_valid & r6_tail1[7] & ~r6_tail1[6] & r6_tail1[1]))
+  assert property (@(posedge clk) (advance & r6_valid & r6_tail1[7] & ~r6_tail1[6] & r6_tail1[1]) !== 1'b1)
     else $error("running sum second tail in a read slot");
 
 endmodule
