@@ -8,7 +8,8 @@ smears every pixel along the field's motion direction over a per-pixel length,
 and sends the result on to the compositor. The blur is two identical box passes
 in series, so the kernel along the direction is a triangle. The block is one
 hardened level, ``mbe``, in IHP SG13G2 at 100 MHz, with about 30,000 placed
-cells and eight single-port SRAMs.
+cells and eight single-port SRAMs. From release 1.7 the same layout is also
+signed off as a 125 MHz grade (Release 1.7).
 
 This document defines the function exactly enough to build the bit-exact
 reference model from it (``model/mbe_model.py``). What is seen at the ports and
@@ -1793,6 +1794,55 @@ In operation the spare line of the power class table takes 0.071 mW, where
 the spare flops and the buffers that clocked them alone took 1.367 mW in
 release 1.5, and the workload energy is 37,008 nJ against 37,877 nJ
 (sign-off runs ``g2`` and ``eco2``, ``runs/gates-1.rst``).
+
+Release 1.7
+~~~~~~~~~~~
+
+Release 1.7 adds a 125 MHz speed grade. One layout is closed at a ``clk``
+period of 8 ns (``ctl_clk`` 16 ns) and signed off twice, at 100 MHz under
+the specification's limits (``signoff/mbe.toml``) and at 125 MHz under the
+grade's limits (``signoff/mbe125.toml``). The outline, pins, port delays,
+registers, modes and every cycle count of the interface description are
+those of release 1.6, and ``ID`` stays 0x4D424504, so a chip takes either
+grade by its clocks alone. The constraints take the ``clk`` period from
+``MBE_CLK_PERIOD`` (8 ns when it is not set), and ``ctl_clk`` runs at twice
+it.
+
+The trial of release 1.6's RTL at 8 ns (``runs/trial-125.rst``) sorted the
+paths within 2.6 ns of the period into classes. Six RTL changes remove the
+causes, none of them a pipeline stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - class
+     - change
+   * - ``ctl_clk`` to ``clk`` copy
+     - The six differences are registered in the control domain (Commit
+       handshake), so the copy carries register outputs only.
+   * - running-sum loop
+     - The tails in the current line are subtracted in stage 6 (Pass).
+   * - setup steps
+     - The selects of each setup step are decoded one step ahead into
+       registers, behind a gate of their own, and the shift-add units are 40
+       bits wide, since the origin stays below 2\ :sup:`38`.
+   * - field-plane origin
+     - The next stripe's origin loads from the value register in the cycle
+       after the pixel at column 480 moves on, so the adders leave its path.
+   * - address generator
+     - A copy of the stage 3 read parity of the sum store selects the stored
+       length, so the parity register that selects the 55-bit word no longer
+       drives the limiter.
+   * - normalizers
+     - The low partial sum takes rows 0 to 8 and the high one rows 9 to 12.
+       Both fit in 17 bits, and their total is unchanged.
+
+Synthesis at 8 ns gives 30,345 cells, 8,564 registers and 212 clock gates
+(30,626, 8,465 and 210 for release 1.6's RTL at 8 ns). The routed block of
+flow run ``m3`` holds 41,383 cells, filler and decap cells apart, 11,038
+(36.4%) of them added after synthesis, at 54.5% utilization (``make
+reports`` on ``m3``).
 
 Throughput
 ----------
