@@ -10,9 +10,11 @@ Ports
 =====================  =====  =====  ===========  =======================================
 port                   dir    width  clock        use
 =====================  =====  =====  ===========  =======================================
-``clk``                in     1                   core clock, 100 MHz
-``ctl_clk``            in     1                   register clock, 50 MHz, divided from
-                                                  ``clk`` outside the block
+``clk``                in     1                   core clock, 100 MHz (125 MHz in
+                                                  grade 125)
+``ctl_clk``            in     1                   register clock, half of ``clk``,
+                                                  divided from ``clk`` outside the
+                                                  block
 ``rst_n``              in     1      ``clk``      core reset, active low
 ``ctl_rst_n``          in     1      ``ctl_clk``  register reset, active low
 ``s_axis_tdata``       in     32     ``clk``      input pixel

@@ -8,7 +8,8 @@ the standard-cell area in um2, filler cells aside. DRC counts the detailed
 router's violations. Run names are reused from one release to the next
 (``s1`` of release 1.4 is not ``s1`` of release 1.3), and the commit tells
 them apart. The rows after ``e1`` are those of release 1.4, those from
-``eco2-scratch`` on of release 1.5, and those from ``g1`` on of release 1.6.
+``eco2-scratch`` on of release 1.5, those from ``g1`` on of release 1.6, and those from ``t1`` on of
+release 1.7, built at 8 ns.
 
 .. list-table::
    :header-rows: 1
@@ -700,3 +701,48 @@ them apart. The rows after ``e1`` are those of release 1.4, those from
      - 0
      - 884,839
      - ``gates-1.rst``, ``signoff-9.rst``
+   * - ``t1``, sign-off ``t1-125``
+     - c08e82d (release 1.6 RTL, constraints at 8 ns)
+     - GDS; sign-off at 8 ns of bench, parasitics, slack and power
+       (37,042 nJ)
+     - +0.014
+     - 0
+     - +0.056
+     - not read
+     - 0
+     - 885,727
+     - ``trial-125.rst``
+   * - ``m1``
+     - eac326e (copy change alone)
+     - GDS; sign-off in both grades stopped after the power check:
+       ``port_buffers`` fails on ``ctl_rst_n``, setup -0.033 at 8 ns on the
+       self-test collar
+     - -0.033
+     - -0.033
+     - not read
+     - not read
+     - 0
+     - 897,894
+     - ``grade125-1.rst``
+   * - ``m2``
+     - 4ded6cc (all six changes)
+     - GDS; sign-off fails ``parasitics`` on 56 port buffer nets
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - 896,504
+     - ``grade125-1.rst``
+   * - ``m3``, sign-off ``m3``, ``m3-125``, ``m3-record``, ``m3-125-record``
+     - 02e35f9 (the release RTL but the running sums' assertions, which make no logic)
+     - GDS; whole sign-off in both grades: 30 checks pass, ``record`` fails
+       on missing rows, then ``--record``; every own check of ``make
+       signoff`` passes
+     - +0.319 (8 ns), +2.319 (10 ns)
+     - 0
+     - +0.064
+     - 41 at global route, 0 at detailed route
+     - 0
+     - 896,504
+     - ``grade125-1.rst``, ``mutants-17.rst``
