@@ -8,24 +8,41 @@ rectangle whose north side is about twice its east side. The outline and the
 pin order are fixed at RTL freeze and do not change after it.
 
 The die is 3079.68 um wide (north side) and 1553.58 um high, 4.785 mm2, with
-the core at 3060.48 x 1530.90 um. The release 1.6 layout holds 41,333 cells,
+the core at 3060.48 x 1530.90 um. The release 1.7 layout holds 41,383 cells,
 filler and decap cells and macros apart, 2,417 of them spare cells, and the
-eight SRAM macros, at 54.2% of the core (54.2% in release 1.5).
+eight SRAM macros, at 54.5% of the core (54.2% in release 1.6).
 
-Release 1.6 is a new layout of the block, built from RTL that now carries the
-function of release 1.5. The ports, the registers and the function are those
-of release 1.5, and ``ID`` still reads 0x4D424504. The 160 spare flops no
-longer run on the core clock in operation. Each group of ten is clocked
-through a spare clock gate that stays closed, and a change by metal opens the
-group whose flop it needs (Spare cells). For the chip:
+Release 1.7 adds a speed grade. One layout of the block, closed at a ``clk``
+period of 8 ns, is signed off at 100 MHz (grade 100) and at 125 MHz (grade
+125). The outline, pins, pin order, port delays, registers, modes and cycle
+counts are those of release 1.6, and ``ID`` still reads 0x4D424504. The RTL
+reaches 8 ns without a new pipeline stage and keeps every cycle count. The
+transform differences are now registered in the ``ctl_clk`` domain, so the
+copy into the active set crosses from register to register. The running sums,
+the setup steps and field planes of the geometry unit, the sum store's length
+select and the normalizers' partial sums were shortened within their stages.
+For the chip:
 
-* Nothing changes at the ports. The LEF view keeps the outline and all 197
-  pins of release 1.5, in direction, use and shapes (``make lef-compare`` on
-  flow run ``g2``).
 * Every cell, tree and route inside the block is new, so the chip must take
-  every view of release 1.6 and time the block again with them.
-* The workload energy falls from 37,877 nJ to 37,008 nJ, because the spare
-  flops are no longer clocked (Power).
+  every view of release 1.7 and time the block again with them. The LEF view
+  keeps the outline and all 197 pins of release 1.6 in direction, use and
+  shapes (``make lef-compare`` on flow run ``m3``).
+* The chip chooses a grade by its clocks alone, ``clk`` at 10 ns or 8 ns and
+  ``ctl_clk`` at twice that. The window, the uncertainties and every port
+  delay are the same in both grades, and besides the periods only the bound
+  on ``rst_n``, ``ctl_rst_n`` and ``mbist_run`` follows the grade (Speed
+  grades).
+* Each grade has its own set of SDC views, and a chip run must read the set
+  of its grade. The GDS, LEF, netlist, SPEF and Liberty views serve both.
+* The workload energy is 36,594 nJ in grade 100 and 36,582 nJ in grade 125
+  [37,008], at 54.06 mW and 67.56 mW (Power).
+
+Release 1.6 was a new layout of the block, built from RTL that carried the
+function of release 1.5 with its ports and registers. Its 160 spare flops no
+longer ran on the core clock in operation. Each group of ten is clocked
+through a spare clock gate that stays closed, and a change by metal opens the
+group whose flop it needs (Spare cells). The LEF kept the outline and every
+pin of release 1.5, and the workload energy fell from 37,877 nJ to 37,008 nJ.
 
 Release 1.5 was the first change of the block by metal alone, made on the
 release 1.4 layout with ten spare cells of three clusters. It fixed the
@@ -63,22 +80,26 @@ Deliverables
 into ``build/flow/RUN/views/``. The views are built, never committed, and
 ``make views-check`` holds each of them against the block. ``make signoff``
 builds the layout from a clean checkout in a flow run of its own, named by
-``SIGNOFF_RUN`` (``signoff`` by default), so its views are in
-``build/flow/signoff/views/``. The views of release 1.6, which the chip
-takes, are those of that run.
+``SIGNOFF_RUN`` (``signoff`` by default), and signs it off in both grades, so
+its views are in ``build/flow/signoff/views/``. The views of release 1.7,
+which the chip takes, are those of that run.
 
-The figures in these notes come from the release 1.6 layout, flow run ``g2``
-(commit 5837a94), with its sign-off run ``g2`` and the project's own reports
-on that layout with the parasitics of that run (``runs/gates-1.rst``). Where
-a figure of release 1.5 differs and the difference matters to the chip, it
-is given in brackets. Release 1.5 changed the release 1.4 layout by metal
-alone and moved no figure of these notes by more than its last digit, so a
-bracketed figure comes from run ``s7`` of release 1.4 (commit ef2ac9f,
-``runs/signoff-7.rst``) unless it names run ``eco2`` (``runs/eco2-1.rst``).
-Sign-off run ``g2`` passed 30 checks and failed ``record`` alone, because the
-record still held the figures of release 1.4, and the power of 54.674 mW
-lies more than the tolerance of 1.12 mW from the recorded 55.963 mW. The
-release records its own figures in their place.
+The figures in these notes come from the release 1.7 layout, flow run ``m3``
+(commit 02e35f9, which its views record as ``02e35f9-dirty``). Grade 100 is
+signed off on it by sign-off run ``m3`` (``signoff/mbe.toml``) and grade 125
+by ``m3-125`` (``signoff/mbe125.toml``). The project's own reports are
+``make reports`` on flow run ``m3`` for each grade, with the parasitics of
+that grade's sign-off run, and each figure names the run of its grade. Where
+a figure of release 1.6 differs and the difference matters to the
+chip, it is given in brackets. It comes from the release 1.6 layout, flow run
+and sign-off run ``g2`` (commit 5837a94, ``runs/gates-1.rst``), which was
+signed off at 100 MHz alone, so a bracket compares with grade 100.
+
+Both sign-off runs passed 30 checks and failed ``record`` alone. In ``m3`` the
+record still held the figures of release 1.6, and the setup slack of
++2.319 ns lies more than the tolerance of 0.2 ns from the recorded
++1.300 ns. In ``m3-125`` the record had no row for grade 125 yet. The
+release records the figures of both grades in their place.
 
 =========================  ===============================================  ==========================
 view                       content                                          use in the chip
@@ -95,10 +116,14 @@ view                       content                                          use 
 ``mbe_fast.spef``          corner (maximum RC) and the fast corner
                            (minimum RC)
 ``mbe.def``                placement and routing of the block               flat timing
-``mbe_func.sdc``,          constraints of each mode with the port delays    chip timing at the slow
-``mbe_shift.sdc``          resolved at the slow corner                      corner
-``mbe_func_fast.sdc``,     the same, resolved at the fast corner            chip timing at the fast
-``mbe_shift_fast.sdc``                                                      corner
+``mbe_func.sdc``,          grade 100, constraints of each mode with the     chip timing at the slow
+``mbe_shift.sdc``          port delays resolved at the slow corner          corner
+``mbe_func_fast.sdc``,     grade 100, the same resolved at the fast         chip timing at the fast
+``mbe_shift_fast.sdc``     corner                                           corner
+``mbe125_func.sdc``,       grade 125, constraints of each mode with the     chip timing at the slow
+``mbe125_shift.sdc``       port delays resolved at the slow corner          corner
+``mbe125_func_fast.sdc``,  grade 125, the same resolved at the fast         chip timing at the fast
+``mbe125_shift_fast.sdc``  corner                                           corner
 ``pin_order.txt``          the order of the north-edge and west-edge pins   the neighbours' pins
 =========================  ===============================================  ==========================
 
@@ -115,14 +140,18 @@ corner, for which the block has no Liberty view.
 
 Each Liberty view is written in a session with its corner alone and that
 corner's SPEF, from the constraints without their driving cells, which would
-count into every arc. The port delays of the mode constraints count from the
-clock arrival inside the block, which the constraints read from the built
-tree. An SDC view holds the resolved numbers instead, with no path of the
-build machine and no command of the sign-off tools. It is resolved with the
-SPEF view of its corner, and its first lines name the flow run, the commit,
-the corner and that SPEF. Because the arrival at the fast corner is less than
-half that at the slow corner, each mode has a view for each corner, and a chip
-run must read the views and the SPEF of the corner that it times.
+count into every arc. Its arcs do not depend on the clock period, so one view
+of each corner serves both grades. The port delays of the mode constraints
+count from the clock arrival inside the block, which the constraints read
+from the built tree. An SDC view holds the resolved numbers instead, with no
+path of the build machine and no command of the sign-off tools. It is
+resolved with the SPEF view of its corner, and its first lines name the flow
+run, the commit, the corner and that SPEF. Because the arrival at the fast
+corner is less than half that at the slow corner, each mode has a view for
+each corner in each grade. A chip run must read the SDC views of its grade
+and of the corner that it times, with the SPEF view of that corner. The
+``shift`` views of the two grades differ only in the bound on the
+asynchronous inputs.
 
 The sign-off command's planted faults read the views, so ``make signoff``
 builds them before the whole run. It first runs the extraction alone
@@ -138,24 +167,79 @@ views with the block's own timing of its stream and AXI4-Lite ports at each
 corner, links the netlist against the LEF view and the kit's libraries, and
 looks for both SRAM layouts in the GDS. The block's own timing at each corner
 reads that corner's SPEF view, in the SDC and the Liberty comparisons alike.
-In ``make signoff`` the SPEF views are compared with the extraction of the
-whole run.
+The SDC views of grade 125, and the Liberty views once more, are judged at
+8 ns. In ``make signoff`` the SPEF views are compared with the extraction of
+the whole run.
 
-In run ``g2`` the LEF view held the 195 signal ports in the order of
+In run ``m3`` the LEF view held the 195 signal ports in the order of
 ``flow/pin_order.txt``, 170 on the north edge and 25 on the west edge. Both
 SPEF views equalled the sign-off extraction and annotated every loaded net of
-the layout's 39,874. The 2,252 drivers without parasitics drive nothing, and
-most of them are the open outputs of the spare cells. The SDC views gave the
-block's own port slack within 0.1 ps at both corners in both modes, and the
-Liberty views within 6.7 ps at the slow corner and 5.6 ps at the fast
-corner, against a tolerance of 20 ps (``runs/views-2.rst`` describes the
-method). The netlist view has 41,340 instances, all linked. ``make
-lef-compare`` holds the LEF view against the outline and pins of release
-1.5, kept in the repository without antenna figures and obstructions, which
-are therefore not compared, and ``make signoff`` runs it.
+the layout's 39,924. The 2,252 drivers without parasitics drive nothing, and
+most of them are the open outputs of the spare cells. The SDC views of both
+grades gave the block's own port slack within 0.1 ps at both corners in both
+modes, and the Liberty views within 4.9 ps at the slow corner and 3.8 ps at
+the fast corner in both grades, against a tolerance of 20 ps
+(``runs/views-2.rst`` describes the method). The netlist view has 41,390
+instances, all linked. ``make lef-compare`` holds the LEF view against the
+outline and pins of release 1.6, which equal those of release 1.5. They are
+kept in the repository without antenna figures and obstructions, which are
+therefore not compared, and ``make signoff`` runs it.
 
 The spare list, ``doc/spare_cells.csv``, is generated from the routed layout
 of the release and committed beside these notes (Spare cells).
+
+Speed grades
+------------
+
+The block has one layout, closed at a ``clk`` period of 8 ns, and two speed
+grades that are signed off on it. The grades differ in the two clock periods
+and in the bound on the asynchronous inputs ``rst_n``, ``ctl_rst_n`` and
+``mbist_run``, which holds the wire from the pin to the first stage of the
+input's synchronizer to half the ``clk`` period in both modes. Every other
+constraint is the same in both.
+
+==========================  ==============================  ==============================
+figure                      grade 100                       grade 125
+==========================  ==============================  ==============================
+``clk`` period              10 ns (100 MHz)                 8 ns (125 MHz)
+``ctl_clk`` period          20 ns (50 MHz)                  16 ns (62.5 MHz)
+setup uncertainty           0.3 ns ``clk``, 0.6 ns          0.3 ns ``clk``, 0.6 ns
+                            ``ctl_clk``, 0.9 ns between     ``ctl_clk``, 0.9 ns between
+                            the clocks                      the clocks
+hold uncertainty            0.05 ns each clock, 0.35 ns     0.05 ns each clock, 0.35 ns
+                            between the clocks              between the clocks
+``ctl_clk`` window          0.30 ns early or late           0.30 ns early or late
+input stream delays         4.5 ns                          4.5 ns
+output stream delays        4.0 ns                          4.0 ns
+AXI4-Lite delays            11.0 ns                         11.0 ns
+scan delays in ``func``     2.5 ns ``clk``, 5.0 ns          2.5 ns ``clk``, 5.0 ns
+                            ``ctl_clk``                     ``ctl_clk``
+self-test output delays     2.5 ns                          2.5 ns
+asynchronous input bound    5.0 ns                          4.0 ns
+``shift`` mode              40 ns on both clocks            40 ns on both clocks
+``MBE_CLK_PERIOD``          10                              8
+sign-off configuration      ``signoff/mbe.toml``            ``signoff/mbe125.toml``
+design file                 ``design.json``                 ``design125.json``
+SDC views                   ``mbe_*.sdc``                   ``mbe125_*.sdc``
+sign-off run                ``m3``                          ``m3-125``
+==========================  ==============================  ==============================
+
+The constraints of both modes take the ``clk`` period from ``MBE_CLK_PERIOD``,
+8 ns when it is not set, and derive the ``ctl_clk`` period and the bound from
+it. The two sign-off configurations share ``signoff/mbe_block.toml`` and judge
+the same layout, and the bench runs of grade 125 take ``+period_ns=8``.
+
+Grade 125 keeps every port delay of grade 100, so that the chip's neighbours
+keep their budgets, and the block takes the whole of the shorter period
+inside. What is left inside is the period less the delay outside and the
+setup uncertainty. At 8 ns that is 3.2 ns for the input stream
+(8 - 4.5 - 0.3), 3.7 ns for the output stream (8 - 4.0 - 0.3) and 4.4 ns for
+AXI4-Lite (16 - 11.0 - 0.6), where grade 100 leaves 5.2, 5.7 and 8.4 ns (Port
+budgets).
+
+The slow Liberty view gives the block a minimum period of 7.681 ns on
+``clk`` and 8.365 ns on ``ctl_clk`` (flow run ``m3``). The block is specified
+at the two grades alone.
 
 Pins
 ----
@@ -182,7 +266,7 @@ at a 6 um pitch. On the west edge the clocks and resets lie at y = 890.82 to
 908.88 um, at the height of the history channels. The 21 test pins lie in the
 north band at a pitch of about 6 um, from ``test_mode`` at y = 1357.44 um to
 ``mbist_fail`` at y = 1477.56 um. The floorplan is that of release 1.3, and
-the pin positions in the LEF view of ``g2`` are those of release 1.5.
+the pin positions in the LEF view of ``m3`` are those of releases 1.5 and 1.6.
 
 Clocks
 ------
@@ -192,7 +276,7 @@ registers. The block does not make ``ctl_clk``. The chip divides it by two from
 ``clk``, outside the block, so that every rising edge of ``ctl_clk`` coincides
 with a rising edge of ``clk``. The two clocks are synchronous and timed
 together, and the paths between them are ordinary single-cycle paths without
-synchronizers.
+synchronizers. This holds in both grades (Speed grades).
 
 The SDC of each mode defines both clocks at their pins, with coinciding rising
 edges and no latency outside the block. The chip must deliver ``ctl_clk`` with
@@ -202,9 +286,9 @@ below. The AXI4-Lite master must run on the same ``ctl_clk``, because the
 register port's budgets count from that clock.
 
 From release 1.4 the SDC states that window. ``ctl_clk`` may arrive at its pin
-up to 0.30 ns before or after ``clk``, at every corner and in both modes. The
-constraints carry the window as inter-clock uncertainty on the paths between
-the two clocks, in both directions:
+up to 0.30 ns before or after ``clk``, at every corner, in both modes and in
+both grades. The constraints carry the window as inter-clock uncertainty on
+the paths between the two clocks, in both directions:
 
 =====  ===========  ========================================================
 check  uncertainty  made of
@@ -224,44 +308,51 @@ tolerance is inside the window on the early side, but it must check that its
 ``ctl_clk`` arrives no more than 0.30 ns after ``clk`` at the block's pins.
 
 The worst slacks of the paths between the clocks come from ``make reports``
-on the release 1.6 layout (run ``g2``) with the parasitics of its sign-off
-run. They include the window, and the last two columns give what is left
-beyond it. A ``ctl_clk`` edge that arrives late takes from the hold slack of
-the paths into ``ctl_clk``, and an early edge from the hold slack of the paths
-out of it.
+on the release 1.7 layout, for grade 100 with the parasitics of sign-off run
+``m3`` and for grade 125 with those of ``m3-125``. They include the window,
+and the last two columns give what is left beyond it. A ``ctl_clk`` edge that
+arrives late takes from the hold slack of the paths into ``ctl_clk``, and an
+early edge from the hold slack of the paths out of it.
 
-=========  ===========  ===========  ===========  ===========  ===========  ===========
-corner     ``clk`` to   ``clk`` to   ``ctl_clk``  ``ctl_clk``  beyond the   beyond the
-           ``ctl_clk``  ``ctl_clk``  to ``clk``   to ``clk``   window,      window,
-           setup        hold         setup        hold         late         early
-=========  ===========  ===========  ===========  ===========  ===========  ===========
-slow       +5.509       +0.967       +1.300       +1.087       0.967        1.087
-typical    +6.931       +0.457       +4.179       +0.530       0.457        0.530
-fast       +7.733       +0.163       +5.838       +0.242       0.163        0.242
-=========  ===========  ===========  ===========  ===========  ===========  ===========
+=====  =======  ===========  ===========  ===========  ===========  ===========  ===========
+grade  corner   ``clk`` to   ``clk`` to   ``ctl_clk``  ``ctl_clk``  beyond the   beyond the
+                ``ctl_clk``  ``ctl_clk``  to ``clk``   to ``clk``   window,      window,
+                setup        hold         setup        hold         late         early
+=====  =======  ===========  ===========  ===========  ===========  ===========  ===========
+100    slow     +5.391       +0.864       +6.696       +0.925       0.864        0.925
+100    typical  +6.877       +0.389       +7.635       +0.438       0.389        0.438
+100    fast     +7.702       +0.131       +8.113       +0.154       0.131        0.154
+125    slow     +3.391       +0.864       +4.696       +0.925       0.864        0.925
+125    typical  +4.877       +0.389       +5.635       +0.438       0.389        0.438
+125    fast     +5.702       +0.131       +6.113       +0.154       0.131        0.154
+=====  =======  ===========  ===========  ===========  ===========  ===========  ===========
 
-All times are in ns. The window holds at every corner, with 0.163 ns to spare
-for a late ``ctl_clk`` and 0.242 ns for an early one, both at the fast corner
-[0.116 and 0.202].
-The block is specified to the window alone, and a later layout may use that
-margin.
+All times are in ns. The setup slacks of grade 125 are 2 ns less, the
+difference of the ``clk`` periods, and the hold slacks do not depend on the
+period. The window holds at every corner in both grades, with 0.131 ns to
+spare for a late ``ctl_clk`` and 0.154 ns for an early one, both at the fast
+corner [0.163 and 0.242]. The block is specified to the window alone, and a
+later layout may use that margin.
 
 The ``ctl_clk`` tree is not balanced to ``clk``. Its registers are clocked
-0.74 ns before the ``clk`` registers at the slow corner and 0.30 ns before
-them at the fast corner (insertion delays below), so a path from the shadow
-set into the active set needs about 0.65 ns of data delay at the fast corner
-to meet 0.35 ns of hold uncertainty. The hold repair put 613 cells [711] on
-the worst hold paths of the 189 endpoints that ``ctl_clk`` reaches in the
-``clk`` domain (535 ``sg13g2_dlygate4sd3_1``, 58 ``sg13g2_buf_1``, 20
+0.70 ns before the ``clk`` registers at the slow corner and 0.26 ns before
+them at the fast corner (insertion delays below), so a path from the control
+domain into the active set needs about 0.61 ns of data delay at the fast
+corner to meet 0.35 ns of hold uncertainty. The hold repair put 589 cells
+[613] on the worst hold paths of the 189 endpoints that ``ctl_clk`` reaches in
+the ``clk`` domain (522 ``sg13g2_dlygate4sd3_1``, 57 ``sg13g2_buf_1``, 10
 ``sg13g2_dlygate4sd1_1`` and ``sg13g2_dlygate4sd2_1``). It put none on the
-111 endpoints that ``clk`` reaches in the ``ctl_clk`` domain, whose paths
-run through the read multiplexers of the register file. The block holds
-1,296 hold buffers in all [1,248] (``runs/window-1.rst`` describes the
-window's repair). The delay also lengthens the long paths through the same
-D pins, so the worst ``ctl_clk`` to ``clk`` setup path, from a shadow
-transform register through the subtractor into the active set, has
-+1.300 ns at the slow corner [+1.518]. It is the worst setup path of the
-block in ``func``.
+112 endpoints that ``clk`` reaches in the ``ctl_clk`` domain, whose paths run
+through the read multiplexers of the register file (``make reports`` on
+``m3``, ``runs/window-1.rst`` describes the window's repair). The block holds
+1,444 hold buffers in all [1,296] (Layers, fill and DRC).
+
+The transform differences are registered in the ``ctl_clk`` domain from
+release 1.7, so the worst ``ctl_clk`` to ``clk`` setup path is a copy from
+register to register. It has +6.696 ns at the slow corner in grade 100 and
++4.696 ns in grade 125, where release 1.6's ran from a shadow transform
+register through the subtractor into the active set [+1.300]. It is no longer
+the worst setup path of the block (Hand-off report).
 
 The insertion delay runs from each clock pin to the clock pins of its
 registers, midway between the early and late arrival. It is the latency that
@@ -273,36 +364,39 @@ inputs their hold time.
 ===========  ===============  ======  =====================  =====================  =====================
 clock        sinks            count   slow (min, mean, max)  typical                fast
 ===========  ===============  ======  =====================  =====================  =====================
-``clk``      registers        8,261   2.110, 2.284, 2.461    1.370, 1.479, 1.600    0.938, 1.012, 1.094
-``clk``      SRAM clock pins  8       1.422, 1.499, 1.577    0.935, 0.991, 1.043    0.654, 0.694, 0.731
-``ctl_clk``  registers        365     1.500, 1.549, 1.566    1.002, 1.019, 1.029    0.697, 0.712, 0.719
+``clk``      registers        8,209   1.918, 2.098, 2.325    1.221, 1.339, 1.488    0.817, 0.901, 1.006
+``clk``      SRAM clock pins  8       1.184, 1.302, 1.413    0.798, 0.865, 0.909    0.567, 0.607, 0.632
+``ctl_clk``  registers        516     1.355, 1.394, 1.425    0.896, 0.919, 0.936    0.627, 0.642, 0.652
 ===========  ===============  ======  =====================  =====================  =====================
 
-All times are in ns (``make reports`` on ``g2``). Sign-off gives the same
-2.284 ns as the block's insertion delay at the slow corner [2.142]. The
-``clk`` registers include the 160 spare flops, which hang on the branches of
-the 16 spare clock gates, and the spare enable register, which hangs on the
-ungated part of the tree. The tree serves the 210 clock gates of the RTL and
-the 16 spare clock gates [211 clock gates]. Its ungated part has 248 trunk
-and 17 leaf buffers, and 74 buffers below the spare gates clock spare flops
-alone [132, 19 and 82 such buffers on the ungated part, run ``eco2``]
-(``make power-report``). The spread of its registers is 0.351 ns at the slow
-corner [0.316], which is still over the tree builder's bound of 0.25 ns.
-It lies between the gated branches, whose mean arrivals are 0.279 ns apart
-(the latest in pass 0's SRAM capture and history bank branches in the
-south-west, the earliest on small gates near the core centre), while no
-branch spreads over more than 0.109 ns (``make clock-spread``, run ``g2``).
-The tree builder balances the gated branches against each other only
-coarsely. The ``ctl_clk`` tree is built with
-the arguments of release 1.1 in a new placement. The registers at the ports
-lie within 0.137 ns of their clock's mean at every corner [0.133] (sign-off
-check ``clocks``), so the chip can time the boundary against the mean. The
-chip must deliver both clocks at the pins with their rising edges together
-and within the window above, with a slew at the pins no worse than that of
-the ``sg13g2_buf_2`` that drives every input in the block's timing.
+All times are in ns (``make reports`` on ``m3``), and the tree and its delays
+are the same in both grades. Sign-off gives the same 2.098 ns as the block's
+insertion delay at the slow corner in runs ``m3`` and ``m3-125`` [2.284]. The
+``ctl_clk`` tree now clocks 516 registers [365], the registered differences
+among them, and the ``clk`` tree 8,209 [8,261]. The ``clk`` registers include
+the 160 spare flops, which hang on the branches of the 16 spare clock gates,
+and the spare enable register, which hangs on the ungated part of the tree.
+The tree serves the 212 clock gates of the RTL and the 16 spare clock gates
+[210 and 16]. Its ungated part has 232 trunk and 16 leaf buffers, and 69
+buffers below the spare gates clock spare flops alone [248, 17 and 74]
+(``make power-report`` on ``m3``). The spread of its registers is 0.407 ns at
+the slow corner [0.351], which is still over the tree builder's bound of
+0.25 ns. It lies between the gated branches, whose mean arrivals are
+0.382 ns apart [0.279], while no branch spreads over more than 0.104 ns
+[0.109]. The latest branches are those of ``spare_gate_0`` and of pass 0's
+sum store capture in the south-west, and the earliest is that of pass 1's
+control gate near the core centre (``make clock-spread`` on ``m3``). The tree
+builder balances the gated branches against each other only coarsely. The
+``ctl_clk`` tree is built with the arguments of release 1.1 in a new
+placement. The registers at the ports lie within 0.196 ns of their clock's
+mean at every corner [0.137] (sign-off check ``clocks``, runs ``m3`` and
+``m3-125``), so the chip can time the boundary against the mean. The chip
+must deliver both clocks at the pins with their rising edges together and
+within the window above, with a slew at the pins no worse than that of the
+``sg13g2_buf_2`` that drives every input in the block's timing.
 
 In the ``shift`` mode both clocks run at the shift frequency of 25 MHz, again
-with coinciding rising edges.
+with coinciding rising edges, in both grades.
 
 Resets
 ------
@@ -310,9 +404,10 @@ Resets
 Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
 ``ctl_rst_n`` for ``ctl_clk``. Each reset pin reaches only a synchronizer
 inside the block, which asserts and releases the reset on its own clock, so the
-chip may drive either pin from any source. Both clocks must run while either
-reset is low, and each reset must stay low for at least the minimum length in
-the specification (Resets).
+chip may drive either pin from any source. The wire from each pin to the first
+stage of its synchronizer is bounded to half the ``clk`` period (Port
+budgets). Both clocks must run while either reset is low, and each reset must
+stay low for at least the minimum length in the specification (Resets).
 
 A reset takes effect a few cycles after its pin falls, and the interface
 description (Resets at the ports) gives the counts. The neighbours see these
@@ -332,26 +427,29 @@ effects:
   outstanding when it falls.
 
 Each synchronized reset reaches its registers through a balanced buffer tree
-that is built at placement (``runs/closure-1.rst``). In the ``func`` mode the
-release 1.6 layout gives the figures below (``make reports`` on ``g2``). In
-the ``shift`` mode ``test_mode`` holds both resets inactive, so they have no
-recovery or removal check there.
+that is built at placement (``runs/closure-1.rst``). In the ``func`` mode of
+grade 100 the release 1.7 layout gives the figures below (``make reports`` on
+``m3``). In the ``shift`` mode ``test_mode`` holds both resets inactive, so
+they have no recovery or removal check there.
 
 =============  ===========  ===========  ==========================  ==========================
 reset          sinks        depth        recovery slack slow / fast  removal slack slow / fast
 =============  ===========  ===========  ==========================  ==========================
-core           936          10 [11]      +6.309 / +8.354 ns          +1.994 / +0.758 ns
-                                         [+6.225 / +8.361]           [+2.017 / +0.772]
-control        346          11 [21]      +16.679 / +18.295 ns        +2.053 / +0.824 ns
-                                         [+15.334 / +17.773]         [+3.245 / +1.283]
+core           938 [936]    8 [10]       +6.893 / +8.607 ns          +1.420 / +0.544 ns
+                                         [+6.309 / +8.354]           [+1.994 / +0.758]
+control        498 [346]    9 [11]       +17.083 / +18.448 ns        +1.699 / +0.678 ns
+                                         [+16.679 / +18.295]         [+2.053 / +0.824]
 =============  ===========  ===========  ==========================  ==========================
 
 The depth counts the repeaters on the wire from the synchronizer to the top of
 the tree and the levels of the tree. The core reset also reaches the 160
-spare flops and the spare enable register. The control reset tree is ten
-levels shallower than in release 1.5, and the cause was not traced. The
-smallest margin is the removal slack of the core reset at the fast corner,
-+0.758 ns.
+spare flops and the spare enable register, and the control reset now also
+reaches the registered transform differences. In grade 125 (``make reports``
+on ``m3-125``) the trees, their depths and the removal slacks are the same,
+and the recovery slacks are shorter by the change of period, +4.893 /
++6.607 ns for the core reset and +13.083 / +14.448 ns for the control reset.
+The smallest margin in both grades is the removal slack of the core reset at
+the fast corner, +0.544 ns.
 
 Port budgets
 ------------
@@ -365,41 +463,59 @@ at the clock edge. The block is timed with every input driven by a
 weaker and load no more, or time the boundary again with its own values. No
 combinational path runs from one port to another.
 
-=================================================  =====  ===========  ===========
-ports                                              dir    clock        delay (ns)
-=================================================  =====  ===========  ===========
-``s_axis_tdata``, ``s_axis_tuser``,                in     ``clk``      4.5
+The delays are the same in both grades, so a neighbour's budget does not
+depend on the grade. What the block keeps inside is the period less the
+delay and the setup uncertainty of its clock (0.3 ns on ``clk``, 0.6 ns on
+``ctl_clk``), and it is 2 ns less in grade 125 on ``clk`` and 4 ns less on
+``ctl_clk``.
+
+=================================================  =====  ===========  ==========  ==========  ==========
+ports                                              dir    clock        delay (ns)  inside,     inside,
+                                                                                   grade 100   grade 125
+                                                                                   (ns)        (ns)
+=================================================  =====  ===========  ==========  ==========  ==========
+``s_axis_tdata``, ``s_axis_tuser``,                in     ``clk``      4.5         5.2         3.2
 ``s_axis_tvalid``
-``s_axis_tready``                                  out    ``clk``      4.5
-``m_axis_tdata``, ``m_axis_tuser``,                out    ``clk``      4.0
+``s_axis_tready``                                  out    ``clk``      4.5         5.2         3.2
+``m_axis_tdata``, ``m_axis_tuser``,                out    ``clk``      4.0         5.7         3.7
 ``m_axis_tvalid``
-``m_axis_tready``                                  in     ``clk``      4.0
-``s_axil_*`` inputs                                in     ``ctl_clk``  11.0
-``s_axil_*`` outputs                               out    ``ctl_clk``  11.0
-``mbist_done``, ``mbist_fail``                     out    ``clk``      2.5
-=================================================  =====  ===========  ===========
+``m_axis_tready``                                  in     ``clk``      4.0         5.7         3.7
+``s_axil_*`` inputs                                in     ``ctl_clk``  11.0        8.4         4.4
+``s_axil_*`` outputs                               out    ``ctl_clk``  11.0        8.4         4.4
+``mbist_done``, ``mbist_fail``                     out    ``clk``      2.5         7.2         5.2
+=================================================  =====  ===========  ==========  ==========  ==========
+
+In grade 125 the path classes (``make path-classes`` on ``m3-125``) name three
+input paths as the worst of their class. They leave +0.922 ns from
+``s_axis_tuser[1]`` to the enable of the stall counter's snapshot clock gate,
++1.301 ns from ``s_axis_tvalid`` to the clock gate of the input buffer and
++1.702 ns from ``s_axil_awaddr[7]`` to a transform register. The worst output
+is ``s_axis_tready``, with +2.158 ns in grade 125 and +4.158 ns in grade 100
+(sign-off runs ``m3-125`` and ``m3``).
 
 The scan ports have budgets of their own. In the ``shift`` mode, at 40 ns on
 both clocks, every clocked port, the scan and memory self-test ports
 included, has 10 ns each way, a quarter of the period. In the ``func`` mode
 ``scan_in[6:0]`` and ``scan_out[6:0]`` have 2.5 ns on ``clk`` and
-``scan_in[7]`` and ``scan_out[7]`` 5.0 ns on ``ctl_clk``, again a quarter of
-their clock's period, because the scan data pins of the flip-flops are timed
-whatever ``scan_en`` holds.
+``scan_in[7]`` and ``scan_out[7]`` 5.0 ns on ``ctl_clk`` in both grades, a
+quarter of their clock's period in grade 100, because the scan data pins of
+the flip-flops are timed whatever ``scan_en`` holds.
 
 ``mbist_done`` and ``mbist_fail`` are register outputs that stay steady from
 the end of a self-test until ``mbist_run`` falls, so a tester reads them as
-levels and needs no budget at the ``clk`` edge. They keep a quarter of the
-``clk`` period, as the scan outputs do, which holds the route from the
-sequencer in the core to the west edge short.
+levels and needs no budget at the ``clk`` edge. They keep 2.5 ns in both
+grades, as the scan outputs do, which holds the route from the sequencer in
+the core to the west edge short.
 
 ``mbist_run`` is asynchronous to both clocks and enters only the first stage
 of a two-flop synchronizer on ``clk``. It is bounded like ``rst_n`` and
-``ctl_rst_n``: at most 5.0 ns from the pin to that stage, without the clock
-latency, and no hold check, in both modes. The chip may drive it from any
-source, such as a tester pin or a test controller register, and must hold it
-low in normal operation, because a rise stops the video input until the next
-core reset.
+``ctl_rst_n``, to at most half the ``clk`` period from the pin to that stage,
+without the clock latency and with no hold check, in both modes. The bound is
+5.0 ns in grade 100 and 4.0 ns in grade 125, and the slack of the tightest
+of the three bounds is given under Hand-off report. The chip may drive
+``mbist_run`` from any source, such as a tester pin or a test controller
+register, and must hold it low in normal operation, because a rise stops the
+video input until the next core reset.
 
 Test
 ----
@@ -409,8 +525,8 @@ The block has full scan in eight chains, from ``scan_in[i]`` to
 ``ctl_clk`` flip-flops form a chain of their own. The chains are stitched by
 placement, so the flow sets their lengths and order.
 
-Chains 0 to 6 carry the ``clk`` flip-flops, 1,180 or 1,181 each, and chain 7
-carries the 365 ``ctl_clk`` flip-flops, 8,626 in all [the same]. The 160
+Chains 0 to 6 carry the ``clk`` flip-flops, 1,172 or 1,173 each, and chain 7
+carries the 516 ``ctl_clk`` flip-flops, 8,725 in all [8,626]. The 160
 spare flops and the spare enable register (Spare cells) are stitched into
 the ``clk`` chains by location, with the chains kept balanced. Chain 3 holds
 the enable register beside its 17 spare flops.
@@ -418,19 +534,19 @@ the enable register beside its 17 spare flops.
 =====  ===========  ===========  ============
 chain  clock        flip-flops   spare flops
 =====  ===========  ===========  ============
-0      ``clk``      1,180        37
-1      ``clk``      1,180        14
-2      ``clk``      1,180        17
-3      ``clk``      1,181        17
-4      ``clk``      1,180        14
-5      ``clk``      1,180        14
-6      ``clk``      1,180        47
-7      ``ctl_clk``  365          0
+0      ``clk``      1,173        35
+1      ``clk``      1,172        16
+2      ``clk``      1,173        17
+3      ``clk``      1,173        17
+4      ``clk``      1,173        14
+5      ``clk``      1,172        14
+6      ``clk``      1,173        47
+7      ``ctl_clk``  516          0
 =====  ===========  ===========  ============
 
 The lengths are traced in the routed netlist of the release layout by the scan
-shift simulation, which shifts a pattern through every chain in 1,381 shift
-cycles of 40 ns [1,381] (``make scan-flush`` on ``g2``), and the floorplan
+shift simulation, which shifts a pattern through every chain in 1,373 shift
+cycles of 40 ns [1,381] (``make scan-flush`` on ``m3``), and the floorplan
 check finds every spare flop on a chain. In capture a group of spare flops is
 clocked only when the pattern has shifted 1 into the spare enable register,
 and an unused spare flop then captures 0, because its D input is tied low.
@@ -492,13 +608,14 @@ stopped, so the core must be reset before video follows.
 
 After a reset, with the engine idle, ``mbist_done`` rises 22,536 ``clk``
 edges after the first edge that samples ``mbist_run`` high, 225.4 us at
-100 MHz. A tester can wait that count or watch ``mbist_done``. A test
+100 MHz and 180.3 us at 125 MHz. A tester can wait that count or watch
+``mbist_done``. A test
 raised during video, which the production sequence avoids, starts once the
 accepted pixels have left. From release 1.5 it always starts: a lone even
 pixel is dropped, and with nothing else in the engine ``mbist_done`` rises
 one edge later. In release 1.4 such a test waited until a core reset. The test is
 made at the ``clk`` frequency that the chip supplies, and its timing is
-signed off at 100 MHz.
+signed off at 100 MHz and at 125 MHz.
 
 The interface description (Memory self-test, and Requests that meet) gives
 what the block does when ``mbist_run`` falls during the drain or the test, or
@@ -513,26 +630,30 @@ releases ``rst_n`` when video is to follow.
 The faults planted in the project's SRAM models, which stand in for the
 macros, ran on the RTL alone in release 1.3. From release 1.4 the clean model
 and one fault of each class also run on a netlist. ``make
-mbist-faults-netlist`` on the routed netlist of ``g2`` passed all seven runs,
-each in 2.5 to 3.7 s (``runs/mbist-netlist-1.rst`` describes the check).
+mbist-faults-netlist`` on the routed netlist of ``m3`` passed all seven runs,
+each in 2.0 to 3.0 s (``runs/mbist-netlist-1.rst`` describes the check).
 
-While all eight macros are accessed on every edge, the macros draw about
-70.3 mW at the typical corner, about 1.3 times the block's whole workload
-power. Once the running-sum macros have finished, about halfway through,
-the history macros draw 40.6 mW. Over the whole test the macros take
+While all eight macros are accessed on every edge at 100 MHz, the macros draw
+about 70.3 mW at the typical corner, about 1.3 times the block's whole
+workload power. Once the running-sum macros have finished, about halfway
+through, the history macros draw 40.6 mW. Over the whole test the macros take
 55.4 mW on average and 12.49 uJ. These figures are estimates from the access
 energies of the typical Liberty (91.83 pJ a read and 110.92 pJ a write of a
 1024x64 macro, 68.90 and 80.02 pJ of a 512x64 macro) and the access counts
-of the test (``runs/mbist-1.rst``). Sign-off measures power on the workload
-alone. With the workload's 26.58 mW outside the macros (run ``g2``) taken as
-an upper bound for the logic, the block draws at most about 96.9 mW during
-the test [98.2]. Each DVE channel has one block, so two blocks tested
-together draw about twice that.
+of the test (``runs/mbist-1.rst``). At 125 MHz the test makes the same
+accesses in four fifths of the time, so the energy stays at 12.49 uJ and the
+macros draw about 87.9 mW, 50.8 mW and 69.3 mW on average. Sign-off measures
+power on the workload alone. With the workload's power outside the macros
+taken as an upper bound for the logic, 25.97 mW in grade 100 (run ``m3``) and
+32.45 mW in grade 125 (run ``m3-125``), the block draws at most about
+96.3 mW during the test at 100 MHz [96.9] and 120.3 mW at 125 MHz. Each DVE
+channel has one block, so two blocks tested together draw about twice that.
 
-Sign-off's static drop on the workload, 0.628 mV at 54.67 mW (run ``g2``),
-scales by power to about 1.11 mV (0.093% of the rail) at 96.9 mW. The drop
-was not computed for the test's own distribution of current, which is
-weighted to the macro towers, so the figure is an estimate.
+Sign-off's static drop on the workload (Power grid) scales by power to about
+0.97 mV (0.081% of the rail) at 96.3 mW in grade 100 and 1.21 mV (0.101%) at
+120.3 mW in grade 125. The drop was not computed for the test's own
+distribution of current, which is weighted to the macro towers, so the
+figures are estimates.
 
 Power
 -----
@@ -540,89 +661,96 @@ Power
 The block's power is measured by sign-off at the typical corner (1.20 V,
 25 C) with the activity of the testbench's ``workload`` run. Its window holds
 three whole fields with the input always valid and the output always ready,
-676,890 ns (67,689 ``clk`` cycles) at 726 input pixels per 1,000 cycles, and
-the energy is the power times that window. The same window and throughput
-hold for release 1.5. The memory self-test is idle in the window, and the
-spare clock gates stay closed through it.
+67,689 ``clk`` cycles at 726 input pixels per 1,000 cycles, and the energy is
+the power times that window. The window is 676,890 ns in grade 100, as in
+release 1.6, and 541,512 ns in grade 125, where the bench runs at 8 ns. The
+memory self-test is idle in the window, and the spare clock gates stay
+closed through it.
 
-================================  ===========  ===========  ===========
-class                             release 1.6  release 1.5  change
-                                  (mW)         (mW)         (nJ)
-================================  ===========  ===========  ===========
-SRAM macros                       28.090       28.090       +0.3
-flip-flops                        15.938       15.904       +23.0
-spare line                        0.071        1.367        -877.3
-clock gates                       0.689        0.695        -4.0
-clock buffers, ``clk``            6.937        6.966        -19.2
-clock buffers, ``ctl_clk``        0.204        0.172        +22.1
-other buffers and inverters       1.377        1.425        -32.9
-delay cells                       0.016        0.012        +2.2
-other logic                       1.278        1.252        +17.4
-tie cells, spare gates and ties   0.000        0.000        0.0
-fillers and decap                 0.073        0.073        -0.1
-total                             54.674       55.957       -868.7
-================================  ===========  ===========  ===========
+================================  =========  =========  ===========  =========  =========
+class                             grade 100  grade 125  release 1.6  grade 100  grade 125
+                                  (mW)       (mW)       (mW)         (nJ)       (nJ)
+================================  =========  =========  ===========  =========  =========
+SRAM macros                       28.087     35.108     28.090       19,011.8   19,011.2
+flip-flops                        15.687     19.607     15.938       10,618.3   10,617.4
+spare line                        0.075      0.094      0.071        51.1       51.1
+clock gates                       0.686      0.857      0.689        464.0      464.0
+clock buffers, ``clk``            6.616      8.270      6.937        4,478.2    4,478.2
+clock buffers, ``ctl_clk``        0.161      0.201      0.204        108.8      108.8
+other buffers and inverters       1.378      1.722      1.377        932.9      932.7
+delay cells                       0.047      0.059      0.016        31.8       31.7
+other logic                       1.253      1.565      1.278        847.9      847.6
+ties, spare gates, antenna diode  0.000      0.000      0.000        0.3        0.3
+fillers and decap                 0.072      0.072      0.073        48.4       38.8
+total                             54.061     67.555     54.674       36,593.6   36,581.7
+================================  =========  =========  ===========  =========  =========
 
-The total is sign-off's ``power_mw`` of runs ``g2`` and ``eco2``, and the
-classes divide sign-off's per-instance power (``make power-report`` on both
-runs, ``runs/energy-counts-1.rst`` for release 1.5). The energy over the
-window is 37,008 nJ [37,877], and sign-off's own clock network figure
-(``clock_power_mw``) is 7.88 mW [8.50]. The specification's goal is at most
-41,270 nJ, 94% of release 1.1's energy, and the block uses 84.3% of release
-1.1's 43,905 nJ [86.3%]. Release 1.6 holds sign-off's figure to at most
-37,200 nJ and the figure with the SRAM access counts (below) to at most
-41,200 nJ, both 70 nJ inside that goal, so that the first change that opens
-a group of spare flops still meets it.
+The totals are sign-off's ``power_mw`` of runs ``m3``, ``m3-125`` and ``g2``,
+and the classes divide sign-off's per-instance power (``make power-report`` on
+each run). The energy over the window is 36,594 nJ in grade 100 and
+36,582 nJ in grade 125 [37,008]. Both grades do the same work in the same
+cycles, so every class but the fillers and decap, which only leak, takes the
+same energy in both to within 1 nJ. The totals differ by 11.9 nJ, the
+leakage of 0.088 mW over the 135.4 us by which the window of grade 125 is
+shorter. Sign-off's own clock network figure
+(``clock_power_mw``) is 7.52 mW in grade 100 and 9.40 mW in grade 125
+[7.88]. The specification's goal is at most 41,270 nJ, 94% of release 1.1's
+energy, and both grades use 83.3% of release 1.1's 43,905 nJ [84.3%]. Both
+grades hold sign-off's figure to at most 37,200 nJ and the figure with the
+SRAM access counts (below) to at most 41,200 nJ, both 70 nJ inside that
+goal, so that the first change that opens a group of spare flops still meets
+it.
 
 The spare line holds the spare cells that draw clock power and the clock
 buffers that clock spare cells alone. The clock gates line holds the gates of
 the RTL.
 
-=================================  ==================  ==================
-part of the spare line             release 1.6         release 1.5
-=================================  ==================  ==================
-spare clock gates                  16, 0.024 mW        none
-spare enable register              1, 0.004 mW         none
-spare flops                        160, 0.014 mW       160, 0.702 mW
-their own clock buffers            74, 0.029 mW        82, 0.665 mW
-spare line                         251, 0.071 mW       242, 1.367 mW
-over the window                    48.0 nJ             925.3 nJ
-=================================  ==================  ==================
+=================================  ==================  ==================  ==================
+part of the spare line             grade 100           grade 125           release 1.6
+=================================  ==================  ==================  ==================
+spare clock gates                  16, 0.024 mW        16, 0.030 mW        16, 0.024 mW
+spare enable register              1, 0.004 mW         1, 0.005 mW         1, 0.004 mW
+spare flops                        160, 0.013 mW       160, 0.016 mW       160, 0.014 mW
+their own clock buffers            69, 0.034 mW        69, 0.043 mW        74, 0.029 mW
+spare line                         246, 0.075 mW       246, 0.094 mW       251, 0.071 mW
+over the window                    51.1 nJ             51.1 nJ             48.0 nJ
+=================================  ==================  ==================  ==================
 
-The line meets its bar of 0.15 mW. Release 1.5 clocked its spare flops on
-every edge from the ungated ``clk`` tree, and 82 buffers of that tree
-clocked spare flops alone. In release 1.6 the spare flops and the 74
+The line meets its bar of 0.15 mW in both grades. The spare flops and the 69
 buffers below the gates hang behind gates that stay closed through the
-window. The spare
-cells' share of the clock buffers that they share with other sinks, each
-buffer's power divided over the pins that it drives, is 0.089 mW [0.256]
-and stays in the clock buffer lines. With it the spare cells take
-0.160 mW, 1.00 uW a spare flop [1.623 mW, 10.14 uW]. Outside the spare line
-the energy moved by +8.6 nJ (0.02%). The ungated ``clk`` trunk takes
-2.022 mW in 248 buffers [1.950 mW in 132, and a further 0.217 mW in 21
-trunk buffers that reached spare flops alone].
+window. The spare cells' share of the clock buffers that they share with
+other sinks, each buffer's power divided over the pins that it drives, is
+0.082 mW in grade 100 and 0.103 mW in grade 125 [0.089] and stays in the
+clock buffer lines. With it the spare cells take 0.158 mW and 0.197 mW,
+0.98 uW and 1.23 uW a spare flop [0.160 mW, 1.00 uW]. The ungated ``clk``
+trunk takes 1.876 mW in grade 100 and 2.345 mW in grade 125 in 232 buffers
+[2.022 mW in 248].
 
 A change by metal that opens one group of ten spare flops clocks them and
 their own buffers on every edge. The scratch metal change on the release
 1.6 layout opened the group of ``spare_gate_12`` and added 68.5 nJ to the
 workload: 29.0 nJ in the ten flops, 37.6 nJ in the four buffers below the
 gate and 2.0 nJ in the gate, where the estimate before layout was about
-51 nJ (``runs/metal-eco-16.rst``). The chip's power budget should allow for
-about 70 nJ, or 0.10 mW, for each group that a change opens.
+51 nJ (``runs/metal-eco-16.rst``). It was not repeated on the release 1.7
+layout. The energy of an opened group is spent on its clock edges, so it is
+about the same in both grades, and the chip's power budget should allow for
+about 70 nJ for each group that a change opens, 0.10 mW in grade 100 and
+0.13 mW in grade 125.
 
 The SRAM power is sign-off's estimate, which takes the macro pins as
 independent. The workload's access counts times the Liberty's energy per
-access give 23,009.9 nJ over the window (33.99 mW) instead of sign-off's
-19,014.0 nJ (28.09 mW). With them the workload energy is 41,004 nJ
-[41,873], inside the bar of 41,200 nJ and 266 nJ under the specification's
-goal [869 nJ above it] (``make energy-counts`` on run ``g2``, with the
-counts of ``make sram-counts`` on the release 1.6 RTL). The two ways of
-counting differ by about 3,996 nJ in both releases, because the RTL and the
-workload fix the access counts. Sign-off judges the goal on its own
-estimate. The activity comes from a run without delays, so glitch power is
-left out. Both make the figure an estimate, and the chip's power budget
-should allow for the higher SRAM figure (``runs/memory-reads.rst``,
-``runs/energy-counts-1.rst``).
+access give 23,009.9 nJ over the window (33.99 mW in grade 100, 42.49 mW in
+grade 125) instead of sign-off's 19,011.8 nJ and 19,011.2 nJ. With them the
+workload energy is 40,592 nJ in grade 100 and 40,580 nJ in grade 125
+[41,004], inside the bar of 41,200 nJ and 678 nJ and 690 nJ under the
+specification's goal (``make energy-counts`` on runs ``m3`` and ``m3-125``,
+with the counts of ``make sram-counts`` on the release 1.7 RTL at each
+grade's period). The two ways of counting differ by about 3,998 nJ in both
+grades, because the RTL and the workload fix the access counts. Sign-off
+judges the goal on its own estimate. The activity comes from a run without
+delays, so glitch power is left out. Both make the figure an estimate, and
+the chip's power budget should allow for the higher SRAM figure
+(``runs/memory-reads.rst``, ``runs/energy-counts-1.rst``).
 
 Power grid
 ----------
@@ -647,21 +775,30 @@ a grid with its TopMetal1 straps, the first ``VDD`` strap 37.5 um and the first
 source at the nominal supply: 451 points on ``VDD`` and 410 on ``VSS``
 (``scripts/feed_points.py``, which writes ``signoff/mbe_feeds.toml`` from the
 routed DEF). ``make signoff`` computes the points again from the final layout
-and fails unless they equal the committed file, and ``make feeds`` on ``g2``
-found them equal. A coarser chip grid needs the block's analysis run again at
-the chip's pitch.
+and fails unless they equal the committed file, and on ``m3`` it found them
+equal. A coarser chip grid needs the block's analysis run again at the
+chip's pitch.
 
-At the power of the workload run (Power, above), the sign-off run ``g2``
-measured a worst static drop of 0.628 mV (0.052%) on ``VDD`` and 0.455 mV
-(0.038%) on ``VSS`` [0.506 mV, 0.042%, on ``VDD`` at 55.96 mW]. The worst
-point on ``VDD`` lies at a clock buffer at (928.56, 1088.13) um. The drop is
-higher than in release 1.5 at less power, and the cause was not traced. The
-specification
-allows 3% on each rail from the supplies, and the drops of the levels add,
-so 2.95% of each rail (35.4 mV at 1.2 V) remains for the chip's grid from
-its supplies down to the TopMetal2 straps over the block. During the memory
-self-test the block's drop is about 0.093% (Memory self-test), and 2.91%
-(34.9 mV) remains.
+At the power of the workload run (Power, above), sign-off measured these
+worst static drops. The worst point on ``VDD`` lies at the clock buffer
+``clkbuf_1_0_0_clk`` at (831.80, 816.03) um in both grades. The specification
+allows 3% on each rail from the supplies, and the drops of the levels add, so
+the last row gives what remains of each rail at 1.2 V for the chip's grid
+from its supplies down to the TopMetal2 straps over the block.
+
+=========================  ===================  ===================  ===================
+figure                     grade 100 (``m3``)   grade 125            release 1.6
+                                                (``m3-125``)
+=========================  ===================  ===================  ===================
+workload power             54.061 mW            67.555 mW            54.674 mW
+drop on ``VDD``            0.545 mV (0.045%)    0.681 mV (0.057%)    0.628 mV (0.052%)
+drop on ``VSS``            0.401 mV (0.033%)    0.501 mV (0.042%)    0.455 mV (0.038%)
+left for the chip          2.95% (35.5 mV)      2.94% (35.3 mV)      2.95% (35.4 mV)
+=========================  ===================  ===================  ===================
+
+During the memory self-test the block's drop is about 0.081% in grade 100
+and 0.101% in grade 125 (Memory self-test), and 2.92% (35.0 mV) and 2.90%
+(34.8 mV) remain.
 
 Layers, fill and DRC
 --------------------
@@ -677,27 +814,27 @@ tower), within 10 um of a macro pin edge, in the tower gaps or under a
 placement blockage, and at least a quarter of the free sites of every other
 region is left for hold repair after routing. The spare clusters are placed
 before the decap, which keeps its free share around them. ``make
-decap-report`` on ``g2`` gives the figures below. The capacitance is
+decap-report`` on ``m3`` gives the figures below. The capacitance is
 simulated from the kit's cell netlists at 1.2 V and 25 C with the typical
 models (17.92 fF for ``sg13g2_decap_4``, 35.48 fF for ``sg13g2_decap_8``),
 because neither the Liberty nor the LEF gives it.
 
 =======================================  ===========================  ===========================
-figure                                   release 1.6                  release 1.5
+figure                                   release 1.7                  release 1.6
 =======================================  ===========================  ===========================
-decap cells                              93,388 (3,422                93,632 (3,470
-                                         ``sg13g2_decap_4``, 89,966   ``sg13g2_decap_4``, 90,162
+decap cells                              92,254 (3,590                93,388 (3,422
+                                         ``sg13g2_decap_4``, 88,664   ``sg13g2_decap_4``, 89,966
                                          ``sg13g2_decap_8``)          ``sg13g2_decap_8``)
-capacitance                              3.25 nF                      3.26 nF
-per mm2 of core (4.685 mm2)              0.694 nF                     0.696 nF
-per mm2 of rows (2.954 mm2)              1.101 nF                     1.104 nF
-free sites kept beside the decap         32.3% to 38.9% by region     32.4% to 38.9% by region
-cells added after routing                0                            0
+capacitance                              3.21 nF                      3.25 nF
+per mm2 of core (4.685 mm2)              0.685 nF                     0.694 nF
+per mm2 of rows (2.954 mm2)              1.087 nF                     1.101 nF
+free sites kept beside the decap         33.3% to 38.6% by region     32.3% to 38.9% by region
 =======================================  ===========================  ===========================
 
-In ``g2`` the hold repair inserted 973 buffers after the clock tree and 323
-at global route, which are all 1,296 hold buffers of the layout, so the
-repair after routing added no cell (flow logs of ``g2``).
+In ``m3`` the hold repair inserted 1,007 buffers after the clock tree and 437
+at global route, which are all 1,444 hold buffers of the layout, so the
+repair after routing added no cell. The antenna repair after routing added
+one diode (flow logs of ``m3``).
 
 The block is handed off without metal fill, and the chip fills over it. The
 flow's stock fill put shapes on TopMetal2, which belongs to the chip, and left
@@ -705,23 +842,23 @@ the lower metals short of their global minimum all the same
 (``runs/route-main.rst``). Every layer of the block lies below the global
 minimum density of the kit's rules except GatPoly, and none lies above a
 maximum, so the chip's fill must add Activ and every metal over the block.
-Every layer lies within 0.2 percentage points of its density in release 1.4
-(run ``s7``), globally and in every window's extreme. The densities of the
-release 1.6 GDS (run ``g2``), from ``make density``
+Every layer lies within 0.1 percentage points of its global density in
+release 1.6 (run ``g2``), and within 0.6 points in every window's extreme.
+The densities of the release 1.7 GDS (flow run ``m3``), from ``make density``
 (``scripts/layer_density.py``, windows of 800 um stepped by 400 um as in the
 kit's density rules), in percent:
 
 =========  ======  ============  =====  ===============  =============  ===============
 layer      global  global limit  room   windows min-max  window limit   room in windows
 =========  ======  ============  =====  ===============  =============  ===============
-Activ      34.89   35 to 55      20.11  31.05 to 38.46   25 to 65       26.54
-GatPoly    25.65   at least 15   none   19.93 to 31.08   none           none
-Metal1     34.30   35 to 60      25.70  33.62 to 35.47   25 to 75       39.53
-Metal2     16.19   35 to 60      43.81  4.03 to 31.55    25 to 75       43.45
-Metal3     18.73   35 to 60      41.27  5.02 to 35.15    25 to 75       39.85
-Metal4     19.69   35 to 60      40.31  3.91 to 39.21    25 to 75       35.79
-Metal5     6.95    35 to 60      53.05  3.83 to 10.00    25 to 75       65.00
-TopMetal1  8.89    25 to 70      61.11  7.66 to 10.56    none           none
+Activ      34.90   35 to 55      20.10  31.05 to 38.45   25 to 65       26.55
+GatPoly    25.61   at least 15   none   19.93 to 31.13   none           none
+Metal1     34.28   35 to 60      25.72  33.41 to 35.51   25 to 75       39.49
+Metal2     16.18   35 to 60      43.82  4.01 to 31.54    25 to 75       43.46
+Metal3     18.79   35 to 60      41.21  5.01 to 34.91    25 to 75       40.09
+Metal4     19.63   35 to 60      40.37  4.10 to 39.19    25 to 75       35.81
+Metal5     6.86    35 to 60      53.14  3.66 to 9.48     25 to 75       65.52
+TopMetal1  8.97    25 to 70      61.03  7.92 to 10.15    none           none
 TopMetal2  0.00    25 to 70      70.00  0.00             none           none
 =========  ======  ============  =====  ===============  =============  ===============
 
@@ -729,16 +866,17 @@ Room is the maximum less the block's density. The sparsest windows of Metal2
 to Metal5 lie on the south edge at x = 1200 to 2000 um, between the two SRAM
 towers.
 
-The sign-off run holds the release GDS to the kit's main DRC rules with no
+The sign-off runs hold the release GDS to the kit's main DRC rules with no
 marker, and to LVS, with the SRAMs as black boxes whose pins and surroundings
-are checked. Run ``g2`` found no marker with the main deck of 590 rules, and
-LVS compared 237,399 instances, 42,115 nets and 197 ports without a fault.
-The GDS held the same cells and wires as the database. The kit's whole deck,
-the extra rules included (862 rules), found no marker on the release 1.6
-layout (run ``drc-full-g2``, 2,310 s), with the spare clock gates and the
-enable register, nor on the layouts of releases 1.0, 1.1 and 1.3 to 1.5,
-rule M1.b included (``runs/drc-full.rst``). It was not run on the release
-1.2 layout.
+are checked. Runs ``m3`` and ``m3-125`` found no marker with the main deck of
+590 rules, and LVS compared 235,889 instances, 42,165 nets and 197 ports
+without a fault. The GDS held the same cells and wires as the database. The
+kit's whole deck, the extra rules included (862 rules), was not run on the
+release 1.7 layout, and its last result is release 1.6's. It found no marker
+on the release 1.6 layout (run ``drc-full-g2``, 2,310 s), with the spare
+clock gates and the enable register, nor on the layouts of releases 1.0, 1.1
+and 1.3 to 1.5, rule M1.b included (``runs/drc-full.rst``). It was not run on
+the release 1.2 layout either.
 
 Spare cells
 -----------
@@ -757,8 +895,9 @@ repair uses, sizes or removes them.
 The spare flop is a full ``clk`` register. Its reset is on the core reset
 tree and its scan enable on the ``scan_en`` tree, and it is stitched into a
 ``clk`` scan chain (Test). Only its D input is tied low. It is not
-``dont_touch``, so that the tree builder can buffer its clock, and the repair
-sized eight of the 160 up to ``sg13g2_sdfrbp_2``.
+``dont_touch``, so that the tree builder can buffer its clock, and in ``m3``
+the repair sized two of the 160 (``spare_38_flop`` and ``spare_136_flop``)
+up to ``sg13g2_sdfrbp_2`` [eight].
 
 From release 1.6 the spare flops are clocked through 16 spare clock gates
 (``spare_gate_0`` to ``spare_gate_15``, ``sg13g2_slgcp_1``), one for each
@@ -783,55 +922,54 @@ channels, the strips beside the towers and the north band included. None
 lies in the 10 um bands along the macro pin edges.
 
 =======================================  ======================  ======================
-figure                                   release 1.6             release 1.5
+figure                                   release 1.7             release 1.6
 =======================================  ======================  ======================
 clusters                                 160                     160
-spare cells                              2,417: 2,400 in the     2,400
+spare cells                              2,417: 2,400 in the     2,417
                                          clusters, 16 spare
                                          clock gates, the
                                          enable register
-flip-flops among them                    161                     160
-area of the clusters                     33,414 um2, 208.8 um2   33,403 um2, 208.8 um2
+flip-flops among them                    161                     161
+area of the clusters                     33,392 um2, 208.7 um2   33,414 um2, 208.8 um2
                                          a cluster               a cluster
-largest distance from a logic cell to    141.4 um, none of       138.6 um, none of
-a whole cluster                          37,196 beyond 150 um    37,161 beyond 150 um
-largest distance from a register         141.3 um                138.1 um
+largest distance from a logic cell to    142.7 um, none of       141.4 um, none of
+a whole cluster                          37,260 beyond 150 um    37,196 beyond 150 um
+largest distance from a register         142.3 um                141.3 um
 share of the core in the rows            0.72% (of 4.646 mm2)    0.72%
-utilization in the rows                  54.70% with the         54.64% with the
-                                         spares, 53.98%          spares, 53.92%
+utilization in the rows                  54.95% with the         54.70% with the
+                                         spares, 54.23%          spares, 53.98%
                                          without                 without
 =======================================  ======================  ======================
 
-The figures come from ``make spare-report`` on ``g2`` [``s7``], which also
+The figures come from ``make spare-report`` on ``m3`` [``g2``], which also
 checks that every cluster is whole, tied, ``dont_touch`` and placed, that
 every spare flop is reset, on a chain and clocked through a spare clock gate
 of at most ten flops, and that every gate is enabled by the enable register. The report measures the core as the
 extent of the rows (4.646 mm2), where sign-off takes the whole core
-(4.685 mm2) for the utilization of 54.2% given above. The largest distance
-lies between an AOI22 gate in the north band at (2165.8, 1351.4) um and
-cluster 98. In ``g2`` the enable register sits beside cluster 48, and the
-groups are these:
+(4.685 mm2) for the utilization of 54.5% given above. The largest distance
+lies between an AOI22 gate at (985.4, 1026.3) um and cluster 55. In ``m3``
+the enable register sits beside cluster 48, and the groups are these:
 
 ====================  ==================================================  =============
 gate                  clusters of its spare flops                         farthest flop
                                                                           (um)
 ====================  ==================================================  =============
-``spare_gate_0``      0, 7, 8, 9, 19, 132, 133, 135, 158, 159             612.5
-``spare_gate_1``      53, 102, 105, 119, 120, 124, 138, 139, 147, 153     675.4
-``spare_gate_2``      52, 77, 78, 90, 103, 123, 140, 143, 149, 157        449.5
-``spare_gate_3``      79, 80, 91, 92, 93, 106, 112, 113, 116, 141         449.8
-``spare_gate_4``      1, 10, 11, 20, 26, 32, 33, 39, 128, 134             459.5
-``spare_gate_5``      2, 12, 21, 22, 27, 28, 34, 40, 41, 129              455.2
-``spare_gate_6``      45, 46, 47, 54, 55, 56, 64, 65, 71, 146             480.0
-``spare_gate_7``      57, 66, 72, 73, 81, 82, 94, 95, 107, 114            472.6
-``spare_gate_8``      3, 4, 5, 13, 14, 23, 24, 121, 125, 126              433.3
-``spare_gate_9``      29, 30, 35, 36, 37, 42, 43, 48, 49, 50              444.3
-``spare_gate_10``     15, 16, 31, 44, 104, 122, 130, 136, 142, 156        544.6
-``spare_gate_11``     6, 17, 18, 25, 38, 51, 131, 150, 151, 152           494.3
-``spare_gate_12``     58, 59, 67, 68, 74, 75, 83, 84, 96, 108             416.4
-``spare_gate_13``     60, 69, 76, 85, 86, 97, 98, 109, 115, 137           416.5
-``spare_gate_14``     61, 62, 87, 99, 100, 110, 117, 118, 144, 145        655.6
-``spare_gate_15``     63, 70, 88, 89, 101, 111, 127, 148, 154, 155        520.7
+``spare_gate_0``      0, 7, 8, 9, 19, 131, 133, 136, 158, 159             623.6
+``spare_gate_1``      53, 102, 105, 119, 120, 123, 138, 139, 146, 153     670.1
+``spare_gate_2``      52, 77, 78, 90, 103, 124, 140, 143, 149, 157        453.8
+``spare_gate_3``      79, 80, 91, 92, 93, 106, 112, 113, 116, 141         448.8
+``spare_gate_4``      1, 10, 11, 20, 26, 32, 33, 39, 128, 134             460.1
+``spare_gate_5``      2, 12, 21, 22, 27, 28, 34, 40, 41, 129              467.8
+``spare_gate_6``      45, 46, 47, 54, 55, 56, 64, 65, 71, 148             466.1
+``spare_gate_7``      57, 66, 72, 73, 81, 82, 94, 95, 107, 114            460.6
+``spare_gate_8``      3, 4, 5, 13, 14, 23, 24, 121, 125, 126              431.3
+``spare_gate_9``      29, 30, 35, 36, 37, 42, 43, 48, 49, 50              450.5
+``spare_gate_10``     15, 16, 31, 44, 104, 122, 130, 137, 142, 156        552.3
+``spare_gate_11``     6, 17, 18, 25, 38, 51, 132, 150, 151, 152           499.0
+``spare_gate_12``     58, 59, 67, 68, 74, 75, 83, 84, 96, 108             404.7
+``spare_gate_13``     60, 69, 76, 85, 86, 97, 98, 109, 115, 135           385.7
+``spare_gate_14``     61, 62, 87, 99, 100, 110, 117, 118, 144, 145        657.1
+``spare_gate_15``     63, 70, 88, 89, 101, 111, 127, 147, 154, 155        521.6
 ====================  ==================================================  =============
 
 ``doc/spare_cells.csv`` is the spare list. It gives each spare's cluster,
@@ -847,8 +985,8 @@ nets. The stage keeps the master, place and orientation of every cell, and
 routes the touched nets again. A trial change on the release 1.4 layout
 (``runs/metal-eco-1.rst``) came first, and release 1.5 was the first real
 one, with ten spares of clusters 73, 82 and 86 of that layout
-(``runs/eco2-1.rst``). Release 1.6 is a new layout in which every cluster is
-whole and no spare is used.
+(``runs/eco2-1.rst``). Releases 1.6 and 1.7 are new layouts in which every
+cluster is whole and no spare is used.
 
 A change that takes a spare flop into service also opens the flop's group.
 It moves the GATE pin of the group's spare clock gate from the enable
@@ -858,9 +996,9 @@ gate's enable is a constant 1. From then on the ten flops of that group are
 clocked on every edge, and the other groups stay closed. The energy that
 this adds is given under Power.
 
-In operation the spare line takes 0.071 mW, 48.0 nJ of the workload's
-energy, and the spare gates and tie cells of the clusters only leak, 0.2 nJ
-over the window (Power).
+In operation the spare line takes 0.075 mW in grade 100 and 0.094 mW in
+grade 125, 51.1 nJ of the workload's energy in both, and the spare gates and
+tie cells of the clusters only leak, 0.2 nJ over the window (Power).
 
 Hand-off report
 ---------------
@@ -874,40 +1012,51 @@ ports of its pass. The hand-off report gives, in every mode, the worst setup
 slack of each of these nets and the depth of its buffer tree, counted in
 buffers and inverters from the driving register to the farthest load.
 
-The table comes from ``make reports`` on the release 1.6 layout (run ``g2``)
-at the slow corner, with the parasitics of its sign-off run. Depth is the
-deepest tree of the row's nets, sinks the most loads of one tree, and the
-slack the worst of the row.
+The table comes from ``make reports`` on the release 1.7 layout at the slow
+corner, for grade 100 with the parasitics of sign-off run ``m3`` and for
+grade 125 with those of ``m3-125``. Depth is the deepest tree of the row's
+nets, sinks the most loads of one tree, and the slack the worst of the row.
+The trees are the same in both grades, and so is the ``shift`` mode, which
+runs at 40 ns in both.
 
-===============  =====  ========  ========  ===================  ====================
-net              nets   depth     sinks     ``func`` slack (ns)  ``shift`` slack (ns)
-===============  =====  ========  ========  ===================  ====================
-``pipe_hold``    1      4         69 [72]   +3.084 [+3.642]      +33.084
-length           57     4 [5]     25        +2.413 [+2.465]      +32.413
-reciprocal       6      4 [5]     25        +2.413 [+2.465]      +32.413
-tail select      64     1         5         +6.124 [+7.964]      +28.624
-tail address     40     0         4         +6.711 [+7.041]      +36.712
-===============  =====  ========  ========  ===================  ====================
+=================  =======  =====  =======  ===============  ===============  ===============
+net                nets     depth  sinks    ``func`` slack,  ``func`` slack,  ``shift``
+                                            grade 100 (ns)   grade 125 (ns)   slack (ns)
+=================  =======  =====  =======  ===============  ===============  ===============
+``pipe_hold``      1        4      70 [69]  +3.975 [+3.084]  +1.975           +33.975
+``pipe_hold_men``  1        4      8        +4.692 [+4.689]  +2.692           no timed path
+length             57       5 [4]  25       +3.275 [+2.413]  +1.275           +33.275
+reciprocal         6        5 [4]  25       +3.275 [+2.413]  +1.275           +33.275
+tail select        60 [64]  2 [1]  7 [5]    +3.271 [+6.124]  +1.271           +33.271
+tail address       40       0      4        +6.705 [+6.711]  +4.705           +36.705
+=================  =======  =====  =======  ===============  ===============  ===============
+
+The ``pipe_hold_men`` row, new in release 1.7, follows ``pipe_hold`` to the
+``A_MEN`` enables of the eight SRAMs alone. In ``shift`` ``test_mode``
+disables the SRAMs, so the row has no timed path there.
 
 The block registers no reciprocal. Each normalizer decodes it from the stage
 8 length, so the reciprocal row follows the nets of the stage 8 length
 registers, which also belong to the length row. Those registers drive the
 decode in the three normalizers of their pass and the running-sum store's
-write data, and they give both rows their worst slack, now at 4 buffer
-levels [5]. The stage 8 length register takes the memory self-test's data
+write data, and they give both rows their worst slack, now at 5 buffer
+levels [4]. The stage 8 length register takes the memory self-test's data
 through a multiplexer at its D input. From release 1.4 it runs on the clock
 gate of the luma running-sum loop, which has the same enable, where in
 release 1.3 it had a gate of its own.
 
-The worst setup slack of the whole block is +1.300 ns in ``func`` and
-+4.084 ns in ``shift`` [+1.487, +3.603] (sign-off run ``g2``). In ``func``
-it lies on the ``ctl_clk`` to ``clk`` path from a shadow transform register
-through the subtractor into the active set (``u_regs.difference[47]``,
-Clocks), where release 1.5's lay in the geometry unit's per-field setup. In
-``shift`` it lies on the bound from ``mbist_run`` to its synchronizer. The
-worst hold slack is +0.039 ns at the fast corner [+0.054], on the scan path
-from ``scan_in[0]`` into the scan data pin of the spare flop
-``spare_135_flop``, against the release goal of at least +0.033 ns.
+The worst setup slack of the whole block in ``func`` is +2.319 ns in grade
+100 [+1.300] and +0.319 ns in grade 125 (sign-off runs ``m3`` and
+``m3-125``). It lies on the history read of pass 0, from the ``A_DOUT`` pins
+of a macro into its capture register
+(``u_pass0.u_history.g_bank[1].u_scheduler.capture_high[60]``), where release
+1.6's lay on the ``ctl_clk`` to ``clk`` path through the subtractor (Clocks).
+In ``shift`` it is +3.816 ns in grade 100 and +2.816 ns in grade 125
+[+4.084], on the bound from ``rst_n`` to its synchronizer, which follows the
+grade (Port budgets). The worst hold slack is +0.064 ns at the fast corner in
+both grades [+0.039], on the path from a write data register of pass 1's
+history into the ``A_DIN`` pins of its macro, against the release goal of at
+least +0.033 ns.
 
 Pin order
 ---------
@@ -917,4 +1066,4 @@ west-edge pin from south to north, and ``make views`` copies it beside the
 LEF view. It is the reference for the pins of the resampler, the compositor
 and the register bus along the render spine. The north-edge order does not
 change after the RTL freeze. Release 1.3 appended the three memory self-test
-pins to the west-edge list, and releases 1.4 to 1.6 change no pin.
+pins to the west-edge list, and releases 1.4 to 1.7 change no pin.
