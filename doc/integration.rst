@@ -85,7 +85,8 @@ its views are in ``build/flow/signoff/views/``. The views of release 1.7,
 which the chip takes, are those of that run.
 
 The figures in these notes come from the release 1.7 layout, flow run ``m3``
-(commit 02e35f9, which its views record as ``02e35f9-dirty``). Grade 100 is
+(commit 02e35f9, whose RTL differs from the release's only in the form of
+three assertions, which make no logic). Grade 100 is
 signed off on it by sign-off run ``m3`` (``signoff/mbe.toml``) and grade 125
 by ``m3-125`` (``signoff/mbe125.toml``). The project's own reports are
 ``make reports`` on flow run ``m3`` for each grade, with the parasitics of
