@@ -913,9 +913,11 @@ DRC_FULL_RESULTS ?= $(FLOW_RESULTS)
 .PHONY: drc-full
 drc-full:
 	mkdir -p build/signoff
-	{ echo 'name = "mbe"'; sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/mbe.toml; } \
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/mbe_block.toml >build/signoff/mbe_block_full_deck.toml
+	grep -qx 'extra_rules = true' build/signoff/mbe_block_full_deck.toml
+	{ echo 'name = "mbe"'; sed -e 's,"signoff/mbe_block.toml","build/signoff/mbe_block_full_deck.toml",' signoff/mbe.toml; } \
 	  >build/signoff/mbe_full_deck.toml
-	grep -qx 'extra_rules = true' build/signoff/mbe_full_deck.toml
+	grep -qF '"build/signoff/mbe_block_full_deck.toml"' build/signoff/mbe_full_deck.toml
 	signoff run build/signoff/mbe_full_deck.toml --only drc -D results=$(DRC_FULL_RESULTS) \
 	  --out build/signoff/$(DRC_FULL_RUN)
 
