@@ -65,10 +65,17 @@ wire and via), then runs the deck, partly in tiles on a die of this size.
      - 862
      - 0
      - 2,310 s
+   * - ``drc-full-m3``
+     - flow run ``m3``, release 1.7 (02e35f9); the clean-checkout release
+       build of 61de82e has the same DEF and a GDS equal to it shape for
+       shape (``strmcmp``)
+     - 862
+     - 0
+     - 2,196 s
 
 The whole runs on ``r21``, ``eco1-r1``, ``s1`` (release 1.3), ``s7``
-(release 1.4), ``eco2-scratch3`` (release 1.5) and ``g2`` (release 1.6)
-passed all three items:
+(release 1.4), ``eco2-scratch3`` (release 1.5), ``g2`` (release 1.6) and
+``m3`` (release 1.7) passed all three items:
 
 .. code-block:: text
 

@@ -133,5 +133,5 @@ at a tail register.
 Not run
 -------
 
-The whole DRC deck, with the extra rules, was not run on ``m3``. The
-scratch metal change of release 1.6 was not repeated on this layout.
+The whole DRC deck, with the extra rules, ran on ``m3`` after this record
+with no marker (``drc-full.rst``). The scratch metal change of release 1.6 was not repeated on this layout.
