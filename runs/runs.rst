@@ -746,3 +746,16 @@ release 1.7, built at 8 ns.
      - 0
      - 896,504
      - ``grade125-1.rst``, ``mutants-17.rst``
+   * - ``signoff`` (clean checkout), sign-off ``signoff``, ``signoff-125``,
+       ``release``, ``release-125``
+     - 61de82e (release 1.7)
+     - GDS; ``make signoff``: SIGNOFF PASS in both grades (31 checks each)
+       and every own check; ``--release`` in both grades; the same DEF as
+       ``m3`` and a GDS equal to it shape for shape
+     - +0.319 (8 ns), +2.319 (10 ns)
+     - 0
+     - +0.064
+     - 41 at global route, 0 at detailed route
+     - 0
+     - 896,504
+     - ``signoff-10.rst``
