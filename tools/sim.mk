@@ -132,3 +132,17 @@ mbist-faults-netlist-sim:
 	  poppy sim -nospecify --timescale 1ns/1ps +define+FUNCTIONAL --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
 	  --seed $(SIM_SEED) $(MBIST_FAULTS_MODELS) $(SIM_CELL_MODELS) $(MBIST_FAULTS_NETLIST) \
 	  tests/mbist/mbe_mbist_tb.sv --top mbe_mbist_tb
+
+# own unit test of the setup unit at the range extremes; SETUP_EXTREMES_RTL
+# names the folder of the unit, its package and its clock gate
+SETUP_EXTREMES_RTL ?= rtl
+SETUP_EXTREMES_CASES ?= tests/cases/setup_extremes.hex
+SETUP_EXTREMES_LOG ?= build/setup-extremes/unit.log
+
+.PHONY: setup-extremes-sim
+setup-extremes-sim:
+	mkdir -p $(dir $(SETUP_EXTREMES_LOG))
+	poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED) \
+	  tests/models/sg13g2_slgcp_1.sv $(SETUP_EXTREMES_RTL)/mbe_pkg.sv $(SETUP_EXTREMES_RTL)/mbe_clock_gate.sv \
+	  $(SETUP_EXTREMES_RTL)/mbe_setup.sv tests/setup/mbe_setup_extremes_tb.sv --top mbe_setup_extremes_tb \
+	  +cases=$(SETUP_EXTREMES_CASES) >$(SETUP_EXTREMES_LOG) 2>&1
