@@ -168,7 +168,8 @@ check-floorplan-bad:
 # the four-state reset check, the unit test of the stall counter,
 # the SRAM access counts of the workload, the planted faults of the memory
 # test, the proof of mutant 29, the planted faults of the copy and running-sum
-# checks and the others
+# checks, the setup unit at the range extremes with its narrower copy, and
+# the others
 # that need no layout, then the
 # flow through placement with its checks, the placed netlist with its
 # stitched chains proved equal to the RTL, and the early sign-off on the
@@ -193,6 +194,8 @@ ci-function:
 	$(MAKE) mutant29-proof-bad
 	$(MAKE) copy-assert-bad
 	$(MAKE) runsum-assert-bad
+	$(MAKE) setup-extremes
+	$(MAKE) setup-extremes-bad
 	$(MAKE) views-guard-bad
 
 ci: ci-function place check-floorplan check-floorplan-bad check-flow
@@ -645,6 +648,36 @@ runsum-assert-bad:
 	  SIM_RUN_LOG=$(RUNSUM_ASSERT_BAD)/edges.log; test $$? -ne 0
 	grep -m 3 -F 'shifted without a pixel leaving stage 7' $(RUNSUM_ASSERT_BAD)/edges.log
 	@echo "runsum-assert-bad: the line register's shift without a pixel is reported"
+
+# The setup unit alone at the range extremes, against the setup figures of
+# the reference model. The case file is checked against its generator first,
+# so that a change of the model cannot leave it stale.
+SETUP_EXTREMES_DIR = build/setup-extremes
+SETUP_EXTREMES_CASES = tests/cases/setup_extremes.hex
+
+.PHONY: setup-extremes setup-extremes-bad
+setup-extremes:
+	mkdir -p $(SETUP_EXTREMES_DIR)
+	$(PYTHON) tests/setup/setup_extremes.py $(SETUP_EXTREMES_DIR)/cases.hex
+	cmp -s $(SETUP_EXTREMES_CASES) $(SETUP_EXTREMES_DIR)/cases.hex \
+	  || { echo "setup-extremes: $(SETUP_EXTREMES_CASES) differs from what tests/setup/setup_extremes.py writes"; exit 1; }
+	$(MAKE) --no-print-directory setup-extremes-sim SETUP_EXTREMES_RTL=rtl \
+	  SETUP_EXTREMES_LOG=$(SETUP_EXTREMES_DIR)/unit.log; status=$$?; tail -2 $(SETUP_EXTREMES_DIR)/unit.log; test $$status -eq 0
+	grep -Fxq 'SETUP EXTREMES PASS' $(SETUP_EXTREMES_DIR)/unit.log
+
+# the same test must fail on a copy of the unit whose shift-add units are 38
+# bits wide, where only the origin rows with dA and dC (or dD and dF) of
+# opposite signs wrap
+setup-extremes-bad:
+	rm -rf $(SETUP_EXTREMES_DIR)/bad
+	mkdir -p $(SETUP_EXTREMES_DIR)/bad
+	cp rtl/mbe_pkg.sv rtl/mbe_clock_gate.sv rtl/mbe_setup.sv $(SETUP_EXTREMES_DIR)/bad/
+	patch -s -d $(SETUP_EXTREMES_DIR)/bad <tests/setup/narrow_alu.patch
+	$(MAKE) --no-print-directory setup-extremes-sim SETUP_EXTREMES_RTL=$(SETUP_EXTREMES_DIR)/bad \
+	  SETUP_EXTREMES_LOG=$(SETUP_EXTREMES_DIR)/bad/unit.log; test $$? -ne 0
+	grep -m 1 -F 'origin x: expected -145743666705, got 129134240239' $(SETUP_EXTREMES_DIR)/bad/unit.log
+	grep -Fx 'SETUP EXTREMES FAIL: 64 mismatches in 48 cases' $(SETUP_EXTREMES_DIR)/bad/unit.log
+	@echo "setup-extremes-bad: the origin rows of the narrower unit are reported"
 
 # Proof that mutant 29 of the configured draw, in_odd of pass 1's pairing
 # stage stuck at 1, changes no signal while scan_en is low. Pass 0 feeds the
