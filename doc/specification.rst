@@ -116,7 +116,8 @@ Direction
 ~~~~~~~~~
 
 The field's direction is the velocity at the centre ``xc = floor(Wi / 2)``,
-``yc = floor(H / 2)``, called ``vxc`` and ``vyc``. The rounded quotient is
+``yc = floor(H / 2)``, called ``vxc`` and ``vyc`` (36-bit signed, units of
+2^-12). The rounded quotient is
 ``rdiv(a, b) = s * floor((2 |a| + |b|) / (2 |b|))``, where ``s`` is the sign of
 ``a b`` (halves round away from zero).
 
@@ -540,6 +541,91 @@ finds the direction.
 
 The setup begins only when the pipeline is empty, so the walk may change at
 step 24 while no pixel uses it.
+
+Widths
+^^^^^^
+
+The two shift-add units are ``ALU`` = 40 bits wide, and the divider takes
+``VELOCITY`` = 37 bits of each velocity. The bounds below follow from the
+register widths and the specification's ranges: ``dA`` to ``dF`` are 25-bit
+signed (magnitude at most 2^24), ``sigma`` is at most 511, and the widest
+image and tallest field (``Wi`` = 2048, ``H`` = 2047) give ``xc`` = 1024 and
+``yc`` = 1023. A Horner row adds its operands to the accumulator shifted one
+place left. After the row of bit ``b`` the accumulator holds each operand
+times the bits of ``xc``, ``yc`` or ``sigma`` from the top down to ``b``.
+These partial sums, and the shifted value ahead of each add, stay within the
+bound of the row's final value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 34 24 14
+
+   * - row
+     - steps
+     - value
+     - largest magnitude
+     - bits, signed
+   * - ``vxc``, ``vyc``, partial
+     - 0 to 10
+     - ``dA floor(xc / 2^b) + dB floor(yc / 2^b)``
+     - 2047 x 2^24 (34,342,961,152)
+     - 36
+   * - ``vxc``, ``vyc``
+     - 11
+     - ``dA xc + dB yc + dC``
+     - 2^35 (34,359,738,368)
+     - 36
+   * - ``Ga``, ``Ha``
+     - 12 to 20
+     - ``dA floor(sigma / 2^b)``
+     - 511 x 2^24 (8,573,157,376)
+     - 34
+   * - ``Gb``, ``Hb``
+     - 21 to 29
+     - ``dB floor(sigma / 2^b)``
+     - 511 x 2^24
+     - 34
+   * - ``Gc``, ``Hc``
+     - 30 to 38
+     - ``dC floor(sigma / 2^b)``
+     - 511 x 2^24
+     - 34
+   * - ``16 Ga`` operand
+     - 39
+     - ``Ga`` shifted four places
+     - 8176 x 2^24 (137,170,518,016)
+     - 38
+   * - origin
+     - 39
+     - ``Gc - 16 Ga``
+     - 8687 x 2^24 (145,743,675,392)
+     - 39
+
+The table names the operands of the x unit, and the y unit takes ``dD``,
+``dE`` and ``dF`` in the same rows. The largest velocity takes ``dA``, ``dB``
+and ``dC`` (or ``dD``, ``dE`` and ``dF``) at one end of their range together, and only ``-2^35`` reaches
+magnitude 2^35, which 36 bits hold. The largest origin takes ``dA`` and ``dC``
+(or ``dD`` and ``dF``) at opposite ends. Every coefficient reaches its bound
+at ``sigma`` = 511.
+
+The units shift and add modulo 2^ALU, so a row ends exact whenever its value
+fits, whatever its partial sums. The origin needs 39 bits, so ``ALU`` = 40
+leaves one bit spare, and the velocity needs 36, so ``VELOCITY`` = 37 leaves
+one. The other widths of the unit:
+
+* ``step_column`` and ``step_line`` (34 bits) hold ``Ga`` to ``Hb``, and the
+  origin leaves the unit sign-extended to 44 bits.
+* The divider takes the magnitudes once, at most 2^35. Its trial value (38
+  bits) and remainder (39 bits) hold twice the larger magnitude.
+* ``q`` is at most 512 (10 bits), ``N`` lies between -256 and 256 (10 bits
+  signed), and ``N j`` for ``j`` up to 7 is at most 1792 in magnitude (12
+  bits signed). The phase steps are taken modulo 256.
+
+``IMAGE_WIDTH`` can hold up to 4094, beyond the specification's 2048. With
+``xc`` = 2047 the velocity stays below 3071 x 2^24, under 2^36, which both
+widths still hold. Two 24-bit coefficients differ by at most 2^24 - 1, so a
+difference of ``-2^24`` never reaches the unit. The bounds are taken over the
+whole 25-bit range, which includes it.
 
 Field-mark sequence
 ~~~~~~~~~~~~~~~~~~~
