@@ -95,7 +95,14 @@ held no row of this layout (``mbe125`` none at all). The record runs
    energy with access counts (nJ)  -            -           40,580 / 40,592    41,004
    synthesized cells               30,626       30,785      30,345             30,714
    placed cells                    41,417       41,660      41,383             41,333
-   hold buffers                    1,357        1,589       1,444              973
+   hold buffers                    1,357        1,589       1,444              1,296
+
+Every hold buffer count is of the routed layout: the buffers of the repair
+after the tree and of the repair at global route, which are all the cells
+whose names begin with ``hold``. Release 1.6 had 973 after the tree and
+1,296 in all (run ``g2`` built again from commit 5346e2b). An earlier
+version of this table and of the trial record gave release 1.6's count
+after the tree, 973, beside the routed counts of the other runs.
 
 The energies of ``m1`` are the sums of its power tables, since its runs
 were stopped after the power check. The copy change took 267 nJ from the

@@ -61,8 +61,9 @@ generator's path from the sum store's parity register fails before repair
 and has +1.052 ns after it, so its cause is the register's fanout rather
 than logic depth. The copy, the setup steps and the loop meet after repair
 and routing in this trial only because repair upsized and rebuffered them
-(1,678 rebuffer cells and 1,357 hold buffers, against 1,534 and 973 in
-release 1.6). Each of those classes is a path that the plan fixes in the
+(1,678 rebuffer cells and 1,357 hold buffers, against 1,534 and 1,296 in
+release 1.6; every count is of the routed layout, the buffers of the repair
+after the tree and at global route together). Each of those classes is a path that the plan fixes in the
 RTL. The self-test collar, with +0.013 ns, is the worst class of the routed
 trial.
 
