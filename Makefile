@@ -299,6 +299,44 @@ clock-spread:
 	grep -E '^(SPREAD|EARLIEST|LATEST|DEPTH|BRANCH|BRANCHES) ' $(REPORT_DIR)/clock_spread.log >$(REPORT_DIR)/clock_spread.txt
 	grep -E '^(SPREAD|BRANCHES) ' $(REPORT_DIR)/clock_spread.txt
 
+# every gated branch of both clocks at the slow and the fast corner: gate,
+# place, input arrival, branch delay, registers and extent, with the register
+# spread of each clock and the ctl_clk mean against the clk mean
+BRANCH_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+.PHONY: branch-table branch-table-bad
+branch-table:
+	@test -n "$(REPORT_DEF)" || { echo "branch-table: no layout in $(FLOW_RESULTS)"; exit 1; }
+	mkdir -p $(REPORT_DIR)
+	pids=""; for corner in $(BRANCH_CORNERS); do \
+	  case $$corner in \
+	    slow*) libs="$(call report_libs,slow_1p08V_125C)"; spef="$(call report_spef,slow_1p08V_125C)";; \
+	    fast*) libs="$(call report_libs,fast_1p32V_m40C)"; spef="$(call report_spef,fast_1p32V_m40C)";; \
+	  esac; \
+	  $(REPORT_SESSION) MBE_LIBS="$$libs" MBE_SPEF="$$spef" MBE_SDC=constraints/mbe_func.sdc \
+	    openroad -exit -no_init -threads 1 scripts/branch_table.tcl >$(REPORT_DIR)/branch_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	$(PYTHON) scripts/branch_table.py $(foreach c,$(BRANCH_CORNERS),$(REPORT_DIR)/branch_$(c).log) \
+	  --label "$(notdir $(REPORT_DEF)) of $(FLOW_RUN)" >$(REPORT_DIR)/branch_table.txt || failed=1; \
+	grep -E '^(CLOCK|OFFSET|FAIL)' $(REPORT_DIR)/branch_table.txt; \
+	test $$failed -eq 0
+
+# the table must fail on a log cut off before its count and on one with an
+# unparsed line
+branch-table-bad:
+	@test -f $(REPORT_DIR)/branch_slow_1p08V_125C.log || { echo "branch-table-bad: run make branch-table first"; exit 1; }
+	mkdir -p build/branch-table-bad
+	grep -v '^BRANCHES ' $(REPORT_DIR)/branch_slow_1p08V_125C.log >build/branch-table-bad/cut.log
+	$(PYTHON) scripts/branch_table.py build/branch-table-bad/cut.log $(REPORT_DIR)/branch_fast_1p32V_m40C.log \
+	  >build/branch-table-bad/cut.txt; test $$? -eq 1
+	grep -F 'no BRANCHES line: the log is cut off' build/branch-table-bad/cut.txt
+	{ cat $(REPORT_DIR)/branch_fast_1p32V_m40C.log; echo 'BRANCH clk rtl gate'; } >build/branch-table-bad/unparsed.log
+	$(PYTHON) scripts/branch_table.py $(REPORT_DIR)/branch_slow_1p08V_125C.log build/branch-table-bad/unparsed.log \
+	  >build/branch-table-bad/unparsed.txt; test $$? -eq 1
+	grep -F 'unparsed line: BRANCH clk rtl gate' build/branch-table-bad/unparsed.txt
+	@echo "branch-table-bad: the cut-off log and the unparsed line are reported"
+
 # setup endpoints within PATH_SLACK_MAX ns of failing at the slow corner in
 # func, at the clk period MBE_CLK_PERIOD (the SDC's default when unset),
 # sorted into the plan's path classes with count, worst slack, start and end
