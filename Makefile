@@ -365,6 +365,50 @@ path-classes-bad:
 	grep -F 'FAIL no PATHS line: the list is cut off' build/path-classes-bad/cut.txt
 	@echo "path-classes-bad: the unparsed line and the cut-off list are reported"
 
+# per-macro SRAM clock lead in func at the slow and fast corners: A_CLK
+# against the macro's own capture and input registers, with the read slack
+# and the hold slack at its inputs
+SRAM_MACROS ?= 8
+.PHONY: sram-leads sram-leads-bad
+sram-leads:
+	@test -n "$(REPORT_DEF)" || { echo "sram-leads: no layout in $(FLOW_RESULTS)"; exit 1; }
+	mkdir -p $(REPORT_DIR)
+	pids=""; for corner in slow fast; do \
+	  case $$corner in \
+	    slow) libs="$(call report_libs,slow_1p08V_125C)"; spef="$(call report_spef,slow_1p08V_125C)";; \
+	    fast) libs="$(call report_libs,fast_1p32V_m40C)"; spef="$(call report_spef,fast_1p32V_m40C)";; \
+	  esac; \
+	  { $(REPORT_SESSION) MBE_LIBS="$$libs" MBE_SPEF="$$spef" MBE_SDC=constraints/mbe_func.sdc \
+	    openroad -exit -no_init -threads 1 scripts/sram_leads.tcl >$(REPORT_DIR)/sram_leads_$$corner.log 2>&1 \
+	    || echo "ERROR the session stopped with status $$?" >>$(REPORT_DIR)/sram_leads_$$corner.log; } & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid; done; \
+	$(PYTHON) scripts/sram_leads.py $(REPORT_DIR)/sram_leads_slow.log $(REPORT_DIR)/sram_leads_fast.log \
+	  --expect $(SRAM_MACROS) --label "$(FLOW_RUN), $(notdir $(REPORT_DEF)) at $${MBE_CLK_PERIOD:-8} ns" \
+	  >$(REPORT_DIR)/sram_leads.txt; \
+	status=$$?; cat $(REPORT_DIR)/sram_leads.txt; exit $$status
+
+# the lead table must fail on a layout in which one macro's read data reaches
+# no register, on a log cut off before its count, and on a missing log
+sram-leads-bad:
+	@test -f $(REPORT_DIR)/sram_leads_fast.log || { echo "sram-leads-bad: run make sram-leads first"; exit 1; }
+	mkdir -p build/sram-leads-bad
+	sed -e 's/ ( u_pass1\.u_sumstore\.g_macro\\\[1\\\]\.u_sram\.u_macro A_DOUT\[[0-9]*\] )//' $(REPORT_DEF) \
+	  >build/sram-leads-bad/mbe.def
+	$(MAKE) --no-print-directory sram-leads REPORT_DEF=build/sram-leads-bad/mbe.def REPORT_DIR=build/sram-leads-bad \
+	  >build/sram-leads-bad/sram-leads.log 2>&1; test $$? -ne 0
+	grep -F 'FAIL u_pass1.u_sumstore.g_macro[1]: no capture register at the slow corner' build/sram-leads-bad/sram_leads.txt
+	grep -F 'FAIL u_pass1.u_sumstore.g_macro[1]: no capture register at the fast corner' build/sram-leads-bad/sram_leads.txt
+	grep -v '^MACROS ' $(REPORT_DIR)/sram_leads_slow.log >build/sram-leads-bad/cut.log
+	$(PYTHON) scripts/sram_leads.py build/sram-leads-bad/cut.log $(REPORT_DIR)/sram_leads_fast.log \
+	  >build/sram-leads-bad/cut.txt; test $$? -eq 1
+	grep -F 'FAIL build/sram-leads-bad/cut.log: no MACROS line: the log is cut off' build/sram-leads-bad/cut.txt
+	$(PYTHON) scripts/sram_leads.py build/sram-leads-bad/none.log $(REPORT_DIR)/sram_leads_fast.log \
+	  >build/sram-leads-bad/none.txt; test $$? -eq 1
+	grep -F 'FAIL cannot read build/sram-leads-bad/none.log' build/sram-leads-bad/none.txt
+	@echo "sram-leads-bad: the macro without capture registers, the cut-off log and the missing log are reported"
+
 # power of a layout at the typical corner with the workload activity of a
 # sign-off run (POWER_ACTIVITY), to judge a tree or register change before
 # routing; an estimate, since sign-off's power check decides
