@@ -409,6 +409,63 @@ sram-leads-bad:
 	grep -F 'FAIL cannot read build/sram-leads-bad/none.log' build/sram-leads-bad/none.txt
 	@echo "sram-leads-bad: the macro without capture registers, the cut-off log and the missing log are reported"
 
+# func setup paths at the slow corner within SETUP_LIST_WINDOW ns of the
+# worst, each endpoint's worst and those from its other startpoints, with the
+# launch and capture branch and clock arrival
+SETUP_LIST_WINDOW ?= 0.24
+SETUP_LIST ?= $(REPORT_DIR)/setup_list.log
+SETUP_LIST_AFTER ?= $(SETUP_LIST)
+.PHONY: setup-list setup-list-compare setup-list-bad
+setup-list:
+	@test -n "$(REPORT_DEF)" || { echo "setup-list: no layout in $(FLOW_RESULTS)"; exit 1; }
+	mkdir -p $(REPORT_DIR)
+	$(REPORT_SESSION) MBE_LIBS="$(call report_libs,slow_1p08V_125C)" MBE_SPEF="$(call report_spef,slow_1p08V_125C)" \
+	  MBE_SDC=constraints/mbe_func.sdc MBE_WINDOW=$(SETUP_LIST_WINDOW) \
+	  openroad -exit -no_init -threads 1 scripts/setup_list.tcl >$(SETUP_LIST) 2>&1 \
+	  || echo "ERROR the session stopped with status $$?" >>$(SETUP_LIST); \
+	$(PYTHON) scripts/setup_list.py $(SETUP_LIST) --label "$(FLOW_RUN), $(notdir $(REPORT_DEF)) at $${MBE_CLK_PERIOD:-8} ns" \
+	  >$(SETUP_LIST:.log=.txt); \
+	status=$$?; cat $(SETUP_LIST:.log=.txt); exit $$status
+
+# a list taken before a change (SETUP_LIST_BEFORE) against one taken after
+# on the layout of the flow run; a path that the list after lacks is searched
+# afresh on that layout
+setup-list-compare:
+	@test -n "$(SETUP_LIST_BEFORE)" || { echo "setup-list-compare: name the list taken before as SETUP_LIST_BEFORE"; exit 1; }
+	@test -n "$(REPORT_DEF)" || { echo "setup-list-compare: no layout in $(FLOW_RESULTS)"; exit 1; }
+	mkdir -p $(REPORT_DIR)
+	$(PYTHON) scripts/setup_compare.py $(SETUP_LIST_BEFORE) $(SETUP_LIST_AFTER) --missing $(REPORT_DIR)/setup_pairs.txt
+	if test -s $(REPORT_DIR)/setup_pairs.txt; then \
+	  $(REPORT_SESSION) MBE_LIBS="$(call report_libs,slow_1p08V_125C)" MBE_SPEF="$(call report_spef,slow_1p08V_125C)" \
+	    MBE_SDC=constraints/mbe_func.sdc MBE_PAIRS=$(REPORT_DIR)/setup_pairs.txt \
+	    openroad -exit -no_init -threads 1 scripts/setup_list.tcl >$(REPORT_DIR)/setup_pairs.log 2>&1 \
+	    || echo "ERROR the session stopped with status $$?" >>$(REPORT_DIR)/setup_pairs.log; \
+	else \
+	  echo "PAIRS 0" >$(REPORT_DIR)/setup_pairs.log; \
+	fi
+	$(PYTHON) scripts/setup_compare.py $(SETUP_LIST_BEFORE) $(SETUP_LIST_AFTER) --fresh $(REPORT_DIR)/setup_pairs.log \
+	  >$(REPORT_DIR)/setup_compare.txt; \
+	status=$$?; cat $(REPORT_DIR)/setup_compare.txt; exit $$status
+
+# the compare must fail on a list with an unparsed line, on one cut off
+# before its count, and on a missing list
+setup-list-bad:
+	@test -f $(SETUP_LIST) || { echo "setup-list-bad: run make setup-list first"; exit 1; }
+	mkdir -p build/setup-list-bad
+	{ cat $(SETUP_LIST); echo 'PATH 0.5 clk clk'; } >build/setup-list-bad/unparsed.log
+	$(MAKE) --no-print-directory setup-list-compare SETUP_LIST_BEFORE=$(SETUP_LIST) \
+	  SETUP_LIST_AFTER=build/setup-list-bad/unparsed.log REPORT_DIR=build/setup-list-bad \
+	  >build/setup-list-bad/unparsed.txt 2>&1; test $$? -ne 0
+	grep -F 'FAIL build/setup-list-bad/unparsed.log: unparsed line: PATH 0.5 clk clk' build/setup-list-bad/unparsed.txt
+	grep -v '^PATHS ' $(SETUP_LIST) >build/setup-list-bad/cut.log
+	$(MAKE) --no-print-directory setup-list-compare SETUP_LIST_BEFORE=build/setup-list-bad/cut.log \
+	  SETUP_LIST_AFTER=$(SETUP_LIST) REPORT_DIR=build/setup-list-bad >build/setup-list-bad/cut.txt 2>&1; test $$? -ne 0
+	grep -F 'FAIL build/setup-list-bad/cut.log: no PATHS line: the list is cut off' build/setup-list-bad/cut.txt
+	$(MAKE) --no-print-directory setup-list-compare SETUP_LIST_BEFORE=build/setup-list-bad/none.log \
+	  SETUP_LIST_AFTER=$(SETUP_LIST) REPORT_DIR=build/setup-list-bad >build/setup-list-bad/none.txt 2>&1; test $$? -ne 0
+	grep -F 'FAIL cannot read build/setup-list-bad/none.log' build/setup-list-bad/none.txt
+	@echo "setup-list-bad: the unparsed line, the cut-off list and the missing list are reported"
+
 # power of a layout at the typical corner with the workload activity of a
 # sign-off run (POWER_ACTIVITY), to judge a tree or register change before
 # routing; an estimate, since sign-off's power check decides
