@@ -466,6 +466,40 @@ setup-list-bad:
 	grep -F 'FAIL cannot read build/setup-list-bad/none.log' build/setup-list-bad/none.txt
 	@echo "setup-list-bad: the unparsed line, the cut-off list and the missing list are reported"
 
+# func hold endpoints at the fast corner that a hold cell reaches, by cause
+# with their cells, and every hold cell of the layout split by cause
+.PHONY: hold-list hold-list-bad
+hold-list:
+	@test -n "$(REPORT_DEF)" || { echo "hold-list: no layout in $(FLOW_RESULTS)"; exit 1; }
+	mkdir -p $(REPORT_DIR)
+	$(REPORT_SESSION) MBE_LIBS="$(call report_libs,fast_1p32V_m40C)" MBE_SPEF="$(call report_spef,fast_1p32V_m40C)" \
+	  MBE_SDC=constraints/mbe_func.sdc openroad -exit -no_init -threads 1 scripts/hold_list.tcl \
+	  >$(REPORT_DIR)/hold_list.log 2>&1 || echo "ERROR the session stopped with status $$?" >>$(REPORT_DIR)/hold_list.log; \
+	$(PYTHON) scripts/hold_list.py $(REPORT_DIR)/hold_list.log --def $(REPORT_DEF) \
+	  --label "$(FLOW_RUN), $(notdir $(REPORT_DEF)) at $${MBE_CLK_PERIOD:-8} ns" >$(REPORT_DIR)/hold_list.txt; \
+	status=$$?; grep -v '^  ' $(REPORT_DIR)/hold_list.txt; exit $$status
+
+# the split must fail against a DEF with one hold cell renamed, and on a log
+# with an unparsed line, one cut off before its count, and a missing log
+hold-list-bad:
+	@test -f $(REPORT_DIR)/hold_list.log || { echo "hold-list-bad: run make hold-list first"; exit 1; }
+	mkdir -p build/hold-list-bad
+	awk '/^COMPONENTS/ {inside = 1} inside && !done && /^ *- hold/ {sub("- hold", "- moved_hold"); done = 1} {print}' \
+	  $(REPORT_DEF) >build/hold-list-bad/mbe.def
+	$(PYTHON) scripts/hold_list.py $(REPORT_DIR)/hold_list.log --def build/hold-list-bad/mbe.def \
+	  >build/hold-list-bad/renamed.txt; test $$? -eq 1
+	grep -E '^FAIL the split holds [0-9]+ cells, the DEF [0-9]+ hold\* instances$$' build/hold-list-bad/renamed.txt
+	{ cat $(REPORT_DIR)/hold_list.log; echo 'CELL hold0 sg13g2_buf_1'; } >build/hold-list-bad/unparsed.log
+	$(PYTHON) scripts/hold_list.py build/hold-list-bad/unparsed.log --def $(REPORT_DEF) \
+	  >build/hold-list-bad/unparsed.txt; test $$? -eq 1
+	grep -F 'FAIL unparsed line: CELL hold0 sg13g2_buf_1' build/hold-list-bad/unparsed.txt
+	grep -v '^ENDPOINTS ' $(REPORT_DIR)/hold_list.log >build/hold-list-bad/cut.log
+	$(PYTHON) scripts/hold_list.py build/hold-list-bad/cut.log --def $(REPORT_DEF) >build/hold-list-bad/cut.txt; test $$? -eq 1
+	grep -F 'FAIL no ENDPOINTS line: the log is cut off' build/hold-list-bad/cut.txt
+	$(PYTHON) scripts/hold_list.py build/hold-list-bad/none.log --def $(REPORT_DEF) >build/hold-list-bad/none.txt; test $$? -eq 1
+	grep -F 'FAIL cannot read build/hold-list-bad/none.log' build/hold-list-bad/none.txt
+	@echo "hold-list-bad: the renamed hold cell, the unparsed line, the cut-off log and the missing log are reported"
+
 # power of a layout at the typical corner with the workload activity of a
 # sign-off run (POWER_ACTIVITY), to judge a tree or register change before
 # routing; an estimate, since sign-off's power check decides
