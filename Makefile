@@ -273,7 +273,7 @@ path-classes:
 	  MBE_SDC=constraints/mbe_func.sdc MBE_SLACK_MAX=$(PATH_SLACK_MAX) \
 	  openroad -exit -no_init -threads 1 scripts/path_list.tcl >$(PATH_LOG) 2>&1
 	$(PYTHON) scripts/path_classes.py $(PATH_LOG) --label "$(notdir $(REPORT_DEF)) at $${MBE_CLK_PERIOD:-8} ns" \
-	  | tee $(REPORT_DIR)/path_classes.txt
+	  >$(REPORT_DIR)/path_classes.txt; status=$$?; cat $(REPORT_DIR)/path_classes.txt; test $$status -eq 0
 
 # the classes must fail on a list with an unparsed line and on one cut off
 # before its count
