@@ -19,7 +19,7 @@ FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/mbe/base
 FLOORPLAN_SCRIPTS = flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/post_floorplan.tcl \
 	flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/post_global_place.tcl flow/spares.tcl flow/port_buffers.tcl flow/scan_stitch.tcl flow/enable_tree.tcl flow/tie_merge.tcl
-CTS_SCRIPTS = flow/pre_cts.tcl flow/clock_leaves.tcl flow/clock_trunk.tcl flow/sram_clock.tcl flow/post_cts.tcl
+CTS_SCRIPTS = flow/pre_cts.tcl flow/clock_leaves.tcl flow/clock_trunk.tcl flow/sram_clock.tcl flow/branch_balance.tcl flow/clock_offset.tcl flow/balance_corrections.txt flow/post_cts.tcl
 ROUTE_SCRIPTS = flow/pre_global_route.tcl flow/post_global_route.tcl flow/decap.tcl
 
 LAYPNR = /usr/local/bin/laypnr
