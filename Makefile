@@ -260,6 +260,36 @@ branch-table-bad:
 	grep -F 'unparsed line: BRANCH clk rtl gate' build/branch-table-bad/unparsed.txt
 	@echo "branch-table-bad: the cut-off log and the unparsed line are reported"
 
+# Corrections of the clock balance from a routed flow run (FLOW_RUN): its
+# tree step's own estimate (balance_survey.txt) against sign-off's arrivals
+# in the branch table of make branch-table on the same run. The file is read
+# by the tree step of the next run.
+BALANCE_CORRECTIONS_OUT ?= flow/balance_corrections.txt
+.PHONY: balance-corrections balance-corrections-bad
+balance-corrections:
+	@test -f $(FLOW_WORK)/balance_survey.txt || { echo "balance-corrections: no survey in $(FLOW_WORK)"; exit 1; }
+	$(PYTHON) scripts/balance_corrections.py --survey $(FLOW_WORK)/balance_survey.txt \
+	  --branches $(REPORT_DIR)/branch_slow_1p08V_125C.log --fast-branches $(REPORT_DIR)/branch_fast_1p32V_m40C.log \
+	  --run $(FLOW_RUN) >build/balance_corrections.txt
+	mv build/balance_corrections.txt $(BALANCE_CORRECTIONS_OUT)
+
+# the corrections must fail on a survey with an unparsed line and on a branch
+# table that lacks a gate of the survey
+balance-corrections-bad:
+	@test -f $(FLOW_WORK)/balance_survey.txt || { echo "balance-corrections-bad: no survey in $(FLOW_WORK)"; exit 1; }
+	mkdir -p build/balance-corrections-bad
+	{ cat $(FLOW_WORK)/balance_survey.txt; echo 'SINK gate'; } >build/balance-corrections-bad/survey.txt
+	$(PYTHON) scripts/balance_corrections.py --survey build/balance-corrections-bad/survey.txt \
+	  --branches $(REPORT_DIR)/branch_slow_1p08V_125C.log --fast-branches $(REPORT_DIR)/branch_fast_1p32V_m40C.log \
+	  --run bad >/dev/null 2>build/balance-corrections-bad/unparsed.txt; test $$? -eq 1
+	grep -F 'unparsed line: SINK gate' build/balance-corrections-bad/unparsed.txt
+	grep -v 'u_geometry.u_output_gate.u_cell ' $(REPORT_DIR)/branch_slow_1p08V_125C.log >build/balance-corrections-bad/slow.log
+	$(PYTHON) scripts/balance_corrections.py --survey $(FLOW_WORK)/balance_survey.txt \
+	  --branches build/balance-corrections-bad/slow.log --fast-branches $(REPORT_DIR)/branch_fast_1p32V_m40C.log \
+	  --run bad >/dev/null 2>build/balance-corrections-bad/missing.txt; test $$? -eq 1
+	grep -F 'FAIL gate u_geometry.u_output_gate.u_cell is not in' build/balance-corrections-bad/missing.txt
+	@echo "balance-corrections-bad: the unparsed survey line and the missing gate are reported"
+
 # setup endpoints within PATH_SLACK_MAX ns of failing at the slow corner in
 # func, at the clk period MBE_CLK_PERIOD (the SDC's default when unset),
 # sorted into the plan's path classes with count, worst slack, start and end

@@ -69,9 +69,196 @@ proc fanout_of {net} {
   llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 }
 
-proc hang_sram_clocks {lead buffer_cell} {
+
+proc sram_is_flop {inst} {
+  regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]
+}
+
+# registers that a macro's outputs reach, and registers that reach its
+# inputs, through combinational cells alone
+proc sram_own_registers {inst} {
+  set found {}
+  foreach direction {capture launch} {
+    set registers [dict create]
+    set seen [dict create]
+    set frontier {}
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {[string match A_BIST* $name] || $name in {A_CLK A_DLY} || [$iterm getNet] eq "NULL"} continue
+      if {$direction eq "capture" ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
+        lappend frontier [$iterm getNet]
+      }
+    }
+    for {set depth 0} {$depth < 40 && [llength $frontier]} {incr depth} {
+      set next {}
+      foreach net $frontier {
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+          if {$direction eq "capture" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+          set cell [$iterm getInst]
+          if {[[$cell getMaster] isBlock]} continue
+          if {[sram_is_flop $cell]} {
+            dict set registers [$cell getName] 1
+            continue
+          }
+          foreach other [$cell getITerms] {
+            if {[$other getNet] eq "NULL"} continue
+            if {$direction eq "capture" ? [$other isOutputSignal] : [$other isInputSignal]} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+    lappend found [lmap name [dict keys $registers] { string map {\\ ""} $name }]
+  }
+  return $found
+}
+
+proc sram_register_mean {names scene} {
+  set values {}
+  foreach name $names {
+    set arrival [clock_arrival "$name/CLK" $scene]
+    if {[llength $arrival]} { lappend values [expr {[tcl::mathop::+ {*}$arrival] / 2.0}] }
+  }
+  if {![llength $values]} { return "" }
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# each macro's clock lead over its own capture and input registers at the
+# slow corner; the macros whose leads fell below those of MBE_SRAM_LEADS are
+# returned as {macro capture_lead input_lead aim}, the aim being the latest
+# clock arrival that keeps both leads, less the margin
+proc sram_leads {} {
+  set rows {}
+  foreach entry $::sram_clock_pins {
+    lassign $entry name
+    set inst [[ord::get_db_block] findInst $name]
+    lassign [sram_own_registers $inst] capture launch
+    if {![llength $capture] || ![llength $launch]} {
+      utl::error FLW 946 "$name: no capture or no input register found"
+    }
+    set clock [lindex [clock_arrival "$name/A_CLK" slow] 1]
+    set capture_mean [sram_register_mean $capture slow]
+    set launch_mean [sram_register_mean $launch slow]
+    set key [sram_key $name]
+    set aim ""
+    if {[dict exists $::sram_lead_floor $key]} {
+      lassign [dict get $::sram_lead_floor $key] capture_floor launch_floor
+      set aim [expr {min($capture_mean - $capture_floor, $launch_mean - $launch_floor) - $::env(MBE_SRAM_LEAD_MARGIN)}]
+    }
+    if {$aim ne "" && $clock > $aim + $::env(MBE_SRAM_LEAD_MARGIN)} {
+      lappend rows [list $name [expr {$capture_mean - $clock}] [expr {$launch_mean - $clock}] $aim]
+    }
+    utl::info FLW 947 [format "%s: clock %.3f ns, lead %.3f over %d capture and %.3f over %d input registers%s" \
+      $name $clock [expr {$capture_mean - $clock}] [llength $capture] [expr {$launch_mean - $clock}] [llength $launch] \
+      [expr {$aim eq "" ? "" : [format ", aim %.3f" $aim]}]]
+  }
+  return $rows
+}
+
+# Aims for the SRAM clocks before the balance: each macro's own capture and
+# input registers are expected to end inside the balance window, so their
+# means now are clamped into it, and the aim keeps both leads of
+# MBE_SRAM_LEADS over them, less the margin. The clocks are hung once, before
+# the balance, because a tap moved afterwards loads the trunk and shifts
+# every branch below it.
+proc sram_planned_aims {start width} {
+  set rows {}
+  set low [expr {$start + 0.03}]
+  set high [expr {$start + $width - 0.03}]
+  foreach entry $::sram_clock_pins {
+    lassign $entry name
+    set inst [[ord::get_db_block] findInst $name]
+    lassign [sram_own_registers $inst] capture launch
+    if {![llength $capture] || ![llength $launch]} {
+      utl::error FLW 946 "$name: no capture or no input register found"
+    }
+    set key [sram_key $name]
+    if {![dict exists $::sram_lead_floor $key]} {
+      utl::error FLW 948 "$name: no lead in MBE_SRAM_LEADS for $key"
+    }
+    lassign [dict get $::sram_lead_floor $key] capture_floor launch_floor
+    set capture_mean [expr {min($high, max($low, [sram_register_mean $capture slow]))}]
+    set launch_mean [expr {min($high, max($low, [sram_register_mean $launch slow]))}]
+    set aim [expr {min($capture_mean - $capture_floor, $launch_mean - $launch_floor) - $::env(MBE_SRAM_LEAD_MARGIN)}]
+    utl::info FLW 949 [format "%s: capture and input registers expected at %.3f and %.3f ns, clock aim %.3f ns" \
+      $name $capture_mean $launch_mean $aim]
+    lappend rows [list $name "" "" $aim]
+  }
+  return $rows
+}
+
+# u_pass0.u_history.g_bank[1].u_scheduler.u_sram.u_macro -> pass0.history1
+proc sram_key {name} {
+  set name [string map {\\ ""} $name]
+  if {[regexp {u_(pass\d)\.u_(history|sumstore)\.g_(?:bank|macro)\[(\d)\]} $name -> pass unit index]} {
+    return "$pass.$unit$index"
+  }
+  return $name
+}
+
+proc sram_lead_floors {} {
+  set ::sram_lead_floor [dict create]
+  foreach {key capture launch} $::env(MBE_SRAM_LEADS) {
+    dict set ::sram_lead_floor $key [list $capture $launch]
+  }
+}
+
+# the trunk net that an SRAM clock hangs on, through its relay if it has one
+proc sram_tap_of {name} {
+  set block [ord::get_db_block]
+  set relay [$block findInst "${name}_clock_relay"]
+  if {$relay ne "NULL"} { return [[$relay findITerm A] getNet] }
+  [[$block findInst "${name}_clock_buffer"] findITerm A] getNet
+}
+
+# An SRAM clock hung on a net within the relay distance has one buffer beside
+# the macro. A farther net gets a relay buffer beside its driver as well, so
+# that the trunk carries one buffer input and not millimetres of wire, which
+# slowed every branch below a top net by 0.45 ns (run m9).
+proc sram_connect {name net relay tx ty cell} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
+  set buffer [$block findInst "${name}_clock_buffer"]
+  set input [$buffer findITerm A]
+  set existing [$block findInst "${name}_clock_relay"]
+  if {$relay} {
+    if {$existing eq "NULL"} {
+      set existing [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "${name}_clock_relay"]
+      set relay_net [odb::dbNet_create $block "${name}_clock_relay_net"]
+      $relay_net setSigType CLOCK
+      [$existing findITerm X] connect $relay_net
+      $input connect $relay_net
+      $existing setPlacementStatus PLACED
+    }
+    $existing setLocation [expr {round($tx * $dbu)}] [expr {round($ty * $dbu)}]
+    [$existing findITerm A] connect $net
+  } else {
+    if {$existing ne "NULL"} {
+      set relay_net [[$existing findITerm X] getNet]
+      [$existing findITerm A] disconnect
+      [$existing findITerm X] disconnect
+      odb::dbInst_destroy $existing
+      odb::dbNet_destroy $relay_net
+    }
+    $input connect $net
+  }
+}
+
+proc hang_sram_clocks {lead buffer_cell {aims {}}} {
+  set pins $::sram_clock_pins
+  if {[llength $aims]} {
+    set pins [lmap entry $::sram_clock_pins {
+      expr {[lsearch -index 0 -exact $aims [lindex $entry 0]] >= 0 ? $entry : [continue]}
+    }]
+  }
+  if {![llength $pins]} return
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set reach $::env(MBE_SRAM_RELAY_DISTANCE)
   estimate_parasitics -placement
   set mean [mean_register_arrival clk slow]
   set target [expr {$mean - $lead}]
@@ -81,56 +268,71 @@ proc hang_sram_clocks {lead buffer_cell} {
   set taps {}
   foreach entry [upright_tree_nets $root] {
     lassign $entry net driver
+    # the SRAM clock nets themselves are no taps
+    if {[regexp {_clock_(buffer|relay)$} [[$driver getInst] getName]]} continue
     set arrival [clock_arrival [get_full_name [get_pins [$driver getName]]] slow]
     if {![llength $arrival]} continue
     lappend taps [list $net [lindex $arrival 1] {*}[iterm_location $driver]]
   }
   utl::info FLW 943 "[llength $taps] upright nets of the clk tree to hang the SRAM clocks on"
 
-  # The new buffer and its wire add about 0.25 ns at the slow corner, and
-  # about 0.1 ns for every 500 um from the tap. Far taps also cost skew. A
-  # few more rounds correct each pin by its measured miss, and each pin keeps
-  # the tap that came nearest.
+  # The buffer beside the macro and its wire add about 0.25 ns at the slow
+  # corner and about 0.1 ns for every 500 um from the tap; with a relay the
+  # two buffers add about 0.4 ns and the wire, driven by the relay, about
+  # 0.1 ns a millimetre. A few more rounds correct each pin by its measured
+  # miss, and each pin keeps the tap that came nearest.
   set offsets [dict create]
   set nearest [dict create]
-  set buffers [dict create]
-  foreach entry $::sram_clock_pins {
+  set targets [dict create]
+  foreach entry $pins {
     dict set offsets [lindex $entry 0] 0.0
+    dict set targets [lindex $entry 0] $target
   }
-  for {set round 1} {$round <= 5} {incr round} {
+  foreach row $aims {
+    lassign $row name capture_lead launch_lead aim
+    if {$aim ne ""} { dict set targets $name $aim }
+  }
+  set choice [dict create]
+  for {set round 1} {$round <= 6} {incr round} {
     set moved 0
-    foreach entry $::sram_clock_pins {
+    foreach entry $pins {
       lassign $entry name
       set inst [$block findInst $name]
       set pin [$inst findITerm A_CLK]
       lassign [iterm_location $pin] px py
       if {$round > 1} {
         set at [lindex [clock_arrival "$name/A_CLK" slow] 1]
-        set miss [expr {$at - $target}]
-        set tap [[[dict get $buffers $name] findITerm A] getNet]
-        if {![dict exists $nearest $name] || abs($miss) < abs([lindex [dict get $nearest $name] 1])} {
-          dict set nearest $name [list $tap $miss]
+        set miss [expr {$at - [dict get $targets $name]}]
+        if {![dict exists $nearest $name] || [sram_miss_cost $miss] < [sram_miss_cost [lindex [dict get $nearest $name] 1]]} {
+          dict set nearest $name [list [dict get $choice $name] $miss]
         }
-        if {abs($miss) < 0.05} continue
-        dict set offsets $name [expr {[dict get $offsets $name] + $miss}]
+        if {$miss <= 0.02 && $miss > -0.08} continue
+        dict set offsets $name [expr {max(-0.2, min(0.2, [dict get $offsets $name] + $miss))}]
       }
       set best ""
       set best_cost 1e9
-      set current [expr {[dict exists $buffers $name] ? [[[dict get $buffers $name] findITerm A] getNet] : ""}]
+      set current [expr {$round > 1 ? [sram_tap_of $name] : ""}]
       foreach tap $taps {
         lassign $tap net arrival tx ty
         # the library's fanout limit of 8 holds on the tap nets too
         if {$net ne $current && [fanout_of $net] >= 8} continue
         set distance [expr {abs($px - $tx) + abs($py - $ty)}]
-        set estimate [expr {$arrival + 0.25 + $distance / 5000.0 + [dict get $offsets $name]}]
-        set cost [expr {abs($estimate - $target) + $distance / 5000.0}]
+        set relay [expr {$distance > $reach}]
+        if {$relay} {
+          set estimate [expr {$arrival + 0.4 + $distance / 10000.0 + [dict get $offsets $name]}]
+        } else {
+          set estimate [expr {$arrival + 0.25 + $distance / 5000.0 + [dict get $offsets $name]}]
+        }
+        # a clock later than its aim costs the macro its lead, and one
+        # earlier only input setup time, of which the macros have plenty
+        set error [expr {$estimate - [dict get $targets $name]}]
+        set cost [expr {($error > 0 ? 4 * $error : -$error) + $distance / 10000.0 + ($relay ? 0.02 : 0.0)}]
         if {$cost < $best_cost} {
           set best_cost $cost
-          set best $tap
+          set best [list $net $relay $tx $ty]
         }
       }
-      set net [lindex $best 0]
-      if {![dict exists $buffers $name]} {
+      if {[$block findInst "${name}_clock_buffer"] eq "NULL"} {
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] "${name}_clock_buffer"]
         set sram_net [odb::dbNet_create $block "${name}_clock"]
         $sram_net setSigType CLOCK
@@ -138,32 +340,38 @@ proc hang_sram_clocks {lead buffer_cell} {
         $pin connect $sram_net
         $buffer setLocation [expr {round($px * $dbu)}] [expr {round($py * $dbu)}]
         $buffer setPlacementStatus PLACED
-        dict set buffers $name $buffer
       }
-      set input [[dict get $buffers $name] findITerm A]
-      if {[$input getNet] ne $net} {
-        $input connect $net
+      if {![dict exists $choice $name] || [dict get $choice $name] ne $best} {
+        sram_connect $name {*}$best $buffer_cell
+        dict set choice $name $best
         incr moved
       }
     }
-    if {$round == 1} { detailed_placement }
+    detailed_placement
     estimate_parasitics -placement
     if {!$moved} break
   }
   dict for {name entry} $nearest {
-    set input [[dict get $buffers $name] findITerm A]
-    set tap [lindex $entry 0]
-    if {[$input getNet] ne $tap && [fanout_of $tap] < 8} { $input connect $tap }
+    set best [lindex $entry 0]
+    if {[dict get $choice $name] ne $best && ([fanout_of [lindex $best 0]] < 8 || [sram_tap_of $name] eq [lindex $best 0])} {
+      sram_connect $name {*}$best $buffer_cell
+      dict set choice $name $best
+    }
   }
+  detailed_placement
   estimate_parasitics -placement
 
-  foreach entry $::sram_clock_pins {
+  foreach entry $pins {
     lassign $entry name
-    set tap [[[[dict get $buffers $name] findITerm A] getNet] getName]
     set at [clock_arrival "$name/A_CLK" slow]
-    utl::info FLW 944 [format "%s/A_CLK on %s: %.3f ns, %.3f ns before the registers" \
-      $name $tap [lindex $at 1] [expr {$mean - [lindex $at 1]}]]
+    utl::info FLW 944 [format "%s/A_CLK on %s%s: %.3f ns, aim %.3f ns" $name [[sram_tap_of $name] getName] \
+      [expr {[lindex [dict get $choice $name] 1] ? " with a relay" : ""}] [lindex $at 1] [dict get $targets $name]]
   }
+}
+
+# a late miss counts four times an early one when the nearest tap is kept
+proc sram_miss_cost {miss} {
+  expr {$miss > 0 ? 4 * $miss : -$miss}
 }
 
 # hold at the SRAM inputs that no tie cell holds, at each corner

@@ -17,7 +17,7 @@ CLASSES = [
     ("clock gates", None, r"^sg13g2_slgcp", "instantiated in the RTL"),
     ("tie cells", None, r"^sg13g2_tie(hi|lo)", "constant pins: reset pins of flops without reset, SRAM test pins, tied data"),
     ("clock tree", r"^(clkbuf_|CTS_)", None, "clock tree buffers"),
-    ("SRAM clock taps", r"_clock_buffer$", None, "one buffer at each SRAM clock pin, hung early on the tree"),
+    ("SRAM clock taps", r"_clock_(buffer|relay)$", None, "one buffer at each SRAM clock pin, hung early on the tree, and a relay beside a far tap"),
     ("hold buffers", r"^hold", None, "hold repair after the tree, on global routes and after routing"),
     ("timing rebuffers", r"^rebuffer", None, "buffering of the timing-driven global placement"),
     ("trees of wide nets", r"^load_tree_", None, "resets and enables of 32 loads or more, built as trees at placement"),

@@ -21,7 +21,7 @@ foreach inst [get_cells *] {
   set total [lindex $power 3]
   set name [get_full_name $inst]
   if {[regexp {^sg13g2_(buf|inv)_} $cell]} {
-    set class [expr {[regexp {^clkbuf|_clock_buffer$} $name] ? "clock $cell" : "buffer"}]
+    set class [expr {[regexp {^clkbuf|_clock_(buffer|relay)$} $name] ? "clock $cell" : "buffer"}]
   } elseif {[string match sg13g2_slgcp* $cell]} {
     set class "clock gate"
   } elseif {[string match sg13g2_sdf* $cell] || [string match sg13g2_df* $cell]} {
