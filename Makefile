@@ -921,6 +921,16 @@ signoff:
 	  REPORT_SPEF_DIR=$(SIGNOFF_OUT125)/parasitics REPORT_DIR=build/reports/$(SIGNOFF_RUN)-125)
 	$(call signoff_step,path-classes-bad,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) path-classes-bad \
 	  REPORT_DIR=build/reports/$(SIGNOFF_RUN)-125)
+	$(call signoff_step,branch-table,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) branch-table \
+	  REPORT_SPEF_DIR=$(SIGNOFF_OUT125)/parasitics REPORT_DIR=build/reports/$(SIGNOFF_RUN)-125)
+	$(call signoff_step,branch-table-bad,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) branch-table-bad \
+	  REPORT_DIR=build/reports/$(SIGNOFF_RUN)-125)
+	$(call signoff_step,sram-leads,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) sram-leads \
+	  REPORT_SPEF_DIR=$(SIGNOFF_OUT125)/parasitics REPORT_DIR=build/reports/$(SIGNOFF_RUN)-125)
+	$(call signoff_step,hold-list,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) hold-list \
+	  REPORT_SPEF_DIR=$(SIGNOFF_OUT125)/parasitics REPORT_DIR=build/reports/$(SIGNOFF_RUN)-125)
+	$(call signoff_step,balance-corrections-bad,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) balance-corrections-bad \
+	  REPORT_DIR=build/reports/$(SIGNOFF_RUN)-125)
 	@cat $(SIGNOFF_LOGS)/verdicts.txt
 	! grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/verdicts.txt
 

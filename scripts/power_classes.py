@@ -167,7 +167,8 @@ def trace_clocks(instances, clocks):
                 kind = family(cell)
                 if pins.get(pin) == net and pin in ("X", "Y", "GCLK"):
                     continue
-                if kind == "buffer" and pin == "A":
+                # a delay cell at a clock's root counts with the tree's buffers
+                if kind in ("buffer", "delay") and pin == "A":
                     output = pins.get("X", pins.get("Y"))
                     buffers[instance] = (clock, gate, net)
                     if output:
