@@ -18,7 +18,9 @@ Mode changes). E1 to E3 are the findings on the metal-only change of release
 1.5, each fixed in its plan, E1 also in the specification (Memory self-test,
 Sequence). G1 to G3 are the findings on the spare flops' gated branch of
 release 1.6. H1 and H2 are the findings on the 125 MHz speed grade of release
-1.7, and H3 to H5 its minor notes, each fixed in its plan.
+1.7, and H3 to H5 its minor notes, each fixed in its plan. J1 to J4 are the
+findings on the balanced clock trees of release 1.8, and J5 and J6 its minor
+notes, each fixed in its plan.
 
 Bench runs are named by their test name. Every check named in the table
 passes at commit 22a8caa: the twelve bench runs, the four-state reset
@@ -57,6 +59,12 @@ on the release layout, and the scratch metal change that opens one group
 two energy goals, both derived from the same 3,994 nJ difference, the
 enable register exempted by name in the spare report, and the spare line,
 which counts the spare cells and the clock buffers that clock them alone.
+
+J1 to J6 are covered on flow run ``m13`` of release 1.8 and its sign-off runs
+in both grades, against release 1.7's run ``m3``: the branch table, the SRAM
+lead table, the setup list and its compare, and the hold list, each taken
+before and after with the sign-off parasitics of the 8 ns run
+(``runs/trees-1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -542,3 +550,59 @@ which counts the spare cells and the clock buffers that clock them alone.
      - Grade 125 keeps the specification's port delays, and the block takes
        the whole of the shorter period inside.
      - ``sdc`` and port budget checks of ``signoff/mbe125.toml``
+   * - J1
+     - A target of at most 1,000 hold buffers assumed that balancing takes
+       the whole ``ctl_clk`` to ``clk`` repair away. Only the 0.26 ns offset
+       at the fast corner goes, the window's 0.35 ns stays, and the
+       ``clk`` to ``ctl_clk`` paths, whose late margin rests on the offset,
+       take new repair.
+     - high
+     - The hold endpoints that repair touched are listed by cause with their
+       cells before and after, the target is fewer hold buffers than release
+       1.7 with each cause counted, and both window margins are reported.
+     - ``make hold-list`` on runs ``m3`` and ``m13`` (``runs/trees-1.rst``);
+       ``make reports`` for the window margins
+   * - J2
+     - With the latest register held and the spread at 0.25 ns, the early
+       branches and ``ctl_clk`` take delay, and one cell ahead of a gate
+       costs about 4.2 nJ, so release 1.7's own energy left no room.
+     - high
+     - At most 36,700 nJ in each grade, every added clock cell listed with
+       its cost, taps and places before cells, and no cell ahead of a gate.
+     - sign-off power of both configurations on run ``m13``; the added cells
+       with their energy in ``runs/trees-1.rst``
+   * - J3
+     - Held against the tree's mean, a macro clock balanced with the new
+       mean loses lead over its own capture registers, about 0.045 ns of
+       history read slack and the input hold of the same macro.
+     - high
+     - Each macro's lead is taken against its own capture and input
+       registers and kept at least at release 1.7's, and the macro clocks are
+       hung once against the registers they will have after the balance.
+     - ``make sram-leads`` on runs ``m3`` and ``m13``; history class of
+       ``make path-classes``
+   * - J4
+     - Moving the earliest branch later takes slack from paths that start on
+       it; a near-critical path into a branch that stays would lose up to
+       0.24 ns.
+     - high
+     - Every setup path within 0.24 ns of the worst at 8 ns is listed with
+       its launch and capture branch before the change and compared after;
+       the setup target stays +0.319 ns.
+     - ``make setup-list`` on ``m3`` and ``make setup-list-compare`` on
+       ``m13``; slack check of ``signoff/mbe125.toml``
+   * - J5
+     - A delay at the ``ctl_clk`` root sized for the slow corner leaves an
+       offset at the fast corner that follows the cells' ratio between the
+       corners.
+     - minor
+     - The root cells are chosen at both corners in one step.
+     - ``make branch-table`` (offset at both corners) on run ``m13``
+   * - J6
+     - The spare gates were counted among the RTL's gates, and a gate split
+       would change the RTL that sign-off compares.
+     - minor
+     - The branch table counts the spare gates apart, no gate is split, and
+       the spare groups keep their flops.
+     - ``make branch-table``; ``make spare-report`` and its bad input
+

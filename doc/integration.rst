@@ -8,11 +8,34 @@ rectangle whose north side is about twice its east side. The outline and the
 pin order are fixed at RTL freeze and do not change after it.
 
 The die is 3079.68 um wide (north side) and 1553.58 um high, 4.785 mm2, with
-the core at 3060.48 x 1530.90 um. The release 1.7 layout holds 41,383 cells,
+the core at 3060.48 x 1530.90 um. The release 1.8 layout holds 40,803 cells,
 filler and decap cells and macros apart, 2,417 of them spare cells, and the
-eight SRAM macros, at 54.5% of the core (54.2% in release 1.6).
+eight SRAM macros, at 54.3% of the core (54.5% in release 1.7).
 
-Release 1.7 adds a speed grade. One layout of the block, closed at a ``clk``
+Release 1.8 rebuilds the clock trees of the release 1.7 layout, with the same
+RTL, netlist, floorplan and placement. The gated branches of ``clk`` now end
+together at their registers, within 0.220 ns at the slow corner where release
+1.7's spread over 0.407 ns, and ``ctl_clk`` is clocked with the ``clk``
+registers instead of 0.70 ns before them. For the chip:
+
+* The insertion delays change, ``ctl_clk`` most: its registers are now
+  clocked at 2.059 ns (slow) and 0.930 ns (fast) after its pin, 0.66 and
+  0.29 ns later than in release 1.7, and together with the ``clk``
+  registers (Clocks). The chip must balance its ``ctl_clk`` to the new
+  insertion delay, as it does ``clk``, so that the edges meet at the pins
+  within the window. The ``clk`` insertion delay falls from 2.098 to
+  2.070 ns at the slow corner.
+* The port delays still count from each clock's mean arrival, so the port
+  budgets do not move, and the window at the pins is met with 0.124 ns late
+  and 0.155 ns early to spare at the fast corner [0.131 and 0.154].
+* Every clock buffer, hold buffer and route is new, so the chip must take
+  every view of release 1.8 and time the block again with them. The outline
+  and all 197 pins are those of release 1.7 (``make lef-compare`` on flow run
+  ``m13``).
+* The workload energy is 36,693 nJ in grade 100 and 36,681 nJ in grade 125
+  [36,594 and 36,582] (Power).
+
+Release 1.7 added a speed grade. One layout of the block, closed at a ``clk``
 period of 8 ns, is signed off at 100 MHz (grade 100) and at 125 MHz (grade
 125). The outline, pins, pin order, port delays, registers, modes and cycle
 counts are those of release 1.6, and ``ID`` still reads 0x4D424504. The RTL
@@ -23,10 +46,10 @@ the setup steps and field planes of the geometry unit, the sum store's length
 select and the normalizers' partial sums were shortened within their stages.
 For the chip:
 
-* Every cell, tree and route inside the block is new, so the chip must take
-  every view of release 1.7 and time the block again with them. The LEF view
-  keeps the outline and all 197 pins of release 1.6 in direction, use and
-  shapes (``make lef-compare`` on flow run ``m3``).
+* Every cell, tree and route inside the block was new, so the chip had to
+  take every view of release 1.7 and time the block again with them. The LEF
+  view kept the outline and all 197 pins of release 1.6 in direction, use
+  and shapes (``make lef-compare`` on flow run ``m3``).
 * The chip chooses a grade by its clocks alone, ``clk`` at 10 ns or 8 ns and
   ``ctl_clk`` at twice that. The window, the uncertainties and every port
   delay are the same in both grades, and besides the periods only the bound
@@ -34,8 +57,8 @@ For the chip:
   grades).
 * Each grade has its own set of SDC views, and a chip run must read the set
   of its grade. The GDS, LEF, netlist, SPEF and Liberty views serve both.
-* The workload energy is 36,594 nJ in grade 100 and 36,582 nJ in grade 125
-  [37,008], at 54.06 mW and 67.56 mW (Power).
+* The workload energy was 36,594 nJ in grade 100 and 36,582 nJ in grade 125
+  [37,008], at 54.06 mW and 67.56 mW.
 
 Release 1.6 was a new layout of the block, built from RTL that carried the
 function of release 1.5 with its ports and registers. Its 160 spare flops no
@@ -81,26 +104,22 @@ into ``build/flow/RUN/views/``. The views are built, never committed, and
 ``make views-check`` holds each of them against the block. ``make signoff``
 builds the layout from a clean checkout in a flow run of its own, named by
 ``SIGNOFF_RUN`` (``signoff`` by default), and signs it off in both grades, so
-its views are in ``build/flow/signoff/views/``. The views of release 1.7,
+its views are in ``build/flow/signoff/views/``. The views of release 1.8,
 which the chip takes, are those of that run.
 
-The figures in these notes come from the release 1.7 layout, flow run ``m3``
-(commit 02e35f9, whose RTL differs from the release's only in the form of
-three assertions, which make no logic). Grade 100 is
-signed off on it by sign-off run ``m3`` (``signoff/mbe.toml``) and grade 125
-by ``m3-125`` (``signoff/mbe125.toml``). The project's own reports are
-``make reports`` on flow run ``m3`` for each grade, with the parasitics of
-that grade's sign-off run, and each figure names the run of its grade. Where
-a figure of release 1.6 differs and the difference matters to the
-chip, it is given in brackets. It comes from the release 1.6 layout, flow run
-and sign-off run ``g2`` (commit 5837a94, ``runs/gates-1.rst``), which was
-signed off at 100 MHz alone, so a bracket compares with grade 100.
-
-Both sign-off runs passed 30 checks and failed ``record`` alone. In ``m3`` the
-record still held the figures of release 1.6, and the setup slack of
-+2.319 ns lies more than the tolerance of 0.2 ns from the recorded
-+1.300 ns. In ``m3-125`` the record had no row for grade 125 yet. The
-release records the figures of both grades in their place.
+The figures in these notes come from the release 1.8 layout, flow run
+``m13`` (commit b8d9f4d). Grade 100 is signed off on it by sign-off run
+``m13`` (``signoff/mbe.toml``) and grade 125 by ``m13-125``
+(``signoff/mbe125.toml``), each with SIGNOFF PASS (31 checks). The project's
+own reports are ``make reports`` on flow run ``m13`` for each grade, with the
+parasitics of that grade's sign-off run, and each figure names the run of its
+grade. Where a figure of release 1.7 differs and the difference matters to
+the chip, it is given in brackets, from flow run and sign-off runs ``m3`` and
+``m3-125`` (commit 02e35f9, ``runs/grade125-1.rst``). The release 1.8 layout
+keeps release 1.7's placement, so the sections on resets, test, the memory
+self-test, density and the spare cells give release 1.7's figures from
+``m3`` where they say so; the clock trees, the hold repair and the routes
+differ.
 
 =========================  ===============================================  ==========================
 view                       content                                          use in the chip
@@ -222,7 +241,7 @@ asynchronous input bound    5.0 ns                          4.0 ns
 sign-off configuration      ``signoff/mbe.toml``            ``signoff/mbe125.toml``
 design file                 ``design.json``                 ``design125.json``
 SDC views                   ``mbe_*.sdc``                   ``mbe125_*.sdc``
-sign-off run                ``m3``                          ``m3-125``
+sign-off run                ``m13``                         ``m13-125``
 ==========================  ==============================  ==============================
 
 The constraints of both modes take the ``clk`` period from ``MBE_CLK_PERIOD``,
@@ -238,8 +257,9 @@ setup uncertainty. At 8 ns that is 3.2 ns for the input stream
 AXI4-Lite (16 - 11.0 - 0.6), where grade 100 leaves 5.2, 5.7 and 8.4 ns (Port
 budgets).
 
-The slow Liberty view gives the block a minimum period of 7.681 ns on
-``clk`` and 8.365 ns on ``ctl_clk`` (flow run ``m3``). The block is specified
+The slow Liberty view of release 1.7 gave the block a minimum period of
+7.681 ns on ``clk`` and 8.365 ns on ``ctl_clk`` (flow run ``m3``); it was not
+taken again from the release 1.8 view. The block is specified
 at the two grades alone.
 
 Pins
@@ -309,8 +329,8 @@ tolerance is inside the window on the early side, but it must check that its
 ``ctl_clk`` arrives no more than 0.30 ns after ``clk`` at the block's pins.
 
 The worst slacks of the paths between the clocks come from ``make reports``
-on the release 1.7 layout, for grade 100 with the parasitics of sign-off run
-``m3`` and for grade 125 with those of ``m3-125``. They include the window,
+on the release 1.8 layout, for grade 100 with the parasitics of sign-off run
+``m13`` and for grade 125 with those of ``m13-125``. They include the window,
 and the last two columns give what is left beyond it. A ``ctl_clk`` edge that
 arrives late takes from the hold slack of the paths into ``ctl_clk``, and an
 early edge from the hold slack of the paths out of it.
@@ -320,78 +340,106 @@ grade  corner   ``clk`` to   ``clk`` to   ``ctl_clk``  ``ctl_clk``  beyond the  
                 ``ctl_clk``  ``ctl_clk``  to ``clk``   to ``clk``   window,      window,
                 setup        hold         setup        hold         late         early
 =====  =======  ===========  ===========  ===========  ===========  ===========  ===========
-100    slow     +5.391       +0.864       +6.696       +0.925       0.864        0.925
-100    typical  +6.877       +0.389       +7.635       +0.438       0.389        0.438
-100    fast     +7.702       +0.131       +8.113       +0.154       0.131        0.154
-125    slow     +3.391       +0.864       +4.696       +0.925       0.864        0.925
-125    typical  +4.877       +0.389       +5.635       +0.438       0.389        0.438
-125    fast     +5.702       +0.131       +6.113       +0.154       0.131        0.154
+100    slow     +5.296       +0.844       +6.432       +0.814       0.844        0.814
+100    typical  +6.832       +0.384       +7.477       +0.380       0.384        0.380
+100    fast     +7.667       +0.124       +8.059       +0.155       0.124        0.155
+125    slow     +3.296       +0.844       +4.432       +0.814       0.844        0.814
+125    typical  +4.832       +0.384       +5.477       +0.380       0.384        0.380
+125    fast     +5.667       +0.124       +6.059       +0.155       0.124        0.155
 =====  =======  ===========  ===========  ===========  ===========  ===========  ===========
 
 All times are in ns. The setup slacks of grade 125 are 2 ns less, the
 difference of the ``clk`` periods, and the hold slacks do not depend on the
-period. The window holds at every corner in both grades, with 0.131 ns to
-spare for a late ``ctl_clk`` and 0.154 ns for an early one, both at the fast
-corner [0.163 and 0.242]. The block is specified to the window alone, and a
-later layout may use that margin.
+period. The window holds at every corner in both grades, with 0.124 ns to
+spare for a late ``ctl_clk`` and 0.155 ns for an early one, both at the fast
+corner (release 1.7: 0.131 and 0.154 ns, release 1.6: 0.163 and 0.242 ns).
+The block is specified to the window alone, and a later layout may use that
+margin.
 
-The ``ctl_clk`` tree is not balanced to ``clk``. Its registers are clocked
-0.70 ns before the ``clk`` registers at the slow corner and 0.26 ns before
-them at the fast corner (insertion delays below), so a path from the control
-domain into the active set needs about 0.61 ns of data delay at the fast
-corner to meet 0.35 ns of hold uncertainty. The hold repair put 589 cells
-[613] on the worst hold paths of the 189 endpoints that ``ctl_clk`` reaches in
-the ``clk`` domain (522 ``sg13g2_dlygate4sd3_1``, 57 ``sg13g2_buf_1``, 10
-``sg13g2_dlygate4sd1_1`` and ``sg13g2_dlygate4sd2_1``). It put none on the
-112 endpoints that ``clk`` reaches in the ``ctl_clk`` domain, whose paths run
-through the read multiplexers of the register file (``make reports`` on
-``m3``, ``runs/window-1.rst`` describes the window's repair). The block holds
-1,444 hold buffers in all [1,296] (Layers, fill and DRC).
+From release 1.8 the ``ctl_clk`` tree is balanced to ``clk``. Two cells at
+its root (``ctl_clk_delay_0``, a ``sg13g2_dlygate4sd3_1``, and
+``ctl_clk_delay_1``, a ``sg13g2_buf_2``) were chosen at both corners at once,
+and the ``ctl_clk`` registers are clocked 0.012 ns before the ``clk``
+registers at the slow corner and 0.023 ns after them at the fast corner
+[0.704 and 0.260 ns before]. A path from the control domain into the active
+set therefore needs the window's 0.35 ns of data delay and no more. The hold
+repair put 495 cells on the worst hold paths of the 189 endpoints that
+``ctl_clk`` reaches in the ``clk`` domain (242 ``sg13g2_buf_1``, 187
+``sg13g2_dlygate4sd3_1``, 66 ``sg13g2_dlygate4sd1_1`` and ``sd2_1``)
+[589, of them 522 ``sg13g2_dlygate4sd3_1``], and 79 cells on the 112
+endpoints that ``clk`` reaches in the ``ctl_clk`` domain, whose margin had
+rested on the offset [none] (``make reports`` on ``m13``). The block holds
+1,051 hold buffers in all [1,444], counted as every cell of the hold repair
+after the tree, at global route and after routing (``make hold-list``,
+``runs/trees-1.rst``).
 
 The transform differences are registered in the ``ctl_clk`` domain from
 release 1.7, so the worst ``ctl_clk`` to ``clk`` setup path is a copy from
-register to register. It has +6.696 ns at the slow corner in grade 100 and
-+4.696 ns in grade 125, where release 1.6's ran from a shadow transform
-register through the subtractor into the active set [+1.300]. It is no longer
-the worst setup path of the block (Hand-off report).
+register to register. It has +6.432 ns at the slow corner in grade 100 and
++4.432 ns in grade 125 [+6.696 and +4.696]. It is not the worst setup path of
+the block (Hand-off report).
 
 The insertion delay runs from each clock pin to the clock pins of its
 registers, midway between the early and late arrival. It is the latency that
 the chip must allow for when it balances its own tree to the block's clock
 pins, and the port delays of the SDC views count from it. The SRAM clock pins
 hang on an earlier point of the ``clk`` tree on purpose, to give the SRAM
-inputs their hold time.
+reads their margin and the SRAM inputs their hold time.
 
 ===========  ===============  ======  =====================  =====================  =====================
 clock        sinks            count   slow (min, mean, max)  typical                fast
 ===========  ===============  ======  =====================  =====================  =====================
-``clk``      registers        8,209   1.918, 2.098, 2.325    1.221, 1.339, 1.488    0.817, 0.901, 1.006
-``clk``      SRAM clock pins  8       1.184, 1.302, 1.413    0.798, 0.865, 0.909    0.567, 0.607, 0.632
-``ctl_clk``  registers        516     1.355, 1.394, 1.425    0.896, 0.919, 0.936    0.627, 0.642, 0.652
+``clk``      registers        8,209   1.957, 2.070, 2.177    1.259, 1.332, 1.414    0.856, 0.907, 0.973
+``clk``      SRAM clock pins  8       0.767, 0.983, 1.258    0.483, 0.646, 0.812    0.325, 0.450, 0.556
+``ctl_clk``  registers        516     2.018, 2.059, 2.085    1.310, 1.338, 1.352    0.912, 0.930, 0.939
 ===========  ===============  ======  =====================  =====================  =====================
 
-All times are in ns (``make reports`` on ``m3``), and the tree and its delays
-are the same in both grades. Sign-off gives the same 2.098 ns as the block's
-insertion delay at the slow corner in runs ``m3`` and ``m3-125`` [2.284]. The
-``ctl_clk`` tree now clocks 516 registers [365], the registered differences
-among them, and the ``clk`` tree 8,209 [8,261]. The ``clk`` registers include
-the 160 spare flops, which hang on the branches of the 16 spare clock gates,
-and the spare enable register, which hangs on the ungated part of the tree.
-The tree serves the 212 clock gates of the RTL and the 16 spare clock gates
-[210 and 16]. Its ungated part has 232 trunk and 16 leaf buffers, and 69
-buffers below the spare gates clock spare flops alone [248, 17 and 74]
-(``make power-report`` on ``m3``). The spread of its registers is 0.407 ns at
-the slow corner [0.351], which is still over the tree builder's bound of
-0.25 ns. It lies between the gated branches, whose mean arrivals are
-0.382 ns apart [0.279], while no branch spreads over more than 0.104 ns
-[0.109]. The latest branches are those of ``spare_gate_0`` and of pass 0's
-sum store capture in the south-west, and the earliest is that of pass 1's
-control gate near the core centre (``make clock-spread`` on ``m3``). The tree
-builder balances the gated branches against each other only coarsely. The
-``ctl_clk`` tree is built with the arguments of release 1.1 in a new
-placement. The registers at the ports lie within 0.196 ns of their clock's
-mean at every corner [0.137] (sign-off check ``clocks``, runs ``m3`` and
-``m3-125``), so the chip can time the boundary against the mean. The chip
+All times are in ns (``make reports`` on ``m13``), and the tree and its delays
+are the same in both grades [``clk`` registers 1.918, 2.098, 2.325 slow;
+``ctl_clk`` registers 1.355, 1.394, 1.425 slow and 0.642 ns mean fast].
+Sign-off gives 2.070 ns as the block's ``clk`` insertion delay at the slow
+corner in runs ``m13`` and ``m13-125`` [2.098]. The ``clk`` registers
+include the 160 spare flops, which hang on the branches of the 16 spare clock
+gates, and the spare enable register, which hangs on the ungated part of the
+tree. The tree serves the 212 clock gates of the RTL and the 16 spare clock
+gates.
+
+The spread of the ``clk`` registers is 0.220 ns at the slow corner [0.407],
+inside the tree builder's bound of 0.25 ns, and 0.117 ns at the fast corner
+[0.189]. The tree builder balances the gate inputs as sinks and builds each
+branch below its gate to a depth of its own, so in release 1.7 the means of
+the gated branches lay 0.382 ns apart. From release 1.8 the flow moves every
+branch into a common window at its registers after the tree is built, by
+re-tapping a gate on the trunk, resizing the buffers of its branch, placing it
+at the centre of its loads, or last by a buffer after the gate; the branch
+means now lie 0.211 ns apart, and no branch spreads over more than 0.096 ns
+(``make branch-table``, ``runs/trees-1.rst``). Each SRAM clock is hung once,
+against the registers it will have after the balance, and keeps at least its
+release 1.7 lead over its own capture and input registers. Six of them hang
+on a tap far up the trunk through a relay buffer beside the tap, so that the
+trunk carries a buffer input rather than the long wire. Their leads at the
+slow corner:
+
+=========================  ==========================  ==========================
+macro                      over capture registers      over input registers
+=========================  ==========================  ==========================
+pass 0 history bank 0      1.331 [0.887]               1.334 [0.817]
+pass 0 history bank 1      0.820 [0.786]               0.852 [0.748]
+pass 0 sum store 0         1.201 [0.961]               1.272 [0.827]
+pass 0 sum store 1         1.287 [0.865]               1.242 [0.826]
+pass 1 history bank 0      0.956 [0.770]               0.927 [0.716]
+pass 1 history bank 1      0.946 [0.807]               0.920 [0.741]
+pass 1 sum store 0         1.049 [1.031]               1.077 [0.870]
+pass 1 sum store 1         1.149 [1.036]               1.058 [0.869]
+=========================  ==========================  ==========================
+
+All in ns (``make sram-leads`` on ``m13`` at 8 ns). The worst SRAM read has
++0.430 ns of setup slack at 8 ns [+0.319], and the SRAM inputs keep at least
++0.088 ns of hold at the fast corner [+0.064].
+
+The registers at the ports lie within 0.100 ns of their clock's mean at
+every corner [0.196] (sign-off check ``clocks``, runs ``m13`` and
+``m13-125``), so the chip can time the boundary against the mean. The chip
 must deliver both clocks at the pins with their rising edges together and
 within the window above, with a slew at the pins no worse than that of the
 ``sg13g2_buf_2`` that drives every input in the block's timing.
@@ -645,14 +693,14 @@ of the test (``runs/mbist-1.rst``). At 125 MHz the test makes the same
 accesses in four fifths of the time, so the energy stays at 12.49 uJ and the
 macros draw about 87.9 mW, 50.8 mW and 69.3 mW on average. Sign-off measures
 power on the workload alone. With the workload's power outside the macros
-taken as an upper bound for the logic, 25.97 mW in grade 100 (run ``m3``) and
-32.45 mW in grade 125 (run ``m3-125``), the block draws at most about
-96.3 mW during the test at 100 MHz [96.9] and 120.3 mW at 125 MHz. Each DVE
+taken as an upper bound for the logic, 26.12 mW in grade 100 (run ``m13``)
+and 32.63 mW in grade 125 (run ``m13-125``), the block draws at most about
+96.5 mW during the test at 100 MHz [96.3] and 120.5 mW at 125 MHz [120.3]. Each DVE
 channel has one block, so two blocks tested together draw about twice that.
 
 Sign-off's static drop on the workload (Power grid) scales by power to about
-0.97 mV (0.081% of the rail) at 96.3 mW in grade 100 and 1.21 mV (0.101%) at
-120.3 mW in grade 125. The drop was not computed for the test's own
+3.60 mV (0.30% of the rail) at 96.5 mW in grade 100 and 4.50 mV (0.38%) at
+120.5 mW in grade 125. The drop was not computed for the test's own
 distribution of current, which is weighted to the macro towers, so the
 figures are estimates.
 
@@ -669,84 +717,82 @@ memory self-test is idle in the window, and the spare clock gates stay
 closed through it.
 
 ================================  =========  =========  ===========  =========  =========
-class                             grade 100  grade 125  release 1.6  grade 100  grade 125
-                                  (mW)       (mW)       (mW)         (nJ)       (nJ)
+class                             grade 100  grade 125  release 1.7  grade 100  grade 125
+                                  (mW)       (mW)       grade 100    (nJ)       (nJ)
+                                                        (mW)
 ================================  =========  =========  ===========  =========  =========
-SRAM macros                       28.087     35.108     28.090       19,011.8   19,011.2
-flip-flops                        15.687     19.607     15.938       10,618.3   10,617.4
-spare line                        0.075      0.094      0.071        51.1       51.1
-clock gates                       0.686      0.857      0.689        464.0      464.0
-clock buffers, ``clk``            6.616      8.270      6.937        4,478.2    4,478.2
-clock buffers, ``ctl_clk``        0.161      0.201      0.204        108.8      108.8
-other buffers and inverters       1.378      1.722      1.377        932.9      932.7
-delay cells                       0.047      0.059      0.016        31.8       31.7
-other logic                       1.253      1.565      1.278        847.9      847.6
-ties, spare gates, antenna diode  0.000      0.000      0.000        0.3        0.3
-fillers and decap                 0.072      0.072      0.073        48.4       38.8
-total                             54.061     67.555     54.674       36,593.6   36,581.7
+SRAM macros                       28.087     35.108     28.087       19,011.8   19,011.2
+flip-flops                        15.700     19.624     15.687       10,627.4   10,626.6
+spare line                        0.078      0.098      0.075        52.9       52.9
+clock gates                       0.682      0.853      0.686        461.7      461.7
+clock buffers, ``clk``            6.797      8.496      6.616        4,600.7    4,600.6
+clock buffers, ``ctl_clk``        0.163      0.203      0.161        110.1      110.1
+other buffers and inverters       1.359      1.699      1.378        920.1      919.9
+delay cells                       0.014      0.017      0.047        9.3        9.3
+other logic                       1.256      1.569      1.253        849.9      849.5
+ties, spare gates                 0.000      0.000      0.000        0.3        0.2
+fillers and decap                 0.072      0.072      0.072        48.7       38.9
+total                             54.208     67.738     54.061       36,692.9   36,681.0
 ================================  =========  =========  ===========  =========  =========
 
-The totals are sign-off's ``power_mw`` of runs ``m3``, ``m3-125`` and ``g2``,
-and the classes divide sign-off's per-instance power (``make power-report`` on
-each run). The energy over the window is 36,594 nJ in grade 100 and
-36,582 nJ in grade 125 [37,008]. Both grades do the same work in the same
-cycles, so every class but the fillers and decap, which only leak, takes the
-same energy in both to within 1 nJ. The totals differ by 11.9 nJ, the
-leakage of 0.088 mW over the 135.4 us by which the window of grade 125 is
-shorter. Sign-off's own clock network figure
-(``clock_power_mw``) is 7.52 mW in grade 100 and 9.40 mW in grade 125
-[7.88]. The specification's goal is at most 41,270 nJ, 94% of release 1.1's
-energy, and both grades use 83.3% of release 1.1's 43,905 nJ [84.3%]. Both
-grades hold sign-off's figure to at most 37,200 nJ and the figure with the
-SRAM access counts (below) to at most 41,200 nJ, both 70 nJ inside that
-goal, so that the first change that opens a group of spare flops still meets
-it.
+The totals are sign-off's ``power_mw`` of runs ``m13``, ``m13-125`` and
+``m3``, and the classes divide sign-off's per-instance power (``make
+power-report`` on each run). The energy over the window is 36,693 nJ in
+grade 100 and 36,681 nJ in grade 125 [36,594 and 36,582], inside the
+release's bar of 36,700 nJ by 7 and 19 nJ. Both grades do the same work in
+the same cycles, so every class but the fillers and decap, which only leak,
+takes the same energy in both to within 1 nJ. The ``clk`` buffers take
+122 nJ more than in release 1.7: six relay buffers beside far taps of the
+SRAM clocks carry the long wires to the macros (137.5 nJ), and two cells at
+the ``ctl_clk`` root and three buffers after clock gates take 8.2 nJ
+(``runs/trees-1.rst``). The delay cells lost 22.5 nJ with the hold repair
+that the balanced trees no longer need. Sign-off's own clock network figure
+(``clock_power_mw``) is 7.70 mW in grade 100 and 9.63 mW in grade 125 [7.52
+and 9.40]. The specification's goal is at most 41,270 nJ, 94% of release
+1.1's energy, and both grades use 83.6% of release 1.1's 43,905 nJ [83.3%].
 
 The spare line holds the spare cells that draw clock power and the clock
 buffers that clock spare cells alone. The clock gates line holds the gates of
 the RTL.
 
 =================================  ==================  ==================  ==================
-part of the spare line             grade 100           grade 125           release 1.6
+part of the spare line             grade 100           grade 125           release 1.7,
+                                                                           grade 100
 =================================  ==================  ==================  ==================
 spare clock gates                  16, 0.024 mW        16, 0.030 mW        16, 0.024 mW
 spare enable register              1, 0.004 mW         1, 0.005 mW         1, 0.004 mW
-spare flops                        160, 0.013 mW       160, 0.016 mW       160, 0.014 mW
-their own clock buffers            69, 0.034 mW        69, 0.043 mW        74, 0.029 mW
-spare line                         246, 0.075 mW       246, 0.094 mW       251, 0.071 mW
-over the window                    51.1 nJ             51.1 nJ             48.0 nJ
+spare flops                        160, 0.013 mW       160, 0.016 mW       160, 0.013 mW
+their own clock buffers            70, 0.037 mW        70, 0.046 mW        69, 0.034 mW
+spare line                         247, 0.078 mW       247, 0.098 mW       246, 0.075 mW
+over the window                    52.9 nJ             52.9 nJ             51.1 nJ
 =================================  ==================  ==================  ==================
 
-The line meets its bar of 0.15 mW in both grades. The spare flops and the 69
+The line meets its bar of 0.15 mW in both grades. The spare flops and the 70
 buffers below the gates hang behind gates that stay closed through the
-window. The spare cells' share of the clock buffers that they share with
-other sinks, each buffer's power divided over the pins that it drives, is
-0.082 mW in grade 100 and 0.103 mW in grade 125 [0.089] and stays in the
-clock buffer lines. With it the spare cells take 0.158 mW and 0.197 mW,
-0.98 uW and 1.23 uW a spare flop [0.160 mW, 1.00 uW]. The ungated ``clk``
-trunk takes 1.876 mW in grade 100 and 2.345 mW in grade 125 in 232 buffers
-[2.022 mW in 248].
+window. The ungated ``clk`` trunk takes 2.034 mW in grade 100 in 237 buffers
+[1.876 mW in 232], the relays among them.
 
 A change by metal that opens one group of ten spare flops clocks them and
 their own buffers on every edge. The scratch metal change on the release
 1.6 layout opened the group of ``spare_gate_12`` and added 68.5 nJ to the
 workload: 29.0 nJ in the ten flops, 37.6 nJ in the four buffers below the
-gate and 2.0 nJ in the gate, where the estimate before layout was about
-51 nJ (``runs/metal-eco-16.rst``). It was not repeated on the release 1.7
-layout. The energy of an opened group is spent on its clock edges, so it is
-about the same in both grades, and the chip's power budget should allow for
-about 70 nJ for each group that a change opens, 0.10 mW in grade 100 and
-0.13 mW in grade 125.
+gate and 2.0 nJ in the gate (``runs/metal-eco-16.rst``, commit 5346e2b). It
+was not repeated on the release 1.7 or 1.8 layouts, whose spare groups hold
+the same flops. The energy of an opened group is spent on its clock edges,
+so it is about the same in both grades, and the chip's power budget should
+allow for about 70 nJ for each group that a change opens, 0.10 mW in grade
+100 and 0.13 mW in grade 125. Such a change would take the release 1.8
+layout over the specification's 36,700 nJ bar of this release, not over the
+goal of 41,270 nJ.
 
 The SRAM power is sign-off's estimate, which takes the macro pins as
 independent. The workload's access counts times the Liberty's energy per
 access give 23,009.9 nJ over the window (33.99 mW in grade 100, 42.49 mW in
 grade 125) instead of sign-off's 19,011.8 nJ and 19,011.2 nJ. With them the
-workload energy is 40,592 nJ in grade 100 and 40,580 nJ in grade 125
-[41,004], inside the bar of 41,200 nJ and 678 nJ and 690 nJ under the
-specification's goal (``make energy-counts`` on runs ``m3`` and ``m3-125``,
-with the counts of ``make sram-counts`` on the release 1.7 RTL at each
-grade's period). The two ways of counting differ by about 3,998 nJ in both
+workload energy is 40,691 nJ in grade 100 and 40,680 nJ in grade 125
+[40,592 and 40,580], inside the bar of 41,200 nJ (``make energy-counts`` on
+runs ``m13`` and ``m13-125``, with the counts of ``make sram-counts`` on the
+RTL at each grade's period). The two ways of counting differ by about 3,998 nJ in both
 grades, because the RTL and the workload fix the access counts. Sign-off
 judges the goal on its own estimate. The activity comes from a run without
 delays, so glitch power is left out. Both make the figure an estimate, and
@@ -776,30 +822,31 @@ a grid with its TopMetal1 straps, the first ``VDD`` strap 37.5 um and the first
 source at the nominal supply: 451 points on ``VDD`` and 410 on ``VSS``
 (``scripts/feed_points.py``, which writes ``signoff/mbe_feeds.toml`` from the
 routed DEF). ``make signoff`` computes the points again from the final layout
-and fails unless they equal the committed file, and on ``m3`` it found them
+and fails unless they equal the committed file, and on ``m13`` it found them
 equal. A coarser chip grid needs the block's analysis run again at the
 chip's pitch.
 
 At the power of the workload run (Power, above), sign-off measured these
-worst static drops. The worst point on ``VDD`` lies at the clock buffer
-``clkbuf_1_0_0_clk`` at (831.80, 816.03) um in both grades. The specification
-allows 3% on each rail from the supplies, and the drops of the levels add, so
-the last row gives what remains of each rail at 1.2 V for the chip's grid
-from its supplies down to the TopMetal2 straps over the block.
+worst static drops. The worst point on ``VSS`` lies at (834, 812) um, where
+``clkbuf_1_0_0_clk`` and four relay buffers of the SRAM clocks, which hang on
+it, stand side by side; on ``VDD`` it lies beside them at (829, 816) um. The
+specification allows 3% on each rail from the supplies, and the drops of the
+levels add, so the last row gives what remains of each rail at 1.2 V for the
+chip's grid from its supplies down to the TopMetal2 straps over the block.
 
 =========================  ===================  ===================  ===================
-figure                     grade 100 (``m3``)   grade 125            release 1.6
-                                                (``m3-125``)
+figure                     grade 100 (``m13``)  grade 125            release 1.7,
+                                                (``m13-125``)        grade 100
 =========================  ===================  ===================  ===================
-workload power             54.061 mW            67.555 mW            54.674 mW
-drop on ``VDD``            0.545 mV (0.045%)    0.681 mV (0.057%)    0.628 mV (0.052%)
-drop on ``VSS``            0.401 mV (0.033%)    0.501 mV (0.042%)    0.455 mV (0.038%)
-left for the chip          2.95% (35.5 mV)      2.94% (35.3 mV)      2.95% (35.4 mV)
+workload power             54.208 mW            67.738 mW            54.061 mW
+drop on ``VDD``            0.817 mV (0.068%)    1.02 mV (0.085%)     0.545 mV (0.045%)
+drop on ``VSS``            2.021 mV (0.168%)    2.53 mV (0.211%)     0.401 mV (0.033%)
+left for the chip          2.83% (34.0 mV)      2.79% (33.5 mV)      2.95% (35.5 mV)
 =========================  ===================  ===================  ===================
 
-During the memory self-test the block's drop is about 0.081% in grade 100
-and 0.101% in grade 125 (Memory self-test), and 2.92% (35.0 mV) and 2.90%
-(34.8 mV) remain.
+During the memory self-test the block's drop is about 0.30% in grade 100
+and 0.38% in grade 125 (Memory self-test), and 2.70% (32.4 mV) and 2.62%
+(31.5 mV) remain.
 
 Layers, fill and DRC
 --------------------
@@ -815,27 +862,27 @@ tower), within 10 um of a macro pin edge, in the tower gaps or under a
 placement blockage, and at least a quarter of the free sites of every other
 region is left for hold repair after routing. The spare clusters are placed
 before the decap, which keeps its free share around them. ``make
-decap-report`` on ``m3`` gives the figures below. The capacitance is
+decap-report`` on ``m13`` gives the figures below. The capacitance is
 simulated from the kit's cell netlists at 1.2 V and 25 C with the typical
 models (17.92 fF for ``sg13g2_decap_4``, 35.48 fF for ``sg13g2_decap_8``),
 because neither the Liberty nor the LEF gives it.
 
 =======================================  ===========================  ===========================
-figure                                   release 1.7                  release 1.6
+figure                                   release 1.8                  release 1.7
 =======================================  ===========================  ===========================
-decap cells                              92,254 (3,590                93,388 (3,422
-                                         ``sg13g2_decap_4``, 88,664   ``sg13g2_decap_4``, 89,966
+decap cells                              92,633 (3,554                92,254 (3,590
+                                         ``sg13g2_decap_4``, 89,079   ``sg13g2_decap_4``, 88,664
                                          ``sg13g2_decap_8``)          ``sg13g2_decap_8``)
-capacitance                              3.21 nF                      3.25 nF
-per mm2 of core (4.685 mm2)              0.685 nF                     0.694 nF
-per mm2 of rows (2.954 mm2)              1.087 nF                     1.101 nF
-free sites kept beside the decap         33.3% to 38.6% by region     32.3% to 38.9% by region
+capacitance                              3.22 nF                      3.21 nF
+per mm2 of core (4.685 mm2)              0.688 nF                     0.685 nF
+per mm2 of rows (2.954 mm2)              1.091 nF                     1.087 nF
+free sites kept beside the decap         33.3% to 38.4% by region     33.3% to 38.6% by region
 =======================================  ===========================  ===========================
 
-In ``m3`` the hold repair inserted 1,007 buffers after the clock tree and 437
-at global route, which are all 1,444 hold buffers of the layout, so the
-repair after routing added no cell. The antenna repair after routing added
-one diode (flow logs of ``m3``).
+In ``m13`` the hold repair inserted 664 buffers after the clock tree and 387
+at global route, which are all 1,051 hold buffers of the layout [1,007 and
+437, 1,444], so the repair after routing added no cell. The antenna repair
+left no diode in the final layout [one] (flow logs of ``m13``).
 
 The block is handed off without metal fill, and the chip fills over it. The
 flow's stock fill put shapes on TopMetal2, which belongs to the chip, and left
@@ -844,22 +891,22 @@ the lower metals short of their global minimum all the same
 minimum density of the kit's rules except GatPoly, and none lies above a
 maximum, so the chip's fill must add Activ and every metal over the block.
 Every layer lies within 0.1 percentage points of its global density in
-release 1.6 (run ``g2``), and within 0.6 points in every window's extreme.
-The densities of the release 1.7 GDS (flow run ``m3``), from ``make density``
+release 1.7 (run ``m3``), and within 0.6 points in every window's extreme.
+The densities of the release 1.8 GDS (flow run ``m13``), from ``make density``
 (``scripts/layer_density.py``, windows of 800 um stepped by 400 um as in the
 kit's density rules), in percent:
 
 =========  ======  ============  =====  ===============  =============  ===============
 layer      global  global limit  room   windows min-max  window limit   room in windows
 =========  ======  ============  =====  ===============  =============  ===============
-Activ      34.90   35 to 55      20.10  31.05 to 38.45   25 to 65       26.55
-GatPoly    25.61   at least 15   none   19.93 to 31.13   none           none
-Metal1     34.28   35 to 60      25.72  33.41 to 35.51   25 to 75       39.49
-Metal2     16.18   35 to 60      43.82  4.01 to 31.54    25 to 75       43.46
-Metal3     18.79   35 to 60      41.21  5.01 to 34.91    25 to 75       40.09
-Metal4     19.63   35 to 60      40.37  4.10 to 39.19    25 to 75       35.81
-Metal5     6.86    35 to 60      53.14  3.66 to 9.48     25 to 75       65.52
-TopMetal1  8.97    25 to 70      61.03  7.92 to 10.15    none           none
+Activ      34.90   35 to 55      20.10  31.04 to 38.46   25 to 65       26.54
+GatPoly    25.64   at least 15   none   19.93 to 31.15   none           none
+Metal1     34.26   35 to 60      25.74  33.37 to 35.52   25 to 75       39.48
+Metal2     16.16   35 to 60      43.84  4.03 to 31.54    25 to 75       43.46
+Metal3     18.78   35 to 60      41.22  5.04 to 34.88    25 to 75       40.12
+Metal4     19.65   35 to 60      40.35  4.08 to 39.16    25 to 75       35.84
+Metal5     6.86    35 to 60      53.14  3.65 to 9.45     25 to 75       65.55
+TopMetal1  9.00    25 to 70      61.00  8.05 to 10.30    none           none
 TopMetal2  0.00    25 to 70      70.00  0.00             none           none
 =========  ======  ============  =====  ===============  =============  ===============
 
@@ -869,8 +916,8 @@ towers.
 
 The sign-off runs hold the release GDS to the kit's main DRC rules with no
 marker, and to LVS, with the SRAMs as black boxes whose pins and surroundings
-are checked. Runs ``m3`` and ``m3-125`` found no marker with the main deck of
-590 rules, and LVS compared 235,889 instances, 42,165 nets and 197 ports
+are checked. Runs ``m13`` and ``m13-125`` found no marker with the main deck
+of 590 rules, and LVS compared 235,681 instances, 41,586 nets and 197 ports
 without a fault. The GDS held the same cells and wires as the database. The
 kit's whole deck, the extra rules included (862 rules), found no marker on
 the release 1.7 layout (run ``drc-full-m3``, 2,196 s), nor on the release
@@ -1012,50 +1059,50 @@ ports of its pass. The hand-off report gives, in every mode, the worst setup
 slack of each of these nets and the depth of its buffer tree, counted in
 buffers and inverters from the driving register to the farthest load.
 
-The table comes from ``make reports`` on the release 1.7 layout at the slow
-corner, for grade 100 with the parasitics of sign-off run ``m3`` and for
-grade 125 with those of ``m3-125``. Depth is the deepest tree of the row's
-nets, sinks the most loads of one tree, and the slack the worst of the row.
-The trees are the same in both grades, and so is the ``shift`` mode, which
-runs at 40 ns in both.
+The table comes from ``make reports`` on the release 1.8 layout at the slow
+corner, for grade 100 with the parasitics of sign-off run ``m13`` and for
+grade 125 with those of ``m13-125``. Depth is the deepest tree of the row's
+nets, sinks the most loads of one tree, and the slack the worst of the row;
+brackets give release 1.7's (``m3``). The trees are the same in both grades,
+and so is the ``shift`` mode, which runs at 40 ns in both.
 
 =================  =======  =====  =======  ===============  ===============  ===============
 net                nets     depth  sinks    ``func`` slack,  ``func`` slack,  ``shift``
                                             grade 100 (ns)   grade 125 (ns)   slack (ns)
 =================  =======  =====  =======  ===============  ===============  ===============
-``pipe_hold``      1        4      70 [69]  +3.975 [+3.084]  +1.975           +33.975
-``pipe_hold_men``  1        4      8        +4.692 [+4.689]  +2.692           no timed path
-length             57       5 [4]  25       +3.275 [+2.413]  +1.275           +33.275
-reciprocal         6        5 [4]  25       +3.275 [+2.413]  +1.275           +33.275
-tail select        60 [64]  2 [1]  7 [5]    +3.271 [+6.124]  +1.271           +33.271
-tail address       40       0      4        +6.705 [+6.711]  +4.705           +36.705
+``pipe_hold``      1        4      70       +3.912 [+3.975]  +1.912 [+1.975]  +33.912
+``pipe_hold_men``  1        4      8        +4.781 [+4.692]  +2.781 [+2.692]  no timed path
+length             57       3 [5]  25       +3.307 [+3.275]  +1.307 [+1.275]  +33.307
+reciprocal         6        3 [5]  25       +3.307 [+3.275]  +1.307 [+1.275]  +33.307
+tail select        60       1 [2]  7        +3.238 [+3.271]  +1.238 [+1.271]  +33.238
+tail address       40       0      4        +6.764 [+6.705]  +4.764 [+4.705]  +36.764
 =================  =======  =====  =======  ===============  ===============  ===============
 
-The ``pipe_hold_men`` row, new in release 1.7, follows ``pipe_hold`` to the
-``A_MEN`` enables of the eight SRAMs alone. In ``shift`` ``test_mode``
-disables the SRAMs, so the row has no timed path there.
+The ``pipe_hold_men`` row follows ``pipe_hold`` to the ``A_MEN`` enables of
+the eight SRAMs alone. In ``shift`` ``test_mode`` disables the SRAMs, so the
+row has no timed path there. The SRAM clocks of release 1.8 lead their
+registers by more than release 1.7's, which gives the enables more time.
 
 The block registers no reciprocal. Each normalizer decodes it from the stage
 8 length, so the reciprocal row follows the nets of the stage 8 length
 registers, which also belong to the length row. Those registers drive the
 decode in the three normalizers of their pass and the running-sum store's
-write data, and they give both rows their worst slack, now at 5 buffer
-levels [4]. The stage 8 length register takes the memory self-test's data
+write data, and they give both rows their worst slack, at 3 buffer levels
+[5]. The stage 8 length register takes the memory self-test's data
 through a multiplexer at its D input. From release 1.4 it runs on the clock
 gate of the luma running-sum loop, which has the same enable, where in
 release 1.3 it had a gate of its own.
 
-The worst setup slack of the whole block in ``func`` is +2.319 ns in grade
-100 [+1.300] and +0.319 ns in grade 125 (sign-off runs ``m3`` and
-``m3-125``). It lies on the history read of pass 0, from the ``A_DOUT`` pins
+The worst setup slack of the whole block in ``func`` is +2.430 ns in grade
+100 and +0.430 ns in grade 125 [+2.319 and +0.319] (sign-off runs ``m13`` and
+``m13-125``). It lies on the history read of pass 0, from the ``A_DOUT`` pins
 of a macro into its capture register
-(``u_pass0.u_history.g_bank[1].u_scheduler.capture_high[60]``), where release
-1.6's lay on the ``ctl_clk`` to ``clk`` path through the subtractor (Clocks).
-In ``shift`` it is +3.816 ns in grade 100 and +2.816 ns in grade 125
-[+4.084], on the bound from ``rst_n`` to its synchronizer, which follows the
-grade (Port budgets). The worst hold slack is +0.064 ns at the fast corner in
-both grades [+0.039], on the path from a write data register of pass 1's
-history into the ``A_DIN`` pins of its macro, against the release goal of at
+(``u_pass0.u_history.g_bank[1].u_scheduler.capture[59]``). In ``shift`` it
+is +3.812 ns in grade 100 and +2.812 ns in grade 125 [+3.816 and +2.816], on
+the bound from ``rst_n`` to its synchronizer, which follows the grade (Port
+budgets). The worst hold slack is +0.073 ns at the fast corner in both
+grades [+0.064], on the scan path from a spare flop into a capture register
+of pass 0's sum store, against the release goal of at
 least +0.033 ns.
 
 Pin order

@@ -1930,6 +1930,53 @@ flow run ``m3`` holds 41,383 cells, filler and decap cells apart, 11,038
 (36.4%) of them added after synthesis, at 54.5% utilization (``make
 reports`` on ``m3``).
 
+Release 1.8
+~~~~~~~~~~~
+
+Release 1.8 rebuilds the clock trees of the release 1.7 layout. The RTL, the
+synthesized netlist, the floorplan, the placement, the spare clusters and
+their groups, the decap, the grid and the modes are those of release 1.7.
+
+After the tree builder, every sink of the ungated ``clk`` tree is moved into a
+common window by re-tapping, resizing inside its branch, moving its gate or,
+last, a buffer after its gate, so that the gated branches end together at
+their registers and not at their gate inputs. No cell stands ahead of a gate
+and no gate is split. The SRAM clocks are hung once, before the balance, so
+that each macro keeps at least its release 1.7 lead over its own capture and
+input registers, with a relay buffer beside a far tap. ``ctl_clk`` is delayed
+at its root to the ``clk`` register mean at both corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure (flow run ``m13``, 8 ns, sign-off parasitics)
+     - release 1.8
+     - release 1.7
+   * - ``clk`` register spread, slow corner
+     - 0.220 ns
+     - 0.407 ns
+   * - latest ``clk`` register, slow corner
+     - 2.177 ns
+     - 2.325 ns
+   * - ``ctl_clk`` mean less ``clk`` mean, slow / fast
+     - -0.012 / +0.023 ns
+     - -0.704 / -0.260 ns
+   * - added clock cells
+     - 11 (6 relays, 3 after gates, 2 at the ``ctl_clk`` root)
+     - none
+   * - hold buffers
+     - 1,051
+     - 1,444
+   * - placed cells, filler and decap apart
+     - 40,803
+     - 41,383
+
+Every hold buffer count in this document is of the routed layout: the cells
+of the hold repair after the clock tree, at global route and after routing,
+whose names begin with ``hold``. Release 1.6 had 973 of them after the tree
+and 1,296 in all.
+
 Throughput
 ----------
 

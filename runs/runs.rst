@@ -9,7 +9,8 @@ router's violations. Run names are reused from one release to the next
 (``s1`` of release 1.4 is not ``s1`` of release 1.3), and the commit tells
 them apart. The rows after ``e1`` are those of release 1.4, those from
 ``eco2-scratch`` on of release 1.5, those from ``g1`` on of release 1.6, and those from ``t1`` on of
-release 1.7, built at 8 ns.
+release 1.7, built at 8 ns, and those from ``m4`` on of release 1.8, on
+release 1.7's placement (same DEF at ``3_place``).
 
 .. list-table::
    :header-rows: 1
@@ -759,3 +760,57 @@ release 1.7, built at 8 ns.
      - 0
      - 896,504
      - ``signoff-10.rst``
+   * - ``m4``, ``m5``
+     - scripts of b8d9f4d in development, not committed
+     - tree step (``m4``); GDS and sign-off parasitics (``m5``)
+     - +0.480 (flow, 8 ns)
+     - 0
+     - +0.070 (flow)
+     - 21 at global route
+     - 0
+     - 890,883
+     - ``trees-1.rst``: SRAM clocks hung again after the balance, spread
+       0.316 ns
+   * - ``m6``
+     - as ``m5`` with the corrections of ``m5``
+     - GDS and sign-off parasitics
+     - +0.420 (flow)
+     - 0
+     - +0.070 (flow)
+     - 16 at global route
+     - 0
+     - 893,222
+     - ``trees-1.rst``: spread 0.298 ns, ``ctl_clk`` -0.113 ns slow
+   * - ``m7`` to ``m11``
+     - scripts of b8d9f4d in development, not committed
+     - tree step read from the log; routed without a sign-off extraction
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``trees-1.rst``: gates inside branches, hang before the balance,
+       relays, whole-round judging
+   * - ``m12``
+     - as b8d9f4d with the corrections of ``m6``
+     - GDS, sign-off parasitics, branch, SRAM lead, setup and hold tables
+     - +0.410 (flow), +0.436 (8 ns, setup list)
+     - 0
+     - +0.070 (flow)
+     - 25 at global route
+     - 0
+     - 888,098
+     - ``trees-1.rst``: spread 0.235 ns
+   * - ``m13``, sign-off ``m13``, ``m13-125``, ``m13-record``, ``m13-125-record``
+     - b8d9f4d (corrections of ``m12``)
+     - GDS; whole sign-off in both grades: SIGNOFF PASS (31 checks each),
+       then ``--record``; every own check of ``make signoff`` passes
+     - +0.430 (8 ns), +2.430 (10 ns)
+     - 0
+     - +0.073
+     - 21 at global route, 0 at detailed route
+     - 0
+     - 888,359
+     - ``trees-1.rst``
+

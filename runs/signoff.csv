@@ -3,36 +3,36 @@ mbe,bench_cycles,67689
 mbe,bench_pixels_per_kcycle,726
 mbe,bench_window_end_ns,678065
 mbe,bench_window_start_ns,1175
-mbe,cell_area_um2,896504
+mbe,cell_area_um2,888359
 mbe,core_area_um2,4.68529e+06
 mbe,die_area_um2,4.78453e+06
 mbe,excepted_endpoints,12
 mbe,exceptions,12
-mbe,hold_slack_ns,0.063924
+mbe,hold_slack_ns,0.07263
 mbe,max_delays_ns,5
 mbe,period_ns,10
-mbe,power_mw,54.0614
-mbe,setup_slack_ns,2.31931
+mbe,power_mw,54.208
+mbe,setup_slack_ns,2.42964
 mbe,synth_cells,30345
 mbe,timed_endpoints,37150
-mbe,wire_length_um,3.15622e+06
+mbe,wire_length_um,3.15714e+06
 mbe125,bench_cycles,67689
 mbe125,bench_pixels_per_kcycle,726
 mbe125,bench_window_end_ns,542452
 mbe125,bench_window_start_ns,940
-mbe125,cell_area_um2,896504
+mbe125,cell_area_um2,888359
 mbe125,core_area_um2,4.68529e+06
 mbe125,die_area_um2,4.78453e+06
 mbe125,excepted_endpoints,12
 mbe125,exceptions,12
-mbe125,hold_slack_ns,0.063924
+mbe125,hold_slack_ns,0.07263
 mbe125,max_delays_ns,4
 mbe125,period_ns,8
-mbe125,power_mw,67.5547
-mbe125,setup_slack_ns,0.319306
+mbe125,power_mw,67.738
+mbe125,setup_slack_ns,0.429644
 mbe125,synth_cells,30345
 mbe125,timed_endpoints,37150
-mbe125,wire_length_um,3.15622e+06
+mbe125,wire_length_um,3.15714e+06
 mbe_eco2,bench_cycles,67689
 mbe_eco2,bench_pixels_per_kcycle,726
 mbe_eco2,bench_window_end_ns,678065
