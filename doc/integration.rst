@@ -920,7 +920,8 @@ are checked. Runs ``m13`` and ``m13-125`` found no marker with the main deck
 of 590 rules, and LVS compared 235,681 instances, 41,586 nets and 197 ports
 without a fault. The GDS held the same cells and wires as the database. The
 kit's whole deck, the extra rules included (862 rules), found no marker on
-the release 1.7 layout (run ``drc-full-m3``, 2,196 s), nor on the release
+the release 1.8 layout (run ``drc-full-m13``, 2,239 s), nor on the release
+1.7 layout (run ``drc-full-m3``, 2,196 s), nor on the release
 1.6 layout (run ``drc-full-g2``, 2,310 s), nor on the layouts of releases 1.0, 1.1
 and 1.3 to 1.5, rule M1.b included (``runs/drc-full.rst``). It was not run on
 the release 1.2 layout either.

@@ -72,6 +72,13 @@ wire and via), then runs the deck, partly in tiles on a die of this size.
      - 862
      - 0
      - 2,196 s
+   * - ``drc-full-m13``
+     - flow run ``m13``, release 1.8 (b8d9f4d); the clean-checkout build of
+       131f368 has the same DEF and a GDS equal to it shape for shape
+       (``strmcmp``)
+     - 862
+     - 0
+     - 2,239 s
 
 The whole runs on ``r21``, ``eco1-r1``, ``s1`` (release 1.3), ``s7``
 (release 1.4), ``eco2-scratch3`` (release 1.5), ``g2`` (release 1.6) and

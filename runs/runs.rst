@@ -813,4 +813,17 @@ release 1.7's placement (same DEF at ``3_place``).
      - 0
      - 888,359
      - ``trees-1.rst``
+   * - ``signoff`` (clean checkout), sign-off ``signoff``, ``signoff-125``,
+       ``release``, ``release-125``
+     - 131f368 (release 1.8)
+     - GDS; ``make signoff``: SIGNOFF PASS in both grades (31 checks each)
+       and every own check; ``--release`` in both grades; the same DEF as
+       ``m13`` and a GDS equal to it shape for shape
+     - +0.430 (8 ns), +2.430 (10 ns)
+     - 0
+     - +0.073
+     - 21 at global route, 0 at detailed route
+     - 0
+     - 888,359
+     - ``signoff-11.rst``
 
