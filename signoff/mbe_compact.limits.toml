@@ -1,0 +1,87 @@
+kind = "block"
+kit = "ihp-sg13g2"
+
+# the same block as grade 100: planned size 30,000 cells, ceiling twice that
+cells = 60000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal1"
+
+# functional clocks of grade 100
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 10
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "ctl_clk"
+modes = ["func"]
+period_ns = 20
+uncertainty_ns = [0.05, 0.6]
+
+# scan shift clocks
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "ctl_clk"
+modes = ["shift"]
+period_ns = 40
+uncertainty_ns = [0.05, 0.6]
+
+# input stream
+[[timing.port]]
+name = "s_axis_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# output stream
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# register access
+[[timing.port]]
+name = "s_axil_*"
+modes = ["func"]
+input_ns = [0.0, 11.0]
+output_ns = [0.0, 11.0]
+
+# drivers and loads
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# throughput, at least the 1080i60 load
+[[goal]]
+figure = "bench_pixels_per_kcycle"
+min = 664
+
+# throughput of release 1.2 and later
+[[goal]]
+figure = "bench_pixels_per_kcycle"
+min = 726
+
+# compact derivative: 368 rows for the macro towers and the north band, the
+# width from 70% starting utilization, die 2583.84 x 1413.72 um
+[[goal]]
+figure = "die_area_um2"
+min = 3640000
+max = 3665000
+
+# the workload energy budget of grade 100 (release 1.2)
+[[goal]]
+figure = "workload_energy_nj"
+max = 41270
