@@ -12,6 +12,24 @@ override FLOW_WORK := $(abspath $(RESULTS)/../../../..)
 override FLOW_RUN := $(notdir $(FLOW_WORK))
 endif
 
+# Two products share the flow: mbe, the release 1.8 block, and mbe_compact,
+# the compact derivative, each with its own settings in flow/settings. A
+# flow run keeps its product in its folder from the floorplan on, and a new
+# run takes MBE_PRODUCT (mbe when unset). The derivative's runs default to
+# the folder build/flow/compact.
+ifeq ($(origin FLOW_RUN),undefined)
+FLOW_RUN := $(if $(filter mbe_compact,$(MBE_PRODUCT)),compact,main)
+endif
+RUN_PRODUCT := $(shell cat $(or $(FLOW_WORK),build/flow/$(FLOW_RUN))/product 2>/dev/null)
+MBE_PRODUCT ?= $(or $(RUN_PRODUCT),mbe)
+ifneq ($(RUN_PRODUCT),)
+ifneq ($(RUN_PRODUCT),$(MBE_PRODUCT))
+$(error flow run $(FLOW_RUN) holds the product $(RUN_PRODUCT), not $(MBE_PRODUCT))
+endif
+endif
+PRODUCT_SETTINGS = flow/settings/$(MBE_PRODUCT).mk
+include $(PRODUCT_SETTINGS)
+
 include tools/synth.mk tools/flow.mk tools/eco.mk
 
 # reference model self-checks, then the test cases that it generates
@@ -71,7 +89,7 @@ CHECK_FLOORPLAN_DEF ?= $(FLOW_RESULTS)/3_place.def
 check-floorplan:
 	@test -f $(CHECK_FLOORPLAN_DEF) || { echo "check-floorplan: no layout $(CHECK_FLOORPLAN_DEF)"; exit 1; }
 	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_FLOORPLAN_DEF) $(addprefix --lef ,$(FLOW_LEFS)) \
-	  --floorplan $(FLOW_WORK)/floorplan/floorplan.txt
+	  --floorplan $(FLOW_WORK)/floorplan/floorplan.txt --settings $(PRODUCT_SETTINGS)
 
 # the check must fail on a layout that breaks its targets, naming each fault
 # planted in tests/cases/floorplan_bad (expected.txt)
@@ -79,7 +97,7 @@ check-floorplan:
 check-floorplan-bad:
 	mkdir -p build/flow
 	$(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/mbe.def \
-	  --config tests/cases/floorplan_bad/config.mk $(addprefix --lef ,$(FLOW_LEFS)) \
+	  --config tests/cases/floorplan_bad/config.mk --settings flow/settings/mbe.mk $(addprefix --lef ,$(FLOW_LEFS)) \
 	  >build/flow/check_floorplan_bad.txt; test $$? -eq 1
 	while read -r item; do \
 	  grep -qF "FAIL $$item:" build/flow/check_floorplan_bad.txt || { echo "not reported: $$item"; exit 1; }; \
@@ -264,7 +282,7 @@ branch-table-bad:
 # tree step's own estimate (balance_survey.txt) against sign-off's arrivals
 # in the branch table of make branch-table on the same run. The file is read
 # by the tree step of the next run.
-BALANCE_CORRECTIONS_OUT ?= flow/balance_corrections.txt
+BALANCE_CORRECTIONS_OUT ?= $(MBE_CORRECTIONS)
 .PHONY: balance-corrections balance-corrections-bad
 balance-corrections:
 	@test -f $(FLOW_WORK)/balance_survey.txt || { echo "balance-corrections: no survey in $(FLOW_WORK)"; exit 1; }
@@ -977,7 +995,7 @@ FEEDS_BAD = build/feeds-bad
 feeds:
 	@test -f $(FEEDS_DEF) || { echo "feeds: no layout $(FEEDS_DEF)"; exit 1; }
 	mkdir -p $(dir $(FEEDS_OUT))
-	$(PYTHON) scripts/feed_points.py --def $(FEEDS_DEF) --out $(FEEDS_OUT) --against signoff/mbe_feeds.toml
+	$(PYTHON) scripts/feed_points.py --def $(FEEDS_DEF) --out $(FEEDS_OUT) --against $(MBE_FEEDS)
 
 # the comparison must fail on a copy of the layout whose first VDD strap on
 # TopMetal1 stands one track further east
@@ -989,7 +1007,7 @@ feeds-bad:
 	! cmp -s $(FEEDS_DEF) $(FEEDS_BAD)/6_final.def
 	$(MAKE) --no-print-directory feeds FEEDS_DEF=$(FEEDS_BAD)/6_final.def FEEDS_OUT=$(FEEDS_BAD)/feeds.toml \
 	  >$(FEEDS_BAD)/feeds.log 2>&1; test $$? -ne 0
-	grep -F 'feed_points: FAIL, $(FEEDS_BAD)/feeds.toml differs from signoff/mbe_feeds.toml at lines 4' $(FEEDS_BAD)/feeds.log
+	grep -F 'feed_points: FAIL, $(FEEDS_BAD)/feeds.toml differs from $(MBE_FEEDS) at lines 4' $(FEEDS_BAD)/feeds.log
 	@echo "feeds-bad: the moved VDD strap is reported"
 
 # Decap cells of a layout by region, with their capacitance per mm2 and the

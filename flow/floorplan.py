@@ -7,32 +7,18 @@ import os
 import re
 import sys
 
-# outline
-UTILIZATION = 0.53
-ASPECT = 2.0
 SCAN_TWIN = {
     "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
     "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
     "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
     "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
 }
-# Outline fixed at RTL freeze (commit e30c8e8's netlist): the derivation below
-# is still printed, and the run stops if that netlist no longer fits the
-# frozen core at 50 to 56% utilization.
-FROZEN_CORE = (3060.48, 1530.90)
 HOLD_BUFFERS = 1000
 HOLD_CELL = "sg13g2_dlygate4sd3_1"
 
 # die to core, in sites and rows, so that both stay on the track grid
 MARGIN_SITES = 20
 MARGIN_ROWS = 3
-
-# towers, south to north
-TOWER_INSET = 30.0
-SUM_CHANNEL = 80.0
-TOWER_GAP = 30.0
-HISTORY_CHANNEL = 110.0
-NORTH_BAND_MIN = 100.0
 
 # keep-outs
 MOUTH_DEPTH = 30.0
@@ -54,6 +40,34 @@ TEST_PREFIXES = ("scan_", "mbist_")
 MACRO_CELL = re.compile(r"^RM_IHPSG13_")
 TIE_PREFIX = "sg13g2_tie"
 BUFFER_PREFIX = "sg13g2_buf_"
+
+
+def read_settings(path):
+    """Variables of a product's settings file, each as a list of words."""
+    settings = {}
+    with open(path) as handle:
+        text = handle.read().replace("\\\n", " ")
+    for line in text.splitlines():
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        found = re.fullmatch(r"(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)", line)
+        if not found:
+            sys.exit(f"{path}: cannot read '{line}'")
+        settings[found.group(1)] = found.group(2).split()
+    return settings
+
+
+def setting(settings, name, count=1):
+    """A setting of the product as floats, exactly count of them."""
+    values = settings.get(name)
+    if values is None or len(values) != count:
+        sys.exit(f"settings: {name} needs {count} value(s), has {values}")
+    try:
+        numbers = [float(value) for value in values]
+    except ValueError:
+        sys.exit(f"settings: {name} is not numeric: {values}")
+    return numbers[0] if count == 1 else tuple(numbers)
 
 
 def snap_down(value, grid):
@@ -242,6 +256,7 @@ def main():
     parser.add_argument("--cell-lef", required=True)
     parser.add_argument("--macro-lef", action="append", required=True)
     parser.add_argument("--pin-order", required=True)
+    parser.add_argument("--settings", required=True, help="the product's settings file")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -250,6 +265,16 @@ def main():
     def say(text=""):
         report.append(text)
         print(text)
+
+    settings = read_settings(args.settings)
+    utilization_target = setting(settings, "MBE_UTILIZATION")
+    frozen_core = setting(settings, "MBE_FROZEN_CORE", 2)
+    guard = setting(settings, "MBE_UTILIZATION_GUARD", 2)
+    tower_inset = setting(settings, "MBE_TOWER_INSET")
+    sum_channel_target = setting(settings, "MBE_SUM_CHANNEL")
+    tower_gap_target = setting(settings, "MBE_TOWER_GAP")
+    history_channel_target = setting(settings, "MBE_HISTORY_CHANNEL")
+    north_band_min = setting(settings, "MBE_NORTH_BAND_MIN")
 
     areas = read_liberty_areas(args.liberty)
     site_width, row_height = read_site(args.cell_lef)
@@ -282,7 +307,7 @@ def main():
     hold_area = HOLD_BUFFERS * areas[HOLD_CELL]
     macro_area = sum(macro_views[cell]["width"] * macro_views[cell]["height"] for _, cell in macros)
     logic_area = cell_area + scan_delta + tie_area + hold_area
-    core_target = (logic_area + macro_area) / UTILIZATION
+    core_target = (logic_area + macro_area) / utilization_target
 
     say("Floorplan derivation")
     say(f"  netlist                    {args.netlist}")
@@ -292,13 +317,21 @@ def main():
     say(f"  SRAM hold buffers          {HOLD_BUFFERS} x {HOLD_CELL}, {hold_area:9.0f} um2")
     say(f"  logic total                {logic_area:10.0f} um2")
     say(f"  macros                     {len(macros)} SRAMs, {macro_area:10.0f} um2")
-    say(f"  core at {UTILIZATION:.0%} utilization     {core_target:10.0f} um2")
+    say(f"  core at {utilization_target:.0%} utilization     {core_target:10.0f} um2")
 
-    # outline, north side ASPECT times the east side, on the site and row grid
-    derived_height = snap(math.sqrt(core_target / ASPECT), row_height)
+    # outline on the site and row grid, with the north side a set multiple of
+    # the east side, or with a set number of rows for the towers
+    if settings.get("MBE_OUTLINE_ROWS"):
+        rows = setting(settings, "MBE_OUTLINE_ROWS")
+        derived_height = rows * row_height
+        rule = f"{rows:.0f} rows for the towers and the north band"
+    else:
+        aspect = setting(settings, "MBE_OUTLINE_ASPECT")
+        derived_height = snap(math.sqrt(core_target / aspect), row_height)
+        rule = f"north side {aspect} times the east side"
     derived_width = snap(core_target / derived_height, site_width)
-    say(f"  derived core               {derived_width:.2f} x {derived_height:.2f} um")
-    core_width, core_height = FROZEN_CORE
+    say(f"  derived core               {derived_width:.2f} x {derived_height:.2f} um, {rule}")
+    core_width, core_height = frozen_core
     say(f"  frozen core                {core_width:.2f} x {core_height:.2f} um")
     margin_x = MARGIN_SITES * site_width
     margin_y = MARGIN_ROWS * row_height
@@ -306,8 +339,8 @@ def main():
     die_height = core_height + 2 * margin_y
     core = (margin_x, margin_y, margin_x + core_width, margin_y + core_height)
     utilization = (logic_area + macro_area) / (core_width * core_height)
-    if not 0.50 <= utilization <= 0.56:
-        sys.exit(f"the netlist fills {utilization:.1%} of the frozen core")
+    if not guard[0] <= utilization <= guard[1]:
+        sys.exit(f"the netlist fills {utilization:.1%} of the frozen core, outside {guard[0]:.0%} to {guard[1]:.0%}")
     say(f"  core                       {core_width:.2f} x {core_height:.2f} um "
         f"({core_width * core_height / 1e6:.3f} mm2, {round(core_height / row_height)} rows), "
         f"{utilization:.1%} utilization")
@@ -333,21 +366,21 @@ def main():
     slots = []
     y = core[1]
     slots.append(("sums", 0, "up", y))
-    y = rows_up(y + sum_view["height"]) + snap(SUM_CHANNEL, row_height)
+    y = rows_up(y + sum_view["height"]) + snap(sum_channel_target, row_height)
     slots.append(("sums", 1, "down", y))
-    y = rows_up(y + sum_view["height"]) + snap(TOWER_GAP, row_height)
+    y = rows_up(y + sum_view["height"]) + snap(tower_gap_target, row_height)
     slots.append(("history", 0, "up", y))
-    y = rows_up(y + history_view["height"]) + snap(HISTORY_CHANNEL, row_height)
+    y = rows_up(y + history_view["height"]) + snap(history_channel_target, row_height)
     slots.append(("history", 1, "down", y))
     tower_top = y + history_view["height"]
     north_band = core[3] - tower_top
-    if north_band < NORTH_BAND_MIN:
-        sys.exit(f"north band {north_band:.1f} um is under {NORTH_BAND_MIN} um: the core is too low for the towers")
+    if north_band < north_band_min:
+        sys.exit(f"north band {north_band:.1f} um is under {north_band_min} um: the core is too low for the towers")
 
     tower_width = max(sum_view["width"], history_view["width"])
     tower_x = {
-        0: core[0] + snap_up(TOWER_INSET, site_width),
-        1: core[0] + snap_down(core_width - TOWER_INSET - tower_width, site_width),
+        0: core[0] + snap_up(tower_inset, site_width),
+        1: core[0] + snap_down(core_width - tower_inset - tower_width, site_width),
     }
     center_width = tower_x[1] - (tower_x[0] + tower_width)
 
@@ -413,10 +446,26 @@ def main():
     if set(edges) != {"north", "west"}:
         sys.exit(f"pin order: edges {sorted(edges)}, expected north and west")
     north = edges["north"]
+    places = {
+        "tower0": tower_x[0] + tower_width / 2,
+        "tower1": tower_x[1] + tower_width / 2,
+        "die": die_width / 2,
+    }
+    centres = {}
+    for entry in settings.get("MBE_NORTH_GROUPS", []):
+        prefix, _, place = entry.partition("=")
+        if place in places:
+            centres[prefix] = places[place]
+        elif re.fullmatch(r"centre:0?\.\d+", place):
+            centres[prefix] = tower_x[0] + tower_width + center_width * float(place.split(":")[1])
+        else:
+            sys.exit(f"settings: MBE_NORTH_GROUPS cannot place {entry}")
+    if sorted(centres) != ["m_axis", "s_axil", "s_axis"]:
+        sys.exit(f"settings: MBE_NORTH_GROUPS places {sorted(centres)}, expected s_axis, m_axis and s_axil")
     spans = {
-        "s_axis": (tower_x[0] + tower_width / 2, STREAM_PITCH),
-        "m_axis": (die_width / 2, STREAM_PITCH),
-        "s_axil": (tower_x[1] + tower_width / 2, REGISTER_PITCH),
+        "s_axis": (centres["s_axis"], STREAM_PITCH),
+        "m_axis": (centres["m_axis"], STREAM_PITCH),
+        "s_axil": (centres["s_axil"], REGISTER_PITCH),
     }
     lines = []
     say("  north pins, west to east")

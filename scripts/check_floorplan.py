@@ -10,15 +10,18 @@ import re
 import sys
 from collections import defaultdict
 
-# targets of the floorplan
-START_UTILIZATION = (0.52, 0.54)
-PLACED_UTILIZATION = (0.45, 0.60)
-ASPECT = (1.8, 2.2)
-TOWER_INSET = (20.0, 40.0)
-SUM_CHANNEL = (70.0, 90.0)
-TOWER_GAP = (25.0, 40.0)
-HISTORY_CHANNEL = (100.0, 120.0)
-NORTH_BAND_MIN = 100.0
+# targets of the floorplan, as windows of the product's settings
+WINDOWS = {
+    "START_UTILIZATION": "MBE_CHECK_START_UTILIZATION",
+    "PLACED_UTILIZATION": "MBE_CHECK_PLACED_UTILIZATION",
+    "ASPECT": "MBE_CHECK_ASPECT",
+    "TOWER_INSET": "MBE_CHECK_TOWER_INSET",
+    "SUM_CHANNEL": "MBE_CHECK_SUM_CHANNEL",
+    "TOWER_GAP": "MBE_CHECK_TOWER_GAP",
+    "HISTORY_CHANNEL": "MBE_CHECK_HISTORY_CHANNEL",
+}
+START_UTILIZATION = PLACED_UTILIZATION = ASPECT = TOWER_INSET = None
+SUM_CHANNEL = TOWER_GAP = HISTORY_CHANNEL = NORTH_BAND_MIN = None
 MIN_LAYER = "Metal2"
 MAX_LAYER = "TopMetal1"
 FORBIDDEN_LAYER = "TopMetal2"
@@ -525,7 +528,23 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--pin-order", default="flow/pin_order.txt")
     parser.add_argument("--floorplan", help="the derivation that the floorplan script printed")
+    parser.add_argument("--settings", required=True, help="the product's settings file")
     args = parser.parse_args()
+
+    product = read_make_settings(args.settings)
+    for name, key in WINDOWS.items():
+        values = product.get(key, "").split()
+        try:
+            bounds = tuple(float(value) for value in values)
+        except ValueError:
+            bounds = ()
+        if len(bounds) != 2:
+            sys.exit(f"{args.settings}: {key} must hold a low and a high bound, holds '{product.get(key)}'")
+        globals()[name] = bounds
+    try:
+        globals()["NORTH_BAND_MIN"] = float(product.get("MBE_NORTH_BAND_MIN", ""))
+    except ValueError:
+        sys.exit(f"{args.settings}: MBE_NORTH_BAND_MIN is not a number")
 
     masters = read_lef(args.lef)
     site = None
