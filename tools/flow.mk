@@ -19,12 +19,12 @@ FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/mbe/base
 FLOORPLAN_SCRIPTS = flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/post_floorplan.tcl \
 	flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/post_global_place.tcl flow/spares.tcl flow/port_buffers.tcl flow/scan_stitch.tcl flow/enable_tree.tcl flow/tie_merge.tcl
-CTS_SCRIPTS = flow/pre_cts.tcl flow/clock_leaves.tcl flow/clock_trunk.tcl flow/sram_clock.tcl flow/branch_balance.tcl flow/clock_offset.tcl flow/balance_corrections.txt flow/post_cts.tcl
+CTS_SCRIPTS = flow/pre_cts.tcl flow/clock_leaves.tcl flow/clock_trunk.tcl flow/sram_clock.tcl flow/branch_balance.tcl flow/clock_offset.tcl $(MBE_CORRECTIONS) flow/post_cts.tcl
 ROUTE_SCRIPTS = flow/pre_global_route.tcl flow/post_global_route.tcl flow/decap.tcl
 
 LAYPNR = /usr/local/bin/laypnr
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) MBE_RUN=$(FLOW_WORK) \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) MBE_RUN=$(FLOW_WORK) MBE_PRODUCT=$(MBE_PRODUCT) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -44,9 +44,10 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.def
 place: $(FLOW_RESULTS)/3_place.def $(FLOW_WORK)/place_report.txt $(FLOW_WORK)/place.png
 
 # floorplan from the netlist, then the netlist as the flow's synthesis result
-$(FLOW_WORK)/floorplan/floorplan.mk: $(FLOW_NETLIST) flow/floorplan.py flow/pin_order.txt
+$(FLOW_WORK)/floorplan/floorplan.mk: $(FLOW_NETLIST) flow/floorplan.py flow/pin_order.txt flow/settings/$(MBE_PRODUCT).mk
 	mkdir -p $(FLOW_WORK)/floorplan
-	$(FLOW_PYTHON) flow/floorplan.py --netlist $(FLOW_NETLIST) \
+	echo $(MBE_PRODUCT) >$(FLOW_WORK)/product
+	$(FLOW_PYTHON) flow/floorplan.py --netlist $(FLOW_NETLIST) --settings flow/settings/$(MBE_PRODUCT).mk \
 	  --liberty $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  --cell-lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
 	  --macro-lef $(FLOW_PLATFORM)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
