@@ -380,6 +380,42 @@ sram-leads-bad:
 	grep -F 'FAIL cannot read build/sram-leads-bad/none.log' build/sram-leads-bad/none.txt
 	@echo "sram-leads-bad: the macro without capture registers, the cut-off log and the missing log are reported"
 
+# SRAM clock lead floors of a product from one of its routed runs: the hold
+# at each macro's signal inputs at the fast corner with the hold cells' delay
+# taken out, against the repair margin, and the leads of the lead table of
+# the same layout (make sram-leads first, with the same REPORT_DIR). The
+# floors are written for the product's settings (SRAM_FLOORS_OUT).
+SRAM_FLOORS_OUT ?= flow/settings/$(MBE_PRODUCT)_leads.mk
+SRAM_NEED_LOG ?= $(REPORT_DIR)/sram_hold_need.log
+# the flow's hold repair margin
+SRAM_HOLD_MARGIN ?= 0.1
+.PHONY: sram-lead-floors sram-lead-floors-bad
+sram-lead-floors:
+	@test -n "$(REPORT_DEF)" || { echo "sram-lead-floors: no layout in $(FLOW_RESULTS)"; exit 1; }
+	@test -f $(REPORT_DIR)/sram_leads_fast.log || { echo "sram-lead-floors: run make sram-leads first"; exit 1; }
+	$(REPORT_SESSION) MBE_LIBS="$(call report_libs,fast_1p32V_m40C)" MBE_SPEF="$(call report_spef,fast_1p32V_m40C)" \
+	  MBE_SDC=constraints/mbe_func.sdc openroad -exit -no_init -threads 1 scripts/sram_hold_need.tcl \
+	  >$(SRAM_NEED_LOG) 2>&1 || echo "ERROR the session stopped with status $$?" >>$(SRAM_NEED_LOG)
+	$(PYTHON) scripts/sram_lead_floors.py --slow $(REPORT_DIR)/sram_leads_slow.log --fast $(REPORT_DIR)/sram_leads_fast.log \
+	  --need $(SRAM_NEED_LOG) --margin $(SRAM_HOLD_MARGIN) --run $(FLOW_RUN) >build/sram_lead_floors.mk
+	mv build/sram_lead_floors.mk $(SRAM_FLOORS_OUT)
+	cat $(SRAM_FLOORS_OUT)
+
+# the floors must fail on a need log with an unparsed line and on one cut
+# off before its count
+sram-lead-floors-bad:
+	@test -f $(SRAM_NEED_LOG) || { echo "sram-lead-floors-bad: run make sram-lead-floors first"; exit 1; }
+	mkdir -p build/sram-lead-floors-bad
+	{ cat $(SRAM_NEED_LOG); echo 'NEED macro A_DIN[0] slack'; } >build/sram-lead-floors-bad/unparsed.log
+	$(PYTHON) scripts/sram_lead_floors.py --slow $(REPORT_DIR)/sram_leads_slow.log --fast $(REPORT_DIR)/sram_leads_fast.log \
+	  --need build/sram-lead-floors-bad/unparsed.log --run bad >/dev/null 2>build/sram-lead-floors-bad/unparsed.txt; test $$? -eq 1
+	grep -F 'unparsed line: NEED macro A_DIN[0] slack' build/sram-lead-floors-bad/unparsed.txt
+	grep -v '^MACROS ' $(SRAM_NEED_LOG) >build/sram-lead-floors-bad/cut.log
+	$(PYTHON) scripts/sram_lead_floors.py --slow $(REPORT_DIR)/sram_leads_slow.log --fast $(REPORT_DIR)/sram_leads_fast.log \
+	  --need build/sram-lead-floors-bad/cut.log --run bad >/dev/null 2>build/sram-lead-floors-bad/cut.txt; test $$? -eq 1
+	grep -F 'no MACROS line: the log is cut off' build/sram-lead-floors-bad/cut.txt
+	@echo "sram-lead-floors-bad: the unparsed line and the cut-off log are reported"
+
 # func setup paths at the slow corner within SETUP_LIST_WINDOW ns of the
 # worst, each endpoint's worst and those from its other startpoints, with the
 # launch and capture branch and clock arrival
