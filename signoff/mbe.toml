@@ -1,6 +1,12 @@
 include = ["signoff/mbe.limits.toml", "signoff/mbe_feeds.toml", "signoff/mbe_block.toml"]
 design = "design.json"
 
+# results of the flow run; -D results=FOLDER judges another copy, and
+# -D stage=3_place the placed layout
+[vars]
+results = "build/flow/main/results/ihp-sg13g2/mbe/base"
+stage = "6_final"
+
 # grade 100: clk at 10 ns, ctl_clk at 20 ns
 [[mode]]
 name = "func"

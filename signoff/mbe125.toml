@@ -1,6 +1,12 @@
 include = ["signoff/mbe125.limits.toml", "signoff/mbe_feeds.toml", "signoff/mbe_block.toml"]
 design = "design125.json"
 
+# results of the flow run; -D results=FOLDER judges another copy, and
+# -D stage=3_place the placed layout
+[vars]
+results = "build/flow/main/results/ihp-sg13g2/mbe/base"
+stage = "6_final"
+
 # grade 125: clk at 8 ns, ctl_clk at 16 ns, the period that the layout is
 # built at
 [[mode]]

@@ -1,6 +1,8 @@
-# The part of the sign-off configuration that both speed grades share:
-# signoff/mbe.toml judges the layout at 100 MHz and signoff/mbe125.toml at
-# 125 MHz, each with its own limits, design file and clock period.
+# The part of the sign-off configuration that both products and both speed
+# grades share: signoff/mbe.toml judges the release 1.8 layout at 100 MHz
+# and signoff/mbe125.toml at 125 MHz, signoff/mbe_compact.toml the compact
+# derivative at 100 MHz, each with its own limits, design file, clock period,
+# feed points and flow run.
 
 # the control clock is divided from the core clock outside the block
 related_clocks = [["clk", "ctl_clk"]]
@@ -8,12 +10,6 @@ related_clocks = [["clk", "ctl_clk"]]
 # The deck and extraction times follow the 4.7 mm2 core, so every tool
 # gets twice its usual time-out.
 patience = 2
-
-# results of the flow run; -D results=FOLDER judges another copy, and
-# -D stage=3_place the placed layout
-[vars]
-results = "build/flow/main/results/ihp-sg13g2/mbe/base"
-stage = "6_final"
 
 [files]
 synth = "$results/1_2_yosys.v"

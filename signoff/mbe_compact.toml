@@ -1,0 +1,29 @@
+include = ["signoff/mbe_compact.limits.toml", "signoff/mbe_compact_feeds.toml", "signoff/mbe_block.toml"]
+design = "design.json"
+
+# results of the derivative's flow run; -D results=FOLDER judges another
+# copy, and -D stage=3_place the placed layout
+[vars]
+results = "build/flow/compact/results/ihp-sg13g2/mbe/base"
+stage = "6_final"
+
+# the compact derivative, built and signed off at 10 ns (ctl_clk 20 ns)
+[[mode]]
+name = "func"
+sdc = ["constraints/mbe_func.sdc"]
+vars = { MBE_CLK_PERIOD = "10" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mbe_shift.sdc"]
+vars = { MBE_CLK_PERIOD = "10" }
+
+# Power and IR drop come from the workload run over the window that it
+# prints, which holds whole fields with their setup and drain. The feed
+# points in mbe_compact_feeds.toml stand for the chip's TopMetal2 grid over
+# the derivative's outline.
+[power]
+workload = "test=workload"
+mode = "func"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
