@@ -211,16 +211,46 @@ clock-levels:
 
 # the clk register spread at the slow corner: the earliest and latest
 # registers with their clock gates and tree depth, and the spread between
-# and within the gated branches; a report without a bar
-.PHONY: clock-spread
+# and within the gated branches, judged against CLOCK_SPREAD_MAX ns
+CLOCK_SPREAD_MAX ?= 0.25
+.PHONY: clock-spread clock-spread-bad
 clock-spread:
 	@test -n "$(REPORT_DEF)" || { echo "clock-spread: no layout in $(FLOW_RESULTS)"; exit 1; }
 	mkdir -p $(REPORT_DIR)
 	$(REPORT_SESSION) MBE_LIBS="$(call report_libs,slow_1p08V_125C)" MBE_SPEF="$(call report_spef,slow_1p08V_125C)" \
 	  MBE_SDC=constraints/mbe_func.sdc openroad -exit -no_init -threads 1 scripts/clock_spread.tcl \
-	  >$(REPORT_DIR)/clock_spread.log 2>&1
-	grep -E '^(SPREAD|EARLIEST|LATEST|DEPTH|BRANCH|BRANCHES) ' $(REPORT_DIR)/clock_spread.log >$(REPORT_DIR)/clock_spread.txt
-	grep -E '^(SPREAD|BRANCHES) ' $(REPORT_DIR)/clock_spread.txt
+	  >$(REPORT_DIR)/clock_spread.log 2>&1; status=$$?; \
+	grep -E '^(SPREAD|EARLIEST|LATEST|DEPTH|BRANCH|BRANCHES) ' $(REPORT_DIR)/clock_spread.log >$(REPORT_DIR)/clock_spread.txt; \
+	grep -E '^(SPREAD|BRANCHES) ' $(REPORT_DIR)/clock_spread.txt; \
+	$(PYTHON) scripts/clock_spread.py --max $(CLOCK_SPREAD_MAX) $(REPORT_DIR)/clock_spread.log || exit 1; \
+	test $$status -eq 0 || { echo "FAIL the clock spread session ended with $$status"; exit 1; }
+
+# the judge must pass the session's log and fail on copies of it with the
+# latest register moved to 0.26 ns after the earliest, cut off before the
+# branch count, with an unparsed line and with an error of the session
+CLOCK_SPREAD_BAD = build/clock-spread-bad
+
+define clock_spread_fails
+	$(PYTHON) scripts/clock_spread.py --max $(CLOCK_SPREAD_MAX) $(CLOCK_SPREAD_BAD)/$(1).log \
+	  >$(CLOCK_SPREAD_BAD)/$(1).txt; test $$? -eq 1
+	grep -F '$(2)' $(CLOCK_SPREAD_BAD)/$(1).txt
+endef
+
+clock-spread-bad:
+	@test -f $(REPORT_DIR)/clock_spread.log || { echo "clock-spread-bad: run make clock-spread first"; exit 1; }
+	rm -rf $(CLOCK_SPREAD_BAD)
+	mkdir -p $(CLOCK_SPREAD_BAD)
+	$(PYTHON) scripts/clock_spread.py --max $(CLOCK_SPREAD_MAX) $(REPORT_DIR)/clock_spread.log
+	awk '/^SPREAD / {low = $$4} /^LATEST / && !moved {$$2 = sprintf("%.3f", low + 0.26); moved = 1} {print}' \
+	  $(REPORT_DIR)/clock_spread.log >$(CLOCK_SPREAD_BAD)/moved.log
+	$(call clock_spread_fails,moved,FAIL clk register spread at the slow corner 0.260 ns)
+	grep -v '^BRANCHES ' $(REPORT_DIR)/clock_spread.log >$(CLOCK_SPREAD_BAD)/cut.log
+	$(call clock_spread_fails,cut,no BRANCHES line: the log is cut off)
+	{ cat $(REPORT_DIR)/clock_spread.log; echo 'LATEST 2.177 ns, 10 levels'; } >$(CLOCK_SPREAD_BAD)/unparsed.log
+	$(call clock_spread_fails,unparsed,unparsed line: LATEST 2.177 ns$(comma) 10 levels)
+	{ grep '^SESSION ' $(REPORT_DIR)/clock_spread.log; echo 'ERROR no clk register found'; } >$(CLOCK_SPREAD_BAD)/error.log
+	$(call clock_spread_fails,error,ERROR no clk register found)
+	@echo "clock-spread-bad: the moved register, the cut-off log, the unparsed line and the session error fail"
 
 # every gated branch of both clocks at the slow and the fast corner: gate,
 # place, input arrival, branch delay, registers and extent, with the register
