@@ -254,8 +254,10 @@ clock-spread-bad:
 
 # every gated branch of both clocks at the slow and the fast corner: gate,
 # place, input arrival, branch delay, registers and extent, with the register
-# spread of each clock and the ctl_clk mean against the clk mean
+# spread of each clock and the ctl_clk mean against the clk mean, which
+# must lie within BRANCH_OFFSET_MAX ns of it at both corners
 BRANCH_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+BRANCH_OFFSET_MAX ?= 0.10
 .PHONY: branch-table branch-table-bad
 branch-table:
 	@test -n "$(REPORT_DEF)" || { echo "branch-table: no layout in $(FLOW_RESULTS)"; exit 1; }
@@ -271,12 +273,14 @@ branch-table:
 	done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	$(PYTHON) scripts/branch_table.py $(foreach c,$(BRANCH_CORNERS),$(REPORT_DIR)/branch_$(c).log) \
-	  --label "$(notdir $(REPORT_DEF)) of $(FLOW_RUN)" >$(REPORT_DIR)/branch_table.txt || failed=1; \
+	  --label "$(notdir $(REPORT_DEF)) of $(FLOW_RUN)" --offset-max $(BRANCH_OFFSET_MAX) \
+	  >$(REPORT_DIR)/branch_table.txt || failed=1; \
 	grep -E '^(CLOCK|OFFSET|FAIL)' $(REPORT_DIR)/branch_table.txt; \
 	test $$failed -eq 0
 
-# the table must fail on a log cut off before its count and on one with an
-# unparsed line
+# the table must fail on a log cut off before its count, on one with an
+# unparsed line and on a fast corner whose ctl_clk registers all come 0.15 ns
+# later, while the slow corner passes
 branch-table-bad:
 	@test -f $(REPORT_DIR)/branch_slow_1p08V_125C.log || { echo "branch-table-bad: run make branch-table first"; exit 1; }
 	mkdir -p build/branch-table-bad
@@ -288,7 +292,15 @@ branch-table-bad:
 	$(PYTHON) scripts/branch_table.py $(REPORT_DIR)/branch_slow_1p08V_125C.log build/branch-table-bad/unparsed.log \
 	  >build/branch-table-bad/unparsed.txt; test $$? -eq 1
 	grep -F 'unparsed line: BRANCH clk rtl gate' build/branch-table-bad/unparsed.txt
-	@echo "branch-table-bad: the cut-off log and the unparsed line are reported"
+	awk '$$1 == "BRANCH" && $$2 == "ctl_clk" { \
+	  for (field = 9; field <= 11; field++) $$field = sprintf("%.4f", $$field + 0.15); \
+	  if ($$7 >= 0) $$7 = sprintf("%.4f", $$7 + 0.15) } {print}' \
+	  $(REPORT_DIR)/branch_fast_1p32V_m40C.log >build/branch-table-bad/late.log
+	$(PYTHON) scripts/branch_table.py $(REPORT_DIR)/branch_slow_1p08V_125C.log build/branch-table-bad/late.log \
+	  --offset-max $(BRANCH_OFFSET_MAX) >build/branch-table-bad/late.txt; test $$? -eq 1
+	grep -F 'FAIL OFFSET fast: the ctl_clk register mean lies' build/branch-table-bad/late.txt
+	! grep -F 'FAIL OFFSET slow' build/branch-table-bad/late.txt
+	@echo "branch-table-bad: the cut-off log, the unparsed line and the late ctl_clk at the fast corner are reported"
 
 # Corrections of the clock balance from a routed flow run (FLOW_RUN): its
 # tree step's own estimate (balance_survey.txt) against sign-off's arrivals

@@ -2,8 +2,10 @@
 """Per-branch clock table from the slow and the fast session of
 scripts/branch_table.tcl: each gated branch with its gate, place, input
 arrival, branch delay, registers and extent at both corners, then the
-register spread and the clock means. Fails on a missing or cut-off log, an
-unparsed line, or branches that differ between the corners."""
+register spread and the clock means, with the ctl_clk register mean against
+the clk register mean at each corner judged against a bar. Fails on a missing
+or cut-off log, an unparsed line, branches that differ between the corners,
+a missing clock or an offset beyond the bar."""
 
 import argparse
 import sys
@@ -51,6 +53,7 @@ def main():
     parser.add_argument("slow")
     parser.add_argument("fast")
     parser.add_argument("--label", default="")
+    parser.add_argument("--offset-max", type=float, default=0.10, help="bar on the ctl_clk offset in ns")
     options = parser.parse_args()
 
     try:
@@ -97,10 +100,21 @@ def main():
                          f"{min(branch_means):.3f} to {max(branch_means):.3f} ({max(branch_means) - min(branch_means):.3f} apart), "
                          f"widest branch {max(row['high'] - row['low'] for row in gated):.3f}")
             print(line)
+    failed = False
     for corner in ("slow", "fast"):
-        if (corner, "ctl_clk") in means and (corner, "clk") in means:
-            print(f"OFFSET {corner}: ctl_clk register mean less clk register mean "
-                  f"{means[(corner, 'ctl_clk')] - means[(corner, 'clk')]:+.3f} ns")
+        missing = [clock for clock in ("ctl_clk", "clk") if (corner, clock) not in means]
+        if missing:
+            print(f"FAIL OFFSET {corner}: no {' and no '.join(missing)} register at the {corner} corner")
+            failed = True
+            continue
+        offset = round(means[(corner, "ctl_clk")] - means[(corner, "clk")], 3)
+        print(f"OFFSET {corner}: ctl_clk register mean less clk register mean {offset:+.3f} ns")
+        if abs(offset) > options.offset_max:
+            print(f"FAIL OFFSET {corner}: the ctl_clk register mean lies {offset:+.3f} ns from the clk register mean, "
+                  f"more than {options.offset_max:.2f} ns")
+            failed = True
+    if failed:
+        return 1
     return 0
 
 
