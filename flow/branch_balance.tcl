@@ -169,21 +169,92 @@ proc balance_measure {sink clock} {
 # 0.06 ns either way, most of all the long branches along the macros. The
 # corrections, one a sink in ns, are the sign-off arrival less the estimate
 # of an earlier routed run of the same tree, less their mean; see the file's
-# own first lines.
+# own first lines. A layout without a routed run behind it takes a file whose
+# only entry is the word none, so that a missing or emptied file never passes
+# for one without corrections.
 proc balance_load_corrections {path} {
   set ::balance_corrections [dict create]
-  if {$path eq ""} return
-  set handle [open $path]
+  set ::balance_corrections_path $path
+  set ::balance_corrections_none 0
+  if {$path eq ""} {
+    utl::error FLW 966 "no corrections file is given"
+  }
+  if {![file exists $path]} {
+    utl::error FLW 966 "no corrections file $path"
+  }
+  if {![file readable $path] || [catch {open $path} handle]} {
+    utl::error FLW 967 "cannot read the corrections file $path"
+  }
+  set none 0
   while {[gets $handle line] >= 0} {
     if {[string match "#*" $line] || [string trim $line] eq ""} continue
-    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+    if {[string trim $line] eq "none"} {
+      incr none
+      continue
+    }
+    if {![regexp {^\s*(\S+)\s+(\S+)\s*$} $line -> name value] || ![string is double -strict $value]} {
       close $handle
       utl::error FLW 964 "$path: unparsed line: $line"
     }
-    dict set ::balance_corrections [lindex $line 0] [lindex $line 1]
+    dict set ::balance_corrections $name $value
   }
   close $handle
-  utl::info FLW 965 "[dict size $::balance_corrections] branch corrections from $path"
+  if {$none && ($none > 1 || [dict size $::balance_corrections])} {
+    utl::error FLW 969 "$path: none must be the only entry of a file without corrections"
+  }
+  if {!$none && ![dict size $::balance_corrections]} {
+    utl::error FLW 968 "$path has no corrections and no line none"
+  }
+  set ::balance_corrections_none $none
+  if {$none} {
+    utl::info FLW 965 "no branch corrections: $path says none"
+  } else {
+    utl::info FLW 965 "[dict size $::balance_corrections] branch corrections from $path"
+  }
+}
+
+# The corrections must fit the layout: every entry a sink of the clock's
+# balance or the offset key (PORT.slow, PORT.fast) of an existing port, and
+# every gated branch of the clock named, unless the file says none. A
+# correction left over from another placement would otherwise move its
+# branch in silence, and a branch without one would be taken at its
+# uncorrected estimate.
+proc balance_check_corrections {port} {
+  set path $::balance_corrections_path
+  if {$::balance_corrections_none} {
+    utl::info FLW 957 "$port: no corrections to check against the layout"
+    return
+  }
+  set block [ord::get_db_block]
+  lassign [balance_walk $port] trunk sinks
+  set kinds [dict create]
+  foreach sink $sinks {
+    dict set kinds [string map {\\ ""} [balance_sink_name $sink]] [lindex $sink 1]
+  }
+
+  set unknown {}
+  foreach name [dict keys $::balance_corrections] {
+    if {[dict exists $kinds $name]} continue
+    if {[regexp {^(.+)\.(slow|fast)$} $name -> key] && [$block findBTerm $key] ne "NULL"} continue
+    lappend unknown $name
+  }
+  if {[llength $unknown]} {
+    utl::error FLW 954 "$path: entries without a sink of $port or a port in the layout:\
+      [join [lrange $unknown 0 4] {, }] ([llength $unknown] in all)"
+  }
+
+  set unnamed {}
+  set branches 0
+  dict for {name kind} $kinds {
+    if {$kind ni {gate nested}} continue
+    incr branches
+    if {![dict exists $::balance_corrections $name]} { lappend unnamed $name }
+  }
+  if {[llength $unnamed]} {
+    utl::error FLW 955 "$path: gated branches of $port without an entry:\
+      [join [lrange $unnamed 0 4] {, }] ([llength $unnamed] of $branches)"
+  }
+  utl::info FLW 956 "$port: the corrections name every one of its $branches gated branches and no other name"
 }
 
 # every sink of the clock with its registers' estimate, uncorrected, for the

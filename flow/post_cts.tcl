@@ -8,6 +8,7 @@ size_clock_trunk clk
 # against the registers that they will have after it.
 source $::env(MBE_FLOW)/branch_balance.tcl
 balance_load_corrections $::env(MBE_BALANCE_CORRECTIONS)
+balance_check_corrections clk
 lassign [balance_survey clk clk] trunk measures
 set window [balance_window $measures $::env(MBE_BALANCE_WINDOW)]
 
