@@ -337,8 +337,9 @@ balance-corrections-bad:
 # every entry a sink of the balance or the offset key of a port, and every
 # gated branch named, unless the file says none.
 CORRECTIONS_DEF ?= $(FLOW_RESULTS)/4_cts.def
-CORRECTIONS_FILE ?= flow/balance_corrections.txt
+CORRECTIONS_FILE ?= $(or $(MBE_CORRECTIONS),flow/balance_corrections.txt)
 CORRECTIONS_BAD = build/corrections-check-bad
+CORRECTIONS_BAD_SOURCE = flow/balance_corrections.txt
 
 define corrections_session
 	MBE_DEF=$(CORRECTIONS_DEF) MBE_LEFS="$(FLOW_LEFS)" MBE_FLOW=$(abspath flow) MBE_BALANCE_CORRECTIONS=$(1) \
@@ -352,10 +353,11 @@ corrections-check:
 	$(call corrections_session,$(CORRECTIONS_FILE),$(REPORT_DIR)/corrections_check.log); status=$$?; \
 	grep -E '^\[(INFO|ERROR) FLW-|^ERROR|^CORRECTIONS' $(REPORT_DIR)/corrections_check.log; test $$status -eq 0
 
-# the check must pass the file and one that says none, and stop on a file
-# that names a gate the layout lacks, one that names the offset key of a
-# missing port, one without a gate line, one with comments alone, a missing
-# file, one with none among its entries and one with an unparsed line
+# On a layout of release 1.8, the check must pass its file and one that says
+# none, and stop on copies of the file that name a gate the layout lacks or
+# the offset key of a missing port, one without a gate line, one with
+# comments alone, one with none among its entries, one with an unparsed line
+# and on a missing file.
 define corrections_fails
 	$(call corrections_session,$(CORRECTIONS_BAD)/$(1).txt,$(CORRECTIONS_BAD)/$(1).log); test $$? -ne 0
 	grep -F '$(2)' $(CORRECTIONS_BAD)/$(1).log
@@ -365,26 +367,26 @@ corrections-check-bad:
 	@test -f $(CORRECTIONS_DEF) || { echo "corrections-check-bad: no layout $(CORRECTIONS_DEF)"; exit 1; }
 	rm -rf $(CORRECTIONS_BAD)
 	mkdir -p $(CORRECTIONS_BAD)
-	cp $(CORRECTIONS_FILE) $(CORRECTIONS_BAD)/good.txt
+	cp $(CORRECTIONS_BAD_SOURCE) $(CORRECTIONS_BAD)/good.txt
 	$(call corrections_session,$(CORRECTIONS_BAD)/good.txt,$(CORRECTIONS_BAD)/good.log)
 	grep -F '[INFO FLW-0956] clk: the corrections name every one' $(CORRECTIONS_BAD)/good.log
 	printf '# no routed run behind this layout\nnone\n' >$(CORRECTIONS_BAD)/none.txt
 	$(call corrections_session,$(CORRECTIONS_BAD)/none.txt,$(CORRECTIONS_BAD)/none.log)
 	grep -F '[INFO FLW-0957] clk: no corrections to check' $(CORRECTIONS_BAD)/none.log
-	{ cat $(CORRECTIONS_FILE); echo 'u_pass0.u_phantom_gate.u_cell +0.010'; } >$(CORRECTIONS_BAD)/phantom.txt
+	{ cat $(CORRECTIONS_BAD_SOURCE); echo 'u_pass0.u_phantom_gate.u_cell +0.010'; } >$(CORRECTIONS_BAD)/phantom.txt
 	$(call corrections_fails,phantom,[ERROR FLW-0954] $(CORRECTIONS_BAD)/phantom.txt: entries without a sink of clk or a port in the layout: u_pass0.u_phantom_gate.u_cell (1 in all))
-	sed -e 's/^ctl_clk\.slow /ctl_clock.slow /' $(CORRECTIONS_FILE) >$(CORRECTIONS_BAD)/port.txt
+	sed -e 's/^ctl_clk\.slow /ctl_clock.slow /' $(CORRECTIONS_BAD_SOURCE) >$(CORRECTIONS_BAD)/port.txt
 	grep -q '^ctl_clock\.slow ' $(CORRECTIONS_BAD)/port.txt
 	$(call corrections_fails,port,port.txt: entries without a sink of clk or a port in the layout: ctl_clock.slow (1 in all))
-	grep -v '^u_stall_count\.u_snapshot_gate\.u_cell ' $(CORRECTIONS_FILE) >$(CORRECTIONS_BAD)/removed.txt
-	! cmp -s $(CORRECTIONS_FILE) $(CORRECTIONS_BAD)/removed.txt
+	grep -v '^u_stall_count\.u_snapshot_gate\.u_cell ' $(CORRECTIONS_BAD_SOURCE) >$(CORRECTIONS_BAD)/removed.txt
+	! cmp -s $(CORRECTIONS_BAD_SOURCE) $(CORRECTIONS_BAD)/removed.txt
 	$(call corrections_fails,removed,removed.txt: gated branches of clk without an entry: u_stall_count.u_snapshot_gate.u_cell (1 of 211))
-	grep '^#' $(CORRECTIONS_FILE) >$(CORRECTIONS_BAD)/empty.txt
+	grep '^#' $(CORRECTIONS_BAD_SOURCE) >$(CORRECTIONS_BAD)/empty.txt
 	$(call corrections_fails,empty,[ERROR FLW-0968] $(CORRECTIONS_BAD)/empty.txt has no corrections and no line none)
 	$(call corrections_fails,missing,[ERROR FLW-0966] no corrections file $(CORRECTIONS_BAD)/missing.txt)
-	{ cat $(CORRECTIONS_FILE); echo none; } >$(CORRECTIONS_BAD)/mixed.txt
+	{ cat $(CORRECTIONS_BAD_SOURCE); echo none; } >$(CORRECTIONS_BAD)/mixed.txt
 	$(call corrections_fails,mixed,[ERROR FLW-0969] $(CORRECTIONS_BAD)/mixed.txt: none must be the only entry)
-	{ cat $(CORRECTIONS_FILE); echo 'u_regs.u_active_gate.u_cell'; } >$(CORRECTIONS_BAD)/unparsed.txt
+	{ cat $(CORRECTIONS_BAD_SOURCE); echo 'u_regs.u_active_gate.u_cell'; } >$(CORRECTIONS_BAD)/unparsed.txt
 	$(call corrections_fails,unparsed,[ERROR FLW-0964] $(CORRECTIONS_BAD)/unparsed.txt: unparsed line: u_regs.u_active_gate.u_cell)
 	@echo "corrections-check-bad: the file and none pass, and every bad file stops the check"
 
