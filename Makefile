@@ -229,21 +229,53 @@ clock-levels:
 
 # the clk register spread at the slow corner: the earliest and latest
 # registers with their clock gates and tree depth, and the spread between
-# and within the gated branches; a report without a bar
-.PHONY: clock-spread
+# and within the gated branches, judged against CLOCK_SPREAD_MAX ns
+CLOCK_SPREAD_MAX ?= 0.25
+.PHONY: clock-spread clock-spread-bad
 clock-spread:
 	@test -n "$(REPORT_DEF)" || { echo "clock-spread: no layout in $(FLOW_RESULTS)"; exit 1; }
 	mkdir -p $(REPORT_DIR)
 	$(REPORT_SESSION) MBE_LIBS="$(call report_libs,slow_1p08V_125C)" MBE_SPEF="$(call report_spef,slow_1p08V_125C)" \
 	  MBE_SDC=constraints/mbe_func.sdc openroad -exit -no_init -threads 1 scripts/clock_spread.tcl \
-	  >$(REPORT_DIR)/clock_spread.log 2>&1
-	grep -E '^(SPREAD|EARLIEST|LATEST|DEPTH|BRANCH|BRANCHES) ' $(REPORT_DIR)/clock_spread.log >$(REPORT_DIR)/clock_spread.txt
-	grep -E '^(SPREAD|BRANCHES) ' $(REPORT_DIR)/clock_spread.txt
+	  >$(REPORT_DIR)/clock_spread.log 2>&1; status=$$?; \
+	grep -E '^(SPREAD|EARLIEST|LATEST|DEPTH|BRANCH|BRANCHES) ' $(REPORT_DIR)/clock_spread.log >$(REPORT_DIR)/clock_spread.txt; \
+	grep -E '^(SPREAD|BRANCHES) ' $(REPORT_DIR)/clock_spread.txt; \
+	$(PYTHON) scripts/clock_spread.py --max $(CLOCK_SPREAD_MAX) $(REPORT_DIR)/clock_spread.log || exit 1; \
+	test $$status -eq 0 || { echo "FAIL the clock spread session ended with $$status"; exit 1; }
+
+# the judge must pass the session's log and fail on copies of it with the
+# latest register moved to 0.26 ns after the earliest, cut off before the
+# branch count, with an unparsed line and with an error of the session
+CLOCK_SPREAD_BAD = build/clock-spread-bad
+
+define clock_spread_fails
+	$(PYTHON) scripts/clock_spread.py --max $(CLOCK_SPREAD_MAX) $(CLOCK_SPREAD_BAD)/$(1).log \
+	  >$(CLOCK_SPREAD_BAD)/$(1).txt; test $$? -eq 1
+	grep -F '$(2)' $(CLOCK_SPREAD_BAD)/$(1).txt
+endef
+
+clock-spread-bad:
+	@test -f $(REPORT_DIR)/clock_spread.log || { echo "clock-spread-bad: run make clock-spread first"; exit 1; }
+	rm -rf $(CLOCK_SPREAD_BAD)
+	mkdir -p $(CLOCK_SPREAD_BAD)
+	$(PYTHON) scripts/clock_spread.py --max $(CLOCK_SPREAD_MAX) $(REPORT_DIR)/clock_spread.log
+	awk '/^SPREAD / {low = $$4} /^LATEST / && !moved {$$2 = sprintf("%.3f", low + 0.26); moved = 1} {print}' \
+	  $(REPORT_DIR)/clock_spread.log >$(CLOCK_SPREAD_BAD)/moved.log
+	$(call clock_spread_fails,moved,FAIL clk register spread at the slow corner 0.260 ns)
+	grep -v '^BRANCHES ' $(REPORT_DIR)/clock_spread.log >$(CLOCK_SPREAD_BAD)/cut.log
+	$(call clock_spread_fails,cut,no BRANCHES line: the log is cut off)
+	{ cat $(REPORT_DIR)/clock_spread.log; echo 'LATEST 2.177 ns, 10 levels'; } >$(CLOCK_SPREAD_BAD)/unparsed.log
+	$(call clock_spread_fails,unparsed,unparsed line: LATEST 2.177 ns$(comma) 10 levels)
+	{ grep '^SESSION ' $(REPORT_DIR)/clock_spread.log; echo 'ERROR no clk register found'; } >$(CLOCK_SPREAD_BAD)/error.log
+	$(call clock_spread_fails,error,ERROR no clk register found)
+	@echo "clock-spread-bad: the moved register, the cut-off log, the unparsed line and the session error fail"
 
 # every gated branch of both clocks at the slow and the fast corner: gate,
 # place, input arrival, branch delay, registers and extent, with the register
-# spread of each clock and the ctl_clk mean against the clk mean
+# spread of each clock and the ctl_clk mean against the clk mean, which
+# must lie within BRANCH_OFFSET_MAX ns of it at both corners
 BRANCH_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+BRANCH_OFFSET_MAX ?= 0.10
 .PHONY: branch-table branch-table-bad
 branch-table:
 	@test -n "$(REPORT_DEF)" || { echo "branch-table: no layout in $(FLOW_RESULTS)"; exit 1; }
@@ -259,12 +291,14 @@ branch-table:
 	done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	$(PYTHON) scripts/branch_table.py $(foreach c,$(BRANCH_CORNERS),$(REPORT_DIR)/branch_$(c).log) \
-	  --label "$(notdir $(REPORT_DEF)) of $(FLOW_RUN)" >$(REPORT_DIR)/branch_table.txt || failed=1; \
+	  --label "$(notdir $(REPORT_DEF)) of $(FLOW_RUN)" --offset-max $(BRANCH_OFFSET_MAX) \
+	  >$(REPORT_DIR)/branch_table.txt || failed=1; \
 	grep -E '^(CLOCK|OFFSET|FAIL)' $(REPORT_DIR)/branch_table.txt; \
 	test $$failed -eq 0
 
-# the table must fail on a log cut off before its count and on one with an
-# unparsed line
+# the table must fail on a log cut off before its count, on one with an
+# unparsed line and on a fast corner whose ctl_clk registers all come 0.15 ns
+# later, while the slow corner passes
 branch-table-bad:
 	@test -f $(REPORT_DIR)/branch_slow_1p08V_125C.log || { echo "branch-table-bad: run make branch-table first"; exit 1; }
 	mkdir -p build/branch-table-bad
@@ -276,7 +310,15 @@ branch-table-bad:
 	$(PYTHON) scripts/branch_table.py $(REPORT_DIR)/branch_slow_1p08V_125C.log build/branch-table-bad/unparsed.log \
 	  >build/branch-table-bad/unparsed.txt; test $$? -eq 1
 	grep -F 'unparsed line: BRANCH clk rtl gate' build/branch-table-bad/unparsed.txt
-	@echo "branch-table-bad: the cut-off log and the unparsed line are reported"
+	awk '$$1 == "BRANCH" && $$2 == "ctl_clk" { \
+	  for (field = 9; field <= 11; field++) $$field = sprintf("%.4f", $$field + 0.15); \
+	  if ($$7 >= 0) $$7 = sprintf("%.4f", $$7 + 0.15) } {print}' \
+	  $(REPORT_DIR)/branch_fast_1p32V_m40C.log >build/branch-table-bad/late.log
+	$(PYTHON) scripts/branch_table.py $(REPORT_DIR)/branch_slow_1p08V_125C.log build/branch-table-bad/late.log \
+	  --offset-max $(BRANCH_OFFSET_MAX) >build/branch-table-bad/late.txt; test $$? -eq 1
+	grep -F 'FAIL OFFSET fast: the ctl_clk register mean lies' build/branch-table-bad/late.txt
+	! grep -F 'FAIL OFFSET slow' build/branch-table-bad/late.txt
+	@echo "branch-table-bad: the cut-off log, the unparsed line and the late ctl_clk at the fast corner are reported"
 
 # Corrections of the clock balance from a routed flow run (FLOW_RUN): its
 # tree step's own estimate (balance_survey.txt) against sign-off's arrivals
@@ -307,6 +349,64 @@ balance-corrections-bad:
 	  --run bad >/dev/null 2>build/balance-corrections-bad/missing.txt; test $$? -eq 1
 	grep -F 'FAIL gate u_geometry.u_output_gate.u_cell is not in' build/balance-corrections-bad/missing.txt
 	@echo "balance-corrections-bad: the unparsed survey line and the missing gate are reported"
+
+# The corrections file against the clk tree of a flow run's layout
+# (CORRECTIONS_DEF), checked as the tree step checks it before the balance:
+# every entry a sink of the balance or the offset key of a port, and every
+# gated branch named, unless the file says none.
+CORRECTIONS_DEF ?= $(FLOW_RESULTS)/4_cts.def
+CORRECTIONS_FILE ?= $(or $(MBE_CORRECTIONS),flow/balance_corrections.txt)
+CORRECTIONS_BAD = build/corrections-check-bad
+CORRECTIONS_BAD_SOURCE = flow/balance_corrections.txt
+
+define corrections_session
+	MBE_DEF=$(CORRECTIONS_DEF) MBE_LEFS="$(FLOW_LEFS)" MBE_FLOW=$(abspath flow) MBE_BALANCE_CORRECTIONS=$(1) \
+	  openroad -exit -no_init -threads 1 scripts/corrections_check.tcl >$(2) 2>&1
+endef
+
+.PHONY: corrections-check corrections-check-bad
+corrections-check:
+	@test -f $(CORRECTIONS_DEF) || { echo "corrections-check: no layout $(CORRECTIONS_DEF)"; exit 1; }
+	mkdir -p $(REPORT_DIR)
+	$(call corrections_session,$(CORRECTIONS_FILE),$(REPORT_DIR)/corrections_check.log); status=$$?; \
+	grep -E '^\[(INFO|ERROR) FLW-|^ERROR|^CORRECTIONS' $(REPORT_DIR)/corrections_check.log; test $$status -eq 0
+
+# On a layout of release 1.8, the check must pass its file and one that says
+# none, and stop on copies of the file that name a gate the layout lacks or
+# the offset key of a missing port, one without a gate line, one with
+# comments alone, one with none among its entries, one with an unparsed line
+# and on a missing file.
+define corrections_fails
+	$(call corrections_session,$(CORRECTIONS_BAD)/$(1).txt,$(CORRECTIONS_BAD)/$(1).log); test $$? -ne 0
+	grep -F '$(2)' $(CORRECTIONS_BAD)/$(1).log
+endef
+
+corrections-check-bad:
+	@test -f $(CORRECTIONS_DEF) || { echo "corrections-check-bad: no layout $(CORRECTIONS_DEF)"; exit 1; }
+	rm -rf $(CORRECTIONS_BAD)
+	mkdir -p $(CORRECTIONS_BAD)
+	cp $(CORRECTIONS_BAD_SOURCE) $(CORRECTIONS_BAD)/good.txt
+	$(call corrections_session,$(CORRECTIONS_BAD)/good.txt,$(CORRECTIONS_BAD)/good.log)
+	grep -F '[INFO FLW-0956] clk: the corrections name every one' $(CORRECTIONS_BAD)/good.log
+	printf '# no routed run behind this layout\nnone\n' >$(CORRECTIONS_BAD)/none.txt
+	$(call corrections_session,$(CORRECTIONS_BAD)/none.txt,$(CORRECTIONS_BAD)/none.log)
+	grep -F '[INFO FLW-0957] clk: no corrections to check' $(CORRECTIONS_BAD)/none.log
+	{ cat $(CORRECTIONS_BAD_SOURCE); echo 'u_pass0.u_phantom_gate.u_cell +0.010'; } >$(CORRECTIONS_BAD)/phantom.txt
+	$(call corrections_fails,phantom,[ERROR FLW-0954] $(CORRECTIONS_BAD)/phantom.txt: entries without a sink of clk or a port in the layout: u_pass0.u_phantom_gate.u_cell (1 in all))
+	sed -e 's/^ctl_clk\.slow /ctl_clock.slow /' $(CORRECTIONS_BAD_SOURCE) >$(CORRECTIONS_BAD)/port.txt
+	grep -q '^ctl_clock\.slow ' $(CORRECTIONS_BAD)/port.txt
+	$(call corrections_fails,port,port.txt: entries without a sink of clk or a port in the layout: ctl_clock.slow (1 in all))
+	grep -v '^u_stall_count\.u_snapshot_gate\.u_cell ' $(CORRECTIONS_BAD_SOURCE) >$(CORRECTIONS_BAD)/removed.txt
+	! cmp -s $(CORRECTIONS_BAD_SOURCE) $(CORRECTIONS_BAD)/removed.txt
+	$(call corrections_fails,removed,removed.txt: gated branches of clk without an entry: u_stall_count.u_snapshot_gate.u_cell (1 of 211))
+	grep '^#' $(CORRECTIONS_BAD_SOURCE) >$(CORRECTIONS_BAD)/empty.txt
+	$(call corrections_fails,empty,[ERROR FLW-0968] $(CORRECTIONS_BAD)/empty.txt has no corrections and no line none)
+	$(call corrections_fails,missing,[ERROR FLW-0966] no corrections file $(CORRECTIONS_BAD)/missing.txt)
+	{ cat $(CORRECTIONS_BAD_SOURCE); echo none; } >$(CORRECTIONS_BAD)/mixed.txt
+	$(call corrections_fails,mixed,[ERROR FLW-0969] $(CORRECTIONS_BAD)/mixed.txt: none must be the only entry)
+	{ cat $(CORRECTIONS_BAD_SOURCE); echo 'u_regs.u_active_gate.u_cell'; } >$(CORRECTIONS_BAD)/unparsed.txt
+	$(call corrections_fails,unparsed,[ERROR FLW-0964] $(CORRECTIONS_BAD)/unparsed.txt: unparsed line: u_regs.u_active_gate.u_cell)
+	@echo "corrections-check-bad: the file and none pass, and every bad file stops the check"
 
 # setup endpoints within PATH_SLACK_MAX ns of failing at the slow corner in
 # func, at the clk period MBE_CLK_PERIOD (the SDC's default when unset),
