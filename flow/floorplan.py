@@ -49,7 +49,7 @@ def read_settings(path):
         text = handle.read().replace("\\\n", " ")
     for line in text.splitlines():
         line = line.split("#", 1)[0].strip()
-        if not line:
+        if not line or line.startswith("include "):
             continue
         found = re.fullmatch(r"(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)", line)
         if not found:

@@ -33,11 +33,8 @@ export MBE_CHECK_HISTORY_CHANNEL = 100.0 120.0
 # clock period of the flow, ns
 export MBE_FLOW_PERIOD = 10
 
-# SRAM clock leads over their capture and input registers (ns, slow corner)
-export MBE_SRAM_LEADS = pass0.history0 0 0 pass0.history1 0 0 \
-	pass0.sumstore0 0 0 pass0.sumstore1 0 0 \
-	pass1.history0 0 0 pass1.history1 0 0 \
-	pass1.sumstore0 0 0 pass1.sumstore1 0 0
+# SRAM clock lead floors, generated from a routed run of the derivative
+include $(dir $(lastword $(MAKEFILE_LIST)))mbe_compact_leads.mk
 
 # per-branch corrections of the balance estimate
 export MBE_CORRECTIONS = flow/balance_corrections_compact.txt
