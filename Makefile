@@ -104,6 +104,55 @@ check-floorplan-bad:
 	done <tests/cases/floorplan_bad/expected.txt
 	@echo "check-floorplan-bad: every planted fault reported"
 
+# Release 1.8 rebuilt from main must equal run m13, the release 1.8 layout,
+# by the digests of its DEF files in DEF_REFERENCE, which make def-reference
+# writes from a flow run (DEF_REFERENCE_RUN). The compare applies to the
+# release 1.8 block alone, and must fail on a DEF with one cell moved.
+DEF_REFERENCE = tests/fixtures/release_1.8/def_digests.txt
+DEF_REFERENCE_RUN ?=
+DEF_STAGES ?= 3_place 6_final
+DEF_BAD = build/def-compare-bad
+
+.PHONY: def-reference def-compare def-compare-bad
+def-reference:
+	@test -n "$(DEF_REFERENCE_RUN)" || { echo "def-reference: name the flow run as DEF_REFERENCE_RUN"; exit 1; }
+	$(PYTHON) scripts/def_digest.py --reference $(DEF_REFERENCE) --write $(DEF_REFERENCE_RUN) \
+	  --results build/flow/$(DEF_REFERENCE_RUN)/results/ihp-sg13g2/mbe/base $(addprefix --stage ,3_place 6_final)
+
+def-compare:
+	@test "$(MBE_PRODUCT)" = mbe || { echo "def-compare: the digests are release 1.8's, and $(FLOW_RUN) holds $(MBE_PRODUCT)"; exit 1; }
+	$(PYTHON) scripts/def_digest.py --reference $(DEF_REFERENCE) --results $(FLOW_RESULTS) $(addprefix --stage ,$(DEF_STAGES))
+
+def-compare-bad:
+	@test -f $(FLOW_RESULTS)/3_place.def || { echo "def-compare-bad: no placed layout in $(FLOW_RESULTS)"; exit 1; }
+	rm -rf $(DEF_BAD)
+	mkdir -p $(DEF_BAD)
+	awk '/^COMPONENTS/ {inside = 1} inside && !done && / PLACED \( / {sub(/ PLACED \( [0-9]+ /, " PLACED ( 480 "); done = 1} {print}' \
+	  $(FLOW_RESULTS)/3_place.def >$(DEF_BAD)/3_place.def
+	! cmp -s $(FLOW_RESULTS)/3_place.def $(DEF_BAD)/3_place.def
+	$(PYTHON) scripts/def_digest.py --reference $(DEF_REFERENCE) --results $(DEF_BAD) --stage 3_place >$(DEF_BAD)/compare.txt; \
+	  test $$? -eq 1
+	grep -E '^FAIL 3_place: [0-9a-f]{16} differs from aa256434cf0461e6$$' $(DEF_BAD)/compare.txt
+	@echo "def-compare-bad: the moved cell is reported"
+
+# The floorplan script must stop on a netlist that fills the derivative's
+# frozen core above its guard: the synthesized netlist with 8,000 delay
+# cells more (about 130,000 um2) in the top module.
+FLOORPLAN_GUARD_BAD = build/floorplan-guard-bad
+.PHONY: floorplan-guard-bad
+floorplan-guard-bad: $(FLOW_NETLIST)
+	rm -rf $(FLOORPLAN_GUARD_BAD)
+	mkdir -p $(FLOORPLAN_GUARD_BAD)
+	awk '/^module mbe[ (]/ {top = 1} top && /^endmodule/ {for (i = 0; i < 8000; i++) print "  sg13g2_dlygate4sd3_1 guard_" i " ();"; top = 0} {print}' \
+	  $(FLOW_NETLIST) >$(FLOORPLAN_GUARD_BAD)/mbe.v
+	$(PYTHON) flow/floorplan.py --netlist $(FLOORPLAN_GUARD_BAD)/mbe.v --settings flow/settings/mbe_compact.mk \
+	  --liberty $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --cell-lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(foreach cell,RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,--macro-lef $(FLOW_PLATFORM)/lef/$(cell).lef) \
+	  --pin-order flow/pin_order.txt --out $(FLOORPLAN_GUARD_BAD)/floorplan >$(FLOORPLAN_GUARD_BAD)/floorplan.log 2>&1; \
+	  test $$? -ne 0
+	grep -E '^the netlist fills 7[3-9]\.[0-9]% of the frozen core, outside 67% to 73%$$' $(FLOORPLAN_GUARD_BAD)/floorplan.log
+	@echo "floorplan-guard-bad: the overfilled netlist is stopped"
+
 # continuous integration: the model and its cases, the bench with mutants and
 # coverage, the bench at the grade 125 period, the bench again in the simulator with the RTL's assertions live,
 # the four-state reset check, the unit test of the stall counter,
