@@ -161,9 +161,10 @@ floorplan-guard-bad: $(FLOW_NETLIST)
 # checks, the setup unit at the range extremes with its narrower copy, and
 # the others
 # that need no layout, then the
-# flow through placement with its checks, the placed netlist with its
-# stitched chains proved equal to the RTL, and the early sign-off on the
-# placed layout in both grades
+# flow through placement of both products with their checks, release 1.8's
+# placement against its digest, the placed netlists with their stitched
+# chains proved equal to the RTL, and the early sign-off on each placed
+# layout, release 1.8's in both grades
 .PHONY: ci ci-function
 ci-function:
 	cd model && $(PYTHON) test_model.py
@@ -189,9 +190,19 @@ ci-function:
 	$(MAKE) views-guard-bad
 
 ci: ci-function place check-floorplan check-floorplan-bad check-flow
+	$(MAKE) def-compare DEF_STAGES=3_place
+	$(MAKE) def-compare-bad
+	$(MAKE) floorplan-guard-bad
 	$(MAKE) equivalence EQUIV_NETLIST=$(FLOW_RESULTS)/3_place.v EQUIV_SCAN=1 EQUIV_DIR=$(FLOW_WORK)/equivalence
 	signoff run signoff/mbe.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff/ci-early
 	signoff run signoff/mbe125.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff/ci-early125
+	$(MAKE) FLOW_RUN=compact MBE_PRODUCT=mbe_compact place
+	$(MAKE) FLOW_RUN=compact check-floorplan
+	$(MAKE) FLOW_RUN=compact check-flow
+	$(MAKE) equivalence EQUIV_NETLIST=build/flow/compact/results/ihp-sg13g2/mbe/base/3_place.v EQUIV_SCAN=1 \
+	  EQUIV_DIR=build/flow/compact/equivalence
+	signoff run signoff/mbe_compact.toml --early build/flow/compact/results/ihp-sg13g2/mbe/base/3_place.def \
+	  --out build/signoff/ci-early-compact
 
 # the README's picture, reduced from the flow's picture of the layout
 LAYOUT_PICTURE ?= $(firstword $(wildcard $(FLOW_WORK)/layout.png) $(FLOW_WORK)/place.png)
@@ -372,14 +383,19 @@ branch-table-bad:
 # Corrections of the clock balance from a routed flow run (FLOW_RUN): its
 # tree step's own estimate (balance_survey.txt) against sign-off's arrivals
 # in the branch table of make branch-table on the same run. The file is read
-# by the tree step of the next run.
+# by the tree step of the next run. With BALANCE_DAMPING below 1 the new
+# value moves only that share of the way from the corrections that built the
+# run (BALANCE_BUILT, the product's file).
 BALANCE_CORRECTIONS_OUT ?= $(MBE_CORRECTIONS)
+BALANCE_DAMPING ?= 1
+BALANCE_BUILT ?= $(MBE_CORRECTIONS)
 .PHONY: balance-corrections balance-corrections-bad
 balance-corrections:
 	@test -f $(FLOW_WORK)/balance_survey.txt || { echo "balance-corrections: no survey in $(FLOW_WORK)"; exit 1; }
 	$(PYTHON) scripts/balance_corrections.py --survey $(FLOW_WORK)/balance_survey.txt \
 	  --branches $(REPORT_DIR)/branch_slow_1p08V_125C.log --fast-branches $(REPORT_DIR)/branch_fast_1p32V_m40C.log \
-	  --run $(FLOW_RUN) >build/balance_corrections.txt
+	  --run $(FLOW_RUN) $(if $(filter-out 1,$(BALANCE_DAMPING)),--built $(BALANCE_BUILT) --damping $(BALANCE_DAMPING)) \
+	  >build/balance_corrections.txt
 	mv build/balance_corrections.txt $(BALANCE_CORRECTIONS_OUT)
 
 # the corrections must fail on a survey with an unparsed line and on a branch
@@ -1041,56 +1057,83 @@ mutant29-proof-bad:
 	grep -qF 'failed assertion mutant29_harness.mutant_valid' $(MUTANT29_DIR)/free_input.log
 	@echo "mutant29-proof-bad: both variants fail with a counterexample"
 
-# The whole sign-off, outside CI: synthesis and the flow to GDS in a run of
-# its own, from nothing, then the sign-off command in both grades and the
-# project's own checks on that layout, in each grade where a check depends
-# on the period (hand-off and clock reports, power classes, access counts and
-# energy, path classes). Every verdict is collected in one file, and the
-# target fails unless the command says SIGNOFF PASS and every check passes.
-# The hand-off views carry sign-off's extraction, but the command's faults
-# plant theirs in the views, so the extraction runs alone first and the
-# views are built from it before the whole run.
+# The whole sign-off, outside CI: synthesis, then the flow to GDS of both
+# products side by side, each in a run of its own from nothing, then the
+# sign-off command with its three configurations side by side (release 1.8
+# in both grades, the derivative at 100 MHz) and the project's own checks on
+# each layout with its own settings, in each grade where a check depends on
+# the period. Release 1.8's placed and final DEF must equal run m13's. Every
+# verdict is collected in one file, and the target fails unless each
+# configuration says SIGNOFF PASS and every check passes. The hand-off views
+# carry sign-off's extraction, but the command's faults plant theirs in the
+# views, so the extraction runs alone first and the views are built from it
+# before the whole run.
 SIGNOFF_RUN ?= signoff
 SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_RUN)
 SIGNOFF_OUT125 ?= build/signoff/$(SIGNOFF_RUN)-125
-# both configurations run side by side, each on half the machine
-SIGNOFF_JOBS ?= 7
+SIGNOFF_COMPACT_RUN ?= $(SIGNOFF_RUN)-compact
+SIGNOFF_OUT_COMPACT ?= build/signoff/$(SIGNOFF_COMPACT_RUN)
+# the three configurations run side by side, on five jobs each
+SIGNOFF_JOBS ?= 5
 SIGNOFF_LOGS = build/signoff/$(SIGNOFF_RUN)-logs
 SIGNOFF_PARASITICS = build/signoff/$(SIGNOFF_RUN)-parasitics
+SIGNOFF_PARASITICS_COMPACT = build/signoff/$(SIGNOFF_COMPACT_RUN)-parasitics
 # relative, so that the faults of the sign-off plant their inputs in its copy
 SIGNOFF_RESULTS = build/flow/$(SIGNOFF_RUN)/results/ihp-sg13g2/mbe/base
+SIGNOFF_RESULTS_COMPACT = build/flow/$(SIGNOFF_COMPACT_RUN)/results/ihp-sg13g2/mbe/base
 SIGNOFF_COUNTS = build/signoff/$(SIGNOFF_RUN)-sram-counts
 SIGNOFF_COUNTS125 = build/signoff/$(SIGNOFF_RUN)-125-sram-counts
+SIGNOFF_REPORTS_COMPACT = build/reports/$(SIGNOFF_COMPACT_RUN)
 
 define signoff_step
 	$(2) >$(SIGNOFF_LOGS)/$(1).log 2>&1; status=$$?; \
-	printf '%-18s %s  %s\n' $(1) $$(test $$status -eq 0 && echo PASS || echo FAIL) \
+	printf '%-26s %s  %s\n' $(1) $$(test $$status -eq 0 && echo PASS || echo FAIL) \
 	  "$$(grep -v '^make' $(SIGNOFF_LOGS)/$(1).log | tail -1)" >>$(SIGNOFF_LOGS)/verdicts.txt
 endef
 
-# one configuration of the sign-off command on the layout, its verdict as a step
+# one configuration of the sign-off command on a layout, its verdict as a step
 define signoff_config
-	signoff run $(2) -D results=$(SIGNOFF_RESULTS) -j $(SIGNOFF_JOBS) --out $(3) \
+	signoff run $(2) -D results=$(4) -j $(SIGNOFF_JOBS) --out $(3) \
 	  >$(SIGNOFF_LOGS)/$(1).log 2>&1; \
 	verdict=$$(tail -1 $(SIGNOFF_LOGS)/$(1).log); \
-	printf '%-18s %s  %s\n' $(1) $$(case "$$verdict" in "SIGNOFF PASS"*) echo PASS;; *) echo FAIL;; esac) \
+	printf '%-26s %s  %s\n' $(1) $$(case "$$verdict" in "SIGNOFF PASS"*) echo PASS;; *) echo FAIL;; esac) \
 	  "$$verdict" >>$(SIGNOFF_LOGS)/verdicts.txt
 endef
 
-.PHONY: signoff
+# a flow to GDS with its log, failing the sign-off at once if it stops
+define signoff_flow
+	$(MAKE) FLOW_RUN=$(1) MBE_PRODUCT=$(2) gds >$(SIGNOFF_LOGS)/flow-$(1).log 2>&1 \
+	  || { tail -20 $(SIGNOFF_LOGS)/flow-$(1).log; exit 1; }
+endef
+
+.PHONY: signoff signoff-compact-checks
 signoff:
-	rm -rf $(SYNTH_DIR) build/flow/$(SIGNOFF_RUN) $(SIGNOFF_LOGS) $(SIGNOFF_COUNTS) $(SIGNOFF_COUNTS125)
+	rm -rf $(SYNTH_DIR) build/flow/$(SIGNOFF_RUN) build/flow/$(SIGNOFF_COMPACT_RUN) $(SIGNOFF_LOGS) \
+	  $(SIGNOFF_COUNTS) $(SIGNOFF_COUNTS125) $(SIGNOFF_REPORTS_COMPACT)
 	mkdir -p $(SIGNOFF_LOGS)
 	: >$(SIGNOFF_LOGS)/verdicts.txt
 	$(MAKE) synth
-	$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) gds
-	$(MAKE) feeds FEEDS_DEF=$(SIGNOFF_RESULTS)/6_final.def FEEDS_OUT=build/signoff/$(SIGNOFF_RUN)-feeds.toml
-	signoff run signoff/mbe.toml --only parasitics -D results=$(SIGNOFF_RESULTS) -j $(SIGNOFF_JOBS) \
-	  --out $(SIGNOFF_PARASITICS) >$(SIGNOFF_LOGS)/parasitics.log 2>&1
+	{ $(call signoff_flow,$(SIGNOFF_RUN),mbe); } & first=$$!; \
+	{ $(call signoff_flow,$(SIGNOFF_COMPACT_RUN),mbe_compact); } & second=$$!; \
+	wait $$first; status=$$?; wait $$second && test $$status -eq 0
+	$(call signoff_step,def-compare,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) def-compare)
+	$(call signoff_step,def-compare-bad,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) def-compare-bad)
+	$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) feeds FEEDS_DEF=$(SIGNOFF_RESULTS)/6_final.def \
+	  FEEDS_OUT=build/signoff/$(SIGNOFF_RUN)-feeds.toml
+	$(MAKE) FLOW_RUN=$(SIGNOFF_COMPACT_RUN) feeds FEEDS_DEF=$(SIGNOFF_RESULTS_COMPACT)/6_final.def \
+	  FEEDS_OUT=build/signoff/$(SIGNOFF_COMPACT_RUN)-feeds.toml
+	signoff run signoff/mbe.toml --only parasitics -D results=$(SIGNOFF_RESULTS) -j 7 \
+	  --out $(SIGNOFF_PARASITICS) >$(SIGNOFF_LOGS)/parasitics.log 2>&1 & \
+	signoff run signoff/mbe_compact.toml --only parasitics -D results=$(SIGNOFF_RESULTS_COMPACT) -j 7 \
+	  --out $(SIGNOFF_PARASITICS_COMPACT) >$(SIGNOFF_LOGS)/parasitics-compact.log 2>&1 & \
+	wait
 	grep -q '^PASS  *parasitics' $(SIGNOFF_LOGS)/parasitics.log
+	grep -q '^PASS  *parasitics' $(SIGNOFF_LOGS)/parasitics-compact.log
 	$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) views VIEWS_SPEF_DIR=$(SIGNOFF_PARASITICS)/parasitics
-	{ $(call signoff_config,signoff,signoff/mbe.toml,$(SIGNOFF_OUT)); } & \
-	{ $(call signoff_config,signoff125,signoff/mbe125.toml,$(SIGNOFF_OUT125)); } & \
+	$(MAKE) FLOW_RUN=$(SIGNOFF_COMPACT_RUN) views VIEWS_SPEF_DIR=$(SIGNOFF_PARASITICS_COMPACT)/parasitics
+	{ $(call signoff_config,signoff,signoff/mbe.toml,$(SIGNOFF_OUT),$(SIGNOFF_RESULTS)); } & \
+	{ $(call signoff_config,signoff125,signoff/mbe125.toml,$(SIGNOFF_OUT125),$(SIGNOFF_RESULTS)); } & \
+	{ $(call signoff_config,signoff-compact,signoff/mbe_compact.toml,$(SIGNOFF_OUT_COMPACT),$(SIGNOFF_RESULTS_COMPACT)); } & \
 	wait
 	$(call signoff_step,xcheck,$(MAKE) xcheck)
 	$(call signoff_step,scan-flush,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) scan-flush SCAN_NETLIST=$(SIGNOFF_RESULTS)/6_final.v)
@@ -1134,8 +1177,53 @@ signoff:
 	  REPORT_SPEF_DIR=$(SIGNOFF_OUT125)/parasitics REPORT_DIR=build/reports/$(SIGNOFF_RUN)-125)
 	$(call signoff_step,balance-corrections-bad,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) balance-corrections-bad \
 	  REPORT_DIR=build/reports/$(SIGNOFF_RUN)-125)
+	$(call signoff_step,clock-spread-bad,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) clock-spread-bad)
+	$(call signoff_step,corrections-check,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) corrections-check)
+	$(call signoff_step,corrections-check-bad,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) corrections-check-bad)
+	$(MAKE) --no-print-directory signoff-compact-checks
 	@cat $(SIGNOFF_LOGS)/verdicts.txt
 	! grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/verdicts.txt
+
+# the own checks of the derivative's layout, at its 10 ns, into the verdicts
+# of make signoff
+signoff-compact-checks: export MBE_CLK_PERIOD = 10
+signoff-compact-checks:
+	$(call signoff_step,scan-flush-compact,$(MAKE) FLOW_RUN=$(SIGNOFF_COMPACT_RUN) scan-flush \
+	  SCAN_NETLIST=$(SIGNOFF_RESULTS_COMPACT)/6_final.v)
+	$(call signoff_step,reports-compact,$(MAKE) FLOW_RUN=$(SIGNOFF_COMPACT_RUN) reports \
+	  REPORT_SPEF_DIR=$(SIGNOFF_OUT_COMPACT)/parasitics)
+	$(call signoff_step,check-floorplan-compact,$(MAKE) FLOW_RUN=$(SIGNOFF_COMPACT_RUN) check-floorplan)
+	$(call signoff_step,views-check-compact,$(MAKE) FLOW_RUN=$(SIGNOFF_COMPACT_RUN) views-check \
+	  VIEWS_SPEF_DIR=$(SIGNOFF_OUT_COMPACT)/parasitics)
+	$(call signoff_step,density-compact,$(MAKE) FLOW_RUN=$(SIGNOFF_COMPACT_RUN) density)
+	$(call signoff_step,mbist-netlist-compact,$(MAKE) mbist-faults-netlist \
+	  MBIST_FAULTS_NETLIST=$(SIGNOFF_RESULTS_COMPACT)/6_final.v MBIST_FAULTS_OUT=build/mbist-faults-compact)
+	$(call signoff_step,power-report-compact,$(MAKE) power-report POWER_RUN=$(SIGNOFF_OUT_COMPACT) \
+	  POWER_RESULTS=$(SIGNOFF_RESULTS_COMPACT))
+	$(call signoff_step,energy-counts-compact,$(MAKE) energy-counts ENERGY_RUN=$(SIGNOFF_OUT_COMPACT) \
+	  SRAM_COUNTS_DIR=$(SIGNOFF_COUNTS))
+	$(call signoff_step,decap-report-compact,$(MAKE) FLOW_RUN=$(SIGNOFF_COMPACT_RUN) decap-report)
+	$(call signoff_step,spare-report-compact,$(MAKE) FLOW_RUN=$(SIGNOFF_COMPACT_RUN) spare-report)
+	$(call signoff_step,spare-report-bad-compact,$(MAKE) FLOW_RUN=$(SIGNOFF_COMPACT_RUN) spare-report-bad)
+	$(call signoff_step,clock-levels-compact,$(MAKE) FLOW_RUN=$(SIGNOFF_COMPACT_RUN) clock-levels \
+	  REPORT_SPEF_DIR=$(SIGNOFF_OUT_COMPACT)/parasitics)
+	$(call signoff_step,clock-spread-compact,$(MAKE) FLOW_RUN=$(SIGNOFF_COMPACT_RUN) clock-spread \
+	  REPORT_SPEF_DIR=$(SIGNOFF_OUT_COMPACT)/parasitics)
+	$(call signoff_step,clock-spread-bad-compact,$(MAKE) FLOW_RUN=$(SIGNOFF_COMPACT_RUN) clock-spread-bad)
+	$(call signoff_step,path-classes-compact,$(MAKE) FLOW_RUN=$(SIGNOFF_COMPACT_RUN) path-classes \
+	  REPORT_SPEF_DIR=$(SIGNOFF_OUT_COMPACT)/parasitics)
+	$(call signoff_step,branch-table-compact,$(MAKE) FLOW_RUN=$(SIGNOFF_COMPACT_RUN) branch-table \
+	  REPORT_SPEF_DIR=$(SIGNOFF_OUT_COMPACT)/parasitics)
+	$(call signoff_step,branch-table-bad-compact,$(MAKE) FLOW_RUN=$(SIGNOFF_COMPACT_RUN) branch-table-bad)
+	$(call signoff_step,sram-leads-compact,$(MAKE) FLOW_RUN=$(SIGNOFF_COMPACT_RUN) sram-leads \
+	  REPORT_SPEF_DIR=$(SIGNOFF_OUT_COMPACT)/parasitics)
+	$(call signoff_step,hold-list-compact,$(MAKE) FLOW_RUN=$(SIGNOFF_COMPACT_RUN) hold-list \
+	  REPORT_SPEF_DIR=$(SIGNOFF_OUT_COMPACT)/parasitics)
+	$(call signoff_step,corrections-check-compact,$(MAKE) FLOW_RUN=$(SIGNOFF_COMPACT_RUN) corrections-check)
+	$(call signoff_step,corrections-yield-compact,$(MAKE) FLOW_RUN=$(SIGNOFF_COMPACT_RUN) balance-corrections \
+	  BALANCE_CORRECTIONS_OUT=$(SIGNOFF_REPORTS_COMPACT)/balance_corrections.txt)
+	$(call signoff_step,corrections-compare-compact,$(MAKE) corrections-compare \
+	  CORRECTIONS_BEFORE=flow/balance_corrections_compact.txt CORRECTIONS_AFTER=$(SIGNOFF_REPORTS_COMPACT)/balance_corrections.txt)
 
 # The hand-off LEF must keep the outline and every pin of release 1.6, whose
 # outline and pins are kept in LEF_REFERENCE. make lef-reference writes that
