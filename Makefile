@@ -290,6 +290,37 @@ balance-corrections-bad:
 	grep -F 'FAIL gate u_geometry.u_output_gate.u_cell is not in' build/balance-corrections-bad/missing.txt
 	@echo "balance-corrections-bad: the unparsed survey line and the missing gate are reported"
 
+# corrections that built a layout (CORRECTIONS_BEFORE) against those that it
+# yields (CORRECTIONS_AFTER, from make balance-corrections on its run), branch
+# by branch, failing beyond CORRECTIONS_TOLERANCE ns
+CORRECTIONS_BEFORE ?= flow/balance_corrections.txt
+CORRECTIONS_AFTER ?= build/corrections_$(FLOW_RUN).txt
+CORRECTIONS_TOLERANCE ?= 0.025
+.PHONY: corrections-compare corrections-compare-bad
+corrections-compare:
+	$(PYTHON) scripts/corrections_compare.py $(CORRECTIONS_BEFORE) $(CORRECTIONS_AFTER) \
+	  --tolerance $(CORRECTIONS_TOLERANCE)
+
+# the compare must fail on one branch moved by 0.03 ns, an unparsed line, a
+# name missing from one side and a missing file
+corrections-compare-bad:
+	mkdir -p build/corrections-compare-bad
+	cd build/corrections-compare-bad && \
+	awk '!/^#/ && !done {printf "%s %+.3f\n", $$1, $$2 + 0.03; done = 1; next} {print}' \
+	  $(abspath $(CORRECTIONS_BEFORE)) >moved.txt && \
+	{ cat $(abspath $(CORRECTIONS_BEFORE)); echo 'spare_gate_0 -0.003 ns'; } >unparsed.txt && \
+	awk '!/^#/ && !done {done = 1; next} {print}' $(abspath $(CORRECTIONS_BEFORE)) >missing.txt
+	for case in moved unparsed missing absent; do \
+	  $(PYTHON) scripts/corrections_compare.py $(CORRECTIONS_BEFORE) build/corrections-compare-bad/$$case.txt \
+	    >build/corrections-compare-bad/$$case.log; test $$? -eq 1 || exit 1; \
+	done
+	grep -E '^FAIL 1 branches beyond 0.025 ns, 0 in one file only$$' build/corrections-compare-bad/moved.log
+	grep -F 'unparsed line: spare_gate_0 -0.003 ns' build/corrections-compare-bad/unparsed.log
+	grep -E '^FAIL [^ ]+ is only in BEFORE$$' build/corrections-compare-bad/missing.log
+	grep -F 'No such file' build/corrections-compare-bad/absent.log
+	$(PYTHON) scripts/corrections_compare.py $(CORRECTIONS_BEFORE) $(CORRECTIONS_BEFORE) | tail -1
+	@echo "corrections-compare-bad: the moved branch, the unparsed line, the missing name and the missing file are reported"
+
 # setup endpoints within PATH_SLACK_MAX ns of failing at the slow corner in
 # func, at the clk period MBE_CLK_PERIOD (the SDC's default when unset),
 # sorted into the plan's path classes with count, worst slack, start and end
