@@ -321,6 +321,30 @@ corrections-compare-bad:
 	$(PYTHON) scripts/corrections_compare.py $(CORRECTIONS_BEFORE) $(CORRECTIONS_BEFORE) | tail -1
 	@echo "corrections-compare-bad: the moved branch, the unparsed line, the missing name and the missing file are reported"
 
+# minimum period of each clock pin of a Liberty view of the block
+LIBERTY_VIEW ?= $(FLOW_WORK)/views/mbe_slow.lib
+.PHONY: liberty-period liberty-period-bad
+liberty-period:
+	$(PYTHON) scripts/liberty_period.py $(LIBERTY_VIEW)
+
+# the report must fail on a view whose first clock pin lost its minimum
+# period, on an unparsed value and on a missing view
+liberty-period-bad:
+	@test -f $(LIBERTY_VIEW) || { echo "liberty-period-bad: no view $(LIBERTY_VIEW)"; exit 1; }
+	mkdir -p build/liberty-period-bad
+	sed '0,/timing_type : minimum_period;/s//timing_type : min_pulse_width;/' $(LIBERTY_VIEW) \
+	  >build/liberty-period-bad/no_period.lib
+	awk '/timing_type : minimum_period;/ {found = 1} found && !done && /values\("/ {sub(/values\("[^"]*"/, "values(\"7.5 ns\""); done = 1} {print}' \
+	  $(LIBERTY_VIEW) >build/liberty-period-bad/unparsed.lib
+	for case in no_period unparsed absent; do \
+	  $(PYTHON) scripts/liberty_period.py build/liberty-period-bad/$$case.lib >build/liberty-period-bad/$$case.txt; \
+	  test $$? -eq 1 || exit 1; \
+	done
+	grep -E '^FAIL .*: clock pin [^ ]+ of cell [^ ]+ has no minimum_period$$' build/liberty-period-bad/no_period.txt
+	grep -F "unparsed minimum_period value '7.5 ns'" build/liberty-period-bad/unparsed.txt
+	grep -F 'No such file' build/liberty-period-bad/absent.txt
+	@echo "liberty-period-bad: the view without a minimum period, the unparsed value and the missing view are reported"
+
 # setup endpoints within PATH_SLACK_MAX ns of failing at the slow corner in
 # func, at the clk period MBE_CLK_PERIOD (the SDC's default when unset),
 # sorted into the plan's path classes with count, worst slack, start and end
