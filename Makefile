@@ -345,6 +345,47 @@ liberty-period-bad:
 	grep -F 'No such file' build/liberty-period-bad/absent.txt
 	@echo "liberty-period-bad: the view without a minimum period, the unparsed value and the missing view are reported"
 
+# the worst hold path from an input port into each input port endpoint of the
+# hold list, with the port's reference arrival, the capture clock and the
+# hold cells on it, at one corner (PORT_TRACE_CORNER) with the SDC's own
+# reference pins and the latencies of those that the flow wrote; a report
+# without a bar
+PORT_TRACE_CORNER ?= fast_1p32V_m40C
+PORT_TRACE_SDC ?= constraints/mbe_func.sdc
+PORT_TRACE_HOLD_LIST ?= $(REPORT_DIR)/hold_list.txt
+PORT_TRACE_PATHS ?= max s_axil_araddr[7] -
+PORT_TRACE_LOG = $(REPORT_DIR)/port_trace_$(PORT_TRACE_CORNER).log
+.PHONY: port-trace port-trace-bad
+port-trace:
+	@test -n "$(REPORT_DEF)" || { echo "port-trace: no layout in $(FLOW_RESULTS)"; exit 1; }
+	@test -f $(PORT_TRACE_HOLD_LIST) || { echo "port-trace: no hold list $(PORT_TRACE_HOLD_LIST)"; exit 1; }
+	mkdir -p $(REPORT_DIR)
+	ends=$$(awk '/^input ports:/ {inside = 1; next} /^[a-z]/ {inside = 0} inside && NF >= 3 {print $$3}' $(PORT_TRACE_HOLD_LIST)); \
+	test -n "$$ends" || { echo "port-trace: no input port endpoint in $(PORT_TRACE_HOLD_LIST)"; exit 1; }; \
+	references=$$(grep -o 'reference_pin \[get_pins {[^}]*}' $(FLOW_RESULTS)/6_final.sdc | sed -e 's/.*{//' -e 's/}$$//' | sort -u); \
+	$(REPORT_SESSION) MBE_LIBS="$(call report_libs,$(PORT_TRACE_CORNER))" MBE_SPEF="$(call report_spef,$(PORT_TRACE_CORNER))" \
+	  MBE_SDC=$(PORT_TRACE_SDC) MBE_ENDPOINTS="$$ends" MBE_REFERENCES="$$references" MBE_REPORTS='$(PORT_TRACE_PATHS)' \
+	  openroad -exit -no_init -threads 1 scripts/port_trace.tcl >$(PORT_TRACE_LOG) 2>&1 \
+	  || echo "ERROR the session stopped with status $$?" >>$(PORT_TRACE_LOG)
+	$(PYTHON) scripts/port_trace.py $(PORT_TRACE_LOG) >$(REPORT_DIR)/port_trace_$(PORT_TRACE_CORNER).txt; \
+	status=$$?; cat $(REPORT_DIR)/port_trace_$(PORT_TRACE_CORNER).txt; exit $$status
+
+# the table must fail on a log cut off before its clocks, on a path cut off
+# before its slack and on a missing log
+port-trace-bad:
+	@test -f $(PORT_TRACE_LOG) || { echo "port-trace-bad: run make port-trace first"; exit 1; }
+	mkdir -p build/port-trace-bad
+	grep -v '^CLOCK ' $(PORT_TRACE_LOG) >build/port-trace-bad/cut.log
+	awk '/slack \((MET|VIOLATED)\)/ && !done {done = 1; next} {print}' $(PORT_TRACE_LOG) >build/port-trace-bad/no_slack.log
+	for case in cut no_slack absent; do \
+	  $(PYTHON) scripts/port_trace.py build/port-trace-bad/$$case.log >build/port-trace-bad/$$case.txt; \
+	  test $$? -eq 1 || exit 1; \
+	done
+	grep -F 'no CLOCK line: the session stopped early' build/port-trace-bad/cut.txt
+	grep -F 'FAIL unparsed path: Startpoint:' build/port-trace-bad/no_slack.txt
+	grep -F 'No such file' build/port-trace-bad/absent.txt
+	@echo "port-trace-bad: the cut-off log, the path without a slack and the missing log are reported"
+
 # setup endpoints within PATH_SLACK_MAX ns of failing at the slow corner in
 # func, at the clk period MBE_CLK_PERIOD (the SDC's default when unset),
 # sorted into the plan's path classes with count, worst slack, start and end
