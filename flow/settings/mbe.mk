@@ -44,3 +44,8 @@ export MBE_CORRECTIONS = flow/balance_corrections.txt
 
 # feed points of the IR drop analysis, generated from the final layout
 export MBE_FEEDS = signoff/mbe_feeds.toml
+
+# hand-off views: the file prefix, and each speed grade's SDC set as
+# NAME:PERIOD, grade 100 at 10 ns and grade 125 at 8 ns
+MBE_VIEW_NAME = mbe
+MBE_VIEW_GRADES = mbe:10 mbe125:8

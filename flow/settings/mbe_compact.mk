@@ -41,3 +41,8 @@ export MBE_CORRECTIONS = flow/balance_corrections_compact.txt
 
 # feed points of the IR drop analysis, generated from the final layout
 export MBE_FEEDS = signoff/mbe_compact_feeds.toml
+
+# hand-off views: the file prefix, and the one SDC set at 10 ns. Both
+# products' views describe a cell named mbe, so the files carry the product.
+MBE_VIEW_NAME = mbe_compact
+MBE_VIEW_GRADES = mbe_compact:10
