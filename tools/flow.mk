@@ -189,10 +189,9 @@ ROUTED_IMAGE_HIDDEN = Layers/Metal1 Rows/CoreSite Nets/Power Nets/Ground Misc/In
 # OpenROAD on the routed layout, so that they stand alone in a chip's timing
 # run. Their port delays count from the clock arrival inside the block, which
 # differs by more than a factor of two between the corners, so each mode has a
-# view for the slow corner and one for the fast corner. Each speed grade has
-# its own set: mbe_*.sdc at 10 ns (grade 100) and mbe125_*.sdc at 8 ns (grade
-# 125), as NAME:PERIOD in VIEWS_GRADES.
-VIEWS_GRADES = mbe:10 mbe125:8
+# view for the slow corner and one for the fast corner. The files are named
+# by the product of the run (MBE_VIEW_NAME of its settings), and each of its
+# speed grades has its own SDC set (NAME:PERIOD in MBE_VIEW_GRADES).
 VIEWS = $(FLOW_WORK)/views
 VIEWS_COMMIT ?= $(shell git describe --always --dirty --abbrev=7)
 VIEWS_SLOW_LIBS = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %slow_1p08V_125C.lib,$(FLOW_SRAM_LIBS))
@@ -224,6 +223,8 @@ define views_guard
 endef
 
 views:
+	test -n "$(MBE_VIEW_NAME)" -a -n "$(MBE_VIEW_GRADES)" \
+	  || { echo "views: $(PRODUCT_SETTINGS) names no view prefix or grades (MBE_VIEW_NAME, MBE_VIEW_GRADES)"; exit 1; }
 	for file in $(VIEWS_LAYOUT); do \
 	  test -s $(FLOW_RESULTS)/$$file \
 	    || { echo "views: no $$file in $(FLOW_RESULTS); the views need a finished layout (make gds)"; exit 1; }; \
@@ -245,26 +246,28 @@ views:
 	  cp $(FLOW_LOGS)/generate_abstract.log $(FLOW_LOGS)/generate_abstract_$$corner.log; \
 	  $(call views_guard,$(FLOW_LOGS)/generate_abstract_$$corner.log,$$corner); \
 	  test -s $(FLOW_RESULTS)/mbe_$$corner.lib || exit 1; \
-	  cp $$spef $(VIEWS)/mbe_$$corner.spef; \
+	  cp $$spef $(VIEWS)/$(MBE_VIEW_NAME)_$$corner.spef; \
 	done
-	for grade in $(VIEWS_GRADES); do for mode in func shift; do for corner in slow fast; do \
+	for grade in $(MBE_VIEW_GRADES); do for mode in func shift; do for corner in slow fast; do \
 	  name=$${grade%%:*}; period=$${grade##*:}; \
 	  case $$corner in \
 	    slow) libs="$(VIEWS_SLOW_LIBS)"; view=$(VIEWS)/$${name}_$$mode.sdc;; \
 	    fast) libs="$(VIEWS_FAST_LIBS)"; view=$(VIEWS)/$${name}_$${mode}_fast.sdc;; \
 	  esac; \
 	  MBE_CLK_PERIOD=$$period \
-	  MBE_DEF=$(FLOW_RESULTS)/6_final.def MBE_SPEF=$(VIEWS)/mbe_$$corner.spef MBE_LEFS="$(FLOW_LEFS)" \
+	  MBE_DEF=$(FLOW_RESULTS)/6_final.def MBE_SPEF=$(VIEWS)/$(MBE_VIEW_NAME)_$$corner.spef MBE_LEFS="$(FLOW_LEFS)" \
 	    MBE_LIBS="$$libs" MBE_SDC=$(abspath constraints/mbe_$$mode.sdc) MBE_WORK=$(FLOW_WORK)/views_sdc \
 	    MBE_VIEW_SDC=$$view MBE_VIEW_MODE=$$mode MBE_VIEW_RUN=$(FLOW_RUN) \
 	    MBE_VIEW_COMMIT=$(VIEWS_COMMIT) MBE_VIEW_CORNER=$$corner \
 	    openroad -exit -no_init -threads 1 scripts/view_sdc.tcl >$(FLOW_LOGS)/view_sdc_$${name}_$${mode}_$$corner.log 2>&1 \
 	    || { tail -3 $(FLOW_LOGS)/view_sdc_$${name}_$${mode}_$$corner.log; exit 1; }; \
 	done; done; done
-	cp $(FLOW_RESULTS)/mbe.lef $(FLOW_RESULTS)/mbe_slow.lib $(FLOW_RESULTS)/mbe_fast.lib $(VIEWS)/
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/mbe.v
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/mbe.gds
-	cp $(FLOW_RESULTS)/6_final.def $(VIEWS)/mbe.def
+	cp $(FLOW_RESULTS)/mbe.lef $(VIEWS)/$(MBE_VIEW_NAME).lef
+	cp $(FLOW_RESULTS)/mbe_slow.lib $(VIEWS)/$(MBE_VIEW_NAME)_slow.lib
+	cp $(FLOW_RESULTS)/mbe_fast.lib $(VIEWS)/$(MBE_VIEW_NAME)_fast.lib
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/$(MBE_VIEW_NAME).v
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/$(MBE_VIEW_NAME).gds
+	cp $(FLOW_RESULTS)/6_final.def $(VIEWS)/$(MBE_VIEW_NAME).def
 	cp flow/pin_order.txt $(VIEWS)/
 	ls -l $(VIEWS)
 
