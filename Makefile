@@ -1250,22 +1250,32 @@ drc-full:
 # block's own port timing with the same corner's SPEF, the netlist linked
 # against the kit, and the merged GDS
 VIEWS_CHECK_DIR ?= build/views-check-$(FLOW_RUN)
-VIEWS_CHECK = $(PYTHON) scripts/views_check.py --pin-order flow/pin_order.txt --constraints constraints \
-	--platform $(REPORT_PLATFORM) --spef-source $(VIEWS_SPEF_DIR) --jobs 4
+VIEWS_CHECK = $(PYTHON) scripts/views_check.py --name $(MBE_VIEW_NAME) --pin-order flow/pin_order.txt \
+	--constraints constraints --platform $(REPORT_PLATFORM) --spef-source $(VIEWS_SPEF_DIR) --jobs 4
+
+# The views are those of the run's product. Its first speed grade's SDC
+# views are judged with every other view, and each further grade's SDC views
+# (grade 125 of release 1.8) and the Liberty views against them again at the
+# grade's period.
+grade_name = $(firstword $(subst :, ,$(1)))
+grade_period = $(lastword $(subst :, ,$(1)))
+views_grade_sdc = --sdc func=$(VIEWS)/$(1)_func.sdc --sdc shift=$(VIEWS)/$(1)_shift.sdc \
+	--sdc-fast func=$(VIEWS)/$(1)_func_fast.sdc --sdc-fast shift=$(VIEWS)/$(1)_shift_fast.sdc
+VIEWS_FIRST_GRADE = $(firstword $(MBE_VIEW_GRADES))
+VIEWS_MORE_GRADES = $(wordlist 2,$(words $(MBE_VIEW_GRADES)),$(MBE_VIEW_GRADES))
 
 .PHONY: views-check views-check-bad
-# Grade 100's SDC views are judged with every other view; grade 125's SDC
-# views and the Liberty views against them are judged again at 8 ns.
-VIEWS_CHECK_125 = --sdc func=$(VIEWS)/mbe125_func.sdc --sdc shift=$(VIEWS)/mbe125_shift.sdc \
-	--sdc-fast func=$(VIEWS)/mbe125_func_fast.sdc --sdc-fast shift=$(VIEWS)/mbe125_shift_fast.sdc
-
 views-check:
+	@test -n "$(MBE_VIEW_NAME)" -a -n "$(MBE_VIEW_GRADES)" \
+	  || { echo "views-check: $(PRODUCT_SETTINGS) names no view prefix or grades (MBE_VIEW_NAME, MBE_VIEW_GRADES)"; exit 1; }
 	mkdir -p $(VIEWS_CHECK_DIR)
-	MBE_CLK_PERIOD=10 $(VIEWS_CHECK) --views $(VIEWS) --work $(VIEWS_CHECK_DIR) --out $(VIEWS_CHECK_DIR)/views_check.txt \
-	  $(if $(VIEWS_CHECK_ONLY),--only $(VIEWS_CHECK_ONLY))
-	$(if $(filter-out sdc timing,$(subst $(comma), ,$(VIEWS_CHECK_ONLY))),,\
-	  MBE_CLK_PERIOD=8 $(VIEWS_CHECK) --views $(VIEWS) $(VIEWS_CHECK_125) --work $(VIEWS_CHECK_DIR)/grade125 \
-	  --out $(VIEWS_CHECK_DIR)/views_check125.txt --only $(or $(VIEWS_CHECK_ONLY),sdc$(comma)timing))
+	MBE_CLK_PERIOD=$(call grade_period,$(VIEWS_FIRST_GRADE)) $(VIEWS_CHECK) --views $(VIEWS) \
+	  $(call views_grade_sdc,$(call grade_name,$(VIEWS_FIRST_GRADE))) \
+	  --work $(VIEWS_CHECK_DIR) --out $(VIEWS_CHECK_DIR)/views_check.txt $(if $(VIEWS_CHECK_ONLY),--only $(VIEWS_CHECK_ONLY))
+	$(if $(filter-out sdc timing,$(subst $(comma), ,$(VIEWS_CHECK_ONLY))),,$(foreach grade,$(VIEWS_MORE_GRADES),\
+	  MBE_CLK_PERIOD=$(call grade_period,$(grade)) $(VIEWS_CHECK) --views $(VIEWS) \
+	  $(call views_grade_sdc,$(call grade_name,$(grade))) --work $(VIEWS_CHECK_DIR)/$(call grade_name,$(grade)) \
+	  --out $(VIEWS_CHECK_DIR)/views_check_$(call grade_name,$(grade)).txt --only $(or $(VIEWS_CHECK_ONLY),sdc$(comma)timing) &&) true)
 
 # Each check must fail on a view with a planted fault: two north pins swapped,
 # rst_n moved to the east edge and m_axis_tready left out of the LEF; the SDC
@@ -1277,17 +1287,26 @@ views-check:
 # the flow's nominal SPEF given for both corners, against which the Liberty
 # views no longer match; a cell that the kit lacks, and a renamed port, in
 # the netlist; the GDS with one SRAM cell left empty, as before the merge.
+# The die width and the pin places in the expected lines are read from the
+# product's LEF view.
 VIEWS_BAD = build/views-check-$(FLOW_RUN)-bad
-views-check-bad: export MBE_CLK_PERIOD = 10
+VIEWS_NAME = $(VIEWS)/$(MBE_VIEW_NAME)
+VIEWS_BAD_NAME = $(VIEWS_BAD)/$(MBE_VIEW_NAME)
+lef_width = $$(awk '$$1 == "SIZE" {print $$2; exit}' $(1))
+lef_pin_x = $$(awk -v pin='$(2)' '$$1 == "PIN" {inside = ($$2 == pin)} inside && $$1 == "RECT" {printf "%.2f", ($$2 + $$4) / 2; exit}' $(1))
+
+views-check-bad: export MBE_CLK_PERIOD = $(call grade_period,$(VIEWS_FIRST_GRADE))
 views-check-bad:
 	rm -rf $(VIEWS_BAD)
 	mkdir -p $(VIEWS_BAD)
-	sed -e 's/s_axis_tdata\[0\]/s_axis_tdata[x]/g; s/s_axis_tdata\[1\]/s_axis_tdata[0]/g; s/s_axis_tdata\[x\]/s_axis_tdata[1]/g' \
-	  -e '/PIN rst_n$$/,/END rst_n$$/s/RECT  0 \([0-9.]*\) 1 /RECT  3078.68 \1 3079.68 /' \
-	  -e '/PIN m_axis_tready$$/,/END m_axis_tready$$/d' $(VIEWS)/mbe.lef >$(VIEWS_BAD)/mbe.lef
-	$(VIEWS_CHECK) --views $(VIEWS) --lef $(VIEWS_BAD)/mbe.lef --only lef \
+	width=$(call lef_width,$(VIEWS_NAME).lef); test -n "$$width" || { echo "views-check-bad: no SIZE in $(VIEWS_NAME).lef"; exit 1; }; \
+	  east=$$(awk -v width=$$width 'BEGIN {print width - 1}'); \
+	  sed -e 's/s_axis_tdata\[0\]/s_axis_tdata[x]/g; s/s_axis_tdata\[1\]/s_axis_tdata[0]/g; s/s_axis_tdata\[x\]/s_axis_tdata[1]/g' \
+	  -e "/PIN rst_n$$/,/END rst_n$$/s/RECT  0 \([0-9.]*\) 1 /RECT  $$east \1 $$width /" \
+	  -e '/PIN m_axis_tready$$/,/END m_axis_tready$$/d' $(VIEWS_NAME).lef >$(VIEWS_BAD_NAME).lef
+	$(VIEWS_CHECK) --views $(VIEWS) --lef $(VIEWS_BAD_NAME).lef --only lef \
 	  --work $(VIEWS_BAD)/lef --out $(VIEWS_BAD)/lef.txt >/dev/null; test $$? -eq 1
-	grep -F "FAIL lef/order/north: 169 pins, out of order ['s_axis_tdata[0] at 267.36', 's_axis_tdata[1] at 257.28']" $(VIEWS_BAD)/lef.txt
+	grep -F "FAIL lef/order/north: 169 pins, out of order ['s_axis_tdata[0] at $(call lef_pin_x,$(VIEWS_NAME).lef,s_axis_tdata[1])', 's_axis_tdata[1] at $(call lef_pin_x,$(VIEWS_NAME).lef,s_axis_tdata[0])']" $(VIEWS_BAD)/lef.txt
 	grep -F "FAIL lef/side/west: 25 pins, 1 elsewhere ['rst_n on east']" $(VIEWS_BAD)/lef.txt
 	grep -F "FAIL lef/pins: 195 listed pins, missing ['m_axis_tready']" $(VIEWS_BAD)/lef.txt
 	$(VIEWS_CHECK) --views $(VIEWS) --sdc func=constraints/mbe_func.sdc --only sdc \
@@ -1295,56 +1314,58 @@ views-check-bad:
 	grep -F "FAIL sdc/func/standalone: holds ['a path', 'a source command', 'the arrival helper']" $(VIEWS_BAD)/sdc.txt
 	grep -F 'FAIL sdc/func/source: layout not named' $(VIEWS_BAD)/sdc.txt
 	perl -pe 's/^(set_input_delay )(\S+)( -clock \[get_clocks \{clk\}\] -max)/$$1.sprintf("%.4f", $$2 + 0.2).$$3/e' \
-	  $(VIEWS)/mbe_func.sdc >$(VIEWS_BAD)/mbe_func.sdc
-	$(VIEWS_CHECK) --views $(VIEWS) --sdc func=$(VIEWS_BAD)/mbe_func.sdc --fast-lib $(VIEWS)/mbe_slow.lib --only timing \
+	  $(VIEWS_NAME)_func.sdc >$(VIEWS_BAD_NAME)_func.sdc
+	$(VIEWS_CHECK) --views $(VIEWS) --sdc func=$(VIEWS_BAD_NAME)_func.sdc --fast-lib $(VIEWS_NAME)_slow.lib --only timing \
 	  --work $(VIEWS_BAD)/timing --out $(VIEWS_BAD)/timing.txt >/dev/null; test $$? -eq 1
 	grep -E 'FAIL sdc/func/slow: largest difference 0\.(1999|2000|2001) ns' $(VIEWS_BAD)/timing.txt
 	grep -F 'PASS sdc/shift/slow' $(VIEWS_BAD)/timing.txt
 	grep -F 'FAIL liberty/func/fast' $(VIEWS_BAD)/timing.txt
-	$(VIEWS_CHECK) --views $(VIEWS) --sdc-fast func=$(VIEWS)/mbe_func.sdc --only sdc,timing \
+	$(VIEWS_CHECK) --views $(VIEWS) --sdc-fast func=$(VIEWS_NAME)_func.sdc --only sdc,timing \
 	  --work $(VIEWS_BAD)/fast --out $(VIEWS_BAD)/fast.txt >/dev/null; test $$? -eq 1
 	grep -F 'FAIL sdc/func_fast/source: layout' $(VIEWS_BAD)/fast.txt
 	grep -F 'FAIL sdc/func/fast: largest difference' $(VIEWS_BAD)/fast.txt
-	sed -e 's/^# with the parasitics of mbe_slow\.spef$$/# with the parasitics of mbe.spef/' $(VIEWS)/mbe_func.sdc \
-	  >$(VIEWS_BAD)/mbe_func_nominal.sdc
-	$(VIEWS_CHECK) --views $(VIEWS) --sdc func=$(VIEWS_BAD)/mbe_func_nominal.sdc --only sdc \
+	sed -e 's/^# with the parasitics of $(MBE_VIEW_NAME)_slow\.spef$$/# with the parasitics of $(MBE_VIEW_NAME).spef/' \
+	  $(VIEWS_NAME)_func.sdc >$(VIEWS_BAD_NAME)_func_nominal.sdc
+	$(VIEWS_CHECK) --views $(VIEWS) --sdc func=$(VIEWS_BAD_NAME)_func_nominal.sdc --only sdc \
 	  --work $(VIEWS_BAD)/sdc_spef --out $(VIEWS_BAD)/sdc_spef.txt >/dev/null; test $$? -eq 1
-	grep -E 'FAIL sdc/func/source: layout .* slow, parasitics mbe\.spef$$' $(VIEWS_BAD)/sdc_spef.txt
+	grep -E 'FAIL sdc/func/source: layout .* slow, parasitics $(MBE_VIEW_NAME)\.spef$$' $(VIEWS_BAD)/sdc_spef.txt
 	mkdir -p $(VIEWS_BAD)/views
-	ln -s $(VIEWS)/mbe.def $(VIEWS)/mbe_slow.spef $(VIEWS_BAD)/views/
-	ln -s $(FLOW_RESULTS)/6_final.spef $(VIEWS_BAD)/views/mbe.spef
-	sed -e 's/^\(\*[0-9]*\) m_axis_tready$$/\1 m_axis_tready_spare/' $(VIEWS)/mbe_fast.spef >$(VIEWS_BAD)/views/mbe_fast.spef
+	ln -s $(VIEWS_NAME).def $(VIEWS_NAME)_slow.spef $(VIEWS_BAD)/views/
+	ln -s $(FLOW_RESULTS)/6_final.spef $(VIEWS_BAD)/views/$(MBE_VIEW_NAME).spef
+	sed -e 's/^\(\*[0-9]*\) m_axis_tready$$/\1 m_axis_tready_spare/' $(VIEWS_NAME)_fast.spef \
+	  >$(VIEWS_BAD)/views/$(MBE_VIEW_NAME)_fast.spef
 	$(VIEWS_CHECK) --views $(VIEWS_BAD)/views --only spef \
 	  --work $(VIEWS_BAD)/spef --out $(VIEWS_BAD)/spef.txt >/dev/null; test $$? -eq 1
-	grep -F "FAIL spef/handoff: views hold ['mbe.spef', 'mbe_fast.spef', 'mbe_slow.spef']" $(VIEWS_BAD)/spef.txt
+	grep -F "FAIL spef/handoff: views hold ['$(MBE_VIEW_NAME).spef', '$(MBE_VIEW_NAME)_fast.spef', '$(MBE_VIEW_NAME)_slow.spef']" \
+	  $(VIEWS_BAD)/spef.txt
 	grep -F 'PASS spef/slow/source' $(VIEWS_BAD)/spef.txt
 	grep -F 'PASS spef/slow/nets' $(VIEWS_BAD)/spef.txt
 	grep -E 'FAIL spef/fast/nets: [0-9]+ layout nets, 1 loaded and 0 partly without parasitics \[.m_axis_tready.\]' \
 	  $(VIEWS_BAD)/spef.txt
-	$(VIEWS_CHECK) --views $(VIEWS) --fast-spef $(VIEWS)/mbe_slow.spef --only spef \
+	$(VIEWS_CHECK) --views $(VIEWS) --fast-spef $(VIEWS_NAME)_slow.spef --only spef \
 	  --work $(VIEWS_BAD)/spef_swap --out $(VIEWS_BAD)/spef_swap.txt >/dev/null; test $$? -eq 1
 	grep -F 'PASS spef/handoff' $(VIEWS_BAD)/spef_swap.txt
 	grep -F 'PASS spef/slow/source' $(VIEWS_BAD)/spef_swap.txt
-	grep -E 'FAIL spef/fast/source: \S+/mbe_slow\.spef differs from, at line [0-9]+, \S+/fast_1p32V_m40C\.spef' \
+	grep -E 'FAIL spef/fast/source: \S+/$(MBE_VIEW_NAME)_slow\.spef differs from, at line [0-9]+, \S+/fast_1p32V_m40C\.spef' \
 	  $(VIEWS_BAD)/spef_swap.txt
 	mkdir -p $(VIEWS_BAD)/nominal
-	ln -s $(FLOW_RESULTS)/6_final.spef $(VIEWS_BAD)/nominal/mbe_slow.spef
-	ln -s $(FLOW_RESULTS)/6_final.spef $(VIEWS_BAD)/nominal/mbe_fast.spef
-	$(VIEWS_CHECK) --views $(VIEWS) --slow-spef $(VIEWS_BAD)/nominal/mbe_slow.spef \
-	  --fast-spef $(VIEWS_BAD)/nominal/mbe_fast.spef --only spef,timing \
+	ln -s $(FLOW_RESULTS)/6_final.spef $(VIEWS_BAD)/nominal/$(MBE_VIEW_NAME)_slow.spef
+	ln -s $(FLOW_RESULTS)/6_final.spef $(VIEWS_BAD)/nominal/$(MBE_VIEW_NAME)_fast.spef
+	$(VIEWS_CHECK) --views $(VIEWS) --slow-spef $(VIEWS_BAD)/nominal/$(MBE_VIEW_NAME)_slow.spef \
+	  --fast-spef $(VIEWS_BAD)/nominal/$(MBE_VIEW_NAME)_fast.spef --only spef,timing \
 	  --work $(VIEWS_BAD)/nominal --out $(VIEWS_BAD)/nominal.txt >/dev/null; test $$? -eq 1
 	grep -F 'FAIL spef/slow/source' $(VIEWS_BAD)/nominal.txt
 	grep -F 'FAIL spef/fast/source' $(VIEWS_BAD)/nominal.txt
 	grep -F 'FAIL liberty/func/slow' $(VIEWS_BAD)/nominal.txt
 	grep -F 'FAIL liberty/func/fast' $(VIEWS_BAD)/nominal.txt
-	awk '/^ *sg13g2_buf_2 / && !done {sub("sg13g2_buf_2", "sg13g2_buf_3"); done = 1} {print}' $(VIEWS)/mbe.v \
-	  >$(VIEWS_BAD)/mbe_cell.v
-	$(VIEWS_CHECK) --views $(VIEWS) --netlist $(VIEWS_BAD)/mbe_cell.v --only netlist \
+	awk '/^ *sg13g2_buf_2 / && !done {sub("sg13g2_buf_2", "sg13g2_buf_3"); done = 1} {print}' $(VIEWS_NAME).v \
+	  >$(VIEWS_BAD_NAME)_cell.v
+	$(VIEWS_CHECK) --views $(VIEWS) --netlist $(VIEWS_BAD_NAME)_cell.v --only netlist \
 	  --work $(VIEWS_BAD)/netlist_cell --out $(VIEWS_BAD)/netlist_cell.txt >/dev/null; test $$? -eq 1
 	grep -F 'FAIL netlist/link' $(VIEWS_BAD)/netlist_cell.txt
 	grep -F 'sg13g2_buf_3 not found' $(VIEWS_BAD)/netlist_cell.txt
-	sed -e 's/\bscan_en\b/scan_enable/g' $(VIEWS)/mbe.v >$(VIEWS_BAD)/mbe_port.v
-	$(VIEWS_CHECK) --views $(VIEWS) --netlist $(VIEWS_BAD)/mbe_port.v --only netlist \
+	sed -e 's/\bscan_en\b/scan_enable/g' $(VIEWS_NAME).v >$(VIEWS_BAD_NAME)_port.v
+	$(VIEWS_CHECK) --views $(VIEWS) --netlist $(VIEWS_BAD_NAME)_port.v --only netlist \
 	  --work $(VIEWS_BAD)/netlist_port --out $(VIEWS_BAD)/netlist_port.txt >/dev/null; test $$? -eq 1
 	grep -F 'PASS netlist/link' $(VIEWS_BAD)/netlist_port.txt
 	grep -F "FAIL netlist/ports: module mbe, 195 ports, missing ['scan_en'], not in the LEF view ['scan_enable']" \
@@ -1352,8 +1373,8 @@ views-check-bad:
 	$(PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
 	  cell = layout.cell("RM_IHPSG13_1P_512x64_c2_bm_bist"); cell.prune_subcells(); cell.clear_shapes(); \
 	  layout.write(sys.argv[2])' \
-	  $(VIEWS)/mbe.gds $(VIEWS_BAD)/mbe.gds
-	$(VIEWS_CHECK) --views $(VIEWS) --gds $(VIEWS_BAD)/mbe.gds --only gds \
+	  $(VIEWS_NAME).gds $(VIEWS_BAD_NAME).gds
+	$(VIEWS_CHECK) --views $(VIEWS) --gds $(VIEWS_BAD_NAME).gds --only gds \
 	  --work $(VIEWS_BAD)/gds --out $(VIEWS_BAD)/gds.txt >/dev/null; test $$? -eq 1
 	grep -F 'FAIL gds/RM_IHPSG13_1P_512x64_c2_bm_bist: 4 instances, layout missing or empty' $(VIEWS_BAD)/gds.txt
 	@echo "views-check-bad: every planted fault reported"

@@ -296,7 +296,7 @@ def check_sdc(args, report):
         source = re.search(r"flow run (\S+) at commit (\S+), (\w+) corner", text)
         parasitics = re.search(r"with the parasitics of (\S+)", text)
         report.check(source is not None and source.group(3) == corner
-                     and parasitics is not None and parasitics.group(1) == f"mbe_{corner}.spef", f"sdc/{name}/source",
+                     and parasitics is not None and parasitics.group(1) == f"{args.name}_{corner}.spef", f"sdc/{name}/source",
                      f"layout {' '.join(source.groups()) if source else 'not named'}, "
                      f"parasitics {parasitics.group(1) if parasitics else 'not named'}")
         standalone = [reason for pattern, reason in (
@@ -335,7 +335,7 @@ def spef_lines(path):
 
 def check_spef(args, report):
     found = sorted(name for name in os.listdir(args.views) if name.endswith(".spef"))
-    expected = sorted(f"mbe_{corner}.spef" for corner in SIGNOFF_CORNERS)
+    expected = sorted(f"{args.name}_{corner}.spef" for corner in SIGNOFF_CORNERS)
     report.check(found == expected, "spef/handoff", f"views hold {found}, expected {expected}")
 
     sessions = {}
@@ -473,6 +473,7 @@ def check_gds(args, report):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, help="folder of the views")
+    parser.add_argument("--name", default="mbe", help="file prefix of the product's views")
     parser.add_argument("--lef")
     parser.add_argument("--slow-lib")
     parser.add_argument("--fast-lib")
@@ -497,18 +498,18 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    views = args.views
-    args.lef = args.lef or f"{views}/mbe.lef"
-    args.slow_lib = args.slow_lib or f"{views}/mbe_slow.lib"
-    args.fast_lib = args.fast_lib or f"{views}/mbe_fast.lib"
-    args.netlist = args.netlist or f"{views}/mbe.v"
-    args.gds = args.gds or f"{views}/mbe.gds"
-    args.def_path = f"{views}/mbe.def"
-    args.spef = {"slow": args.slow_spef or f"{views}/mbe_slow.spef",
-                 "fast": args.fast_spef or f"{views}/mbe_fast.spef"}
-    args.sdc = dict({"func": f"{views}/mbe_func.sdc", "shift": f"{views}/mbe_shift.sdc"},
+    views = os.path.join(args.views, args.name)
+    args.lef = args.lef or f"{views}.lef"
+    args.slow_lib = args.slow_lib or f"{views}_slow.lib"
+    args.fast_lib = args.fast_lib or f"{views}_fast.lib"
+    args.netlist = args.netlist or f"{views}.v"
+    args.gds = args.gds or f"{views}.gds"
+    args.def_path = f"{views}.def"
+    args.spef = {"slow": args.slow_spef or f"{views}_slow.spef",
+                 "fast": args.fast_spef or f"{views}_fast.spef"}
+    args.sdc = dict({"func": f"{views}_func.sdc", "shift": f"{views}_shift.sdc"},
                     **dict(entry.split("=", 1) for entry in args.sdc))
-    args.sdc_fast = dict({"func": f"{views}/mbe_func_fast.sdc", "shift": f"{views}/mbe_shift_fast.sdc"},
+    args.sdc_fast = dict({"func": f"{views}_func_fast.sdc", "shift": f"{views}_shift_fast.sdc"},
                          **dict(entry.split("=", 1) for entry in args.sdc_fast))
     args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
