@@ -1092,11 +1092,17 @@ signoff:
 # outline and pins are kept in LEF_REFERENCE. make lef-reference writes that
 # file from the release 1.6 LEF (LEF_REFERENCE_SOURCE, views/mbe.lef of flow
 # run g2 built from commit 5346e2b), which equals release 1.5's. The
-# comparison must fail on a copy with two pins swapped.
+# comparison must fail on a copy with two pins swapped. Release 1.6's outline
+# is that of product mbe alone, so both targets stop on a run of another
+# product.
 LEF_REFERENCE = tests/fixtures/release_1.6/mbe.lef
 LEF_REFERENCE_SOURCE ?=
-LEF_CHANGED ?= $(FLOW_WORK)/views/mbe.lef
+LEF_CHANGED ?= $(FLOW_WORK)/views/$(MBE_VIEW_NAME).lef
 LEF_BAD = build/lef-compare-bad
+
+define lef_product
+	@test "$(MBE_PRODUCT)" = mbe || { echo "$(1): flow run $(FLOW_RUN) holds product $(MBE_PRODUCT), and only product mbe keeps release 1.6's outline and pins, so its LEF is not compared"; exit 1; }
+endef
 
 .PHONY: lef-reference lef-compare lef-compare-bad
 lef-reference:
@@ -1106,9 +1112,11 @@ lef-reference:
 	  --reference-command "make lef-reference"
 
 lef-compare:
+	$(call lef_product,lef-compare)
 	$(PYTHON) scripts/lef_compare.py --base $(LEF_REFERENCE) --changed $(LEF_CHANGED)
 
 lef-compare-bad:
+	$(call lef_product,lef-compare-bad)
 	mkdir -p $(LEF_BAD)
 	sed -e 's/s_axis_tdata\[0\]/s_axis_tdata[x]/g; s/s_axis_tdata\[1\]/s_axis_tdata[0]/g; s/s_axis_tdata\[x\]/s_axis_tdata[1]/g' \
 	  $(LEF_CHANGED) >$(LEF_BAD)/mbe.lef
