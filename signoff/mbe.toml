@@ -6,6 +6,8 @@ design = "design.json"
 [vars]
 results = "build/flow/main/results/ihp-sg13g2/mbe/base"
 stage = "6_final"
+# the prefix of the product's hand-off views
+product = "mbe"
 
 # grade 100: clk at 10 ns, ctl_clk at 20 ns
 [[mode]]

@@ -6,6 +6,8 @@ design = "design125.json"
 [vars]
 results = "build/flow/main/results/ihp-sg13g2/mbe/base"
 stage = "6_final"
+# the prefix of the product's hand-off views
+product = "mbe"
 
 # grade 125: clk at 8 ns, ctl_clk at 16 ns, the period that the layout is
 # built at

@@ -144,12 +144,12 @@ says = "MISSING pipe_hold: no register matches"
 
 [[fault]]
 name = "view_pins_swapped"
-build = "sed -i -e 's/s_axis_tdata\\[0\\]/s_axis_tdata[x]/g; s/s_axis_tdata\\[1\\]/s_axis_tdata[0]/g; s/s_axis_tdata\\[x\\]/s_axis_tdata[1]/g' $results/../../../../views/mbe.lef"
+build = "sed -i -e 's/s_axis_tdata\\[0\\]/s_axis_tdata[x]/g; s/s_axis_tdata\\[1\\]/s_axis_tdata[0]/g; s/s_axis_tdata\\[x\\]/s_axis_tdata[1]/g' $results/../../../../views/$product.lef"
 command = "make views-check RESULTS=$results VIEWS_CHECK_ONLY=lef"
 says = "FAIL lef/order/north"
 
 [[fault]]
 name = "view_constraints_not_resolved"
-build = "cp constraints/mbe_func.sdc $results/../../../../views/mbe_func.sdc"
+build = "cp constraints/mbe_func.sdc $results/../../../../views/${product}_func.sdc"
 command = "make views-check RESULTS=$results VIEWS_CHECK_ONLY=sdc"
 says = "FAIL sdc/func/standalone"

@@ -6,6 +6,8 @@ design = "design.json"
 [vars]
 results = "build/flow/compact/results/ihp-sg13g2/mbe/base"
 stage = "6_final"
+# the prefix of the product's hand-off views
+product = "mbe_compact"
 
 # the compact derivative, built and signed off at 10 ns (ctl_clk 20 ns)
 [[mode]]
