@@ -52,7 +52,7 @@ export TAPCELL_TCL = $(MBE_FLOW)/tapcell.tcl
 export PDN_TCL = $(MBE_FLOW)/pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = $(MBE_PLACE_DENSITY)
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1

@@ -28,6 +28,9 @@ export MBE_CHECK_SUM_CHANNEL = 70.0 90.0
 export MBE_CHECK_TOWER_GAP = 25.0 40.0
 export MBE_CHECK_HISTORY_CHANNEL = 100.0 120.0
 
+# target density of global placement
+export MBE_PLACE_DENSITY = 0.60
+
 # clock period of the flow, ns
 export MBE_FLOW_PERIOD = 8
 

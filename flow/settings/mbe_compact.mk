@@ -30,6 +30,12 @@ export MBE_CHECK_SUM_CHANNEL = 60.0 80.0
 export MBE_CHECK_TOWER_GAP = 25.0 40.0
 export MBE_CHECK_HISTORY_CHANNEL = 100.0 120.0
 
+# At 70% the logic and its repairs fill 71% of the core, and a target
+# density of 0.60 spread each group over the free core: in run c2 the gated
+# branches reached 12% farther than in release 1.8 and the clk tree took 21%
+# more energy. At 0.70 each group is packed at about the core's own fill.
+export MBE_PLACE_DENSITY = 0.70
+
 # clock period of the flow, ns
 export MBE_FLOW_PERIOD = 10
 
