@@ -107,3 +107,64 @@ proc delay_clock_root {port reference cells tolerance} {
     lappend ::offset_uncorrected $scene [expr {$value - $correction}]
   }
 }
+
+# Every chain of up to the given number of cells from the list, each tried
+# between the port and the tree, keeping the one that leaves the offsets
+# smallest at both corners. The step-by-step choice above can stop at one
+# large cell where two small ones would land closer.
+proc delay_clock_root_search {port reference cells tolerance length} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $port] getNet]
+  lassign [offset_now $port $reference] slow fast
+  utl::info FLW 971 [format "%s: register mean less %s's %+.3f ns slow, %+.3f ns fast" $port $reference $slow $fast]
+  set chains {{}}
+  set frontier {{}}
+  for {set size 1} {$size <= $length} {incr size} {
+    set next {}
+    foreach chain $frontier {
+      set first [expr {[llength $chain] ? [lsearch -exact $cells [lindex $chain end]] : 0}]
+      foreach cell [lrange $cells $first end] { lappend next [concat $chain [list $cell]] }
+    }
+    lappend chains {*}$next
+    set frontier $next
+  }
+  set best {}
+  set best_cost [offset_cost $slow $fast $tolerance]
+  foreach chain $chains {
+    if {![llength $chain]} continue
+    set net $root
+    set placed {}
+    set count 0
+    foreach cell $chain {
+      lassign [offset_insert $port $net $cell $count] inst out
+      lappend placed [list $inst $out $net]
+      set net $out
+      incr count
+    }
+    lassign [offset_now $port $reference] trial_slow trial_fast
+    foreach item [lreverse $placed] { offset_remove {*}$item }
+    set trial [offset_cost $trial_slow $trial_fast $tolerance]
+    if {$trial < $best_cost - 0.005} {
+      set best_cost $trial
+      set best $chain
+    }
+  }
+  set added {}
+  set count 0
+  foreach cell $best {
+    lassign [offset_insert $port $root $cell $count] inst net
+    set root $net
+    lappend added "[$inst getName] ($cell)"
+    incr count
+  }
+  detailed_placement
+  lassign [offset_now $port $reference] slow fast
+  utl::info FLW 972 [format "%s: %d cells at the root (%s), register mean less %s's %+.3f ns slow, %+.3f ns fast" \
+    $port [llength $added] [join $added ", "] $reference $slow $fast]
+  set ::offset_uncorrected {}
+  foreach scene {slow fast} value [list $slow $fast] {
+    set key $port.$scene
+    set correction [expr {[dict exists $::balance_corrections $key] ? [dict get $::balance_corrections $key] : 0.0}]
+    lappend ::offset_uncorrected $scene [expr {$value - $correction}]
+  }
+}

@@ -29,7 +29,12 @@ sram_leads
 
 # ctl_clk on the clk register mean
 source $::env(MBE_FLOW)/clock_offset.tcl
-delay_clock_root ctl_clk clk $::env(MBE_CTL_DELAY_CELLS) $::env(MBE_CTL_OFFSET_TOLERANCE)
+if {$::env(MBE_CTL_DELAY_CHAIN) ne ""} {
+  delay_clock_root_search ctl_clk clk $::env(MBE_CTL_DELAY_CELLS) $::env(MBE_CTL_OFFSET_TOLERANCE) \
+    $::env(MBE_CTL_DELAY_CHAIN)
+} else {
+  delay_clock_root ctl_clk clk $::env(MBE_CTL_DELAY_CELLS) $::env(MBE_CTL_OFFSET_TOLERANCE)
+}
 
 # the estimate of every sink and of the offset, for the corrections of a
 # later run

@@ -42,6 +42,9 @@ export MBE_SRAM_LEADS = pass0.history0 0.989 0.959 pass0.history1 0.694 0.685 \
 	pass1.history0 0.711 0.683 pass1.history1 0.775 0.753 \
 	pass1.sumstore0 1.009 0.824 pass1.sumstore1 1.000 0.825
 
+# ctl_clk root delay chosen cell by cell
+export MBE_CTL_DELAY_CHAIN = 
+
 # per-branch corrections of the balance estimate, generated from run m12
 export MBE_CORRECTIONS = flow/balance_corrections.txt
 

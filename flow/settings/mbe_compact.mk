@@ -42,6 +42,11 @@ export MBE_FLOW_PERIOD = 10
 # SRAM clock lead floors, generated from a routed run of the derivative
 include $(dir $(lastword $(MAKEFILE_LIST)))mbe_compact_leads.mk
 
+# The ctl_clk root delay is the best chain of up to this many cells. Chosen
+# cell by cell it swung between one dlygate4sd3 (+0.206 ns at sign-off, run
+# p2) and two dlygate4sd1 (-0.037 ns, run p1) on the same placement.
+export MBE_CTL_DELAY_CHAIN = 3
+
 # per-branch corrections of the balance estimate
 export MBE_CORRECTIONS = flow/balance_corrections_compact.txt
 
