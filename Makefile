@@ -505,7 +505,7 @@ corrections-compare-bad:
 	@echo "corrections-compare-bad: the moved branch, the unparsed line, the missing name and the missing file are reported"
 
 # minimum period of each clock pin of a Liberty view of the block
-LIBERTY_VIEW ?= $(FLOW_WORK)/views/mbe_slow.lib
+LIBERTY_VIEW ?= $(FLOW_WORK)/views/$(MBE_VIEW_NAME)_slow.lib
 .PHONY: liberty-period liberty-period-bad
 liberty-period:
 	$(PYTHON) scripts/liberty_period.py $(LIBERTY_VIEW)
@@ -1470,7 +1470,8 @@ spare-report-bad:
 	@echo "spare-report-bad: every planted fault reported"
 
 # The kit's whole DRC deck, extra rules included, on one layout: the sign-off
-# configuration with extra_rules set, judged for drc alone. It runs on one
+# configuration of the run's product with extra_rules set, judged for drc
+# alone. It runs on one
 # core for over an hour, so it stays out of the signoff target.
 DRC_FULL_RUN ?= drc-full
 DRC_FULL_RESULTS ?= $(FLOW_RESULTS)
@@ -1479,10 +1480,10 @@ drc-full:
 	mkdir -p build/signoff
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/mbe_block.toml >build/signoff/mbe_block_full_deck.toml
 	grep -qx 'extra_rules = true' build/signoff/mbe_block_full_deck.toml
-	{ echo 'name = "mbe"'; sed -e 's,"signoff/mbe_block.toml","build/signoff/mbe_block_full_deck.toml",' signoff/mbe.toml; } \
-	  >build/signoff/mbe_full_deck.toml
-	grep -qF '"build/signoff/mbe_block_full_deck.toml"' build/signoff/mbe_full_deck.toml
-	signoff run build/signoff/mbe_full_deck.toml --only drc -D results=$(DRC_FULL_RESULTS) \
+	{ echo 'name = "$(MBE_PRODUCT)"'; sed -e 's,"signoff/mbe_block.toml","build/signoff/mbe_block_full_deck.toml",' \
+	  signoff/$(MBE_PRODUCT).toml; } >build/signoff/$(MBE_PRODUCT)_full_deck.toml
+	grep -qF '"build/signoff/mbe_block_full_deck.toml"' build/signoff/$(MBE_PRODUCT)_full_deck.toml
+	signoff run build/signoff/$(MBE_PRODUCT)_full_deck.toml --only drc -D results=$(DRC_FULL_RESULTS) \
 	  --out build/signoff/$(DRC_FULL_RUN)
 
 # the hand-off views held against the routed block: LEF pins against the pin
