@@ -20,7 +20,10 @@ Sequence). G1 to G3 are the findings on the spare flops' gated branch of
 release 1.6. H1 and H2 are the findings on the 125 MHz speed grade of release
 1.7, and H3 to H5 its minor notes, each fixed in its plan. J1 to J4 are the
 findings on the balanced clock trees of release 1.8, and J5 and J6 its minor
-notes, each fixed in its plan.
+notes, each fixed in its plan. The findings on the compact derivative of
+release 1.9 are numbered K1 to K5 by their own review and stand in a table
+of their own at the end (Compact derivative), apart from the stall count's
+K1 to K7.
 
 Bench runs are named by their test name. Every check named in the table
 passes at commit 22a8caa: the twelve bench runs, the four-state reset
@@ -606,3 +609,85 @@ before and after with the sign-off parasitics of the 8 ns run
        the spare groups keep their flops.
      - ``make branch-table``; ``make spare-report`` and its bad input
 
+
+Compact derivative
+------------------
+
+The plan for the compact derivative of release 1.9 was reviewed between the
+outline arithmetic and the towers, across the flow scripts that both
+products share, in the clock method on a new placement, and against the
+targets and their judges. K1 to K5 below are that review's findings, each
+fixed in the plan. Its minor notes are met by the SRAM lead floors derived
+from each macro's own input hold (``make sram-lead-floors``), the views named
+by product with the integration notes' warning that the two sets describe
+one cell name, and ``make signoff`` running the three configurations side by
+side on five jobs each.
+
+K1 to K5 are covered on the derivative's flow run ``p3`` and its sign-off
+run ``p3-record`` (``signoff/mbe_compact.toml``), the clean-checkout
+``make signoff`` of release 1.9 (``runs/signoff-12.rst``) and CI
+(``runs/compact-1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - check
+   * - K1
+     - At 70% the core is 3,567,617 um2. An aspect of 2.0 gives 353 rows,
+       52.9 um above the tower stack, and the floorplan script and its check
+       stop below a 100 um north band; an aspect of 1.8 gives a die aspect
+       below the check's own 1.8.
+     - high
+     - The height comes from the towers and a band of at least 100 um (368
+       rows), the width from the 70% area, die 2,583.84 x 1,413.72 um,
+       aspect 1.83.
+     - floorplan report and ``make check-floorplan`` of the derivative;
+       ``die_area_um2`` goal of ``signoff/mbe_compact.toml``
+   * - K2
+     - The script derived the core from the netlist and then checked that
+       the same netlist filled it, which always passes, and a ceiling of
+       3,700,000 um2 let a 67% fill pass too.
+     - high
+     - The outline is a constant of the derivative, the guard judges later
+       netlists against it at 67 to 73%, and the specification's limits
+       hold a window of 3,640,000 to 3,665,000 um2.
+     - ``die_area_um2`` goal; ``make floorplan-guard-bad`` (73.7% stopped)
+   * - K3
+     - The shared scripts carried release 1.8's numbers, so every edit for
+       the derivative moved release 1.8, and nothing judged release 1.8's
+       layout unchanged.
+     - high
+     - Each product's numbers stand in its settings file, release 1.8's at
+       their old values; CI places and checks both, each with the early
+       sign-off; release 1.8's placed and final DEF are held to run
+       ``m13``'s digests.
+     - ``make def-compare`` in CI (placed) and in ``make signoff`` (final),
+       ``make def-compare-bad``; the tree step of release 1.8 rebuilt on
+       run ``m13``'s placement
+   * - K4
+     - A new placement had no corrections, the first run would take run
+       ``m12``'s for every shared gate name, a bar of 0.03 ns a branch let
+       edge branches move far apart, and the spread and offset reports
+       passed whatever they showed.
+     - high
+     - The derivative has its own corrections, explicitly empty in its first
+       run; the tree step stops on names that do not match; convergence is
+       0.025 ns a branch; the spread fails above 0.25 ns and the offset
+       outside 0.10 ns.
+     - ``make corrections-compare`` on ``p3``; ``make corrections-check``
+       and its bad files; ``make clock-spread`` and ``make branch-table``
+       with their bad inputs
+   * - K5
+     - Moving the relays from their taps gained 0.17% of a 3% drop, and any
+       wire between a relay and its trunk buffer loads a first-level trunk
+       net, which slowed every branch below by about 0.05 ns in release
+       1.8's runs.
+     - high
+     - The relays stay beside their taps in both products, and the record
+       names the worst IR node.
+     - IR check of ``signoff/mbe_compact.toml`` on ``p3``

@@ -100,7 +100,9 @@ Deliverables
 ------------
 
 ``make views`` builds every hand-off view from the routed layout of a flow run
-into ``build/flow/RUN/views/``. The views are built, never committed, and
+into ``build/flow/RUN/views/``, in files named by the run's product. The
+release 1.8 block's views keep the names below, and the compact derivative's
+are named in its own section (Compact derivative). The views are built, never committed, and
 ``make views-check`` holds each of them against the block. ``make signoff``
 builds the layout from a clean checkout in a flow run of its own, named by
 ``SIGNOFF_RUN`` (``signoff`` by default), and signs it off in both grades, so
@@ -257,10 +259,10 @@ setup uncertainty. At 8 ns that is 3.2 ns for the input stream
 AXI4-Lite (16 - 11.0 - 0.6), where grade 100 leaves 5.2, 5.7 and 8.4 ns (Port
 budgets).
 
-The slow Liberty view of release 1.7 gave the block a minimum period of
-7.681 ns on ``clk`` and 8.365 ns on ``ctl_clk`` (flow run ``m3``); it was not
-taken again from the release 1.8 view. The block is specified
-at the two grades alone.
+The slow Liberty view of release 1.8 gives the block a minimum period of
+7.571 ns on ``clk`` and 8.357 ns on ``ctl_clk`` (flow run ``m13``, ``make
+liberty-period``), against 7.681 ns and 8.365 ns for release 1.7 (run
+``m3``). The block is specified at the two grades alone.
 
 Pins
 ----
@@ -1105,6 +1107,103 @@ budgets). The worst hold slack is +0.073 ns at the fast corner in both
 grades [+0.064], on the scan path from a spare flop into a capture register
 of pass 0's sum store, against the release goal of at
 least +0.033 ns.
+
+Compact derivative
+------------------
+
+The compact derivative is the release 1.8 block in a smaller outline, for a
+chip with less room. It has the same RTL and netlist, function, ports,
+register map, ``ID`` (0x4D424504), clocks, modes, port budgets, pin order and
+cycle counts, and it is offered at 100 MHz only. Its figures below come from
+flow run ``p3`` (commit e9e6a41) and its sign-off run ``p3-record``
+(``signoff/mbe_compact.toml``, SIGNOFF PASS), with the own reports of
+``make signoff`` on that run at 10 ns. Release 1.8's grade 100 figures (run
+``m13``) are in brackets.
+
+The two products' views describe a cell named ``mbe`` with the same pins in
+other places, so the two sets must never be read together. The derivative's
+views are ``mbe_compact.gds``, ``mbe_compact.lef``, ``mbe_compact.def``,
+``mbe_compact.v``, ``mbe_compact_slow.lib`` and ``mbe_compact_fast.lib``,
+``mbe_compact_slow.spef`` and ``mbe_compact_fast.spef``, ``pin_order.txt``
+and one SDC set at 10 ns (``mbe_compact_func.sdc``, ``mbe_compact_shift.sdc``,
+``mbe_compact_func_fast.sdc``, ``mbe_compact_shift_fast.sdc``), from the flow
+run ``signoff-compact`` of ``make signoff``. ``make views-check`` judges them
+as it judges release 1.8's, and ``make lef-compare`` applies to release 1.8
+alone.
+
+=============================  ==========================================
+item                           compact derivative
+=============================  ==========================================
+die                            2583.84 x 1413.72 um, 3.653 mm2, north
+                               side 1.83 times the east side [3079.68 x
+                               1553.58 um, 4.785 mm2]
+core                           2564.64 x 1391.04 um, 368 rows, margins
+                               9.60 and 11.34 um as release 1.8's
+placed cells                   39,449, filler and decap apart, at 70.9%
+                               of the core with the macros [40,803, 54.3%]
+macros                         pass 0 at the west end, pass 1 at the east
+                               end, 935.4 um of logic between them
+spare clusters                 113, each logic cell within 143.2 um of a
+                               whole cluster [160]
+=============================  ==========================================
+
+The pins keep their edges and their order. On the north edge the input
+stream spans x 883.20 to 1233.12 um and the output stream 1350.72 to
+1700.64 um at a 10 um pitch, both over the logic between the towers, and
+AXI4-Lite 1860.96 to 2442.72 um at a 6 um pitch over the east tower. On the
+west edge the clocks and resets span y 879.48 to 897.54 um, at the history
+channel, and the test pins 1281.84 to 1401.96 um, in the north band.
+
+Clock insertion delays at the registers, from the pin (sign-off run
+``p3-record``):
+
+=========  ============================  ============================
+corner     ``clk`` mean (range)          ``ctl_clk`` mean (range)
+=========  ============================  ============================
+slow       2.137 (2.035 to 2.239) ns     2.123 (2.044 to 2.161) ns
+typical    1.380 ns                      1.351 ns
+fast       0.942 (0.872 to 1.015) ns     0.910 (0.871 to 0.934) ns
+=========  ============================  ============================
+
+The ``ctl_clk`` register mean lies -0.015 ns from the ``clk`` mean at the
+slow corner and -0.032 ns at the fast corner, and the ``clk`` registers
+spread over 0.204 ns at the slow corner [0.220]. The SRAM clocks arrive at
+0.682 to 1.062 ns (slow) and 0.293 to 0.503 ns (fast), 1.07 to 1.51 ns before
+their own capture registers at the slow corner. The chip balances both
+clocks to these delays, as for release 1.8, whose are about 0.07 ns less at
+the slow corner.
+
+Between the clocks, with the window of the constraints, the worst slacks at
+the fast corner are +7.262 ns setup and +0.128 ns hold from ``clk`` to
+``ctl_clk`` and +8.136 and +0.098 ns from ``ctl_clk`` to ``clk``, so the
+window is met with 0.128 ns late and 0.098 ns early to spare [0.124 and
+0.155]. At the slow corner the margins are 0.767 and 0.820 ns. Sign-off finds
+the window met at every corner in both modes.
+
+Setup in ``func`` at 10 ns is +2.540 ns, on the self-test collar's compare
+path, and +3.692 ns in ``shift``; hold is +0.084 ns at the fast corner. Each
+macro's history or running-sum read has +2.784 to +3.698 ns, and its inputs
+meet hold by +0.155 to +0.335 ns at the fast corner with no hold cell in
+front of them. The layout holds 736 hold cells [1,051]: 364 on the
+``ctl_clk`` to ``clk`` crossing [494], 33 on ``clk`` to ``ctl_clk`` [78],
+none at the SRAM inputs [102], 48 between ``clk`` registers [113], 240 on
+the scan chains [201] and 51 behind input ports [63] (``make hold-list``).
+The derivative is not offered at 8 ns: there its AXI4-Lite reads miss by up
+to 0.324 ns (``runs/compact-1.rst``).
+
+The slow Liberty view of the derivative gives a minimum period of 7.460 ns on
+``clk`` and 9.324 ns on ``ctl_clk`` (``make liberty-period``); release 1.8's
+gives 7.571 ns and 8.357 ns.
+
+The workload draws 54.711 mW over the window of 676,890 ns, 37,033 nJ
+[36,693], of which the clock takes 8.262 mW [7.705] and the SRAMs 28.087 mW.
+With the SRAM energy from the workload's access counts the figure is
+41,031 nJ [40,691]. The static IR drop is 1.482 mV on VSS (0.12%) and
+0.947 mV on VDD, worst at the ``clk`` root buffer ``clkbuf_0_clk`` on the
+west edge (x 12.9, y 986.3 um), beside which stand the relays of pass 1's
+two history macros. The feed points stand for an assumed chip TopMetal2 grid
+at a 150 um pitch over the derivative's outline: 350 on VDD and 315 on VSS,
+on the 35 TopMetal1 straps of each net (``signoff/mbe_compact_feeds.toml``).
 
 Pin order
 ---------

@@ -1977,6 +1977,82 @@ of the hold repair after the clock tree, at global route and after routing,
 whose names begin with ``hold``. Release 1.6 had 973 of them after the tree
 and 1,296 in all.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative is the release 1.8 block for a chip with less room:
+the same RTL and synthesized netlist, function, ports, register map, clocks,
+modes and port budgets, with ``ID`` 0x4D424504, in a smaller outline. It is
+the same top module ``mbe``, closed at 10 ns, offered at 100 MHz only and
+judged by ``signoff/mbe_compact.toml``. Its settings are in
+``flow/settings/mbe_compact.mk``, those of the release 1.8 block in
+``flow/settings/mbe.mk``, and one commit builds both.
+
+The towers set the height. The release 1.8 stack of four macros with its
+channels is 1,281.46 um tall (y 11.34 to 1,292.80), and the north band must
+be at least 100 um, so the core needs at least 366 rows of 3.78 um. It takes
+368 rows (1,391.04 um), which leaves 109.6 um above release 1.8's stack. The
+width follows from 70% starting utilization by the freeze rule on the
+release 1.8 netlist:
+
+=================================================  ===========
+figure                                             value
+=================================================  ===========
+logic by the freeze rule (RTL freeze)              841,138 um2
+macros                                             1,656,194 um2
+core at 70%                                        3,567,617 um2
+core, 368 rows, 5,343 sites                        2,564.64 x 1,391.04 um
+die, release 1.8's core margins (9.60, 11.34 um)   2,583.84 x 1,413.72 um
+die area                                           3,652,826 um2
+die aspect, north side to east side                1.83
+=================================================  ===========
+
+The outline is frozen as a constant of the derivative. The floorplan script
+stops if a later netlist fills the frozen core below 67% or above 73%.
+
+Pass 0's macros stand at the west end and pass 1's at the east end, in
+release 1.8's order and orientation, with the logic of both passes and the
+geometry unit between them (935.4 um). Each channel is sized from the cells
+that it holds. In release 1.8's placement the history channel of pass 0,
+its fullest, holds 31,538 um2 of registers and their logic over the
+784.5 um tower width, 35.5% of the channel. At that fill the running-sum
+channel needs 69.5 um for its 19,345 um2 and the history channel 113.2 um,
+so the derivative's channels are 69.48 and 113.36 um and the north band
+120.9 um.
+
+Both streams stand on the north edge over the logic between the towers, the
+input stream centred a quarter of the way across it and the output stream
+three quarters, so that no stream route crosses a tower below Metal5.
+AXI4-Lite stands over the east tower, as in release 1.8, and the clock,
+reset and test pins keep their places on the west edge relative to the
+history channel and the north band.
+
+The flow runs at 10 ns with release 1.8's repair margins (0.3 ns setup,
+0.1 ns hold), and the trees are built by release 1.8's method. At 10 ns the
+history read has about 1.6 ns of slack, so each SRAM clock's lead over its
+input registers is floored by its input hold. The floor is the lead at
+which the macro's signal inputs meet hold at the fast corner with the 0.1 ns
+margin and no hold cell: the input lead of a routed run, plus the shortfall
+of its worst input against the margin with the hold cells' delay taken out,
+scaled by the macro clock's slow to fast arrival. The floors of
+``flow/settings/mbe_compact_leads.mk`` come from run ``c0``, which had none,
+and lie between 0.75 and 1.13 ns at the slow corner. The capture lead has no
+floor.
+
+The derivative places at a target density of 0.70, where release 1.8 keeps
+0.60. At 70% starting utilization the logic and its repairs fill 71% of the
+core, and at 0.60 the placer spread each group over the free core, so that
+the gated branches reached 12% farther and the ``clk`` tree took 21% more
+energy. Its ``ctl_clk`` root delay is the best chain of up to three cells
+from the list, tried whole, where release 1.8 adds cells one at a time.
+
+The derivative's branch corrections are its own
+(``flow/balance_corrections_compact.txt``). A layout's corrections have
+converged when those that it yields differ from those that built it by at
+most 0.025 ns a branch (``make corrections-compare``). Where a branch's
+estimate error follows its own correction, a run's corrections may move
+only part of the way from those that built it (``BALANCE_DAMPING``).
+
 Throughput
 ----------
 

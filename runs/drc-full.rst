@@ -5,7 +5,8 @@ Every sign-off run holds the GDS to the kit's main DRC rules only, because the
 sign-off configuration sets ``[decks] extra_rules = false``, as the command
 does itself at a release of a design over 10,000 cells. ``make drc-full``
 runs the whole deck once on a layout: it writes a copy of the sign-off
-configuration with the extra rules set to ``build/signoff/mbe_full_deck.toml``
+configuration of the run's product with the extra rules set to
+``build/signoff/PRODUCT_full_deck.toml``
 and runs the command's drc check alone on the flow run's GDS. The check first
 holds the GDS to the database (the same cells in the same places, and every
 wire and via), then runs the deck, partly in tiles on a die of this size.
@@ -79,6 +80,12 @@ wire and via), then runs the deck, partly in tiles on a die of this size.
      - 862
      - 0
      - 2,239 s
+   * - ``drc-full-p3``
+     - flow run ``p3``, the compact derivative of release 1.9 (e9e6a41),
+       with ``signoff/mbe_compact.toml``
+     - 862
+     - 0
+     - 1,219 s
 
 The whole runs on ``r21``, ``eco1-r1``, ``s1`` (release 1.3), ``s7``
 (release 1.4), ``eco2-scratch3`` (release 1.5), ``g2`` (release 1.6) and

@@ -10,7 +10,9 @@ router's violations. Run names are reused from one release to the next
 them apart. The rows after ``e1`` are those of release 1.4, those from
 ``eco2-scratch`` on of release 1.5, those from ``g1`` on of release 1.6, and those from ``t1`` on of
 release 1.7, built at 8 ns, and those from ``m4`` on of release 1.8, on
-release 1.7's placement (same DEF at ``3_place``).
+release 1.7's placement (same DEF at ``3_place``). The rows from ``c0`` on
+are the compact derivative of release 1.9, at 10 ns in its own outline
+(``compact-1.rst``): ``c`` runs placed at density 0.60, ``p`` runs at 0.70.
 
 .. list-table::
    :header-rows: 1
@@ -826,4 +828,60 @@ release 1.7's placement (same DEF at ``3_place``).
      - 0
      - 888,359
      - ``signoff-11.rst``
-
+   * - ``c0``
+     - 87b0ccb, no corrections, no SRAM lead floors
+     - GDS, sign-off parasitics, tables
+     - +1.63 (flow)
+     - 0
+     - +0.06 (flow)
+     - 164 tracks on 139 edges over the adjusted capacity, all with free
+       tracks
+     - 0
+     - 888,160
+     - ``compact-1.rst``: spread 0.276 ns, 739 hold cells at the SRAM inputs
+   * - ``c1`` to ``c5``
+     - 10c478d to 5c6d545 (corrections of the run before, half way from
+       ``c3`` on; ``c5`` with a repair margin after global routing, not
+       committed)
+     - GDS, sign-off parasitics, tables; sign-off of ``c2`` and ``c4``
+     - +1.53 to +1.86 (flow)
+     - 0
+     - +0.06 to +0.07 (flow)
+     - 84 to 100 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 879,057 to 880,869
+     - ``compact-1.rst``: ``c2`` 37,814 nJ and electrical limits missed,
+       ``c4`` corrections within 0.025 ns and 37,764 nJ
+   * - ``p0`` to ``p2``
+     - 3b90a41 to f0fc213 (no corrections, then those of the run before)
+     - GDS, sign-off parasitics and power, tables
+     - +2.71 to +2.73 (flow)
+     - 0
+     - +0.07 (flow)
+     - 25 to 35 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 873,098 to 876,001
+     - ``compact-1.rst``: 37,010 to 37,027 nJ; ``p2`` offset +0.206 ns
+   * - ``p3``, sign-off ``p3-record``
+     - e9e6a41 (corrections of ``p2`` half way, ``ctl_clk`` root chain
+       searched whole)
+     - GDS; whole sign-off with ``signoff/mbe_compact.toml``: SIGNOFF PASS
+       (30 checks), with ``--record``; every own check but the corrections
+       compare passes; whole DRC deck ``drc-full-p3``
+     - +2.540 (10 ns)
+     - 0
+     - +0.084
+     - 25 at global route, 0 at detailed route
+     - 0
+     - 874,067
+     - ``compact-1.rst``: the derivative's release layout
+   * - ``p4``
+     - 817c3a9 (corrections of ``p3`` half way)
+     - GDS, sign-off parasitics and power, tables
+     - +2.71 (flow)
+     - 0
+     - +0.05 (flow)
+     - not read
+     - 0
+     - 874,840
+     - ``compact-1.rst``: spread 0.287 ns, not kept

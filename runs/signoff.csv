@@ -33,6 +33,23 @@ mbe125,setup_slack_ns,0.429644
 mbe125,synth_cells,30345
 mbe125,timed_endpoints,37150
 mbe125,wire_length_um,3.15714e+06
+mbe_compact,bench_cycles,67689
+mbe_compact,bench_pixels_per_kcycle,726
+mbe_compact,bench_window_end_ns,678065
+mbe_compact,bench_window_start_ns,1175
+mbe_compact,cell_area_um2,874067
+mbe_compact,core_area_um2,3.56752e+06
+mbe_compact,die_area_um2,3.65283e+06
+mbe_compact,excepted_endpoints,12
+mbe_compact,exceptions,12
+mbe_compact,hold_slack_ns,0.084035
+mbe_compact,max_delays_ns,5
+mbe_compact,period_ns,10
+mbe_compact,power_mw,54.7111
+mbe_compact,setup_slack_ns,2.54042
+mbe_compact,synth_cells,30345
+mbe_compact,timed_endpoints,37009
+mbe_compact,wire_length_um,3.03248e+06
 mbe_eco2,bench_cycles,67689
 mbe_eco2,bench_pixels_per_kcycle,726
 mbe_eco2,bench_window_end_ns,678065
