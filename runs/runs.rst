@@ -885,3 +885,18 @@ are the compact derivative of release 1.9, at 10 ns in its own outline
      - 0
      - 874,840
      - ``compact-1.rst``: spread 0.287 ns, not kept
+   * - ``signoff``, ``signoff-compact`` (clean checkout), sign-off
+       ``signoff``, ``signoff-125``, ``signoff-compact``, ``release``,
+       ``release-125``, ``release-compact``
+     - dcc1d7d (release 1.9)
+     - GDS of both products; ``make signoff``: SIGNOFF PASS with each
+       configuration (31 checks each), every own check but the derivative's
+       corrections compare; ``--release`` with each; release 1.8's DEFs equal
+       to ``m13``'s, the derivative's final DEF equal to ``p3``'s
+     - +2.430 and +0.430 (release 1.8), +2.540 (derivative)
+     - 0
+     - +0.073, +0.084
+     - 21 and 25 at global route, 0 at detailed route
+     - 0
+     - 888,359 and 874,067
+     - ``signoff-12.rst``
