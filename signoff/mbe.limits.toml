@@ -76,9 +76,11 @@ figure = "die_area_um2"
 min = 4784000
 max = 4785000
 
-# release 1.2 keeps the throughput of release 1.1
+# release 1.2 keeps the throughput of release 1.1, a figure of its own so
+# that it is judged apart from the 1080i60 load
 [[goal]]
-figure = "bench_pixels_per_kcycle"
+figure = "release_pixels_per_kcycle"
+value = "bench_pixels_per_kcycle"
 min = 726
 
 # release 1.2: workload energy at most 94% of release 1.1's 43,905 nJ

@@ -66,9 +66,16 @@ name = "*"
 driver = "sg13g2_buf_2"
 load_ff = 20
 
-# throughput per cycle of grade 100 (release 1.2)
+# throughput per cycle, at least the 1080i60 load of grade 100
 [[goal]]
 figure = "bench_pixels_per_kcycle"
+min = 664
+
+# throughput per cycle of grade 100 (release 1.2), a figure of its own so
+# that it is judged apart from the 1080i60 load
+[[goal]]
+figure = "release_pixels_per_kcycle"
+value = "bench_pixels_per_kcycle"
 min = 726
 
 # the outline of grade 100, fixed at RTL freeze

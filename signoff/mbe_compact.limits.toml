@@ -69,9 +69,11 @@ load_ff = 20
 figure = "bench_pixels_per_kcycle"
 min = 664
 
-# throughput of release 1.2 and later
+# throughput of release 1.2 and later, a figure of its own so that it is
+# judged apart from the 1080i60 load
 [[goal]]
-figure = "bench_pixels_per_kcycle"
+figure = "release_pixels_per_kcycle"
+value = "bench_pixels_per_kcycle"
 min = 726
 
 # compact derivative: 368 rows for the macro towers and the north band, the
