@@ -112,13 +112,37 @@ With the input valid and the output ready, the engine takes one pixel per
 * At each field mark the input waits until no pixel of the previous field is
   left in the passes (the drain), and then for the setup.
 
-The setup takes 41 ``clk`` cycles, all of them held. Without held cycles in
-the drain, the setup begins at the 26th ``clk`` edge after the engine takes the
-field's last pixel from the input buffer, which in a steady stream is the edge
-after that pixel's input transfer. The marked pixel is taken 68 edges after the
-field's last pixel. With the input always valid, ``s_axis_tready`` is therefore
-low for 67 cycles at each field mark. Held cycles in the drain lengthen it by
-their number.
+The setup takes 41 ``clk`` cycles, all of them held. At a field mark that
+follows a complete field, and without held cycles in the drain, the setup
+begins at the 26th ``clk`` edge after the engine takes the field's last pixel
+from the input buffer, which in a steady stream is the edge after that pixel's
+input transfer. The marked pixel is taken 68 edges after the field's last
+pixel. With the input always valid, ``s_axis_tready`` is therefore low for 67
+cycles at such a mark. Held cycles in the drain lengthen it by their number.
+
+A field mark that ends a field early changes these counts by one edge, as the
+specification's Field-mark sequence states. A pixel in a useful column gives
+output, and the drain waits one edge longer for it. A lone even pixel is
+dropped, so the drain runs from the pixel before it, which was taken one edge
+earlier. With the input always valid and the mark transferred at the edge
+after the field's last pixel, ``s_axis_tready`` is low for the following number
+of cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - last pixel of the field
+     - cycles with ``s_axis_tready`` low
+   * - odd column in an apron, as at the end of a complete field
+     - 67
+   * - odd useful column
+     - 68
+   * - even column whose preceding pixel lies in an apron (column 0 included,
+       whose preceding pixel ends the line before)
+     - 66
+   * - even column whose preceding pixel lies in a useful column
+     - 67
 
 The specification (Throughput) gives the rate that the engine sustains over
 whole fields and how the testbench's workload run measures it.
@@ -291,10 +315,13 @@ Register access
 ---------------
 
 The slave accepts a write address and its data together. ``s_axil_awready``
-and ``s_axil_wready`` are always equal, and they rise only while
-``s_axil_awvalid`` and ``s_axil_wvalid`` are both high and no write response is
-waiting. A master may present the address and the data in different cycles,
-and the slave waits for both. At most one write and one read are outstanding.
+and ``s_axil_wready`` are always equal. They rise at the first ``ctl_clk`` edge
+that samples ``s_axil_awvalid`` and ``s_axil_wvalid`` both high with no write
+response waiting, and they fall at the next edge, which accepts the write.
+``s_axil_arready`` does the same with ``s_axil_arvalid`` and no read response
+waiting. ``s_axil_bvalid`` or ``s_axil_rvalid`` rises at the edge that accepts
+the request. A master may present the address and the data in different
+cycles, and the slave waits for both. At most one write and one read are outstanding.
 No further write is accepted until ``s_axil_bvalid`` and ``s_axil_bready`` have
 met, and no further read until ``s_axil_rvalid`` and ``s_axil_rready`` have
 met. The write and read channels are independent, and a write and a read can be
@@ -361,7 +388,9 @@ After the edge at which the synchronized control reset asserts,
 ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low, and
 ``s_axil_bvalid`` and ``s_axil_rvalid`` fall, so a response that has not been
 taken by that edge is withdrawn. A shadow write accepted at that edge or at the
-one before it is undone by the reset. A field-mark copy at or before that edge
+one before it is undone by the reset. A write that clears ``STATUS`` bits,
+accepted at that edge, is lost. One accepted at the edge before is applied. A
+field-mark copy at or before that edge
 takes a pending commit, including one accepted at the edge before, and a copy
 after it does not. The control reset leaves ``STALL_COUNT`` and its running
 count as they are (new in release 1.1), so a read after it returns the figure
@@ -419,7 +448,9 @@ meet on one address or resource, the outcome is as follows.
        ports, a commit accepted no later than the transfer of the field-mark
        pixel is taken for that field, and one accepted after the field's first
        output pixel is taken at the next field mark. Between the two the order
-       is free.
+       is free. For a field that gives no output, the order is free until the
+       next field-mark transfer. The fields after it take the committed set
+       either way.
    * - A commit during the setup
      - The setup keeps the set that it copied. The commit stays pending and is
        taken at the next field mark.
@@ -430,6 +461,13 @@ meet on one address or resource, the outcome is as follows.
      - The clear reaches the core at the ``clk`` edge after the ``ctl_clk``
        edge that accepts the write. If the event sets the bit at that edge, the
        bit stays set. Events at earlier edges are cleared with it.
+       ``LATE_MARK`` is set at the ``clk`` edge at which the geometry unit
+       discards the pixel from the head of the input buffer (a discard is
+       never held), ``EARLY_MARK`` at the first edge at which the marked pixel
+       is at the head during a field, and ``LINE_MARK`` at the edge at which
+       the pixel is taken, which a held pipeline delays. With nothing ahead of
+       the pixel in the buffer and nothing held, each is the edge after its
+       input transfer.
    * - Bank conflicts
      - A conflict in either pass is served in held cycles, in which only the
        scheduler of the bank that raised it moves. The order and content of

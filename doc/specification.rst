@@ -77,6 +77,7 @@ last accepted pixel of such a field has an even column, its chroma partner never
 arrives, so that pixel is dropped without output. An input
 TUSER bit 0 that differs from the count (set on a pixel with ``xl > 0``, or
 clear on one with ``xl = 0``) sets ``LINE_MARK``. It changes nothing else.
+Discarded pixels are not compared with the count and never set ``LINE_MARK``.
 
 Parameters
 ----------
@@ -631,8 +632,10 @@ Field-mark sequence
 ~~~~~~~~~~~~~~~~~~~
 
 The table counts ``clk`` edges from E0, the edge at which the geometry unit
-takes a field's last pixel from the input buffer. The marked pixel follows at
-once, and no cycle of the drain is held.
+takes from the input buffer the field's last pixel that is not dropped. In the
+table that pixel gives no output, as at a mark after a complete field, whose
+last pixel is an apron column. The marked pixel follows at once, and no cycle
+of the drain is held.
 
 .. list-table::
    :header-rows: 1
@@ -653,6 +656,13 @@ once, and no cycle of the drain is held.
      - the edges that end setup steps 0 to 40, every one of them held
    * - E0 + 68
      - The marked pixel is taken as stripe 0, line 0, column 0.
+
+The drain ends when every valid bit is clear, the output filter's included,
+and that filter is set only for a useful column. When the last pixel gives
+output, which only a field mark that ends a field early allows, the setup
+therefore begins at E0 + 27 and the marked pixel is taken at E0 + 69. A lone
+even pixel at the end of a field is dropped in the pair stage, so E0 is the
+edge at which the pixel before it was taken.
 
 A marked pixel that reaches the head of the input buffer after the pipeline has
 emptied starts the setup at the second edge after it arrives there. A field
@@ -2057,7 +2067,8 @@ Throughput
 ----------
 
 The engine takes one pixel per ``clk`` cycle. Three things take cycles from
-that rate: each field mark, which costs 67 input cycles (Field-mark sequence),
+that rate: each field mark, which costs 67 input cycles after a complete field
+(Field-mark sequence),
 bank conflicts, and back-pressure from the output.
 
 The goal is the 1080i60 load. A 1080i60 field has four stripes of 512 pixels on
