@@ -69,7 +69,9 @@
       "tests/cases/resets.hex",
       "tests/cases/fieldmarks.hex",
       "tests/cases/chroma.hex",
-      "tests/cases/linestart.hex"
+      "tests/cases/linestart.hex",
+      "tests/cases/pan.hex",
+      "tb/pending"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",

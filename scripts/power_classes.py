@@ -48,7 +48,7 @@ CLASS_ROWS = [
 
 LEVELS = ["ungated trunk", "ungated leaf", "gated intermediate", "gated leaf"]
 
-FIGURES = ["power_mw", "workload_ns", "workload_energy_nj", "bench_pixels_per_kcycle",
+FIGURES = ["power_mw", "workload_ns", "workload_energy_nj", "bench_workload_pixels_per_kcycle",
            "bench_window_start_ns", "bench_window_end_ns", "period_clk_ns", "period_ctl_clk_ns",
            "clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw"]
 
@@ -357,7 +357,7 @@ def report(arguments):
     lines.append(f"layout netlist {os.path.abspath(netlist)}")
     lines.append(f"window {window_ns:,.0f} ns ({figures['bench_window_start_ns']:,.0f} to "
                  f"{figures['bench_window_end_ns']:,.0f} ns), {cycles:,.0f} clk cycles, "
-                 f"throughput {figures['bench_pixels_per_kcycle']:g} pixels per 1,000 cycles")
+                 f"throughput {figures['bench_workload_pixels_per_kcycle']:g} pixels per 1,000 cycles")
     lines.append(f"power {figures['power_mw']:.3f} mW, energy {energy:,.1f} nJ over the window "
                  f"(workload_energy_nj {figures['workload_energy_nj']:,.1f})")
     lines.append(f"sign-off's own groups: clock {figures['clock_power_mw']:.3f} mW, sequential "

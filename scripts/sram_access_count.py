@@ -105,7 +105,7 @@ def main():
 
     if verdict != "BENCH PASS":
         fail(f"the run did not pass ({verdict or 'no verdict'})")
-    for key in ("window_start_ns", "window_end_ns", "cycles", "pixels_per_kcycle"):
+    for key in ("window_start_ns", "window_end_ns", "cycles", "workload_pixels_per_kcycle"):
         if key not in figures:
             fail(f"no FIGURE {key} in {args.log}")
     start = figures["window_start_ns"]
@@ -164,7 +164,7 @@ def main():
     # table
     head = ["macro", "reads", "writes", "repeated", "next", "within 2", "within 8", "read mW", "write mW", "repeated mW"]
     print(f"window {start} to {end} ns ({window_ns} ns, {figures['cycles']} cycles, "
-          f"{figures['pixels_per_kcycle']} pixels per 1,000 cycles)")
+          f"{figures['workload_pixels_per_kcycle']} pixels per 1,000 cycles)")
     for kind in sorted(energy):
         print(f"{kind}: read {energy[kind]['read_pj']:.2f} pJ, write {energy[kind]['write_pj']:.2f} pJ at typical")
     print(" ".join(f"{h:>12}" if i else f"{h:<48}" for i, h in enumerate(head)))
@@ -185,7 +185,8 @@ def main():
     if args.json:
         with open(args.json, "w") as out:
             json.dump({"window_start_ns": start, "window_end_ns": end, "window_ns": window_ns,
-                       "cycles": figures["cycles"], "pixels_per_kcycle": figures["pixels_per_kcycle"],
+                       "cycles": figures["cycles"],
+                       "workload_pixels_per_kcycle": figures["workload_pixels_per_kcycle"],
                        "energy": energy, "macros": rows, "total": total}, out, indent=1)
     if args.max_repeated_mw is not None and total["repeated_mw"] > args.max_repeated_mw:
         fail(f"repeated reads cost {total['repeated_mw']:.2f} mW, more than {args.max_repeated_mw} mW")

@@ -1,6 +1,11 @@
 module mbe_tb;
 
-  localparam int CASE_WORDS = 131072;
+  // the whole 540-line field, run outside the sign-off bench, needs a larger
+  // case store
+`ifndef MBE_TB_CASE_WORDS
+`define MBE_TB_CASE_WORDS 131072
+`endif
+  localparam int CASE_WORDS = `MBE_TB_CASE_WORDS;
   localparam int MAX_SETS = 16;
   localparam int MAX_RECORDS = 32;
   localparam int MAX_FIELDS = 4096;
@@ -36,6 +41,16 @@ module mbe_tb;
   localparam int STALL_LIMIT = 24'hFF_FFFF;
   localparam int STALL_HISTORY = 16;
   localparam int MARK_BURST = 260;
+
+  // 1080i60 throughput: the field, the lines left to settle at the top of a
+  // stripe, the specification's goal and the release goal
+  localparam int FIELD_WIDTH = 1920;
+  localparam int FIELD_LINES = 540;
+  localparam int STRIPE_PIXELS = 512;
+  localparam int SETTLE_LINES = 8;
+  localparam int SPEC_PIXELS_PER_KCYCLE = 664;
+  localparam int RELEASE_PIXELS_PER_KCYCLE = 726;
+  localparam string RELEASE_KEY = ":goals:release_pixels_per_kcycle";
 
   // memory test: edges counted from R, the first clk edge that samples
   // mbist_run high, or from F, the first that samples it low again
@@ -161,6 +176,11 @@ module mbe_tb;
   // run state
   string test_name;
   int seed;
+  longint run_limit;
+  string pan_case;
+  string pending_path;
+  int pause_line;
+  int pause_cycles;
   real period_ns;
   longint cycle;
   longint ctl_cycle;
@@ -288,6 +308,13 @@ module mbe_tb;
   longint busy_cycles;
   longint busy_pixels;
   longint workload_figure;
+
+  // input transfers of the pan field: the cycle of each line start, and of
+  // the third pixel of each field, the first that waits for the setup
+  bit pan_logging;
+  int pan_since_mark;
+  longint pan_line_cycle [$];
+  longint pan_field_cycle [$];
 
   // protocol monitors
   int aw_count;
@@ -520,17 +547,17 @@ module mbe_tb;
       fail($sformatf("watchdog: no transfer on any port for %0d cycles", WATCHDOG_CYCLES));
       finish_bench();
     end
-    if (!finished && cycle > RUN_CYCLES) begin
-      fail($sformatf("run longer than %0d cycles", RUN_CYCLES));
+    if (!finished && cycle > run_limit) begin
+      fail($sformatf("run longer than %0d cycles", run_limit));
       finish_bench();
     end
   end
 
   // case file
-  task automatic load_case(input string name);
-    string path;
+  task automatic load_case(input string name, input string path = "");
     int position;
-    path = {"tests/cases/", name, ".hex"};
+    if (path == "")
+      path = {"tests/cases/", name, ".hex"};
     for (int i = 0; i < CASE_WORDS; i++)
       case_data[i] = '1;
     $readmemh(path, case_data);
@@ -899,6 +926,18 @@ module mbe_tb;
     end
   end
 
+  always @(clk_sampled) begin
+    if (pan_logging && seen_s_axis_tvalid === 1'b1 && seen_s_axis_tready === 1'b1) begin
+      if (seen_s_axis_tuser[1])
+        pan_since_mark = 0;
+      if (seen_s_axis_tuser[0])
+        pan_line_cycle.push_back(cycle);
+      if (pan_since_mark == 2)
+        pan_field_cycle.push_back(cycle);
+      pan_since_mark++;
+    end
+  end
+
   // port protocol and unknown values after reset
   always @(clk_sampled) begin
     if (out_of_reset && !core_in_reset && seen_rst_n) begin
@@ -1140,6 +1179,14 @@ module mbe_tb;
     return 0;
   endfunction
 
+  // An input pause before one line of the pan field, the bad input of the
+  // checks that judge its lines (+pause_line and +pause_cycles)
+  function automatic int pan_pause(input int record, input int index);
+    if (pan_logging && record == 0 && pause_line >= 0 && index == pause_line * STRIPE_PIXELS)
+      return pause_cycles;
+    return 0;
+  endfunction
+
   function automatic logic [31:0] plain_status();
     for (int r = 0; r < record_count; r++)
       if ((record_rule[r] & RULE_EARLY) != 0)
@@ -1176,6 +1223,7 @@ module mbe_tb;
           gap = 1 + draw(RNG_STREAM, 4);
       end
       gap += early_gap(record, i);
+      gap += pan_pause(record, i);
       if (gap > 0) begin
         drive_s_axis_tvalid = 1'b0;
         repeat (gap) begin
@@ -1370,7 +1418,7 @@ module mbe_tb;
       cycles = last_output_cycle - start_cycle + 1;
       $display("workload: %0d pixels in %0d cycles from the first field mark to the last output word", pixels, cycles);
       workload_figure = (pixels * 1000) / cycles;
-      $display("FIGURE pixels_per_kcycle %0d", workload_figure);
+      $display("FIGURE workload_pixels_per_kcycle %0d", workload_figure);
       $display("FIGURE cycles %0d", cycles);
       $display("FIGURE window_start_ns %0d", longint'(start_time));
       $display("FIGURE window_end_ns %0d", longint'($realtime));
@@ -1394,7 +1442,8 @@ module mbe_tb;
   endtask
 
   // Regression floors of the throughput, about 2% under what each run gave
-  // on the release 1.2 design. Only the workload's 726 is the specification's.
+  // on the release 1.2 design, and the workload's 726 of release 1.1. The
+  // specification's goal is judged on the pan field (pan_throughput).
   localparam int WORKLOAD_FLOOR = 726;
 
   function automatic int throughput_floor();
@@ -1419,6 +1468,8 @@ module mbe_tb;
     if (!measuring)
       return;
     measuring = 0;
+    if (test_name == "pan")
+      return;
     if (busy_cycles == 0) begin
       fail("no cycle with video in flight, so no throughput");
       return;
@@ -1438,6 +1489,147 @@ module mbe_tb;
       fail($sformatf("no throughput floor for run %s seed %0d", test_name, seed));
     else if (figure < minimum)
       fail($sformatf("throughput %0d pixels per 1,000 cycles, below the floor of %0d", figure, minimum));
+  endtask
+
+  // cycles from the start of line y of stripe k to the start of line y + n
+  function automatic longint line_span(input int height, input int k, input int y, input int n);
+    return pan_line_cycle[k * height + y + n] - pan_line_cycle[k * height + y];
+  endfunction
+
+  // Throughput of the specification's case, a 1080i60 field of the pan with
+  // the most bank conflicts, projected from a field of H lines. The third
+  // pixel of a field is the first that waits for the setup, so the cycles
+  // from that of this field to that of the next are one period of fields
+  // sent back to back, drain and setup included. The whole field has 540 - H
+  // more lines in each stripe, and these are added at the cost of the steady
+  // lines. Bank parity repeats every second line, so this is exact only while
+  // every steady pair of lines costs the same in every stripe, which is
+  // checked. H is even, so the last two lines of a stripe keep their parity
+  // and the added lines are whole pairs. The first eight lines of a stripe
+  // are taken as measured. Their tails reach above the stripe and they cost
+  // less than steady lines, and a start that costs more fails.
+  task automatic pan_throughput();
+    int s;
+    int height;
+    int stripes;
+    int lines;
+    longint pair;
+    longint settle;
+    longint period;
+    longint marks;
+    longint projected;
+    longint pixels;
+    longint figure;
+    bit listed;
+    string row;
+
+    load_case("pan", pan_case);
+    s = record_set[0];
+    height = int'(set_value[s][1]);
+    stripes = (int'(set_value[s][0]) + 479) / 480;
+    lines = stripes * height;
+    if (record_count != 2 || record_set[1] != s || set_value[s][0] != FIELD_WIDTH || height % 2 != 0
+        || height < SETTLE_LINES + 6 || height > FIELD_LINES || record_inputs[0] != lines * STRIPE_PIXELS
+        || record_inputs[1] < 3) begin
+      fail($sformatf("pan: case %s is not a %0d-wide field of an even height from %0d to %0d lines followed by the start of the next",
+                     pan_case, FIELD_WIDTH, SETTLE_LINES + 6, FIELD_LINES));
+      return;
+    end
+
+    pan_line_cycle.delete();
+    pan_field_cycle.delete();
+    pan_since_mark = 3;
+    pan_logging = 1;
+    run_records(0, 1, GAPS_NONE, 0);
+    pan_logging = 0;
+    if (pan_line_cycle.size() < lines + 1 || pan_field_cycle.size() != 2) begin
+      fail($sformatf("pan: %0d line starts and %0d field starts transferred, expected %0d and 2",
+                     pan_line_cycle.size(), pan_field_cycle.size(), lines + 1));
+      return;
+    end
+
+    // steady pairs of lines, and the first lines of each stripe against them
+    pair = line_span(height, 0, SETTLE_LINES, 2);
+    for (int k = 0; k < stripes; k++) begin
+      for (int y = SETTLE_LINES; y + 2 <= height - 2; y += 2)
+        if (line_span(height, k, y, 2) != pair)
+          fail($sformatf("pan: lines %0d and %0d of stripe %0d take %0d cycles, lines %0d and %0d of stripe 0 %0d",
+                         y, y + 1, k, line_span(height, k, y, 2), SETTLE_LINES, SETTLE_LINES + 1, pair));
+      settle = line_span(height, k, 0, SETTLE_LINES);
+      $display("pan: stripe %0d, lines 0 to %0d take %0d cycles, lines %0d to %0d %0d", k, SETTLE_LINES - 1, settle,
+               SETTLE_LINES, height - 3, line_span(height, k, SETTLE_LINES, height - 2 - SETTLE_LINES));
+      if (2 * settle > longint'(SETTLE_LINES) * pair)
+        fail($sformatf("pan: lines 0 to %0d of stripe %0d take %0d cycles, more than %0d steady lines (%0d)",
+                       SETTLE_LINES - 1, k, settle, SETTLE_LINES, longint'(SETTLE_LINES) * pair / 2));
+    end
+
+    // one period of fields, and the whole field
+    period = pan_field_cycle[1] - pan_field_cycle[0];
+    marks = pan_line_cycle[lines] - pan_line_cycle[0];
+    projected = period + longint'(stripes) * ((FIELD_LINES - height) / 2) * pair;
+    pixels = longint'(FIELD_LINES) * stripes * STRIPE_PIXELS;
+    figure = pixels * 1000 / projected;
+    $display("pan: %0dx%0d field, %0d cycles a period of fields, %0d from mark to mark, %0d.%0d cycles a steady line",
+             FIELD_WIDTH, height, period, marks, pair / 2, (pair % 2) * 5);
+    $display("pan: 1080i60 field %s %0d cycles for %0d pixels, %0.3f held cycles a pixel, %0.2f pixels per 1,000 cycles",
+             height < FIELD_LINES ? "projected to" : "measured in", projected, pixels,
+             real'(projected - pixels) / real'(pixels), 1000.0 * real'(pixels) / real'(projected));
+    $display("FIGURE pixels_per_kcycle %0d", figure);
+
+    // the specification's goal, then the release goal unless its miss is listed
+    read_pending(listed, row);
+    if (figure < SPEC_PIXELS_PER_KCYCLE)
+      fail($sformatf("pan: %0d input pixels per 1,000 cycles, below the specification's %0d", figure,
+                     SPEC_PIXELS_PER_KCYCLE));
+    else if (figure < RELEASE_PIXELS_PER_KCYCLE && !listed)
+      fail($sformatf("pan: %0d input pixels per 1,000 cycles, below the release goal of %0d, and %s lists no row NAME%s",
+                     figure, RELEASE_PIXELS_PER_KCYCLE, pending_path, RELEASE_KEY));
+    else if (figure < RELEASE_PIXELS_PER_KCYCLE)
+      $display("pan: release goal missed, %0d input pixels per 1,000 cycles against %0d, listed in %s as %s", figure,
+               RELEASE_PIXELS_PER_KCYCLE, pending_path, row);
+  endtask
+
+  // The pending list, whose rows are a key and its reason. A list that cannot
+  // be read, or a row of another form, fails the run.
+  task automatic read_pending(output bit listed, output string row);
+    int file;
+    int number;
+    int key_end;
+    int reason;
+    string text;
+    string key;
+    listed = 0;
+    row = "";
+    file = $fopen(pending_path, "r");
+    if (file == 0) begin
+      fail({"cannot read the pending list ", pending_path});
+      return;
+    end
+    number = 0;
+    while ($fgets(text, file) != 0) begin
+      number++;
+      while (text.len() > 0 && (text[text.len() - 1] == 8'h0A || text[text.len() - 1] == 8'h0D))
+        text = text.substr(0, text.len() - 2);
+      if (text.len() == 0)
+        continue;
+      key_end = 0;
+      while (key_end < text.len() && text[key_end] != 8'h20 && text[key_end] != 8'h09)
+        key_end++;
+      reason = key_end;
+      while (reason < text.len() && (text[reason] == 8'h20 || text[reason] == 8'h09))
+        reason++;
+      if (key_end == 0 || reason == key_end || reason == text.len()) begin
+        fail($sformatf("%s, line %0d: not a key and a reason: %s", pending_path, number, text));
+        continue;
+      end
+      key = text.substr(0, key_end - 1);
+      if (key.len() > RELEASE_KEY.len() && key.substr(key.len() - RELEASE_KEY.len(), key.len() - 1) == RELEASE_KEY
+          && key.substr(0, key.len() - RELEASE_KEY.len() - 1).len() > 0) begin
+        listed = 1;
+        row = key;
+      end
+    end
+    $fclose(file);
   endtask
 
   task automatic wait_cycle(input longint target);
@@ -3265,11 +3457,23 @@ module mbe_tb;
     busy_cycles = 0;
     busy_pixels = 0;
     workload_figure = -1;
+    pan_logging = 0;
+    pan_since_mark = 3;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("run_cycles=%d", run_limit))
+      run_limit = RUN_CYCLES;
+    if (!$value$plusargs("pan_case=%s", pan_case))
+      pan_case = "tests/cases/pan.hex";
+    if (!$value$plusargs("pending=%s", pending_path))
+      pending_path = "tb/pending";
+    if (!$value$plusargs("pause_line=%d", pause_line))
+      pause_line = -1;
+    if (!$value$plusargs("pause_cycles=%d", pause_cycles))
+      pause_cycles = 0;
     rng[RNG_STREAM] = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
     rng[RNG_READY] = 32'h8765_4321 ^ (seed * 32'h85EB_CA6B);
     rng[RNG_MISC] = 32'h0F1E_2D3C ^ (seed * 32'hC2B2_AE35);
@@ -3316,7 +3520,8 @@ module mbe_tb;
     mbist_run = 1'b0;
     drive_mbist_run = 1'b0;
 
-    load_case(test_name);
+    if (test_name != "pan")
+      load_case(test_name);
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
     repeat (RESET_CYCLES + 2) @(clk_sampled);
@@ -3336,7 +3541,16 @@ module mbe_tb;
     end
 
     case (test_name)
-      "workload": test_plain(GAPS_NONE, 1);
+      "workload": begin
+        test_plain(GAPS_NONE, 1);
+        judge_throughput();
+        pan_throughput();
+        end_checks(32'h0);
+      end
+      "pan": begin
+        pan_throughput();
+        end_checks(32'h0);
+      end
       "octants", "rising", "lengths", "edges", "linestart": test_plain(GAPS_NONE, 0);
       "chroma": begin
         test_plain(GAPS_PAIRS, 0);
