@@ -45,16 +45,31 @@ sim:
 	echo "sim: PASS, $$(wc -l <$(SIM_DIR)/runs.txt) runs"
 
 # one run of the testbench with the SRAM enable monitors, on the source list
-# SIM_RUN_RTL, so that a patched copy can be run
+# SIM_RUN_RTL, so that a patched copy can be run; SIM_RUN_PLUSARGS adds the
+# bench's own plusargs
 SIM_RUN_RTL ?= rtl/files.f
 SIM_RUN_TEST ?= resets
+SIM_RUN_PLUSARGS ?=
 SIM_RUN_LOG ?= $(SIM_DIR)/$(SIM_RUN_TEST).log
 
 sim-run:
 	mkdir -p $(dir $(SIM_RUN_LOG))
 	poppy sim --timescale 1ns/1ps +define+FUNCTIONAL --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
 	  $(SIM_SRAM_MODELS) tests/models/sg13g2_slgcp_1.sv -f $(SIM_RUN_RTL) tb/mbe_tb.sv $(SIM_ENABLE_MONITOR) \
-	  --top mbe_tb --seed $(SIM_SEED) +test=$(SIM_RUN_TEST) >$(SIM_RUN_LOG) 2>&1
+	  --top mbe_tb --seed $(SIM_SEED) +test=$(SIM_RUN_TEST) $(SIM_RUN_PLUSARGS) >$(SIM_RUN_LOG) 2>&1
+
+# the whole 540-line pan field (THROUGHPUT_FIELD_CASE), which needs a case
+# store of 2**22 words and more cycles than the bench's watchdog allows
+THROUGHPUT_FIELD_CASE ?= build/throughput/pan_field.hex
+THROUGHPUT_FIELD_LOG ?= build/throughput/field.log
+
+.PHONY: throughput-field-sim
+throughput-field-sim:
+	mkdir -p $(dir $(THROUGHPUT_FIELD_LOG))
+	poppy sim --timescale 1ns/1ps +define+FUNCTIONAL +define+MBE_TB_CASE_WORDS=4194304 --threads $(SIM_THREADS) \
+	  --build-threads $(SIM_THREADS) $(SIM_SRAM_MODELS) tests/models/sg13g2_slgcp_1.sv -f rtl/files.f tb/mbe_tb.sv \
+	  --top mbe_tb --seed $(SIM_SEED) +test=pan +pan_case=$(THROUGHPUT_FIELD_CASE) +run_cycles=2000000 \
+	  >$(THROUGHPUT_FIELD_LOG) 2>&1
 
 # four-state run from an unknown start through both resets; XCHECK_BUG names a
 # patch that the driver applies to a copy of the RTL
