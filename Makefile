@@ -156,10 +156,10 @@ floorplan-guard-bad: $(FLOW_NETLIST)
 # continuous integration: the model and its cases, the bench with mutants and
 # coverage, the bench at the grade 125 period, the bench again in the simulator with the RTL's assertions live,
 # the four-state reset check, the unit test of the stall counter,
-# the SRAM access counts of the workload, the planted faults of the memory
-# test, the proof of mutant 29, the planted faults of the copy and running-sum
-# checks, the setup unit at the range extremes with its narrower copy, and
-# the others
+# the SRAM access counts of the workload, the bad inputs of the pan
+# throughput, the planted faults of the memory test, the proof of mutant 29,
+# the planted faults of the copy and running-sum checks, the setup unit at
+# the range extremes with its narrower copy, and the others
 # that need no layout, then the
 # flow through placement of both products with their checks, release 1.8's
 # placement against its digest, the placed netlists with their stitched
@@ -178,6 +178,7 @@ ci-function:
 	$(MAKE) stall-count-test-bad
 	$(MAKE) sram-counts
 	$(MAKE) sram-counts-bad
+	$(MAKE) throughput-bad
 	$(MAKE) mbist-faults
 	$(MAKE) mbist-faults-bad
 	$(MAKE) sram-enables-bad
@@ -1089,6 +1090,95 @@ runsum-assert-bad:
 	  SIM_RUN_LOG=$(RUNSUM_ASSERT_BAD)/edges.log; test $$? -ne 0
 	grep -m 3 -F 'shifted without a pixel leaving stage 7' $(RUNSUM_ASSERT_BAD)/edges.log
 	@echo "runsum-assert-bad: the line register's shift without a pixel is reported"
+
+# The whole 540-line field of the pan that the workload run projects from
+# 16 lines, outside CI. Its case is generated into the build folder, and the
+# projected cycles must not be fewer than the whole field's.
+THROUGHPUT_DIR = build/throughput
+THROUGHPUT_PROJECTED ?= $(THROUGHPUT_DIR)/projected.log
+THROUGHPUT_WHOLE ?= $(THROUGHPUT_DIR)/field.log
+
+.PHONY: throughput-field throughput-compare throughput-compare-bad throughput-bad
+throughput-field:
+	mkdir -p $(THROUGHPUT_DIR)
+	$(PYTHON) model/make_cases.py --pan-field $(THROUGHPUT_DIR)/pan_field.hex
+	$(MAKE) --no-print-directory throughput-field-sim THROUGHPUT_FIELD_CASE=$(THROUGHPUT_DIR)/pan_field.hex \
+	  THROUGHPUT_FIELD_LOG=$(THROUGHPUT_DIR)/field.log; status=$$?; tail -1 $(THROUGHPUT_DIR)/field.log; test $$status -eq 0
+	$(MAKE) --no-print-directory sim-run SIM_RUN_TEST=pan SIM_RUN_LOG=$(THROUGHPUT_DIR)/projected.log; status=$$?; \
+	  tail -1 $(THROUGHPUT_DIR)/projected.log; test $$status -eq 0
+	$(MAKE) --no-print-directory throughput-compare
+
+throughput-compare:
+	@awk '/^pan: 1080i60 field/ {sub(/^pan: /, ""); print FILENAME ": " $$0; cycles[FILENAME == ARGV[1]] = $$5} \
+	  END {projected = cycles[1]; whole = cycles[0]; \
+	  if (projected == "" || whole == "") {print "throughput-compare: FAIL, a figure is missing"; exit 1} \
+	  if (projected + 0 < whole + 0) {print "throughput-compare: FAIL, projected " projected " cycles, fewer than the whole field, " whole; exit 1} \
+	  print "throughput-compare: PASS, projected " projected " cycles, whole field " whole}' \
+	  $(THROUGHPUT_PROJECTED) $(THROUGHPUT_WHOLE)
+
+# the compare must fail on a projected log one cycle short of the whole field,
+# and on an empty one
+throughput-compare-bad:
+	@test -f $(THROUGHPUT_WHOLE) || { echo "throughput-compare-bad: no $(THROUGHPUT_WHOLE), run make throughput-field first"; exit 1; }
+	awk '/^pan: 1080i60 field/ {$$6 = $$6 - 1; $$4 = "projected"; $$5 = "to"} {print}' $(THROUGHPUT_WHOLE) \
+	  >$(THROUGHPUT_DIR)/short.log
+	$(MAKE) --no-print-directory throughput-compare THROUGHPUT_PROJECTED=$(THROUGHPUT_DIR)/short.log \
+	  >$(THROUGHPUT_DIR)/compare-bad.txt; test $$? -ne 0
+	grep -E '^throughput-compare: FAIL, projected [0-9]+ cycles, fewer than the whole field, [0-9]+$$' \
+	  $(THROUGHPUT_DIR)/compare-bad.txt
+	$(MAKE) --no-print-directory throughput-compare THROUGHPUT_PROJECTED=/dev/null >$(THROUGHPUT_DIR)/compare-empty.txt; \
+	  test $$? -ne 0
+	grep -Fx 'throughput-compare: FAIL, a figure is missing' $(THROUGHPUT_DIR)/compare-empty.txt
+	@echo "throughput-compare-bad: the projection one cycle short and the empty log are reported"
+
+# The pan measurement must pass on the design and the pending list as they
+# are, and fail on each bad input with its own line: bank schedulers that
+# read no word ahead of stage 6 (below 664), a pending list without the
+# release goal's row, a missing one and one with a row without a reason, an
+# input pause in a steady line and one in the first lines of a stripe, a
+# case of another shape, and a case with one line mark cleared.
+THROUGHPUT_BAD = build/throughput-bad
+THROUGHPUT_BAD_RUN = $(MAKE) --no-print-directory sim-run SIM_RUN_TEST=pan
+
+throughput-bad:
+	rm -rf $(THROUGHPUT_BAD)
+	mkdir -p $(THROUGHPUT_BAD)/rtl
+	$(THROUGHPUT_BAD_RUN) SIM_RUN_LOG=$(THROUGHPUT_BAD)/clean.log
+	grep -Fx 'BENCH PASS' $(THROUGHPUT_BAD)/clean.log
+	cp rtl/*.sv $(THROUGHPUT_BAD)/rtl/
+	patch -s -d $(THROUGHPUT_BAD)/rtl <tests/throughput/late_reads.patch
+	sed -e 's,^rtl/,$(THROUGHPUT_BAD)/rtl/,' rtl/files.f >$(THROUGHPUT_BAD)/files.f
+	$(THROUGHPUT_BAD_RUN) SIM_RUN_RTL=$(THROUGHPUT_BAD)/files.f SIM_RUN_LOG=$(THROUGHPUT_BAD)/late_reads.log; test $$? -ne 0
+	grep -E "^ERROR pan: [0-9]+ input pixels per 1,000 cycles, below the specification's 664" $(THROUGHPUT_BAD)/late_reads.log
+	grep -vF ':goals:release_pixels_per_kcycle' tb/pending >$(THROUGHPUT_BAD)/pending_without_row
+	$(THROUGHPUT_BAD_RUN) SIM_RUN_PLUSARGS=+pending=$(THROUGHPUT_BAD)/pending_without_row \
+	  SIM_RUN_LOG=$(THROUGHPUT_BAD)/without_row.log; test $$? -ne 0
+	grep -F 'below the release goal of 726, and $(THROUGHPUT_BAD)/pending_without_row lists no row' \
+	  $(THROUGHPUT_BAD)/without_row.log
+	$(THROUGHPUT_BAD_RUN) SIM_RUN_PLUSARGS=+pending=$(THROUGHPUT_BAD)/no_pending SIM_RUN_LOG=$(THROUGHPUT_BAD)/no_pending.log; \
+	  test $$? -ne 0
+	grep -F 'cannot read the pending list $(THROUGHPUT_BAD)/no_pending' $(THROUGHPUT_BAD)/no_pending.log
+	{ cat tb/pending; echo 'mbe:bench'; } >$(THROUGHPUT_BAD)/pending_unparsed
+	$(THROUGHPUT_BAD_RUN) SIM_RUN_PLUSARGS=+pending=$(THROUGHPUT_BAD)/pending_unparsed \
+	  SIM_RUN_LOG=$(THROUGHPUT_BAD)/unparsed.log; test $$? -ne 0
+	grep -F "$(THROUGHPUT_BAD)/pending_unparsed, line $$(wc -l <$(THROUGHPUT_BAD)/pending_unparsed): not a key and a reason: mbe:bench" \
+	  $(THROUGHPUT_BAD)/unparsed.log
+	$(THROUGHPUT_BAD_RUN) SIM_RUN_PLUSARGS='+pause_line=42 +pause_cycles=100' SIM_RUN_LOG=$(THROUGHPUT_BAD)/steady_pause.log; \
+	  test $$? -ne 0
+	grep -F 'pan: lines 8 and 9 of stripe 2 take 1628 cycles, lines 8 and 9 of stripe 0 1528' \
+	  $(THROUGHPUT_BAD)/steady_pause.log
+	$(THROUGHPUT_BAD_RUN) SIM_RUN_PLUSARGS='+pause_line=19 +pause_cycles=600' SIM_RUN_LOG=$(THROUGHPUT_BAD)/first_pause.log; \
+	  test $$? -ne 0
+	grep -F 'pan: lines 0 to 7 of stripe 1 take 6199 cycles, more than 8 steady lines (6112)' \
+	  $(THROUGHPUT_BAD)/first_pause.log
+	$(THROUGHPUT_BAD_RUN) SIM_RUN_PLUSARGS=+pan_case=tests/cases/workload.hex SIM_RUN_LOG=$(THROUGHPUT_BAD)/shape.log; \
+	  test $$? -ne 0
+	grep -F 'pan: case tests/cases/workload.hex is not a 1920-wide field' $(THROUGHPUT_BAD)/shape.log
+	awk '/^4/ && ++line == 5 {sub(/^4/, "0")} {print}' tests/cases/pan.hex >$(THROUGHPUT_BAD)/line_mark.hex
+	$(THROUGHPUT_BAD_RUN) SIM_RUN_PLUSARGS=+pan_case=$(THROUGHPUT_BAD)/line_mark.hex \
+	  SIM_RUN_LOG=$(THROUGHPUT_BAD)/line_mark.log; test $$? -ne 0
+	grep -F 'pan: 64 line starts and 2 field starts transferred, expected 65 and 2' $(THROUGHPUT_BAD)/line_mark.log
+	@echo "throughput-bad: the clean run passes, and each bad input fails its own check"
 
 # The setup unit alone at the range extremes, against the setup figures of
 # the reference model. The case file is checked against its generator first,
