@@ -1,8 +1,9 @@
 name,figure,value
 mbe,bench_cycles,67689
-mbe,bench_pixels_per_kcycle,726
+mbe,bench_pixels_per_kcycle,670
 mbe,bench_window_end_ns,678065
 mbe,bench_window_start_ns,1175
+mbe,bench_workload_pixels_per_kcycle,726
 mbe,cell_area_um2,888359
 mbe,core_area_um2,4.68529e+06
 mbe,die_area_um2,4.78453e+06
@@ -17,9 +18,10 @@ mbe,synth_cells,30345
 mbe,timed_endpoints,37150
 mbe,wire_length_um,3.15714e+06
 mbe125,bench_cycles,67689
-mbe125,bench_pixels_per_kcycle,726
+mbe125,bench_pixels_per_kcycle,670
 mbe125,bench_window_end_ns,542452
 mbe125,bench_window_start_ns,940
+mbe125,bench_workload_pixels_per_kcycle,726
 mbe125,cell_area_um2,888359
 mbe125,core_area_um2,4.68529e+06
 mbe125,die_area_um2,4.78453e+06
@@ -34,9 +36,10 @@ mbe125,synth_cells,30345
 mbe125,timed_endpoints,37150
 mbe125,wire_length_um,3.15714e+06
 mbe_compact,bench_cycles,67689
-mbe_compact,bench_pixels_per_kcycle,726
+mbe_compact,bench_pixels_per_kcycle,670
 mbe_compact,bench_window_end_ns,678065
 mbe_compact,bench_window_start_ns,1175
+mbe_compact,bench_workload_pixels_per_kcycle,726
 mbe_compact,cell_area_um2,874067
 mbe_compact,core_area_um2,3.56752e+06
 mbe_compact,die_area_um2,3.65283e+06
