@@ -1277,12 +1277,13 @@ define signoff_step
 	  "$$(grep -v '^make' $(SIGNOFF_LOGS)/$(1).log | tail -1)" >>$(SIGNOFF_LOGS)/verdicts.txt
 endef
 
-# one configuration of the sign-off command on a layout, its verdict as a step
+# one configuration of the sign-off command on a layout, its verdict as a step;
+# OPEN, with every failure on the pending list, is not signed off and fails
 define signoff_config
 	signoff run $(2) -D results=$(4) -j $(SIGNOFF_JOBS) --out $(3) \
 	  >$(SIGNOFF_LOGS)/$(1).log 2>&1; \
 	verdict=$$(tail -1 $(SIGNOFF_LOGS)/$(1).log); \
-	printf '%-26s %s  %s\n' $(1) $$(case "$$verdict" in "SIGNOFF PASS"*) echo PASS;; *) echo FAIL;; esac) \
+	printf '%-26s %s  %s\n' $(1) $$(case "$$verdict" in "SIGNOFF PASS"*) echo PASS;; "SIGNOFF OPEN"*) echo OPEN;; *) echo FAIL;; esac) \
 	  "$$verdict" >>$(SIGNOFF_LOGS)/verdicts.txt
 endef
 
@@ -1368,7 +1369,7 @@ signoff:
 	$(call signoff_step,corrections-check-bad,$(MAKE) FLOW_RUN=$(SIGNOFF_RUN) corrections-check-bad)
 	$(MAKE) --no-print-directory signoff-compact-checks
 	@cat $(SIGNOFF_LOGS)/verdicts.txt
-	! grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/verdicts.txt
+	! grep -q '^[^ ]* *\(FAIL\|OPEN\)' $(SIGNOFF_LOGS)/verdicts.txt
 
 # the own checks of the derivative's layout, at its 10 ns, into the verdicts
 # of make signoff
