@@ -174,8 +174,11 @@ before and after with the sign-off parasitics of the 8 ns run
        1080i60 load.
      - low
      - The floor is the 1080i60 load rounded up, measured over whole fields
-       with setup and drain (interface description, Rate and latency).
-     - ``workload``
+       with setup and drain in the direction with the most bank conflicts
+       (specification, Throughput).
+     - ``workload``, on the pan field after its power window, projected to
+       the 1080i60 field: 670; ``make throughput-field`` on the whole field
+       (``runs/throughput-1.rst``)
    * - C1
      - With slope 1/2 and L = 3, three steps back is (x-3, y-1) at odd x but
        (x-3, y-2) at even x. One tail offset per L subtracts a pixel that was
@@ -285,9 +288,10 @@ before and after with the sign-off parasitics of the 8 ns run
      - high
      - The target is ``workload_energy_nj``, at most 94% of release 1.1's
        43,905 nJ. Every power figure is given with its window length and
-       throughput, and the throughput stays at least 726.
-     - sign-off ``goals`` (``workload_energy_nj``,
-       ``bench_pixels_per_kcycle``) on the release run
+       the window's throughput, which stays at least 726.
+     - sign-off ``goals`` (``workload_energy_nj``) and the bench's floor on
+       the window's fields (``bench_workload_pixels_per_kcycle``) on the
+       release run
    * - P2
      - ``ctl_clk`` registers are clocked 0.396 ns before ``clk`` at the fast
        corner. Balancing the two trees delays ``ctl_clk`` by that much, so a

@@ -712,7 +712,9 @@ Power
 The block's power is measured by sign-off at the typical corner (1.20 V,
 25 C) with the activity of the testbench's ``workload`` run. Its window holds
 three whole fields with the input always valid and the output always ready,
-67,689 ``clk`` cycles at 726 input pixels per 1,000 cycles, and the energy is
+67,689 ``clk`` cycles at 726 input pixels per 1,000 cycles (the rate of these
+fields alone, where the direction with the most bank conflicts gives 670,
+specification, Throughput), and the energy is
 the power times that window. The window is 676,890 ns in grade 100, as in
 release 1.6, and 541,512 ns in grade 125, where the bench runs at 8 ns. The
 memory self-test is idle in the window, and the spare clock gates stay

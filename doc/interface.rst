@@ -145,7 +145,9 @@ of cycles.
      - 67
 
 The specification (Throughput) gives the rate that the engine sustains over
-whole fields and how the testbench's workload run measures it.
+whole fields in the direction with the most bank conflicts: 670 input pixels
+per 1,000 cycles, so a 1080i60 field at 100 MHz leaves about 1.1% of its
+cycles (18,376 of 1,666,667) for output back-pressure.
 
 The latency from an input transfer to the transfer of its output pixel is not
 fixed. Held cycles, back-pressure and the wait of an even pixel for its partner

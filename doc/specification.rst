@@ -2068,8 +2068,7 @@ Throughput
 
 The engine takes one pixel per ``clk`` cycle. Three things take cycles from
 that rate: each field mark, which costs 67 input cycles after a complete field
-(Field-mark sequence),
-bank conflicts, and back-pressure from the output.
+(Field-mark sequence), bank conflicts, and back-pressure from the output.
 
 The goal is the 1080i60 load. A 1080i60 field has four stripes of 512 pixels on
 540 lines, 1,105,920 pixels, and 60 fields arrive each second, which at
@@ -2078,8 +2077,23 @@ included, the engine must take at least 664 input pixels per 1,000 ``clk``
 cycles with the input always valid, the output always ready and the motion
 direction that gives the most bank conflicts. The field mark is negligible at
 that field size, so the goal leaves about 0.51 held cycles per pixel for bank
-conflicts. The testbench's workload run measures the rate and prints it as
-``FIGURE pixels_per_kcycle``.
+conflicts. The release goal of 726 input pixels per 1,000 cycles, kept from
+release 1.1, is judged in the same case and leaves about 0.377.
 
-The workload run measures 726 input pixels per 1,000 cycles (sign-off run
-full-3, figure ``bench_pixels_per_kcycle``).
+That direction is a shallow pan with major axis x, row step ``N = 64`` and
+``L = 6`` past the stripe edges (current transform the identity moved by 6.0
+pixels in x and 1.5 in y, previous transform the identity, ``SHUTTER`` = 256).
+The walk's line offset at distance 6 is 2 lines for a tail in an even pair
+and 1 line for one in an odd pair, so every tail of line ``y`` lies in history
+bank ``(y + 1) mod 2`` of each pass. Every pixel asks that bank for an edge,
+the second pixel of a pair for the word that the first one read, and half of
+the line's pair writes go to it. That is 1.25 bank edges per pixel against
+one, so each of these writes holds the pipeline for one cycle in its pass. The
+two passes hold in different cycles, and a field takes 0.490 held cycles per
+pixel.
+
+The testbench measures this case after the power window of its workload run
+and projects it to the 1080i60 field (verification plan, Throughput). The
+field takes 1,648,291 cycles, 670 input pixels per 1,000 cycles, so the
+specification's goal is met and the release goal of 726 is not (sign-off run
+``signoff``, ``runs/signoff-13.rst``, figure ``bench_pixels_per_kcycle``).
