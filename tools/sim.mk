@@ -161,3 +161,25 @@ setup-extremes-sim:
 	  tests/models/sg13g2_slgcp_1.sv $(SETUP_EXTREMES_RTL)/mbe_pkg.sv $(SETUP_EXTREMES_RTL)/mbe_clock_gate.sv \
 	  $(SETUP_EXTREMES_RTL)/mbe_setup.sv tests/setup/mbe_setup_extremes_tb.sv --top mbe_setup_extremes_tb \
 	  +cases=$(SETUP_EXTREMES_CASES) >$(SETUP_EXTREMES_LOG) 2>&1
+
+# the direction search: one run of the search harness for each row of
+# $(THROUGHPUT_SEARCH_DIR)/rows.txt, all rows at once on one thread each; the
+# log of row N (from 0) is logs/N.log and ends with "simulator: exit STATUS"
+THROUGHPUT_SEARCH_DIR ?= build/throughput-search
+THROUGHPUT_SEARCH_SECONDS ?= 3600
+
+.PHONY: throughput-search-sim
+throughput-search-sim:
+	rm -rf $(THROUGHPUT_SEARCH_DIR)/logs
+	mkdir -p $(THROUGHPUT_SEARCH_DIR)/logs
+	row=0; \
+	while read -r plusargs; do \
+	  log=$(THROUGHPUT_SEARCH_DIR)/logs/$$row.log; \
+	  { timeout $(THROUGHPUT_SEARCH_SECONDS) poppy sim --timescale 1ns/1ps +define+FUNCTIONAL --threads 1 --build-threads 1 \
+	      $(SIM_SRAM_MODELS) tests/models/sg13g2_slgcp_1.sv -f rtl/files.f tests/throughput/mbe_search_tb.sv \
+	      --top mbe_search_tb --seed $(SIM_SEED) $$plusargs >$$log 2>&1; \
+	    echo "simulator: exit $$?" >>$$log; } & \
+	  row=$$((row + 1)); \
+	done <$(THROUGHPUT_SEARCH_DIR)/rows.txt; \
+	wait; \
+	tail -qn 2 $(THROUGHPUT_SEARCH_DIR)/logs/*.log
