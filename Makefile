@@ -1180,6 +1180,65 @@ throughput-bad:
 	grep -F 'pan: 64 line starts and 2 field starts transferred, expected 65 and 2' $(THROUGHPUT_BAD)/line_mark.log
 	@echo "throughput-bad: the clean run passes, and each bad input fails its own check"
 
+# The search for the pan direction with the most bank conflicts, outside
+# CI. Every major axis, row step and length that a plain pan can give runs in
+# the search harness with the input always valid and the output always
+# ready, and the held cycles per input pixel of the steady lines go into
+# $(THROUGHPUT_SEARCH_DIR)/table.txt. The search fails on a run that does not
+# finish, on settings that the geometry unit did not take as the model's
+# setup gives them, and on any direction that holds more than the bench's pan
+# case (THROUGHPUT_SEARCH_CLAIM). Output data are not compared with the model
+# here, because the bench's pan run checks them for the case that it
+# measures.
+THROUGHPUT_SEARCH_DIR = build/throughput-search
+THROUGHPUT_SEARCH_CLAIM ?= x:64:6
+THROUGHPUT_SEARCH_JOBS ?= 4
+THROUGHPUT_SEARCH = $(PYTHON) tests/throughput/direction_search.py
+
+.PHONY: throughput-search throughput-search-bad
+throughput-search:
+	rm -rf $(THROUGHPUT_SEARCH_DIR)
+	$(THROUGHPUT_SEARCH) rows --out $(THROUGHPUT_SEARCH_DIR) --jobs $(THROUGHPUT_SEARCH_JOBS)
+	$(MAKE) --no-print-directory throughput-search-sim THROUGHPUT_SEARCH_DIR=$(THROUGHPUT_SEARCH_DIR)
+	$(THROUGHPUT_SEARCH) table --out $(THROUGHPUT_SEARCH_DIR) --claim $(THROUGHPUT_SEARCH_CLAIM)
+
+# The search on two directions must fail when it claims the milder one
+# (N = 85, L = 4) as the worst, when one direction expects a row step that
+# the geometry unit does not take, when one is cut short by its cycle limit,
+# and when a log is missing.
+THROUGHPUT_SEARCH_BAD = build/throughput-search-bad
+
+throughput-search-bad:
+	rm -rf $(THROUGHPUT_SEARCH_BAD)
+	$(THROUGHPUT_SEARCH) rows --out $(THROUGHPUT_SEARCH_BAD)/claim --only x:64:6,x:85:4
+	$(MAKE) --no-print-directory throughput-search-sim THROUGHPUT_SEARCH_DIR=$(THROUGHPUT_SEARCH_BAD)/claim
+	$(THROUGHPUT_SEARCH) table --out $(THROUGHPUT_SEARCH_BAD)/claim --claim x:64:6
+	$(THROUGHPUT_SEARCH) table --out $(THROUGHPUT_SEARCH_BAD)/claim --claim x:85:4 >$(THROUGHPUT_SEARCH_BAD)/claim.txt; \
+	  test $$? -ne 0
+	grep -Fx 'direction-search: FAIL, 1 of 2 directions hold more than x N = +85 L = 4 (0.3232), the worst x N = +64 L = 6 (0.4922)' \
+	  $(THROUGHPUT_SEARCH_BAD)/claim.txt
+	mkdir -p $(THROUGHPUT_SEARCH_BAD)/runs
+	cp $(THROUGHPUT_SEARCH_BAD)/claim/directions.txt $(THROUGHPUT_SEARCH_BAD)/runs/
+	for share in $(THROUGHPUT_SEARCH_BAD)/claim/share*.txt; do \
+	  awk '$$1 == "x_+064_6" {$$9 = 65} $$1 == "x_+085_4" {$$11 = 3000} {print}' $$share \
+	    >$(THROUGHPUT_SEARCH_BAD)/runs/$$(basename $$share); \
+	done
+	sed -e 's,/claim/,/runs/,' $(THROUGHPUT_SEARCH_BAD)/claim/rows.txt >$(THROUGHPUT_SEARCH_BAD)/runs/rows.txt
+	$(MAKE) --no-print-directory throughput-search-sim THROUGHPUT_SEARCH_DIR=$(THROUGHPUT_SEARCH_BAD)/runs
+	$(THROUGHPUT_SEARCH) table --out $(THROUGHPUT_SEARCH_BAD)/runs --claim x:64:6 >$(THROUGHPUT_SEARCH_BAD)/runs.txt; \
+	  test $$? -ne 0
+	grep -F 'direction-search: x_+064_6: ERROR x_+064_6: the walk register does not hold the expected major axis and row step' \
+	  $(THROUGHPUT_SEARCH_BAD)/runs.txt
+	grep -F 'direction-search: x_+085_4: ERROR x_+085_4: field longer than 3000 cycles' $(THROUGHPUT_SEARCH_BAD)/runs.txt
+	grep -Fx 'direction-search: FAIL, 2 directions failed, no figure for the claimed worst direction x N = +64 L = 6' \
+	  $(THROUGHPUT_SEARCH_BAD)/runs.txt
+	cp -r $(THROUGHPUT_SEARCH_BAD)/claim $(THROUGHPUT_SEARCH_BAD)/missing
+	rm $(THROUGHPUT_SEARCH_BAD)/missing/logs/1.log
+	$(THROUGHPUT_SEARCH) table --out $(THROUGHPUT_SEARCH_BAD)/missing --claim x:64:6 >$(THROUGHPUT_SEARCH_BAD)/missing.txt; \
+	  test $$? -ne 0
+	grep -F 'direction-search: run 1: no log $(THROUGHPUT_SEARCH_BAD)/missing/logs/1.log' $(THROUGHPUT_SEARCH_BAD)/missing.txt
+	@echo "throughput-search-bad: the milder claim, the step not taken, the field cut short and the missing log fail"
+
 # The setup unit alone at the range extremes, against the setup figures of
 # the reference model. The case file is checked against its generator first,
 # so that a change of the model cannot leave it stale.
