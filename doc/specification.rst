@@ -2083,14 +2083,19 @@ release 1.1, is judged in the same case and leaves about 0.377.
 That direction is a shallow pan with major axis x, row step ``N = 64`` and
 ``L = 6`` past the stripe edges (current transform the identity moved by 6.0
 pixels in x and 1.5 in y, previous transform the identity, ``SHUTTER`` = 256).
-The walk's line offset at distance 6 is 2 lines for a tail in an even pair
-and 1 line for one in an odd pair, so every tail of line ``y`` lies in history
+The walk's line offset at distance 6 is 2 lines for a tail in an odd pair
+and 1 line for one in an even pair, so every tail of line ``y`` lies in history
 bank ``(y + 1) mod 2`` of each pass. Every pixel asks that bank for an edge,
 the second pixel of a pair for the word that the first one read, and half of
 the line's pair writes go to it. That is 1.25 bank edges per pixel against
 one, so each of these writes holds the pipeline for one cycle in its pass. The
 two passes hold in different cycles, and a field takes 0.490 held cycles per
-pixel.
+pixel. A search of every direction that a plain pan can give, 5,383 of them
+(verification plan, Direction search), finds none that holds more. The next
+are ``N = 85`` and 86 with ``L = 4``, at 0.323 held cycles per pixel in the
+steady lines, and no pan with major axis y holds a cycle. Fields in which
+``L`` changes along a row, where some pixels read two tails, were not
+searched.
 
 The testbench measures this case after the power window of its workload run
 and projects it to the 1080i60 field (verification plan, Throughput). The
