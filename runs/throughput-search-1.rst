@@ -6,9 +6,9 @@ major axis x, ``N`` = 64 and ``L`` = 6, which holds 0.490 cycles per input
 pixel over the 1080i60 field. The goal is judged at the direction with the
 most bank conflicts, so this run searched every direction that a plain pan
 can give (verification plan, Direction search). It ran
-``make throughput-search`` on commit 0d2ebd8, whose RTL is that of commit
-6bfb1de, in four simulator runs of one thread each. It took 4 min 18 s on a
-shared machine whose load average was about 20 on 15 cores.
+``make throughput-search`` on commit 8e59543, whose RTL is that of commit
+6bfb1de, in four simulator runs of one thread each. It took 4 min 49 s on a
+shared machine that was running three sign-off configurations beside it.
 
 Result
 ------
