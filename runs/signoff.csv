@@ -13,6 +13,7 @@ mbe,hold_slack_ns,0.07263
 mbe,max_delays_ns,5
 mbe,period_ns,10
 mbe,power_mw,54.208
+mbe,release_pixels_per_kcycle,670
 mbe,setup_slack_ns,2.42964
 mbe,synth_cells,30345
 mbe,timed_endpoints,37150
@@ -31,6 +32,7 @@ mbe125,hold_slack_ns,0.07263
 mbe125,max_delays_ns,4
 mbe125,period_ns,8
 mbe125,power_mw,67.738
+mbe125,release_pixels_per_kcycle,670
 mbe125,setup_slack_ns,0.429644
 mbe125,synth_cells,30345
 mbe125,timed_endpoints,37150
@@ -49,6 +51,7 @@ mbe_compact,hold_slack_ns,0.084035
 mbe_compact,max_delays_ns,5
 mbe_compact,period_ns,10
 mbe_compact,power_mw,54.7111
+mbe_compact,release_pixels_per_kcycle,670
 mbe_compact,setup_slack_ns,2.54042
 mbe_compact,synth_cells,30345
 mbe_compact,timed_endpoints,37009
