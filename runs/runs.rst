@@ -900,3 +900,19 @@ are the compact derivative of release 1.9, at 10 ns in its own outline
      - 0
      - 888,359 and 874,067
      - ``signoff-12.rst``
+   * - ``signoff``, ``signoff-compact`` (clean checkout of 21bbbf0),
+       sign-off ``signoff``, ``signoff-125``, ``signoff-compact``,
+       ``record``, ``record-125``, ``record-compact``
+     - 21bbbf0 (the pan throughput)
+     - GDS of both products, the layouts of release 1.9; ``make signoff``:
+       each configuration failed ``record`` for want of the new figure,
+       every own check passed but the derivative's corrections compare; the
+       record runs: SIGNOFF OPEN with each configuration, the release goal
+       of throughput (670 against 726) the only failure, listed
+     - +2.430 and +0.430 (release 1.8), +2.540 (derivative)
+     - 0
+     - +0.073, +0.084
+     - 21 and 25 at global route, 0 at detailed route
+     - 0
+     - 888,359 and 874,067
+     - ``signoff-13.rst``, ``throughput-1.rst``

@@ -60,3 +60,13 @@ Each added one line to ``signoff.csv``, ``release_pixels_per_kcycle`` 670,
 and changed no other figure. The bench figures (``bench_pixels_per_kcycle``
 670 and ``bench_workload_pixels_per_kcycle`` 726) had been recorded with
 ``--only bench --record`` before.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of 87b9b03 with an empty ``HOME`` passed in
+14 minutes 46 seconds, beside a ``make signoff`` on the same machine. It
+placed both products, held release 1.8's placed DEF to its digest, ran
+``make throughput-bad`` among the function checks, proved both placed
+netlists equal to the RTL and ran the early sign-off of the three
+configurations, each SIGNOFF PARTIAL with nothing failed.

@@ -110,6 +110,7 @@ Not done
 
 The release goal of 726 stays missed in every configuration and is listed in
 ``tb/pending`` (``mbe*:goals:release_pixels_per_kcycle``), so the block gives
-SIGNOFF OPEN. The bench's twelve runs take longer together than the 40
-seconds that the sign-off command asks for: the pan field adds about 1.9 s to
-the workload run.
+SIGNOFF OPEN. The bench's twelve runs took 56.7 s of wall time and 38.9 s
+of processor time together in the bench check of ``make signoff`` on
+21bbbf0, on a loaded machine, where the sign-off command asks for under 40
+seconds. The pan field adds about 1.9 s to the workload run.
