@@ -61,6 +61,28 @@ and changed no other figure. The bench figures (``bench_pixels_per_kcycle``
 670 and ``bench_workload_pixels_per_kcycle`` 726) had been recorded with
 ``--only bench --record`` before.
 
+Clean checkout of 87b9b03
+-------------------------
+
+``make signoff`` on a fresh clone of 87b9b03, which holds the recorded
+figure, with an empty build folder, rebuilt the same two layouts (release
+1.8's final DEF again equal to ``m13``'s by digest) and ran the three
+configurations side by side on five jobs each, beside CI for part of the
+time. The clone sat where the locked files are found, so ``lock`` ran and
+passed:
+
+.. code-block:: text
+
+   signoff-compact  OPEN  SIGNOFF OPEN mbe_compact (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, levels
+   signoff125       OPEN  SIGNOFF OPEN mbe125 (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, levels
+   signoff          OPEN  SIGNOFF OPEN mbe (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, levels
+
+   OPEN  goals        6 of 7 items passed, 0 s
+         fail release_pixels_per_kcycle: 670 (at least 726) [open: ...]
+   PASS  record       21 of 21 items passed, 0 s
+
+``make signoff`` therefore fails, since no configuration gives SIGNOFF PASS.
+
 CI
 --
 
