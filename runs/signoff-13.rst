@@ -81,7 +81,10 @@ passed:
          fail release_pixels_per_kcycle: 670 (at least 726) [open: ...]
    PASS  record       21 of 21 items passed, 0 s
 
-``make signoff`` therefore fails, since no configuration gives SIGNOFF PASS.
+The own checks that followed all passed (59 steps) but the derivative's
+corrections compare, the listed miss, as on 21bbbf0. The run took 1 hour 50
+minutes, the clone's working tree stayed clean, and ``make signoff`` ended
+with an error, since no configuration gives SIGNOFF PASS.
 
 CI
 --
