@@ -908,7 +908,9 @@ are the compact derivative of release 1.9, at 10 ns in its own outline
        each configuration failed ``record`` for want of the new figure,
        every own check passed but the derivative's corrections compare; the
        record runs: SIGNOFF OPEN with each configuration, the release goal
-       of throughput (670 against 726) the only failure, listed
+       of throughput (670 against 726) the only failure, listed; the same
+       again from a clean checkout of 87b9b03, with ``record`` and ``lock``
+       passing
      - +2.430 and +0.430 (release 1.8), +2.540 (derivative)
      - 0
      - +0.073, +0.084
