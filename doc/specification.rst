@@ -662,7 +662,10 @@ and that filter is set only for a useful column. When the last pixel gives
 output, which only a field mark that ends a field early allows, the setup
 therefore begins at E0 + 27 and the marked pixel is taken at E0 + 69. A lone
 even pixel at the end of a field is dropped in the pair stage, so E0 is the
-edge at which the pixel before it was taken.
+edge at which the pixel before it was taken. The lone even pixel stays in the
+pair stage until the drain begins and is dropped at its first edge, so the
+setup then begins no earlier than the third edge after the marked pixel
+arrives at the head of the input buffer.
 
 A marked pixel that reaches the head of the input buffer after the pipeline has
 emptied starts the setup at the second edge after it arrives there. A field
