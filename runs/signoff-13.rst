@@ -95,3 +95,8 @@ placed both products, held release 1.8's placed DEF to its digest, ran
 ``make throughput-bad`` among the function checks, proved both placed
 netlists equal to the RTL and ran the early sign-off of the three
 configurations, each SIGNOFF PARTIAL with nothing failed.
+
+``.ci/run`` on a fresh clone of 08da0ef, which changes the specification's
+text alone after 601a39a, passed in 10 minutes 22 seconds with an empty
+``HOME`` on an otherwise idle machine; its early sign-off of the three
+configurations gave SIGNOFF PARTIAL each with nothing failed.
